@@ -1,0 +1,681 @@
+.. ============================================================================
+.. specification.rst : Springsnail-UPT block specification
+.. ============================================================================
+
+==========================================
+Springsnail-UPT Ultrasonic Pen Tracker
+==========================================
+
+1 Design
+========
+
+Springsnail-UPT is the ultrasonic pen tracker of the audio-sensor hub. Six
+microphones reach it over two TDM4 lines. Each channel is correlated against a
+256-tap complex template, the pen's coded burst is detected, the earliest
+arrival at every microphone is picked to 1/16 sample, and the pen position is
+solved by TDOA multilateration followed by an alpha-beta tracking filter. Each
+report (x, y, z, a quality figure and a status word) enters a 16-entry FIFO
+that is read over APB, and an interrupt announces it.
+
+The block is one level, ``springsnail_upt``, implemented flat on sky130 with
+the sky130_fd_sc_hd library and nine sky130 SRAM macros, at an 86.016 MHz core
+clock. The planned size is about 40,000 placed cells.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has three functional clocks, asynchronous to each other.
+
+=========  ==========================  ===========  ======================  ==========
+Clock      Frequency                   Period (ns)  Source                  Pin edge
+=========  ==========================  ===========  ======================  ==========
+core_clk   86.016 MHz (448 x 192 kHz)  11.6257      hub audio PLL           west
+tdm_bclk   24.576 MHz (128 x 192 kHz)  40.6901      codec, with its data    inner
+pclk       50 MHz                      20.0         hub peripheral fabric   south
+=========  ==========================  ===========  ======================  ==========
+
+The tdm_bclk duty cycle is 45 to 55%. A sample period (one TDM frame) is 448
+core_clk cycles and 128 tdm_bclk cycles.
+
+2.2 Resets
+----------
+
+Each clock has its own active-low reset, asserted asynchronously and released
+through a two-stage reset synchronizer in its own domain. The bench and the
+hub must hold each reset for at least the minimum length below.
+
+============  ========  =================  ========================================================
+Reset         Domain    Minimum length     Clears
+============  ========  =================  ========================================================
+core_rst_n    core_clk  80 ns              configuration, history pointers, bank, detector, picker,
+                                           solver, tracker, report FIFO, core half of each crossing
+tdm_rst_n     tdm_bclk  163 ns             TDM frame alignment, write half of the sample FIFO
+presetn       pclk      80 ns              APB slave state, irq register, pclk half of the handshake
+============  ========  =================  ========================================================
+
+The minimum lengths are derived in section 7.4.
+
+2.3 Modes
+---------
+
+The block has two modes, named as in the constraints and the sign-off
+configuration.
+
+======  =======  =========  ===========================================  =======================================
+Mode    scan_en  test_mode  Clocks                                       Timed
+======  =======  =========  ===========================================  =======================================
+func    0        0          core_clk, tdm_bclk, pclk                     functional paths, crossings bounded
+shift   1        1          scan_clk_core, scan_clk_tdm, scan_clk_apb    the eight scan chains and scan ports
+======  =======  =========  ===========================================  =======================================
+
+In shift mode the hub's test controller drives one 20 MHz clock onto all three
+clock pins within 0.3 ns of each other. Clock gates are transparent while
+``scan_en`` is 1, and each reset synchronizer passes its reset port straight
+through while ``test_mode`` is 1.
+
+3 Ports
+=======
+
+Every port is listed below. Every APB output comes straight from a pclk
+register.
+
+=============  ===  =====  ==============================================  ======
+Port           Dir  Width  Function                                        Edge
+=============  ===  =====  ==============================================  ======
+core_clk       in   1      core clock                                      west
+core_rst_n     in   1      core reset, active low                          west
+tdm_bclk       in   1      TDM bit clock                                   inner
+tdm_rst_n      in   1      TDM reset, active low                           inner
+tdm_fsync      in   1      TDM frame sync, launched on the falling edge    inner
+tdm_sdata      in   2      TDM data; bit 0 microphones 0 to 2, bit 1       inner
+                           microphones 3 to 5
+pclk           in   1      APB clock                                       south
+presetn        in   1      APB reset, active low                           south
+paddr          in   12     APB address (byte address, bits 1:0 ignored)    south
+psel           in   1      APB select                                      south
+penable        in   1      APB enable                                      south
+pwrite         in   1      APB write                                       south
+pwdata         in   32     APB write data                                  south
+prdata         out  32     APB read data                                   south
+pready         out  1      APB ready                                       south
+pslverr        out  1      APB slave error                                 south
+irq            out  1      interrupt, active high, level                   south
+scan_en        in   1      scan shift enable                               south
+test_mode      in   1      test mode (reset bypass)                        south
+scan_in        in   8      scan chain inputs                               south
+scan_out       out  8      scan chain outputs (tied low in the RTL)        south
+=============  ===  =====  ==============================================  ======
+
+4 Data flow
+===========
+
+4.1 TDM frames
+--------------
+
+A TDM frame is 128 bclk cycles, four slots of 32 bits. The codec drives
+``tdm_fsync`` and ``tdm_sdata`` from the falling edge of ``tdm_bclk``, and the
+block samples both on the rising edge. The first rising edge at which
+``tdm_fsync`` is sampled high after being sampled low marks bit 31 of slot 0,
+sampled in the same cycle. ``tdm_fsync`` may stay high for 1 to 32 cycles.
+Each slot carries its 16-bit two's complement sample MSB first in bits 31:16;
+bits 15:0 are ignored, and slot 3 is unused.
+
+=========  ============  ============
+Slot       tdm_sdata[0]  tdm_sdata[1]
+=========  ============  ============
+0          microphone 0  microphone 3
+1          microphone 1  microphone 4
+2          microphone 2  microphone 5
+=========  ============  ============
+
+The receiver is aligned once it has seen a frame sync edge. It loses alignment
+when a frame sync edge comes at any bit other than bit 31 of slot 0, or when
+none comes at the expected frame start. It then discards the frame under way
+and realigns at the next edge.
+
+4.2 Lags and history
+--------------------
+
+Every frame written into the history gets the next lag number, a 16-bit count
+that wraps. All six microphones share the lag numbering, so lag n is the same
+instant at every microphone. Lag comparisons use the 16-bit difference taken
+as signed, which is valid because every distance compared is below 32,768.
+
+Sample lag i of microphone m is stored in history macro m at word i[8:1], in
+bits 15:0 when i[0] is 0 and bits 31:16 when i[0] is 1. The history holds the
+last 512 lags of every microphone.
+
+4.3 Correlation blocks
+----------------------
+
+A block for microphone m with first output lag n gives, in lane l (l = 0 to
+L-1),
+
+  yI_m[n+l] = sum over k = 0..255 of x_m[n+l-255+k] * TI[k]
+
+  yQ_m[n+l] = sum over k = 0..255 of x_m[n+l-255+k] * TQ[k]
+
+with 16-bit signed samples and template words and 40-bit signed sums, exact
+(no rounding). The bank reads one sample per tap cycle, x_m[n-255+c] in tap
+cycle c = 0 to 254+L, and broadcasts it to every lane. Lane l uses template
+word T[c-l] in tap cycle c. A block therefore takes 255 + L tap cycles, plus a
+turnaround of at most 10 cycles (4 designed).
+
+The first block of each microphone after a restart (section 4.6) has
+n = r + 255, where r is the first lag written after the restart, so that it
+reads only lags written since. Each later block of the microphone starts at
+the previous n + L. A microphone is ready when lags n to n+L-1 have been
+written. Ready microphones are served in round-robin order starting after the
+last one served.
+
+4.4 Detection
+-------------
+
+The detector turns each pair (yI, yQ) into a 16-bit magnitude, keeps a noise
+floor for each microphone, and stores the magnitude of every lag in that
+microphone's 256-lag ring in a window macro. Detection is armed once the noise
+floor of every microphone has been updated over DET_PRIME lags since the last
+restart, and the hold-off after the last trigger has passed.
+
+The first magnitude of any microphone above its threshold while armed, at lag
+t, triggers a capture. The capture sets one stop lag s = t + STOP for all six
+rings. Each ring keeps writing lags up to and including s, and ignores later
+lags. The capture is complete when every microphone has processed lag s. Every
+ring then holds lags s-255 to s. The rings stay frozen until the picker has
+read them. The next trigger can come no earlier than lag t + HOLDOFF.
+
+4.5 Picking and solving
+-----------------------
+
+For each microphone the picker finds the window maximum, then the first lag,
+from the oldest, whose magnitude is a local peak at or above PICK_FRAC times
+the maximum. It interpolates the peak by a parabola through three points to
+1/16 sample. Each arrival is a signed 16-bit count of 1/16 samples relative to
+the trigger lag t.
+
+The solver finds the pen position from the five arrival differences against
+microphone 0 by at most eight Gauss-Newton iterations on the normal equations,
+then passes the fix through an alpha-beta tracking filter. Positions are signed
+16-bit counts of 1/16 mm. The fixed-point formats, error bounds and the solver
+start, z limit and determinant rules are given in sections 9 to 11.
+
+4.6 Restarts
+------------
+
+A restart clears the scheduler's block pointers, disarms detection, abandons
+any capture and starts priming again. It happens after a core reset, when
+BANK_EN rises, and when the sample stream restarts after a TDM reset or a loss
+of TDM frame alignment (section 7.1).
+
+5 Units
+=======
+
+Each unit is one module in its own file. The SRAMs, clock gates and
+synchronizers sit behind wrappers. The top level holds only instances, the
+wiring between them and the scan ports. Every port below is named as in the
+RTL. Widths with L depend on the parameter ``LANES`` (4 or 5). All core-domain
+units take ``clk`` (core_clk) and ``rst_n`` (the synchronized core reset).
+
+5.1 Unit list
+-------------
+
+The units, their clocks and instance names are listed below.
+
+=================  =================  ================  ====================================================
+Module             Instance           Clock             Function
+=================  =================  ================  ====================================================
+upt_tdm_rx         u_tdm_rx           tdm_bclk          two TDM4 deserializers and frame alignment
+upt_sample_fifo    u_sample_fifo      tdm_bclk, core    4-frame asynchronous FIFO and restart handshake
+upt_history        u_history          core_clk          history writes, lag count, restart
+upt_corr_sched     u_corr_sched       core_clk          block pointers, round-robin, tap sequence
+upt_corr_bank      u_corr_bank        core_clk          read mux, template delay line, lanes, result
+upt_corr_lane      u_corr_bank.u_lane core_clk          two products and two 40-bit accumulators
+upt_detector       u_detector         core_clk          magnitude, noise floor, threshold, rings
+upt_picker         u_picker           core_clk          window maximum, earliest peak, interpolation
+upt_solver         u_solver           core_clk          Gauss-Newton solve and alpha-beta tracker
+upt_report_fifo    u_report_fifo      core_clk          16 reports
+upt_regs           u_regs             core_clk          registers, template port, counters, interrupt
+upt_apb_slave      u_apb_slave        pclk              APB3 slave and request handshake
+upt_sram_256x32    u_hist0..5, u_tmpl core_clk          1 kB macro, port clock gates, port-1 capture
+upt_sram_512x32    u_win0, u_win1     core_clk          2 kB macro, port clock gates, port-1 capture
+upt_clock_gate     (in wrappers)      any               integrated clock gate with test enable
+upt_sync           (in units)         any               two-stage synchronizer
+upt_reset_sync     u_*_reset_sync     each              reset synchronizer with test bypass
+springsnail_upt    top                all               instances and scan ports
+=================  =================  ================  ====================================================
+
+5.2 Wrappers
+------------
+
+``upt_clock_gate`` has ports ``clk``, ``enable``, ``test_enable`` and
+``gated_clk``. It instantiates sky130_fd_sc_hd__sdlclkp_2, whose enable latch
+is open while ``clk`` is low.
+
+``upt_sync #(WIDTH, RESET_VALUE)`` has ports ``clk``, ``rst_n``,
+``d[WIDTH-1:0]`` and ``q[WIDTH-1:0]``. Each bit is two flip-flops in series,
+``stage1`` and ``stage2``, reset to RESET_VALUE.
+
+``upt_reset_sync`` has ports ``clk``, ``rst_n_in``, ``test_mode`` and
+``rst_n_out``. Two flip-flops are reset by ``rst_n_in`` and shift in a 1; the
+output is the second one, or ``rst_n_in`` itself while ``test_mode`` is 1.
+
+The SRAM wrappers have the same ports, with ``AW`` = 8 (256x32) or 9 (512x32).
+
+=============  ===  =====  ====================================================================
+Port           Dir  Width  Function
+=============  ===  =====  ====================================================================
+clk            in   1      core_clk
+test_enable    in   1      scan_en, makes both port clock gates transparent
+en0            in   1      port 0 access in this cycle
+we0            in   1      port 0 write (with en0)
+wmask0         in   4      byte write mask
+addr0          in   AW     port 0 word address
+wdata0         in   32     port 0 write data
+rdata0         out  32     port 0 read data, valid two cycles after the request, held
+en1            in   1      port 1 read in this cycle
+addr1          in   AW     port 1 word address
+rdata1         out  32     port 1 read data, valid two cycles after the request, held
+=============  ===  =====  ====================================================================
+
+A request in cycle k is taken by the macro at the rising edge that ends cycle
+k. The macro gives its data after the falling edge in cycle k+1, and the
+wrapper's capture register takes it at the rising edge that ends cycle k+1, so
+``rdata`` is valid in cycle k+2 and held until the next read of that port. The
+capture register of port 1 is loaded only in the cycle after a port-1 request.
+Each macro port's clock is gated by its own enable, so an idle port draws no
+clock power. The macro is ``u_sram`` inside the wrapper.
+
+5.3 Core units
+--------------
+
+The ports between the core units are given below, by unit. A ``*_valid``
+strobe is high for one cycle, and the data beside it is held until the next
+strobe unless stated.
+
+**upt_sample_fifo** (tdm side ``tdm_clk``, ``tdm_rst_n``; core side ``clk``,
+``rst_n``)
+
+=============  ===  =====  ====================================================================
+Port           Dir  Width  Function
+=============  ===  =====  ====================================================================
+wr_start       in   1      tdm: first bit of a frame is being received
+wr_valid       in   1      tdm: all six samples of the frame are complete
+wr_frame       in   96     tdm: microphone m in bits 16m+15:16m
+align_lost     in   1      tdm: the receiver lost frame alignment
+rd_valid       out  1      core: a frame is waiting (level)
+rd_frame       out  96     core: the oldest waiting frame
+rd_take        in   1      core: remove the oldest frame
+stream_live    out  1      core: the stream is running (not held)
+restart        out  1      core: one-cycle pulse when the stream starts after a hold
+=============  ===  =====  ====================================================================
+
+**upt_history**
+
+=============  ===  =====  ====================================================================
+Port           Dir  Width  Function
+=============  ===  =====  ====================================================================
+rd_valid       in   1      from the FIFO
+rd_frame       in   96     from the FIFO
+rd_take        out  1      to the FIFO
+stream_restart in   1      from the FIFO's restart
+bank_enable    in   1      CTRL.BANK_EN
+hist_en0       out  1      port 0 write to all six history macros
+hist_addr0     out  8      word address
+hist_wmask0    out  4      4'b0011 for an even lag, 4'b1100 for an odd one
+hist_wdata0    out  192    microphone m's sample in both halves of bits 32m+31:32m
+tap_en1        in   1      the bank's port-1 read in this cycle (any microphone)
+tap_addr1      in   8      its word address
+write_lag      out  16     lag number that the next frame written will get
+restart        out  1      one-cycle pulse: stream restart, BANK_EN rising, first cycle after reset
+=============  ===  =====  ====================================================================
+
+A frame is written in the cycle after it is taken, unless ``tap_en1`` is high
+with ``tap_addr1`` equal to the write address, in which case the write waits
+one cycle. ``write_lag`` advances when the write is issued.
+
+**upt_corr_sched** and **upt_corr_bank**
+
+The scheduler takes ``write_lag``, ``restart`` and ``bank_enable``, and drives
+the history and template port-1 requests (``tap_en1``, ``tap_mic``,
+``tap_addr1``, ``tmpl_en1``, ``tmpl_addr1``) and the bank's lane controls. The
+bank takes the six history ``rdata1`` words, the template ``rdata1`` word and
+those controls, and presents each finished block to the detector.
+
+=============  ===  =====  ====================================================================
+Port           Dir  Width  Function
+=============  ===  =====  ====================================================================
+res_valid      out  1      a block has finished
+res_mic        out  3      its microphone
+res_lag        out  16     its first output lag n (lane l holds lag n+l)
+res_i          out  40L    yI of lane l in bits 40l+39:40l
+res_q          out  40L    yQ of lane l in bits 40l+39:40l
+bank_busy      out  1      the bank holds a block (tap and turnaround cycles)
+block_done     out  1      one-cycle pulse per block, for BANK_BLOCKS
+overrun        out  1      one-cycle pulse: a microphone fell more than 256 lags behind
+=============  ===  =====  ====================================================================
+
+``res_*`` is held until the next ``res_valid``, at least 255 cycles later.
+
+**upt_detector**
+
+=============  ===  =====  ====================================================================
+Port           Dir  Width  Function
+=============  ===  =====  ====================================================================
+res_*          in          from the bank
+restart        in   1      from upt_history
+det_enable     in   1      CTRL.DET_EN
+cfg_*          in          DET_SCALE, DET_PRIME, DET_STOP fields (section 6)
+win_en0        out  2      port 0 write, window macro 0 (microphones 0 to 2) or 1 (3 to 5)
+win_addr0      out  9      word (m mod 3) * 128 + lag[7:1]
+win_wmask0     out  4      4'b0011 for an even lag, 4'b1100 for an odd one
+win_wdata0     out  32     magnitude in both halves
+cap_valid      out  1      a capture is complete
+cap_lag        out  16     trigger lag t (the stop lag is t + STOP)
+pick_done      in   1      one-cycle pulse: the picker has read the windows
+primed         out  1      status: priming complete since the last restart
+armed          out  1      status
+capturing      out  1      status: triggered, capture not yet read by the picker
+=============  ===  =====  ====================================================================
+
+**upt_picker**
+
+=============  ===  =====  ====================================================================
+Port           Dir  Width  Function
+=============  ===  =====  ====================================================================
+cap_valid      in   1      from the detector
+cap_lag        in   16     from the detector
+cfg_stop       in   8      DET_STOP.STOP
+cfg_fraction   in   8      PICK_FRAC
+win_en1        out  2      port 1 read of window macro 0 or 1
+win_addr1      out  9      word address
+win_rdata1     in   64     rdata1 of window macros 1 (bits 63:32) and 0 (bits 31:0)
+pick_done      out  1      to the detector
+pick_valid     out  1      six arrivals are ready
+pick_ready     in   1      the solver takes them in the cycle of pick_valid and pick_ready
+pick_arrival   out  96     arrival of microphone m in bits 16m+15:16m (section 10)
+pick_found     out  6      microphone m had a peak at or above the fraction
+pick_lag       out  16     the trigger lag t
+=============  ===  =====  ====================================================================
+
+**upt_solver**
+
+=============  ===  =====  ====================================================================
+Port           Dir  Width  Function
+=============  ===  =====  ====================================================================
+pick_*         in          from the picker
+pick_ready     out  1      idle
+cfg_*          in          MIC_POSm, SOUND, START_*, SOLVE_CFG, DET_FLOOR, TRACK_CFG (section 6)
+track_enable   in   1      CTRL.TRACK_EN
+track_reset    in   1      one-cycle pulse from CTRL.TRACK_RESET
+rep_valid      out  1      push a report
+rep_x          out  16     signed, 1/16 mm
+rep_y          out  16     signed, 1/16 mm
+rep_z          out  16     signed, 1/16 mm
+rep_quality    out  16     unsigned (section 11)
+rep_status     out  16     section 11
+rep_lag        out  16     trigger lag t of the burst
+busy           out  1      status: solving
+tracking       out  1      status: a track is held
+=============  ===  =====  ====================================================================
+
+**upt_report_fifo**
+
+=============  ===  =====  ====================================================================
+Port           Dir  Width  Function
+=============  ===  =====  ====================================================================
+push           in   1      rep_valid
+push_data      in   96     {rep_lag, rep_status, rep_quality, rep_z, rep_y, rep_x}
+pop            in   1      remove the head
+head           out  96     the oldest report (zero when empty)
+count          out  5      0 to 16
+overflow       out  1      one-cycle pulse: a push found the FIFO full and was dropped
+=============  ===  =====  ====================================================================
+
+A push and a pop in the same cycle both take effect. A push to a full FIFO is
+dropped even if a pop comes in the same cycle, and a pop of an empty FIFO does
+nothing.
+
+**upt_regs** takes the APB request from ``upt_apb_slave`` (section 7.2), holds
+every register of section 6, drives u_tmpl port 0, pops the report FIFO, keeps
+the performance counters and drives the interrupt level.
+
+**upt_apb_slave** (``pclk``, ``presetn``) has the APB ports, ``irq``, and the
+handshake of section 7.2.
+
+5.4 Scheduler to bank
+---------------------
+
+The scheduler issues the port-1 requests of tap cycle c in its cycle c, and
+the bank delays the lane controls to match the read latency.
+
+=============  ===  =====  ====================================================================
+Port           Dir  Width  Function
+=============  ===  =====  ====================================================================
+tap_en1        out  1      history port-1 read of microphone tap_mic in this cycle
+tap_mic        out  3      microphone of the block
+tap_addr1      out  8      word of lag n-255+c
+tap_half       out  1      bit 0 of that lag
+tmpl_en1       out  1      template port-1 read in this cycle (c <= 255)
+tmpl_addr1     out  8      c
+tap_first      out  1      c = 0
+tap_last       out  1      c = 255 (the template's last word)
+blk_mic        out  3      microphone of the block, held for the block
+blk_lag        out  16     first output lag n, held for the block
+=============  ===  =====  ====================================================================
+
+5.5 Configuration ports
+-----------------------
+
+``upt_regs`` drives the configuration fields of section 6 on the ports below,
+which keep these names in every unit that takes them.
+
+=================  =====  ============================
+Port               Width  Field
+=================  =====  ============================
+bank_enable        1      CTRL.BANK_EN
+det_enable         1      CTRL.DET_EN
+track_enable       1      CTRL.TRACK_EN
+track_reset        1      CTRL.TRACK_RESET, one cycle
+cfg_mag_shift      6      DET_SCALE.MAG_SHIFT
+cfg_nf_shift       4      DET_SCALE.NF_SHIFT
+cfg_thresh         16     DET_SCALE.THRESH
+cfg_prime          16     DET_PRIME
+cfg_stop           8      DET_STOP.STOP
+cfg_holdoff        16     DET_STOP.HOLDOFF
+cfg_fraction       8      PICK_FRAC
+cfg_mic_pos        192    MIC_POSm in bits 32m+31:32m
+cfg_sound          16     SOUND
+cfg_start_x        16     START_XY.x0
+cfg_start_y        16     START_XY.y0
+cfg_start_z        16     START_Z.z0
+cfg_zmin           16     START_Z.ZMIN
+cfg_max_iter       4      SOLVE_CFG
+cfg_det_floor      32     DET_FLOOR
+cfg_alpha          8      TRACK_CFG.ALPHA
+cfg_beta           8      TRACK_CFG.BETA
+cfg_lost           16     TRACK_CFG.LOST
+=================  =====  ============================
+
+6 Register map
+==============
+
+Registers are 32 bits wide at word addresses; bits 1:0 of ``paddr`` are
+ignored. An access to an address not listed, a write to a read-only register,
+a template access while BANK_EN is 1, and any access while the core is in
+reset completes with ``pslverr`` and changes nothing. A read of a write-only
+register returns 0. Reserved bits read 0.
+
+The registers are listed below with their reset values.
+
+========  ===========  ======  ==========  ====================================================
+Address   Name         Access  Reset       Fields
+========  ===========  ======  ==========  ====================================================
+0x000     ID           RO      0x55505431  block identifier
+0x004     CAPS         RO      see fields  [3:0] LANES, [7:4] 6 microphones, [15:8] 255 (taps-1),
+                                           [19:16] 8 (maximum iterations)
+0x008     CTRL         RW      0x00000004  [0] BANK_EN, [1] DET_EN, [2] TRACK_EN, [3] TRACK_RESET
+                                           (write 1 to drop the track; reads 0)
+0x00C     STATUS       RO      0           [0] stream live, [1] primed, [2] armed, [3] capturing,
+                                           [4] solving, [5] tracking, [12:8] report count
+0x010     IRQ_STATUS   RO/W1C  0           [0] REPORT (FIFO not empty, level, read-only),
+                                           [1] OVERFLOW, [2] OVERRUN, [3] RESTART (sticky, W1C)
+0x014     IRQ_ENABLE   RW      0           same bits as IRQ_STATUS
+0x018     PERF_SNAP    WO      -           any write copies BANK_BUSY and BANK_BLOCKS
+0x01C     BUSY_SNAP    RO      0           BANK_BUSY at the last PERF_SNAP write
+0x020     BLOCKS_SNAP  RO      0           BANK_BLOCKS at the last PERF_SNAP write
+0x040     DET_SCALE    RW      0x0300040E  [5:0] MAG_SHIFT (14), [11:8] NF_SHIFT (4),
+                                           [31:16] THRESH, unsigned 8.8 (3.0)
+0x044     DET_PRIME    RW      0x00000200  [15:0] lags of noise-floor priming (512)
+0x048     DET_STOP     RW      0x02BC00C0  [7:0] STOP (192), [31:16] HOLDOFF lags (700)
+0x04C     PICK_FRAC    RW      0x0000009A  [7:0] fraction of the maximum, 0.8 (0.6)
+0x080+4m  MIC_POSm     RW      table 6.1   [15:0] x, [31:16] y of microphone m, signed, 1/16 mm
+0x098     SOUND        RW      0x00001C95  [15:0] mm per sample, unsigned 4.12 (1.7864)
+0x09C     START_XY     RW      0x06400A00  [15:0] x0, [31:16] y0, signed, 1/16 mm (160, 100 mm)
+0x0A0     START_Z      RW      0x00100140  [15:0] z0 (20 mm), [31:16] ZMIN (1 mm), 1/16 mm
+0x0A4     SOLVE_CFG    RW      0x00000008  [3:0] maximum iterations, 1 to 8
+0x0A8     DET_FLOOR    RW      section 11  determinant floor
+0x0AC     TRACK_CFG    RW      0x0C806080  [7:0] ALPHA, 0.8 (0.5), [15:8] BETA, 0.8 (0.375),
+                                           [31:16] LOST, 1/16 mm (200 mm)
+0x0C0     REPORT0      RO      0           head report [15:0] x, [31:16] y (0 when empty)
+0x0C4     REPORT1      RO      0           head report [15:0] z, [31:16] quality
+0x0C8     REPORT2      RO      0           head report [15:0] status, [31:16] trigger lag
+0x0CC     REPORT_POP   WO      -           any write removes the head report
+0x400+4k  TEMPLATE     RW      -           template word k (k = 0 to 255): [31:16] TI[k],
+                                           [15:0] TQ[k]; only while BANK_EN is 0
+========  ===========  ======  ==========  ====================================================
+
+Table 6.1 gives the reset microphone positions, a layout on a 320 by 200 mm
+tablet (x, y in mm).
+
+==========  ==========  ==========  ==========  ==========  ==========
+Mic 0       Mic 1       Mic 2       Mic 3       Mic 4       Mic 5
+==========  ==========  ==========  ==========  ==========  ==========
+(0, 0)      (160, 0)    (320, 0)    (0, 200)    (160, 200)  (320, 200)
+==========  ==========  ==========  ==========  ==========  ==========
+
+BANK_BUSY counts every core cycle in which ``bank_busy`` is high, and
+BANK_BLOCKS counts ``block_done`` pulses. Both are 32-bit, cleared by the core
+reset, and wrap. The throughput figure is BUSY_SNAP / BLOCKS_SNAP.
+
+7 Crossings and reset protocols
+===============================
+
+Every crossing goes through a wrapper. No clock groups and no blanket false
+paths are used; each crossing is bounded in the constraints.
+
+7.1 Sample FIFO and stream restart
+----------------------------------
+
+The FIFO holds four whole frames in tdm-domain registers (no reset) with Gray
+pointers. The write pointer has no reset, because an asynchronous clear would
+change it under a running reader. Both pointers are instead cleared by a
+handshake that stops the reader first. Three levels cross:
+
+=============  ===========  =====  ==========================================================
+Signal         From         Reset  Meaning
+=============  ===========  =====  ==========================================================
+rd_hold        core_clk     1      the reader is stopped with its pointer at 0
+wr_live        tdm_bclk     0      the writer has cleared its pointer since its own reset
+wr_clear       tdm_bclk     0      the writer's pointer is 0 and it answers rd_hold
+=============  ===========  =====  ==========================================================
+
+- Core side. ``rd_hold`` is set by the core reset, and when ``wr_live`` is
+  seen low. While it is 1 no frame is read and the read pointer is held at 0.
+  It is cleared when ``wr_live`` and ``wr_clear`` are both seen high; that
+  cycle gives the ``restart`` pulse.
+- TDM side. While ``rd_hold`` is seen high and the tdm side is out of reset,
+  the write pointer is cleared and ``wr_live`` and ``wr_clear`` are set. When
+  ``rd_hold`` is seen low, ``wr_clear`` falls and writes resume with the next
+  frame that starts after that. A loss of frame alignment clears ``wr_live``
+  synchronously, which starts the same handshake.
+- A frame is written only if writes were enabled at its first bit and it
+  completed; ``wr_valid`` then advances the write pointer. A frame that finds
+  the FIFO full is dropped.
+
+No pointer changes while the other side can read it unstopped, so neither
+reset alone gives a phantom frame, and the six microphones stay in step.
+
+7.2 APB handshake
+-----------------
+
+An APB transfer is carried to the core by a 4-phase handshake.
+
+=============  ===========  =====  ==========================================================
+Signal         From         Reset  Meaning
+=============  ===========  =====  ==========================================================
+req            pclk         0      a transfer is requested
+req_addr       pclk         none   address, loaded when req rises
+req_wdata      pclk         none   write data, loaded when req rises
+req_write      pclk         none   direction, loaded when req rises
+ack            core_clk     0      the transfer is done
+ack_rdata      core_clk     none   read data, loaded when ack rises
+ack_error      core_clk     none   error, loaded when ack rises
+core_in_reset  core_clk     1      the core domain is in reset (cleared after release)
+irq_level      core_clk     0      any enabled interrupt is pending
+=============  ===========  =====  ==========================================================
+
+- pclk side. In the setup phase of a transfer the slave raises ``req`` if
+  ``ack`` is seen low, loading the held registers in the same cycle; otherwise
+  it waits for ``ack`` low first. ``pready`` stays low until ``ack`` is seen
+  high, then the transfer completes with ``prdata`` = ``ack_rdata`` and
+  ``pslverr`` = ``ack_error``, and ``req`` falls. If ``core_in_reset`` is seen
+  high while a transfer waits, the transfer completes at once with
+  ``pslverr`` and ``req`` falls.
+- Core side. The core acts on ``req`` only when it has seen it low and then
+  high since its own reset, so a request left high across a core reset is
+  never executed. It performs the access, loads ``ack_rdata`` and
+  ``ack_error``, and raises ``ack``; it lowers ``ack`` when ``req`` is seen
+  low.
+- ``irq`` is ``irq_level`` through a synchronizer and one more pclk register.
+
+7.3 Crossing list
+-----------------
+
+=============  ===========  =================================================================
+From           To           Signals
+=============  ===========  =================================================================
+tdm_bclk       core_clk     Gray write pointer, wr_live, wr_clear through upt_sync; frame
+                            registers qualified by the synchronized pointer
+core_clk       tdm_bclk     Gray read pointer, rd_hold through upt_sync
+pclk           core_clk     req through upt_sync; req_addr, req_wdata, req_write qualified
+core_clk       pclk         ack, core_in_reset, irq_level through upt_sync; ack_rdata,
+                            ack_error qualified by ack
+reset ports    each domain  upt_reset_sync
+=============  ===========  =================================================================
+
+7.4 Minimum reset lengths
+-------------------------
+
+A reset must last long enough for the other side of every crossing to see it.
+
+- core_rst_n clears ``core_in_reset`` to 1. The flag stays 1 for the reset
+  plus two core cycles and must be sampled by two pclk edges, so the reset
+  must last 3 pclk periods (60 ns). The stream handshake waits for the tdm
+  side whatever the length. The minimum is set at 4 pclk periods, 80 ns.
+- tdm_rst_n clears ``wr_live``, which stays low until the core has answered,
+  whatever the length. Its own synchronizer needs two bclk edges, so the
+  minimum is set at 4 bclk periods, 163 ns.
+- presetn clears ``req`` and the pclk half of the handshake; the core answers
+  the falling level whatever the length. The minimum is set at 4 pclk periods,
+  80 ns.
+
+8 Memories
+==========
+
+All nine macros are the kit's 1rw1r macros. Their Liberty is typical only, so
+every figure that rests on a macro pin is an estimate.
+
+=================  =================================  ====================================  ===================
+Instance           Macro                              Port 0 (rw)                           Port 1 (r)
+=================  =================================  ====================================  ===================
+u_hist0 to u_hist5 sky130_sram_1kbyte_1rw1r_32x256_8  sample writes (16-bit half by wmask)  tap reads by the bank
+u_tmpl             sky130_sram_1kbyte_1rw1r_32x256_8  APB access, only while BANK_EN is 0   tap reads by the bank
+u_win0, u_win1     sky130_sram_2kbyte_1rw1r_32x512_8  magnitude writes                      picker reads
+=================  =================================  ====================================  ===================
+
+The history writer never writes the word that port 1 reads in the same cycle.
+The detector never writes a window while the picker reads it, because the
+rings are frozen from capture until ``pick_done``.
