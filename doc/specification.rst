@@ -449,7 +449,10 @@ handshake of section 7.2.
 ---------------------
 
 The scheduler issues the port-1 requests of tap cycle c in its cycle c, and
-the bank delays the lane controls to match the read latency.
+the bank delays the lane controls to match the read latency. The scheduler
+also drives ``bank_busy``, ``block_done`` and ``overrun``; the bank drives the
+``res_*`` outputs. The top level decodes ``tap_en1`` and ``tap_mic`` into the
+port-1 enable of each history macro.
 
 =============  ===  =====  ====================================================================
 Port           Dir  Width  Function
