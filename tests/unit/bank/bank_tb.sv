@@ -15,6 +15,7 @@ module bank_tb;
     localparam int    FRAME_CYCLES   = 448;
     localparam int    FAST_CYCLES    = 8;
     localparam int    TURNAROUND     = 4;
+    localparam int    RESULT_DELAY   = 7;
     localparam int    LIMIT_CYCLES   = 2_000_000;
     localparam real   HALF_PERIOD    = 5.8128;
 
@@ -289,6 +290,7 @@ module bank_tb;
     int busy_cycles;
     int done_blocks;
     bit write_waiting;
+    int last_tap;
     int gap;
     int max_gap;
     int back_to_back;
@@ -299,6 +301,12 @@ module bank_tb;
         if (rst_n) begin
             if (restart) begin
                 restarts++;
+            end
+            if ($isunknown({hist_en0, hist_addr0, hist_wmask0, write_lag, restart, tap_en1, tap_mic, tap_addr1,
+                            tap_half, tmpl_en1, tmpl_addr1, tap_first, tap_last, blk_mic, blk_lag, bank_busy,
+                            block_done, overrun, res_valid, res_mic, res_lag})) begin
+                $error("unknown control output after reset");
+                errors++;
             end
             if (hist_en0 && tap_en1 && hist_addr0 == tap_addr1) begin
                 $error("write and tap read of word %0d in one cycle", hist_addr0);
@@ -318,6 +326,13 @@ module bank_tb;
             end
             if (overrun) begin
                 overruns++;
+            end
+            if (tap_en1 && !tap_first && tap_cycle == TAP_CYCLES - 1) begin
+                last_tap = cycles;
+            end
+            if (res_valid && cycles - last_tap != RESULT_DELAY) begin
+                $error("result %0d cycles after the last tap, expected %0d", cycles - last_tap, RESULT_DELAY);
+                errors++;
             end
             if (bank_busy) begin
                 busy_cycles++;
