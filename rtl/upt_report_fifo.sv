@@ -1,0 +1,73 @@
+// ============================================================================
+// upt_report_fifo.sv : sixteen-entry report FIFO
+// ============================================================================
+
+module upt_report_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        push,
+  input  logic [95:0] push_data,
+  input  logic        pop,
+  output logic [95:0] head,
+  output logic [4:0]  count,
+  output logic        overflow
+);
+
+  localparam logic [4:0] DEPTH = 5'd16;
+
+  logic [95:0] entry [16];
+  logic [3:0]  write_index;
+  logic [3:0]  read_index;
+  logic        full;
+  logic        empty;
+  logic        accept;
+  logic        remove;
+
+  assign full   = (count == DEPTH);
+  assign empty  = (count == 5'd0);
+  assign accept = push & ~full;
+  assign remove = pop & ~empty;
+
+  // ==========================================================================
+  // Pointers and count
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= 4'd0;
+      read_index  <= 4'd0;
+      count       <= 5'd0;
+      overflow    <= 1'b0;
+    end else begin
+      if (accept) begin
+        write_index <= write_index + 4'd1;
+      end
+
+      if (remove) begin
+        read_index <= read_index + 4'd1;
+      end
+
+      if (accept && !remove) begin
+        count <= count + 5'd1;
+      end else if (remove && !accept) begin
+        count <= count - 5'd1;
+      end
+
+      overflow <= push & full;
+    end
+  end
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      entry[write_index] <= push_data;
+    end
+  end
+
+  // Entries have no reset, so the head is forced to zero when empty.
+  assign head = empty ? 96'd0 : entry[read_index];
+
+endmodule
