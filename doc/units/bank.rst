@@ -185,9 +185,10 @@ The bench passes with the four-state simulator and with Verilator at
 L = 4 and L = 5. At L = 4 it reports block_cycles 263, a turnaround of 4 and
 7 held writes over 84 blocks. Each check was seen to fail on a broken input
 (a changed expected sum, the collision hold removed, the template read issued
-with the history read, a wrong result delay and a missing reset). The
-bench was not run from a random start state or on a netlist, and the units
-have not yet run inside the top level.
+with the history read, a wrong result delay and a missing reset). It
+also passes with each of the three units started from random two-state
+values (one draw each, in the simulator's trial mode). The bench was not run
+on a netlist, and the units have not yet run inside the top level.
 
 12.10 Size
 ----------
