@@ -448,8 +448,10 @@ handshake of section 7.2.
 5.4 Scheduler to bank
 ---------------------
 
-The scheduler issues the port-1 requests of tap cycle c in its cycle c, and
-the bank delays the lane controls to match the read latency. The scheduler
+The scheduler issues the history port-1 request of tap cycle c in its cycle
+c, and the template request one cycle later, because the history path has one
+more register (the read mux). The bank delays the lane controls to match the
+read latency (section 12). The scheduler
 also drives ``bank_busy``, ``block_done`` and ``overrun``; the bank drives the
 ``res_*`` outputs. The top level decodes ``tap_en1`` and ``tap_mic`` into the
 port-1 enable of each history macro.
@@ -461,7 +463,7 @@ tap_en1        out  1      history port-1 read of microphone tap_mic in this cyc
 tap_mic        out  3      microphone of the block
 tap_addr1      out  8      word of lag n-255+c
 tap_half       out  1      bit 0 of that lag
-tmpl_en1       out  1      template port-1 read in this cycle (c <= 255)
+tmpl_en1       out  1      template port-1 read of tap c in cycle c+1 (c <= 255)
 tmpl_addr1     out  8      c
 tap_first      out  1      c = 0
 tap_last       out  1      c = 255 (the template's last word)
