@@ -1,0 +1,349 @@
+// ============================================================================
+// upt_detector.sv : magnitude, noise floor, trigger and ring capture
+// ============================================================================
+
+module upt_detector #(
+  parameter int LANES = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  res_valid,
+  input  logic [2:0]            res_mic,
+  input  logic [15:0]           res_lag,
+  input  logic [40*LANES-1:0]   res_i,
+  input  logic [40*LANES-1:0]   res_q,
+
+  input  logic                  restart,
+  input  logic                  det_enable,
+  input  logic [5:0]            cfg_mag_shift,
+  input  logic [3:0]            cfg_nf_shift,
+  input  logic [15:0]           cfg_thresh,
+  input  logic [15:0]           cfg_prime,
+  input  logic [7:0]            cfg_stop,
+  input  logic [15:0]           cfg_holdoff,
+
+  output logic [1:0]            win_en0,
+  output logic [8:0]            win_addr0,
+  output logic [3:0]            win_wmask0,
+  output logic [31:0]           win_wdata0,
+
+  output logic                  cap_valid,
+  output logic [15:0]           cap_lag,
+  input  logic                  pick_done,
+
+  output logic                  primed,
+  output logic                  armed,
+  output logic                  capturing
+);
+
+  localparam int MICS      = 6;
+  localparam int NF_MIN    = 16;
+  localparam int LANE_BITS = $clog2(LANES);
+
+  // Steps of one lag
+  localparam logic [4:0] STEP_LOAD     = 5'd0;
+  localparam logic [4:0] STEP_ABS      = 5'd1;
+  localparam logic [4:0] STEP_ORDER    = 5'd2;
+  localparam logic [4:0] STEP_TRIPLE   = 5'd3;
+  localparam logic [4:0] STEP_SUM      = 5'd4;
+  localparam logic [4:0] STEP_SHIFT    = 5'd5;
+  localparam logic [4:0] STEP_SATURATE = 5'd6;
+  localparam logic [4:0] STEP_DECIDE   = 5'd17;
+  localparam logic [4:0] STEP_SCALE    = 5'd18;
+  localparam logic [4:0] STEP_UPDATE   = 5'd19;
+
+  // ==========================================================================
+  // Block and step sequence
+  // ==========================================================================
+
+  logic                 busy;
+  logic [4:0]           step;
+  logic [LANE_BITS-1:0] lane;
+  logic [2:0]           mic;
+  logic [15:0]          lag;
+  logic                 last_lane;
+
+  assign last_lane = (lane == LANE_BITS'(LANES - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      step <= STEP_LOAD;
+      lane <= '0;
+      mic  <= '0;
+      lag  <= '0;
+    end else if (restart) begin
+      busy <= 1'b0;
+      step <= STEP_LOAD;
+    end else if (res_valid) begin
+      busy <= 1'b1;
+      step <= STEP_LOAD;
+      lane <= '0;
+      mic  <= res_mic;
+      lag  <= res_lag;
+    end else if (busy) begin
+      if (step == STEP_UPDATE) begin
+        step <= STEP_LOAD;
+        lane <= lane + 1'b1;
+        lag  <= lag + 16'd1;
+        busy <= ~last_lane;
+      end else begin
+        step <= step + 5'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Magnitude
+  // ==========================================================================
+
+  logic signed [39:0] sum_i;
+  logic signed [39:0] sum_q;
+  logic [39:0]        abs_i;
+  logic [39:0]        abs_q;
+  logic [39:0]        larger;
+  logic [39:0]        smaller;
+  logic [41:0]        triple;
+  logic [40:0]        raw;
+  logic [40:0]        scaled;
+  logic [15:0]        mag;
+
+  always_ff @(posedge clk) begin
+    if (busy) begin
+      case (step)
+        STEP_LOAD: begin
+          sum_i <= res_i[40*lane +: 40];
+          sum_q <= res_q[40*lane +: 40];
+        end
+        STEP_ABS: begin
+          abs_i <= sum_i[39] ? 40'(-sum_i) : 40'(sum_i);
+          abs_q <= sum_q[39] ? 40'(-sum_q) : 40'(sum_q);
+        end
+        STEP_ORDER: begin
+          larger  <= (abs_i > abs_q) ? abs_i : abs_q;
+          smaller <= (abs_i > abs_q) ? abs_q : abs_i;
+        end
+        STEP_TRIPLE: begin
+          triple <= {2'b00, smaller} + {1'b0, smaller, 1'b0};
+        end
+        STEP_SUM: begin
+          raw <= {1'b0, larger} + {2'b00, triple[41:3]};
+        end
+        STEP_SHIFT: begin
+          scaled <= raw >> cfg_mag_shift;
+        end
+        STEP_SATURATE: begin
+          mag <= (|scaled[40:16]) ? 16'hFFFF : scaled[15:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Threshold
+  // ==========================================================================
+
+  // The product floor * THRESH is formed by shift and add over steps 1 to 16,
+  // alongside the magnitude, because a lag has about 50 cycles to spare.
+  logic [31:0] noise_floor [MICS];
+  logic [31:0] floor_now;
+  logic [15:0] floor_int;
+  logic [15:0] multiplicand;
+  logic [31:0] product;
+  logic [16:0] partial;
+  logic        above;
+
+  assign floor_now = noise_floor[mic];
+  assign floor_int = (floor_now[31:16] < 16'(NF_MIN)) ? 16'(NF_MIN) : floor_now[31:16];
+  assign partial   = {1'b0, product[31:16]} + (product[0] ? {1'b0, multiplicand} : 17'd0);
+  assign above     = {8'd0, mag} > product[31:8];
+
+  always_ff @(posedge clk) begin
+    if (busy) begin
+      if (step == STEP_LOAD) begin
+        multiplicand <= floor_int;
+        product      <= {16'd0, cfg_thresh};
+      end else if (step <= 5'd16) begin
+        product <= {partial, product[15:1]};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stop and hold-off comparisons
+  // ==========================================================================
+
+  logic [15:0] trigger_lag;
+  logic [15:0] stop_lag;
+  logic [15:0] since_stop;
+  logic [15:0] since_trigger;
+  logic        past_stop;
+  logic        reached_stop;
+  logic        holdoff_over;
+
+  always_ff @(posedge clk) begin
+    if (busy) begin
+      if (step == STEP_ABS) begin
+        since_stop    <= lag - stop_lag;
+        since_trigger <= lag - trigger_lag;
+      end
+      if (step == STEP_ORDER) begin
+        past_stop    <= ~since_stop[15] & (|since_stop);
+        reached_stop <= ~since_stop[15];
+        holdoff_over <= ~since_trigger[15] & ({1'b0, since_trigger} >= {1'b0, cfg_holdoff});
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Trigger and capture
+  // ==========================================================================
+
+  logic [MICS-1:0] mic_select;
+  logic [MICS-1:0] primed_mics;
+  logic [MICS-1:0] done_mics;
+  logic            holdoff_pending;
+  logic            complete;
+  logic            pending_now;
+  logic            arm_now;
+  logic            trigger;
+  logic            write;
+  logic            decide;
+
+  assign mic_select  = MICS'(1) << mic;
+  assign decide      = busy & (step == STEP_DECIDE);
+  assign pending_now = holdoff_pending & ~holdoff_over;
+  assign arm_now     = (&primed_mics) & det_enable & ~capturing & ~pending_now;
+  assign trigger     = arm_now & above;
+  assign write       = ~capturing | ~past_stop;
+
+  assign primed  = &primed_mics;
+  assign armed   = primed & det_enable & ~capturing & ~holdoff_pending;
+  assign cap_lag = trigger_lag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capturing       <= 1'b0;
+      complete        <= 1'b0;
+      done_mics       <= '0;
+      holdoff_pending <= 1'b0;
+      trigger_lag     <= '0;
+      stop_lag        <= '0;
+      cap_valid       <= 1'b0;
+    end else if (restart) begin
+      capturing       <= 1'b0;
+      complete        <= 1'b0;
+      done_mics       <= '0;
+      holdoff_pending <= 1'b0;
+      cap_valid       <= 1'b0;
+    end else begin
+      cap_valid <= 1'b0;
+
+      if (decide) begin
+        if (holdoff_over) begin
+          holdoff_pending <= 1'b0;
+        end
+
+        if (trigger) begin
+          capturing       <= 1'b1;
+          complete        <= 1'b0;
+          holdoff_pending <= 1'b1;
+          trigger_lag     <= lag;
+          stop_lag        <= lag + {8'd0, cfg_stop};
+          done_mics       <= (cfg_stop == 8'd0) ? mic_select : '0;
+        end else if (capturing & ~complete & reached_stop) begin
+          done_mics <= done_mics | mic_select;
+          if ((done_mics | mic_select) == {MICS{1'b1}}) begin
+            complete  <= 1'b1;
+            cap_valid <= 1'b1;
+          end
+        end
+      end
+
+      if (pick_done & complete) begin
+        capturing <= 1'b0;
+        complete  <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Ring write
+  // ==========================================================================
+
+  logic [1:0] ring_row;
+
+  always_comb begin
+    case (mic)
+      3'd1, 3'd4: ring_row = 2'd1;
+      3'd2, 3'd5: ring_row = 2'd2;
+      default:    ring_row = 2'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_en0    <= '0;
+      win_addr0  <= '0;
+      win_wmask0 <= '0;
+      win_wdata0 <= '0;
+    end else begin
+      win_en0 <= '0;
+      if (decide & write & ~restart) begin
+        win_en0    <= (mic >= 3'd3) ? 2'b10 : 2'b01;
+        win_addr0  <= {ring_row, lag[7:1]};
+        win_wmask0 <= lag[0] ? 4'b1100 : 4'b0011;
+        win_wdata0 <= {mag, mag};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Noise floor and priming
+  // ==========================================================================
+
+  logic               below;
+  logic signed [32:0] difference;
+  logic signed [32:0] step_size;
+  logic [15:0]        prime_count [MICS];
+  logic [15:0]        count_next;
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      below      <= ~above;
+      difference <= $signed({1'b0, mag, 16'd0}) - $signed({1'b0, floor_now});
+    end
+    if (busy & (step == STEP_SCALE)) begin
+      step_size  <= difference >>> cfg_nf_shift;
+      count_next <= prime_count[mic] + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < MICS; m++) begin
+        noise_floor[m] <= '0;
+        prime_count[m] <= '0;
+      end
+      primed_mics <= '0;
+    end else if (restart) begin
+      for (int m = 0; m < MICS; m++) begin
+        noise_floor[m] <= '0;
+        prime_count[m] <= '0;
+      end
+      primed_mics <= '0;
+    end else if (busy & (step == STEP_UPDATE) & below) begin
+      noise_floor[mic] <= 32'($signed({1'b0, floor_now}) + step_size);
+      if (!primed_mics[mic]) begin
+        prime_count[mic] <= count_next;
+        if (count_next >= cfg_prime) begin
+          primed_mics[mic] <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
