@@ -1,0 +1,546 @@
+// ============================================================================
+// upt_regs.sv : registers, template port, counters and interrupt
+// ============================================================================
+
+module upt_regs #(
+  parameter int LANES = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Request from upt_apb_slave
+  input  logic         req,
+  input  logic [11:0]  req_addr,
+  input  logic [31:0]  req_wdata,
+  input  logic         req_write,
+  output logic         ack,
+  output logic [31:0]  ack_rdata,
+  output logic         ack_error,
+  output logic         core_in_reset,
+  output logic         irq_level,
+
+  // Template port 0
+  output logic         tmpl_en0,
+  output logic         tmpl_we0,
+  output logic [3:0]   tmpl_wmask0,
+  output logic [7:0]   tmpl_addr0,
+  output logic [31:0]  tmpl_wdata0,
+  input  logic [31:0]  tmpl_rdata0,
+
+  // Report FIFO
+  input  logic [95:0]  rep_head,
+  input  logic [4:0]   rep_count,
+  input  logic         rep_overflow,
+  output logic         rep_pop,
+
+  // Status
+  input  logic         stream_live,
+  input  logic         stream_restart,
+  input  logic         bank_busy,
+  input  logic         block_done,
+  input  logic         overrun,
+  input  logic         primed,
+  input  logic         armed,
+  input  logic         capturing,
+  input  logic         solver_busy,
+  input  logic         tracking,
+
+  // Control and configuration
+  output logic         bank_enable,
+  output logic         det_enable,
+  output logic         track_enable,
+  output logic         track_reset,
+  output logic [5:0]   cfg_mag_shift,
+  output logic [3:0]   cfg_nf_shift,
+  output logic [15:0]  cfg_thresh,
+  output logic [15:0]  cfg_prime,
+  output logic [7:0]   cfg_stop,
+  output logic [15:0]  cfg_holdoff,
+  output logic [7:0]   cfg_fraction,
+  output logic [191:0] cfg_mic_pos,
+  output logic [15:0]  cfg_sound,
+  output logic [15:0]  cfg_start_x,
+  output logic [15:0]  cfg_start_y,
+  output logic [15:0]  cfg_start_z,
+  output logic [15:0]  cfg_zmin,
+  output logic [3:0]   cfg_max_iter,
+  output logic [31:0]  cfg_det_floor,
+  output logic [7:0]   cfg_alpha,
+  output logic [7:0]   cfg_beta,
+  output logic [15:0]  cfg_lost
+);
+
+  // ==========================================================================
+  // Reset values
+  // ==========================================================================
+
+  localparam logic [31:0] ID_VALUE        = 32'h5550_5431;
+  localparam logic [31:0] CTRL_RESET      = 32'h0000_0004;
+  localparam logic [31:0] DET_SCALE_RESET = 32'h0300_040E;
+  localparam logic [31:0] DET_PRIME_RESET = 32'h0000_0200;
+  localparam logic [31:0] DET_STOP_RESET  = 32'h02BC_00C0;
+  localparam logic [31:0] PICK_FRAC_RESET = 32'h0000_009A;
+  localparam logic [31:0] SOUND_RESET     = 32'h0000_1C95;
+  localparam logic [31:0] START_XY_RESET  = 32'h0640_0A00;
+  localparam logic [31:0] START_Z_RESET   = 32'h0010_0140;
+  localparam logic [31:0] SOLVE_CFG_RESET = 32'h0000_0008;
+  localparam logic [31:0] DET_FLOOR_RESET = 32'h0000_0000;
+  localparam logic [31:0] TRACK_CFG_RESET = 32'h0C80_6080;
+
+  localparam logic [191:0] MIC_POS_RESET = {
+    32'h0C80_1400,
+    32'h0C80_0A00,
+    32'h0C80_0000,
+    32'h0000_1400,
+    32'h0000_0A00,
+    32'h0000_0000
+  };
+
+  // ==========================================================================
+  // Word addresses
+  // ==========================================================================
+
+  localparam logic [9:0] ADDR_ID          = 10'h000;
+  localparam logic [9:0] ADDR_CAPS        = 10'h001;
+  localparam logic [9:0] ADDR_CTRL        = 10'h002;
+  localparam logic [9:0] ADDR_STATUS      = 10'h003;
+  localparam logic [9:0] ADDR_IRQ_STATUS  = 10'h004;
+  localparam logic [9:0] ADDR_IRQ_ENABLE  = 10'h005;
+  localparam logic [9:0] ADDR_PERF_SNAP   = 10'h006;
+  localparam logic [9:0] ADDR_BUSY_SNAP   = 10'h007;
+  localparam logic [9:0] ADDR_BLOCKS_SNAP = 10'h008;
+  localparam logic [9:0] ADDR_DET_SCALE   = 10'h010;
+  localparam logic [9:0] ADDR_DET_PRIME   = 10'h011;
+  localparam logic [9:0] ADDR_DET_STOP    = 10'h012;
+  localparam logic [9:0] ADDR_PICK_FRAC   = 10'h013;
+  localparam logic [9:0] ADDR_MIC_POS0    = 10'h020;
+  localparam logic [9:0] ADDR_MIC_POS1    = 10'h021;
+  localparam logic [9:0] ADDR_MIC_POS2    = 10'h022;
+  localparam logic [9:0] ADDR_MIC_POS3    = 10'h023;
+  localparam logic [9:0] ADDR_MIC_POS4    = 10'h024;
+  localparam logic [9:0] ADDR_MIC_POS5    = 10'h025;
+  localparam logic [9:0] ADDR_SOUND       = 10'h026;
+  localparam logic [9:0] ADDR_START_XY    = 10'h027;
+  localparam logic [9:0] ADDR_START_Z     = 10'h028;
+  localparam logic [9:0] ADDR_SOLVE_CFG   = 10'h029;
+  localparam logic [9:0] ADDR_DET_FLOOR   = 10'h02A;
+  localparam logic [9:0] ADDR_TRACK_CFG   = 10'h02B;
+  localparam logic [9:0] ADDR_REPORT0     = 10'h030;
+  localparam logic [9:0] ADDR_REPORT1     = 10'h031;
+  localparam logic [9:0] ADDR_REPORT2     = 10'h032;
+  localparam logic [9:0] ADDR_REPORT_POP  = 10'h033;
+
+  localparam logic [31:0] CAPS_VALUE = {12'd0, 4'd8, 8'd255, 4'd6, 4'(LANES)};
+
+  // ==========================================================================
+  // Request detection
+  // ==========================================================================
+
+  // The request copy and its last value reset to 1, so a request left high
+  // across a core reset shows no rising edge and is never executed.
+  logic req_seen;
+  logic req_last;
+  logic request_edge;
+
+  upt_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req),
+    .q     (req_seen)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_last      <= 1'b1;
+      core_in_reset <= 1'b1;
+    end else begin
+      req_last      <= req_seen;
+      core_in_reset <= 1'b0;
+    end
+  end
+
+  assign request_edge = req_seen & ~req_last;
+
+  // ==========================================================================
+  // Request capture
+  // ==========================================================================
+
+  logic [9:0]  access_addr;
+  logic [31:0] access_wdata;
+  logic        access_write;
+
+  always_ff @(posedge clk) begin
+    if (request_edge) begin
+      access_addr  <= req_addr[11:2];
+      access_wdata <= req_wdata;
+      access_write <= req_write;
+    end
+  end
+
+  // ==========================================================================
+  // Access sequence
+  // ==========================================================================
+
+  logic       decode_step;
+  logic [2:0] template_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode_step <= 1'b0;
+    end else begin
+      decode_step <= request_edge;
+    end
+  end
+
+  // ==========================================================================
+  // Address decode and read data
+  // ==========================================================================
+
+  logic [3:0]  irq_status;
+  logic [3:0]  irq_enable;
+  logic [31:0] busy_snap;
+  logic [31:0] blocks_snap;
+  logic [31:0] mic_pos [6];
+  logic [31:0] read_value;
+  logic        mapped;
+  logic        writable;
+  logic        template_access;
+  logic        access_error;
+  logic        template_read;
+  logic        write_strobe;
+
+  always_comb begin
+    read_value = 32'd0;
+    mapped     = 1'b1;
+    writable   = 1'b1;
+
+    case (access_addr)
+      ADDR_ID: begin
+        read_value = ID_VALUE;
+        writable   = 1'b0;
+      end
+      ADDR_CAPS: begin
+        read_value = CAPS_VALUE;
+        writable   = 1'b0;
+      end
+      ADDR_CTRL: begin
+        read_value = {29'd0, track_enable, det_enable, bank_enable};
+      end
+      ADDR_STATUS: begin
+        read_value = {19'd0, rep_count, 2'd0, tracking, solver_busy,
+                      capturing, armed, primed, stream_live};
+        writable   = 1'b0;
+      end
+      ADDR_IRQ_STATUS: begin
+        read_value = {28'd0, irq_status};
+      end
+      ADDR_IRQ_ENABLE: begin
+        read_value = {28'd0, irq_enable};
+      end
+      ADDR_PERF_SNAP: begin
+        read_value = 32'd0;
+      end
+      ADDR_BUSY_SNAP: begin
+        read_value = busy_snap;
+        writable   = 1'b0;
+      end
+      ADDR_BLOCKS_SNAP: begin
+        read_value = blocks_snap;
+        writable   = 1'b0;
+      end
+      ADDR_DET_SCALE: begin
+        read_value = {cfg_thresh, 4'd0, cfg_nf_shift, 2'd0, cfg_mag_shift};
+      end
+      ADDR_DET_PRIME: begin
+        read_value = {16'd0, cfg_prime};
+      end
+      ADDR_DET_STOP: begin
+        read_value = {cfg_holdoff, 8'd0, cfg_stop};
+      end
+      ADDR_PICK_FRAC: begin
+        read_value = {24'd0, cfg_fraction};
+      end
+      ADDR_MIC_POS0: begin
+        read_value = mic_pos[0];
+      end
+      ADDR_MIC_POS1: begin
+        read_value = mic_pos[1];
+      end
+      ADDR_MIC_POS2: begin
+        read_value = mic_pos[2];
+      end
+      ADDR_MIC_POS3: begin
+        read_value = mic_pos[3];
+      end
+      ADDR_MIC_POS4: begin
+        read_value = mic_pos[4];
+      end
+      ADDR_MIC_POS5: begin
+        read_value = mic_pos[5];
+      end
+      ADDR_SOUND: begin
+        read_value = {16'd0, cfg_sound};
+      end
+      ADDR_START_XY: begin
+        read_value = {cfg_start_y, cfg_start_x};
+      end
+      ADDR_START_Z: begin
+        read_value = {cfg_zmin, cfg_start_z};
+      end
+      ADDR_SOLVE_CFG: begin
+        read_value = {28'd0, cfg_max_iter};
+      end
+      ADDR_DET_FLOOR: begin
+        read_value = cfg_det_floor;
+      end
+      ADDR_TRACK_CFG: begin
+        read_value = {cfg_lost, cfg_beta, cfg_alpha};
+      end
+      ADDR_REPORT0: begin
+        read_value = rep_head[31:0];
+        writable   = 1'b0;
+      end
+      ADDR_REPORT1: begin
+        read_value = rep_head[63:32];
+        writable   = 1'b0;
+      end
+      ADDR_REPORT2: begin
+        read_value = rep_head[95:64];
+        writable   = 1'b0;
+      end
+      ADDR_REPORT_POP: begin
+        read_value = 32'd0;
+      end
+      default: begin
+        mapped = template_access;
+      end
+    endcase
+  end
+
+  assign template_access = (access_addr[9:8] == 2'b01);
+  assign access_error    = ~mapped
+                         | (access_write & ~writable)
+                         | (template_access & bank_enable);
+  assign template_read   = template_access & ~access_error & ~access_write;
+  assign write_strobe    = decode_step & access_write & ~access_error;
+
+  // ==========================================================================
+  // Template port
+  // ==========================================================================
+
+  // Port 0 read data is valid two cycles after the request, and the request
+  // itself is registered, so a template read answers three cycles after decode.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tmpl_en0      <= 1'b0;
+      template_wait <= 3'd0;
+    end else begin
+      tmpl_en0      <= decode_step & template_access & ~access_error;
+      template_wait <= {template_wait[1:0], decode_step & template_read};
+    end
+  end
+
+  assign tmpl_we0    = access_write;
+  assign tmpl_wmask0 = 4'b1111;
+  assign tmpl_addr0  = access_addr[7:0];
+  assign tmpl_wdata0 = access_wdata;
+
+  // ==========================================================================
+  // Acknowledge
+  // ==========================================================================
+
+  logic answer_now;
+
+  assign answer_now = (decode_step & ~template_read) | template_wait[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack <= 1'b0;
+    end else if (answer_now) begin
+      ack <= 1'b1;
+    end else if (!req_seen) begin
+      ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_now) begin
+      ack_rdata <= template_wait[2] ? tmpl_rdata0 : (access_write ? 32'd0 : read_value);
+      ack_error <= decode_step & access_error;
+    end
+  end
+
+  // ==========================================================================
+  // Control
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_enable  <= CTRL_RESET[0];
+      det_enable   <= CTRL_RESET[1];
+      track_enable <= CTRL_RESET[2];
+      track_reset  <= 1'b0;
+      rep_pop      <= 1'b0;
+    end else begin
+      track_reset <= 1'b0;
+      rep_pop     <= 1'b0;
+
+      if (write_strobe && access_addr == ADDR_CTRL) begin
+        bank_enable  <= access_wdata[0];
+        det_enable   <= access_wdata[1];
+        track_enable <= access_wdata[2];
+        track_reset  <= access_wdata[3];
+      end
+
+      if (write_strobe && access_addr == ADDR_REPORT_POP) begin
+        rep_pop <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Interrupts
+  // ==========================================================================
+
+  logic [3:1] irq_sticky;
+  logic [3:1] irq_event;
+  logic [3:1] irq_clear;
+
+  assign irq_event  = {stream_restart, overrun, rep_overflow};
+  assign irq_clear  = (write_strobe && access_addr == ADDR_IRQ_STATUS) ? access_wdata[3:1] : 3'd0;
+  assign irq_status = {irq_sticky, (rep_count != 5'd0)};
+
+  // A new event wins over a clear in the same cycle, so none is lost.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_sticky <= 3'd0;
+      irq_enable <= 4'd0;
+      irq_level  <= 1'b0;
+    end else begin
+      irq_sticky <= (irq_sticky & ~irq_clear) | irq_event;
+      irq_level  <= |(irq_status & irq_enable);
+
+      if (write_strobe && access_addr == ADDR_IRQ_ENABLE) begin
+        irq_enable <= access_wdata[3:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Performance counters
+  // ==========================================================================
+
+  logic [31:0] busy_count;
+  logic [31:0] blocks_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_count   <= 32'd0;
+      blocks_count <= 32'd0;
+      busy_snap    <= 32'd0;
+      blocks_snap  <= 32'd0;
+    end else begin
+      if (bank_busy) begin
+        busy_count <= busy_count + 32'd1;
+      end
+
+      if (block_done) begin
+        blocks_count <= blocks_count + 32'd1;
+      end
+
+      if (write_strobe && access_addr == ADDR_PERF_SNAP) begin
+        busy_snap   <= busy_count;
+        blocks_snap <= blocks_count;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_mag_shift <= DET_SCALE_RESET[5:0];
+      cfg_nf_shift  <= DET_SCALE_RESET[11:8];
+      cfg_thresh    <= DET_SCALE_RESET[31:16];
+      cfg_prime     <= DET_PRIME_RESET[15:0];
+      cfg_stop      <= DET_STOP_RESET[7:0];
+      cfg_holdoff   <= DET_STOP_RESET[31:16];
+      cfg_fraction  <= PICK_FRAC_RESET[7:0];
+      cfg_sound     <= SOUND_RESET[15:0];
+      cfg_start_x   <= START_XY_RESET[15:0];
+      cfg_start_y   <= START_XY_RESET[31:16];
+      cfg_start_z   <= START_Z_RESET[15:0];
+      cfg_zmin      <= START_Z_RESET[31:16];
+      cfg_max_iter  <= SOLVE_CFG_RESET[3:0];
+      cfg_det_floor <= DET_FLOOR_RESET;
+      cfg_alpha     <= TRACK_CFG_RESET[7:0];
+      cfg_beta      <= TRACK_CFG_RESET[15:8];
+      cfg_lost      <= TRACK_CFG_RESET[31:16];
+    end else if (write_strobe) begin
+      case (access_addr)
+        ADDR_DET_SCALE: begin
+          cfg_mag_shift <= access_wdata[5:0];
+          cfg_nf_shift  <= access_wdata[11:8];
+          cfg_thresh    <= access_wdata[31:16];
+        end
+        ADDR_DET_PRIME: begin
+          cfg_prime <= access_wdata[15:0];
+        end
+        ADDR_DET_STOP: begin
+          cfg_stop    <= access_wdata[7:0];
+          cfg_holdoff <= access_wdata[31:16];
+        end
+        ADDR_PICK_FRAC: begin
+          cfg_fraction <= access_wdata[7:0];
+        end
+        ADDR_SOUND: begin
+          cfg_sound <= access_wdata[15:0];
+        end
+        ADDR_START_XY: begin
+          cfg_start_x <= access_wdata[15:0];
+          cfg_start_y <= access_wdata[31:16];
+        end
+        ADDR_START_Z: begin
+          cfg_start_z <= access_wdata[15:0];
+          cfg_zmin    <= access_wdata[31:16];
+        end
+        ADDR_SOLVE_CFG: begin
+          cfg_max_iter <= access_wdata[3:0];
+        end
+        ADDR_DET_FLOOR: begin
+          cfg_det_floor <= access_wdata;
+        end
+        ADDR_TRACK_CFG: begin
+          cfg_alpha <= access_wdata[7:0];
+          cfg_beta  <= access_wdata[15:8];
+          cfg_lost  <= access_wdata[31:16];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Microphone positions
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 6; m++) begin
+        mic_pos[m] <= MIC_POS_RESET[32*m +: 32];
+      end
+    end else if (write_strobe && access_addr[9:3] == ADDR_MIC_POS0[9:3] && access_addr[2:0] < 3'd6) begin
+      mic_pos[access_addr[2:0]] <= access_wdata;
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 6; m++) begin
+      cfg_mic_pos[32*m +: 32] = mic_pos[m];
+    end
+  end
+
+endmodule
