@@ -1,0 +1,67 @@
+# ==============================================================================
+# place.tcl : placement, scan stitching and placement reports
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+read_db $build/2_floorplan.odb
+set timed [load_constraints]
+
+# Signals stay on met1 to met4, met5 carries only the supply straps
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+set density 0.55
+if {$timed} {
+  global_placement -timing_driven -density $density
+} else {
+  global_placement -density $density
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+scan_stitch_chains $scan_chains $lockup_cell 100.0 $build/scan_chains.txt
+global_connect
+
+# ------------------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db  $build/3_place.odb
+write_def $build/3_place.def
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Slow corner with 5% on-chip variation and the constraints' uncertainty
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+estimate_parasitics -placement
+set report $build/3_place.rpt
+if {$timed} {
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+  puts "place: worst setup slack [format %.3f [sta::worst_slack_cmd max]] ns"
+  puts "place: total negative slack [format %.3f [sta::total_negative_slack_cmd max]] ns"
+  puts "place: worst hold slack [format %.3f [sta::worst_slack_cmd min]] ns"
+} else {
+  puts "place: no constraints, timing not reported"
+}
+
+# Congestion estimate from a global route
+global_route -allow_congestion -congestion_report_file $build/3_place_congestion.rpt
+puts "place: global route done, overflow in the router's summary above"
