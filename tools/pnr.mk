@@ -1,0 +1,60 @@
+# ============================================================================
+# pnr.mk : laypnr floorplan and placement stages
+# ============================================================================
+
+PNR_FLOW    := flow/springsnail_upt
+# The run-time SRAM views (antenna areas, no 0.04 ns pin limit) come from
+# the macro-views recipe in synth.mk.
+PNR_VIEWS   := $(BUILD)/views
+PNR_NETLIST ?= $(BUILD)/1_synth.v
+PNR_THREADS ?= 8
+PNR         := laypnr -threads $(PNR_THREADS) -no_splash -exit
+SRAM_NAMES  := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+PNR_VIEW_FILES := $(foreach m,$(SRAM_NAMES),$(PNR_VIEWS)/$(m).lef $(PNR_VIEWS)/$(m)_TT_1p8V_25C.lib)
+PNR_SDC     := $(wildcard constraints/$(TOP)_func.sdc)
+PNR_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scan.tcl
+
+.PHONY: floorplan place check-floorplan pnr-force
+
+floorplan: $(BUILD)/2_floorplan.def
+
+place: $(BUILD)/3_place.def check-floorplan
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# A stage runs again when the content of its inputs changes: its .sum file is
+# rewritten only when the checksums differ, and dates alone change nothing.
+define pnr_sum
+	@mkdir -p $(BUILD)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/2_floorplan.sum: pnr-force $(PNR_NETLIST) $(PNR_VIEW_FILES)
+	$(call pnr_sum,$(PNR_NETLIST) $(PNR_VIEW_FILES) $(PNR_SDC) $(PNR_SCRIPTS) $(PNR_FLOW)/floorplan.tcl $(PNR_FLOW)/pdn.tcl)
+
+$(BUILD)/2_floorplan.def: $(BUILD)/2_floorplan.sum
+	NETLIST=$(PNR_NETLIST) THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/2_floorplan.log $(PNR_FLOW)/floorplan.tcl \
+	  > /dev/null || { rm -f $@; tail -30 $(BUILD)/2_floorplan.log; exit 1; }
+
+$(BUILD)/3_place.sum: pnr-force $(BUILD)/2_floorplan.def
+	$(call pnr_sum,$(BUILD)/2_floorplan.odb $(PNR_SDC) $(PNR_SCRIPTS) $(PNR_FLOW)/place.tcl)
+
+$(BUILD)/3_place.def: $(BUILD)/3_place.sum
+	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/3_place.log $(PNR_FLOW)/place.tcl \
+	  > /dev/null || { rm -f $@; tail -30 $(BUILD)/3_place.log; exit 1; }
+
+pnr-force:
+
+# ----------------------------------------------------------------------------
+# Floorplan rules and picture
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(BUILD)/3_place.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --chains $(BUILD)/scan_chains.txt
+	python3 scripts/utilization.py --def $(BUILD)/3_place.def
+
+$(BUILD)/placed.png: $(BUILD)/3_place.def $(PNR_FLOW)/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PNR_FLOW)/image.tcl > $(BUILD)/image.log 2>&1
