@@ -1,0 +1,87 @@
+# ============================================================================
+# springsnail_upt_func.sdc : functional mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name core_clk -period 11.6257                     [get_ports core_clk]
+create_clock -name pclk     -period 20.0                        [get_ports pclk]
+
+# The falling edge stands at 55% of the period, the codec's longest high
+# phase, so that the low phase, which carries the TDM input budget, is the
+# shortest the codec gives (18.3 ns).
+create_clock -name tdm_bclk -period 40.6901 -waveform {0 22.3796} [get_ports tdm_bclk]
+
+set_clock_uncertainty -setup 0.349 [get_clocks core_clk]
+set_clock_uncertainty -setup 1.221 [get_clocks tdm_bclk]
+set_clock_uncertainty -setup 0.600 [get_clocks pclk]
+set_clock_uncertainty -hold  0.050 [get_clocks {core_clk tdm_bclk pclk}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan shift and the reset bypass are off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] springsnail_upt_env.sdc]
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# TDM interface
+# ----------------------------------------------------------------------------
+
+set tdm_inputs [get_ports {tdm_fsync tdm_sdata[*]}]
+
+# Launched by the codec on the falling edge, timed against the clock pin
+set_input_delay -clock tdm_bclk -clock_fall -min 2.0 $tdm_inputs
+set_input_delay -clock tdm_bclk -clock_fall -max 9.0 $tdm_inputs
+
+# ----------------------------------------------------------------------------
+# APB interface
+# ----------------------------------------------------------------------------
+
+set apb_inputs  [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr irq}]
+set apb_clock   [at_mean_arrival pclk]
+
+set_input_delay  {*}$apb_clock -min 1.0 $apb_inputs
+set_input_delay  {*}$apb_clock -max 9.0 $apb_inputs
+set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
+set_output_delay {*}$apb_clock -max 8.0 $apb_outputs
+
+# ----------------------------------------------------------------------------
+# Reset inputs
+# ----------------------------------------------------------------------------
+
+# Each reset is asserted asynchronously and released through upt_reset_sync,
+# so it has no input delay. Its path to the synchronizer is bounded by one
+# period of that synchronizer's clock, and hold is not checked because the
+# release is sampled again by the second stage.
+set_max_delay -ignore_clock_latency 11.6257 -from [get_ports core_rst_n]
+set_false_path -hold                        -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 40.6901 -from [get_ports tdm_rst_n]
+set_false_path -hold                        -from [get_ports tdm_rst_n]
+set_max_delay -ignore_clock_latency 20.0    -from [get_ports presetn]
+set_false_path -hold                        -from [get_ports presetn]
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+# Every path between two clocks ends at an upt_sync first stage or at a
+# register that a synchronized level qualifies. Setup is bounded by one
+# core_clk period, the faster clock of each pair, so that the bits of a Gray
+# pointer or a held word arrive within one capture cycle of each other. Hold
+# is not checked between asynchronous clocks.
+set_max_delay -ignore_clock_latency 11.6257 -from [get_clocks tdm_bclk] -to [get_clocks core_clk]
+set_false_path -hold                        -from [get_clocks tdm_bclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 11.6257 -from [get_clocks core_clk] -to [get_clocks tdm_bclk]
+set_false_path -hold                        -from [get_clocks core_clk] -to [get_clocks tdm_bclk]
+set_max_delay -ignore_clock_latency 11.6257 -from [get_clocks pclk]     -to [get_clocks core_clk]
+set_false_path -hold                        -from [get_clocks pclk]     -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 11.6257 -from [get_clocks core_clk] -to [get_clocks pclk]
+set_false_path -hold                        -from [get_clocks core_clk] -to [get_clocks pclk]
