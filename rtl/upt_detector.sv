@@ -44,11 +44,12 @@ module upt_detector #(
   // Steps of one lag
   localparam logic [4:0] STEP_LOAD     = 5'd0;
   localparam logic [4:0] STEP_ABS      = 5'd1;
-  localparam logic [4:0] STEP_ORDER    = 5'd2;
-  localparam logic [4:0] STEP_TRIPLE   = 5'd3;
-  localparam logic [4:0] STEP_SUM      = 5'd4;
-  localparam logic [4:0] STEP_SHIFT    = 5'd5;
-  localparam logic [4:0] STEP_SATURATE = 5'd6;
+  localparam logic [4:0] STEP_COMPARE  = 5'd2;
+  localparam logic [4:0] STEP_ORDER    = 5'd3;
+  localparam logic [4:0] STEP_TRIPLE   = 5'd4;
+  localparam logic [4:0] STEP_SUM      = 5'd5;
+  localparam logic [4:0] STEP_SHIFT    = 5'd6;
+  localparam logic [4:0] STEP_SATURATE = 5'd7;
   localparam logic [4:0] STEP_DECIDE   = 5'd17;
   localparam logic [4:0] STEP_SCALE    = 5'd18;
   localparam logic [4:0] STEP_UPDATE   = 5'd19;
@@ -98,43 +99,41 @@ module upt_detector #(
   // Magnitude
   // ==========================================================================
 
-  logic signed [39:0] sum_i;
-  logic signed [39:0] sum_q;
-  logic [39:0]        abs_i;
-  logic [39:0]        abs_q;
-  logic [39:0]        larger;
-  logic [39:0]        smaller;
-  logic [41:0]        triple;
-  logic [40:0]        raw;
-  logic [40:0]        scaled;
-  logic [15:0]        mag;
+  // Two work registers are updated in place, one operation per step
+  logic [40:0] work_a;
+  logic [41:0] work_b;
+  logic        a_larger;
+  logic [15:0] mag;
 
   always_ff @(posedge clk) begin
     if (busy) begin
       case (step)
         STEP_LOAD: begin
-          sum_i <= res_i[40*lane +: 40];
-          sum_q <= res_q[40*lane +: 40];
+          work_a <= {1'b0, res_i[40*lane +: 40]};
+          work_b <= {2'b00, res_q[40*lane +: 40]};
         end
         STEP_ABS: begin
-          abs_i <= sum_i[39] ? 40'(-sum_i) : 40'(sum_i);
-          abs_q <= sum_q[39] ? 40'(-sum_q) : 40'(sum_q);
+          work_a <= {1'b0, work_a[39] ? 40'(-work_a[39:0]) : work_a[39:0]};
+          work_b <= {2'b00, work_b[39] ? 40'(-work_b[39:0]) : work_b[39:0]};
+        end
+        STEP_COMPARE: begin
+          a_larger <= (work_a[39:0] > work_b[39:0]);
         end
         STEP_ORDER: begin
-          larger  <= (abs_i > abs_q) ? abs_i : abs_q;
-          smaller <= (abs_i > abs_q) ? abs_q : abs_i;
+          work_a <= a_larger ? work_a : work_b[40:0];
+          work_b <= a_larger ? {1'b0, work_b[40:0]} : {1'b0, work_a};
         end
         STEP_TRIPLE: begin
-          triple <= {2'b00, smaller} + {1'b0, smaller, 1'b0};
+          work_b <= work_b + {work_b[40:0], 1'b0};
         end
         STEP_SUM: begin
-          raw <= {1'b0, larger} + {2'b00, triple[41:3]};
+          work_a <= work_a + {2'b00, work_b[41:3]};
         end
         STEP_SHIFT: begin
-          scaled <= raw >> cfg_mag_shift;
+          work_a <= work_a >> cfg_mag_shift;
         end
         STEP_SATURATE: begin
-          mag <= (|scaled[40:16]) ? 16'hFFFF : scaled[15:0];
+          mag <= (|work_a[40:16]) ? 16'hFFFF : work_a[15:0];
         end
         default: begin
         end
@@ -147,16 +146,30 @@ module upt_detector #(
   // ==========================================================================
 
   // The product floor * THRESH is formed by shift and add over steps 1 to 16,
-  // alongside the magnitude, because a lag has about 50 cycles to spare.
-  logic [31:0] noise_floor [MICS];
-  logic [31:0] floor_now;
-  logic [15:0] floor_int;
-  logic [15:0] multiplicand;
-  logic [31:0] product;
-  logic [16:0] partial;
-  logic        above;
+  // alongside the magnitude, because a block leaves at least 51 cycles per lag.
+  logic [31:0]     noise_floor [MICS];
+  logic [15:0]     prime_count [MICS];
+  logic [MICS-1:0] mic_select;
+  logic [31:0]     floor_now;
+  logic [15:0]     count_now;
+  logic [15:0]     floor_int;
+  logic [15:0]     multiplicand;
+  logic [31:0]     product;
+  logic [16:0]     partial;
+  logic            above;
 
-  assign floor_now = noise_floor[mic];
+  // Reads by one-hot select, so that a microphone number of 6 or 7 reads zero
+  assign mic_select = MICS'(1) << mic;
+
+  always_comb begin
+    floor_now = '0;
+    count_now = '0;
+    for (int m = 0; m < MICS; m++) begin
+      floor_now = floor_now | (mic_select[m] ? noise_floor[m] : 32'd0);
+      count_now = count_now | (mic_select[m] ? prime_count[m] : 16'd0);
+    end
+  end
+
   assign floor_int = (floor_now[31:16] < 16'(NF_MIN)) ? 16'(NF_MIN) : floor_now[31:16];
   assign partial   = {1'b0, product[31:16]} + (product[0] ? {1'b0, multiplicand} : 17'd0);
   assign above     = {8'd0, mag} > product[31:8];
@@ -190,7 +203,7 @@ module upt_detector #(
         since_stop    <= lag - stop_lag;
         since_trigger <= lag - trigger_lag;
       end
-      if (step == STEP_ORDER) begin
+      if (step == STEP_COMPARE) begin
         past_stop    <= ~since_stop[15] & (|since_stop);
         reached_stop <= ~since_stop[15];
         holdoff_over <= ~since_trigger[15] & ({1'b0, since_trigger} >= {1'b0, cfg_holdoff});
@@ -202,7 +215,6 @@ module upt_detector #(
   // Trigger and capture
   // ==========================================================================
 
-  logic [MICS-1:0] mic_select;
   logic [MICS-1:0] primed_mics;
   logic [MICS-1:0] done_mics;
   logic            holdoff_pending;
@@ -213,7 +225,6 @@ module upt_detector #(
   logic            write;
   logic            decide;
 
-  assign mic_select  = MICS'(1) << mic;
   assign decide      = busy & (step == STEP_DECIDE);
   assign pending_now = holdoff_pending & ~holdoff_over;
   assign arm_now     = (&primed_mics) & det_enable & ~capturing & ~pending_now;
@@ -308,7 +319,6 @@ module upt_detector #(
   logic               below;
   logic signed [32:0] difference;
   logic signed [32:0] step_size;
-  logic [15:0]        prime_count [MICS];
   logic [15:0]        count_next;
 
   always_ff @(posedge clk) begin
@@ -318,7 +328,7 @@ module upt_detector #(
     end
     if (busy & (step == STEP_SCALE)) begin
       step_size  <= difference >>> cfg_nf_shift;
-      count_next <= prime_count[mic] + 16'd1;
+      count_next <= count_now + 16'd1;
     end
   end
 
@@ -336,11 +346,13 @@ module upt_detector #(
       end
       primed_mics <= '0;
     end else if (busy & (step == STEP_UPDATE) & below) begin
-      noise_floor[mic] <= 32'($signed({1'b0, floor_now}) + step_size);
-      if (!primed_mics[mic]) begin
-        prime_count[mic] <= count_next;
-        if (count_next >= cfg_prime) begin
-          primed_mics[mic] <= 1'b1;
+      for (int m = 0; m < MICS; m++) begin
+        if (mic_select[m]) begin
+          noise_floor[m] <= 32'($signed({1'b0, floor_now}) + step_size);
+          if (!primed_mics[m]) begin
+            prime_count[m] <= count_next;
+            primed_mics[m] <= (count_next >= cfg_prime);
+          end
         end
       end
     end

@@ -145,13 +145,11 @@ module upt_picker (
   logic [21:0]        remainder;
   logic [21:0]        divisor;
   logic [3:0]         quotient;
-  logic [1:0]         divide_bit;
-  logic [21:0]        trial;
+  logic [22:0]        trial;
   logic [11:0]        peak_offset;
   logic [15:0]        arrival;
 
-  assign divide_bit  = 2'd3 - int_step[1:0];
-  assign trial       = divisor << divide_bit;
+  assign trial       = {1'b0, remainder} - {1'b0, divisor};
   assign peak_offset = {4'd0, stop} + {4'd0, peak_index} - 12'd255;
   assign arrival     = {peak_offset, 4'd0} + (negative ? -{12'd0, quotient} : {12'd0, quotient});
 
@@ -289,7 +287,7 @@ module upt_picker (
             end
             INT_OPERANDS: begin
               remainder <= {1'b0, slope_abs, 4'd0} + {5'd0, curvature};
-              divisor   <= {4'd0, curvature, 1'b0};
+              divisor   <= {1'b0, curvature, 4'd0};
               quotient  <= '0;
             end
             INT_RESULT: begin
@@ -307,9 +305,10 @@ module upt_picker (
               end
             end
             default: begin
-              if (remainder >= trial) begin
-                remainder  <= remainder - trial;
-                quotient[divide_bit] <= 1'b1;
+              divisor  <= divisor >> 1;
+              quotient <= {quotient[2:0], ~trial[22]};
+              if (!trial[22]) begin
+                remainder <= trial[21:0];
               end
             end
           endcase
