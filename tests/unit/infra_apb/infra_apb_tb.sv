@@ -489,10 +489,9 @@ module infra_apb_tb;
     int          busy_cycles;
     int          blocks;
 
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
     end
-    void'($urandom(seed));
 
     #1;
     model_reset();

@@ -88,10 +88,9 @@ module infra_report_tb;
 
   initial begin
     int unsigned seed;
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
     end
-    void'($urandom(seed));
 
     repeat (3) @(posedge clk);
     #1;

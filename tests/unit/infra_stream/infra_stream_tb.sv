@@ -195,6 +195,7 @@ module infra_stream_tb;
   bit  stall_gap      = 1'b0;
   bit  first_after    = 1'b1;
   bit  reader_stalled = 1'b0;
+  bit  greedy         = 1'b0;
   real restart_time   = 0.0;
   bit  counting       = 1'b0;
 
@@ -236,7 +237,7 @@ module infra_stream_tb;
   always @(negedge core_clk) begin
     rd_take <= 1'b0;
     if (core_rst_n === 1'b1) begin
-      if (rd_valid !== 1'b0 && rd_valid !== 1'b1 || stream_live !== 1'b0 && stream_live !== 1'b1) begin
+      if ($isunknown({rd_valid, stream_live, restart})) begin
         $error("unknown stream control after reset");
         errors++;
       end
@@ -244,7 +245,7 @@ module infra_stream_tb;
         $error("frame offered while the stream is held");
         errors++;
       end
-      if (rd_valid === 1'b1 && !reader_stalled && $urandom() % 150 == 0) begin
+      if (rd_valid === 1'b1 && !reader_stalled && (greedy || $urandom() % 150 == 0)) begin
         check_frame(rd_frame);
         rd_take <= 1'b1;
       end
@@ -261,6 +262,10 @@ module infra_stream_tb;
   end
 
   always @(posedge tdm_bclk) begin
+    if (tdm_rst_n === 1'b1 && $isunknown({frame_start, frame_valid, align_lost, aligned})) begin
+      $error("unknown receiver output after reset");
+      errors++;
+    end
     if (counting && align_lost === 1'b1) begin
       lost_pulses++;
     end
@@ -295,12 +300,12 @@ module infra_stream_tb;
   endtask
 
   // After a disturbance the stream restarts and frames flow again
-  task automatic recover(input int restarts_before, input string label);
+  task automatic recover(input int restarts_before, input int most, input string label);
     int read_before;
     wait_frames(6);
     read_before = frames_read;
-    if (restarts <= restarts_before) begin
-      $error("%s: no restart pulse", label);
+    if (restarts <= restarts_before || restarts > restarts_before + most) begin
+      $error("%s: %0d restart pulses", label, restarts - restarts_before);
       errors++;
     end
     steady(12, label);
@@ -310,7 +315,10 @@ module infra_stream_tb;
     end
   endtask
 
+  // A greedy reader takes every frame at once, so a pointer that moved
+  // under it shows as a phantom frame within a cycle.
   task automatic random_phase();
+    greedy = $urandom() % 2;
     #(real'($urandom() % 100000) / 100000.0 * FRAME_TIME);
   endtask
 
@@ -330,10 +338,9 @@ module infra_stream_tb;
     int unsigned seed;
     int restarts_seen;
     int lost_before;
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
     end
-    void'($urandom(seed));
 
     // Start from both resets released at random times
     #(300.0 + real'($urandom() % 1000));
@@ -341,7 +348,7 @@ module infra_stream_tb;
     counting      = 1'b1;
     #(real'($urandom() % 1000));
     core_rst_pin_n = 1'b1;
-    recover(0, "power-up");
+    recover(0, 1, "power-up");
 
     // Duty extremes
     duty = 0.45;
@@ -360,7 +367,7 @@ module infra_stream_tb;
         $error("early frame sync: no alignment loss");
         errors++;
       end
-      recover(restarts_seen, "early frame sync");
+      recover(restarts_seen, 1, "early frame sync");
     end
 
     // Missing frame sync
@@ -373,7 +380,7 @@ module infra_stream_tb;
         $error("missing frame sync: no alignment loss");
         errors++;
       end
-      recover(restarts_seen, "missing frame sync");
+      recover(restarts_seen, 1, "missing frame sync");
     end
 
     // TDM reset alone
@@ -381,7 +388,7 @@ module infra_stream_tb;
       restarts_seen = restarts;
       random_phase();
       pulse_tdm_reset();
-      recover(restarts_seen, "tdm reset");
+      recover(restarts_seen, 1, "tdm reset");
     end
 
     // Core reset alone
@@ -389,7 +396,7 @@ module infra_stream_tb;
       restarts_seen = restarts;
       random_phase();
       pulse_core_reset();
-      recover(restarts_seen, "core reset");
+      recover(restarts_seen, 1, "core reset");
     end
 
     // Both resets, overlapping at random offsets
@@ -403,7 +410,7 @@ module infra_stream_tb;
           pulse_core_reset();
         end
       join
-      recover(restarts_seen, "both resets");
+      recover(restarts_seen, 2, "both resets");
     end
 
     // A stalled reader fills the FIFO, and whole frames are dropped
