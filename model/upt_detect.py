@@ -221,12 +221,12 @@ def run_bench_case(detector, blocks, restart_block, fraction):
     per_lag = []
     status = []
     captures = []
-    for number, (mic, lag, lanes) in enumerate(blocks):
+    for number, (mic, lag, sums) in enumerate(blocks):
         # The restart comes just after this block is presented, so the whole block is abandoned
         if number == restart_block:
             detector.restart()
         else:
-            for lane, (yi, yq) in enumerate(lanes):
+            for lane, (yi, yq) in enumerate(sums):
                 per_lag.append(detector.process(mic, lag + lane, yi, yq))
         if detector.capture is not None:
             t, windows = detector.capture
@@ -282,7 +282,7 @@ def hex_lines(values, digits):
     return [f"{value & mask:0{digits}x}\n" for value in values]
 
 
-def write_cases(folder):
+def write_cases(folder, lanes=LANES):
     """Write the detector bench's configuration, blocks and expected results."""
     folder = pathlib.Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -291,46 +291,46 @@ def write_cases(folder):
     samples = bench_samples(tmpl_i)
 
     blocks = []
-    for offset in range(0, SAMPLE_SPAN - upt_corr.TAPS, LANES):
+    for offset in range(0, SAMPLE_SPAN - upt_corr.TAPS - lanes + 1, lanes):
         for mic in range(MICS):
-            lanes = [upt_corr.correlate(samples[mic], tmpl_i, tmpl_q, offset + lane + upt_corr.FIRST_OFFSET)
-                     for lane in range(LANES)]
-            blocks.append((mic, (FIRST_LAG + offset) & LAG_MASK, lanes))
+            sums = [upt_corr.correlate(samples[mic], tmpl_i, tmpl_q, offset + lane + upt_corr.FIRST_OFFSET)
+                    for lane in range(lanes)]
+            blocks.append((mic, (FIRST_LAG + offset) & LAG_MASK, sums))
 
     # Directed magnitudes at the extremes of the 40-bit sums, before the stream
     extremes = [-(1 << 39), (1 << 39) - 1, 0, -1, -(3 << 37)]
     directed = []
     for shift, mic in ((0, 5), (21, 2), (38, 4), (40, 1)):
-        lanes = [(extremes[lane], extremes[(lane + shift) % len(extremes)]) for lane in range(LANES)]
-        directed.append((shift, mic, 0x0100 * (mic + 1) + shift, lanes))
+        sums = [(extremes[lane % len(extremes)], extremes[(lane + shift) % len(extremes)]) for lane in range(lanes)]
+        directed.append((shift, mic, 0x0100 * (mic + 1) + shift, sums))
 
     per_lag = []
-    for shift, mic, lag, lanes in directed:
+    for shift, mic, lag, sums in directed:
         probe = Detector(mag_shift=shift, enable=False)
-        for lane, (yi, yq) in enumerate(lanes):
+        for lane, (yi, yq) in enumerate(sums):
             per_lag.append(probe.process(mic, lag + lane, yi, yq))
 
-    restart_block = 6 * ((1180 + 110) // LANES) + 2
+    restart_block = 6 * ((1180 + 110) // lanes) + 2
     fraction = 0x9A
     detector = Detector(prime=BENCH_PRIME)
     stream_lags, status, captures = run_bench_case(detector, blocks, restart_block, fraction)
     per_lag += stream_lags
 
     config = [detector.mag_shift, detector.nf_shift, detector.thresh, detector.prime, detector.stop,
-              detector.holdoff, fraction, LANES, len(directed), len(blocks), restart_block,
+              detector.holdoff, fraction, lanes, len(directed), len(blocks), restart_block,
               len(captures), len(per_lag), len(picker_cases())]
     (folder / "config.mem").write_text("".join(header + hex_lines(config, 8)))
 
     lines = list(header)
-    for shift, mic, lag, lanes in directed:
+    for shift, mic, lag, sums in directed:
         lines.append(f"{shift:02x}{mic:x}{lag:04x}\n")
-        lines.extend(f"{yi & (1 << 40) - 1:010x}{yq & (1 << 40) - 1:010x}\n" for yi, yq in lanes)
+        lines.extend(f"{yi & (1 << 40) - 1:010x}{yq & (1 << 40) - 1:010x}\n" for yi, yq in sums)
     (folder / "directed.mem").write_text("".join(lines))
 
     lines = list(header)
-    for mic, lag, lanes in blocks:
+    for mic, lag, sums in blocks:
         lines.append(f"{mic:x}{lag:04x}\n")
-        lines.extend(f"{yi & (1 << 40) - 1:010x}{yq & (1 << 40) - 1:010x}\n" for yi, yq in lanes)
+        lines.extend(f"{yi & (1 << 40) - 1:010x}{yq & (1 << 40) - 1:010x}\n" for yi, yq in sums)
     (folder / "blocks.mem").write_text("".join(lines))
 
     lines = header + [f"{int(written):x}{mag:04x}\n" for mag, written in per_lag]
@@ -364,5 +364,7 @@ def write_cases(folder):
 if __name__ == "__main__":
     parser = argparse.ArgumentParser(description="Write the detector unit bench cases.")
     parser.add_argument("folder", help="output folder, normally tests/cases/detect")
-    for line in write_cases(parser.parse_args().folder):
+    parser.add_argument("--lanes", type=int, default=LANES, help="lanes per block (4 or 5)")
+    arguments = parser.parse_args()
+    for line in write_cases(arguments.folder, arguments.lanes):
         print(line)

@@ -2,15 +2,16 @@
 // detect_tb.sv : detector and picker against the detection model
 // ============================================================================
 
-module detect_tb;
+module detect_tb #(
+  parameter int LANES = 4
+);
 
-  localparam int    LANES        = 4;
-  localparam int    MICS         = 6;
-  localparam int    MAX_BLOCKS   = 4096;
-  localparam int    MAX_LAGS     = 16384;
-  localparam int    CAPTURE_SIZE = 9 + MICS * 256;
-  localparam int    BLOCK_GAP    = 120;
-  localparam int    PICK_TIMEOUT = 20000;
+  localparam int MICS         = 6;
+  localparam int MAX_BLOCKS   = 4096;
+  localparam int MAX_LAGS     = 16384;
+  localparam int CAPTURE_SIZE = 9 + MICS * 256;
+  localparam int BLOCK_GAP    = 120;
+  localparam int PICK_TIMEOUT = 20000;
 
   // ==========================================================================
   // Clock, reset and stimulus
