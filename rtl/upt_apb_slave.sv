@@ -121,8 +121,8 @@ module upt_apb_slave (
   // Held request
   // ==========================================================================
 
-  // The paddr, pwdata and pwrite inputs stay stable through the access
-  // phase, so a request raised late still loads the right values.
+  // APB holds paddr, pwdata and pwrite through the access phase, which lets
+  // a request raised late load them there.
   always_ff @(posedge pclk) begin
     if (raise) begin
       req_addr  <= paddr;

@@ -67,7 +67,7 @@ module upt_report_fifo (
     end
   end
 
-  // Entries have no reset, so the head is forced to zero when empty.
+  // Entries have no reset. The head is forced to zero while empty.
   assign head = empty ? 96'd0 : entry[read_index];
 
 endmodule

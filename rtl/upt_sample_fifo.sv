@@ -52,8 +52,8 @@ module upt_sample_fifo (
   logic       hold_seen;
   logic [2:0] read_gray_seen;
 
-  // The hold copy resets to 0, so after its own reset the writer acts only on
-  // a hold that the core has raised since, whatever the reset length.
+  // The hold copy resets to 0. After its own reset the writer then acts only
+  // on a hold that the core has raised since, whatever the reset length.
   upt_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
@@ -78,8 +78,8 @@ module upt_sample_fifo (
   // TDM side: clear handshake
   // ==========================================================================
 
-  // wr_live and wr_clear rise one bclk after the pointer is cleared, so the
-  // core never sees them before the cleared pointer.
+  // wr_live and wr_clear rise one bclk after the pointer is cleared. The core
+  // can then never see them before the cleared pointer.
   logic pointer_zeroed;
 
   always_ff @(posedge tdm_clk or negedge tdm_rst_n) begin

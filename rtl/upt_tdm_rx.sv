@@ -29,8 +29,8 @@ module upt_tdm_rx (
   logic       fsync_last;
   logic [1:0] sdata_in;
 
-  // Both frame sync registers reset high, so a frame sync already high at
-  // reset release is not taken as an edge and the receiver waits for the next.
+  // Both frame sync registers reset high. A frame sync that is already high
+  // at reset release is then not taken as an edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fsync_in   <= 1'b1;
