@@ -1,0 +1,6 @@
+// top: solver_tb
+rtl/upt_solver_mul.sv
+rtl/upt_solver_div.sv
+rtl/upt_solver_sqrt.sv
+rtl/upt_solver.sv
+tests/unit/solver/solver_tb.sv
