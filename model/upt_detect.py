@@ -14,6 +14,7 @@ RING = 256
 LAG_MASK = 0xFFFF
 MAG_MAX = 0xFFFF
 NF_MIN = 16
+CORDIC_STEPS = 12
 ALL_MICS = (1 << MICS) - 1
 
 
@@ -24,11 +25,17 @@ def signed_lag(difference):
 
 
 def magnitude(yi, yq, mag_shift):
-    """Return the 16-bit magnitude of one (yI, yQ) pair."""
-    big = max(abs(yi), abs(yq))
-    small = min(abs(yi), abs(yq))
-    raw = big + ((3 * small) >> 3)
-    return min(raw >> mag_shift, MAG_MAX)
+    """Return the 16-bit magnitude of one (yI, yQ) pair, CORDIC gain included."""
+    x = abs(yi)
+    y = abs(yq)
+    for shift in range(CORDIC_STEPS):
+        x_part = x >> shift
+        y_part = y >> shift
+        if y >= 0:
+            x, y = x + y_part, y - x_part
+        else:
+            x, y = x - y_part, y + x_part
+    return min(x >> mag_shift, MAG_MAX)
 
 
 def threshold(noise_floor, thresh):
@@ -43,7 +50,7 @@ def threshold(noise_floor, thresh):
 class Detector:
     """Per-lag magnitude, noise floor, trigger and ring capture of the six microphones."""
 
-    def __init__(self, mag_shift=21, nf_shift=9, thresh=0x1800, prime=1024,
+    def __init__(self, mag_shift=22, nf_shift=9, thresh=0x2000, prime=1024,
                  stop=240, holdoff=700, enable=True):
         """Take the DET_SCALE, DET_PRIME and DET_STOP fields and DET_EN."""
         self.mag_shift = mag_shift
@@ -209,7 +216,7 @@ def bench_samples(tmpl_i, seed=7):
         add_burst(trace, tmpl_i, 405 + delay, 3000)
         add_burst(trace, tmpl_i, 380 + 392 + delay, 2000)
         # Second burst, interrupted by a restart
-        add_burst(trace, tmpl_i, 1180 + delay, 3000)
+        add_burst(trace, tmpl_i, 1180 + delay, 6000)
         # Third burst after priming again
         add_burst(trace, tmpl_i, 1720 + 2 * delay, 3000)
         samples.append([max(-32768, min(32767, value)) for value in trace])
