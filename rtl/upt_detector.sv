@@ -41,18 +41,17 @@ module upt_detector #(
   localparam int NF_MIN    = 16;
   localparam int LANE_BITS = $clog2(LANES);
 
-  // Steps of one lag
+  // Steps of one lag. Steps 2 to 25 are the twelve CORDIC iterations, each a
+  // shift step (even) and a rotate step (odd).
+  localparam int         CORDIC_STEPS  = 12;
   localparam logic [4:0] STEP_LOAD     = 5'd0;
   localparam logic [4:0] STEP_ABS      = 5'd1;
-  localparam logic [4:0] STEP_COMPARE  = 5'd2;
-  localparam logic [4:0] STEP_ORDER    = 5'd3;
-  localparam logic [4:0] STEP_TRIPLE   = 5'd4;
-  localparam logic [4:0] STEP_SUM      = 5'd5;
-  localparam logic [4:0] STEP_SHIFT    = 5'd6;
-  localparam logic [4:0] STEP_SATURATE = 5'd7;
-  localparam logic [4:0] STEP_DECIDE   = 5'd17;
-  localparam logic [4:0] STEP_SCALE    = 5'd18;
-  localparam logic [4:0] STEP_UPDATE   = 5'd19;
+  localparam logic [4:0] STEP_CORDIC   = 5'd2;
+  localparam logic [4:0] STEP_SCALE    = 5'(2 + 2 * CORDIC_STEPS);
+  localparam logic [4:0] STEP_SATURATE = STEP_SCALE + 5'd1;
+  localparam logic [4:0] STEP_DECIDE   = STEP_SCALE + 5'd2;
+  localparam logic [4:0] STEP_FLOOR    = STEP_SCALE + 5'd3;
+  localparam logic [4:0] STEP_UPDATE   = STEP_SCALE + 5'd4;
 
   // ==========================================================================
   // Block and step sequence
@@ -99,45 +98,53 @@ module upt_detector #(
   // Magnitude
   // ==========================================================================
 
-  // Two work registers are updated in place, one operation per step
-  logic [40:0] work_a;
-  logic [41:0] work_b;
-  logic        a_larger;
-  logic [15:0] mag;
+  // The vector (|yI|, |yQ|) is rotated onto the x axis, so x ends as the
+  // length times the CORDIC gain (about 1.6468).
+  logic [41:0]        vector_x;
+  logic signed [41:0] vector_y;
+  logic [41:0]        part_x;
+  logic signed [41:0] part_y;
+  logic               cordic;
+  logic [3:0]         iteration;
+  logic [15:0]        mag;
+
+  assign cordic    = (step >= STEP_CORDIC) & (step < STEP_SCALE);
+  assign iteration = 4'(step[4:1] - 4'd1);
 
   always_ff @(posedge clk) begin
     if (busy) begin
-      case (step)
-        STEP_LOAD: begin
-          work_a <= {1'b0, res_i[40*lane +: 40]};
-          work_b <= {2'b00, res_q[40*lane +: 40]};
+      if (step == STEP_LOAD) begin
+        vector_x <= 42'(res_i[40*lane +: 40]);
+        vector_y <= 42'(res_q[40*lane +: 40]);
+      end
+
+      if (step == STEP_ABS) begin
+        vector_x <= {2'b00, vector_x[39] ? 40'(-vector_x[39:0]) : vector_x[39:0]};
+        vector_y <= {2'b00, vector_y[39] ? 40'(-vector_y[39:0]) : vector_y[39:0]};
+      end
+
+      if (cordic & ~step[0]) begin
+        part_x <= vector_x >> iteration;
+        part_y <= vector_y >>> iteration;
+      end
+
+      if (cordic & step[0]) begin
+        if (!vector_y[41]) begin
+          vector_x <= vector_x + 42'(part_y);
+          vector_y <= vector_y - $signed(part_x);
+        end else begin
+          vector_x <= vector_x - 42'(part_y);
+          vector_y <= vector_y + $signed(part_x);
         end
-        STEP_ABS: begin
-          work_a <= {1'b0, work_a[39] ? 40'(-work_a[39:0]) : work_a[39:0]};
-          work_b <= {2'b00, work_b[39] ? 40'(-work_b[39:0]) : work_b[39:0]};
-        end
-        STEP_COMPARE: begin
-          a_larger <= (work_a[39:0] > work_b[39:0]);
-        end
-        STEP_ORDER: begin
-          work_a <= a_larger ? work_a : work_b[40:0];
-          work_b <= a_larger ? {1'b0, work_b[40:0]} : {1'b0, work_a};
-        end
-        STEP_TRIPLE: begin
-          work_b <= work_b + {work_b[40:0], 1'b0};
-        end
-        STEP_SUM: begin
-          work_a <= work_a + {2'b00, work_b[41:3]};
-        end
-        STEP_SHIFT: begin
-          work_a <= work_a >> cfg_mag_shift;
-        end
-        STEP_SATURATE: begin
-          mag <= (|work_a[40:16]) ? 16'hFFFF : work_a[15:0];
-        end
-        default: begin
-        end
-      endcase
+      end
+
+      if (step == STEP_SCALE) begin
+        vector_x <= vector_x >> cfg_mag_shift;
+      end
+
+      if (step == STEP_SATURATE) begin
+        mag <= (|vector_x[41:16]) ? 16'hFFFF : vector_x[15:0];
+      end
     end
   end
 
@@ -203,7 +210,7 @@ module upt_detector #(
         since_stop    <= lag - stop_lag;
         since_trigger <= lag - trigger_lag;
       end
-      if (step == STEP_COMPARE) begin
+      if (step == STEP_CORDIC) begin
         past_stop    <= ~since_stop[15] & (|since_stop);
         reached_stop <= ~since_stop[15];
         holdoff_over <= ~since_trigger[15] & ({1'b0, since_trigger} >= {1'b0, cfg_holdoff});
@@ -326,7 +333,7 @@ module upt_detector #(
       below      <= ~above;
       difference <= $signed({1'b0, mag, 16'd0}) - $signed({1'b0, floor_now});
     end
-    if (busy & (step == STEP_SCALE)) begin
+    if (busy & (step == STEP_FLOOR)) begin
       step_size  <= difference >>> cfg_nf_shift;
       count_next <= count_now + 16'd1;
     end
