@@ -10,7 +10,7 @@ module detect_tb #(
   localparam int MAX_BLOCKS   = 4096;
   localparam int MAX_LAGS     = 16384;
   localparam int CAPTURE_SIZE = 9 + MICS * 256;
-  localparam int BLOCK_GAP    = 120;
+  localparam int BLOCK_GAP    = 254;
   localparam int PICK_TIMEOUT = 20000;
 
   // ==========================================================================
