@@ -96,7 +96,6 @@ class Solver:
         self.tracking = False
         self.track_pos = [0, 0, 0]
         self.track_vel = [0, 0, 0]
-        self.cycles = 0
 
     def track_reset(self):
         """Drop the track, as a TRACK_RESET pulse does."""
@@ -127,7 +126,6 @@ class Solver:
             distance = math.isqrt(total << 4)
             recip = divide(RECIP_NUM, max(distance, D_MIN), RECIP_BITS)
             e = [mac(0, u[k], recip, SHIFT_E) for k in range(AXES)]
-            self.cycles += 76
             if mic == 0:
                 e0 = [sat(v, 32) for v in e]
                 d0 = sat(mac(0, distance, 1, 0), 32)
@@ -141,7 +139,6 @@ class Solver:
                 for j in range(i, AXES):
                     a_matrix[i][j] = sat(mac(a_matrix[i][j], g[i], g[j], SHIFT_A), 32)
                 b_vector[i] = sat(mac(b_vector[i], g[i], r, SHIFT_B), 32)
-            self.cycles += 40
         for i in range(AXES):
             for j in range(i):
                 a_matrix[i][j] = a_matrix[j][i]
@@ -163,14 +160,12 @@ class Solver:
         c_yz = self._cofactor(a[0][1], a[0][2], a[0][0], a[1][2])
         c_zz = self._cofactor(a[0][0], a[1][1], a[0][1], a[0][1])
         det = mac(mac(mac(0, a[0][0], c_xx, SHIFT_DET), a[0][1], c_xy, SHIFT_DET), a[0][2], c_xz, SHIFT_DET)
-        self.cycles += 40
         x, y, z = position
         zmin = cfg["zmin"]
         full = det > cfg["det_floor"]
         if full:
             n_z = mac(mac(mac(0, c_xz, b[0], SHIFT_N), c_yz, b[1], SHIFT_N), c_zz, b[2], SHIFT_N)
             dz, small_z = step(n_z, det, SCALE_N3)
-            self.cycles += 40
             if z <= zmin and z + dz < zmin:
                 full = False
         if full:
@@ -178,7 +173,6 @@ class Solver:
             dx, small_x = step(n_x, det, SCALE_N3)
             n_y = mac(mac(mac(0, c_xy, b[0], SHIFT_N), c_yy, b[1], SHIFT_N), c_yz, b[2], SHIFT_N)
             dy, small_y = step(n_y, det, SCALE_N3)
-            self.cycles += 80
         else:
             status |= ST_FALLBACK
             if c_zz <= cfg["det_floor"]:
@@ -189,7 +183,6 @@ class Solver:
             dy, small_y = step(n_y, c_zz, SCALE_N2)
             dz = 0
             small_z = True
-            self.cycles += 70
         new_z = z + dz
         if new_z < zmin:
             new_z = zmin
@@ -206,7 +199,6 @@ class Solver:
         if self.tracking:
             pred = [sat(mac(mac(0, self.track_pos[k], 1, 0), self.track_vel[k], 1, 0), 32) for k in range(AXES)]
             res = [sat(mac(mac(0, fix[k], 1, 0), pred[k], 1, 0, True), 32) for k in range(AXES)]
-            self.cycles += 30
             if all(-cfg["lost"] <= r <= cfg["lost"] for r in res):
                 for k in range(AXES):
                     self.track_pos[k] = sat(mac(mac(0, pred[k], 1, 0), res[k], cfg["alpha"], SHIFT_T), 16)
@@ -273,43 +265,33 @@ def arrivals_for(point_mm, config=None, offset=-400, error_mm=None):
     return [offset + round(16.0 * (r - ranges[0]) / speed) for r in ranges]
 
 
-def float_solve(arrivals, found, start_mm, config=None, iterations=30):
-    """Return the float least-squares position (mm) of the given arrivals, for the error study."""
+def float_solve(arrivals, found, point_mm, config=None, iterations=20):
+    """Return the float least-squares (x, y) in mm of the given arrivals, z held at point_mm's, for the error study."""
     cfg = dict(DEFAULT_CONFIG)
     if config:
         cfg.update(config)
     speed = cfg["sound"] / 4096.0
     mics = [(qx / 16.0, qy / 16.0) for qx, qy in cfg["mic_pos"]]
-    p = list(start_mm)
+    x, y, z = point_mm
     for _ in range(iterations):
-        u0 = [p[0] - mics[0][0], p[1] - mics[0][1], p[2]]
-        r0 = math.sqrt(sum(v * v for v in u0))
-        rows = []
-        res = []
+        r0 = max(math.sqrt((x - mics[0][0]) ** 2 + (y - mics[0][1]) ** 2 + z * z), 1e-6)
+        sxx = sxy = syy = bx = by = 0.0
         for m in range(1, MICS):
             if not found[m]:
                 continue
-            u = [p[0] - mics[m][0], p[1] - mics[m][1], p[2]]
-            rm = math.sqrt(sum(v * v for v in u))
-            rows.append([u[k] / rm - u0[k] / r0 for k in range(3)])
-            res.append(rm - r0 - (arrivals[m] - arrivals[0]) * speed / 16.0)
-        a = [[sum(row[i] * row[j] for row in rows) for j in range(3)] for i in range(3)]
-        b = [sum(row[i] * r for row, r in zip(rows, res)) for i in range(3)]
-        det = (a[0][0] * (a[1][1] * a[2][2] - a[1][2] ** 2)
-               - a[0][1] * (a[0][1] * a[2][2] - a[1][2] * a[0][2])
-               + a[0][2] * (a[0][1] * a[1][2] - a[1][1] * a[0][2]))
-        if abs(det) < 1e-12:
-            break
-        inv = [[a[1][1] * a[2][2] - a[1][2] ** 2, a[0][2] * a[1][2] - a[0][1] * a[2][2], a[0][1] * a[1][2] - a[0][2] * a[1][1]],
-               [0, a[0][0] * a[2][2] - a[0][2] ** 2, a[0][1] * a[0][2] - a[0][0] * a[1][2]],
-               [0, 0, a[0][0] * a[1][1] - a[0][1] ** 2]]
-        inv[1][0] = inv[0][1]
-        inv[2][0] = inv[0][2]
-        inv[2][1] = inv[1][2]
-        dp = [-sum(inv[i][j] * b[j] for j in range(3)) / det for i in range(3)]
-        p = [p[k] + dp[k] for k in range(3)]
-        p[2] = abs(p[2])
-    return p
+            rm = max(math.sqrt((x - mics[m][0]) ** 2 + (y - mics[m][1]) ** 2 + z * z), 1e-6)
+            gx = (x - mics[m][0]) / rm - (x - mics[0][0]) / r0
+            gy = (y - mics[m][1]) / rm - (y - mics[0][1]) / r0
+            res = rm - r0 - (arrivals[m] - arrivals[0]) * speed / 16.0
+            sxx += gx * gx
+            sxy += gx * gy
+            syy += gy * gy
+            bx += gx * res
+            by += gy * res
+        det = sxx * syy - sxy * sxy
+        x -= (syy * bx - sxy * by) / det
+        y -= (sxx * by - sxy * bx) / det
+    return x, y
 
 
 def to_signed16(value):
@@ -322,45 +304,43 @@ def to_signed16(value):
 # ----------------------------------------------------------------------------
 
 def error_study(heights, step_mm):
-    """Print the first-fix error over the tablet grid at each height."""
-    print(f"{'z (mm)':>7} {'points':>7} {'xy max':>8} {'xy rms':>8} {'z max':>8} {'z rms':>8} "
-          f"{'fp max':>8} {'fallback':>9} {'iter max':>9} {'cycles':>7}")
+    """Print the first-fix error over the tablet grid at each height, in mm."""
+    print(f"{'z':>5} {'points':>6} {'xy max':>7} {'xy rms':>7} {'z max':>7} {'z rms':>7} "
+          f"{'ref xy':>7} {'2x2':>5} {'iter':>5} {'quality':>8}")
     for height in heights:
         count = 0
         worst_xy = 0.0
         sum_xy = 0.0
         worst_z = 0.0
         sum_z = 0.0
-        worst_fp = 0.0
+        worst_ref = 0.0
         fallbacks = 0
         most_iter = 0
-        most_cycles = 0
-        x = 0.0
-        while x <= 320.0:
-            y = 0.0
-            while y <= 200.0:
+        worst_quality = 0
+        steps_x = int(round(320.0 / step_mm))
+        steps_y = int(round(200.0 / step_mm))
+        for i in range(steps_x + 1):
+            for j in range(steps_y + 1):
+                x = i * step_mm
+                y = j * step_mm
                 solver = Solver()
                 arrivals = arrivals_for((x, y, height))
-                solver.cycles = 0
-                rx, ry, rz, _, status, _ = solver.solve(arrivals, [1] * MICS, 0)
+                rx, ry, rz, quality, status, _ = solver.solve(arrivals, [1] * MICS, 0)
                 fix = [to_signed16(v) / 16.0 for v in (rx, ry, rz)]
-                exact = float_solve(arrivals, [1] * MICS, (x + 3.0, y - 3.0, max(height, 5.0)))
+                ref = float_solve(arrivals, [1] * MICS, (x, y, height))
                 err_xy = math.hypot(fix[0] - x, fix[1] - y)
                 err_z = abs(fix[2] - height)
                 worst_xy = max(worst_xy, err_xy)
                 sum_xy += err_xy ** 2
                 worst_z = max(worst_z, err_z)
                 sum_z += err_z ** 2
-                if status & ST_FALLBACK == 0:
-                    worst_fp = max(worst_fp, max(abs(fix[k] - exact[k]) for k in range(3)))
+                worst_ref = max(worst_ref, math.hypot(ref[0] - x, ref[1] - y))
                 fallbacks += 1 if status & ST_FALLBACK else 0
                 most_iter = max(most_iter, status & 0xF)
-                most_cycles = max(most_cycles, solver.cycles)
+                worst_quality = max(worst_quality, quality)
                 count += 1
-                y += step_mm
-            x += step_mm
-        print(f"{height:7.1f} {count:7d} {worst_xy:8.3f} {math.sqrt(sum_xy / count):8.3f} {worst_z:8.3f} "
-              f"{math.sqrt(sum_z / count):8.3f} {worst_fp:8.3f} {fallbacks:9d} {most_iter:9d} {most_cycles:7d}")
+        print(f"{height:5.1f} {count:6d} {worst_xy:7.3f} {math.sqrt(sum_xy / count):7.3f} {worst_z:7.3f} "
+              f"{math.sqrt(sum_z / count):7.3f} {worst_ref:7.3f} {fallbacks:5d} {most_iter:5d} {worst_quality / 16.0:8.3f}")
 
 
 # ----------------------------------------------------------------------------
@@ -370,6 +350,8 @@ def error_study(heights, step_mm):
 OP_BURST = 0
 OP_TRACK_RESET = 1
 OP_TRACK_ENABLE = 2
+OP_RESET = 3
+OP_ABORT = 4
 
 
 def case_line(op, found=0, lag=0, arrivals=(0,) * MICS, report=(0,) * 6):
@@ -402,13 +384,22 @@ def bench_cases():
         solver.track_reset()
         lines.append(case_line(OP_TRACK_RESET))
 
+    def block_reset(during=None):
+        nonlocal solver
+        config = solver.config
+        solver = Solver(config)
+        if during is None:
+            lines.append(case_line(OP_RESET))
+        else:
+            lines.append(case_line(OP_ABORT, 0x3F, 0, arrivals_for(during)))
+
     def enable(value):
         solver.config["track_enable"] = value
         lines.append(case_line(OP_TRACK_ENABLE, found=value))
 
     # First fix after reset, pen on the tablet and 5 mm above it
     burst((100.0, 60.0, 0.0))
-    reset_track()
+    block_reset()
     burst((210.0, 140.0, 5.0))
 
     # Pen moving at 5 mm, filtered by the track
@@ -439,6 +430,10 @@ def bench_cases():
     burst((250.0, 50.0, 3.0))
     burst((251.0, 50.5, 3.0))
     enable(1)
+
+    # Reset in the middle of a solve
+    block_reset(during=(120.0, 80.0, 5.0))
+    burst((121.0, 80.0, 5.0))
 
     # Positions over the tablet, each a first fix
     rng = random.Random(5)

@@ -13,7 +13,10 @@ module solver_tb;
     localparam logic [7:0] OP_BURST        = 8'd0;
     localparam logic [7:0] OP_TRACK_RESET  = 8'd1;
     localparam logic [7:0] OP_TRACK_ENABLE = 8'd2;
+    localparam logic [7:0] OP_RESET        = 8'd3;
+    localparam logic [7:0] OP_ABORT        = 8'd4;
     localparam logic [7:0] OP_END          = 8'hFF;
+    localparam int         ABORT_CYCLES    = 700;
 
     // ========================================================================
     // Clock, reset and ports
@@ -160,6 +163,41 @@ module solver_tb;
         end
     endtask
 
+    // Reset held for four cycles, then known outputs and an idle solver
+    task automatic pulse_reset(input int number);
+        rst_n = 1'b0;
+        repeat (4) @(negedge clk);
+        check_known($sformatf("in reset at case %0d", number));
+        rst_n = 1'b1;
+        @(negedge clk);
+        check_known($sformatf("after reset at case %0d", number));
+        if (!pick_ready || busy || tracking || rep_valid) begin
+            $error("FAIL case %0d: state after reset", number);
+            errors++;
+        end
+    endtask
+
+    // A burst cut short by a reset gives no report
+    task automatic abort_burst(input int number, input logic [223:0] word);
+        while (!pick_ready) begin
+            @(negedge clk);
+        end
+        pick_found   = word[213:208];
+        pick_lag     = word[207:192];
+        pick_arrival = word[191:96];
+        pick_valid   = 1'b1;
+        @(negedge clk);
+        pick_valid   = 1'b0;
+        repeat (ABORT_CYCLES) begin
+            @(negedge clk);
+            if (rep_valid) begin
+                $error("FAIL case %0d: report before the reset", number);
+                errors++;
+            end
+        end
+        pulse_reset(number);
+    endtask
+
     initial begin
         string cases;
         int    count;
@@ -230,6 +268,12 @@ module solver_tb;
                 OP_TRACK_ENABLE: begin
                     track_enable = case_words[count][208];
                     @(negedge clk);
+                end
+                OP_RESET: begin
+                    pulse_reset(count);
+                end
+                OP_ABORT: begin
+                    abort_burst(count, case_words[count]);
                 end
                 default: begin
                     $error("FAIL case %0d: unknown record", count);
