@@ -214,7 +214,7 @@ def bench_samples(tmpl_i, seed=7):
         # First burst: a weaker direct path, a stronger echo 25 lags later and a late echo 392 lags later
         add_burst(trace, tmpl_i, 380 + delay, 2400)
         add_burst(trace, tmpl_i, 405 + delay, 3000)
-        add_burst(trace, tmpl_i, 380 + 392 + delay, 2000)
+        add_burst(trace, tmpl_i, 380 + 392 + delay, 4000)
         # Second burst, interrupted by a restart
         add_burst(trace, tmpl_i, 1180 + delay, 6000)
         # Third burst after priming again
