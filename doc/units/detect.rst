@@ -106,7 +106,7 @@ applies these rules in turn.
 
 1. The hold-off has passed once a lag with (lag - t) >= HOLDOFF is processed,
    where the difference is the signed 16-bit lag difference and t is the
-   last trigger lag.
+   last trigger lag. A HOLDOFF above 32,767 is never reached.
 2. If detection is armed and the lag is above threshold, the capture starts
    at t = lag, with the stop lag s = t + STOP for all six rings.
 3. The magnitude is written to the ring unless a capture is pending and the
@@ -176,8 +176,9 @@ Detection off. Clearing DET_EN disarms detection, but a capture under way
 completes and is picked. The floors keep updating.
 
 Late echo. An echo whose path is 0.7 m longer arrives about 392 lags after
-the trigger. It can pass the threshold, but it falls within the hold-off of
-700 lags and gives no second capture.
+the trigger. Even when it passes the threshold, it falls within the hold-off
+of 700 lags and gives no second capture. With the hold-off removed, the
+bench's echo gives a second capture at t + 396.
 
 Weak direct path. A direct path weaker than a later echo in the same window
 still wins in the picker when it is a local peak at or above the fraction of
@@ -283,7 +284,7 @@ Case                                                                   Expected
 =====================================================================  ==========================================
 Sums at +-2^39, 0 and -1, MAG_SHIFT 0, 21, 38 and 40, detection off    magnitudes as the model, saturated at 65535
 Direct path at 0.8 of an echo 25 lags later                            capture, each arrival on the direct path
-Echo 392 lags after the trigger                                        no capture within the hold-off
+Echo 392 lags after the trigger, above threshold                      no capture within the hold-off
 Burst after the hold-off, restart mid-block 110 lags later             no cap_valid, priming again
 Burst after priming again                                              capture and arrivals as the model
 Plateaus, zero and rising windows, peaks at index 1 and 254, a = b     index, rounding and found flags as the model
