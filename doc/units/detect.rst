@@ -284,7 +284,7 @@ Case                                                                   Expected
 =====================================================================  ==========================================
 Sums at +-2^39, 0 and -1, MAG_SHIFT 0, 21, 38 and 40, detection off    magnitudes as the model, saturated at 65535
 Direct path at 0.8 of an echo 25 lags later                            capture, each arrival on the direct path
-Echo 392 lags after the trigger, above threshold                      no capture within the hold-off
+Echo 392 lags after the trigger, above threshold                       no capture within the hold-off
 Burst after the hold-off, restart mid-block 110 lags later             no cap_valid, priming again
 Burst after priming again                                              capture and arrivals as the model
 Plateaus, zero and rising windows, peaks at index 1 and 254, a = b     index, rounding and found flags as the model
