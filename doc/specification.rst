@@ -531,10 +531,10 @@ Address   Name         Access  Reset       Fields
 0x018     PERF_SNAP    WO      -           any write copies BANK_BUSY and BANK_BLOCKS
 0x01C     BUSY_SNAP    RO      0           BANK_BUSY at the last PERF_SNAP write
 0x020     BLOCKS_SNAP  RO      0           BANK_BLOCKS at the last PERF_SNAP write
-0x040     DET_SCALE    RW      0x0300040E  [5:0] MAG_SHIFT (14), [11:8] NF_SHIFT (4),
-                                           [31:16] THRESH, unsigned 8.8 (3.0)
-0x044     DET_PRIME    RW      0x00000200  [15:0] lags of noise-floor priming (512)
-0x048     DET_STOP     RW      0x02BC00C0  [7:0] STOP (192), [31:16] HOLDOFF lags (700)
+0x040     DET_SCALE    RW      0x20000916  [5:0] MAG_SHIFT (22), [11:8] NF_SHIFT (9),
+                                           [31:16] THRESH, unsigned 8.8 (32.0)
+0x044     DET_PRIME    RW      0x00000400  [15:0] lags of noise-floor priming (1024)
+0x048     DET_STOP     RW      0x02BC00F0  [7:0] STOP (240), [31:16] HOLDOFF lags (700)
 0x04C     PICK_FRAC    RW      0x0000009A  [7:0] fraction of the maximum, 0.8 (0.6)
 0x080+4m  MIC_POSm     RW      table 6.1   [15:0] x, [31:16] y of microphone m, signed, 1/16 mm
 0x098     SOUND        RW      0x00001C95  [15:0] mm per sample, unsigned 4.12 (1.7864)
