@@ -14,6 +14,9 @@
     "rtl/upt_corr_bank.sv",
     "rtl/upt_detector.sv",
     "rtl/upt_picker.sv",
+    "rtl/upt_solver_sqrt.sv",
+    "rtl/upt_solver_div.sv",
+    "rtl/upt_solver_mul.sv",
     "rtl/upt_solver.sv",
     "rtl/upt_report_fifo.sv",
     "rtl/upt_regs.sv",
@@ -22,28 +25,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 11.6257, "target_ns": 11.6257},
-    {"port": "tdm_bclk", "period_ns": 40.6901, "target_ns": 40.6901},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 11.6257,
+      "target_ns": 11.6257
+    },
+    {
+      "port": "tdm_bclk",
+      "period_ns": 40.6901,
+      "target_ns": 40.6901
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "tdm_rst_n", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "tdm_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "springsnail_upt_tb",
-    "files": ["tb/springsnail_upt_tb.sv"],
+    "files": [
+      "tb/springsnail_upt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/upt_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "tools/flow.mk", "sdc": ["constraints/springsnail_upt_func.sdc"]},
-  "goal": {"figure": "block_turnaround_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "tools/flow.mk",
+    "sdc": [
+      "constraints/springsnail_upt_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "block_turnaround_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
