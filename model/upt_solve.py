@@ -440,6 +440,19 @@ def bench_cases():
     for _ in range(12):
         reset_track()
         burst((rng.uniform(10.0, 310.0), rng.uniform(10.0, 190.0), rng.choice((0.0, 1.0, 5.0, 20.0, 40.0))))
+
+    # Random strokes with range errors and missing microphones
+    point = [160.0, 100.0, 5.0]
+    for _ in range(60):
+        if rng.random() < 0.15:
+            reset_track()
+            point = [rng.uniform(0.0, 320.0), rng.uniform(0.0, 200.0), rng.uniform(0.0, 30.0)]
+        else:
+            point = [point[0] + rng.uniform(-3.0, 3.0), point[1] + rng.uniform(-3.0, 3.0),
+                     max(0.0, point[2] + rng.uniform(-2.0, 2.0))]
+        found = [0 if rng.random() < 0.08 else 1 for _ in range(MICS)]
+        errors = [rng.gauss(0.0, 0.1) for _ in range(MICS)]
+        burst(tuple(point), found=found, error_mm=errors)
     return lines
 
 

@@ -350,6 +350,14 @@ module upt_solver (
     logic        [19:0] root;
     logic        [26:0] quotient;
 
+    function automatic logic signed [15:0] pick_axis(input logic signed [15:0] values [3], input logic [1:0] axis);
+        case (axis)
+            2'd0:    return values[0];
+            2'd1:    return values[1];
+            default: return values[2];
+        endcase
+    endfunction
+
     function automatic logic signed [31:0] source(input logic [4:0] select, input logic [1:0] axis,
                                                   input logic signed [31:0] reg_value);
         case (select)
@@ -363,9 +371,9 @@ module upt_solver (
             S_SOUND: return {16'd0, cfg_sound};
             S_ALPHA: return {24'd0, cfg_alpha};
             S_BETA:  return {24'd0, cfg_beta};
-            S_TPOS:  return 32'(track_pos[axis]);
-            S_TVEL:  return 32'(track_vel[axis]);
-            S_POS:   return 32'(position[axis]);
+            S_TPOS:  return 32'(pick_axis(track_pos, axis));
+            S_TVEL:  return 32'(pick_axis(track_vel, axis));
+            S_POS:   return 32'(pick_axis(position, axis));
             default: return reg_value;
         endcase
     endfunction
@@ -647,28 +655,52 @@ module upt_solver (
     logic signed [15:0] zmin;
     logic signed [15:0] mic_x;
     logic signed [15:0] mic_y;
-    logic signed [31:0] lost_high;
-    logic signed [31:0] lost_low;
+    logic signed [17:0] lost_high;
+    logic signed [17:0] lost_low;
     logic [2:0]         mic_index;
+    logic [31:0]        mic_word;
+    logic signed [15:0] mic_arrival;
 
     assign zmin            = cfg_zmin;
-    assign mic_found       = found[mic];
+    assign mic_found       = found[mic_index];
     assign too_few         = !found[0] || (32'(found[1]) + 32'(found[2]) + 32'(found[3]) + 32'(found[4]) + 32'(found[5])) < 2;
     assign iteration_limit = cfg_max_iter == 4'd0 ? 4'd1 : (cfg_max_iter > 4'd8 ? 4'd8 : cfg_max_iter);
     assign mic_index       = mic < 3'd6 ? mic : 3'd0;
-    assign mic_x           = cfg_mic_pos[32*mic_index +: 16];
-    assign mic_y           = cfg_mic_pos[32*mic_index + 16 +: 16];
-    assign lost_high       = {16'd0, cfg_lost};
+
+    always_comb begin
+        case (mic_index)
+            3'd1:    mic_word = cfg_mic_pos[63:32];
+            3'd2:    mic_word = cfg_mic_pos[95:64];
+            3'd3:    mic_word = cfg_mic_pos[127:96];
+            3'd4:    mic_word = cfg_mic_pos[159:128];
+            3'd5:    mic_word = cfg_mic_pos[191:160];
+            default: mic_word = cfg_mic_pos[31:0];
+        endcase
+        case (mic_index)
+            3'd1:    mic_arrival = arrival[31:16];
+            3'd2:    mic_arrival = arrival[47:32];
+            3'd3:    mic_arrival = arrival[63:48];
+            3'd4:    mic_arrival = arrival[79:64];
+            3'd5:    mic_arrival = arrival[95:80];
+            default: mic_arrival = arrival[15:0];
+        endcase
+    end
+
+    assign mic_x           = mic_word[15:0];
+    assign mic_y           = mic_word[31:16];
+    assign lost_high       = {2'd0, cfg_lost};
     assign lost_low        = -lost_high;
     assign unit_done       = sqrt_done || div_done;
 
     // The quality saturates at 2^18 / 4, so a residual beyond 2^18 counts as 2^18.
     assign residual_large  = regs[R_RES] > 32'sh3FFFF || regs[R_RES] < -32'sh3FFFF;
 
+    // A tracker residual is a 16-bit fix less a 17-bit prediction, so its low
+    // 18 bits compare in full.
     always_comb begin
         lost_any = 1'b0;
         for (int k = 0; k < 3; k++) begin
-            if (regs[R_TRES_X+k] > lost_high || regs[R_TRES_X+k] < lost_low) begin
+            if ($signed(regs[R_TRES_X+k][17:0]) > lost_high || $signed(regs[R_TRES_X+k][17:0]) < lost_low) begin
                 lost_any = 1'b1;
             end
         end
@@ -940,7 +972,7 @@ module upt_solver (
             u_vec[0]     <= 17'(position[0]) - 17'(mic_x);
             u_vec[1]     <= 17'(position[1]) - 17'(mic_y);
             u_vec[2]     <= 17'(position[2]);
-            arrival_diff <= 17'($signed(arrival[16*mic_index +: 16])) - 17'($signed(arrival[15:0]));
+            arrival_diff <= 17'(mic_arrival) - 17'($signed(arrival[15:0]));
         end
     end
 

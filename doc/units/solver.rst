@@ -236,7 +236,7 @@ LSB from one iteration to the next.
 
 The model ``model/upt_solve.py`` is bit-accurate to the RTL and generates the
 unit bench cases in ``tests/cases/solver/``. The bench ``tests/unit/solver``
-drives 36 bursts through the solver and compares every report bit for bit.
+drives 96 bursts through the solver and compares every report bit for bit.
 The table below lists what the cases cover.
 
 ==================================================  =======================================
@@ -253,6 +253,8 @@ microphone 0 missing, only one other found          FAILED, no tracker update
 TRACK_EN low                                        raw fix, BYPASS
 core reset 700 cycles into a solve                  no report, idle and known outputs
 twelve positions over the tablet, z = 0 to 40 mm    first fixes
+sixty random strokes with range errors of 0.1 mm    tracked fixes, 2x2 steps, clamps and
+rms and random missing microphones                  failures in varied mixes
 ==================================================  =======================================
 
 The bench runs in the four-state simulator and in Verilator. It also checks
