@@ -40,6 +40,8 @@ ORIENTATIONS = {"hist_north": "FS", "hist_south": "N", "tmpl": "FS"}
 
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df")
 LOCKUP = re.compile(r"^scan_lockup_")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)")
+BUFFER_DEPTH = 8
 
 
 # ------------------------------------------------------------------------------
@@ -597,12 +599,20 @@ def check_chains(report, design, masters, chain_file):
         pending_lockup = None
         last = None
         while net is not None:
-            if net == end_net and length > 0:
+            frontier = [net]
+            loads = []
+            for depth in range(BUFFER_DEPTH):
+                loads = [(i, p) for n in frontier for i, p in design["nets"].get(n, {"pins": []})["pins"]
+                         if (i in flops and p == "SCD") or (LOCKUP.match(i) and p == "D")]
+                if loads or end_net in frontier:
+                    break
+                frontier = [net_of[(i, "X")] for n in frontier for i, p in design["nets"].get(n, {"pins": []})["pins"]
+                            if BUFFER.match(components.get(i, ("",))[0]) and (i, "X") in net_of]
+            if end_net in frontier and length > 0 and not loads:
+                net = end_net
                 break
-            loads = [(i, p) for i, p in design["nets"].get(net, {"pins": []})["pins"]
-                     if (i in flops and p == "SCD") or (LOCKUP.match(i) and p == "D")]
             if len(loads) != 1:
-                problems.append("chain %d: %d scan loads on net %s" % (chain, len(loads), net))
+                problems.append("chain %d: %d scan loads after net %s" % (chain, len(loads), net))
                 break
             inst, pin = loads[0]
             if inst in visited:

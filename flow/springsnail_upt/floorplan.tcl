@@ -12,6 +12,10 @@ load_constraints
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+# Scan flops first, so that the outline counts their area
+source [file join [file dirname [info script]] scan.tcl]
+scan_swap_flops
+
 proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
@@ -320,6 +324,32 @@ foreach entry $boxes {
 }
 puts "floorplan: [llength $soft_regions] soft blockages over strips and channels"
 
+# The lower band east of the windows stays empty, so that no core-domain
+# sink lies farther than about 2.6 mm from the core_clk pin.
+set windows_right [[$lower getBBox] xMax]
+set east_band [odb::dbBlockage_create $block $windows_right $core_bottom $core_right $inner_y]
+$east_band setSoft
+
+# ------------------------------------------------------------------------------
+# TDM region
+# ------------------------------------------------------------------------------
+
+# The TDM receiver and the sample FIFO keep to the inner corner below the TDM
+# pins, which keeps the tdm_bclk tree small. The history writer is left free:
+# its six write ports span the whole L.
+set tdm_region [odb::dbRegion_create $block tdm_inner_corner]
+$tdm_region setRegionType INCLUSIVE
+odb::dbBox_create $tdm_region [expr {$inner_x - [dbu 240.0]}] [expr {$inner_y - [dbu 300.0]}] $inner_x $inner_y
+set tdm_group [odb::dbGroup_create $tdm_region tdm_inner_corner]
+set tdm_members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(tdm_rx|sample_fifo|tdm_reset_sync)\.} [$inst getName]]} {
+    $tdm_group addInst $inst
+    incr tdm_members
+  }
+}
+puts "floorplan: $tdm_members TDM cells held at the inner corner"
+
 # ------------------------------------------------------------------------------
 # Rows and taps
 # ------------------------------------------------------------------------------
@@ -379,13 +409,10 @@ foreach port $tdm_pins y $tdm_tracks {
 }
 
 # ------------------------------------------------------------------------------
-# Power grid, scan flops and results
+# Power grid and results
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] pdn.tcl]
-
-source [file join [file dirname [info script]] scan.tcl]
-scan_swap_flops
 
 write_db  $build/2_floorplan.odb
 write_def $build/2_floorplan.def

@@ -14,14 +14,10 @@ foreach lef [lsort [glob $build/views/*.lef]] {
 }
 read_def $build/$stage.def
 
-# Cells, macros and supply straps, without the tracks and rails
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Layers/li1" visible false
-gui::set_display_controls "Layers/met1" visible false
-gui::set_display_controls "Layers/met2" visible false
-gui::set_display_controls "Layers/met3" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Pins/*" visible true
-save_image -resolution 4.0 $build/$stage.png
+# Cells, macros and met5 straps, without taps, rails and met4 stripes
+set hidden {Instances/Physical/Welltap Layers/li1 Layers/met1 Layers/met2 Layers/met3 Layers/met4}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+save_image -resolution 1.5 {*}$options $build/$stage.png

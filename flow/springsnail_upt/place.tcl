@@ -55,13 +55,12 @@ estimate_parasitics -placement
 set report $build/3_place.rpt
 if {$timed} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
-  puts "place: worst setup slack [format %.3f [sta::worst_slack_cmd max]] ns"
-  puts "place: total negative slack [format %.3f [sta::total_negative_slack_cmd max]] ns"
-  puts "place: worst hold slack [format %.3f [sta::worst_slack_cmd min]] ns"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
 } else {
   puts "place: no constraints, timing not reported"
 }
 
 # Congestion estimate from a global route
-global_route -allow_congestion -congestion_report_file $build/3_place_congestion.rpt
-puts "place: global route done, overflow in the router's summary above"
+global_route -allow_congestion -verbose -congestion_report_file $build/3_place_congestion.rpt

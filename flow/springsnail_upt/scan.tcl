@@ -7,23 +7,36 @@
 # ------------------------------------------------------------------------------
 
 # Every flip-flop takes its scan twin (dfrtp to sdfrtp and so on). The clock
-# gates already have a test enable and stay as they are.
+# gates already have a test enable and stay as they are. The twin has two
+# more pins, which swapMaster refuses, so the flop is made anew under its own
+# name and takes over its nets.
 proc scan_swap_flops {} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
   set enable [[$block findBTerm scan_en] getNet]
   set swapped 0
   foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $name -> base]} {
+    set master [$inst getMaster]
+    if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} [$master getName] -> base]} {
       continue
     }
     set twin [$db findMaster sky130_fd_sc_hd__s$base]
     if {$twin eq "NULL"} {
-      error "scan: $name has no scan twin"
+      error "scan: [$master getName] has no scan twin"
     }
-    $inst swapMaster $twin
-    [$inst findITerm SCE] connect $enable
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+      [$flop findITerm $pin] connect $net
+    }
+    [$flop findITerm SCE] connect $enable
     incr swapped
   }
   puts "scan: $swapped flip-flops swapped, SCE on scan_en"
@@ -78,6 +91,45 @@ proc scan_output_net {inst} {
     $iterm connect $net
   }
   return $net
+}
+
+# A net left without loads is removed with the cells that only drove it
+proc scan_drop_dead_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {[scan_has_outputs $inst]} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach upstream $inputs {
+      scan_drop_dead_net $upstream
+    }
+  }
+}
+
+proc scan_has_outputs {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc scan_stitch_chains {count lockup_master band_height report} {
@@ -166,29 +218,8 @@ proc scan_stitch_chains {count lockup_master band_height report} {
     set scan_out [$block findBTerm "scan_out\[$k\]"]
     set tie [$scan_out getNet]
     $scan_out disconnect
-    if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0} {
-      set loads 0
-      foreach iterm [$tie getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      if {$loads == 0} {
-        foreach iterm [$tie getITerms] {
-          set cell [$iterm getInst]
-          $iterm disconnect
-          set used 0
-          foreach other [$cell getITerms] {
-            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-              set used 1
-            }
-          }
-          if {!$used} {
-            odb::dbInst_destroy $cell
-          }
-        }
-        odb::dbNet_destroy $tie
-      }
+    if {$tie ne "NULL"} {
+      scan_drop_dead_net $tie
     }
     $scan_out connect $net
     lappend names "scan_out\[$k\]"
