@@ -14,9 +14,10 @@ PNR_VIEW_FILES := $(foreach m,$(SRAM_NAMES),$(PNR_VIEWS)/$(m).lef $(PNR_VIEWS)/$
 PNR_SDC     := $(wildcard constraints/$(TOP)_func.sdc)
 PNR_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scan.tcl
 
-.PHONY: floorplan place check-floorplan pnr-force
+.PHONY: floorplan place check-floorplan placed-figure pnr-force
 
 floorplan: $(BUILD)/2_floorplan.def
+	python3 scripts/utilization.py --def $(BUILD)/2_floorplan.def --target 45 --tolerance 0.5
 
 place: $(BUILD)/3_place.def check-floorplan
 
@@ -56,5 +57,11 @@ check-floorplan: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --chains $(BUILD)/scan_chains.txt
 	python3 scripts/utilization.py --def $(BUILD)/3_place.def
 
-$(BUILD)/placed.png: $(BUILD)/3_place.def $(PNR_FLOW)/image.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PNR_FLOW)/image.tcl > $(BUILD)/image.log 2>&1
+# The committed picture is the placed layout drawn by OpenROAD and scaled down
+$(BUILD)/3_place.png: $(BUILD)/3_place.def $(PNR_FLOW)/image.tcl
+	STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PNR_FLOW)/image.tcl > $(BUILD)/3_place_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/3_place_image.log; exit 1; }
+
+placed-figure: $(BUILD)/3_place.png
+	@mkdir -p doc/figures
+	magick $< -resize 1000x -colors 64 doc/figures/placed.png
