@@ -398,15 +398,15 @@ module upt_solver (
     // ========================================================================
 
     // Tags travel beside the data: issue, four multiplier stages, shift,
-    // accumulate, write-back.
-    localparam int STAGES = 8;
+    // accumulate, write-back. Each is kept up to the stage that uses it.
+    localparam int STAGES = 7;
 
     logic [STAGES-1:0] stage_valid;
-    logic [2:0]        tag_shift  [STAGES];
-    logic              tag_negate [STAGES];
-    logic [1:0]        tag_base   [STAGES];
-    logic [4:0]        tag_dst    [STAGES];
-    logic [1:0]        tag_axis   [STAGES];
+    logic [2:0]        tag_shift  [5];
+    logic              tag_negate [6];
+    logic [1:0]        tag_base   [6];
+    logic [4:0]        tag_dst    [7];
+    logic [1:0]        tag_axis   [7];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -422,12 +422,16 @@ module upt_solver (
         tag_base[0]   <= current.base;
         tag_dst[0]    <= current.dst;
         tag_axis[0]   <= current.axis;
-        for (int s = 1; s < STAGES; s++) begin
-            tag_shift[s]  <= tag_shift[s-1];
-            tag_negate[s] <= tag_negate[s-1];
-            tag_base[s]   <= tag_base[s-1];
-            tag_dst[s]    <= tag_dst[s-1];
-            tag_axis[s]   <= tag_axis[s-1];
+        for (int s = 1; s < 7; s++) begin
+            if (s < 5) begin
+                tag_shift[s] <= tag_shift[s-1];
+            end
+            if (s < 6) begin
+                tag_negate[s] <= tag_negate[s-1];
+                tag_base[s]   <= tag_base[s-1];
+            end
+            tag_dst[s]  <= tag_dst[s-1];
+            tag_axis[s] <= tag_axis[s-1];
         end
     end
 
@@ -451,7 +455,7 @@ module upt_solver (
     logic signed [39:0] term;
     logic               term_round;
     logic signed [31:0] base_reg;
-    logic [4:0]         base_index;
+    logic signed [31:0] base_word;
 
     always_comb begin
         case (tag_shift[4])
@@ -476,7 +480,16 @@ module upt_solver (
         endcase
     end
 
-    assign base_index = tag_dst[4] < REGS ? tag_dst[4] : 5'd0;
+    // Only the normal equations add to a register, so the base port reads
+    // registers 0 to 8 alone.
+    always_comb begin
+        base_word = regs[0];
+        for (int i = 1; i <= R_BZ; i++) begin
+            if (tag_dst[4] == 5'(i)) begin
+                base_word = regs[i];
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (stage_valid[4]) begin
@@ -488,7 +501,7 @@ module upt_solver (
                 term <= shifted[39:0];
             end
             term_round <= round_bit;
-            base_reg   <= regs[base_index];
+            base_reg   <= base_word;
         end
     end
 

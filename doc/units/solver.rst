@@ -17,7 +17,7 @@ unit adds none.
 
 A burst is taken when ``pick_valid`` and ``pick_ready`` are both high. The
 arrivals, found flags and lag are latched, ``pick_ready`` falls and ``busy``
-rises. The report appears with a one-cycle ``rep_valid`` at most about 5,650
+rises. The report appears with a one-cycle ``rep_valid`` at most about 5,450
 cycles later, and ``pick_ready`` rises again in the next cycle. The
 report outputs are registered, reset to zero and held until the next report.
 
@@ -193,13 +193,40 @@ normal use.
 15.7 Solve time
 ---------------
 
-An iteration takes about 700 cycles with six microphones, most of them in
+An iteration takes about 680 cycles with six microphones, most of them in
 the square root (20 cycles) and the reciprocal (27 cycles) of each
-microphone. Eight iterations and the tracker take at most about 5,650 cycles
-(66 us), against a burst interval of at least 358,400 cycles. The longest
-solve in the unit bench took 5,627 cycles.
+microphone. Eight iterations and the tracker take at most about 5,450 cycles
+(63 us), against a burst interval of at least 358,400 cycles. The longest
+solve in the unit bench took 5,447 cycles.
 
-15.8 Error bound
+15.8 Size and timing
+--------------------
+
+The unit was synthesized alone for sky130_fd_sc_hd at ss_100C_1v60 against
+the 11.63 ns core clock with 3% uncertainty and 2 ns at its ports. The table
+below gives the cells of each module, with the hierarchy kept.
+
+==================  =======
+Module              Cells
+==================  =======
+upt_solver_mul      3,337
+upt_solver_div      515
+upt_solver_sqrt     340
+upt_solver          7,262
+total               11,454
+==================  =======
+
+The flat netlist has 11,607 cells, 2,192 of them registers, against about
+8,000 planned. The register file, the fixed operand sources and the
+multiplier's own pipeline registers make up most of the difference.
+Synthesis reports the clock met by its layout estimate with 0.05 ns to
+spare, while the path report, whose wires are estimated from the area, shows
+a worst slack of -0.92 ns at the multiplier's first stage and the square
+root. Built for a 10.4 ns clock instead, the same report gives +0.51 ns at
+11.63 ns for 11,749 cells, so the pipeline itself has the depth for the
+clock.
+
+15.9 Error bound
 ----------------
 
 The figures below are the error of the first fix after reset (started from
@@ -231,8 +258,8 @@ At z = 0 the report cannot go below ZMIN, so its z error is at least 1 mm.
 Most solves run all eight iterations, because the last bit of z moves by one
 LSB from one iteration to the next.
 
-15.9 Verification
------------------
+15.10 Verification
+------------------
 
 The model ``model/upt_solve.py`` is bit-accurate to the RTL and generates the
 unit bench cases in ``tests/cases/solver/``. The bench ``tests/unit/solver``
