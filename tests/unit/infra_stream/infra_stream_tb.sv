@@ -128,6 +128,11 @@ module infra_stream_tb;
       @(negedge tdm_bclk);
       #(2.0 + 7.0 * real'($urandom() % 1000) / 1000.0);
 
+      // Bit 79, the last sample bit, has been sampled
+      if (position == 80) begin
+        last_complete = f;
+      end
+
       if (position == cut) begin
         if (cut < 80) begin
           broken[f] = 1;
@@ -151,10 +156,6 @@ module infra_stream_tb;
         end
         frame_time[f] = $realtime;
         next_frame = f;
-      end
-
-      if (position == 80) begin
-        last_complete = f;
       end
 
       tdm_fsync = (position < width) && !drop_sync;
@@ -193,6 +194,8 @@ module infra_stream_tb;
   int  lost_pulses    = 0;
   bit  gap_allowed    = 1'b1;
   bit  stall_gap      = 1'b0;
+  int  stall_reads    = 0;
+  int  waited         = 0;
   bit  first_after    = 1'b1;
   bit  reader_stalled = 1'b0;
   bit  greedy         = 1'b0;
@@ -217,7 +220,7 @@ module infra_stream_tb;
       $error("frame %0d read again or out of order after %0d", number, last_frame);
       errors++;
     end else if (number != last_frame + 1) begin
-      if (stall_gap) begin
+      if (stall_gap && stall_reads == 4) begin
         stall_gap = 1'b0;
       end else if (!gap_allowed) begin
         $error("frame %0d follows %0d without a restart", number, last_frame);
@@ -228,6 +231,7 @@ module infra_stream_tb;
       $error("frame %0d started before the restart", number);
       errors++;
     end
+    stall_reads++;
     last_frame  = number;
     gap_allowed = 1'b0;
     first_after = 1'b0;
@@ -245,9 +249,12 @@ module infra_stream_tb;
         $error("frame offered while the stream is held");
         errors++;
       end
-      if (rd_valid === 1'b1 && !reader_stalled && (greedy || $urandom() % 150 == 0)) begin
+      // The random reader waits at most 600 cycles, so it never fills the FIFO.
+      waited = (rd_valid === 1'b1) ? waited + 1 : 0;
+      if (rd_valid === 1'b1 && !reader_stalled && (greedy || waited > 600 || $urandom() % 150 == 0)) begin
         check_frame(rd_frame);
         rd_take <= 1'b1;
+        waited  = 0;
       end
     end
   end
@@ -413,6 +420,32 @@ module infra_stream_tb;
       recover(restarts_seen, 2, "both resets");
     end
 
+    // One reset swept in 8 ns steps across the handshake of the other
+    for (int i = 0; i < 80; i++) begin
+      restarts_seen = restarts;
+      random_phase();
+      fork
+        pulse_tdm_reset();
+        begin
+          #(8.0 * i);
+          pulse_core_reset();
+        end
+      join
+      recover(restarts_seen, 2, "core reset after a tdm reset");
+    end
+    for (int i = 0; i < 80; i++) begin
+      restarts_seen = restarts;
+      random_phase();
+      fork
+        pulse_core_reset();
+        begin
+          #(8.0 * i);
+          pulse_tdm_reset();
+        end
+      join
+      recover(restarts_seen, 2, "tdm reset after a core reset");
+    end
+
     // A stalled reader fills the FIFO, and whole frames are dropped
     reader_stalled = 1'b1;
     wait_frames(8);
@@ -420,7 +453,9 @@ module infra_stream_tb;
       $error("stalled reader: no frame waiting");
       errors++;
     end
+    // The four waiting frames follow the last one read, then the drop
     stall_gap      = 1'b1;
+    stall_reads    = 0;
     reader_stalled = 1'b0;
     steady(12, "after a full FIFO");
 
@@ -441,7 +476,7 @@ module infra_stream_tb;
 
   // Watchdog
   initial begin
-    #60ms;
+    #120ms;
     $error("watchdog");
     $display("FAIL watchdog");
     $finish;
