@@ -145,6 +145,11 @@ TRACK_CFG.LOST in magnitude, the track is lost and the fix is loaded instead.
 A failed solve leaves the track unchanged. ``tracking`` is high while a track
 is held.
 
+A pen that moves much more than 200 mm between bursts may not converge in
+eight iterations from the prediction, mostly in z. The fix is then loaded as
+a lost track with a large quality figure, and the next burst starts from it
+and converges.
+
 15.5 Report
 -----------
 
