@@ -180,16 +180,17 @@ Every other crossing signal enters the stage1 register of a ``upt_sync``.
 
 Three unit benches check these units. Each was run with the simulator in
 four states and with Verilator (``--binary --timing``, registers started at
-random values) for seeds 1 to 40, and all 240 runs passed. The four-state
-runs were repeated for seeds 1 to 8 with each unit started from a random
-state, and passed.
+random values), infra_stream for seeds 1 to 60 and the other two for seeds
+1 to 40, and all 280 runs passed. The four-state runs were repeated for seeds
+1 to 8 with each unit started from a random state, and passed.
 
 ==============  =====================================================================================
 Bench           Checks
 ==============  =====================================================================================
 infra_stream    frames at duty 45%, 50% and 55% with data 2 to 9 ns after the falling edge, frame
                 sync widths of 1 to 32, 6 early and 6 missing frame syncs, 25 TDM resets and 25 core
-                resets alone at random phases, 8 overlapping pairs, a reader stalled for 8 frames.
+                resets alone at random phases, 8 overlapping pairs, each reset started 0 to 632 ns
+                after the other in 8 ns steps, a reader stalled for 8 frames.
                 Every frame read is whole, complete, in step at all six microphones, in order, and
                 started after the last restart. Each disturbance gives one restart (two at most for
                 a pair) and no alignment loss is reported beyond those caused.
