@@ -164,7 +164,7 @@ module upt_solver (
     localparam logic [6:0] P_LOAD     = 7'd106;
     localparam logic [6:0] P_REPORT   = 7'd107;
 
-    // One step: kind, a, b, shift, negate, base, destination, axis, wait
+    // One step: kind, operands, shift, negate, base, destination, axis, hold
     typedef struct packed {
         logic [1:0] kind;
         logic [4:0] a;
