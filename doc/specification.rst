@@ -200,7 +200,7 @@ The solver finds the pen position from the five arrival differences against
 microphone 0 by at most eight Gauss-Newton iterations on the normal equations,
 then passes the fix through an alpha-beta tracking filter. Positions are signed
 16-bit counts of 1/16 mm. The fixed-point formats, error bounds and the solver
-start, z limit and determinant rules are given in sections 9 to 11.
+start, z limit and determinant rules are given in sections 13 to 15.
 
 4.6 Restarts
 ------------
@@ -395,7 +395,7 @@ win_rdata1     in   64     rdata1 of window macros 1 (bits 63:32) and 0 (bits 31
 pick_done      out  1      to the detector
 pick_valid     out  1      six arrivals are ready
 pick_ready     in   1      the solver takes them in the cycle of pick_valid and pick_ready
-pick_arrival   out  96     arrival of microphone m in bits 16m+15:16m (section 10)
+pick_arrival   out  96     arrival of microphone m in bits 16m+15:16m (section 14)
 pick_found     out  6      microphone m had a peak at or above the fraction
 pick_lag       out  16     the trigger lag t
 =============  ===  =====  ====================================================================
@@ -414,8 +414,8 @@ rep_valid      out  1      push a report
 rep_x          out  16     signed, 1/16 mm
 rep_y          out  16     signed, 1/16 mm
 rep_z          out  16     signed, 1/16 mm
-rep_quality    out  16     unsigned (section 11)
-rep_status     out  16     section 11
+rep_quality    out  16     unsigned (section 15)
+rep_status     out  16     section 15
 rep_lag        out  16     trigger lag t of the burst
 busy           out  1      status: solving
 tracking       out  1      status: a track is held
@@ -541,7 +541,7 @@ Address   Name         Access  Reset       Fields
 0x09C     START_XY     RW      0x06400A00  [15:0] x0, [31:16] y0, signed, 1/16 mm (160, 100 mm)
 0x0A0     START_Z      RW      0x00100140  [15:0] z0 (20 mm), [31:16] ZMIN (1 mm), 1/16 mm
 0x0A4     SOLVE_CFG    RW      0x00000008  [3:0] maximum iterations, 1 to 8
-0x0A8     DET_FLOOR    RW      section 11  determinant floor
+0x0A8     DET_FLOOR    RW      0x00008000  determinant floor (section 15)
 0x0AC     TRACK_CFG    RW      0x0C806080  [7:0] ALPHA, 0.8 (0.5), [15:8] BETA, 0.8 (0.375),
                                            [31:16] LOST, 1/16 mm (200 mm)
 0x0C0     REPORT0      RO      0           head report [15:0] x, [31:16] y (0 when empty)
@@ -684,3 +684,79 @@ u_win0, u_win1     sky130_sram_2kbyte_1rw1r_32x512_8  magnitude writes          
 The history writer never writes the word that port 1 reads in the same cycle.
 The detector never writes a window while the picker reads it, because the
 rings are frozen from capture until ``pick_done``.
+
+9 Floorplan
+===========
+
+The outline is an L: a rectangle of width W and height H = W / 1.5, less a
+north-east notch of 0.4 W by 0.45 H, so its area is 0.82 W H. The notch holds
+the codec's ADC bank. No cell, tap, fill or power strap of the block enters
+the notch or a 10 um keep-out along its two edges. The only wires in the
+keep-out are the TDM pin wires, which cross it at right angles on met3. The
+core is inset 10 um from the outline. Utilization is the area of standard
+cells, taps and macros over the area of the L-shaped core, and the starting
+value is 45%. The outline is frozen from that figure at RTL freeze.
+
+The pins are placed by interface.
+
+=================================  ===========================================
+Pins                               Edge
+=================================  ===========================================
+core_clk, core_rst_n               west, at the height of the central region
+tdm_*                              notch west side, near its south end
+APB, irq, scan_*                   south, between the south history row and
+                                   the windows
+=================================  ===========================================
+
+Every core-domain sink lies within about 2.6 mm (Manhattan) of the core_clk
+pin, so that the tree meets its insertion limit at ss. Every strip between a
+macro and the core edge, and every channel between macros, is at least 60 um
+wide and carries a soft placement blockage. Signals route on met1 to met4.
+The power grid uses met1 rails, met4 stripes and met5 straps on the hub's
+180 um pitch, fed by the hub where each strap meets the outline. The macro
+places, the grid and the derived sizes are given in the floorplan document.
+
+10 Timing budgets
+=================
+
+Setup is closed at ss_100C_1v60 and hold at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95, with 5% OCV and extracted parasitics. The budgets are listed
+below.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+Setup uncertainty           3% of each period: 0.349 ns core, 1.221 ns TDM,
+                            0.6 ns APB, 1.5 ns shift
+Hold uncertainty            0.05 ns
+TDM inputs                  2.0 ns min, 9.0 ns max after the falling edge,
+                            against the clock pin
+APB inputs                  1.0 ns min, 9.0 ns max after pclk
+APB outputs and irq         due 8.0 ns before the next edge
+Scan in and out             40% of the 50 ns period, against the clock pin
+Drivers and loads           buf_4 on inputs, clkbuf_4 on clocks, 20 fF loads
+core_clk tree               skew 0.6 ns, insertion 3.5 ns at most
+tdm_bclk and pclk trees     skew 0.5 ns, insertion 3.0 ns at most
+Hold buffers                under 8% of standard-cell area, both modes
+Static IR drop              3% per rail, with 3 mW per SRAM
+==========================  ==================================================
+
+The SRAM capture path has half a period (5.81 ns) from the macro's falling
+edge, less the macro's clock-to-output, the uncertainty and the setup time.
+The macro clock pins are therefore on the register tree, balanced with their
+capture registers.
+
+11 Scan
+=======
+
+Eight chains of about equal length are stitched by location after the first
+global placement. A chain that changes clock domain passes a lockup latch
+(sky130_fd_sc_hd__dlxtn, clocked by the launching domain) at each change. No
+chain ends on the first stage of a synchronizer. In shift mode the clock
+gates are transparent and the reset synchronizers pass their ports through.
+
+.. include:: units/bank.rst
+
+.. include:: units/detect.rst
+
+.. include:: units/solver.rst
