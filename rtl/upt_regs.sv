@@ -76,9 +76,9 @@ module upt_regs #(
 
   localparam logic [31:0] ID_VALUE        = 32'h5550_5431;
   localparam logic [31:0] CTRL_RESET      = 32'h0000_0004;
-  localparam logic [31:0] DET_SCALE_RESET = 32'h0300_040E;
-  localparam logic [31:0] DET_PRIME_RESET = 32'h0000_0200;
-  localparam logic [31:0] DET_STOP_RESET  = 32'h02BC_00C0;
+  localparam logic [31:0] DET_SCALE_RESET = 32'h2000_0916;
+  localparam logic [31:0] DET_PRIME_RESET = 32'h0000_0400;
+  localparam logic [31:0] DET_STOP_RESET  = 32'h02BC_00F0;
   localparam logic [31:0] PICK_FRAC_RESET = 32'h0000_009A;
   localparam logic [31:0] SOUND_RESET     = 32'h0000_1C95;
   localparam logic [31:0] START_XY_RESET  = 32'h0640_0A00;
