@@ -234,7 +234,7 @@ Unit             Cells  Registers  Area (um2)  Slack (ns)
 upt_tdm_rx         237        111       3,294         8.01
 upt_sample_fifo  1,054        414      14,015         2.78
 upt_apb_slave      178         88       2,723         7.24
-upt_regs         1,984        641      25,155         0.08
+upt_regs         1,983        641      25,159         0.05
 upt_report_fifo  4,068      1,550      52,987         1.27
 ===============  =====  =========  ==========  ===========
 
