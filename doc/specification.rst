@@ -82,32 +82,32 @@ through while ``test_mode`` is 1.
 Every port is listed below. Every APB output comes straight from a pclk
 register.
 
-=============  ===  =====  ==============================================  ======
-Port           Dir  Width  Function                                        Edge
-=============  ===  =====  ==============================================  ======
-core_clk       in   1      core clock                                      west
-core_rst_n     in   1      core reset, active low                          west
-tdm_bclk       in   1      TDM bit clock                                   inner
-tdm_rst_n      in   1      TDM reset, active low                           inner
-tdm_fsync      in   1      TDM frame sync, launched on the falling edge    inner
-tdm_sdata      in   2      TDM data; bit 0 microphones 0 to 2, bit 1       inner
-                           microphones 3 to 5
-pclk           in   1      APB clock                                       south
-presetn        in   1      APB reset, active low                           south
-paddr          in   12     APB address (byte address, bits 1:0 ignored)    south
-psel           in   1      APB select                                      south
-penable        in   1      APB enable                                      south
-pwrite         in   1      APB write                                       south
-pwdata         in   32     APB write data                                  south
-prdata         out  32     APB read data                                   south
-pready         out  1      APB ready                                       south
-pslverr        out  1      APB slave error                                 south
-irq            out  1      interrupt, active high, level                   south
-scan_en        in   1      scan shift enable                               south
-test_mode      in   1      test mode (reset bypass)                        south
-scan_in        in   8      scan chain inputs                               south
-scan_out       out  8      scan chain outputs (tied low in the RTL)        south
-=============  ===  =====  ==============================================  ======
+==============  ===  =====  ====================================================================
+Port            Dir  Width  Function
+==============  ===  =====  ====================================================================
+core_clk        in   1      core clock west
+core_rst_n      in   1      core reset, active low west
+tdm_bclk        in   1      TDM bit clock inner
+tdm_rst_n       in   1      TDM reset, active low inner
+tdm_fsync       in   1      TDM frame sync, launched on the falling edge inner
+tdm_sdata       in   2      TDM data; bit 0 microphones 0 to 2, bit 1 inner
+                            microphones 3 to 5
+pclk            in   1      APB clock south
+presetn         in   1      APB reset, active low south
+paddr           in   12     APB address (byte address, bits 1:0 ignored) south
+psel            in   1      APB select south
+penable         in   1      APB enable south
+pwrite          in   1      APB write south
+pwdata          in   32     APB write data south
+prdata          out  32     APB read data south
+pready          out  1      APB ready south
+pslverr         out  1      APB slave error south
+irq             out  1      interrupt, active high, level south
+scan_en         in   1      scan shift enable south
+test_mode       in   1      test mode (reset bypass) south
+scan_in         in   8      scan chain inputs south
+scan_out        out  8      scan chain outputs (tied low in the RTL) south
+==============  ===  =====  ====================================================================
 
 4 Data flow
 ===========
@@ -224,28 +224,28 @@ units take ``clk`` (core_clk) and ``rst_n`` (the synchronized core reset).
 
 The units, their clocks and instance names are listed below.
 
-=================  =================  ================  ====================================================
-Module             Instance           Clock             Function
-=================  =================  ================  ====================================================
-upt_tdm_rx         u_tdm_rx           tdm_bclk          two TDM4 deserializers and frame alignment
-upt_sample_fifo    u_sample_fifo      tdm_bclk, core    4-frame asynchronous FIFO and restart handshake
-upt_history        u_history          core_clk          history writes, lag count, restart
-upt_corr_sched     u_corr_sched       core_clk          block pointers, round-robin, tap sequence
-upt_corr_bank      u_corr_bank        core_clk          read mux, template delay line, lanes, result
-upt_corr_lane      u_corr_bank.u_lane core_clk          two products and two 40-bit accumulators
-upt_detector       u_detector         core_clk          magnitude, noise floor, threshold, rings
-upt_picker         u_picker           core_clk          window maximum, earliest peak, interpolation
-upt_solver         u_solver           core_clk          Gauss-Newton solve and alpha-beta tracker
-upt_report_fifo    u_report_fifo      core_clk          16 reports
-upt_regs           u_regs             core_clk          registers, template port, counters, interrupt
-upt_apb_slave      u_apb_slave        pclk              APB3 slave and request handshake
-upt_sram_256x32    u_hist0..5, u_tmpl core_clk          1 kB macro, port clock gates, port-1 capture
-upt_sram_512x32    u_win0, u_win1     core_clk          2 kB macro, port clock gates, port-1 capture
-upt_clock_gate     (in wrappers)      any               integrated clock gate with test enable
-upt_sync           (in units)         any               two-stage synchronizer
-upt_reset_sync     u_*_reset_sync     each              reset synchronizer with test bypass
-springsnail_upt    top                all               instances and scan ports
-=================  =================  ================  ====================================================
+=================  ======================  ================  ====================================================
+Module             Instance                Clock             Function
+=================  ======================  ================  ====================================================
+upt_tdm_rx         u_tdm_rx                tdm_bclk          two TDM4 deserializers and frame alignment
+upt_sample_fifo    u_sample_fifo           tdm_bclk, core    4-frame asynchronous FIFO and restart handshake
+upt_history        u_history               core_clk          history writes, lag count, restart
+upt_corr_sched     u_corr_sched            core_clk          block pointers, round-robin, tap sequence
+upt_corr_bank      u_corr_bank             core_clk          read mux, template delay line, lanes, result
+upt_corr_lane      u_corr_bank.u_lane      core_clk          two products and two 40-bit accumulators
+upt_detector       u_detector              core_clk          magnitude, noise floor, threshold, rings
+upt_picker         u_picker                core_clk          window maximum, earliest peak, interpolation
+upt_solver         u_solver                core_clk          Gauss-Newton solve and alpha-beta tracker
+upt_report_fifo    u_report_fifo           core_clk          16 reports
+upt_regs           u_regs                  core_clk          registers, template port, counters, interrupt
+upt_apb_slave      u_apb_slave             pclk              APB3 slave and request handshake
+upt_sram_256x32    u_hist0..5, u_tmpl      core_clk          1 kB macro, port clock gates, port-1 capture
+upt_sram_512x32    u_win0, u_win1          core_clk          2 kB macro, port clock gates, port-1 capture
+upt_clock_gate     (in wrappers)           any               integrated clock gate with test enable
+upt_sync           (in units)              any               two-stage synchronizer
+upt_reset_sync     u_*_reset_sync          each              reset synchronizer with test bypass
+springsnail_upt    top                     all               instances and scan ports
+=================  ======================  ================  ====================================================
 
 5.2 Wrappers
 ------------
@@ -264,21 +264,21 @@ output is the second one, or ``rst_n_in`` itself while ``test_mode`` is 1.
 
 The SRAM wrappers have the same ports, with ``AW`` = 8 (256x32) or 9 (512x32).
 
-=============  ===  =====  ====================================================================
-Port           Dir  Width  Function
-=============  ===  =====  ====================================================================
-clk            in   1      core_clk
-test_enable    in   1      scan_en, makes both port clock gates transparent
-en0            in   1      port 0 access in this cycle
-we0            in   1      port 0 write (with en0)
-wmask0         in   4      byte write mask
-addr0          in   AW     port 0 word address
-wdata0         in   32     port 0 write data
-rdata0         out  32     port 0 read data, valid two cycles after the request, held
-en1            in   1      port 1 read in this cycle
-addr1          in   AW     port 1 word address
-rdata1         out  32     port 1 read data, valid two cycles after the request, held
-=============  ===  =====  ====================================================================
+==============  ===  =====  ====================================================================
+Port            Dir  Width  Function
+==============  ===  =====  ====================================================================
+clk             in   1      core_clk
+test_enable     in   1      scan_en, makes both port clock gates transparent
+en0             in   1      port 0 access in this cycle
+we0             in   1      port 0 write (with en0)
+wmask0          in   4      byte write mask
+addr0           in   AW     port 0 word address
+wdata0          in   32     port 0 write data
+rdata0          out  32     port 0 read data, valid two cycles after the request, held
+en1             in   1      port 1 read in this cycle
+addr1           in   AW     port 1 word address
+rdata1          out  32     port 1 read data, valid two cycles after the request, held
+==============  ===  =====  ====================================================================
 
 A request in cycle k is taken by the macro at the rising edge that ends cycle
 k. The macro gives its data after the falling edge in cycle k+1, and the
@@ -298,39 +298,39 @@ strobe unless stated.
 **upt_sample_fifo** (tdm side ``tdm_clk``, ``tdm_rst_n``; core side ``clk``,
 ``rst_n``)
 
-=============  ===  =====  ====================================================================
-Port           Dir  Width  Function
-=============  ===  =====  ====================================================================
-wr_start       in   1      tdm: first bit of a frame is being received
-wr_valid       in   1      tdm: all six samples of the frame are complete
-wr_frame       in   96     tdm: microphone m in bits 16m+15:16m
-align_lost     in   1      tdm: the receiver lost frame alignment
-rd_valid       out  1      core: a frame is waiting (level)
-rd_frame       out  96     core: the oldest waiting frame
-rd_take        in   1      core: remove the oldest frame
-stream_live    out  1      core: the stream is running (not held)
-restart        out  1      core: one-cycle pulse when the stream starts after a hold
-=============  ===  =====  ====================================================================
+==============  ===  =====  ====================================================================
+Port            Dir  Width  Function
+==============  ===  =====  ====================================================================
+wr_start        in   1      tdm: first bit of a frame is being received
+wr_valid        in   1      tdm: all six samples of the frame are complete
+wr_frame        in   96     tdm: microphone m in bits 16m+15:16m
+align_lost      in   1      tdm: the receiver lost frame alignment
+rd_valid        out  1      core: a frame is waiting (level)
+rd_frame        out  96     core: the oldest waiting frame
+rd_take         in   1      core: remove the oldest frame
+stream_live     out  1      core: the stream is running (not held)
+restart         out  1      core: one-cycle pulse when the stream starts after a hold
+==============  ===  =====  ====================================================================
 
 **upt_history**
 
-=============  ===  =====  ====================================================================
-Port           Dir  Width  Function
-=============  ===  =====  ====================================================================
-rd_valid       in   1      from the FIFO
-rd_frame       in   96     from the FIFO
-rd_take        out  1      to the FIFO
-stream_restart in   1      from the FIFO's restart
-bank_enable    in   1      CTRL.BANK_EN
-hist_en0       out  1      port 0 write to all six history macros
-hist_addr0     out  8      word address
-hist_wmask0    out  4      4'b0011 for an even lag, 4'b1100 for an odd one
-hist_wdata0    out  192    microphone m's sample in both halves of bits 32m+31:32m
-tap_en1        in   1      the bank's port-1 read in this cycle (any microphone)
-tap_addr1      in   8      its word address
-write_lag      out  16     lag number that the next frame written will get
-restart        out  1      one-cycle pulse: stream restart, BANK_EN rising, first cycle after reset
-=============  ===  =====  ====================================================================
+==============  ===  =====  ====================================================================
+Port            Dir  Width  Function
+==============  ===  =====  ====================================================================
+rd_valid        in   1      from the FIFO
+rd_frame        in   96     from the FIFO
+rd_take         out  1      to the FIFO
+stream_restart  in   1      from the FIFO's restart
+bank_enable     in   1      CTRL.BANK_EN
+hist_en0        out  1      port 0 write to all six history macros
+hist_addr0      out  8      word address
+hist_wmask0     out  4      4'b0011 for an even lag, 4'b1100 for an odd one
+hist_wdata0     out  192    microphone m's sample in both halves of bits 32m+31:32m
+tap_en1         in   1      the bank's port-1 read in this cycle (any microphone)
+tap_addr1       in   8      its word address
+write_lag       out  16     lag number that the next frame written will get
+restart         out  1      one-cycle pulse: stream restart, BANK_EN rising, first cycle after reset
+==============  ===  =====  ====================================================================
 
 A frame is written in the cycle after it is taken, unless ``tap_en1`` is high
 with ``tap_addr1`` equal to the write address, in which case the write waits
@@ -344,95 +344,95 @@ the history and template port-1 requests (``tap_en1``, ``tap_mic``,
 bank takes the six history ``rdata1`` words, the template ``rdata1`` word and
 those controls, and presents each finished block to the detector.
 
-=============  ===  =====  ====================================================================
-Port           Dir  Width  Function
-=============  ===  =====  ====================================================================
-res_valid      out  1      a block has finished
-res_mic        out  3      its microphone
-res_lag        out  16     its first output lag n (lane l holds lag n+l)
-res_i          out  40L    yI of lane l in bits 40l+39:40l
-res_q          out  40L    yQ of lane l in bits 40l+39:40l
-bank_busy      out  1      the bank holds a block (tap and turnaround cycles)
-block_done     out  1      one-cycle pulse per block, for BANK_BLOCKS
-overrun        out  1      one-cycle pulse: a microphone fell more than 256 lags behind
-=============  ===  =====  ====================================================================
+==============  ===  =====  ====================================================================
+Port            Dir  Width  Function
+==============  ===  =====  ====================================================================
+res_valid       out  1      a block has finished
+res_mic         out  3      its microphone
+res_lag         out  16     its first output lag n (lane l holds lag n+l)
+res_i           out  40L    yI of lane l in bits 40l+39:40l
+res_q           out  40L    yQ of lane l in bits 40l+39:40l
+bank_busy       out  1      the bank holds a block (tap and turnaround cycles)
+block_done      out  1      one-cycle pulse per block, for BANK_BLOCKS
+overrun         out  1      one-cycle pulse: a microphone fell more than 256 lags behind
+==============  ===  =====  ====================================================================
 
 ``res_*`` is held until the next ``res_valid``, at least 255 cycles later.
 
 **upt_detector**
 
-=============  ===  =====  ====================================================================
-Port           Dir  Width  Function
-=============  ===  =====  ====================================================================
-res_*          in          from the bank
-restart        in   1      from upt_history
-det_enable     in   1      CTRL.DET_EN
-cfg_*          in          DET_SCALE, DET_PRIME, DET_STOP fields (section 6)
-win_en0        out  2      port 0 write, window macro 0 (microphones 0 to 2) or 1 (3 to 5)
-win_addr0      out  9      word (m mod 3) * 128 + lag[7:1]
-win_wmask0     out  4      4'b0011 for an even lag, 4'b1100 for an odd one
-win_wdata0     out  32     magnitude in both halves
-cap_valid      out  1      a capture is complete
-cap_lag        out  16     trigger lag t (the stop lag is t + STOP)
-pick_done      in   1      one-cycle pulse: the picker has read the windows
-primed         out  1      status: priming complete since the last restart
-armed          out  1      status
-capturing      out  1      status: triggered, capture not yet read by the picker
-=============  ===  =====  ====================================================================
+==============  ===  =====  ====================================================================
+Port            Dir  Width  Function
+==============  ===  =====  ====================================================================
+res_*           in          from the bank
+restart         in   1      from upt_history
+det_enable      in   1      CTRL.DET_EN
+cfg_*           in          DET_SCALE, DET_PRIME, DET_STOP fields (section 6)
+win_en0         out  2      port 0 write, window macro 0 (microphones 0 to 2) or 1 (3 to 5)
+win_addr0       out  9      word (m mod 3) * 128 + lag[7:1]
+win_wmask0      out  4      4'b0011 for an even lag, 4'b1100 for an odd one
+win_wdata0      out  32     magnitude in both halves
+cap_valid       out  1      a capture is complete
+cap_lag         out  16     trigger lag t (the stop lag is t + STOP)
+pick_done       in   1      one-cycle pulse: the picker has read the windows
+primed          out  1      status: priming complete since the last restart
+armed           out  1      status
+capturing       out  1      status: triggered, capture not yet read by the picker
+==============  ===  =====  ====================================================================
 
 **upt_picker**
 
-=============  ===  =====  ====================================================================
-Port           Dir  Width  Function
-=============  ===  =====  ====================================================================
-cap_valid      in   1      from the detector
-cap_lag        in   16     from the detector
-cfg_stop       in   8      DET_STOP.STOP
-cfg_fraction   in   8      PICK_FRAC
-win_en1        out  2      port 1 read of window macro 0 or 1
-win_addr1      out  9      word address
-win_rdata1     in   64     rdata1 of window macros 1 (bits 63:32) and 0 (bits 31:0)
-pick_done      out  1      to the detector
-pick_valid     out  1      six arrivals are ready
-pick_ready     in   1      the solver takes them in the cycle of pick_valid and pick_ready
-pick_arrival   out  96     arrival of microphone m in bits 16m+15:16m (section 14)
-pick_found     out  6      microphone m had a peak at or above the fraction
-pick_lag       out  16     the trigger lag t
-=============  ===  =====  ====================================================================
+==============  ===  =====  ====================================================================
+Port            Dir  Width  Function
+==============  ===  =====  ====================================================================
+cap_valid       in   1      from the detector
+cap_lag         in   16     from the detector
+cfg_stop        in   8      DET_STOP.STOP
+cfg_fraction    in   8      PICK_FRAC
+win_en1         out  2      port 1 read of window macro 0 or 1
+win_addr1       out  9      word address
+win_rdata1      in   64     rdata1 of window macros 1 (bits 63:32) and 0 (bits 31:0)
+pick_done       out  1      to the detector
+pick_valid      out  1      six arrivals are ready
+pick_ready      in   1      the solver takes them in the cycle of pick_valid and pick_ready
+pick_arrival    out  96     arrival of microphone m in bits 16m+15:16m (section 14)
+pick_found      out  6      microphone m had a peak at or above the fraction
+pick_lag        out  16     the trigger lag t
+==============  ===  =====  ====================================================================
 
 **upt_solver**
 
-=============  ===  =====  ====================================================================
-Port           Dir  Width  Function
-=============  ===  =====  ====================================================================
-pick_*         in          from the picker
-pick_ready     out  1      idle
-cfg_*          in          MIC_POSm, SOUND, START_*, SOLVE_CFG, DET_FLOOR, TRACK_CFG (section 6)
-track_enable   in   1      CTRL.TRACK_EN
-track_reset    in   1      one-cycle pulse from CTRL.TRACK_RESET
-rep_valid      out  1      push a report
-rep_x          out  16     signed, 1/16 mm
-rep_y          out  16     signed, 1/16 mm
-rep_z          out  16     signed, 1/16 mm
-rep_quality    out  16     unsigned (section 15)
-rep_status     out  16     section 15
-rep_lag        out  16     trigger lag t of the burst
-busy           out  1      status: solving
-tracking       out  1      status: a track is held
-=============  ===  =====  ====================================================================
+==============  ===  =====  ====================================================================
+Port            Dir  Width  Function
+==============  ===  =====  ====================================================================
+pick_*          in          from the picker
+pick_ready      out  1      idle
+cfg_*           in          MIC_POSm, SOUND, START_*, SOLVE_CFG, DET_FLOOR, TRACK_CFG (section 6)
+track_enable    in   1      CTRL.TRACK_EN
+track_reset     in   1      one-cycle pulse from CTRL.TRACK_RESET
+rep_valid       out  1      push a report
+rep_x           out  16     signed, 1/16 mm
+rep_y           out  16     signed, 1/16 mm
+rep_z           out  16     signed, 1/16 mm
+rep_quality     out  16     unsigned (section 15)
+rep_status      out  16     section 15
+rep_lag         out  16     trigger lag t of the burst
+busy            out  1      status: solving
+tracking        out  1      status: a track is held
+==============  ===  =====  ====================================================================
 
 **upt_report_fifo**
 
-=============  ===  =====  ====================================================================
-Port           Dir  Width  Function
-=============  ===  =====  ====================================================================
-push           in   1      rep_valid
-push_data      in   96     {rep_lag, rep_status, rep_quality, rep_z, rep_y, rep_x}
-pop            in   1      remove the head
-head           out  96     the oldest report (zero when empty)
-count          out  5      0 to 16
-overflow       out  1      one-cycle pulse: a push found the FIFO full and was dropped
-=============  ===  =====  ====================================================================
+==============  ===  =====  ====================================================================
+Port            Dir  Width  Function
+==============  ===  =====  ====================================================================
+push            in   1      rep_valid
+push_data       in   96     {rep_lag, rep_status, rep_quality, rep_z, rep_y, rep_x}
+pop             in   1      remove the head
+head            out  96     the oldest report (zero when empty)
+count           out  5      0 to 16
+overflow        out  1      one-cycle pulse: a push found the FIFO full and was dropped
+==============  ===  =====  ====================================================================
 
 A push and a pop in the same cycle both take effect. A push to a full FIFO is
 dropped even if a pop comes in the same cycle, and a pop of an empty FIFO does
@@ -456,20 +456,20 @@ also drives ``bank_busy``, ``block_done`` and ``overrun``; the bank drives the
 ``res_*`` outputs. The top level decodes ``tap_en1`` and ``tap_mic`` into the
 port-1 enable of each history macro.
 
-=============  ===  =====  ====================================================================
-Port           Dir  Width  Function
-=============  ===  =====  ====================================================================
-tap_en1        out  1      history port-1 read of microphone tap_mic in this cycle
-tap_mic        out  3      microphone of the block
-tap_addr1      out  8      word of lag n-255+c
-tap_half       out  1      bit 0 of that lag
-tmpl_en1       out  1      template port-1 read of tap c in cycle c+1 (c <= 255)
-tmpl_addr1     out  8      c
-tap_first      out  1      c = 0
-tap_last       out  1      c = 255 (the template's last word)
-blk_mic        out  3      microphone of the block, held for the block
-blk_lag        out  16     first output lag n, held for the block
-=============  ===  =====  ====================================================================
+==============  ===  =====  ====================================================================
+Port            Dir  Width  Function
+==============  ===  =====  ====================================================================
+tap_en1         out  1      history port-1 read of microphone tap_mic in this cycle
+tap_mic         out  3      microphone of the block
+tap_addr1       out  8      word of lag n-255+c
+tap_half        out  1      bit 0 of that lag
+tmpl_en1        out  1      template port-1 read of tap c in cycle c+1 (c <= 255)
+tmpl_addr1      out  8      c
+tap_first       out  1      c = 0
+tap_last        out  1      c = 255 (the template's last word)
+blk_mic         out  3      microphone of the block, held for the block
+blk_lag         out  16     first output lag n, held for the block
+==============  ===  =====  ====================================================================
 
 5.5 Configuration ports
 -----------------------
@@ -673,13 +673,13 @@ A reset must last long enough for the other side of every crossing to see it.
 All nine macros are the kit's 1rw1r macros. Their Liberty is typical only, so
 every figure that rests on a macro pin is an estimate.
 
-=================  =================================  ====================================  ===================
-Instance           Macro                              Port 0 (rw)                           Port 1 (r)
-=================  =================================  ====================================  ===================
-u_hist0 to u_hist5 sky130_sram_1kbyte_1rw1r_32x256_8  sample writes (16-bit half by wmask)  tap reads by the bank
-u_tmpl             sky130_sram_1kbyte_1rw1r_32x256_8  APB access, only while BANK_EN is 0   tap reads by the bank
-u_win0, u_win1     sky130_sram_2kbyte_1rw1r_32x512_8  magnitude writes                      picker reads
-=================  =================================  ====================================  ===================
+==================  =================================  ====================================  =====================
+Instance            Macro                              Port 0 (rw)                           Port 1 (r)
+==================  =================================  ====================================  =====================
+u_hist0 to u_hist5  sky130_sram_1kbyte_1rw1r_32x256_8  sample writes (16-bit half by wmask)  tap reads by the bank
+u_tmpl              sky130_sram_1kbyte_1rw1r_32x256_8  APB access, only while BANK_EN is 0   tap reads by the bank
+u_win0, u_win1      sky130_sram_2kbyte_1rw1r_32x512_8  magnitude writes                      picker reads
+==================  =================================  ====================================  =====================
 
 The history writer never writes the word that port 1 reads in the same cycle.
 The detector never writes a window while the picker reads it, because the
