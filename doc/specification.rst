@@ -760,3 +760,5 @@ gates are transparent and the reset synchronizers pass their ports through.
 .. include:: units/detect.rst
 
 .. include:: units/solver.rst
+
+.. include:: units/infra.rst
