@@ -66,7 +66,6 @@ module upt_solver (
     // Accumulate base
     localparam logic [1:0] B_ZERO = 2'd0;
     localparam logic [1:0] B_ACC  = 2'd1;
-    localparam logic [1:0] B_REG  = 2'd2;
 
     // Product shifts 0, 8, 10, 14, 19, 20, 24 and 27
     localparam logic [2:0] SH_0   = 3'd0;
@@ -136,33 +135,33 @@ module upt_solver (
     localparam logic [6:0] P_RES_ABS  = 7'd28;
     localparam logic [6:0] P_RES_MAX  = 7'd29;
     localparam logic [6:0] P_NORMAL   = 7'd30;
-    localparam logic [6:0] P_NORMAL_E = 7'd38;
-    localparam logic [6:0] P_COF      = 7'd39;
-    localparam logic [6:0] P_DECIDE   = 7'd54;
-    localparam logic [6:0] P_NZ       = 7'd55;
-    localparam logic [6:0] P_DIV_Z    = 7'd58;
-    localparam logic [6:0] P_ZSUM     = 7'd59;
-    localparam logic [6:0] P_ZCHECK   = 7'd60;
-    localparam logic [6:0] P_NX       = 7'd61;
-    localparam logic [6:0] P_DIV_X    = 7'd64;
-    localparam logic [6:0] P_NY       = 7'd65;
-    localparam logic [6:0] P_DIV_Y    = 7'd68;
-    localparam logic [6:0] P_FALLBACK = 7'd69;
-    localparam logic [6:0] P_N2X      = 7'd70;
-    localparam logic [6:0] P_DIV_X2   = 7'd72;
-    localparam logic [6:0] P_N2Y      = 7'd73;
-    localparam logic [6:0] P_DIV_Y2   = 7'd75;
-    localparam logic [6:0] P_SUM      = 7'd76;
-    localparam logic [6:0] P_UPDATE   = 7'd77;
-    localparam logic [6:0] P_FAIL     = 7'd78;
-    localparam logic [6:0] P_TRACK    = 7'd79;
-    localparam logic [6:0] P_TPRED    = 7'd80;
-    localparam logic [6:0] P_TRES     = 7'd86;
-    localparam logic [6:0] P_LOST     = 7'd92;
-    localparam logic [6:0] P_TUPD     = 7'd93;
-    localparam logic [6:0] P_TDONE    = 7'd105;
-    localparam logic [6:0] P_LOAD     = 7'd106;
-    localparam logic [6:0] P_REPORT   = 7'd107;
+    localparam logic [6:0] P_NORMAL_E = 7'd47;
+    localparam logic [6:0] P_COF      = 7'd48;
+    localparam logic [6:0] P_DECIDE   = 7'd63;
+    localparam logic [6:0] P_NZ       = 7'd64;
+    localparam logic [6:0] P_DIV_Z    = 7'd67;
+    localparam logic [6:0] P_ZSUM     = 7'd68;
+    localparam logic [6:0] P_ZCHECK   = 7'd69;
+    localparam logic [6:0] P_NX       = 7'd70;
+    localparam logic [6:0] P_DIV_X    = 7'd73;
+    localparam logic [6:0] P_NY       = 7'd74;
+    localparam logic [6:0] P_DIV_Y    = 7'd77;
+    localparam logic [6:0] P_FALLBACK = 7'd78;
+    localparam logic [6:0] P_N2X      = 7'd79;
+    localparam logic [6:0] P_DIV_X2   = 7'd81;
+    localparam logic [6:0] P_N2Y      = 7'd82;
+    localparam logic [6:0] P_DIV_Y2   = 7'd84;
+    localparam logic [6:0] P_SUM      = 7'd85;
+    localparam logic [6:0] P_UPDATE   = 7'd86;
+    localparam logic [6:0] P_FAIL     = 7'd87;
+    localparam logic [6:0] P_TRACK    = 7'd88;
+    localparam logic [6:0] P_TPRED    = 7'd89;
+    localparam logic [6:0] P_TRES     = 7'd95;
+    localparam logic [6:0] P_LOST     = 7'd101;
+    localparam logic [6:0] P_TUPD     = 7'd102;
+    localparam logic [6:0] P_TDONE    = 7'd114;
+    localparam logic [6:0] P_LOAD     = 7'd115;
+    localparam logic [6:0] P_REPORT   = 7'd116;
 
     // One step: kind, operands, shift, negate, base, destination, axis, hold
     typedef struct packed {
@@ -188,8 +187,8 @@ module upt_solver (
     logic [6:0] pc;
     step_t      current;
 
-    // A step with base B_REG must not name the destination of either of the
-    // two steps before it, because the base is read before they write back.
+    // A step reads the register file when it issues, so a step that reads a
+    // register written by a step still in the pipeline must set hold.
     always_comb begin
         case (pc)
             // Prediction as the start point
@@ -222,16 +221,25 @@ module upt_solver (
             P_OTHER + 7'd7:    current = mac(R_D0,  S_ONE,   SH_0,  1'b1, B_ACC,  D_NONE, 2'd0, 1'b0);
             P_OTHER + 7'd8:    current = mac(S_DIFF, S_SOUND, SH_10, 1'b1, B_ACC, R_RES,  2'd0, 1'b0);
 
-            // Normal equations
-            P_NORMAL:          current = mac(R_GX, R_GX,  SH_24, 1'b0, B_REG, R_AXX, 2'd0, 1'b0);
-            P_NORMAL + 7'd1:   current = mac(R_GX, R_GY,  SH_24, 1'b0, B_REG, R_AXY, 2'd0, 1'b0);
-            P_NORMAL + 7'd2:   current = mac(R_GX, R_GZ,  SH_24, 1'b0, B_REG, R_AXZ, 2'd0, 1'b0);
-            P_NORMAL + 7'd3:   current = mac(R_GY, R_GY,  SH_24, 1'b0, B_REG, R_AYY, 2'd0, 1'b0);
-            P_NORMAL + 7'd4:   current = mac(R_GY, R_GZ,  SH_24, 1'b0, B_REG, R_AYZ, 2'd0, 1'b0);
-            P_NORMAL + 7'd5:   current = mac(R_GZ, R_GZ,  SH_24, 1'b0, B_REG, R_AZZ, 2'd0, 1'b0);
-            P_NORMAL + 7'd6:   current = mac(R_GX, R_RES, SH_14, 1'b0, B_REG, R_BX,  2'd0, 1'b0);
-            P_NORMAL + 7'd7:   current = mac(R_GY, R_RES, SH_14, 1'b0, B_REG, R_BY,  2'd0, 1'b0);
-            P_NORMAL_E:        current = mac(R_GZ, R_RES, SH_14, 1'b0, B_REG, R_BZ,  2'd0, 1'b0);
+            // Normal equations, each sum loaded into the accumulator first
+            P_NORMAL:          current = mac(R_AXX, S_ONE, SH_0,  1'b0, B_ZERO, D_NONE, 2'd0, 1'b0);
+            P_NORMAL + 7'd1:   current = mac(R_GX,  R_GX,  SH_24, 1'b0, B_ACC,  R_AXX,  2'd0, 1'b0);
+            P_NORMAL + 7'd2:   current = mac(R_AXY, S_ONE, SH_0,  1'b0, B_ZERO, D_NONE, 2'd0, 1'b0);
+            P_NORMAL + 7'd3:   current = mac(R_GX,  R_GY,  SH_24, 1'b0, B_ACC,  R_AXY,  2'd0, 1'b0);
+            P_NORMAL + 7'd4:   current = mac(R_AXZ, S_ONE, SH_0,  1'b0, B_ZERO, D_NONE, 2'd0, 1'b0);
+            P_NORMAL + 7'd5:   current = mac(R_GX,  R_GZ,  SH_24, 1'b0, B_ACC,  R_AXZ,  2'd0, 1'b0);
+            P_NORMAL + 7'd6:   current = mac(R_AYY, S_ONE, SH_0,  1'b0, B_ZERO, D_NONE, 2'd0, 1'b0);
+            P_NORMAL + 7'd7:   current = mac(R_GY,  R_GY,  SH_24, 1'b0, B_ACC,  R_AYY,  2'd0, 1'b0);
+            P_NORMAL + 7'd8:   current = mac(R_AYZ, S_ONE, SH_0,  1'b0, B_ZERO, D_NONE, 2'd0, 1'b0);
+            P_NORMAL + 7'd9:   current = mac(R_GY,  R_GZ,  SH_24, 1'b0, B_ACC,  R_AYZ,  2'd0, 1'b0);
+            P_NORMAL + 7'd10:  current = mac(R_AZZ, S_ONE, SH_0,  1'b0, B_ZERO, D_NONE, 2'd0, 1'b0);
+            P_NORMAL + 7'd11:  current = mac(R_GZ,  R_GZ,  SH_24, 1'b0, B_ACC,  R_AZZ,  2'd0, 1'b0);
+            P_NORMAL + 7'd12:  current = mac(R_BX,  S_ONE, SH_0,  1'b0, B_ZERO, D_NONE, 2'd0, 1'b0);
+            P_NORMAL + 7'd13:  current = mac(R_GX,  R_RES, SH_14, 1'b0, B_ACC,  R_BX,   2'd0, 1'b0);
+            P_NORMAL + 7'd14:  current = mac(R_BY,  S_ONE, SH_0,  1'b0, B_ZERO, D_NONE, 2'd0, 1'b0);
+            P_NORMAL + 7'd15:  current = mac(R_GY,  R_RES, SH_14, 1'b0, B_ACC,  R_BY,   2'd0, 1'b0);
+            P_NORMAL + 7'd16:  current = mac(R_BZ,  S_ONE, SH_0,  1'b0, B_ZERO, D_NONE, 2'd0, 1'b0);
+            P_NORMAL_E:        current = mac(R_GZ,  R_RES, SH_14, 1'b0, B_ACC,  R_BZ,   2'd0, 1'b0);
 
             // Cofactors
             P_COF:             current = mac(R_AYY, R_AZZ, SH_27, 1'b0, B_ZERO, D_NONE, 2'd0, 1'b0);
@@ -308,9 +316,12 @@ module upt_solver (
     logic        active;
     logic        pipe_busy;
     logic        unit_started;
+    logic        issue_low;
     logic        issue;
 
-    assign issue      = active && current.kind == K_MAC && (!current.hold || !pipe_busy);
+    // A step issues over two cycles, one for each half of operand b. The
+    // second cycle advances pc and enters the step into the pipeline.
+    assign issue_low  = active && current.kind == K_MAC && (!current.hold || !pipe_busy) && !issue;
     assign pick_ready = !active;
     assign busy       = active;
 
@@ -380,33 +391,51 @@ module upt_solver (
 
     logic signed [31:0] reg_a;
     logic signed [31:0] reg_b;
+    logic signed [31:0] source_b;
     logic signed [31:0] operand_a;
-    logic signed [31:0] operand_b;
+    logic signed [16:0] operand_b_half;
+    logic signed [15:0] operand_b_upper;
+    logic               operand_high;
 
-    assign reg_a = regs[current.a < REGS ? current.a : 5'd0];
-    assign reg_b = regs[current.b < REGS ? current.b : 5'd0];
+    assign reg_a    = regs[current.a < REGS ? current.a : 5'd0];
+    assign reg_b    = regs[current.b < REGS ? current.b : 5'd0];
+    assign source_b = source(current.b, current.axis, reg_b);
 
-    always_ff @(posedge clk) begin
-        if (issue) begin
-            operand_a <= source(current.a, current.axis, reg_a);
-            operand_b <= source(current.b, current.axis, reg_b);
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue <= 1'b0;
+        end else begin
+            issue <= issue_low;
         end
+    end
+
+    // The low half of b goes first with a zero sign bit
+    always_ff @(posedge clk) begin
+        if (issue_low) begin
+            operand_a       <= source(current.a, current.axis, reg_a);
+            operand_b_half  <= {1'b0, source_b[15:0]};
+            operand_b_upper <= source_b[31:16];
+        end else if (issue) begin
+            operand_b_half <= {operand_b_upper[15], operand_b_upper};
+        end
+        operand_high <= issue;
     end
 
     // ========================================================================
     // Multiply-accumulate pipeline
     // ========================================================================
 
-    // Tags travel beside the data: issue, four multiplier stages, shift,
-    // accumulate, write-back. Each is kept up to the stage that uses it.
-    localparam int STAGES = 7;
+    // Tags travel beside the data: issue, three multiplier stages behind
+    // the high pass, shift, accumulate, write-back. Each is kept up to the
+    // stage that uses it.
+    localparam int STAGES = 6;
 
     logic [STAGES-1:0] stage_valid;
-    logic [2:0]        tag_shift  [5];
-    logic              tag_negate [6];
-    logic [1:0]        tag_base   [6];
-    logic [4:0]        tag_dst    [7];
-    logic [1:0]        tag_axis   [7];
+    logic [2:0]        tag_shift  [4];
+    logic              tag_negate [5];
+    logic [1:0]        tag_base   [5];
+    logic [4:0]        tag_dst    [6];
+    logic [1:0]        tag_axis   [6];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -422,11 +451,11 @@ module upt_solver (
         tag_base[0]   <= current.base;
         tag_dst[0]    <= current.dst;
         tag_axis[0]   <= current.axis;
-        for (int s = 1; s < 7; s++) begin
-            if (s < 5) begin
+        for (int s = 1; s < 6; s++) begin
+            if (s < 4) begin
                 tag_shift[s] <= tag_shift[s-1];
             end
-            if (s < 6) begin
+            if (s < 5) begin
                 tag_negate[s] <= tag_negate[s-1];
                 tag_base[s]   <= tag_base[s-1];
             end
@@ -440,25 +469,24 @@ module upt_solver (
     logic signed [63:0] product;
 
     upt_solver_mul u_mul (
-        .clk     (clk),
-        .a       (operand_a),
-        .b       (operand_b),
-        .product (product)
+        .clk       (clk),
+        .a         (operand_a),
+        .b_half    (operand_b_half),
+        .high_half (operand_high),
+        .product   (product)
     );
 
     // ------------------------------------------------------------------------
-    // Shift and saturate (stage 5)
+    // Shift and saturate (stage 4)
     // ------------------------------------------------------------------------
 
     logic signed [63:0] shifted;
     logic               round_bit;
     logic signed [39:0] term;
     logic               term_round;
-    logic signed [31:0] base_reg;
-    logic signed [31:0] base_word;
 
     always_comb begin
-        case (tag_shift[4])
+        case (tag_shift[3])
             SH_8:    shifted = product >>> 8;
             SH_10:   shifted = product >>> 10;
             SH_14:   shifted = product >>> 14;
@@ -468,7 +496,7 @@ module upt_solver (
             SH_27:   shifted = product >>> 27;
             default: shifted = product;
         endcase
-        case (tag_shift[4])
+        case (tag_shift[3])
             SH_8:    round_bit = product[7];
             SH_10:   round_bit = product[9];
             SH_14:   round_bit = product[13];
@@ -480,19 +508,8 @@ module upt_solver (
         endcase
     end
 
-    // Only the normal equations add to a register, so the base port reads
-    // registers 0 to 8 alone.
-    always_comb begin
-        base_word = regs[0];
-        for (int i = 1; i <= R_BZ; i++) begin
-            if (tag_dst[4] == 5'(i)) begin
-                base_word = regs[i];
-            end
-        end
-    end
-
     always_ff @(posedge clk) begin
-        if (stage_valid[4]) begin
+        if (stage_valid[3]) begin
             if (shifted > 64'sh7F_FFFF_FFFF) begin
                 term <= 40'sh7F_FFFF_FFFF;
             end else if (shifted < -64'sh80_0000_0000) begin
@@ -501,12 +518,11 @@ module upt_solver (
                 term <= shifted[39:0];
             end
             term_round <= round_bit;
-            base_reg   <= base_word;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Accumulate (stage 6)
+    // Accumulate (stage 5)
     // ------------------------------------------------------------------------
 
     logic signed [39:0] acc;
@@ -515,19 +531,18 @@ module upt_solver (
     logic signed [41:0] sum;
 
     always_comb begin
-        case (tag_base[5])
+        case (tag_base[4])
             B_ACC:   base_value = acc;
-            B_REG:   base_value = 40'(base_reg);
             default: base_value = 40'sd0;
         endcase
     end
 
     // Negation folds the rounding bit into the carry, so -(t + r) is ~t + 1 - r.
-    assign addend = tag_negate[5] ? ~42'(term) : 42'(term);
-    assign sum    = 42'(base_value) + addend + 42'(tag_negate[5] ^ term_round);
+    assign addend = tag_negate[4] ? ~42'(term) : 42'(term);
+    assign sum    = 42'(base_value) + addend + 42'(tag_negate[4] ^ term_round);
 
     always_ff @(posedge clk) begin
-        if (stage_valid[5]) begin
+        if (stage_valid[4]) begin
             if (sum > 42'sh7F_FFFF_FFFF) begin
                 acc <= 40'sh7F_FFFF_FFFF;
             end else if (sum < -42'sh80_0000_0000) begin
@@ -539,7 +554,7 @@ module upt_solver (
     end
 
     // ------------------------------------------------------------------------
-    // Write-back (stage 7)
+    // Write-back (stage 6)
     // ------------------------------------------------------------------------
 
     logic signed [31:0] acc_word;
@@ -550,9 +565,9 @@ module upt_solver (
 
     assign acc_word   = acc > 40'sh7FFF_FFFF ? 32'sh7FFF_FFFF : (acc < -40'sh8000_0000 ? -32'sh8000_0000 : acc[31:0]);
     assign acc_half   = acc > 40'sh7FFF ? 16'sh7FFF : (acc < -40'sh8000 ? -16'sh8000 : acc[15:0]);
-    assign write_back = stage_valid[6];
-    assign write_dst  = tag_dst[6];
-    assign write_axis = tag_axis[6];
+    assign write_back = stage_valid[5];
+    assign write_dst  = tag_dst[5];
+    assign write_axis = tag_axis[5];
 
     // ========================================================================
     // Square root and divider

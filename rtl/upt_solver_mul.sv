@@ -1,82 +1,77 @@
 // ============================================================================
-// upt_solver_mul.sv : four-stage signed 32x32 multiplier
+// upt_solver_mul.sv : signed 32x32 multiplier in two 32x17 passes
 // ============================================================================
 
 module upt_solver_mul (
     input  logic               clk,
     input  logic signed [31:0] a,
-    input  logic signed [31:0] b,
+    input  logic signed [16:0] b_half,
+    input  logic               high_half,
     output logic signed [63:0] product
 );
 
     // ------------------------------------------------------------------------
-    // Stage 1: eight 17x9 partial products
+    // Stage 1: four 17x9 partial products
     // ------------------------------------------------------------------------
 
-    // Every half of a and every byte of b is taken as a signed number one bit
-    // wider. The low parts get a zero sign bit, so the products add up to
-    // the exact signed product.
+    // The low half of a and the low byte of b_half get a zero sign bit, so
+    // the products add up to the exact signed product.
     logic signed [16:0] a_low;
     logic signed [16:0] a_high;
-    logic signed [8:0]  b_byte [4];
+    logic signed [8:0]  b_low;
+    logic signed [8:0]  b_high;
 
-    assign a_low     = {1'b0, a[15:0]};
-    assign a_high    = {a[31], a[31:16]};
-    assign b_byte[0] = {1'b0, b[7:0]};
-    assign b_byte[1] = {1'b0, b[15:8]};
-    assign b_byte[2] = {1'b0, b[23:16]};
-    assign b_byte[3] = {b[31], b[31:24]};
+    assign a_low  = {1'b0, a[15:0]};
+    assign a_high = {a[31], a[31:16]};
+    assign b_low  = {1'b0, b_half[7:0]};
+    assign b_high = b_half[16:8];
 
-    logic signed [25:0] part_low  [4];
-    logic signed [25:0] part_high [4];
+    logic signed [25:0] part_low_low;
+    logic signed [25:0] part_low_high;
+    logic signed [25:0] part_high_low;
+    logic signed [25:0] part_high_high;
+    logic               high_1;
 
     always_ff @(posedge clk) begin
-        for (int j = 0; j < 4; j++) begin
-            part_low[j]  <= a_low * b_byte[j];
-            part_high[j] <= a_high * b_byte[j];
+        part_low_low   <= a_low * b_low;
+        part_low_high  <= a_low * b_high;
+        part_high_low  <= a_high * b_low;
+        part_high_high <= a_high * b_high;
+        high_1         <= high_half;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 2: two 17x17 products
+    // ------------------------------------------------------------------------
+
+    logic signed [33:0] low_product;
+    logic signed [33:0] high_product;
+    logic               high_2;
+
+    always_ff @(posedge clk) begin
+        low_product  <= 34'(part_low_low) + (34'(part_low_high) <<< 8);
+        high_product <= 34'(part_high_low) + (34'(part_high_high) <<< 8);
+        high_2       <= high_1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 3: pass sum and the two passes joined
+    // ------------------------------------------------------------------------
+
+    // The low pass leaves its bits above 15 in carry_word. The high pass,
+    // one cycle behind it, adds them in, so its sum is product[63:16].
+    logic signed [32:0] carry_word;
+    logic signed [49:0] pass_sum;
+
+    assign pass_sum = 50'(low_product) + (50'(high_product) <<< 16) + (high_2 ? 50'(carry_word) : 50'sd0);
+
+    always_ff @(posedge clk) begin
+        if (high_2) begin
+            product[63:16] <= pass_sum[47:0];
+        end else begin
+            product[15:0] <= pass_sum[15:0];
+            carry_word    <= pass_sum[48:16];
         end
-    end
-
-    // ------------------------------------------------------------------------
-    // Stage 2: four 17x17 products
-    // ------------------------------------------------------------------------
-
-    logic signed [33:0] low_low;
-    logic signed [33:0] low_high;
-    logic signed [33:0] high_low;
-    logic signed [33:0] high_high;
-
-    always_ff @(posedge clk) begin
-        low_low   <= 34'(part_low[0]) + (34'(part_low[1]) <<< 8);
-        low_high  <= 34'(part_low[2]) + (34'(part_low[3]) <<< 8);
-        high_low  <= 34'(part_high[0]) + (34'(part_high[1]) <<< 8);
-        high_high <= 34'(part_high[2]) + (34'(part_high[3]) <<< 8);
-    end
-
-    // ------------------------------------------------------------------------
-    // Stage 3: middle sum
-    // ------------------------------------------------------------------------
-
-    logic signed [35:0] middle;
-    logic        [15:0] low_bits;
-    logic signed [33:0] top;
-
-    always_ff @(posedge clk) begin
-        middle   <= 36'(low_low >>> 16) + 36'(low_high) + 36'(high_low);
-        low_bits <= low_low[15:0];
-        top      <= high_high;
-    end
-
-    // ------------------------------------------------------------------------
-    // Stage 4: final sum
-    // ------------------------------------------------------------------------
-
-    logic signed [31:0] upper_word;
-
-    assign upper_word = 32'(top) + 32'(middle >>> 16);
-
-    always_ff @(posedge clk) begin
-        product <= {upper_word, middle[15:0], low_bits};
     end
 
 endmodule
