@@ -394,7 +394,6 @@ module upt_solver (
     logic signed [31:0] source_b;
     logic signed [31:0] operand_a;
     logic signed [16:0] operand_b_half;
-    logic signed [15:0] operand_b_upper;
     logic               operand_high;
 
     assign reg_a    = regs[current.a < REGS ? current.a : 5'd0];
@@ -409,14 +408,15 @@ module upt_solver (
         end
     end
 
-    // The low half of b goes first with a zero sign bit
+    // The low half of b goes first with a zero sign bit. The sources hold
+    // still over both cycles of a step, since hold keeps a step from reading
+    // a register that a step in the pipeline writes.
     always_ff @(posedge clk) begin
         if (issue_low) begin
-            operand_a       <= source(current.a, current.axis, reg_a);
-            operand_b_half  <= {1'b0, source_b[15:0]};
-            operand_b_upper <= source_b[31:16];
+            operand_a      <= source(current.a, current.axis, reg_a);
+            operand_b_half <= {1'b0, source_b[15:0]};
         end else if (issue) begin
-            operand_b_half <= {operand_b_upper[15], operand_b_upper};
+            operand_b_half <= {source_b[31], source_b[31:16]};
         end
         operand_high <= issue;
     end
@@ -977,17 +977,20 @@ module upt_solver (
         if (active && !pipe_busy && pc == P_FALLBACK) begin
             delta[2] <= 17'sd0;
         end
-        if (active && !pipe_busy && (pc == P_ZSUM || pc == P_SUM)) begin
-            for (int k = 0; k < 3; k++) begin
-                next_pos[k] <= 18'(position[k]) + 18'(delta[k]);
-            end
-        end
         if (active && !pipe_busy && pc == P_RES_ABS) begin
             if (residual_large) begin
                 residual_magnitude <= 19'h40000;
             end else begin
                 residual_magnitude <= regs[R_RES][31] ? 19'(-regs[R_RES][18:0]) : regs[R_RES][18:0];
             end
+        end
+    end
+
+    // The step is added when it is used, at P_ZCHECK and P_UPDATE, because
+    // position and delta hold still from P_ZSUM and P_SUM on.
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            next_pos[k] = 18'(position[k]) + 18'(delta[k]);
         end
     end
 
