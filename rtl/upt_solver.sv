@@ -316,12 +316,14 @@ module upt_solver (
     logic        active;
     logic        pipe_busy;
     logic        unit_started;
-    logic        issue_low;
+    logic        issue_start;
     logic        issue;
+    logic [1:0]  issue_phase;
 
-    // A step issues over two cycles, one for each half of operand b. The
-    // second cycle advances pc and enters the step into the pipeline.
-    assign issue_low  = active && current.kind == K_MAC && (!current.hold || !pipe_busy) && !issue;
+    // A step issues over four cycles, one for each byte of operand b. The
+    // last advances pc and enters the step into the pipeline.
+    assign issue_start = active && current.kind == K_MAC && (!current.hold || !pipe_busy) && issue_phase == 2'd0;
+    assign issue       = issue_phase == 2'd3;
     assign pick_ready = !active;
     assign busy       = active;
 
@@ -391,51 +393,50 @@ module upt_solver (
 
     logic signed [31:0] reg_a;
     logic signed [31:0] reg_b;
-    logic signed [31:0] source_b;
     logic signed [31:0] operand_a;
-    logic signed [16:0] operand_b_half;
-    logic               operand_high;
+    logic signed [31:0] operand_b;
+    logic [1:0]         operand_pass;
+    logic signed [8:0]  operand_byte;
 
-    assign reg_a    = regs[current.a < REGS ? current.a : 5'd0];
-    assign reg_b    = regs[current.b < REGS ? current.b : 5'd0];
-    assign source_b = source(current.b, current.axis, reg_b);
+    assign reg_a = regs[current.a < REGS ? current.a : 5'd0];
+    assign reg_b = regs[current.b < REGS ? current.b : 5'd0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issue <= 1'b0;
-        end else begin
-            issue <= issue_low;
+            issue_phase <= 2'd0;
+        end else if (issue_start || issue_phase != 2'd0) begin
+            issue_phase <= issue_phase + 2'd1;
         end
     end
 
-    // The low half of b goes first with a zero sign bit. The sources hold
-    // still over both cycles of a step, since hold keeps a step from reading
-    // a register that a step in the pipeline writes.
+    // b shifts down a byte a cycle. Its last byte goes in with its sign.
     always_ff @(posedge clk) begin
-        if (issue_low) begin
-            operand_a      <= source(current.a, current.axis, reg_a);
-            operand_b_half <= {1'b0, source_b[15:0]};
-        end else if (issue) begin
-            operand_b_half <= {source_b[31], source_b[31:16]};
+        if (issue_start) begin
+            operand_a <= source(current.a, current.axis, reg_a);
+            operand_b <= source(current.b, current.axis, reg_b);
+        end else begin
+            operand_b <= operand_b >>> 8;
         end
-        operand_high <= issue;
+        operand_pass <= issue_phase;
     end
+
+    assign operand_byte = {operand_pass == 2'd3 && operand_b[8], operand_b[7:0]};
 
     // ========================================================================
     // Multiply-accumulate pipeline
     // ========================================================================
 
-    // Tags travel beside the data: issue, three multiplier stages behind
-    // the high pass, shift, accumulate, write-back. Each is kept up to the
-    // stage that uses it.
-    localparam int STAGES = 6;
+    // Tags travel beside the data: issue, two multiplier stages behind the
+    // last pass, shift, accumulate, write-back. Each is kept up to the stage
+    // that uses it.
+    localparam int STAGES = 5;
 
     logic [STAGES-1:0] stage_valid;
-    logic [2:0]        tag_shift  [4];
-    logic              tag_negate [5];
-    logic [1:0]        tag_base   [5];
-    logic [4:0]        tag_dst    [6];
-    logic [1:0]        tag_axis   [6];
+    logic [2:0]        tag_shift  [3];
+    logic              tag_negate [4];
+    logic [1:0]        tag_base   [4];
+    logic [4:0]        tag_dst    [5];
+    logic [1:0]        tag_axis   [5];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -451,11 +452,11 @@ module upt_solver (
         tag_base[0]   <= current.base;
         tag_dst[0]    <= current.dst;
         tag_axis[0]   <= current.axis;
-        for (int s = 1; s < 6; s++) begin
-            if (s < 4) begin
+        for (int s = 1; s < 5; s++) begin
+            if (s < 3) begin
                 tag_shift[s] <= tag_shift[s-1];
             end
-            if (s < 5) begin
+            if (s < 4) begin
                 tag_negate[s] <= tag_negate[s-1];
                 tag_base[s]   <= tag_base[s-1];
             end
@@ -469,15 +470,15 @@ module upt_solver (
     logic signed [63:0] product;
 
     upt_solver_mul u_mul (
-        .clk       (clk),
-        .a         (operand_a),
-        .b_half    (operand_b_half),
-        .high_half (operand_high),
-        .product   (product)
+        .clk     (clk),
+        .a       (operand_a),
+        .b_byte  (operand_byte),
+        .pass    (operand_pass),
+        .product (product)
     );
 
     // ------------------------------------------------------------------------
-    // Shift and saturate (stage 4)
+    // Shift and saturate (stage 3)
     // ------------------------------------------------------------------------
 
     logic signed [63:0] shifted;
@@ -486,7 +487,7 @@ module upt_solver (
     logic               term_round;
 
     always_comb begin
-        case (tag_shift[3])
+        case (tag_shift[2])
             SH_8:    shifted = product >>> 8;
             SH_10:   shifted = product >>> 10;
             SH_14:   shifted = product >>> 14;
@@ -496,7 +497,7 @@ module upt_solver (
             SH_27:   shifted = product >>> 27;
             default: shifted = product;
         endcase
-        case (tag_shift[3])
+        case (tag_shift[2])
             SH_8:    round_bit = product[7];
             SH_10:   round_bit = product[9];
             SH_14:   round_bit = product[13];
@@ -509,7 +510,7 @@ module upt_solver (
     end
 
     always_ff @(posedge clk) begin
-        if (stage_valid[3]) begin
+        if (stage_valid[2]) begin
             if (shifted > 64'sh7F_FFFF_FFFF) begin
                 term <= 40'sh7F_FFFF_FFFF;
             end else if (shifted < -64'sh80_0000_0000) begin
@@ -522,7 +523,7 @@ module upt_solver (
     end
 
     // ------------------------------------------------------------------------
-    // Accumulate (stage 5)
+    // Accumulate (stage 4)
     // ------------------------------------------------------------------------
 
     logic signed [39:0] acc;
@@ -531,18 +532,18 @@ module upt_solver (
     logic signed [41:0] sum;
 
     always_comb begin
-        case (tag_base[4])
+        case (tag_base[3])
             B_ACC:   base_value = acc;
             default: base_value = 40'sd0;
         endcase
     end
 
     // Negation folds the rounding bit into the carry, so -(t + r) is ~t + 1 - r.
-    assign addend = tag_negate[4] ? ~42'(term) : 42'(term);
-    assign sum    = 42'(base_value) + addend + 42'(tag_negate[4] ^ term_round);
+    assign addend = tag_negate[3] ? ~42'(term) : 42'(term);
+    assign sum    = 42'(base_value) + addend + 42'(tag_negate[3] ^ term_round);
 
     always_ff @(posedge clk) begin
-        if (stage_valid[4]) begin
+        if (stage_valid[3]) begin
             if (sum > 42'sh7F_FFFF_FFFF) begin
                 acc <= 40'sh7F_FFFF_FFFF;
             end else if (sum < -42'sh80_0000_0000) begin
@@ -554,7 +555,7 @@ module upt_solver (
     end
 
     // ------------------------------------------------------------------------
-    // Write-back (stage 6)
+    // Write-back (stage 5)
     // ------------------------------------------------------------------------
 
     logic signed [31:0] acc_word;
@@ -565,9 +566,9 @@ module upt_solver (
 
     assign acc_word   = acc > 40'sh7FFF_FFFF ? 32'sh7FFF_FFFF : (acc < -40'sh8000_0000 ? -32'sh8000_0000 : acc[31:0]);
     assign acc_half   = acc > 40'sh7FFF ? 16'sh7FFF : (acc < -40'sh8000 ? -16'sh8000 : acc[15:0]);
-    assign write_back = stage_valid[5];
-    assign write_dst  = tag_dst[5];
-    assign write_axis = tag_axis[5];
+    assign write_back = stage_valid[4];
+    assign write_dst  = tag_dst[4];
+    assign write_axis = tag_axis[4];
 
     // ========================================================================
     // Square root and divider
