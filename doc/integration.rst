@@ -1,0 +1,242 @@
+.. ============================================================================
+.. integration.rst : notes for placing the block in the hub
+.. ============================================================================
+
+====================================
+Springsnail-UPT Integration Notes
+====================================
+
+1 Block
+=======
+
+``springsnail_upt`` is one flat hard block on sky130 with the
+sky130_fd_sc_hd library and nine SRAM macros, about 40,000 placed cells at
+an 86.016 MHz core clock. Its outline is an L that leaves a notch for the
+codec's ADC bank. It has three asynchronous clock domains, each with its own
+reset, and every crossing between them lies inside the block, so the hub
+times each interface against its own clock alone.
+
+The ports, their timing and the register map are given in the Ports and
+Registers document. The budgets at the boundary are those of the
+specification, section 8.
+
+2 Clocks
+========
+
+The block takes three functional clocks and, in scan shift, one test clock
+on all three clock pins. None is generated or divided inside, and no clock
+leaves the block. The clocks and the limits of their trees inside the block
+are given below.
+
+=========  ===========  =====================  ========  ===========  =============
+Port       Frequency    Source                 Edge      Skew max     Insertion max
+=========  ===========  =====================  ========  ===========  =============
+core_clk   86.016 MHz   hub audio PLL          west      0.6 ns       3.5 ns
+tdm_bclk   24.576 MHz   codec, with its data   inner     0.5 ns       3.0 ns
+pclk       50 MHz       hub peripheral fabric  south     0.5 ns       3.0 ns
+=========  ===========  =====================  ========  ===========  =============
+
+``tdm_bclk`` must have a duty cycle of 45 to 55%, because the TDM inputs are
+launched on its falling edge and captured on its rising edge. The APB
+budgets are met against the mean arrival of ``pclk`` inside the block, and
+the TDM and scan budgets against the clock pin. The clock ports are timed as
+driven by sky130_fd_sc_hd__clkbuf_4, every other input by
+sky130_fd_sc_hd__buf_4, and every output into 20 fF.
+
+3 Resets
+========
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own domain, so the hub can drive it from any
+source without synchronizing it. The resets may be asserted and released in
+any order, and may overlap. Each must stay low for at least the length
+below, which the specification derives in section 7.4.
+
+==========  ========  ==============
+Reset       Domain    Minimum length
+==========  ========  ==============
+core_rst_n  core_clk  80 ns
+tdm_rst_n   tdm_bclk  163 ns
+presetn     pclk      80 ns
+==========  ========  ==============
+
+A domain leaves reset on the second edge of its own clock after its reset
+port rises, so a domain whose clock is stopped stays in reset until that
+clock runs. A reset of one domain alone is safe at any time. What each one
+does, and what the other domains see, is given in the Ports and Registers
+document, section 8.
+
+4 Modes
+=======
+
+The block has two modes, selected by static levels on ``scan_en`` and
+``test_mode``. The constraints and the sign-off configuration use the mode
+names below.
+
+======  =======  =========  ===================================================
+Mode    scan_en  test_mode  Clocks
+======  =======  =========  ===================================================
+func    0        0          core_clk, tdm_bclk and pclk, asynchronous
+shift   1        1          one 20 MHz scan clock on all three clock pins
+======  =======  =========  ===================================================
+
+To enter scan shift, the hub's test controller holds the three reset ports
+high, sets ``test_mode`` and ``scan_en`` to 1, and drives its scan clock
+onto ``core_clk``, ``tdm_bclk`` and ``pclk``, arriving within 0.3 ns of each
+other. ``test_mode`` takes every reset straight from its port, so a reset
+port driven low during shift clears its domain. ``scan_en`` makes every
+clock gate transparent. The functional inputs must be held still, and the
+functional outputs are not meaningful.
+
+The eight chains start at ``scan_in[7:0]`` and end at ``scan_out[7:0]``.
+They are stitched by location after placement and may cross clock domains,
+with a lockup latch at each crossing. ``scan_in`` and ``scan_out`` are timed
+at 40% of the scan period, 20 ns, against the clock pin. Only shift is
+constrained as a test mode.
+
+Shift leaves every register and all nine SRAMs with arbitrary contents,
+because the SRAM port enables come from registers that shift. After test,
+the hub returns ``scan_en`` and ``test_mode`` to 0, applies all three resets
+and loads the template again before functional use.
+
+5 Outline and keep-out
+======================
+
+The outline is a rectangle of width W and height H = W / 1.5 less a notch at
+its north-east corner, 0.4 W wide and 0.45 H high. Its area is 0.82 W H.
+With the origin at the south-west corner the outline runs through (0, 0),
+(W, 0), (W, 0.55 H), (0.6 W, 0.55 H), (0.6 W, H) and (0, H). W follows from
+the first synthesized area at the starting utilization of 45%, and the
+outline is frozen at RTL freeze.
+
+The notch holds the codec's ADC bank. A 10 um keep-out runs inside the block
+along both edges of the notch, for the ADC's guard ring. No cell, tap, fill
+or power strap of the block enters it, and every layer is blocked there
+except met3, on which the five TDM pin wires cross it at right angles.
+Elsewhere the standard-cell core is inset 10 um from the outline.
+
+Signals route on met1 to met4, and the power grid uses met1, met4 and met5.
+The block therefore takes every layer up to met5, and the hub routes no
+signal across it.
+
+6 Pins
+======
+
+The pins lie on three edges, as below.
+
+==========================  ======  =====  ========  ==================================
+Edge                        Layer   Pins   Pitch     Place
+==========================  ======  =====  ========  ==================================
+west                        met3    2      2.72 um   at the height of the central region
+inner (notch's west side)   met3    5      2.72 um   near the south end of the notch
+south                       met2    102    1.38 um   between the south history row and
+                                                     the window macros
+==========================  ======  =====  ========  ==================================
+
+On the west edge ``core_rst_n`` lies four met3 tracks below ``core_clk``. The
+height of ``core_clk`` is chosen to bring the farthest macro clock pin
+nearest, so that the core tree keeps within its insertion limit.
+
+The inner-edge pin order, from south to north, is given below. It is the
+order in which the codec's wires arrive across the notch.
+
+=====  =============
+Order  Pin
+=====  =============
+1      tdm_rst_n
+2      tdm_sdata[0]
+3      tdm_bclk
+4      tdm_fsync
+5      tdm_sdata[1]
+=====  =============
+
+The south pins run from west to east in this order: ``scan_in[0]`` to
+``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``, ``scan_en``,
+``test_mode``, ``paddr[0]`` to ``paddr[11]``, ``psel``, ``penable``,
+``pwrite``, ``presetn``, ``pclk``, ``pwdata[0]`` to ``pwdata[31]``,
+``prdata[0]`` to ``prdata[31]``, ``pready``, ``pslverr`` and ``irq``.
+
+The coordinates of every pin come with the LEF abstract of the frozen
+outline.
+
+7 Power
+=======
+
+The block has one supply pair, VDD and VSS, at 1.8 V nominal. The SRAM
+supplies (vccd1 and vssd1) are tied to it inside the block. The grid is made
+of the layers below.
+
+=====  ==========  ==========  =======================================================
+Layer  Width (um)  Pitch (um)  Use
+=====  ==========  ==========  =======================================================
+met1   0.48        2.72        rails along the standard-cell rows
+met4   1.60        27.14       stripes over the standard-cell area
+met5   3.20        180         straps on the hub's pitch, across the macros to their
+                               met4 supply pins, and out to the outline
+=====  ==========  ==========  =======================================================
+
+The met5 straps are the block's supply pins. The hub feeds each strap where
+it meets the outline. A strap in the lower band, below the notch, reaches
+both the west and the east edge and is fed at both. A strap in the arm, beside
+the notch, stops at the keep-out and is fed from the west edge only. The
+positions of the straps are given by the LEF abstract, and the hub's met5
+grid must meet them on the same 180 um pitch.
+
+Static IR drop inside the block is held to 3% per rail from those feed
+points, with each SRAM counted at 3 mW on top of its Liberty power. The
+hub's own drop up to the feed points adds to this figure, so the hub's
+budget must allow for the block's share.
+
+8 Hand-off views
+================
+
+The views below are handed over at hub floorplan freeze. The Makefile is to
+build them from a clean checkout and the routed layout, and none exists yet
+(section 9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Content
+   * - GDS
+     - the full layout, with the SRAM macros merged in
+   * - LEF abstract
+     - the L outline, pins, supply straps and blockages, for the hub
+       floorplan
+   * - Liberty
+     - timing of the ports at ss, tt and ff, for the hub's timing of the
+       TDM and APB interfaces
+   * - Post-route netlist
+     - Verilog of the routed block, scan chains included
+   * - SPEF
+     - parasitics extracted from the routed layout at each corner
+   * - SDC
+     - the constraints of the func and shift modes, with the port budgets
+   * - Inner-edge pin order
+     - the five TDM pins with their coordinates on the notch's west side
+   * - Hold-buffer table
+     - hold-buffer area by corner, mode and pair of clock domains, macro pins
+       included, summing to the sign-off figure
+
+The SRAM Liberty is typical only, so every timing figure that rests on a
+macro pin, in the Liberty view and in the sign-off reports, is an estimate.
+
+9 Open items
+============
+
+The layout is not yet routed or signed off. The flow runs through
+placement. Clock tree synthesis, routing, extraction and sign-off have not
+been run, so the hand-off views do not exist yet and this document gives no
+timing, area, power or IR-drop figures. They will be added as the runs give
+them.
+
+The items below are also still open.
+
+- W, and with it the outline and the pin coordinates, is frozen only at RTL
+  freeze.
+- LANES (4 or 5) is set at the first full synthesis, and with it the cell
+  count and CAPS.LANES.
+- The scan chains are stitched in layout. ``scan_out`` is tied low in the
+  RTL, and no shift simulation through the chains has been run.
