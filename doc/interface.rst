@@ -461,9 +461,11 @@ address or resource. Where the order is free, either outcome is correct.
        sees the core out of reset, at most 4 ``pclk`` cycles after the rise.
    * - APB transfer under way when core_rst_n falls
      - Completes with ``pslverr``, or normally if the acknowledge was seen
-       first. The order is free. Register writes are undone by the reset in
-       either case, but a TEMPLATE write that the core had already issued
-       stays written.
+       first. The order is free. A register write is undone by the reset in
+       either case. A TEMPLATE write may or may not reach the template
+       memory, whichever way it completes, because the memory write follows
+       the acknowledge by one cycle and the memory is not reset. The word
+       must be written again.
    * - APB transfer under way when presetn falls
      - Ends without ``pready``. A write whose request the core had already
        seen takes effect, and one it had not seen does not. The order is
