@@ -616,11 +616,7 @@ module upt_solver (
     logic        [39:0] acc_magnitude;
     logic               numerator_sign;
 
-    // The magnitude is registered every cycle. The accumulator has been
-    // still for two cycles by the time the pipeline reads empty.
-    always_ff @(posedge clk) begin
-        acc_magnitude <= acc[39] ? 40'(-acc) : acc;
-    end
+    assign acc_magnitude = acc[39] ? 40'(-acc) : acc;
 
     always_ff @(posedge clk) begin
         if (div_setup) begin
@@ -681,6 +677,9 @@ module upt_solver (
     logic               too_few;
     logic               unit_done;
     logic               lost_any;
+    logic [2:0]         lost_axis;
+    logic               det_large;
+    logic               czz_large;
     logic signed [15:0] zmin;
     logic signed [15:0] mic_x;
     logic signed [15:0] mic_y;
@@ -724,16 +723,7 @@ module upt_solver (
     // The quality saturates at 2^18 / 4, so a residual beyond 2^18 counts as 2^18.
     assign residual_large  = regs[R_RES] > 32'sh3FFFF || regs[R_RES] < -32'sh3FFFF;
 
-    // A tracker residual is a 16-bit fix less a 17-bit prediction, so its low
-    // 18 bits compare in full.
-    always_comb begin
-        lost_any = 1'b0;
-        for (int k = 0; k < 3; k++) begin
-            if ($signed(regs[R_TRES_X+k][17:0]) > lost_high || $signed(regs[R_TRES_X+k][17:0]) < lost_low) begin
-                lost_any = 1'b1;
-            end
-        end
-    end
+    assign lost_any        = |lost_axis;
 
     // Square root and divider handshakes
     assign sqrt_start = active && pc == P_ROOT && !pipe_busy && !unit_started;
@@ -855,7 +845,7 @@ module upt_solver (
                     end
 
                     P_DECIDE: begin
-                        pc <= det > $signed({8'd0, cfg_det_floor}) ? P_NZ : P_FALLBACK;
+                        pc <= det_large ? P_NZ : P_FALLBACK;
                     end
 
                     P_DIV_Z: begin
@@ -892,7 +882,7 @@ module upt_solver (
                     P_FALLBACK: begin
                         flag_fallback  <= 1'b1;
                         delta_small[2] <= 1'b1;
-                        pc             <= regs[R_CZZ] > $signed({1'b0, cfg_det_floor}) ? P_N2X : P_FAIL;
+                        pc             <= czz_large ? P_N2X : P_FAIL;
                     end
 
                     P_SUM: begin
@@ -1022,6 +1012,25 @@ module upt_solver (
         end
         if (write_back && write_dst == D_DET) begin
             det <= acc;
+        end
+    end
+
+    // Threshold compares are taken as the result is written, so that the
+    // configuration inputs reach no jump directly.
+    always_ff @(posedge clk) begin
+        if (write_back && write_dst == D_DET) begin
+            det_large <= acc > $signed({8'd0, cfg_det_floor});
+        end
+        if (write_back && write_dst == R_CZZ) begin
+            czz_large <= acc_word > $signed({1'b0, cfg_det_floor});
+        end
+
+        // A tracker residual is a 16-bit fix less a 17-bit prediction, so
+        // its low 18 bits compare in full.
+        for (int k = 0; k < 3; k++) begin
+            if (write_back && write_dst == R_TRES_X + 5'(k)) begin
+                lost_axis[k] <= $signed(acc_word[17:0]) > lost_high || $signed(acc_word[17:0]) < lost_low;
+            end
         end
     end
 
