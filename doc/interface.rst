@@ -473,10 +473,11 @@ address or resource. Where the order is free, either outcome is correct.
    * - APB transfer in the first cycle after presetn rises
      - Completed normally, in 9 or 10 cycles.
    * - TRACK_RESET during a solve
-     - The solve completes and is reported. If the reset comes before the
-       solve's tracker step, the fix is loaded as a new track (LOADED). If
-       it comes during or after that step, the report carries the tracker's
-       result and no track is held after it. The order is free.
+     - The solve completes and is reported. Its tracker step uses the track
+       as it stands when the step begins, so the report is either filtered by
+       the old track or loaded as a new one (LOADED). The order is free.
+       After the report, either no track is held or the track is this
+       report's fix.
    * - Restart (section 8.4) during a capture
      - A capture not yet complete is abandoned and gives no report. A
        capture complete before the restart, that is one whose stop lag every
