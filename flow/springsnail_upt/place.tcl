@@ -18,7 +18,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Global placement
 # ------------------------------------------------------------------------------
 
-set density 0.55
+set density 0.45
 if {$timed} {
   global_placement -timing_driven -density $density
 } else {
@@ -48,13 +48,12 @@ write_def $build/3_place.def
 # Reports
 # ------------------------------------------------------------------------------
 
-# Slow corner with 5% on-chip variation and the constraints' uncertainty
-set_timing_derate -early 0.95
-set_timing_derate -late  1.05
+# Slow corner, with the derates and uncertainty that the constraints set
 estimate_parasitics -placement
 set report $build/3_place.rpt
 if {$timed} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+  report_checks -path_delay max -group_path_count 1 -format end
   report_worst_slack -max -digits 3
   report_tns -digits 3
   report_worst_slack -min -digits 3
