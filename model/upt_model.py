@@ -485,25 +485,29 @@ def first_fix_case():
 
 
 def resets_case():
-    """Stale history, a TDM reset inside a burst, resets over a frame transfer, then a first fix at z = 5 mm."""
+    """Stale history, resets over a frame transfer, a TDM reset inside a burst, then a first fix at z = 5 mm."""
     emissions = [
         Emission(0, (140.0, 110.0, 8.0)),
-        Emission(760, (160.0, 100.0, 10.0)),
-        Emission(990 + FIRST_BURST, (170.0, 110.0, 5.0)),
+        Emission(1020, (160.0, 100.0, 10.0)),
+        Emission(1122 + FIRST_BURST, (170.0, 110.0, 5.0)),
     ]
     scene = Scene(frames_after(emissions, QUICK), emissions, seed=13)
     quiet = dataclasses.replace(QUICK, det_enable=False)
+    eager = dataclasses.replace(QUICK, prime=1)
 
     # The first burst passes with detection off and stays in the history
-    # across the core reset 1 ms after it has ended.
-    events = [Event(EVENT_CORE_RESET, 520, register_set=1), Event(EVENT_TDM_RESET, 900)]
+    # across the core reset 1 ms after the pen has sent it. Priming over a
+    # single lag then arms detection at the first block, so any stale word
+    # that it read would show as a report.
+    events = [Event(EVENT_CORE_RESET, 448, register_set=2)]
     kinds = (EVENT_CORE_RESET, EVENT_TDM_RESET, EVENT_ALL_RESETS)
     for number in range(24):
-        events.append(Event(kinds[number % 3], 910 + 3 * number, offset=78 + number // 3, phase=number % 3,
+        events.append(Event(kinds[number % 3], 720 + 3 * number, offset=78 + number // 3, phase=number % 3,
                             register_set=1))
-    events.append(Event(EVENT_CORE_RESET, 982, register_set=1))
-    events.append(Event(EVENT_EARLY_FSYNC, 988))
-    return Case("resets", scene, events, settings=[quiet, QUICK])
+    events.append(Event(EVENT_CORE_RESET, 800, register_set=1))
+    events.append(Event(EVENT_EARLY_FSYNC, 806))
+    events.append(Event(EVENT_TDM_RESET, 1120))
+    return Case("resets", scene, events, settings=[quiet, QUICK, eager])
 
 
 def track_case():
