@@ -18,7 +18,7 @@ times each interface against its own clock alone.
 
 The ports, their timing and the register map are given in the Ports and
 Registers document. The budgets at the boundary are those of the
-specification, section 8.
+specification, section 10.
 
 2 Clocks
 ========
