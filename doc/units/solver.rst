@@ -9,15 +9,15 @@ The solver (``upt_solver``) takes the six arrivals of a burst from the
 picker, finds the pen position by Gauss-Newton iterations on the range
 differences against microphone 0, and passes the fix through an alpha-beta
 tracking filter. All arithmetic runs on one multiply-accumulate pipeline
-around a signed 32x32 multiplier (``upt_solver_mul``), one sequential divider
-(``upt_solver_div``) and one sequential square root (``upt_solver_sqrt``). A
-microprogram of 108 steps drives them and keeps its operands in a register
-file of seventeen 32-bit words. The ports are those of section 5.3, and the
-unit adds none.
+around a signed 32x9 multiplier (``upt_solver_mul``), which forms each 32x32
+product in four passes, one sequential divider (``upt_solver_div``) and one
+sequential square root (``upt_solver_sqrt``). A microprogram of 117 steps
+drives them and keeps its operands in a register file of seventeen 32-bit
+words. The ports are those of section 5.3, and the unit adds none.
 
 A burst is taken when ``pick_valid`` and ``pick_ready`` are both high. The
 arrivals, found flags and lag are latched, ``pick_ready`` falls and ``busy``
-rises. The report appears with a one-cycle ``rep_valid`` at most about 5,450
+rises. The report appears with a one-cycle ``rep_valid`` at most about 9,900
 cycles later, and ``pick_ready`` rises again in the next cycle. The
 report outputs are registered, reset to zero and held until the next report.
 
@@ -64,28 +64,42 @@ register file or from fixed sources (the offset u, the arrival difference,
 D, R, SOUND, ALPHA, BETA, the constant 1 and the position, track position
 and velocity of one axis), multiplies them, shifts the product right by 0,
 8, 10, 14, 19, 20, 24 or 27 bits with rounding, and adds or subtracts it to
-zero, to the accumulator or to a register. The result goes to the accumulator
-and, if the step names one, to a register.
+zero or to the accumulator. The result goes to the accumulator and, if the
+step names one, to a register.
 
-The table below lists the pipeline stages of one step.
+A step issues over four cycles. The operands are registered in the first,
+and operand b then shifts down one byte a cycle, so that the multiplier sees
+its bytes low first, the last one signed. Each pass forms the two 17x9
+products of a with the byte and adds the sum of the pass before, shifted down
+one byte. The low byte of each of the first three pass sums is a byte of the
+product, and the last pass sum gives its upper 40 bits. The fourth issue
+cycle advances the microprogram and enters the step into the pipeline.
+
+The table below lists the pipeline stages of one step, counted from its last
+issue cycle.
 
 =======  ==============================================================
 Stage    Work
 =======  ==============================================================
-0        operand selection, registered
-1        eight 17x9 partial products
-2        four 17x17 products
-3        middle sum of the cross products
-4        64-bit product
-5        shift, rounding bit, saturation to 40 bits, base register read
-6        accumulate with saturation
-7        write-back
+0        last byte of operand b registered
+1        two 17x9 partial products
+2        pass sum, 64-bit product
+3        shift, rounding bit, saturation to 40 bits
+4        accumulate with saturation
+5        write-back
 =======  ==============================================================
 
-Steps that do not depend on each other issue in consecutive cycles. A step
-that reads a register written by a step still in the pipeline waits until the
-pipeline is empty, and so does every control step. A step that adds to a
-register must not name the destination of either of the two steps before it.
+Steps that do not depend on each other issue every four cycles. A step that
+reads a register written by a step still in the pipeline is marked to wait
+until the pipeline is empty, and every control step waits too. No step adds
+to a register directly. Each normal-equation sum is loaded into the
+accumulator by a step of its own (the register times 1) and written back by
+the next step, so the register file is read only at issue, where the wait
+above covers every dependence.
+
+The threshold compares against DET_FLOOR and TRACK_CFG.LOST are taken when
+the determinant, c_zz or a tracker residual is written back, and the control
+steps use the registered result.
 
 The divider is a restoring divider of one quotient bit per cycle, 27 bits for
 the reciprocal and 11 bits for a step. A quotient that does not fit
@@ -198,38 +212,56 @@ normal use.
 15.7 Solve time
 ---------------
 
-An iteration takes about 680 cycles with six microphones, most of them in
-the square root (20 cycles) and the reciprocal (27 cycles) of each
-microphone. Eight iterations and the tracker take at most about 5,450 cycles
-(63 us), against a burst interval of at least 358,400 cycles. The longest
-solve in the unit bench took 5,447 cycles.
+Most of an iteration goes to the square root (20 cycles) and the reciprocal
+(27 cycles) of each microphone and to the four issue cycles of each
+multiply-accumulate step. Eight iterations and the tracker take at most about
+9,900 cycles (115 us), against a burst interval of at least 358,400 cycles.
+The longest solve in the unit bench took 9,881 cycles. A multiplier of one
+pass per step, as the unit had before, took 5,447 cycles for the same solve.
 
 15.8 Size and timing
 --------------------
 
 The unit was synthesized alone for sky130_fd_sc_hd at ss_100C_1v60 against
-the 11.63 ns core clock with 3% uncertainty and 2 ns at its ports. The table
-below gives the cells of each module, with the hierarchy kept.
+the 11.6257 ns core clock with 0.349 ns uncertainty and 2 ns at its ports. The
+table below gives the cells of each module, with the hierarchy kept, before
+and after the multiplier was cut to one byte of b a pass.
 
-==================  =======
-Module              Cells
-==================  =======
-upt_solver_mul      3,337
-upt_solver_div      515
-upt_solver_sqrt     340
-upt_solver          7,262
-total               11,454
-==================  =======
+==================  ===========  ===========
+Module              One pass     Four passes
+==================  ===========  ===========
+upt_solver_mul      3,369        1,154
+upt_solver_div      563          554
+upt_solver_sqrt     339          335
+upt_solver          7,400        6,777
+total               11,671       8,820
+==================  ===========  ===========
 
-The flat netlist has 11,607 cells, 2,192 of them registers, against about
-8,000 planned. The register file, the fixed operand sources and the
-multiplier's own pipeline registers make up most of the difference.
-Synthesis reports the clock met by its layout estimate with 0.05 ns to
-spare, while the path report, whose wires are estimated from the area, shows
-a worst slack of -0.92 ns at the multiplier's first stage and the square
-root. Built for a 10.4 ns clock instead, the same report gives +0.51 ns at
-11.63 ns for 11,749 cells, so the pipeline itself has the depth for the
-clock.
+The flat netlist has 8,801 cells, 1,725 of them registers, against 11,725
+and 2,192 before and about 8,000 planned. Of the 1,725 registers, 544 hold
+the register file. The figures of both columns come from the same runs of
+synthesis on the two versions of the RTL.
+
+Synthesis spends any spare time on area, so the slack of a netlist built for
+the core clock stays small whatever the depth of its stages. The path report
+(ideal clocks, wires estimated from the fan-out) gives +0.11 ns on it, at the
+multiplier's partial products. The stages are judged instead by a netlist
+built for 10.4 ns, which meets that clock with +0.11 ns by the same report.
+The table below gives the worst endpoints of that netlist timed at the core
+clock, beside those of the one-pass unit built the same way.
+
+======================================  ==========  ===========
+Worst endpoint, netlist built 10.4 ns   One pass    Four passes
+======================================  ==========  ===========
+microphone offset                       +1.24 ns    +1.60 ns
+jump on a lost track (from LOST)        +1.28 ns    registered
+multiplier partial products             +1.31 ns    +1.34 ns
+accumulator                             +1.78 ns    +1.40 ns
+square root step                        +1.69 ns    +1.70 ns
+======================================  ==========  ===========
+
+The netlist built for 10.4 ns has 8,873 cells. Placement has not been run on
+the unit alone.
 
 15.9 Error bound
 ----------------
