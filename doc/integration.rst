@@ -122,65 +122,40 @@ signal across it.
 6 Pins
 ======
 
-The pins lie on three edges, as below.
+The pins lie on three edges, as below. Their order and spacing on each edge
+are given in the Floorplan and Clocking document, section 4, and their
+coordinates come with the LEF abstract of the frozen outline.
 
-==========================  ======  =====  ========  ==================================
-Edge                        Layer   Pins   Pitch     Place
-==========================  ======  =====  ========  ==================================
-west                        met3    2      2.72 um   at the height of the central region
-inner (notch's west side)   met3    5      2.72 um   near the south end of the notch
-south                       met2    102    1.38 um   between the south history row and
-                                                     the window macros
-==========================  ======  =====  ========  ==================================
+==========================  ======  ====  ===========================================
+Edge                        Layer   Pins  Place
+==========================  ======  ====  ===========================================
+west                        met3    2     core_clk and core_rst_n, at the height of
+                                          the central region
+inner (notch's west side)   met3    5     the TDM pins, near the south end of the
+                                          notch
+south                       met2    102   APB, irq and scan, between the south
+                                          history row and the window macros
+==========================  ======  ====  ===========================================
 
-On the west edge ``core_rst_n`` lies four met3 tracks below ``core_clk``. The
-height of ``core_clk`` is chosen to bring the farthest macro clock pin
-nearest, so that the core tree keeps within its insertion limit.
-
-The inner-edge pin order, from south to north, is given below. It is the
-order in which the codec's wires arrive across the notch.
-
-=====  =============
-Order  Pin
-=====  =============
-1      tdm_rst_n
-2      tdm_sdata[0]
-3      tdm_bclk
-4      tdm_fsync
-5      tdm_sdata[1]
-=====  =============
-
-The south pins run from west to east in this order: ``scan_in[0]`` to
-``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``, ``scan_en``,
-``test_mode``, ``paddr[0]`` to ``paddr[11]``, ``psel``, ``penable``,
-``pwrite``, ``presetn``, ``pclk``, ``pwdata[0]`` to ``pwdata[31]``,
-``prdata[0]`` to ``prdata[31]``, ``pready``, ``pslverr`` and ``irq``.
-
-The coordinates of every pin come with the LEF abstract of the frozen
-outline.
+The height of ``core_clk`` is chosen to bring the farthest macro clock pin
+nearest, so that the core tree keeps within its insertion limit. The five
+TDM pin wires cross the keep-out on met3, and the codec's wires reach them
+from the notch.
 
 7 Power
 =======
 
-The block has one supply pair, VDD and VSS, at 1.8 V nominal. The SRAM
+The block has one supply pair, VDD and VSS, at 1.8 V nominal, and the SRAM
 supplies (vccd1 and vssd1) are tied to it inside the block. The grid is made
-of the layers below.
+of met1 rails, met4 stripes and met5 straps, as given in the Floorplan and
+Clocking document, section 5. The met5 straps are horizontal, lie on the hub's 180 um
+pitch and are the block's supply pins.
 
-=====  ==========  ==========  =======================================================
-Layer  Width (um)  Pitch (um)  Use
-=====  ==========  ==========  =======================================================
-met1   0.48        2.72        rails along the standard-cell rows
-met4   1.60        27.14       stripes over the standard-cell area
-met5   3.20        180         straps on the hub's pitch, across the macros to their
-                               met4 supply pins, and out to the outline
-=====  ==========  ==========  =======================================================
-
-The met5 straps are the block's supply pins. The hub feeds each strap where
-it meets the outline. A strap in the lower band, below the notch, reaches
-both the west and the east edge and is fed at both. A strap in the arm, beside
-the notch, stops at the keep-out and is fed from the west edge only. The
-positions of the straps are given by the LEF abstract, and the hub's met5
-grid must meet them on the same 180 um pitch.
+The hub feeds each strap where it meets the outline. A strap in the lower
+band, below the notch, reaches both the west and the east edge and is fed at
+both. A strap in the arm, beside the notch, stops at the keep-out and is fed
+from the west edge only. The hub's met5 grid must meet the straps on the same
+pitch, at the positions given by the LEF abstract.
 
 Static IR drop inside the block is held to 3% per rail from those feed
 points, with each SRAM counted at 3 mW on top of its Liberty power. The
