@@ -12,9 +12,9 @@ Springsnail-UPT Integration Notes
 ``springsnail_upt`` is one flat hard block on sky130 with the
 sky130_fd_sc_hd library and nine SRAM macros, about 40,000 placed cells at
 an 86.016 MHz core clock. Its outline is an L that leaves a notch for the
-codec's ADC bank. It has three asynchronous clock domains, each with its own
-reset, and every crossing between them lies inside the block, so the hub
-times each interface against its own clock alone.
+codec's ADC bank. It has three asynchronous clock domains, each with a reset of
+its own. All crossings between them lie inside the block, and the hub times
+each interface against its clock alone.
 
 The ports, their timing and the register map are given in the Ports and
 Registers document. The budgets at the boundary are those of the
@@ -40,15 +40,15 @@ pclk       50 MHz       hub peripheral fabric  south     0.5 ns       3.0 ns
 launched on its falling edge and captured on its rising edge. The APB
 budgets are met against the mean arrival of ``pclk`` inside the block, and
 the TDM and scan budgets against the clock pin. The clock ports are timed as
-driven by sky130_fd_sc_hd__clkbuf_4, every other input by
-sky130_fd_sc_hd__buf_4, and every output into 20 fF.
+driven by sky130_fd_sc_hd__clkbuf_4, the other inputs by
+sky130_fd_sc_hd__buf_4, and the outputs into 20 fF.
 
 3 Resets
 ========
 
 Each reset is active low, asserted asynchronously and released through a
-two-stage synchronizer in its own domain, so the hub can drive it from any
-source without synchronizing it. The resets may be asserted and released in
+two-stage synchronizer in its domain. The hub can therefore drive it from
+any source without synchronizing it. The resets may be asserted and released in
 any order, and may overlap. Each must stay low for at least the length
 below, which the specification derives in section 7.4.
 
@@ -60,9 +60,9 @@ tdm_rst_n   tdm_bclk  163 ns
 presetn     pclk      80 ns
 ==========  ========  ==============
 
-A domain leaves reset on the second edge of its own clock after its reset
-port rises, so a domain whose clock is stopped stays in reset until that
-clock runs. A reset of one domain alone is safe at any time. What each one
+A domain leaves reset on the second edge of its clock after its reset port
+rises, and a domain whose clock is stopped stays in reset until that clock
+runs. A reset of one domain alone is safe at any time. What each one
 does, and what the other domains see, is given in the Ports and Registers
 document, section 8.
 
@@ -83,9 +83,9 @@ shift   1        1          one 20 MHz scan clock on all three clock pins
 To enter scan shift, the hub's test controller holds the three reset ports
 high, sets ``test_mode`` and ``scan_en`` to 1, and drives its scan clock
 onto ``core_clk``, ``tdm_bclk`` and ``pclk``, arriving within 0.3 ns of each
-other. ``test_mode`` takes every reset straight from its port, so a reset
-port driven low during shift clears its domain. ``scan_en`` makes every
-clock gate transparent. The functional inputs must be held still, and the
+other. ``test_mode`` takes each reset straight from its port, and a reset
+port driven low during shift clears its domain. ``scan_en`` makes the
+clock gates transparent. The functional inputs must be held still, and the
 functional outputs are not meaningful.
 
 The eight chains start at ``scan_in[7:0]`` and end at ``scan_out[7:0]``.
@@ -94,7 +94,7 @@ with a lockup latch at each crossing. ``scan_in`` and ``scan_out`` are timed
 at 40% of the scan period, 20 ns, against the clock pin. Only shift is
 constrained as a test mode.
 
-Shift leaves every register and all nine SRAMs with arbitrary contents,
+Shift leaves the registers and all nine SRAMs with arbitrary contents,
 because the SRAM port enables come from registers that shift. After test,
 the hub returns ``scan_en`` and ``test_mode`` to 0, applies all three resets
 and loads the template again before functional use.
@@ -111,12 +111,12 @@ outline is frozen at RTL freeze.
 
 The notch holds the codec's ADC bank. A 10 um keep-out runs inside the block
 along both edges of the notch, for the ADC's guard ring. No cell, tap, fill
-or power strap of the block enters it, and every layer is blocked there
+or power strap of the block enters it, and all layers are blocked there
 except met3, on which the five TDM pin wires cross it at right angles.
 Elsewhere the standard-cell core is inset 10 um from the outline.
 
 Signals route on met1 to met4, and the power grid uses met1, met4 and met5.
-The block therefore takes every layer up to met5, and the hub routes no
+The block therefore takes all layers up to met5, and the hub routes no
 signal across it.
 
 6 Pins
@@ -159,7 +159,7 @@ pitch, at the positions given by the LEF abstract.
 
 Static IR drop inside the block is held to 3% per rail from those feed
 points, with each SRAM counted at 3 mW on top of its Liberty power. The
-hub's own drop up to the feed points adds to this figure, so the hub's
+drop in the hub up to the feed points adds to this figure, and the hub's
 budget must allow for the block's share.
 
 8 Hand-off views
@@ -195,7 +195,7 @@ build them from a clean checkout and the routed layout, and none exists yet
      - hold-buffer area by corner, mode and pair of clock domains, macro pins
        included, summing to the sign-off figure
 
-The SRAM Liberty is typical only, so every timing figure that rests on a
+The SRAM Liberty is typical only, and any timing figure that rests on a
 macro pin, in the Liberty view and in the sign-off reports, is an estimate.
 
 9 Open items

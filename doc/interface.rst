@@ -9,19 +9,19 @@ Springsnail-UPT Ports and Registers
 1 Interfaces
 ============
 
-``springsnail_upt`` is seen through three interfaces, each in its own clock
-domain. The codec delivers six microphone channels on two TDM4 lines clocked
+``springsnail_upt`` is seen through three interfaces, each in a separate
+clock domain. The codec delivers six microphone channels on two TDM4 lines clocked
 by ``tdm_bclk``. A host configures the block, loads the template and reads
 position reports through an APB3 slave clocked by ``pclk``, and ``irq``
 announces reports and events. Everything between the two runs on
 ``core_clk``. The three clocks are asynchronous to each other, and each has
-its own active-low reset.
+an active-low reset.
 
 1.1 Ports
 ---------
 
-Every port is listed below. Inputs are sampled on the rising edge of the
-clock named, and every output comes straight from a register of that clock.
+The ports are listed below. Inputs are sampled on the rising edge of the
+clock named, and each output comes straight from a register of that clock.
 
 =============  ===  =====  ========  ==================================================
 Port           Dir  Width  Clock     Function
@@ -58,8 +58,8 @@ shift is described in the integration notes.
 The clocks and the minimum length of each reset are given below. The
 specification derives the minimum lengths in section 7.4. A reset is
 asserted asynchronously and released through a two-stage synchronizer in
-its own domain, so the logic behind it leaves reset on the second rising
-edge of its clock after the port rises.
+the domain. The logic behind it leaves reset on the second rising edge of
+its clock after the port rises.
 
 =========  ===========  ===========  ==========  ==============
 Clock      Frequency    Period (ns)  Reset       Minimum length
@@ -87,7 +87,7 @@ and the data sampled at that same edge is that bit. Only the low-to-high
 change of ``tdm_fsync`` counts, so it may stay high for 1 to 127 cycles.
 
 Each slot carries a 16-bit two's complement sample, MSB first, in its bits
-31:16. Bits 15:0 of every slot and all of slot 3 are ignored. The slots map
+31:16. Bits 15:0 of each slot and all of slot 3 are ignored. The slots map
 to microphones as below.
 
 =========  ============  ============
@@ -100,7 +100,7 @@ Slot       tdm_sdata[0]  tdm_sdata[1]
 =========  ============  ============
 
 A frame is complete when bit 16 of slot 2 has been sampled. Only complete
-frames enter the core, whole, so the six microphones always stay in step.
+frames enter the core, whole, and the six microphones stay in step.
 
 2.2 Timing
 ----------
@@ -123,13 +123,13 @@ It loses alignment when a frame sync edge comes at any bit other than bit 31
 of slot 0, or when none comes there. An early edge is taken at once as the
 start of a new frame. After a missing edge the receiver waits for the next
 one. Either loss discards the frame under way and restarts the data flow
-(section 8.4), so no earlier sample is used again. Every frame that starts
+(section 8.4), and no earlier sample is used again. A frame that starts
 12 or more bit clocks after the loss is written, and a frame that starts
 sooner may be discarded.
 
 The sample FIFO holds four frames. A frame that finds it full is dropped
 whole, without a flag. This can happen only when the core stops reading for
-four frames, which it never does while running.
+four frames, which it does not do while running.
 
 3 APB
 =====
@@ -137,11 +137,11 @@ four frames, which it never does while running.
 3.1 Transfers
 -------------
 
-The slave is APB3 without ``pprot`` or ``pstrb``. Every access is 32 bits
-wide at a word address. Each transfer is carried to the core by a 4-phase
+The slave is APB3 without ``pprot`` or ``pstrb``. Accesses are 32 bits
+wide at word addresses. Each transfer is carried to the core by a 4-phase
 request and acknowledge handshake, executed there, and answered with
-``pready`` high for exactly one cycle. ``pready`` is low in the setup phase,
-so every transfer has at least one access cycle.
+``pready`` high for one cycle. ``pready`` is low in the setup phase, and a
+transfer has at least one access cycle.
 
 The slave takes up a transfer in any cycle in which ``psel`` is high, no
 transfer is under way and ``pready`` is low, and ignores ``penable``. A
@@ -164,8 +164,9 @@ template read                               8 or 9      10 or 11
 refused while the core is in reset          2           2
 ==========================================  ==========  ============
 
-A synchronizer whose first stage resolves late adds one cycle of its own
-clock, so a transfer can take one cycle more than the table gives.
+A synchronizer whose first stage resolves late adds one cycle of the
+receiving clock, and a transfer can then take one cycle more than the table
+gives.
 
 3.2 Errors
 ----------
@@ -178,7 +179,7 @@ below.
 - A TEMPLATE word is read or written while CTRL.BANK_EN is 1.
 - The core is in reset, as seen from the ``pclk`` domain (section 8.1).
 
-A transfer with ``pslverr`` returns ``prdata`` = 0, and so does every write.
+A transfer with ``pslverr`` returns ``prdata`` = 0, as does a write.
 A read of a write-only register returns 0 without ``pslverr``. Reserved
 bits read 0, and writes to them are ignored. ``prdata`` holds its value
 between transfers.
@@ -203,7 +204,7 @@ The output limit leaves 8 ns of the 20 ns period to the hub.
 
 ``irq`` is high while any bit of IRQ_STATUS is 1 with its IRQ_ENABLE bit
 set. The level is formed in the core domain, registered, synchronized into
-the ``pclk`` domain and registered again, so ``irq`` follows a change of
+the ``pclk`` domain and registered again. ``irq`` follows a change of
 IRQ_STATUS or IRQ_ENABLE within one ``core_clk`` cycle and three ``pclk``
 cycles. A new report raises ``irq`` within two ``core_clk`` cycles and three
 ``pclk`` cycles.
@@ -258,12 +259,12 @@ Address    Name         Access  Reset       Function
 0x400+4k   TEMPLATE     RW      none        template tap k, k = 0 to 255
 =========  ===========  ======  ==========  ==============================================
 
-Every other address in the 4 kB window completes with ``pslverr``.
+Any other address in the 4 kB window completes with ``pslverr``.
 
 5.2 Fields
 ----------
 
-The fields of every register with more than one field, or with a format,
+The fields of the registers that have more than one field, or a format,
 are given below. The reset value of each field follows from the register's
 reset value.
 
@@ -279,7 +280,7 @@ CTRL         1       DET_EN       detection on
 CTRL         2       TRACK_EN     tracking filter on
 CTRL         3       TRACK_RESET  write 1 to drop the track, reads 0
 STATUS       0       LIVE         the sample stream runs (section 8.4)
-STATUS       1       PRIMED       every noise floor primed since the last restart
+STATUS       1       PRIMED       all noise floors primed since the last restart
 STATUS       2       ARMED        a burst can trigger a capture
 STATUS       3       CAPTURING    from a trigger until the picker has read the windows
 STATUS       4       SOLVING      the solver holds a burst
@@ -358,9 +359,9 @@ Reads have no side effects. The writes below do more than store a value.
      - writes tap k into the template memory. Allowed only while BANK_EN
        is 0.
 
-BANK_BUSY counts every ``core_clk`` cycle in which the bank holds a block,
+BANK_BUSY counts the ``core_clk`` cycles in which the bank holds a block,
 including an abandoned one, and BANK_BLOCKS counts finished blocks. Both are
-32 bits, cleared by the core reset and never by a snapshot, and they wrap.
+32 bits, cleared by the core reset but not by a snapshot, and they wrap.
 BUSY_SNAP / BLOCKS_SNAP gives the cycles per block, 259 + L in steady
 operation.
 
@@ -408,7 +409,7 @@ Bits     Name        Meaning
 15:10    MISSING     bit 10 + m set: no arrival was found at microphone m
 =======  ==========  ============================================================
 
-Every report has ITER or FAILED set, so a STATUS of 0 marks an empty FIFO.
+A report always has ITER or FAILED set, and a STATUS of 0 marks an empty FIFO.
 A report is read by checking STATUS.COUNT or IRQ_STATUS.REPORT, reading
 REPORT0 to REPORT2 in any order and writing REPORT_POP. The head does not
 change between these reads, because only REPORT_POP removes it.
@@ -474,14 +475,14 @@ address or resource. Where the order is free, either outcome is correct.
      - Completed normally, in 9 or 10 cycles.
    * - TRACK_RESET during a solve
      - The solve completes and is reported. Its tracker step uses the track
-       as it stands when the step begins, so the report is either filtered by
+       as it stands when the step begins, and the report is either filtered by
        the old track or loaded as a new one (LOADED). The order is free.
        After the report, either no track is held or the track is this
        report's fix.
    * - Restart (section 8.4) during a capture
      - A capture not yet complete is abandoned and gives no report. A
-       capture complete before the restart, that is one whose stop lag every
-       microphone had reached, is picked, solved and reported.
+       capture complete before the restart, that is one whose stop lag all six
+       microphones had reached, is picked, solved and reported.
    * - Trigger while the previous burst is still being solved
      - The new capture waits until the picker is free. Reports keep the
        order of their bursts.
@@ -491,19 +492,19 @@ address or resource. Where the order is free, either outcome is correct.
 8 Resets
 ========
 
-Each reset clears its own domain and the half of every crossing on its side.
+Each reset clears its domain and the half of each crossing on its side.
 No port accepts a transfer while the logic behind it is in reset, and no
-reset alone makes the other side see a transfer that was never made.
+reset alone makes the other side see a transfer that was not made.
 
 8.1 Core reset
 --------------
 
-``core_rst_n`` must be low for at least 80 ns. It returns every register to
-its reset value, empties the report FIFO and clears the history pointers,
+``core_rst_n`` must be low for at least 80 ns. It returns the registers to
+their reset values, empties the report FIFO and clears the history pointers,
 the bank, the detector, the picker, the solver and the tracker. The template
 memory keeps its contents, but BANK_EN is 0 afterwards.
 
-From the ``pclk`` side, every transfer is refused with ``pslverr`` from the
+From the ``pclk`` side, transfers are refused with ``pslverr`` from the
 second ``pclk`` edge after ``core_rst_n`` falls until the second ``pclk``
 edge after the core has left reset. The last refusal therefore starts at most
 4 ``pclk`` cycles after ``core_rst_n`` rises. ``irq`` falls within three
@@ -511,7 +512,7 @@ edge after the core has left reset. The last refusal therefore starts at most
 
 The TDM logic is not reset and stays aligned, but frames are discarded from
 the reset until the sample stream restarts. Once ``tdm_bclk`` runs, the
-restart sets IRQ_STATUS.RESTART and STATUS.LIVE, and every frame that starts
+restart sets IRQ_STATUS.RESTART and STATUS.LIVE, and a frame that starts
 12 or more bit clocks after ``core_rst_n`` rises is written.
 
 8.2 TDM reset
@@ -525,7 +526,7 @@ STATUS and IRQ_STATUS.
 
 After the reset, the receiver aligns on the first rising edge of
 ``tdm_fsync``. A frame sync that is already high when the reset ends is not
-taken as an edge. Every frame that starts 12 or more bit clocks after
+taken as an edge. A frame that starts 12 or more bit clocks after
 ``tdm_rst_n`` rises is written, and an earlier one may be discarded.
 
 8.3 APB reset
@@ -537,7 +538,7 @@ and ``irq`` to 0. It changes no core register by itself.
 
 The core finishes a request it had already seen, then drops its acknowledge
 when it sees the request low. The slave raises no new request until it has
-seen that acknowledge low, so a transfer that starts in the first cycle
+seen that acknowledge low. A transfer that starts in the first cycle
 after ``presetn`` rises is answered normally, in 9 or 10 cycles. ``irq``
 follows the core again three ``pclk`` cycles after the slave leaves reset.
 
@@ -548,8 +549,8 @@ A restart stops the data flow and starts it again from fresh history. It
 happens after a core reset, when BANK_EN rises, and when the sample stream
 restarts after a TDM reset or a loss of TDM frame alignment. A restart
 resets the bank's block pointers, abandons the block in progress, disarms
-detection, abandons any capture that is not complete and clears every noise
-floor and priming count. Only a restart of the sample stream
+detection, abandons any capture that is not complete and clears the noise
+floors and priming counts. Only a restart of the sample stream
 sets IRQ_STATUS.RESTART.
 
 The sample stream stops while either side of the sample FIFO is in reset or
@@ -557,6 +558,6 @@ the receiver has lost alignment, and STATUS.LIVE is then 0. It restarts
 once both sides have cleared their FIFO pointers through the handshake of
 the specification's section 7.1. The first block of each microphone then
 starts only after 255 + L new frames, and detection is armed only after
-PRIME further floor updates of every microphone, so the first capture can
-come no earlier than about 255 + L + PRIME frames after the restart (6.7 ms
+PRIME further floor updates of each microphone. The first capture can
+therefore come no earlier than about 255 + L + PRIME frames after the restart (6.7 ms
 at the reset values).
