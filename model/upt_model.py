@@ -465,20 +465,18 @@ def frames_after(emissions, settings, margin=24):
 
 
 def workload_case():
-    """Two bursts at the full rate of one every 800 frames: a late echo, then a weak earliest path."""
-    emissions = [
-        Emission(FIRST_BURST, (120.0, 80.0, 1.0), echoes=((700.0, 0.6),)),
-        Emission(FIRST_BURST + 800, (128.0, 84.0, 1.0), direct_gain=0.8, echoes=((30.0, 1.0),)),
-    ]
-    scene = Scene(frames_after(emissions, Settings()), emissions, seed=11)
+    """Sustained traffic with one burst and its echo over a path 0.7 m longer, 392 lags after the trigger."""
+    emissions = [Emission(FIRST_BURST, (120.0, 80.0, 1.0), echoes=((700.0, 0.6),))]
+    echo_peak = FIRST_BURST + (max(emissions[0].distances()) + 700.0) / MM_PER_SAMPLE + BURST_LENGTH
+    scene = Scene(int(echo_peak) + Settings().stop + 24, emissions, seed=11)
     return Case("workload", scene)
 
 
 def first_fix_case():
-    """A first fix at z = 0, then the pen touching the tablet at z = 1 mm and moving."""
+    """A first fix at z = 0, then the pen touching the tablet at z = 1 mm with its direct path weaker than an echo."""
     emissions = [
         Emission(FIRST_BURST, (200.0, 120.0, 0.0)),
-        Emission(FIRST_BURST + 260, (195.0, 117.0, 1.0)),
+        Emission(FIRST_BURST + 260, (195.0, 117.0, 1.0), direct_gain=0.8, echoes=((30.0, 1.0),)),
     ]
     scene = Scene(frames_after(emissions, QUICK), emissions, seed=12)
     return Case("first_fix", scene, settings=[QUICK])
