@@ -43,6 +43,7 @@ check_placement -verbose
 
 write_db  $build/3_place.odb
 write_def $build/3_place.def
+write_verilog -remove_cells $tap_cell $build/3_place.v
 
 # ------------------------------------------------------------------------------
 # Reports
