@@ -84,7 +84,7 @@ module upt_regs #(
   localparam logic [31:0] START_XY_RESET  = 32'h0640_0A00;
   localparam logic [31:0] START_Z_RESET   = 32'h0010_0140;
   localparam logic [31:0] SOLVE_CFG_RESET = 32'h0000_0008;
-  localparam logic [31:0] DET_FLOOR_RESET = 32'h0000_0000;
+  localparam logic [31:0] DET_FLOOR_RESET = 32'h0000_8000;
   localparam logic [31:0] TRACK_CFG_RESET = 32'h0C80_6080;
 
   localparam logic [191:0] MIC_POS_RESET = {
@@ -186,6 +186,7 @@ module upt_regs #(
 
   logic       decode_step;
   logic [2:0] template_wait;
+  logic       template_written;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -210,6 +211,7 @@ module upt_regs #(
   logic        template_access;
   logic        access_error;
   logic        template_read;
+  logic        template_write;
   logic        write_strobe;
 
   always_comb begin
@@ -325,6 +327,7 @@ module upt_regs #(
                          | (access_write & ~writable)
                          | (template_access & bank_enable);
   assign template_read   = template_access & ~access_error & ~access_write;
+  assign template_write  = template_access & ~access_error & access_write;
   assign write_strobe    = decode_step & access_write & ~access_error;
 
   // ==========================================================================
@@ -335,11 +338,13 @@ module upt_regs #(
   // itself is registered, so a template read answers three cycles after decode.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tmpl_en0      <= 1'b0;
-      template_wait <= 3'd0;
+      tmpl_en0         <= 1'b0;
+      template_wait    <= 3'd0;
+      template_written <= 1'b0;
     end else begin
-      tmpl_en0      <= decode_step & template_access & ~access_error;
-      template_wait <= {template_wait[1:0], decode_step & template_read};
+      tmpl_en0         <= decode_step & template_access & ~access_error;
+      template_wait    <= {template_wait[1:0], decode_step & template_read};
+      template_written <= decode_step & template_write;
     end
   end
 
@@ -354,7 +359,11 @@ module upt_regs #(
 
   logic answer_now;
 
-  assign answer_now = (decode_step & ~template_read) | template_wait[2];
+  // A template write is answered at the edge that hands it to the macro, so
+  // a core reset can never leave a normally completed write unwritten.
+  assign answer_now = (decode_step & ~template_read & ~template_write)
+                    | template_wait[2]
+                    | template_written;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
