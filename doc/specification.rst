@@ -526,8 +526,8 @@ Address   Name         Access  Reset       Fields
 0x00C     STATUS       RO      0           [0] stream live, [1] primed, [2] armed, [3] capturing,
                                            [4] solving, [5] tracking, [12:8] report count
 0x010     IRQ_STATUS   RO/W1C  0           [0] REPORT (FIFO not empty, level, read-only),
-                                           [1] OVERFLOW, [2] OVERRUN, [3] RESTART (stream restart after
-                                           a TDM reset or loss of alignment; sticky, W1C)
+                                           [1] OVERFLOW, [2] OVERRUN, [3] RESTART (each start of the sample
+                                           stream after a hold; sticky, W1C)
 0x014     IRQ_ENABLE   RW      0           same bits as IRQ_STATUS
 0x018     PERF_SNAP    WO      -           any write copies BANK_BUSY and BANK_BLOCKS
 0x01C     BUSY_SNAP    RO      0           BANK_BUSY at the last PERF_SNAP write
