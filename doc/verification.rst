@@ -1,0 +1,195 @@
+.. ============================================================================
+.. verification.rst : top-level testbench, runs and results
+.. ============================================================================
+
+==========================
+Top-Level Verification
+==========================
+
+1 Testbench
+===========
+
+The top-level testbench ``springsnail_upt_tb`` holds one instance ``dut`` of
+``springsnail_upt`` with its parameter defaults. It was written from the
+specification alone, and every report that the block gives is compared with
+the report that the reference model predicts for the same stimulus.
+
+The bench drives core_clk at the period given by ``+period_ns`` (11.6257 ns
+by default), tdm_bclk at 40.6901 ns with the high phase set by ``+duty``
+(50% by default) and pclk at 20 ns, each from a random phase. Every reset is
+applied at exactly its minimum length from the specification (section 2.2).
+``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+
+The TDM driver launches ``tdm_fsync`` and ``tdm_sdata`` from the falling bclk
+edge, after a random delay of 2.0 to 9.0 ns at each edge. Each frame carries
+the case's six samples in bits 31:16 of slots 0 to 2, random bits elsewhere,
+and a frame sync of a random length from 1 to 32 cycles. The stream starts
+only after the registers are set, so that the case's first frame is the first
+one after the restart from BANK_EN.
+
+The APB3 master changes its inputs 1.0 to 9.0 ns after the pclk edge and
+gives up a transfer that sees ``presetn`` low. The bench's processes take the
+bus in order of arrival. While a case runs, a reader waits for ``irq``, reads
+IRQ_STATUS, REPORT0 to REPORT2 and writes REPORT_POP until the FIFO is empty.
+
+A run ends with the line ``BENCH PASS``. A failed check prints ``BENCH FAIL``
+with the expected and received values and the time, and calls ``$error``. A
+watchdog ends every run at 40 ms of simulated time unless ``+watchdog_ms``
+sets another limit.
+
+2 Cases
+=======
+
+The reference model writes each case as a template, register writes, per-frame
+samples of the six microphones, stream events and the expected reports. The
+pen sends a Hann-windowed chirp from 25 to 55 kHz. The model refuses a case
+whose reports depend on the frame at which a disturbed stream restarts, so
+x, y, z, quality and status are compared exactly. The trigger lag may move
+by the restart, and each report carries its lowest lag and spread.
+
+The model also refuses a case whose reports stray from the true pen position.
+Every report must lie within 5 mm of the pen in x, y and z, and a first fix
+(status bit 6) within 1 mm in x and y.
+
+The cases program their own detector settings. They are listed below.
+
+=========  ======  =========  ========  ======  =======  ====  =======
+Case       Frames  MAG_SHIFT  NF_SHIFT  THRESH  PRIME    STOP  HOLDOFF
+=========  ======  =========  ========  ======  =======  ====  =======
+workload   1180    21         4         3.0     32       128   700
+first_fix  1045    21         4         3.0     32       128   200
+resets     1893    21         4         3.0     32 or 1  128   200
+track      4924    21         4         3.0     32       128   200
+=========  ======  =========  ========  ======  =======  ====  =======
+
+The reset values of DET_SCALE, DET_PRIME and DET_STOP are not used. In a
+trial with them the model missed the second of two bursts 800 frames apart,
+whose direct path was weaker than an echo, and a priming of 1,024 lags would
+add 5 ms to every run.
+
+3 Runs
+======
+
+The sign-off runs the bench once for each entry below. Each run covers the
+findings of the design review named in the last column.
+
+=========================================  ===========================================================  ==============
+Plusargs                                   Checks                                                       Findings
+=========================================  ===========================================================  ==============
++test=workload                             sustained traffic with a burst every 800 frames at most,     O4, R2, R3
+                                           its report; an echo over a path 0.7 m longer
+                                           gives no second report; PERF_SNAP, BUSY_SNAP,
+                                           BLOCKS_SNAP, ``FIGURE block_cycles`` and ``FIGURE
+                                           lanes``, at most 10 cycles of turnaround; no OVERRUN
++test=first_fix +duty=55                   first fix after reset at z = 0, then the pen at z = 1 mm     O2, R1, R2
+                                           with its direct path weaker than an echo; duty 55%
++test=resets +duty=45 +seed=2              a burst with detection off, core reset 1 ms after it         O1, L1, R4,
+                                           and one-lag priming: no report; 24 resets (core, TDM,        R5
+                                           all three) swept over the cycles of a frame transfer;
+                                           core reset and early frame sync at seed offsets; TDM
+                                           reset inside a burst: no report; first fix at z = 5 mm
+                                           with all six arrivals; duty 45%
++test=registers +seed=3                    ID, CAPS and every reset value; every read-write register    L2
++verilator+rand+reset+2                    both ways; write-only reads 0; read-only writes,
+                                           unmapped addresses, template access with BANK_EN
+                                           set and every access during core reset give pslverr;
+                                           template load and read back; empty report FIFO;
+                                           each reset alone and all three together in traffic,
+                                           with an access in the first cycle after each; random
+                                           start state
++test=apb_resets +seed=1                   each reset at every core cycle (0 to 16) and pclk cycle      L2
+                                           (0 to 8) of a read and of a write, two rounds: correct
+                                           data or pslverr, no other register changed, a core
+                                           reset leaves reset values
++test=apb_resets +seed=2                   the same with other phases                                   L2
+=========================================  ===========================================================  ==============
+
+The run below is too long for the sign-off's 40 s and is run apart.
+
+=========================================  ===========================================================  ==============
+Plusargs                                   Checks                                                       Findings
+=========================================  ===========================================================  ==============
++test=track                                17 bursts 260 frames apart, the pen tracked at z = 1 mm      O2, R1
+                                           with the reader held off: 16 reports in order,
+                                           OVERFLOW, the seventeenth dropped; then the empty
+                                           FIFO reads 0 and a pop of it does nothing
+=========================================  ===========================================================  ==============
+
+4 Results
+=========
+
+Every run was made on the RTL with the kit's SRAM macro models and the
+sky130_fd_sc_hd cell models, in Verilator 5.046 (``--binary --timing``, two
+states) and in the four-state simulator (macros starting unknown). The
+results are listed below. The four-state simulator also ran the registers run
+from a random two-state start of the design.
+
+=========================================  =========  =========  =========  ==================
+Run                                        Simulated  Verilator  4-state    Result
+=========================================  =========  =========  =========  ==================
++test=workload                             6.3 ms     17.5 s     2.2 s      pass, 1 report
++test=first_fix +duty=55                   5.6 ms     13.6 s     1.7 s      pass, 2 reports
++test=resets +duty=45 +seed=2              10.0 ms    16.0 s     2.0 s      pass, 1 report
++test=registers +seed=3 ...                0.2 ms     0.5 s      0.3 s      fail (DET_FLOOR)
++test=apb_resets +seed=1                   0.33 ms    0.8 s      0.3 s      pass
++test=apb_resets +seed=2                   0.33 ms    0.5 s      0.3 s      pass
++test=track                                26 ms      58 s       5.9 s      pass, 16 reports
+=========================================  =========  =========  =========  ==================
+
+The Verilator times were taken with a load average of about 10 on the 15
+cores, at 360 to 720 us of simulated time per second. The six sign-off runs
+simulate 22.8 ms together and took 31 to 44 s. The workload prints
+block_cycles 263 with 4 lanes.
+
+5 Checks seen to fail
+=====================
+
+Each check was made to fail once on a changed copy of the RTL or of a case,
+with the run named below. The copies were run in the four-state simulator and
+not kept.
+
+=============================================================  ===================  ==========================================
+Change                                                         Run                  Seen
+=============================================================  ===================  ==========================================
+held write data cleared by presetn                             apb_resets           register holds neither old nor new value
+core acts on a request left high across its reset              apb_resets           registers changed after the core reset
+template access allowed while BANK_EN is 1                     registers            write completed without pslverr
+BANK_BUSY counts every cycle                                   workload             block takes 363 cycles for 4 lanes
+report FIFO overflow flag never set                            track                no OVERFLOW after the seventeenth report
+first block after a restart at write_lag + 8 (stale history)   resets               wrong and unexpected reports
+hold-off a quarter of HOLDOFF                                  workload             unexpected second report from the echo
+one more expected report in the case                           first_fix            2 reports read, 3 expected
+watchdog at 1 ms                                               first_fix            watchdog expired
+=============================================================  ===================  ==========================================
+
+6 Open items
+============
+
+The registers run fails, because DET_FLOOR reads 0 after reset against the
+reset value 0x00008000 of the specification (section 6). The run stays in
+the list and in tb/pending until the register block changes.
+
+An asynchronous clear of the FIFO write pointer by tdm_rst_n (finding R4)
+was not caught by the resets run. The frames that it repeats lie before the
+restart that follows, so only the lag count moves, and by no more than the
+lag spread that a restart allows. The sample FIFO's unit bench covers R4.
+
+The report FIFO full and overflow are checked only in the track run, outside
+the sign-off list. The bench was not run on a netlist.
+
+7 Running
+=========
+
+The cases are written by ``python3 model/upt_model.py`` from the project's
+root. A Verilator run from the root takes the form below.
+
+.. code-block:: sh
+
+   LIB=$PDK_ROOT/sky130A/libs.ref
+   verilator --binary --timing -DFUNCTIONAL -DUNIT_DELAY= --top-module springsnail_upt_tb \
+     -Mdir build/tb/obj -o sim \
+     $LIB/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+     $LIB/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+     $LIB/sky130_fd_sc_hd/verilog/primitives.v $LIB/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+     rtl/*.sv tb/springsnail_upt_tb.sv
+   build/tb/obj/sim +test=resets +duty=45 +seed=2
