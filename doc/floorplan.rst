@@ -123,14 +123,37 @@ placed there.
 
 The cells of the TDM receiver, the sample FIFO and the TDM reset synchronizer
 are held in a region of 240 by 300 um at the inner corner, below the TDM
-pins. Without it the placer drew them towards the history writer at the
-centroid, and the tdm_bclk tree spread over the whole central region. The
-history writer itself is left free, because its write ports reach all six
-history macros, and the placer's choice near the centroid keeps those wires
-shorter than the inner edge would. No other unit has a region or guide: the
-bank and scheduler settle near the centroid, the detector and picker between
-the bank and the windows, the registers and report FIFO towards the APB pins,
-and the APB slave at the pins, all by connectivity.
+pins. Without it the placer drew them towards the history writer and the
+bank, and the tdm_bclk tree would have spread over the whole central region.
+No other unit has a region or guide, because the placer's own choice, led by
+the macro pins and the timing, already follows the plan closely enough. The
+centre of each unit's registers at the first placement is compared with the
+plan below. The L's centroid lies at (1374, 928) um.
+
+==========================  ===================================  ==============
+Unit                        Planned place                        Placed (um)
+==========================  ===================================  ==============
+u_corr_bank                 the L's centroid                     (955, 1326)
+u_corr_sched                with the bank                        (1100, 1053)
+u_tdm_rx, u_sample_fifo     inner edge (region)                  (1745, 962)
+u_history                   inner edge                           (1597, 1132)
+u_detector                  between the bank and the windows     (1297, 1170)
+u_picker                    between the bank and the windows     (1720, 593)
+u_solver                    between the bank and the APB pins    (884, 723)
+u_regs                      between the bank and the APB pins    (1295, 810)
+u_report_fifo               between the bank and the APB pins    (1551, 654)
+u_apb_slave                 at the APB pins                      (1709, 209)
+==========================  ===================================  ==============
+
+The bank settles about 400 um north-west of the centroid. It reads all six
+history macros and the template, and that place lies nearer the middle of
+their read ports (about (840, 1055) for the histories) than the centroid
+does, so a region would only lengthen those wires. The solver lies west of
+the registers rather than between them and the pins, in room that nothing
+else needs. At placement the paths from the history capture registers into
+the bank keep at least 4.8 ns of setup slack, and the core_clk paths that
+miss (by up to 0.5 ns, before any timing repair) run through the lanes' and
+the solver's multipliers.
 
 4 Pins
 ======

@@ -36,7 +36,9 @@ wire length.
 ================
 
 The target density was lowered to 0.45. A further run with routability-driven
-placement left the hotspot where it was and worsened TNS, so it was not kept.
+placement left the hotspot where it was and worsened TNS, and one with a free
+site beside every full adder (place-fapad) raised the hotspot to 142% and the
+core_clk miss to 0.78 ns, so neither was kept.
 The figures are compared below.
 
 ====================  ===========  ===========  =================

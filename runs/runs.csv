@@ -3,3 +3,4 @@ place-d055,2026-12-25,498f9d3,place,-2.863,-16.505,0.322,74,,490865,39636,first 
 place-d045,2026-12-25,b0f8966,place,-3.025,-13.299,0.421,2,,491849,40141,density 0.45; overflow 74 to 2; core_clk worst -0.49 in a lane product register; -3.03 is the scan link; hotspot 140% over the lanes
 place-routability,2026-12-25,b0f8966,place,-3.156,-24.608,0.423,3,,,,as place-d045 with -routability_driven; hotspot unchanged at 141% and TNS worse; not kept
 place-noregion,2026-12-25,b0f8966,place,-3.198,-12.775,0.444,2,,494969,40449,as place-d045 without the TDM region; TDM receiver and FIFO spread 420 by 590 um (sigma) over the central region; region kept
+place-fapad,2026-12-25,48ff02c,place,-3.096,-11.544,0.465,3,,,,as place-d045 with one free site beside every full adder; hotspot 142% and core_clk worst -0.78; not kept
