@@ -81,6 +81,12 @@ while {$high - $low > 0.01} {
   }
 }
 set die_width  [expr {3.0 * ceil($high / 3.0)}]
+
+# From RTL freeze on, the outline is held at the frozen width.
+if {[info exists ::env(OUTLINE_WIDTH)] && $::env(OUTLINE_WIDTH) ne ""} {
+  puts [format "floorplan: outline held at %s um wide, %.2f um from the netlist" $::env(OUTLINE_WIDTH) $die_width]
+  set die_width [expr {double($::env(OUTLINE_WIDTH))}]
+}
 set die_height [expr {$die_width / 1.5}]
 set notch_x    [expr {$die_width - round(0.4 * $die_width)}]
 set notch_y    [expr {$die_height - round(0.45 * $die_height)}]
