@@ -8,6 +8,9 @@ PNR_FLOW    := flow/springsnail_upt
 PNR_VIEWS   := $(BUILD)/views
 PNR_NETLIST ?= $(BUILD)/1_synth.v
 PNR_THREADS ?= 8
+
+# Empty until RTL freeze; then the frozen outline width in um
+PNR_OUTLINE_WIDTH ?=
 PNR         := laypnr -threads $(PNR_THREADS) -no_splash -exit
 SRAM_NAMES  := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 PNR_VIEW_FILES := $(foreach m,$(SRAM_NAMES),$(PNR_VIEWS)/$(m).lef $(PNR_VIEWS)/$(m)_TT_1p8V_25C.lib)
@@ -17,7 +20,7 @@ PNR_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scan.tcl
 .PHONY: floorplan place check-floorplan placed-figure pnr-force
 
 floorplan: $(BUILD)/2_floorplan.def
-	python3 scripts/utilization.py --def $(BUILD)/2_floorplan.def --target 45 --tolerance 0.5
+	python3 scripts/utilization.py --def $(BUILD)/2_floorplan.def $(if $(PNR_OUTLINE_WIDTH),,--target 45 --tolerance 0.5)
 
 place: $(BUILD)/3_place.def check-floorplan
 
@@ -29,19 +32,19 @@ place: $(BUILD)/3_place.def check-floorplan
 # rewritten only when the checksums differ, and dates alone change nothing.
 define pnr_sum
 	@mkdir -p $(BUILD)
-	@sha256sum $(1) > $@.new
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 $(BUILD)/2_floorplan.sum: pnr-force $(PNR_NETLIST) $(PNR_VIEW_FILES)
-	$(call pnr_sum,$(PNR_NETLIST) $(PNR_VIEW_FILES) $(PNR_SDC) $(PNR_SCRIPTS) $(PNR_FLOW)/floorplan.tcl $(PNR_FLOW)/pdn.tcl)
+	$(call pnr_sum,$(PNR_NETLIST) $(PNR_VIEW_FILES) $(PNR_SDC) $(PNR_SCRIPTS) $(PNR_FLOW)/floorplan.tcl $(PNR_FLOW)/pdn.tcl,OUTLINE_WIDTH=$(PNR_OUTLINE_WIDTH) $(shell laypnr --version))
 
 $(BUILD)/2_floorplan.def: $(BUILD)/2_floorplan.sum
-	NETLIST=$(PNR_NETLIST) THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/2_floorplan.log $(PNR_FLOW)/floorplan.tcl \
+	NETLIST=$(PNR_NETLIST) OUTLINE_WIDTH=$(PNR_OUTLINE_WIDTH) THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/2_floorplan.log $(PNR_FLOW)/floorplan.tcl \
 	  > /dev/null || { rm -f $@; tail -30 $(BUILD)/2_floorplan.log; exit 1; }
 
 $(BUILD)/3_place.sum: pnr-force $(BUILD)/2_floorplan.def
-	$(call pnr_sum,$(BUILD)/2_floorplan.odb $(PNR_SDC) $(PNR_SCRIPTS) $(PNR_FLOW)/place.tcl)
+	$(call pnr_sum,$(BUILD)/2_floorplan.odb $(PNR_SDC) $(PNR_SCRIPTS) $(PNR_FLOW)/place.tcl,$(shell laypnr --version))
 
 $(BUILD)/3_place.def: $(BUILD)/3_place.sum
 	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/3_place.log $(PNR_FLOW)/place.tcl \
