@@ -69,7 +69,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=first_fix +duty=55",
+      "+test=resets +duty=45 +seed=2",
+      "+test=registers +seed=3 +verilator+rand+reset+2",
+      "+test=apb_resets +seed=1",
+      "+test=apb_resets +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
