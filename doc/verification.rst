@@ -127,19 +127,22 @@ from a random two-state start of the design.
 =========================================  =========  =========  =========  ==================
 Run                                        Simulated  Verilator  4-state    Result
 =========================================  =========  =========  =========  ==================
-+test=workload                             6.3 ms     17.5 s     2.2 s      pass, 1 report
-+test=first_fix +duty=55                   5.6 ms     13.6 s     1.7 s      pass, 2 reports
-+test=resets +duty=45 +seed=2              10.0 ms    16.0 s     2.0 s      pass, 1 report
-+test=registers +seed=3 ...                0.2 ms     0.5 s      0.3 s      fail (DET_FLOOR)
-+test=apb_resets +seed=1                   0.33 ms    0.8 s      0.3 s      pass
++test=workload                             6.3 ms     11.7 s     2.2 s      pass, 1 report
++test=first_fix +duty=55                   5.6 ms     9.5 s      1.7 s      pass, 2 reports
++test=resets +duty=45 +seed=2              10.0 ms    14.2 s     2.0 s      pass, 1 report
++test=registers +seed=3 ...                0.2 ms     0.3 s      0.3 s      pass
++test=apb_resets +seed=1                   0.33 ms    0.4 s      0.3 s      pass
 +test=apb_resets +seed=2                   0.33 ms    0.5 s      0.3 s      pass
 +test=track                                26 ms      58 s       5.9 s      pass, 16 reports
 =========================================  =========  =========  =========  ==================
 
-The Verilator times were taken with a load average of about 10 on the 15
-cores, at 360 to 720 us of simulated time per second. The six sign-off runs
-simulate 22.8 ms together and took 31 to 44 s. The workload prints
-block_cycles 263 with 4 lanes.
+The Verilator times of the six sign-off runs come from the sign-off's own
+bench check (``--only design,bench``), in which every run passed. They were
+taken with a load average of about 10 on the 15 cores, at 540 to 920 us of
+simulated time per second, and add up to 36.6 s for 22.8 ms of simulated
+time. The same runs took up to 44 s in other trials under that load. The
+track run was timed apart. The workload prints block_cycles 263 with 4
+lanes.
 
 5 Checks seen to fail
 =====================
@@ -151,6 +154,7 @@ not kept.
 =============================================================  ===================  ==========================================
 Change                                                         Run                  Seen
 =============================================================  ===================  ==========================================
+DET_FLOOR reset to 0 (an earlier register block)               registers            read of 0x0a8 gave 0x00000000
 held write data cleared by presetn                             apb_resets           register holds neither old nor new value
 core acts on a request left high across its reset              apb_resets           registers changed after the core reset
 template access allowed while BANK_EN is 1                     registers            write completed without pslverr
@@ -164,10 +168,6 @@ watchdog at 1 ms                                               first_fix        
 
 6 Open items
 ============
-
-The registers run fails, because DET_FLOOR reads 0 after reset against the
-reset value 0x00008000 of the specification (section 6). The run stays in
-the list and in tb/pending until the register block changes.
 
 An asynchronous clear of the FIFO write pointer by tdm_rst_n (finding R4)
 was not caught by the resets run. The frames that it repeats lie before the
