@@ -12,7 +12,7 @@ load_constraints
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# Scan flops first, so that the outline counts their area
+# Scan flops, counted in the outline
 source [file join [file dirname [info script]] scan.tcl]
 scan_swap_flops
 
@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Until the first full netlist exists the outline follows the planned size.
+# Planned size until a full netlist exists
 if {$cell_count < 10000} {
   puts [format "floorplan: %d cells in the netlist, sized for the estimate of 40000 at 11 um2" $cell_count]
   set cell_area [expr {40000 * 11.0}]
@@ -60,8 +60,7 @@ set core_needed [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utili
 # Outline
 # ------------------------------------------------------------------------------
 
-# The outline is W by W/1.5 less a north-east notch of 0.4 W by 0.45 H. The
-# core is inset by 10 um on the outer edges and by the keep-out at the notch.
+# L core area of an outline W wide
 proc l_core_area {width} {
   global inset keepout
   set height [expr {$width / 1.5}]
@@ -82,7 +81,7 @@ while {$high - $low > 0.01} {
 }
 set die_width  [expr {3.0 * ceil($high / 3.0)}]
 
-# From RTL freeze on, the outline is held at the frozen width.
+# Frozen outline, from RTL freeze on
 if {[info exists ::env(OUTLINE_WIDTH)] && $::env(OUTLINE_WIDTH) ne ""} {
   puts [format "floorplan: outline held at %s um wide, %.2f um from the netlist" $::env(OUTLINE_WIDTH) $die_width]
   set die_width [expr {double($::env(OUTLINE_WIDTH))}]
@@ -163,7 +162,7 @@ proc place_sram {inst x y orient} {
 
 set gap [dbu $channel]
 
-# History rows: port 1 faces the central region from both rows
+# History rows
 set first [lindex $history 0 1]
 set sram_width  [[$first getMaster] getWidth]
 set sram_height [[$first getMaster] getHeight]
@@ -181,12 +180,12 @@ foreach entry [lrange $history 3 5] {
 }
 set south_row_end [expr {$x - $gap}]
 
-# Template beside the bank at the inner corner, port 1 facing south
+# Template at the inner corner
 set template_x [expr {$inner_x - $gap - $sram_width}]
 set template_y [sram_bottom [expr {$inner_y - $gap}] $sram_height up]
 place_sram $template $template_x $template_y MX
 
-# APB and scan pins on the south edge, between the south row and the windows
+# South pin group
 set pin_pitch [dbu 1.38]
 set south_pins {}
 foreach pattern {scan_in* scan_out* scan_en test_mode paddr* psel penable pwrite presetn pclk
@@ -200,9 +199,8 @@ foreach pattern {scan_in* scan_out* scan_en test_mode paddr* psel penable pwrite
 set pins_left [expr {$south_row_end + $gap}]
 set pins_span [expr {[llength $south_pins] * $pin_pitch}]
 
-# Windows stacked east of the pins, met3 pins of port 0 facing west. Port 1
-# of both faces the open channel between them, which holds the capture
-# registers and keeps the two clk1 pins near the core_clk pin.
+# Port 1 of both windows faces the channel between them, which holds the
+# capture registers and keeps both clk1 pins near the core_clk pin.
 set window_x [expr {$pins_left + $pins_span + $gap}]
 set window_x [expr {$site * int(ceil($window_x / double($site)))}]
 set lower [lindex $windows 0 1]
@@ -368,7 +366,7 @@ source $platform/tapcell.tcl
 # Pins
 # ------------------------------------------------------------------------------
 
-# core_clk enters at the height that keeps the farthest macro clock pin nearest.
+# West edge, at the height that keeps the farthest macro clock pin nearest
 set clock_pins {}
 foreach inst $macros {
   foreach iterm [$inst getITerms] {
@@ -400,6 +398,7 @@ place_pin -pin_name core_clk -layer met3 -location [list 0 [um $clock_y]] -force
 place_pin -pin_name core_rst_n -layer met3 -location [list 0 [um [expr {$clock_y - 4 * $met3_pitch}]]] \
   -force_to_die_boundary
 
+# South edge
 set x [expr {$pins_left + $pin_pitch / 2}]
 foreach port $south_pins {
   set track [expr {230 + 460 * (($x - 230) / 460)}]
@@ -407,7 +406,7 @@ foreach port $south_pins {
   incr x $pin_pitch
 }
 
-# The TDM pins lie inside the die on the notch's west side
+# Inner edge
 set pin_length 0.8
 foreach port $tdm_pins y $tdm_tracks {
   place_pin -pin_name $port -layer met3 -location [list [expr {$notch_x - $pin_length / 2}] [um $y]] \

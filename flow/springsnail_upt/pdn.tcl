@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {met4 met5}
 # SRAM grid
 # ------------------------------------------------------------------------------
 
-# The met5 straps cross every SRAM and drop onto its met4 supply bars.
+# met5 onto each SRAM's met4 supply bars
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {sky130_sram_.*} \
   -halo 2.0 -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] scan.tcl]
 read_db $build/2_floorplan.odb
 set timed [load_constraints]
 
-# Signals stay on met1 to met4, met5 carries only the supply straps
+# Signal layers, met5 left to the supply straps
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
