@@ -37,3 +37,29 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {sky130_sram_.*} 
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
+
+# ------------------------------------------------------------------------------
+# Feed points
+# ------------------------------------------------------------------------------
+
+# The hub feeds each met5 strap where it meets the outline. The list of those
+# points is the source list of the IR analysis.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set feeds [open $build/supply_feeds.txt w]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} {
+        continue
+      }
+      set y [expr {[$box yCenter] / double([$block getDefUnits])}]
+      foreach x [list [$box xMin] [$box xMax]] {
+        if {$x == [$die xMin] || $x == [$die xMax]} {
+          puts $feeds [format "%s met5 %.3f %.3f" $name [expr {$x / double([$block getDefUnits])}] $y]
+        }
+      }
+    }
+  }
+}
+close $feeds
