@@ -226,7 +226,7 @@ SRAM drops onto the macro's met4 vccd1 and vssd1 bars through via4. Where a
 strip between a macro and the core edge is not crossed by a strap, the grid
 adds a short met5 strap over it, so that its met4 stripes are joined. The
 met5 straps are the block's supply pins. The floorplan step lists every point
-where a strap meets the outline (18 for each net at the first outline) in
+where a strap meets the outline (36 at the first outline) in
 supply_feeds.txt in the build folder, as the sources of the IR analysis.
 
 6 Clocking
