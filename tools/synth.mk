@@ -1,0 +1,98 @@
+# ============================================================================
+# synth.mk : gatesyn synthesis and eqcheck equivalence
+# ============================================================================
+
+LANES       ?= 4
+SYNTH_DIR   ?= build/springsnail_upt
+VIEWS_DIR   ?= build/springsnail_upt/views
+EQUIV_DIR    = $(SYNTH_DIR)/equiv
+
+SYNTH_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC   := constraints/springsnail_upt_func.sdc constraints/springsnail_upt_env.sdc /opt/signoff/sdc.tcl
+
+CELL_LIB    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_KIT    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_KINDS  := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBS   := $(foreach kind,$(SRAM_KINDS),$(VIEWS_DIR)/$(kind)_TT_1p8V_25C.lib)
+SRAM_LEFS   := $(foreach kind,$(SRAM_KINDS),$(VIEWS_DIR)/$(kind).lef)
+
+.PHONY: synth eqcheck macro-views content-sum
+
+synth: $(SYNTH_DIR)/1_synth.v
+
+eqcheck: $(EQUIV_DIR)/pass
+
+macro-views: $(SRAM_LIBS) $(SRAM_LEFS)
+
+# ----------------------------------------------------------------------------
+# Run-time SRAM views
+# ----------------------------------------------------------------------------
+
+# The kit's Liberty puts a 0.04 ns slew limit on the address and mask pins,
+# which no cell meets and which stops timing repair. The copy drops it, and
+# the constraints' design-wide limit stands in for it.
+$(VIEWS_DIR)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	grep -q 'max_transition *: *0\.04 *;' $< || { echo "$<: no 0.04 ns pin limit to remove"; exit 1; }
+	sed '/max_transition *: *0\.04 *;/d' $< > $@.part
+	mv $@.part $@
+
+# The kit's LEF has no antenna values, so each input pin gets the gate area
+# that lets the router repair antennas on nets into the macro.
+$(VIEWS_DIR)/%.lef: $(SRAM_KIT)/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@.part
+	test $$(grep -c 'DIRECTION INPUT ;' $@.part) -gt 0
+	test $$(grep -c 'DIRECTION INPUT ;' $@.part) -eq $$(grep -c 'ANTENNAGATEAREA' $@.part)
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Content sums
+# ----------------------------------------------------------------------------
+
+# A sum file is rewritten only when the content of its inputs changes, so
+# the stages behind it redo on content and not on dates.
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.part
+	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
+endef
+
+content-sum:
+
+$(SYNTH_DIR)/synth.sum: content-sum $(SRAM_LIBS) $(SRAM_LEFS)
+	$(call content_sum,$(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl $(SRAM_LIBS) $(SRAM_LEFS),LANES=$(LANES) $(shell gatesyn --version))
+
+$(EQUIV_DIR)/equiv.sum: content-sum $(SYNTH_DIR)/1_synth.v
+	$(call content_sum,$(SYNTH_RTL) $(SYNTH_DIR)/1_synth.v tools/eqcheck/springsnail_upt.yaml,LANES=$(LANES) $(shell eqcheck --version))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/synth.sum
+	@mkdir -p $(SYNTH_DIR)/logs
+	rm -rf $@ $(EQUIV_DIR)/in/stages
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(VIEWS_DIR) $(LANES) $(SYNTH_RTL) > $(SYNTH_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/logs/1_synth.log; rm -f $@; exit 1; }
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/logs/1_synth.log || true
+
+# ----------------------------------------------------------------------------
+# Equivalence of the synthesized netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses paths through a symbolic link, and build/ is one, so the
+# job runs in the real folder with its inputs one folder below.
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/equiv.sum
+	rm -f $@ $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v
+	@mkdir -p $(EQUIV_DIR)/in
+	cp $(SYNTH_DIR)/1_synth.v $(EQUIV_DIR)/in/net.v
+	gatesyn ref --top springsnail_upt -G LANES=$(LANES) --lib $(CELL_LIB) \
+	  $(foreach kind,$(SRAM_KINDS),--lib $(SRAM_KIT)/lib/$(kind)_TT_1p8V_25C.lib) \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_KIT@|$(SRAM_KIT)|g' tools/eqcheck/springsnail_upt.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: the netlist is not proved equal to the RTL"; exit 1; fi
+	touch $@
