@@ -61,20 +61,22 @@ class Detector:
         self.holdoff = holdoff
         self.enable = enable
         self.rings = [[None] * RING for _ in range(MICS)]
+        self.complete = False
+        self.trigger_lag = 0
+        self.stop_lag = 0
         self.restart()
 
     def restart(self):
-        """Abandon any capture, clear the noise floors and start priming again."""
+        """Abandon a capture that is not complete, clear the noise floors and start priming again."""
         self.noise_floor = [0] * MICS
         self.prime_count = [0] * MICS
         self.primed_mics = 0
         self.holdoff_pending = False
-        self.capturing = False
-        self.complete = False
         self.done_mics = 0
-        self.trigger_lag = 0
-        self.stop_lag = 0
-        self.capture = None
+        # A complete capture stays frozen for the picker until pick_done
+        if not self.complete:
+            self.capturing = False
+            self.capture = None
 
     @property
     def primed(self):
@@ -223,25 +225,50 @@ def bench_samples(tmpl_i, seed=7):
     return samples
 
 
-def run_bench_case(detector, blocks, restart_block, fraction):
-    """Run the blocks through a detector; return per-lag results, per-block status and captures."""
+def run_bench_case(detector, blocks, restart_block, late_capture, fraction):
+    """Run the blocks through a detector; return per-lag results, per-block status, captures and the late block.
+
+    The picker of capture number late_capture is still reading when a restart
+    comes just before a later block of microphone 5. That block, a result
+    whose taps were read before the restart, is given full-scale sums here,
+    so a ring written under the picker changes its pick.
+    """
     per_lag = []
     status = []
     captures = []
+    waiting = None
+    late_block = None
     for number, (mic, lag, sums) in enumerate(blocks):
         # The restart comes just after this block is presented, so the whole block is abandoned
         if number == restart_block:
             detector.restart()
         else:
+            if number == late_block:
+                detector.restart()
             for lane, (yi, yq) in enumerate(sums):
                 per_lag.append(detector.process(mic, lag + lane, yi, yq))
-        if detector.capture is not None:
+
+        # Completion
+        if waiting is None and detector.capture is not None:
             t, windows = detector.capture
+            pick_block = number
+            if len(captures) == late_capture:
+                late_block = next(later for later in range(number + 2, len(blocks)) if blocks[later][0] == MICS - 1)
+                full_scale = [((1 << 39) - 1, (1 << 39) - 1)] * len(sums)
+                blocks[late_block] = (MICS - 1, blocks[late_block][1], full_scale)
+                pick_block = late_block + 1
+            waiting = (number, pick_block, t, windows)
+
+        # Picker done after the pick block
+        if waiting is not None and number == waiting[1]:
+            completion, pick_block, t, windows = waiting
+            assert detector.windows() == windows, "rings changed before pick_done"
             arrivals, found = pick(windows, t, detector.stop, fraction)
-            captures.append((number, t, windows, arrivals, found))
+            captures.append((completion, pick_block, t, windows, arrivals, found))
             detector.pick_done()
+            waiting = None
         status.append(int(detector.primed) | int(detector.armed) << 1 | int(detector.capturing) << 2)
-    return per_lag, status, captures
+    return per_lag, status, captures, late_block
 
 
 def picker_cases(seed=11):
@@ -318,14 +345,16 @@ def write_cases(folder, lanes=LANES):
             per_lag.append(probe.process(mic, lag + lane, yi, yq))
 
     restart_block = 6 * ((1180 + 110) // lanes) + 2
+    late_capture = 1
     fraction = 0x9A
     detector = Detector(prime=BENCH_PRIME)
-    stream_lags, status, captures = run_bench_case(detector, blocks, restart_block, fraction)
+    stream_lags, status, captures, late_block = run_bench_case(detector, blocks, restart_block, late_capture,
+                                                               fraction)
     per_lag += stream_lags
 
     config = [detector.mag_shift, detector.nf_shift, detector.thresh, detector.prime, detector.stop,
               detector.holdoff, fraction, lanes, len(directed), len(blocks), restart_block,
-              len(captures), len(per_lag), len(picker_cases())]
+              len(captures), len(per_lag), len(picker_cases()), late_block]
     (folder / "config.mem").write_text("".join(header + hex_lines(config, 8)))
 
     lines = list(header)
@@ -346,9 +375,9 @@ def write_cases(folder, lanes=LANES):
     (folder / "status.mem").write_text("".join(header + hex_lines(status, 1)))
 
     lines = list(header)
-    for number, t, windows, arrivals, found in captures:
+    for completion, pick_block, t, windows, arrivals, found in captures:
         found_bits = sum(int(flag) << mic for mic, flag in enumerate(found))
-        lines.extend(hex_lines([number, t, found_bits] + arrivals, 8))
+        lines.extend(hex_lines([completion, pick_block, t, found_bits] + arrivals, 8))
         for window in windows:
             lines.extend(hex_lines(window, 4))
     (folder / "captures.mem").write_text("".join(lines))
@@ -362,9 +391,11 @@ def write_cases(folder, lanes=LANES):
             lines.extend(hex_lines(window, 4))
     (folder / "picks.mem").write_text("".join(lines))
 
-    summary = [f"blocks {len(blocks)}, lags {len(per_lag)}, restart at block {restart_block}"]
-    for number, t, _, arrivals, found in captures:
-        summary.append(f"capture after block {number}: t {t:#06x} arrivals {arrivals} found {found}")
+    summary = [f"blocks {len(blocks)}, lags {len(per_lag)}, restart at block {restart_block}, "
+               f"late restart before block {late_block}"]
+    for completion, pick_block, t, _, arrivals, found in captures:
+        summary.append(f"capture after block {completion}, picked after block {pick_block}: t {t:#06x} "
+                       f"arrivals {arrivals} found {found}")
     return summary
 
 

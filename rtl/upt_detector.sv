@@ -252,8 +252,10 @@ module upt_detector #(
       stop_lag        <= '0;
       cap_valid       <= 1'b0;
     end else if (restart) begin
-      capturing       <= 1'b0;
-      complete        <= 1'b0;
+      // A restart abandons only a capture that is not complete. The picker
+      // does not see the restart and may still be reading a complete one.
+      capturing       <= complete & ~pick_done;
+      complete        <= complete & ~pick_done;
       done_mics       <= '0;
       holdoff_pending <= 1'b0;
       cap_valid       <= 1'b0;

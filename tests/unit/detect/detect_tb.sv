@@ -9,7 +9,7 @@ module detect_tb #(
   localparam int MICS         = 6;
   localparam int MAX_BLOCKS   = 4096;
   localparam int MAX_LAGS     = 16384;
-  localparam int CAPTURE_SIZE = 9 + MICS * 256;
+  localparam int CAPTURE_SIZE = 10 + MICS * 256;
   localparam int BLOCK_GAP    = 254;
   localparam int PICK_TIMEOUT = 20000;
 
@@ -259,6 +259,15 @@ module detect_tb #(
     end
   end
 
+  // Picks finished, so a check can tell that the picker is still reading
+  int pick_done_count = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && pick_done) begin
+      pick_done_count++;
+    end
+  end
+
   // Control outputs are never unknown after reset
   always @(posedge clk) begin
     if (rst_n && $isunknown({win_en0, win_en1, cap_valid, pick_done, pick_valid, primed, armed, capturing})) begin
@@ -272,7 +281,9 @@ module detect_tb #(
 
   int lag_index = 0;
 
-  task automatic present(input int mic, input logic [15:0] lag, input logic [79:0] words [LANES], input bit abandon);
+  // A restart comes just after the block (abandon) or just before it (late)
+  task automatic present(input int mic, input logic [15:0] lag, input logic [79:0] words [LANES], input bit abandon,
+                         input bit late);
     for (int lane = 0; lane < LANES; lane++) begin
       res_i[40*lane +: 40] = words[lane][79:40];
       res_q[40*lane +: 40] = words[lane][39:0];
@@ -284,6 +295,12 @@ module detect_tb #(
         end
         lag_index++;
       end
+    end
+    if (late) begin
+      restart = 1'b1;
+      @(negedge clk);
+      restart = 1'b0;
+      repeat (2) @(negedge clk);
     end
     res_mic   = 3'(mic);
     res_lag   = lag;
@@ -317,13 +334,18 @@ module detect_tb #(
       fail($sformatf("capture %0d: %0d captures seen", number, capture_count));
       return;
     end
-    if (capture_block[number] != int'(capture_words[base]) || capture_lag[number] != capture_words[base + 1][15:0]) begin
+    if (capture_block[number] != int'(capture_words[base]) || capture_lag[number] != capture_words[base + 2][15:0]) begin
       fail($sformatf("capture %0d: block %0d lag %h, model block %0d lag %h", number, capture_block[number],
-                     capture_lag[number], capture_words[base], capture_words[base + 1][15:0]));
+                     capture_lag[number], capture_words[base], capture_words[base + 2][15:0]));
+    end
+
+    // The model takes pick_done after this block, so the picker must still be reading
+    if (pick_done_count != number) begin
+      fail($sformatf("capture %0d: picker done before block %0d was processed", number, block_number));
     end
 
     // Ring contents, lags s-255 to s
-    stop_lag = capture_words[base + 1][15:0] + cfg_stop;
+    stop_lag = capture_words[base + 2][15:0] + cfg_stop;
     for (int mic = 0; mic < MICS; mic++) begin
       for (int index = 0; index < 256; index++) begin
         lag = stop_lag - 16'd255 + 16'(index);
@@ -333,7 +355,7 @@ module detect_tb #(
           word = u_win1.u_sram.mem[{2'(mic % 3), lag[7:1]}];
         end
         mag      = lag[0] ? word[31:16] : word[15:0];
-        expected = capture_words[base + 9 + 256 * mic + index][15:0];
+        expected = capture_words[base + 10 + 256 * mic + index][15:0];
         if (mag !== expected) begin
           fail($sformatf("capture %0d mic %0d ring lag %h: %h, model %h", number, mic, lag, mag, expected));
         end
@@ -350,14 +372,14 @@ module detect_tb #(
       fail($sformatf("capture %0d: no pick_valid", number));
       return;
     end
-    if (pick_lag != capture_words[base + 1][15:0] || pick_found != capture_words[base + 2][5:0]) begin
+    if (pick_lag != capture_words[base + 2][15:0] || pick_found != capture_words[base + 3][5:0]) begin
       fail($sformatf("capture %0d: pick lag %h found %b, model %h %b", number, pick_lag, pick_found,
-                     capture_words[base + 1][15:0], capture_words[base + 2][5:0]));
+                     capture_words[base + 2][15:0], capture_words[base + 3][5:0]));
     end
     for (int mic = 0; mic < MICS; mic++) begin
-      if (pick_arrival[16*mic +: 16] != capture_words[base + 3 + mic][15:0]) begin
+      if (pick_arrival[16*mic +: 16] != capture_words[base + 4 + mic][15:0]) begin
         fail($sformatf("capture %0d mic %0d: arrival %0d, model %0d", number, mic,
-                       $signed(pick_arrival[16*mic +: 16]), $signed(capture_words[base + 3 + mic][15:0])));
+                       $signed(pick_arrival[16*mic +: 16]), $signed(capture_words[base + 4 + mic][15:0])));
       end
     end
     pick_ready = 1'b1;
@@ -429,6 +451,7 @@ module detect_tb #(
     int          directed_count;
     int          block_count;
     int          restart_block;
+    int          late_block;
     int          captures_expected;
     int          word_index;
     int          next_capture;
@@ -451,6 +474,7 @@ module detect_tb #(
     directed_count    = int'(config_words[8]);
     block_count       = int'(config_words[9]);
     restart_block     = int'(config_words[10]);
+    late_block        = int'(config_words[14]);
     captures_expected = int'(config_words[11]);
 
     repeat (4) @(negedge clk);
@@ -471,7 +495,7 @@ module detect_tb #(
       for (int lane = 0; lane < LANES; lane++) begin
         words[lane] = directed_words[word_index + 1 + lane];
       end
-      present(int'(directed_words[word_index][19:16]), directed_words[word_index][15:0], words, 1'b0);
+      present(int'(directed_words[word_index][19:16]), directed_words[word_index][15:0], words, 1'b0, 1'b0);
       word_index += LANES + 1;
     end
 
@@ -495,8 +519,9 @@ module detect_tb #(
       for (int lane = 0; lane < LANES; lane++) begin
         words[lane] = block_words[word_index + 1 + lane];
       end
-      present(int'(block_words[word_index][19:16]), block_words[word_index][15:0], words, number == restart_block);
-      if (next_capture < captures_expected && int'(capture_words[next_capture * CAPTURE_SIZE]) == number) begin
+      present(int'(block_words[word_index][19:16]), block_words[word_index][15:0], words, number == restart_block,
+              number == late_block);
+      if (next_capture < captures_expected && int'(capture_words[next_capture * CAPTURE_SIZE + 1]) == number) begin
         check_capture(next_capture);
         next_capture++;
       end
