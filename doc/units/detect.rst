@@ -117,7 +117,7 @@ applies these rules in turn.
 5. The floor is updated if the lag is not above threshold.
 
 The rings stay frozen from completion until ``pick_done``, which ends the
-capture. The hold-off is counted from t, not from ``pick_done``, so the next
+capture. A restart does not end a complete capture (section 13.7). The hold-off is counted from t, not from ``pick_done``, so the next
 trigger comes no earlier than lag t + HOLDOFF. ``capturing`` is 1 from the
 trigger until ``pick_done``. STOP is read at the trigger and must not change
 until ``pick_done``, because the picker reads it again.
@@ -166,11 +166,16 @@ because the floor followed the main lobe too.
 13.7 Special cases
 ------------------
 
-Restart. A ``restart`` drops the block under way, abandons any capture,
-clears every noise floor and priming count, and clears the hold-off. The
-next capture needs DET_PRIME lags of every microphone first. If the picker
-is already reading when the restart comes, it finishes, because the first
-block after a restart comes only 255 + L frames later.
+Restart. A ``restart`` drops the block under way, abandons a capture that is
+not yet complete, clears every noise floor and priming count, and clears the
+hold-off. The next capture needs DET_PRIME lags of every microphone first.
+
+A complete capture survives the restart. The picker does not see the
+restart and goes on reading, and the bank can still deliver a block whose
+taps were read before the restart. So ``complete`` and ``capturing`` stay 1
+until ``pick_done``, and the rings stay frozen. Every lag of such a block is
+later than s, so it is not written. A restart in the cycle of ``pick_done``
+ends the capture.
 
 Detection off. Clearing DET_EN disarms detection, but a capture under way
 completes and is picked. The floors keep updating.
@@ -275,7 +280,9 @@ The bench ``detect_tb`` drives the detector from the cases, with the picker
 and both window wrappers (kit macro model) behind it, and a second picker on
 windows that the bench loads directly. It checks every window write in
 order, the status after every block, the ring contents and ``cap_lag`` of
-each capture, and the arrivals, found flags and ``pick_lag``. Control
+each capture, and the arrivals, found flags and ``pick_lag``. The model
+names the block after which each capture is picked. The bench checks that
+``pick_done`` has not come before that block is processed. Control
 outputs must never be unknown after reset. Blocks come 255 cycles apart. The
 cases cover the items below.
 
@@ -287,6 +294,8 @@ Direct path at 0.8 of an echo 25 lags later                            capture, 
 Echo 392 lags after the trigger, above threshold                       no capture within the hold-off
 Burst after the hold-off, restart mid-block 110 lags later             no cap_valid, priming again
 Burst after priming again                                              capture and arrivals as the model
+Restart while the picker reads that capture, then a block of           no ring write, capturing stays 1, arrivals
+microphone 5 with full-scale sums                                      of the frozen windows
 Plateaus, zero and rising windows, peaks at index 1 and 254, a = b     index, rounding and found flags as the model
 Random windows, STOP 0 to 255, fraction 0 to 255, saturated peaks      arrivals as the model
 Lags through the 16-bit wrap                                           as the model
@@ -300,11 +309,16 @@ Run                                                   Result
 Simulator, four states, L = 4                         PASS, 12,300 lags, 3,072 blocks, 2 captures, 6 picks
 Simulator, four states, L = 5                         PASS, 12,285 lags, 2,454 blocks, 2 captures, 6 picks
 Simulator, random start state of both units, 2 seeds  PASS
-Verilator, L = 4 and L = 5                            PASS
+Simulator, L = 4 seeds 1 to 4, L = 5 seeds 1 to 3     PASS
+Verilator, random start state, same seeds             PASS
 One magnitude or one arrival changed in the cases     FAIL, first mismatch reported
 Hold-off removed from the RTL                         FAIL, a capture on the late echo
 Peak rule w[i] > w[i+1] changed to >=                 FAIL, plateau and saturated cases
+Restart clears a complete capture                     FAIL, ring writes under the picker, microphone 5
+                                                      arrival -200 instead of 1,520 at L = 4
 ====================================================  ======================================================
+
+A restart in the same cycle as ``pick_done`` is not covered by the bench.
 
 Each unit was also synthesized alone at ss, 1.60 V, 100 C with the core
 clock of 11.63 ns, registers kept as in the flow. Both meet the clock by the
