@@ -1,0 +1,126 @@
+# ==============================================================================
+# springsnail_upt.toml : sign-off configuration of springsnail_upt
+# ==============================================================================
+
+include = "signoff/springsnail_upt.limits.toml"
+design  = "design.json"
+
+# One scan clock drives all three clock pins in shift
+related_clocks = [["scan_clk_core", "scan_clk_tdm", "scan_clk_apb"]]
+
+[files]
+synth = "build/springsnail_upt/1_synth.v"
+def   = "build/springsnail_upt/6_final.def"
+gds   = "build/springsnail_upt/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/springsnail_upt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/springsnail_upt_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Run-time LEF copies with antenna gate areas on the input pins (tools/synth.mk)
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/springsnail_upt/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/springsnail_upt/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name   = ["u_*.u_sram/addr0*", "u_*.u_sram/addr1*", "u_*.u_sram/wmask0*"]
+reason = "the SRAM Liberty asks for 0.04 ns of slew on these pins, which no cell of the kit meets; they are held to the constraints' design-wide limit"
+
+# ------------------------------------------------------------------------------
+# Clock crossings: functional mode
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_fifo.write_gray", "u_sample_fifo.wr_live", "u_sample_fifo.wr_clear"]
+reason = "tdm_bclk to core_clk: the sample FIFO's Gray write pointer and its restart levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_fifo.read_gray", "u_sample_fifo.rd_hold"]
+reason = "core_clk to tdm_bclk: the sample FIFO's Gray read pointer and the reader's hold level"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.req"]
+reason = "pclk to core_clk: the APB request level of the 4-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack", "u_regs.core_in_reset", "u_regs.irq_level"]
+reason = "core_clk to pclk: the acknowledge level, the core-in-reset flag and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_fifo.entry"]
+to     = ["u_history.frame"]
+reason = "FIFO frame words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.req_addr", "u_apb_slave.req_wdata", "u_apb_slave.req_write"]
+to     = ["u_regs.access_addr", "u_regs.access_wdata", "u_regs.access_write"]
+reason = "held request, loaded when req rises and taken on the synchronized rising edge of req"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata", "u_regs.ack_error"]
+to     = ["u_apb_slave.prdata", "u_apb_slave.pslverr"]
+reason = "held answer, loaded when ack rises and taken when the synchronized ack is seen"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "tdm_rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset port is released through its own upt_reset_sync"
+
+# ------------------------------------------------------------------------------
+# Clock crossings: scan shift
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "tdm_rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode takes every reset straight from its port, and the resets stay released while the chains shift"
+
+[[crossing]]
+scheme = "static"
+from   = ["tdm_fsync", "tdm_sdata", "paddr", "psel", "pwrite", "pwdata"]
+modes  = ["shift"]
+reason = "the test controller holds the functional inputs still while the chains shift"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "penable"]
+reason = "registers are word-addressed, so address bits 1:0 are ignored, and a transfer starts on psel alone"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
