@@ -208,31 +208,33 @@ module infra_apb_tb;
   logic [95:0] report_model [$];
 
   // ==========================================================================
-  // Template port model
+  // Template macro
   // ==========================================================================
 
-  // Read data is valid two cycles after the request and held, as the SRAM
-  // wrapper gives it.
-  logic [31:0] template_memory [256];
-  logic [7:0]  template_read_addr;
-  logic        template_read_pending = 1'b0;
-  int          template_writes = 0;
+  // Port 1 stays idle. The kit's model has no reset, as the macro has none.
+  upt_sram_256x32 u_tmpl (
+    .clk         (core_clk),
+    .test_enable (1'b0),
+    .en0         (tmpl_en0),
+    .we0         (tmpl_we0),
+    .wmask0      (tmpl_wmask0),
+    .addr0       (tmpl_addr0),
+    .wdata0      (tmpl_wdata0),
+    .rdata0      (tmpl_rdata0),
+    .en1         (1'b0),
+    .addr1       (8'd0),
+    .rdata1      ()
+  );
+
+  int template_writes = 0;
 
   always @(posedge core_clk) begin
-    template_read_pending <= tmpl_en0 === 1'b1 && tmpl_we0 === 1'b0;
     if (tmpl_en0 === 1'b1 && tmpl_we0 === 1'b1) begin
       if (tmpl_wmask0 !== 4'b1111) begin
         $error("template write mask %b", tmpl_wmask0);
         errors++;
       end
-      template_memory[tmpl_addr0] <= tmpl_wdata0;
       template_writes++;
-    end
-    if (tmpl_en0 === 1'b1 && tmpl_we0 === 1'b0) begin
-      template_read_addr <= tmpl_addr0;
-    end
-    if (template_read_pending) begin
-      tmpl_rdata0 <= template_memory[template_read_addr];
     end
   end
 
@@ -695,6 +697,9 @@ module infra_apb_tb;
     // Core reset at every phase of a read and of a write
     core_reset_sweep();
 
+    // Core reset at every phase of a template write
+    template_reset_sweep();
+
     // presetn in the middle of a write, then an access at once
     apb_reset_sweep();
 
@@ -772,7 +777,7 @@ module infra_apb_tb;
                     1'b0, $sformatf("sweep value, write %0d at offset %0.2f error %b", write, offset, error));
         model_reset();
         for (int k = 0; k < 256; k++) begin
-          model[12'h400 + 12'(4 * k)] = template_memory[k];
+          model[12'h400 + 12'(4 * k)] = u_tmpl.u_sram.mem[k];
         end
       end
     end
@@ -781,6 +786,150 @@ module infra_apb_tb;
     if (answered == 0 || refused == 0) begin
       $error("core reset sweep missed a case");
       errors++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Template write against a core reset
+  // ==========================================================================
+
+  // The reset falls at offset ns from the start of the setup phase of a
+  // template write, with the write answered or refused. The template has no
+  // reset. A write that completes without pslverr must be in the template
+  // when it is read back after the reset; one that completes with pslverr
+  // may have left the old or the new word. The step of 0.73 ns puts the
+  // reset in every pclk and core cycle of the transfer at many phases.
+  localparam int SWEEP_CYCLES = 24;
+
+  task automatic template_reset_sweep();
+    int answered;
+    int refused_old;
+    int refused_new;
+    int pclk_hits [SWEEP_CYCLES];
+    int core_hits [SWEEP_CYCLES];
+
+    answered    = 0;
+    refused_old = 0;
+    refused_new = 0;
+    foreach (pclk_hits[i]) begin
+      pclk_hits[i] = 0;
+      core_hits[i] = 0;
+    end
+
+    for (real offset = -40.0; offset < 200.0; offset += 0.73) begin
+      logic [11:0] addr;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] rdata;
+      logic [31:0] final_value;
+      logic        error;
+      logic        read_error;
+      bit          done;
+      bit          read_done;
+      real         length;
+      realtime     setup_time;
+      realtime     reset_time;
+      int          pclk_cycle;
+      int          core_cycle;
+
+      addr      = 12'h400 + 12'(4 * ($urandom() % 256));
+      old_value = $urandom();
+      new_value = ~old_value;
+      expect_write(addr, old_value, 1'b0, "template sweep set-up");
+      length = CORE_RESET + ((($urandom() % 4) == 0) ? real'($urandom() % 300) : 0.0);
+
+      // Cycles counted from the setup phase
+      @(posedge pclk);
+      setup_time = $realtime + 2.0 + 11.0 * PCLK_PERIOD;
+      reset_time = setup_time + offset;
+      core_cycle = 0;
+      fork
+        begin
+          #(2.0 + 11.0 * PCLK_PERIOD + offset);
+          core_rst_pin_n = 1'b0;
+          #(length);
+          core_rst_pin_n = 1'b1;
+        end
+        begin
+          repeat (10) @(posedge pclk);
+          apb(1'b1, addr, new_value, rdata, error, done);
+        end
+        begin
+          while ($realtime < reset_time) begin
+            @(posedge core_clk);
+            if ($realtime > setup_time && $realtime <= reset_time) begin
+              core_cycle++;
+            end
+          end
+        end
+      join
+      pclk_cycle = (offset < 0.0) ? 0 : 1 + int'($floor(offset / PCLK_PERIOD));
+      core_cycle = (offset < 0.0) ? 0 : 1 + core_cycle;
+      if (pclk_cycle < SWEEP_CYCLES) begin
+        pclk_hits[pclk_cycle]++;
+      end
+      if (core_cycle < SWEEP_CYCLES) begin
+        core_hits[core_cycle]++;
+      end
+      if (!done) begin
+        $error("template sweep: write at offset %0.2f did not complete", offset);
+        errors++;
+        continue;
+      end
+
+      // Read back with BANK_EN 0, as the core reset leaves it
+      wait_core_ready();
+      apb(1'b0, addr, 32'd0, final_value, read_error, read_done);
+      if (!read_done || read_error !== 1'b0) begin
+        $error("template sweep: read back at offset %0.2f refused", offset);
+        errors++;
+      end else if (error === 1'b0) begin
+        answered++;
+        if (final_value !== new_value) begin
+          $error("template sweep: write answered at offset %0.2f, word %h holds %h, written %h (old %h)",
+                 offset, addr[9:2], final_value, new_value, old_value);
+          errors++;
+        end
+      end else if (final_value === old_value) begin
+        refused_old++;
+      end else if (final_value === new_value) begin
+        refused_new++;
+      end else begin
+        $error("template sweep: write refused at offset %0.2f, word %h holds %h, neither %h nor %h",
+               offset, addr[9:2], final_value, old_value, new_value);
+        errors++;
+      end
+    end
+
+    model_reset();
+    for (int k = 0; k < 256; k++) begin
+      model[12'h400 + 12'(4 * k)] = u_tmpl.u_sram.mem[k];
+    end
+    read_all("after the template reset sweep");
+
+    // Cycles and outcomes covered
+    $display("template reset sweep: %0d answered, %0d refused with the old word, %0d refused with the new word",
+             answered, refused_old, refused_new);
+    for (int i = 0; i < SWEEP_CYCLES; i++) begin
+      if (pclk_hits[i] != 0 || core_hits[i] != 0) begin
+        $display("  cycle %2d: reset in pclk cycle %0d times, in core cycle %0d times", i, pclk_hits[i], core_hits[i]);
+      end
+    end
+    if (answered == 0 || refused_old == 0 || refused_new == 0) begin
+      $error("template reset sweep missed an outcome");
+      errors++;
+    end
+    for (int i = 0; i <= 9; i++) begin
+      if (pclk_hits[i] < 2) begin
+        $error("template reset sweep: pclk cycle %0d hit %0d times", i, pclk_hits[i]);
+        errors++;
+      end
+    end
+    for (int i = 0; i <= 16; i++) begin
+      if (core_hits[i] < 2) begin
+        $error("template reset sweep: core cycle %0d hit %0d times", i, core_hits[i]);
+        errors++;
+      end
     end
   endtask
 
