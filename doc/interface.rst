@@ -463,9 +463,10 @@ address or resource. Where the order is free, either outcome is correct.
    * - APB transfer under way when core_rst_n falls
      - Completes with ``pslverr``, or normally if the acknowledge was seen
        first. The order is free. A register write is undone by the reset in
-       either case. A TEMPLATE write may or may not reach the template
-       memory, whichever way it completes, because the memory write follows
-       the acknowledge by one cycle and the memory is not reset. The word
+       either case. A TEMPLATE write that completes normally is in the
+       template memory, because the acknowledge rises at the edge at which
+       the memory takes the write. One that completes with ``pslverr`` may
+       or may not have reached it, and the memory is not reset, so the word
        must be written again.
    * - APB transfer under way when presetn falls
      - Ends without ``pready``. A write whose request the core had already

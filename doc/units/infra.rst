@@ -112,6 +112,7 @@ cycles from the setup phase to the cycle with ``pready`` high, both included.
 Transfer                                            Cycles
 ==================================================  ======
 any register, core running                          6 to 8
+template write, core running                        7 to 8
 template read, core running                         8 to 10
 refused while the core is seen in reset             2
 ==================================================  ======
@@ -129,7 +130,16 @@ address, data and direction are copied into core registers. In the next
 cycle the address is decoded, a write takes effect, and ``ack`` rises with
 ``ack_rdata`` and ``ack_error``. A template access issues ``tmpl_en0`` in the
 cycle after decode, and a template read answers when ``tmpl_rdata0`` is
-valid, three cycles after decode. ``tmpl_addr0``, ``tmpl_wdata0`` and
+valid, three cycles after decode.
+
+A template write answers one cycle after decode (``template_written``). The
+macro's gated clock rises at the same edge and takes the write. A core reset
+that falls before that edge clears ``tmpl_en0``, so the write is not made,
+and the transfer completes with ``pslverr``. A reset that falls after it
+leaves the new word, and the transfer completes normally or with
+``pslverr``, depending on whether the ``pclk`` side saw ``ack`` first. A
+template write that completes without ``pslverr`` is therefore always in the
+template, which has no reset. ``tmpl_addr0``, ``tmpl_wdata0`` and
 ``tmpl_we0`` come straight from the copy registers, which hold until the next
 request, and ``tmpl_wmask0`` is 4'b1111. ``ack`` falls in the cycle after
 ``req`` is seen low.
@@ -198,8 +208,8 @@ infra_apb       reset value and write-read of every register, reserved bits, byt
                 unmapped addresses, writes to every read-only register, all 256 template words,
                 template accesses with the bank on, track reset, report FIFO through REPORT0 to 2
                 and REPORT_POP, interrupt levels and W1C, PERF_SNAP, a core reset at 271 offsets
-                of a read and of a write, presetn at 65 offsets of a write followed by a read in
-                the first cycle after it
+                of a read and of a write, a core reset at 329 offsets of a template write,
+                presetn at 65 offsets of a write followed by a read in the first cycle after it
 infra_report    full, empty, push and pop together at empty, full and between, 4,000 random cycles
 ==============  =====================================================================================
 
@@ -208,12 +218,25 @@ old value or ``pslverr``, and one that starts after it returns the reset
 value or ``pslverr``. A register changes only after a write that completed
 without ``pslverr``.
 
+The template sweep runs through the template wrapper and the kit's macro
+model. The reset falls from 40 ns before to 199 ns after the setup phase in
+steps of 0.73 ns, so every ``pclk`` cycle and every core cycle of the
+transfer is hit at least twice. Each word is read back after the reset with
+BANK_EN at 0. A write that completed without ``pslverr`` must hold the new
+word, and one that completed with ``pslverr`` the old or the new word. Both
+kinds of refused write must occur. With seed 1, 167 writes were answered,
+150 were refused with the old word and 12 were refused with the new word.
+After this sweep was added, infra_apb was run again for seeds 1 to 8 in both
+simulators and in four states from a random start state, and passed.
+
 Each bench was seen to fail on a faulty copy of the RTL: a write pointer
 cleared by the TDM reset (phantom frames), no full check (overwritten
 frames), frame sync registers reset low (a false alignment loss, found in
 the first runs and fixed), template access allowed with the bank on, a
-slave that starts only in a setup phase (hung transfers after presetn), and
-a report FIFO that accepts a push while full with a pop. A ``req``
+slave that starts only in a setup phase (hung transfers after presetn), a
+template write answered at decode (in seed 1, 8 writes answered without
+``pslverr`` were lost, in both simulators), and a report FIFO that accepts
+a push while full with a pop. A ``req``
 synchronizer reset to 0 was not detected, because with resets of the
 specification's minimum length the APB side always drops ``req`` before
 the core leaves reset.
