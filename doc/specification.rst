@@ -206,7 +206,8 @@ start, z limit and determinant rules are given in sections 13 to 15.
 ------------
 
 A restart clears the scheduler's block pointers, disarms detection, abandons
-any capture and starts priming again. It happens after a core reset, when
+any capture that is not yet complete and starts priming again. A complete
+capture stays frozen until the picker has read it. It happens after a core reset, when
 BANK_EN rises, and when the sample stream restarts after a TDM reset or a loss
 of TDM frame alignment (section 7.1).
 

@@ -158,8 +158,7 @@ The following rules complete section 6 of the specification.
 
 The reset values of DET_SCALE, DET_PRIME, DET_STOP, PICK_FRAC, SOUND,
 START_XY, START_Z, SOLVE_CFG, DET_FLOOR and TRACK_CFG are named localparams
-at the head of ``upt_regs``. DET_FLOOR resets to 0 until the solver fixes its
-value.
+at the head of ``upt_regs``, and equal the values of section 6.
 
 16.5 Report FIFO
 ----------------
