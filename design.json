@@ -85,7 +85,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "tools/flow.mk",
+    "config": "Makefile",
     "sdc": [
       "constraints/springsnail_upt_func.sdc"
     ]
