@@ -32,6 +32,11 @@ gives up a transfer that sees ``presetn`` low. The bench's processes take the
 bus in order of arrival. While a case runs, a reader waits for ``irq``, reads
 IRQ_STATUS, REPORT0 to REPORT2 and writes REPORT_POP until the FIFO is empty.
 
+At frame 400 of every case, after priming and before the first burst, the
+bench reads STATUS and expects the stream live, priming over, nothing
+captured or solving, and armed equal to DET_EN. At the end it expects the
+tracking bit that the model gives.
+
 A run ends with the line ``BENCH PASS``. A failed check prints ``BENCH FAIL``
 with the expected and received values and the time, and calls ``$error``. A
 watchdog ends every run at 40 ms of simulated time unless ``+watchdog_ms``
@@ -164,6 +169,8 @@ first block after a restart at write_lag + 8 (stale history)   resets           
 hold-off a quarter of HOLDOFF                                  workload             unexpected second report from the echo
 one more expected report in the case                           first_fix            2 reports read, 3 expected
 watchdog at 1 ms                                               first_fix            watchdog expired
+STATUS primed bit held at 0                                    first_fix            STATUS 0x00000005 at frame 400
+STATUS tracking bit held at 0                                  first_fix            STATUS tracking 0 at the end
 =============================================================  ===================  ==========================================
 
 6 Open items
