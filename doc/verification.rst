@@ -87,13 +87,15 @@ Plusargs                                   Checks                               
                                            BLOCKS_SNAP, ``FIGURE block_cycles`` and ``FIGURE
                                            lanes``, at most 10 cycles of turnaround; no OVERRUN
 +test=first_fix +duty=55                   first fix after reset at z = 0, then the pen at z = 1 mm     O2, R1, R2
-                                           with its direct path weaker than an echo; duty 55%
+                                           tracked, solved in x and y alone below the determinant
+                                           floor (status bit 4); duty 55%
 +test=resets +duty=45 +seed=2              a burst with detection off, core reset 1 ms after it         O1, L1, R4,
                                            and one-lag priming: no report; 24 resets (core, TDM,        R5
                                            all three) swept over the cycles of a frame transfer;
                                            core reset and early frame sync at seed offsets; TDM
                                            reset inside a burst: no report; first fix at z = 5 mm
-                                           with all six arrivals; duty 45%
+                                           with all six arrivals and the direct path weaker than
+                                           an echo 30 mm longer; duty 45%
 +test=registers +seed=3                    ID, CAPS and every reset value; every read-write register    L2
 +verilator+rand+reset+2                    both ways; write-only reads 0; read-only writes,
                                            unmapped addresses, template access with BANK_EN

@@ -477,10 +477,10 @@ def workload_case():
 
 
 def first_fix_case():
-    """A first fix at z = 0, then the pen touching the tablet at z = 1 mm with its direct path weaker than an echo."""
+    """A first fix at z = 0, then the pen touching the tablet at z = 1 mm, solved in x and y alone."""
     emissions = [
         Emission(FIRST_BURST, (200.0, 120.0, 0.0)),
-        Emission(FIRST_BURST + 260, (195.0, 117.0, 1.0), direct_gain=0.8, echoes=((30.0, 1.0),)),
+        Emission(FIRST_BURST + 260, (197.5, 118.5, 1.0)),
     ]
     scene = Scene(frames_after(emissions, QUICK), emissions, seed=12)
     return Case("first_fix", scene, settings=[QUICK])
@@ -491,7 +491,7 @@ def resets_case():
     emissions = [
         Emission(0, (140.0, 110.0, 8.0)),
         Emission(1020, (160.0, 100.0, 10.0)),
-        Emission(1122 + FIRST_BURST, (170.0, 110.0, 5.0)),
+        Emission(1122 + FIRST_BURST, (170.0, 110.0, 5.0), direct_gain=0.8, echoes=((30.0, 1.0),)),
     ]
     scene = Scene(frames_after(emissions, QUICK), emissions, seed=13)
     quiet = dataclasses.replace(QUICK, det_enable=False)
