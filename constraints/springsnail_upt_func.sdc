@@ -85,3 +85,30 @@ set_max_delay -ignore_clock_latency 11.6257 -from [get_clocks pclk]     -to [get
 set_false_path -hold                        -from [get_clocks pclk]     -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 11.6257 -from [get_clocks core_clk] -to [get_clocks pclk]
 set_false_path -hold                        -from [get_clocks core_clk] -to [get_clocks pclk]
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The chains are stitched after placement, so these bounds apply only to a
+# netlist that has them.
+set scan_data_pins [get_pins -quiet */SCD]
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+
+# The scan ports carry nothing in this mode, because scan_en deselects every
+# scan data pin and scan_out is ignored. They are bounded by one core_clk
+# period, and hold is not checked.
+if {[llength $scan_data_pins]} {
+  set_max_delay -ignore_clock_latency 11.6257 -from [get_ports {scan_in[*]}]
+  set_false_path -hold                        -from [get_ports {scan_in[*]}]
+  set_max_delay -ignore_clock_latency 11.6257 -to   [get_ports {scan_out[*]}]
+  set_false_path -hold                        -to   [get_ports {scan_out[*]}]
+}
+
+# A chain that changes domain passes a lockup latch into a scan data pin of
+# the next domain, which scan_en deselects here. Each such link is bounded
+# like a crossing, and hold is not checked.
+if {[llength $lockup_outputs]} {
+  set_max_delay -ignore_clock_latency 11.6257 -through $lockup_outputs
+  set_false_path -hold                        -through $lockup_outputs
+}
