@@ -100,12 +100,6 @@ from   = ["core_rst_n", "tdm_rst_n", "presetn"]
 modes  = ["shift"]
 reason = "test_mode takes every reset straight from its port, and the resets stay released while the chains shift"
 
-[[crossing]]
-scheme = "static"
-from   = ["tdm_fsync", "tdm_sdata", "paddr", "psel", "pwrite", "pwdata"]
-modes  = ["shift"]
-reason = "the test controller holds the functional inputs still while the chains shift"
-
 # ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
@@ -114,6 +108,11 @@ reason = "the test controller holds the functional inputs still while the chains
 what   = "unread_input"
 names  = ["paddr[0]", "paddr[1]", "penable"]
 reason = "registers are word-addressed, so address bits 1:0 are ignored, and a transfer starts on psel alone"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
 
 # ------------------------------------------------------------------------------
 # Scan
