@@ -47,12 +47,12 @@ The outline derived from the synthesized netlist is listed below.
 =====================================  =====================
 Item                                   Value
 =====================================  =====================
-Standard cells, scan flops included    34,250 cells, 0.460 mm2
+Standard cells, scan flops included    31,422 cells, 0.427 mm2
 Macro area                             1.904 mm2
-Outline W x H                          3,168 x 2,112 um
-Notch                                  1,267 x 950 um
-L core area                            5.381 mm2
-Utilization at the floorplan           44.99%
+Outline W x H                          3,147 x 2,098 um
+Notch                                  1,259 x 944 um
+L core area                            5.309 mm2
+Utilization at the floorplan           44.97%
 =====================================  =====================
 
 2.2 Core edges and keep-out
@@ -82,15 +82,15 @@ edge by up to 6.9 um. The places are listed below for the outline above.
 ====================  ====================  ======  ==========================================
 Instance              Lower left (um)       Orient  Reason
 ====================  ====================  ======  ==========================================
-u_hist0 to u_hist2    (70.12, 1639.00)      MX      north row of the arm, port 1 faces the
+u_hist0 to u_hist2    (70.12, 1625.20)      MX      north row of the arm, port 1 faces the
                                                     central region
 u_hist3 to u_hist5    (70.12, 72.70)        R0      south row from the west end, port 1
                                                     faces the central region
-u_tmpl                (1350.82, 1093.90)    MX      inner corner beside the bank, port 1
+u_tmpl                (1337.94, 1087.00)    MX      inner corner beside the bank, port 1
                                                     faces the lanes to the south
 u_win0                (1890.60, 74.36)      R0      lower band east of the APB pins, port 1
                                                     faces the channel above
-u_win1                (1890.60, 667.76)     MX      stacked above u_win0, port 1 faces the
+u_win1                (1890.60, 660.86)     MX      stacked above u_win0, port 1 faces the
                                                     same channel
 ====================  ====================  ======  ==========================================
 
@@ -103,9 +103,9 @@ port-0 met3 pins face west.
 The history rows start 60 um from the west core edge, at a pitch of the
 macro width plus 60 um. The template's east edge lies 60 um from the
 keep-out and its bottom edge 60 um below the inner corner, which leaves a
-channel of about 148 um to the north row. The windows start 60 um east of the
+channel of about 141 um to the north row. The windows start 60 um east of the
 APB pins. Both window read ports face the channel between them (about
-177 um), which holds their capture registers. That also puts both clk1 pins
+170 um), which holds their capture registers. That also puts both clk1 pins
 at the channel, near the height of the core_clk pin.
 
 3.2 Channels and blockages
@@ -128,31 +128,31 @@ bank, and the tdm_bclk tree would have spread over the whole central region.
 No other unit has a region or guide, because the placer's own choice, led by
 the macro pins and the timing, already follows the plan closely enough. The
 centre of each unit's registers at the first placement is compared with the
-plan below. The L's centroid lies at (1374, 928) um.
+plan below. The L's centroid lies at (1364, 922) um.
 
 ==========================  ===================================  ==============
 Unit                        Planned place                        Placed (um)
 ==========================  ===================================  ==============
-u_corr_bank                 the L's centroid                     (955, 1326)
-u_corr_sched                with the bank                        (1100, 1053)
-u_tdm_rx, u_sample_fifo     inner edge (region)                  (1745, 962)
-u_history                   inner edge                           (1597, 1132)
-u_detector                  between the bank and the windows     (1297, 1170)
-u_picker                    between the bank and the windows     (1720, 593)
-u_solver                    between the bank and the APB pins    (884, 723)
-u_regs                      between the bank and the APB pins    (1295, 810)
-u_report_fifo               between the bank and the APB pins    (1551, 654)
-u_apb_slave                 at the APB pins                      (1709, 209)
+u_corr_bank                 the L's centroid                     (938, 1291)
+u_corr_sched                with the bank                        (1286, 1212)
+u_tdm_rx, u_sample_fifo     inner edge (region)                  (1742, 956)
+u_history                   inner edge                           (1628, 1076)
+u_detector                  between the bank and the windows     (1317, 1007)
+u_picker                    between the bank and the windows     (1774, 666)
+u_solver                    between the bank and the APB pins    (895, 755)
+u_regs                      between the bank and the APB pins    (1230, 838)
+u_report_fifo               between the bank and the APB pins    (1380, 585)
+u_apb_slave                 at the APB pins                      (1734, 411)
 ==========================  ===================================  ==============
 
-The bank settles about 400 um north-west of the centroid. It reads all six
+The bank settles about 430 um west and 370 um north of the centroid. It reads all six
 history macros and the template, and that place lies nearer the middle of
 their read ports (about (840, 1055) for the histories) than the centroid
 does, so a region would only lengthen those wires. The solver lies west of
 the registers rather than between them and the pins, in room that nothing
 else needs. At placement the paths from the history capture registers into
-the bank keep at least 4.8 ns of setup slack, and the core_clk paths that
-miss (by up to 0.5 ns, before any timing repair) run through the lanes' and
+the bank keep at least 4.7 ns of setup slack, and the core_clk paths that
+miss (by up to 0.55 ns, before any timing repair) run through the lanes' and
 the solver's multipliers.
 
 4 Pins
@@ -164,7 +164,7 @@ the solver's multipliers.
 core_clk and core_rst_n are on met3 on the west edge. The core_clk pin stands
 at the height that minimizes the largest Manhattan distance to the nine
 macros' clock pins, searched over the central region. With the places above
-that height is 592.62 um, and the farthest macro clock pin is 2,647 um away.
+that height is 585.14 um, and the farthest macro clock pin is 2,640 um away.
 core_rst_n lies four met3 tracks below core_clk.
 
 4.2 South edge
@@ -233,7 +233,12 @@ supply_feeds.txt in the build folder, as the sources of the IR analysis.
 ==========
 
 core_clk enters on the west edge at the height given in section 4.1, and its
-tree covers the whole L apart from the TDM region. The macros' clock pins are
+tree covers the whole L apart from the TDM region. At the first placement 40
+of the 7,339 core-domain flops lie more than 2.6 mm (Manhattan) from the
+core_clk pin, the farthest 2.75 mm away. They are history writer and
+scheduler registers at the template's north-east corner, where its upper
+port-1 address pins lie, and two detector registers at the upper window's
+write port. The tree step measures whether they meet the insertion limit. The macros' clock pins are
 on the register tree, balanced with their capture registers. tdm_bclk enters
 at the inner edge, next to the TDM region that holds its registers. pclk
 enters in the south pin group, next to the APB slave.
@@ -257,7 +262,7 @@ The chains of the placed netlist are listed below.
 =========  ============  ==================================================
 Chains     Flops each    Lockup latches
 =========  ============  ==================================================
-8          1,054, 1,055  2 (core_clk to pclk, pclk to tdm_bclk, in chain 7)
+8          994, 995      2 (core_clk to pclk, pclk to tdm_bclk, in chain 7)
 =========  ============  ==================================================
 
 8 Rules checked

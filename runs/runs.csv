@@ -4,3 +4,4 @@ place-d045,2026-12-25,b0f8966,place,-3.025,-13.299,0.421,2,,491849,40141,density
 place-routability,2026-12-25,b0f8966,place,-3.156,-24.608,0.423,3,,,,as place-d045 with -routability_driven; hotspot unchanged at 141% and TNS worse; not kept
 place-noregion,2026-12-25,b0f8966,place,-3.198,-12.775,0.444,2,,494969,40449,as place-d045 without the TDM region; TDM receiver and FIFO spread 420 by 590 um (sigma) over the central region; region kept
 place-fapad,2026-12-25,48ff02c,place,-3.096,-11.544,0.465,3,,,,as place-d045 with one free site beside every full adder; hotspot 142% and core_clk worst -0.78; not kept
+place-synth1,2026-12-25,087dfac,place,-0.549,-9.047,0.491,6,,457590,37074,first shared synthesized netlist (31431 cells); outline 3147 x 2098 um; core_clk worst -0.55 in a lane product register; hotspot 145% over the bank; 40 core flops beyond 2.6 mm of core_clk (max 2.75)
