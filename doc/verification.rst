@@ -102,8 +102,9 @@ Plusargs                                   Checks                               
                                            set and every access during core reset give pslverr;
                                            template load and read back; empty report FIFO;
                                            each reset alone and all three together in traffic,
-                                           with an access in the first cycle after each; random
-                                           start state
+                                           with an access in the first cycle after each; RESTART
+                                           and ``irq`` masked, enabled and cleared; random start
+                                           state
 +test=apb_resets +seed=1                   each reset at every core cycle (0 to 16) and pclk cycle      L2
                                            (0 to 8) of a read and of a write, two rounds: correct
                                            data or pslverr, no other register changed, a core
@@ -173,6 +174,8 @@ one more expected report in the case                           first_fix        
 watchdog at 1 ms                                               first_fix            watchdog expired
 STATUS primed bit held at 0                                    first_fix            STATUS 0x00000005 at frame 400
 STATUS tracking bit held at 0                                  first_fix            STATUS tracking 0 at the end
+interrupt level ignores IRQ_ENABLE                             registers            irq high while RESTART is masked
+interrupt level held at 0                                      registers            irq low with RESTART pending and enabled
 =============================================================  ===================  ==========================================
 
 6 Open items
