@@ -95,7 +95,8 @@ Plusargs                                   Checks                               
                                            core reset and early frame sync at seed offsets; TDM
                                            reset inside a burst: no report; first fix at z = 5 mm
                                            with all six arrivals and the direct path weaker than
-                                           an echo 30 mm longer; duty 45%
+                                           an echo 30 mm longer, tracker bypassed (TRACK_EN 0);
+                                           duty 45%
 +test=registers +seed=3                    ID, CAPS and every reset value; every read-write register    L2
 +verilator+rand+reset+2                    both ways; write-only reads 0; read-only writes,
                                            unmapped addresses, template access with BANK_EN

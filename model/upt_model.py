@@ -496,6 +496,7 @@ def resets_case():
     scene = Scene(frames_after(emissions, QUICK), emissions, seed=13)
     quiet = dataclasses.replace(QUICK, det_enable=False)
     eager = dataclasses.replace(QUICK, prime=1)
+    untracked = dataclasses.replace(QUICK, track_enable=False)
 
     # The first burst passes with detection off and stays in the history
     # across the core reset 1 ms after the pen has sent it. Priming over a
@@ -509,7 +510,7 @@ def resets_case():
     events.append(Event(EVENT_CORE_RESET, 800, register_set=1))
     events.append(Event(EVENT_EARLY_FSYNC, 806))
     events.append(Event(EVENT_TDM_RESET, 1120))
-    return Case("resets", scene, events, settings=[quiet, QUICK, eager])
+    return Case("resets", scene, events, settings=[quiet, untracked, eager])
 
 
 def track_case():
