@@ -68,6 +68,8 @@ met5 strap run 10 um into the keep-out          keep-out supply (1 of 236,103)
 one SCD connection moved to SCE, the template   FAIL: orientation, chains (592 flops
 macro turned from MX to R0                      outside), chain list
 the nine-macro floorplan, no cells              utilization FAIL, 36.72% against 45%
+pclk moved east of the windows (first shared    FAIL: pins, pclk not between the
+netlist's placement)                            history row and the windows
 ==============================================  ====================================
 
 5 Open

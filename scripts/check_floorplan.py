@@ -514,7 +514,7 @@ def check_pins(report, design, boxes, roles, outline):
                 problems.append("%s not on met3 at the notch's west side near its south end" % name)
         elif SOUTH_PATTERN.match(name):
             counts["south"] += 1
-            if box[1] != 0 or not south_end <= box[0] and box[2] <= window_start:
+            if box[1] != 0 or not (south_end <= box[0] and box[2] <= window_start):
                 problems.append("%s not on the south edge between the history row and the windows" % name)
         else:
             problems.append("%s has no side in the plan" % name)
