@@ -51,10 +51,11 @@ $(VIEWS_DIR)/%.lef: $(SRAM_KIT)/lef/%.lef
 # ----------------------------------------------------------------------------
 
 # A sum file is rewritten only when the content of its inputs changes, so
-# the stages behind it redo on content and not on dates.
+# the stages behind it redo on content and not on dates. File names are left
+# out, so that a folder given another way changes nothing.
 define content_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.part
+	@{ for file in $(1); do sha256sum < $$file; done; echo "$(2)"; } > $@.part
 	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
 endef
 
