@@ -41,6 +41,7 @@ ORIENTATIONS = {"hist_north": "FS", "hist_south": "N", "tmpl": "FS"}
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df")
 LOCKUP = re.compile(r"^scan_lockup_")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)")
+INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|bufinv)_")
 BUFFER_DEPTH = 8
 
 
@@ -599,21 +600,31 @@ def check_chains(report, design, masters, chain_file):
         pending_lockup = None
         last = None
         while net is not None:
-            frontier = [net]
+            frontier = [(net, 0)]
             loads = []
             for depth in range(BUFFER_DEPTH):
-                loads = [(i, p) for n in frontier for i, p in design["nets"].get(n, {"pins": []})["pins"]
+                loads = [(i, p, parity) for n, parity in frontier for i, p in design["nets"].get(n, {"pins": []})["pins"]
                          if (i in flops and p == "SCD") or (LOCKUP.match(i) and p == "D")]
-                if loads or end_net in frontier:
+                if loads or end_net in [n for n, parity in frontier]:
                     break
-                frontier = [net_of[(i, "X")] for n in frontier for i, p in design["nets"].get(n, {"pins": []})["pins"]
-                            if BUFFER.match(components.get(i, ("",))[0]) and (i, "X") in net_of]
-            if end_net in frontier and length > 0 and not loads:
+                following = []
+                for n, parity in frontier:
+                    for i, p in design["nets"].get(n, {"pins": []})["pins"]:
+                        master = components.get(i, ("",))[0]
+                        if BUFFER.match(master) and (i, "X") in net_of:
+                            following.append((net_of[(i, "X")], parity))
+                        elif INVERTER.match(master) and (i, "Y") in net_of:
+                            following.append((net_of[(i, "Y")], 1 - parity))
+                frontier = following
+            if end_net in [n for n, parity in frontier] and length > 0 and not loads:
                 net = end_net
                 break
             if len(loads) != 1:
                 problems.append("chain %d: %d scan loads after net %s" % (chain, len(loads), net))
                 break
+            if loads[0][2]:
+                problems.append("chain %d: an odd number of inverters after net %s" % (chain, net))
+            loads = [(i, p) for i, p, parity in loads]
             inst, pin = loads[0]
             if inst in visited:
                 problems.append("chain %d: %s reached twice" % (chain, inst))
