@@ -38,6 +38,7 @@ global_connect
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
