@@ -7,3 +7,4 @@ place-fapad,2026-12-25,48ff02c,place,-3.096,-11.544,0.465,3,,,,as place-d045 wit
 place-synth1,2026-12-25,087dfac,place,-0.549,-9.047,0.491,6,,457590,37074,first shared synthesized netlist (31431 cells); outline 3147 x 2098 um; core_clk worst -0.55 in a lane product register; hotspot 145% over the bank; 40 core flops beyond 2.6 mm of core_clk (max 2.75)
 synth-l4,2026-12-25,4621ec4,synth,0.231,0,,,,376984,31431,LANES=4; 7972 flip-flops and clock gates; slack by the synthesis estimate of the layout; worst in the lane accumulator loop; proved equal to the RTL
 synth-l5,2026-12-25,4621ec4,synth,0.237,0,,,,399392,33473,LANES=5; 8332 flip-flops and clock gates; slack by the synthesis estimate; worst in the solver position update, then the lane accumulator; not proved
+place-repair,2026-12-25,8f0a20b,place,-2.343,-2.343,0.491,4,,471581,38091,as place-synth1 with setup repair after placement; core_clk worst +1.59 (was -0.55); 9178 cells sized up; -2.34 is the pclk-to-tdm_bclk scan link in func mode; hotspot 145%
