@@ -136,22 +136,22 @@ from a random two-state start of the design.
 =========================================  =========  =========  =========  ==================
 Run                                        Simulated  Verilator  4-state    Result
 =========================================  =========  =========  =========  ==================
-+test=workload                             6.3 ms     11.7 s     2.2 s      pass, 1 report
-+test=first_fix +duty=55                   5.6 ms     9.5 s      1.7 s      pass, 2 reports
-+test=resets +duty=45 +seed=2              10.0 ms    14.2 s     2.0 s      pass, 1 report
-+test=registers +seed=3 ...                0.2 ms     0.3 s      0.3 s      pass
-+test=apb_resets +seed=1                   0.33 ms    0.4 s      0.3 s      pass
-+test=apb_resets +seed=2                   0.33 ms    0.5 s      0.3 s      pass
++test=workload                             6.4 ms     13.7 s     2.2 s      pass, 1 report
++test=first_fix +duty=55                   5.7 ms     9.1 s      1.7 s      pass, 2 reports
++test=resets +duty=45 +seed=2              9.6 ms     15.5 s     2.0 s      pass, 1 report
++test=registers +seed=3 ...                0.2 ms     0.5 s      0.3 s      pass
++test=apb_resets +seed=1                   0.33 ms    0.8 s      0.3 s      pass
++test=apb_resets +seed=2                   0.33 ms    0.7 s      0.3 s      pass
 +test=track                                26 ms      58 s       5.9 s      pass, 16 reports
 =========================================  =========  =========  =========  ==================
 
 The Verilator times of the six sign-off runs come from the sign-off's own
-bench check (``--only design,bench``), in which every run passed. They were
-taken with a load average of about 10 on the 15 cores, at 540 to 920 us of
-simulated time per second, and add up to 36.6 s for 22.8 ms of simulated
-time. The same runs took up to 44 s in other trials under that load. The
-track run was timed apart. The workload prints block_cycles 263 with 4
-lanes.
+bench check (``--only bench``), in which every run passed. They were taken
+with a load average of 5 to 7 on the 15 cores, at 400 to 620 us of
+simulated time per second, and add up to 40 s for 22.6 ms of simulated
+time, at the sign-off's limit. The kit's SRAM models print every read, which
+costs about a tenth of that time. The track run was timed apart, under a
+load average of about 10. The workload prints block_cycles 263 with 4 lanes.
 
 5 Checks seen to fail
 =====================

@@ -490,8 +490,8 @@ def resets_case():
     """Stale history, resets over a frame transfer, a TDM reset inside a burst, then a first fix at z = 5 mm."""
     emissions = [
         Emission(0, (140.0, 110.0, 8.0)),
-        Emission(1020, (160.0, 100.0, 10.0)),
-        Emission(1122 + FIRST_BURST, (170.0, 110.0, 5.0), direct_gain=0.8, echoes=((30.0, 1.0),)),
+        Emission(920, (160.0, 100.0, 10.0)),
+        Emission(1022 + FIRST_BURST, (170.0, 110.0, 5.0), direct_gain=0.8, echoes=((30.0, 1.0),)),
     ]
     scene = Scene(frames_after(emissions, QUICK), emissions, seed=13)
     quiet = dataclasses.replace(QUICK, det_enable=False)
@@ -505,11 +505,11 @@ def resets_case():
     events = [Event(EVENT_CORE_RESET, 448, register_set=2)]
     kinds = (EVENT_CORE_RESET, EVENT_TDM_RESET, EVENT_ALL_RESETS)
     for number in range(24):
-        events.append(Event(kinds[number % 3], 720 + 3 * number, offset=78 + number // 3, phase=number % 3,
+        events.append(Event(kinds[number % 3], 620 + 3 * number, offset=78 + number // 3, phase=number % 3,
                             register_set=1))
-    events.append(Event(EVENT_CORE_RESET, 800, register_set=1))
-    events.append(Event(EVENT_EARLY_FSYNC, 806))
-    events.append(Event(EVENT_TDM_RESET, 1120))
+    events.append(Event(EVENT_CORE_RESET, 700, register_set=1))
+    events.append(Event(EVENT_EARLY_FSYNC, 706))
+    events.append(Event(EVENT_TDM_RESET, 1020))
     return Case("resets", scene, events, settings=[quiet, untracked, eager])
 
 
