@@ -151,9 +151,9 @@ their read ports (about (840, 1055) for the histories) than the centroid
 does, so a region would only lengthen those wires. The solver lies west of
 the registers rather than between them and the pins, in room that nothing
 else needs. At placement the paths from the history capture registers into
-the bank keep at least 4.7 ns of setup slack, and the core_clk paths that
-miss (by up to 0.55 ns, before any timing repair) run through the lanes' and
-the solver's multipliers.
+the bank keep at least 4.7 ns of setup slack. Before the setup repair the
+core_clk paths that miss (by up to 0.55 ns) run through the lanes' and the
+solver's multipliers, and after it the worst core_clk path keeps 1.59 ns.
 
 4 Pins
 ======
@@ -288,9 +288,10 @@ Pins                    sides and regions of section 4, signal pins on met1 to m
 Layers                  no signal wire above met4, no set_routing_layers in the flow
                         that reaches met5
 Scan                    eight chains from scan_in[i] to scan_out[i], traced through
-                        repair buffers; every scan flop in one chain; lengths within 5%;
-                        a lockup latch at each change of clock domain, clocked by the
-                        launching domain; no chain ending on a stage1 flop
+                        repair buffers and inverter pairs; every scan flop in one chain;
+                        lengths within 5%; a lockup latch at each change of clock
+                        domain, clocked by the launching domain; no chain ending on a
+                        stage1 flop
 Utilization             cells, taps and macros over the L core; 45% at the floorplan
                         within 0.5 points, at most 68% later
 ======================  ==================================================================
