@@ -75,9 +75,9 @@ The equivalence check proved the synth-l4 netlist equal to the RTL in 18 s:
   mode replace, with registers free (not paired one to one), assuming inputs
   held at constants: scan_en=0; the run starts from a reset
 
-The same job on an earlier netlist (with a stand-in for the solver, whose RTL
-had not landed) with one nand2_1 turned into a nor2_1 ended without a proof
-(exit 2) when its budget ran out, and the make target failed.
+A copy of that netlist with the D pin of the pready register tied to 0 was
+found not equal (exit 1, in 70 s), and the make target failed. The
+synth-l5 netlist was proved equal in 17 s.
 The sign-off early check on the synth-l4 netlist passed its sdc, constrained
 and exceptions checks in both modes (SIGNOFF PARTIAL), and so did the run on
 the placed and stitched layout of place-synth1.
@@ -85,6 +85,6 @@ the placed and stitched layout of place-synth1.
 5 Open
 ======
 
-The synth-l5 netlist was neither proved nor placed. Hold is not timed in
+The synth-l5 netlist was not placed. Hold is not timed in
 synthesis. The worst paths above rest on the synthesis estimate, not on a
 placed layout with extracted wires.
