@@ -229,6 +229,14 @@ met5 straps are the block's supply pins. The floorplan step lists every point
 where a strap meets the outline (36 at the first outline) in
 supply_feeds.txt in the build folder, as the sources of the IR analysis.
 
+An estimate of the static drop was made on the first placement, fed at those
+points only. It used the slow-corner Liberty (1.60 V), an activity of 0.2 on
+every net and the SRAMs' own typical Liberty power, 88.7 mW in all. The worst
+drop was 19.3 mV on VDD (1.21%), at the template macro's supply pin, which
+the arm's straps feed from the west edge alone, and 19.6 mV on VSS (1.23%).
+The figure is an estimate: the sign-off analysis adds 3 mW for each SRAM,
+takes the workload's activity and extracts the routed grid.
+
 6 Clocking
 ==========
 
