@@ -2,7 +2,8 @@
 # synth.mk : gatesyn synthesis and eqcheck equivalence
 # ============================================================================
 
-LANES       ?= 4
+# Empty keeps the top's own LANES default
+LANES       ?=
 SYNTH_DIR   ?= build/springsnail_upt
 VIEWS_DIR   ?= build/springsnail_upt/views
 EQUIV_DIR    = $(SYNTH_DIR)/equiv
@@ -74,7 +75,7 @@ $(EQUIV_DIR)/equiv.sum: content-sum $(SYNTH_DIR)/1_synth.v
 $(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)/logs
 	rm -rf $@ $(EQUIV_DIR)/in/stages
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(VIEWS_DIR) $(LANES) $(SYNTH_RTL) > $(SYNTH_DIR)/logs/1_synth.log 2>&1 \
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(VIEWS_DIR) "$(LANES)" $(SYNTH_RTL) > $(SYNTH_DIR)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/logs/1_synth.log; rm -f $@; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/logs/1_synth.log || true
 
@@ -88,7 +89,7 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/equiv.sum
 	rm -f $@ $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v
 	@mkdir -p $(EQUIV_DIR)/in
 	cp $(SYNTH_DIR)/1_synth.v $(EQUIV_DIR)/in/net.v
-	gatesyn ref --top springsnail_upt -G LANES=$(LANES) --lib $(CELL_LIB) \
+	gatesyn ref --top springsnail_upt $(if $(LANES),-G LANES=$(LANES)) --lib $(CELL_LIB) \
 	  $(foreach kind,$(SRAM_KINDS),--lib $(SRAM_KIT)/lib/$(kind)_TT_1p8V_25C.lib) \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }

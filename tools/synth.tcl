@@ -2,7 +2,7 @@
 # synth.tcl : flat gatesyn synthesis of springsnail_upt
 # ============================================================================
 
-# gatesyn tools/synth.tcl OUT_DIR VIEWS_DIR LANES RTL_FILES..
+# gatesyn tools/synth.tcl OUT_DIR VIEWS_DIR LANES RTL_FILES.. (LANES may be empty)
 lassign $argv out_dir views_dir lanes
 set rtl_files [lrange $argv 3 end]
 
@@ -34,7 +34,10 @@ set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top springsnail_upt -parameter LANES=$lanes {*}$rtl_files
+if {$lanes ne ""} {
+  read_rtl -parameter LANES=$lanes
+}
+read_rtl -top springsnail_upt {*}$rtl_files
 
 # Registers keep their RTL names and polarity, also where they are constant
 # or equal to another, because the sign-off RTL check pairs them by name.
