@@ -30,9 +30,11 @@ place: $(BUILD)/3_place.def check-floorplan
 
 # A stage runs again when the content of its inputs changes: its .sum file is
 # rewritten only when the checksums differ, and dates alone change nothing.
+# File names are left out, so that a build folder given another way changes
+# nothing.
 define pnr_sum
 	@mkdir -p $(BUILD)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@{ for file in $(1); do sha256sum < $$file; done; echo "$(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
