@@ -8,6 +8,9 @@ SYNTH_DIR   ?= build/springsnail_upt
 VIEWS_DIR   ?= build/springsnail_upt/views
 EQUIV_DIR    = $(SYNTH_DIR)/equiv
 
+PLACED_NETLIST   ?= build/springsnail_upt/3_place.v
+PLACED_EQUIV_DIR  = $(SYNTH_DIR)/equiv_placed
+
 SYNTH_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_SDC   := constraints/springsnail_upt_func.sdc constraints/springsnail_upt_env.sdc /opt/signoff/sdc.tcl
 
@@ -17,11 +20,13 @@ SRAM_KINDS  := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
 SRAM_LIBS   := $(foreach kind,$(SRAM_KINDS),$(VIEWS_DIR)/$(kind)_TT_1p8V_25C.lib)
 SRAM_LEFS   := $(foreach kind,$(SRAM_KINDS),$(VIEWS_DIR)/$(kind).lef)
 
-.PHONY: synth eqcheck macro-views content-sum
+.PHONY: synth eqcheck eqcheck-placed macro-views content-sum
 
 synth: $(SYNTH_DIR)/1_synth.v
 
 eqcheck: $(EQUIV_DIR)/pass
+
+eqcheck-placed: $(PLACED_EQUIV_DIR)/pass
 
 macro-views: $(SRAM_LIBS) $(SRAM_LEFS)
 
@@ -68,6 +73,9 @@ $(SYNTH_DIR)/synth.sum: content-sum $(SRAM_LIBS) $(SRAM_LEFS)
 $(EQUIV_DIR)/equiv.sum: content-sum $(SYNTH_DIR)/1_synth.v
 	$(call content_sum,$(SYNTH_RTL) $(SYNTH_DIR)/1_synth.v tools/eqcheck/springsnail_upt.yaml,LANES=$(LANES) $(shell eqcheck --version))
 
+$(PLACED_EQUIV_DIR)/equiv.sum: content-sum $(PLACED_NETLIST)
+	$(call content_sum,$(SYNTH_RTL) $(PLACED_NETLIST) tools/eqcheck/springsnail_upt.yaml,LANES=$(LANES) $(shell eqcheck --version))
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -80,21 +88,40 @@ $(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/synth.sum
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/logs/1_synth.log || true
 
 # ----------------------------------------------------------------------------
-# Equivalence of the synthesized netlist with the RTL
+# Equivalence with the RTL
 # ----------------------------------------------------------------------------
 
-# eqcheck refuses paths through a symbolic link, and build/ is one, so the
-# job runs in the real folder with its inputs one folder below.
+# Reference, job and proof in folder $(1), with the candidate already in
+# $(1)/in/net.v and extra reference flags $(2). eqcheck refuses paths through
+# a symbolic link, and build/ is one, so the job runs in the real folder with
+# its inputs one folder below.
+define prove_equal
+	gatesyn ref --top springsnail_upt $(if $(LANES),-G LANES=$(LANES)) --lib $(CELL_LIB) \
+	  $(foreach kind,$(SRAM_KINDS),--lib $(SRAM_KIT)/lib/$(kind)_TT_1p8V_25C.lib) $(2) \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(SYNTH_RTL) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_KIT@|$(SRAM_KIT)|g' tools/eqcheck/springsnail_upt.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: the netlist is not proved equal to the RTL"; exit 1; fi
+endef
+
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/equiv.sum
 	rm -f $@ $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v
 	@mkdir -p $(EQUIV_DIR)/in
 	cp $(SYNTH_DIR)/1_synth.v $(EQUIV_DIR)/in/net.v
-	gatesyn ref --top springsnail_upt $(if $(LANES),-G LANES=$(LANES)) --lib $(CELL_LIB) \
-	  $(foreach kind,$(SRAM_KINDS),--lib $(SRAM_KIT)/lib/$(kind)_TT_1p8V_25C.lib) \
-	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_KIT@|$(SRAM_KIT)|g' tools/eqcheck/springsnail_upt.yaml > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -5 eqcheck.log; \
-	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: the netlist is not proved equal to the RTL"; exit 1; fi
+	$(call prove_equal,$(EQUIV_DIR))
+	touch $@
+
+# The placed netlist has its scan chains stitched, so the scan outputs come
+# off the reference and off a copy of the netlist. The synthesis stages still
+# guide the search, since the registers keep their names.
+$(PLACED_EQUIV_DIR)/pass: $(PLACED_EQUIV_DIR)/equiv.sum $(SYNTH_DIR)/1_synth.v
+	rm -rf $@ $(PLACED_EQUIV_DIR)/in
+	@mkdir -p $(PLACED_EQUIV_DIR)/in
+	cp -r $(EQUIV_DIR)/in/stages $(PLACED_EQUIV_DIR)/in/stages
+	sed -e '/^ *scan_out,$$/d' -e '/^ *output \[7:0\] scan_out;$$/d' -e '/^ *assign scan_out\[[0-7]\] = /d' \
+	  $(PLACED_NETLIST) > $(PLACED_EQUIV_DIR)/in/net.v
+	if grep -q 'scan_out' $(PLACED_EQUIV_DIR)/in/net.v; then echo "$(PLACED_NETLIST): scan_out left in the copy"; exit 1; fi
+	$(call prove_equal,$(PLACED_EQUIV_DIR),--remove-port scan_out)
 	touch $@
