@@ -75,9 +75,21 @@ The equivalence check proved the synth-l4 netlist equal to the RTL in 18 s:
   mode replace, with registers free (not paired one to one), assuming inputs
   held at constants: scan_en=0; the run starts from a reset
 
-A copy of that netlist with the D pin of the pready register tied to 0 was
-found not equal (exit 1, in 70 s), and the make target failed. The
-synth-l5 netlist was proved equal in 17 s.
+The synth-l5 netlist was proved equal in 17 s. Each check of the recipes
+was also run on a bad input and failed, as listed below.
+
+==========================================  =============================================
+Bad input                                   Result
+==========================================  =============================================
+synth-l4 netlist with the D pin of the      NOT-EQUIVALENT (exit 1) after 70 s, make
+pready register tied to 0                   target failed
+SRAM Liberty without the 0.04 ns limit      view recipe failed: no 0.04 ns pin limit to
+                                            remove
+SRAM LEF with its input pins spelled apart  view recipe failed: no input pin found
+placed netlist whose scan_out declaration   recipe failed: scan_out left in the copy
+the strip does not match
+==========================================  =============================================
+
 The sign-off early check on the synth-l4 netlist passed its sdc, constrained
 and exceptions checks in both modes (SIGNOFF PARTIAL), and so did the run on
 the placed and stitched layout of place-synth1.
