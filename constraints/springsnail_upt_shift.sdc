@@ -38,7 +38,6 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] springsnail_upt_env.sdc]
-source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
 # Scan ports
