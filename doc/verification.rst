@@ -61,10 +61,10 @@ The cases program their own detector settings. They are listed below.
 =========  ======  =========  ========  ======  =======  ====  =======
 Case       Frames  MAG_SHIFT  NF_SHIFT  THRESH  PRIME    STOP  HOLDOFF
 =========  ======  =========  ========  ======  =======  ====  =======
-workload   1180    21         4         3.0     32       128   700
-first_fix  1045    21         4         3.0     32       128   200
-resets     1893    21         4         3.0     32 or 1  128   200
-track      4924    21         4         3.0     32       128   200
+workload   1145    21         4         3.0     32       128   700
+first_fix  1011    21         4         3.0     32       128   200
+resets     1758    21         4         3.0     32 or 1  128   200
+track      4889    21         4         3.0     32       128   200
 =========  ======  =========  ========  ======  =======  ====  =======
 
 The reset values of DET_SCALE, DET_PRIME and DET_STOP are not used. In a
@@ -136,22 +136,24 @@ from a random two-state start of the design.
 =========================================  =========  =========  =========  ==================
 Run                                        Simulated  Verilator  4-state    Result
 =========================================  =========  =========  =========  ==================
-+test=workload                             6.4 ms     13.7 s     2.2 s      pass, 1 report
-+test=first_fix +duty=55                   5.7 ms     9.1 s      1.7 s      pass, 2 reports
-+test=resets +duty=45 +seed=2              9.6 ms     15.5 s     2.0 s      pass, 1 report
++test=workload                             6.0 ms     11.9 s     2.2 s      pass, 1 report
++test=first_fix +duty=55                   5.3 ms     11.5 s     1.7 s      pass, 2 reports
++test=resets +duty=45 +seed=2              9.2 ms     15.5 s     2.0 s      pass, 1 report
 +test=registers +seed=3 ...                0.2 ms     0.5 s      0.3 s      pass
-+test=apb_resets +seed=1                   0.33 ms    0.8 s      0.3 s      pass
++test=apb_resets +seed=1                   0.33 ms    0.7 s      0.3 s      pass
 +test=apb_resets +seed=2                   0.33 ms    0.7 s      0.3 s      pass
 +test=track                                26 ms      58 s       5.9 s      pass, 16 reports
 =========================================  =========  =========  =========  ==================
 
 The Verilator times of the six sign-off runs come from the sign-off's own
 bench check (``--only bench``), in which every run passed. They were taken
-with a load average of 5 to 7 on the 15 cores, at 400 to 620 us of
-simulated time per second, and add up to 40 s for 22.6 ms of simulated
-time, at the sign-off's limit. The kit's SRAM models print every read, which
-costs about a tenth of that time. The track run was timed apart, under a
-load average of about 10. The workload prints block_cycles 263 with 4 lanes.
+with a load average of about 5 on the 15 cores, at 435 to 600 us of
+simulated time per second, and add up to 41 s for 21.4 ms of simulated
+time, just over the sign-off's 40 s. The same binary gave the workload in
+12.8 to 16.8 s over four runs, so the figure moves with the load by a
+quarter. The kit's SRAM models print every read. The track run was timed
+apart, under a load average of about 10. The workload prints block_cycles
+263 with 4 lanes.
 
 5 Checks seen to fail
 =====================

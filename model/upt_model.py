@@ -454,10 +454,11 @@ def write_case(case, root):
 # Top-level bench cases
 # ----------------------------------------------------------------------------
 
-# The first burst of a stream is sent 250 frames after its restart. With the
-# pen at least 89 mm from every microphone it arrives after the first block
-# (lag r + 255) and after priming.
-FIRST_BURST = 250
+# The first burst of a stream is sent 215 frames after its restart. With the
+# pen at least 89 mm from every microphone it arrives at lag r + 265 or later,
+# and its partial overlaps stay far below the noise floor until priming is
+# over. Its trigger then comes after lag r + 450.
+FIRST_BURST = 215
 QUICK = Settings(holdoff=200)
 
 
