@@ -32,6 +32,12 @@ if {$timed} {
 scan_stitch_chains $scan_chains $lockup_cell 100.0 $build/scan_chains.txt
 global_connect
 
+# The constraints bound the lockup links and the scan ports only once the
+# chains exist, so they are read again before any repair.
+if {$timed} {
+  load_constraints
+}
+
 # ------------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------------
