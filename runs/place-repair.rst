@@ -46,14 +46,22 @@ The repair sized 9,178 cells up and 1,624 down and added 808 buffers. The
 repair was kept, so that the congestion estimate and the chains are judged on
 a netlist that meets the core clock.
 
-4 Open
+4 Follow-up
+===========
+
+The worst setup path of the run, the scan link from the pclk lockup latch to
+a tdm_bclk flop's SCD pin (-2.34 ns), came from the order of the placement
+script. The functional constraints bound the lockup links and the scan ports
+by the pins that exist once the chains are stitched, but the script had read
+them before stitching, so the bound was missing and the repair sized that
+flop up to sedfxtp_4 while chasing the path. The script now reads the
+constraints again after stitching (run place-reread). Every clock group then
+meets setup, the worst core_clk path keeps 1.00 ns, and the repair adds 411
+buffers and resizes 10,083 cells instead of 808 and 10,802.
+
+5 Open
 ======
 
-The worst setup path of the run is the scan link from the pclk lockup latch
-to a tdm_bclk flop's SCD pin (-2.34 ns), timed in functional mode between
-asynchronous clocks. The functional constraints bound these links with
-set_max_delay through the latches' Q pins, which the early sign-off check
-reports as matching no path, so the bound does not apply. The repair sized
-that flop up to sedfxtp_4 while chasing the path. The repair also put some
-chain links behind inverter pairs, which the floorplan check follows. Clock
-skew is not yet known, so the margin at the tree step may differ.
+The repair put some chain links behind inverter pairs, which the floorplan
+check follows. Clock skew is not known yet, so the margin at the tree step
+may differ.

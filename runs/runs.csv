@@ -10,3 +10,4 @@ synth-l5,2026-12-25,4621ec4,synth,0.237,0,,,,399392,33473,LANES=5; 8332 flip-flo
 place-repair,2026-12-25,8f0a20b,place,-2.343,-2.343,0.491,4,,471581,38091,as place-synth1 with setup repair after placement; core_clk worst +1.59 (was -0.55); 9178 cells sized up; -2.34 is the pclk-to-tdm_bclk scan link in func mode; hotspot 145%
 equiv-l5,2026-12-25,4621ec4,equiv,,,,,,,33473,synth-l5 netlist against the RTL at LANES=5: equivalent in 17 s
 equiv-place,2026-12-25,8b14c46,equiv,,,,,,,,placed and stitched netlist (3_place.v of 04:02) against the RTL with scan_out removed: equivalent in 17 s; the same recipe refuses a copy that still names scan_out
+place-reread,2026-12-25,eeee598,place,1.000,0.000,0.491,6,,465553,36950,constraints read again after stitching; the lockup links carry their bound and the repair no longer chases them; core_clk worst +1.00; 411 buffers and 10083 resizes (808 and 10802 before); hotspot 144%
