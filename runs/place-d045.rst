@@ -76,9 +76,10 @@ netlist's placement)                            history row and the windows
 ======
 
 The worst setup slack in every run is the scan link from the pclk lockup
-latch to a tdm_bclk flop's SCD pin, which the functional constraints time as
-a synchronous path between asynchronous clocks. It needs a written exception
-in the functional constraints, since scan_en deselects SCD there. The
-core_clk paths at -0.49 ns end in lane product registers and the solver
-multiplier; placement ran no timing repair. Detailed routing was not run, so
-the hotspot's real cost is not known.
+latch to a tdm_bclk flop's SCD pin, timed as a synchronous path between
+asynchronous clocks. The bound that the functional constraints give these
+links was missing because the script read the constraints before stitching,
+which run place-repair records and mends. The core_clk paths at -0.49 ns end
+in lane product registers and the solver multiplier, and placement ran no
+timing repair then. Detailed routing was not run, so the hotspot's real cost
+is not known.
