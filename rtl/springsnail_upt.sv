@@ -3,7 +3,7 @@
 // ============================================================================
 
 module springsnail_upt #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
