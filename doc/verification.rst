@@ -84,8 +84,9 @@ Plusargs                                   Checks                               
 +test=workload                             sustained traffic with a burst every 800 frames at most,     O4, R2, R3
                                            its report; an echo over a path 0.7 m longer
                                            gives no second report; PERF_SNAP, BUSY_SNAP,
-                                           BLOCKS_SNAP, ``FIGURE block_cycles`` and ``FIGURE
-                                           lanes``, at most 10 cycles of turnaround; no OVERRUN
+                                           BLOCKS_SNAP, ``FIGURE block_cycles``, ``FIGURE
+                                           lanes`` and ``FIGURE block_turnaround_cycles``, at
+                                           most 10 cycles of turnaround; no OVERRUN
 +test=first_fix +duty=55                   first fix after reset at z = 0, then the pen at z = 1 mm     O2, R1, R2
                                            tracked, solved in x and y alone below the determinant
                                            floor (status bit 4); duty 55%
@@ -153,7 +154,7 @@ time, just over the sign-off's 40 s. The same binary gave the workload in
 12.8 to 16.8 s over four runs, so the figure moves with the load by a
 quarter. The kit's SRAM models print every read. The track run was timed
 apart, under a load average of about 10. The workload prints block_cycles
-263 with 4 lanes.
+263 with 4 lanes, a turnaround of 4 cycles.
 
 5 Checks seen to fail
 =====================
