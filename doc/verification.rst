@@ -48,8 +48,9 @@ sets another limit.
 The reference model writes each case as a template, register writes, per-frame
 samples of the six microphones, stream events and the expected reports. The
 pen sends a Hann-windowed chirp from 25 to 55 kHz. The model refuses a case
-whose reports depend on the frame at which a disturbed stream restarts, so
-x, y, z, quality and status are compared exactly. The trigger lag may move
+whose reports depend on the frame at which a disturbed stream restarts, or
+on the lane count (4 or 5), so x, y, z, quality and status are compared
+exactly. The trigger lag may move
 by the restart, and each report carries its lowest lag and spread.
 
 The model also refuses a case whose reports stray from the true pen position.
@@ -154,7 +155,8 @@ time, just over the sign-off's 40 s. The same binary gave the workload in
 12.8 to 16.8 s over four runs, so the figure moves with the load by a
 quarter. The kit's SRAM models print every read. The track run was timed
 apart, under a load average of about 10. The workload prints block_cycles
-263 with 4 lanes, a turnaround of 4 cycles.
+264 with 5 lanes (LANES 5 since the first placement), a turnaround of 4
+cycles.
 
 5 Checks seen to fail
 =====================

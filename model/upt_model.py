@@ -28,6 +28,10 @@ MIC_POSITIONS = ((0.0, 0.0), (160.0, 0.0), (320.0, 0.0),
 MICS = 6
 LAG_MASK = 0xFFFF
 
+# The block order depends on the bank's lane count, so every case must hold
+# for both values that the specification allows.
+LANES = (4, 5)
+
 # ----------------------------------------------------------------------------
 # Burst and template
 # ----------------------------------------------------------------------------
@@ -283,7 +287,7 @@ class Report:
         return (self.x, self.y, self.z, self.quality, self.status, differences, self.found)
 
 
-def correlations(samples, lanes=4):
+def correlations(samples):
     """Return yI and yQ of every microphone at every frame index (0 where not defined)."""
     tmpl_i, tmpl_q = template()
     frames = samples.shape[0]
@@ -309,7 +313,7 @@ def check_correlations(samples, y_i, y_q, points=12, seed=3):
                 raise AssertionError(f"correlation differs at mic {mic} frame {frame}")
 
 
-def run_chain(samples, y_i, y_q, settings, stream, lanes=4):
+def run_chain(samples, y_i, y_q, settings, stream, lanes):
     """Run the stream's segments through the detector, picker and solver; return the reports and the final track."""
     reports = []
     solver = None
@@ -348,19 +352,19 @@ class Case:
     scene: Scene
     events: list = dataclasses.field(default_factory=list)
     settings: list = dataclasses.field(default_factory=lambda: [Settings()])
-    lanes: int = 4
 
 
 def expected_reports(case):
     """Return the samples, reports, lag ranges and final track, after checking every restart choice agrees."""
     samples = case.scene.samples()
-    y_i, y_q = correlations(samples, case.lanes)
+    y_i, y_q = correlations(samples)
     check_correlations(samples, y_i, y_q)
     runs = []
-    for start_choice in (0, 1):
-        for choice in range(3):
-            stream = segments(case.scene.frames, case.events, choice, start_choice)
-            runs.append(run_chain(samples, y_i, y_q, case.settings, stream, case.lanes))
+    for lanes in LANES:
+        for start_choice in (0, 1):
+            for choice in range(CHOICES):
+                stream = segments(case.scene.frames, case.events, choice, start_choice)
+                runs.append(run_chain(samples, y_i, y_q, case.settings, stream, lanes))
     tracking = runs[0][1]
     if any(run[1] != tracking for run in runs):
         raise AssertionError(f"case {case.name}: the final track depends on the restart frame")
