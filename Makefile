@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: all test ci unit bench early signoff clean-signoff
 
-all: final
+all: final views
 
 # Tool recipes: synthesis, simulation, place and route, equivalence
 include $(sort $(wildcard tools/*.mk))
@@ -42,6 +42,10 @@ test: ci
 
 ci:
 	bash scripts/ci.sh
+
+final: gds
+
+views: final
 
 signoff: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
