@@ -12,3 +12,4 @@ equiv-l5,2026-12-25,4621ec4,equiv,,,,,,,33473,synth-l5 netlist against the RTL a
 equiv-place,2026-12-25,8b14c46,equiv,,,,,,,,placed and stitched netlist (3_place.v of 04:02) against the RTL with scan_out removed: equivalent in 17 s; the same recipe refuses a copy that still names scan_out
 place-reread,2026-12-25,eeee598,place,1.000,0.000,0.491,6,,465553,36950,constraints read again after stitching; the lockup links carry their bound and the repair no longer chases them; core_clk worst +1.00; 411 buffers and 10083 resizes (808 and 10802 before); hotspot 144%
 sta-place,2026-12-25,bc81bb3,place,1.000,0,,,,,,func constraints read after scan stitching on the place-repair layout (3_place.def of 04:02) at ss with placement parasitics and ideal clocks: core_clk worst +1.00 in u_picker.remainder; lockup links and scan ports bounded; the -2.34 scan-link miss of place-repair comes from reading the constraints before stitching
+place-l5,2026-12-25,c8d808a,place,0.390,0.000,,,,489130,39353,LANES=5 (33471 synthesized cells); core_clk worst +0.39 in a lane product after setup repair with ideal clocks; utilization 45.63% over the L core; LANES=5 kept as nearest the planned 40000 placed cells
