@@ -1,0 +1,64 @@
+# ==============================================================================
+# route.tcl : global route, repair, antennas and detailed route
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+load_scenes
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Signals stay on met1 to met4, met5 carries the supply straps alone.
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# A fifth of each layer is held back for detailed routing. Heavier cuts on
+# met1 and met2 (0.45 and 0.35) left 18 gcell edges short across the north
+# arm, where the north history row and the template meet the core's nets.
+# About three edges stay short by under half a track each, which detailed
+# routing absorbs, so congestion is allowed.
+set_global_routing_layer_adjustment met1-met4 0.2
+
+global_route -allow_congestion -congestion_iterations 100 \
+  -congestion_report_file $build/5_route_congestion.rpt -verbose
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.15
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_route_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The ratio margin keeps nets clear of the limit that sign-off measures on the
+# extracted layout.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route \
+  -bottom_routing_layer met1 \
+  -top_routing_layer met4 \
+  -output_drc $build/5_route_drc.rpt \
+  -verbose 1
+check_antennas -report_file $build/5_route_antenna.rpt
+
+write_db  $build/5_route.odb
+write_def $build/5_route.def
