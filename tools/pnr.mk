@@ -1,5 +1,5 @@
 # ============================================================================
-# pnr.mk : laypnr floorplan and placement stages
+# pnr.mk : laypnr layout stages, floorplan to final database
 # ============================================================================
 
 PNR_FLOW    := flow/springsnail_upt
@@ -16,13 +16,22 @@ SRAM_NAMES  := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
 PNR_VIEW_FILES := $(foreach m,$(SRAM_NAMES),$(PNR_VIEWS)/$(m).lef $(PNR_VIEWS)/$(m)_TT_1p8V_25C.lib)
 PNR_SDC     := $(wildcard constraints/$(TOP)_func.sdc)
 PNR_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scan.tcl
+# From the clock tree on, both modes are timed.
+PNR_MODE_SDC := $(wildcard constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_env.sdc)
+PNR_LATE_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scenes.tcl
 
-.PHONY: floorplan place check-floorplan placed-figure pnr-force
+.PHONY: floorplan place cts route finish clock-report hold-table check-floorplan placed-figure pnr-force
 
 floorplan: $(BUILD)/2_floorplan.def
 	python3 scripts/utilization.py --def $(BUILD)/2_floorplan.def $(if $(PNR_OUTLINE_WIDTH),,--target 45 --tolerance 0.5)
 
 place: $(BUILD)/3_place.def check-floorplan
+
+cts: $(BUILD)/4_cts.def
+
+route: $(BUILD)/5_route.def
+
+finish: $(BUILD)/6_final.def
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -52,7 +61,43 @@ $(BUILD)/3_place.def: $(BUILD)/3_place.sum
 	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/3_place.log $(PNR_FLOW)/place.tcl \
 	  > /dev/null || { rm -f $@; tail -30 $(BUILD)/3_place.log; exit 1; }
 
+$(BUILD)/4_cts.sum: pnr-force $(BUILD)/3_place.def
+	$(call pnr_sum,$(BUILD)/3_place.odb $(PNR_MODE_SDC) $(PNR_LATE_SCRIPTS) $(PNR_FLOW)/clock.tcl,$(shell laypnr --version))
+
+$(BUILD)/4_cts.def: $(BUILD)/4_cts.sum
+	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/4_cts.log $(PNR_FLOW)/clock.tcl \
+	  > /dev/null || { rm -f $@; tail -30 $(BUILD)/4_cts.log; exit 1; }
+
+$(BUILD)/5_route.sum: pnr-force $(BUILD)/4_cts.def
+	$(call pnr_sum,$(BUILD)/4_cts.odb $(PNR_MODE_SDC) $(PNR_LATE_SCRIPTS) $(PNR_FLOW)/route.tcl,$(shell laypnr --version))
+
+$(BUILD)/5_route.def: $(BUILD)/5_route.sum
+	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/5_route.log $(PNR_FLOW)/route.tcl \
+	  > /dev/null || { rm -f $@; tail -30 $(BUILD)/5_route.log; exit 1; }
+
+$(BUILD)/6_final.sum: pnr-force $(BUILD)/5_route.def
+	$(call pnr_sum,$(BUILD)/5_route.odb $(PNR_MODE_SDC) $(PNR_LATE_SCRIPTS) $(PNR_FLOW)/finish.tcl,$(shell laypnr --version))
+
+$(BUILD)/6_final.def: $(BUILD)/6_final.sum
+	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/6_final.log $(PNR_FLOW)/finish.tcl \
+	  > /dev/null || { rm -f $@; tail -30 $(BUILD)/6_final.log; exit 1; }
+
 pnr-force:
+
+# ----------------------------------------------------------------------------
+# Clock trees and hold buffers of the final layout
+# ----------------------------------------------------------------------------
+
+# Both scripts time the final DEF with OpenROAD. SIGNOFF_SPEF names the
+# folder of the sign-off run's parasitics; without it they use a placement
+# estimate, which the reports say.
+SIGNOFF_SPEF ?=
+
+clock-report: $(BUILD)/6_final.def
+	python3 scripts/clock_tree_report.py --def $< $(if $(SIGNOFF_SPEF),--spef $(SIGNOFF_SPEF)/sky130_fd_sc_hd__ss_100C_1v60.spef)
+
+hold-table: $(BUILD)/6_final.def
+	python3 scripts/hold_table.py --def $< $(if $(SIGNOFF_SPEF),--spef-dir $(SIGNOFF_SPEF))
 
 # ----------------------------------------------------------------------------
 # Floorplan rules and picture
