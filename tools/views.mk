@@ -98,6 +98,7 @@ $(HANDOFF_DIR)/$(TOP)_inner_pins.txt: $(FINAL_DEF) scripts/pin_order.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py --def $(FINAL_DEF) --out $@
 
+# SIGNOFF_SPEF, when given, names the sign-off run's parasitics folder
 $(HANDOFF_DIR)/$(TOP)_hold_table.txt: scripts/hold_table.py $(FINAL_DEF)
 	@mkdir -p $(@D)
-	python3 scripts/hold_table.py --out $@
+	python3 scripts/hold_table.py --def $(FINAL_DEF) --report $@ $(if $(SIGNOFF_SPEF),--spef-dir $(SIGNOFF_SPEF))
