@@ -291,8 +291,14 @@ module upt_picker (
               quotient  <= '0;
             end
             INT_RESULT: begin
-              pick_arrival[16*mic +: 16] <= found ? arrival : 16'd0;
-              pick_found[mic]            <= found;
+              // Constant selects per microphone. Yosys writes a variable select
+              // at 16*mic back as a negative offset, which Verilator drops.
+              for (int m = 0; m < 6; m++) begin
+                if (mic == 3'(m)) begin
+                  pick_arrival[16*m +: 16] <= found ? arrival : 16'd0;
+                  pick_found[m]            <= found;
+                end
+              end
               if (mic == 3'd5) begin
                 state      <= HOLD;
                 pick_valid <= 1'b1;
