@@ -32,9 +32,10 @@ gives up a transfer that sees ``presetn`` low. The bench's processes take the
 bus in order of arrival. While a case runs, a reader waits for ``irq``, reads
 IRQ_STATUS, REPORT0 to REPORT2 and writes REPORT_POP until the FIFO is empty.
 
-At frame 400 of every case, after priming and before the first burst, the
-bench reads STATUS and expects the stream live, priming over, nothing
-captured or solving, and armed equal to DET_EN. At the end it expects the
+At frame 272 of every case, after the first block and before priming is
+over, the bench reads STATUS and expects the stream live and nothing primed
+or armed. At frame 400, before the first trigger, it expects priming over,
+nothing captured or solving, and armed equal to DET_EN. At the end it expects the
 tracking bit that the model gives.
 
 A run ends with the line ``BENCH PASS``. A failed check prints ``BENCH FAIL``
@@ -50,8 +51,10 @@ samples of the six microphones, stream events and the expected reports. The
 pen sends a Hann-windowed chirp from 25 to 55 kHz. The model refuses a case
 whose reports depend on the frame at which a disturbed stream restarts, or
 on the lane count (4 or 5), so x, y, z, quality and status are compared
-exactly. The trigger lag may move
-by the restart, and each report carries its lowest lag and spread.
+exactly. The trigger lag counts the
+frames written since the last core reset, so it is checked within a range
+that takes each restart at its earliest and latest frame. A restart loses
+the frame under way only when its six samples were not yet complete.
 
 The model also refuses a case whose reports stray from the true pen position.
 Every report must lie within 5 mm of the pen in x, y and z, and a first fix
@@ -86,8 +89,8 @@ Plusargs                                   Checks                               
                                            its report; an echo over a path 0.7 m longer
                                            gives no second report; PERF_SNAP, BUSY_SNAP,
                                            BLOCKS_SNAP, ``FIGURE block_cycles``, ``FIGURE
-                                           lanes`` and ``FIGURE block_turnaround_cycles``, at
-                                           most 10 cycles of turnaround; no OVERRUN
+                                           lanes`` and ``FIGURE block_turnaround_cycles``, 0 to
+                                           10 cycles of turnaround; no OVERRUN
 +test=first_fix +duty=55                   first fix after reset at z = 0, then the pen at z = 1 mm     O2, R1, R2
                                            tracked, solved in x and y alone below the determinant
                                            floor (status bit 4); duty 55%
@@ -182,6 +185,8 @@ STATUS primed bit held at 0                                    first_fix        
 STATUS tracking bit held at 0                                  first_fix            STATUS tracking 0 at the end
 interrupt level ignores IRQ_ENABLE                             registers            irq high while RESTART is masked
 interrupt level held at 0                                      registers            irq low with RESTART pending and enabled
+BANK_BLOCKS bit 20 stuck at 1                                  workload             block takes 0 cycles for 5 lanes
+priming count bit 14 inverted (primed after one lag)           first_fix            STATUS 0x00000007 at frame 272
 =============================================================  ===================  ==========================================
 
 6 Open items
@@ -194,6 +199,10 @@ lag spread that a restart allows. The sample FIFO's unit bench covers R4.
 
 The report FIFO full and overflow are checked only in the track run, outside
 the sign-off list. The bench was not run on a netlist.
+
+The resets, workload and first_fix runs also passed in the four-state
+simulator with seeds 1 to 7, 2 to 4 and 2 to 4, at duty cycles of 45 to
+55%, and apb_resets with seeds 3 to 5.
 
 7 Running
 =========
