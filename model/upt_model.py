@@ -12,7 +12,6 @@ import numpy as np
 
 import upt_corr
 import upt_detect
-
 import upt_solve
 
 # ----------------------------------------------------------------------------
@@ -22,7 +21,6 @@ import upt_solve
 SAMPLE_RATE = 192000.0
 SOUND_SPEED = 343.0
 MM_PER_SAMPLE = SOUND_SPEED * 1000.0 / SAMPLE_RATE
-TABLET = (320.0, 200.0)
 MIC_POSITIONS = ((0.0, 0.0), (160.0, 0.0), (320.0, 0.0),
                  (0.0, 200.0), (160.0, 200.0), (320.0, 200.0))
 MICS = 6
