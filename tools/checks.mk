@@ -111,3 +111,21 @@ scan-check: $(SCAN_CHECK_NETLIST) $(SCAN_CHECK_MODELS)
 	@grep '^chain' $(SCAN_CHECK_LOG)
 	@test ! -e $(SCAN_CHECK_TRACE) || { echo "scan check: the bench passes, the chain list check above fails"; exit 1; }
 	@echo "scan check: PASS"
+
+# ============================================================================
+# Placement checks: supplies, macros, constraint names, endpoints
+# ============================================================================
+
+PLACE_CHECK_DIR := build/check_place
+
+.PHONY: check-place
+
+check-place: build/springsnail_upt/3_place.def
+	@mkdir -p $(PLACE_CHECK_DIR)
+	laypnr -threads 4 -exit flow/springsnail_upt/place_checks.tcl > $(PLACE_CHECK_DIR)/place_checks.log 2>&1 \
+	  || { grep 'place_checks' $(PLACE_CHECK_DIR)/place_checks.log; tail -5 $(PLACE_CHECK_DIR)/place_checks.log; exit 1; }
+	@grep 'place_checks' $(PLACE_CHECK_DIR)/place_checks.log
+	@! grep -E '\[(WARNING|ERROR) STA-(0363|0364|0365|0366|0367|0473)\]' $(PLACE_CHECK_DIR)/place_checks.log \
+	  || { echo "check-place: a constraint matches nothing"; exit 1; }
+	@grep -qx 'place_checks: PASS' $(PLACE_CHECK_DIR)/place_checks.log \
+	  || { echo "check-place: no PASS line"; exit 1; }
