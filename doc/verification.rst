@@ -200,6 +200,26 @@ lag spread that a restart allows. The sample FIFO's unit bench covers R4.
 The report FIFO full and overflow are checked only in the track run, outside
 the sign-off list. The bench was not run on a netlist.
 
+The sign-off's mutant check was run once on the six sign-off runs. It
+caught 24 of the 30 mutants drawn over all modules, against 26 needed, and
+passed on the control draw. The six survivors of the first draw are listed
+below, with the reason each escapes.
+
+=========================================================  ====================================================
+Survivor                                                   Why the runs miss it
+=========================================================  ====================================================
+one microphone's priming compare, bit 14 inverted          that microphone primes early, but armed waits for
+                                                           all six, which prime together
+sample FIFO read pointer, stage 1 bit 2 inverted           the FIFO looks full at three frames, and it never
+                                                           holds more than one
+core reset synchronizer bypass input inverted              acts only while test_mode is 1
+done flag of microphone 3 inverted at the stop lag         microphones are served 0 to 5, so 4 and 5 finish
+                                                           the round after 3 in any case
+overrun check in IDLE inverted                             no run makes the bank fall behind
+rings released on complete, not on pick_done               the lags written while the picker reads land at
+                                                           the oldest end of the window, far from every peak
+=========================================================  ====================================================
+
 The resets, workload and first_fix runs also passed in the four-state
 simulator with seeds 1 to 7, 2 to 4 and 2 to 4, at duty cycles of 45 to
 55%, and apb_resets with seeds 3 to 5.
