@@ -67,7 +67,7 @@ Case       Frames  MAG_SHIFT  NF_SHIFT  THRESH  PRIME    STOP  HOLDOFF
 =========  ======  =========  ========  ======  =======  ====  =======
 workload   1145    21         4         3.0     32       128   700
 first_fix  1011    21         4         3.0     32       128   200
-resets     1758    21         4         3.0     32 or 1  128   200
+resets     1568    21         4         3.0     32 or 1  128   200
 track      4889    21         4         3.0     32       128   200
 =========  ======  =========  ========  ======  =======  ====  =======
 
@@ -186,6 +186,7 @@ STATUS tracking bit held at 0                                  first_fix        
 interrupt level ignores IRQ_ENABLE                             registers            irq high while RESTART is masked
 interrupt level held at 0                                      registers            irq low with RESTART pending and enabled
 BANK_BLOCKS bit 20 stuck at 1                                  workload             block takes 0 cycles for 5 lanes
+no restart when the sample stream restarts                     resets               report of the burst cut by the TDM reset
 priming count bit 14 inverted (primed after one lag)           first_fix            STATUS 0x00000007 at frame 272
 =============================================================  ===================  ==========================================
 

@@ -521,8 +521,8 @@ def resets_case():
     """Stale history, resets over a frame transfer, a TDM reset inside a burst, then a first fix at z = 5 mm."""
     emissions = [
         Emission(0, (140.0, 110.0, 8.0)),
-        Emission(920, (160.0, 100.0, 10.0)),
-        Emission(1022 + FIRST_BURST, (170.0, 110.0, 5.0), direct_gain=0.8, echoes=((30.0, 1.0),)),
+        Emission(700, (160.0, 100.0, 10.0)),
+        Emission(832 + FIRST_BURST, (170.0, 110.0, 5.0), direct_gain=0.8, echoes=((30.0, 1.0),)),
     ]
     scene = Scene(frames_after(emissions, QUICK), emissions, seed=13)
     quiet = dataclasses.replace(QUICK, det_enable=False)
@@ -540,7 +540,10 @@ def resets_case():
                             register_set=1))
     events.append(Event(EVENT_CORE_RESET, 700, register_set=1))
     events.append(Event(EVENT_EARLY_FSYNC, 706))
-    events.append(Event(EVENT_TDM_RESET, 1020))
+
+    # The TDM reset cuts the second burst at every microphone. Without a new
+    # restart the detector would be armed by the burst's correlation peak.
+    events.append(Event(EVENT_TDM_RESET, 830))
     return Case("resets", scene, events, settings=[quiet, untracked, eager])
 
 
