@@ -141,25 +141,24 @@ from a random two-state start of the design.
 =========================================  =========  =========  =========  ==================
 Run                                        Simulated  Verilator  4-state    Result
 =========================================  =========  =========  =========  ==================
-+test=workload                             6.0 ms     11.9 s     2.2 s      pass, 1 report
-+test=first_fix +duty=55                   5.3 ms     11.5 s     1.7 s      pass, 2 reports
-+test=resets +duty=45 +seed=2              9.2 ms     15.5 s     2.0 s      pass, 1 report
-+test=registers +seed=3 ...                0.2 ms     0.5 s      0.3 s      pass
++test=workload                             6.0 ms     12.9 s     2.2 s      pass, 1 report
++test=first_fix +duty=55                   5.3 ms     10.0 s     1.7 s      pass, 2 reports
++test=resets +duty=45 +seed=2              8.2 ms     14.5 s     1.8 s      pass, 1 report
++test=registers +seed=3 ...                0.2 ms     0.3 s      0.3 s      pass
 +test=apb_resets +seed=1                   0.33 ms    0.7 s      0.3 s      pass
 +test=apb_resets +seed=2                   0.33 ms    0.7 s      0.3 s      pass
 +test=track                                26 ms      58 s       5.9 s      pass, 16 reports
 =========================================  =========  =========  =========  ==================
 
 The Verilator times of the six sign-off runs come from the sign-off's own
-bench check (``--only bench``), in which every run passed. They were taken
-with a load average of about 5 on the 15 cores, at 435 to 600 us of
-simulated time per second, and add up to 41 s for 21.4 ms of simulated
-time, just over the sign-off's 40 s. The same binary gave the workload in
-12.8 to 16.8 s over four runs, so the figure moves with the load by a
-quarter. The kit's SRAM models print every read. The track run was timed
-apart, under a load average of about 10. The workload prints block_cycles
-264 with 5 lanes (LANES 5 since the first placement), a turnaround of 4
-cycles.
+check (``--only design,bench``), in which both checks and every run passed.
+They were taken with a load average of about 7.6 on the 15 cores, at 460 to
+640 us of simulated time per second, and add up to 39.1 s for 20.4 ms of
+simulated time, just under the sign-off's 40 s. Earlier trials of nearly the
+same runs moved by a quarter with the load. The kit's SRAM models print
+every read. The track run was timed apart, under a load average of about 10.
+The workload prints block_cycles 264 with 5 lanes (LANES 5 since the first
+placement), a turnaround of 4 cycles.
 
 5 Checks seen to fail
 =====================
