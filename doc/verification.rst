@@ -141,9 +141,9 @@ from a random two-state start of the design.
 =========================================  =========  =========  =========  ==================
 Run                                        Simulated  Verilator  4-state    Result
 =========================================  =========  =========  =========  ==================
-+test=workload                             6.0 ms     12.9 s     2.2 s      pass, 1 report
++test=workload                             6.0 ms     12.9 s     2.4 s      pass, 1 report
 +test=first_fix +duty=55                   5.3 ms     10.0 s     1.7 s      pass, 2 reports
-+test=resets +duty=45 +seed=2              8.2 ms     14.5 s     1.8 s      pass, 1 report
++test=resets +duty=45 +seed=2              8.2 ms     14.5 s     2.9 s      pass, 1 report
 +test=registers +seed=3 ...                0.2 ms     0.3 s      0.3 s      pass
 +test=apb_resets +seed=1                   0.33 ms    0.7 s      0.3 s      pass
 +test=apb_resets +seed=2                   0.33 ms    0.7 s      0.3 s      pass
