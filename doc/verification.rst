@@ -147,7 +147,7 @@ Run                                        Simulated  Verilator  4-state    Resu
 +test=registers +seed=3 ...                0.2 ms     0.3 s      0.3 s      pass
 +test=apb_resets +seed=1                   0.33 ms    0.7 s      0.3 s      pass
 +test=apb_resets +seed=2                   0.33 ms    0.7 s      0.3 s      pass
-+test=track                                26 ms      58 s       5.9 s      pass, 16 reports
++test=track                                26 ms      56 s       6.4 s      pass, 16 reports
 =========================================  =========  =========  =========  ==================
 
 The Verilator times of the six sign-off runs come from the sign-off's own
@@ -156,7 +156,7 @@ They were taken with a load average of about 7.6 on the 15 cores, at 460 to
 640 us of simulated time per second, and add up to 39.1 s for 20.4 ms of
 simulated time, just under the sign-off's 40 s. Earlier trials of nearly the
 same runs moved by a quarter with the load. The kit's SRAM models print
-every read. The track run was timed apart, under a load average of about 10.
+every read. The track run was timed apart, under a load average of about 8.
 The workload prints block_cycles 264 with 5 lanes (LANES 5 since the first
 placement), a turnaround of 4 cycles.
 
