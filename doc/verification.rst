@@ -35,8 +35,8 @@ IRQ_STATUS, REPORT0 to REPORT2 and writes REPORT_POP until the FIFO is empty.
 At frame 272 of every case, after the first block and before priming is
 over, the bench reads STATUS and expects the stream live and nothing primed
 or armed. At frame 400, before the first trigger, it expects priming over,
-nothing captured or solving, and armed equal to DET_EN. At the end it expects the
-tracking bit that the model gives.
+nothing captured or solving, and armed equal to DET_EN. At the end it expects
+the tracking bit that the model gives.
 
 A run ends with the line ``BENCH PASS``. A failed check prints ``BENCH FAIL``
 with the expected and received values and the time, and calls ``$error``. A
@@ -51,10 +51,10 @@ samples of the six microphones, stream events and the expected reports. The
 pen sends a Hann-windowed chirp from 25 to 55 kHz. The model refuses a case
 whose reports depend on the frame at which a disturbed stream restarts, or
 on the lane count (4 or 5), so x, y, z, quality and status are compared
-exactly. The trigger lag counts the
-frames written since the last core reset, so it is checked within a range
-that takes each restart at its earliest and latest frame. A restart loses
-the frame under way only when its six samples were not yet complete.
+exactly. The trigger lag counts the frames written since the last core
+reset, so it is checked within a range that takes each restart at its
+earliest and latest frame. A restart loses the frame under way only when
+its six samples were not yet complete.
 
 The model also refuses a case whose reports stray from the true pen position.
 Every report must lie within 5 mm of the pen in x, y and z, and a first fix
@@ -221,8 +221,8 @@ rings released on complete, not on pick_done               the lags written whil
 =========================================================  ====================================================
 
 The resets, workload and first_fix runs also passed in the four-state
-simulator with seeds 1 to 7, 2 to 4 and 2 to 4, at duty cycles of 45 to
-55%, and apb_resets with seeds 3 to 5.
+simulator with seeds 1 to 7, 2 to 4 and 2 to 4, at duty cycles of 45, 50
+and 55%, and apb_resets with seeds 3 to 5.
 
 7 Running
 =========
