@@ -14,8 +14,9 @@ requirements, by reviewers who had no part in it. They worked concrete cases
 through it in ordinary operation, at limits, errors and mode changes, and
 against the budgets. A second reading of the plan later added five cases
 (R1 to R5). Each finding below is a failing case that the plan had, the fix
-now in the specification, and the test or run that covers it. The status
-column says what that test or run has shown so far.
+now in the specification, and the test or run that covers it. Each test or
+run named below has been run, except where the row says that it waits for
+the routed database.
 
 2 Findings
 ==========
@@ -39,8 +40,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - The first block of a microphone starts at lag r + 255, and detection
        is armed only after DET_PRIME lags of noise-floor priming
        (specification 4.3, 4.4).
-     - Four-state reset check; bench run ``test=resets`` (core reset 1 ms
-       after a burst, no report).
+     - Four-state reset check (``make reset-check``); bench run
+       ``test=resets`` (core reset 1 ms after a burst, no report).
    * - O2
      - The solve is singular at z = 0 and a tracker started from zero
        reports half the position.
@@ -48,7 +49,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - Start from the prediction or a programmed point above the tablet,
        keep z at or above ZMIN, fall back to the 2x2 solve below the
        determinant floor, load the first fix directly (specification 15).
-     - Solver unit bench; bench run ``test=first_fix`` (z = 0 and 5 mm).
+     - Solver unit bench; bench runs ``test=first_fix`` (z = 0) and
+       ``test=resets`` (z = 5 mm).
    * - O3
      - Template and sample reach the lanes one cycle apart, so lane l forms
        x T[c+1-l].
@@ -77,7 +79,9 @@ The findings, their fixes and the tests that cover them are listed below.
      - Held registers without reset, request seen low then high since the
        core reset, pslverr on the core-in-reset flag, minimum reset lengths
        (specification 7.2, 7.4).
-     - APB unit bench; bench run ``test=apb_resets``.
+     - APB unit bench (core reset across every cycle of a read, a write and
+       a template write); bench runs ``test=apb_resets`` and
+       ``test=registers``.
    * - L3
      - Shift mode times the functional crossings as synchronous paths.
      - Medium
@@ -102,20 +106,21 @@ The findings, their fixes and the tests that cover them are listed below.
      - Windows on the east edge break the core insertion limit.
      - Medium
      - Every core-domain sink within about 2.6 mm of the core_clk pin.
-     - Floorplan rule script (distance from core_clk); insertion script
-       after the clock tree.
+     - Floorplan rule script (distance from core_clk); clock tree report
+       script after the clock tree.
    * - B4
      - Macro pins on three edges turn 40 um edge strips into unplanned
        channels.
      - Medium
      - Strips and channels at least 60 um wide, with soft placement
        blockages.
-     - Global-route congestion of the placed database.
+     - Global-route congestion of the placed database (run place-l5).
    * - B5
      - The outline arithmetic left out the inset and the taps.
      - Low
      - W sized for the core after the inset, taps counted.
-     - Utilization script on the placed database.
+     - Utilization script on the placed database (45.63% over the L core,
+       run place-l5).
    * - R1
      - Pen touching the tablet: z clamps to 0, the determinant vanishes and
        every later update is skipped, so x and y stop following the pen.
@@ -134,7 +139,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - A late echo after the window triggers a second, false report.
      - High
      - A hold-off of HOLDOFF lags after each trigger (specification 4.4).
-     - Detector unit bench; bench run ``test=echo``.
+     - Detector unit bench; bench run ``test=workload`` (an echo over a
+       path 0.7 m longer gives no second report).
    * - R4
      - tdm_rst_n asynchronously clears core-domain FIFO state that feeds
        running logic, so phantom frames are read.
