@@ -50,7 +50,9 @@ estimate_parasitics -placement
 # Timing repair
 # ------------------------------------------------------------------------------
 
-repair_design
+# Slew and load are mended here with a margin, because a repair on global
+# routes crowded the template's lower corners to eight times their tracks.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1
 
 # The margin covers the gap between the placement estimate and the fast

@@ -29,25 +29,32 @@ global_route -allow_congestion -congestion_iterations 100 \
   -congestion_report_file $build/5_route_congestion.rpt -verbose
 
 # ------------------------------------------------------------------------------
-# Repair on global routes
-# ------------------------------------------------------------------------------
-
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.15
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_route_congestion.rpt
-
-# ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
 
 # The ratio margin keeps nets clear of the limit that sign-off measures on the
 # extracted layout.
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+detailed_placement
+global_route -allow_congestion -congestion_iterations 100 \
+  -congestion_report_file $build/5_route_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Timing repair on global routes
+# ------------------------------------------------------------------------------
+
+# Slew and load are left to the tree stage and to the routed repair. Here
+# repair_design crowded both lower corners of the template to seven or eight
+# times their tracks (6,000 to 7,000 gcell edges short, against 5 before).
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.15
+detailed_placement
 check_placement -verbose
+global_route -allow_congestion -congestion_iterations 100 \
+  -congestion_report_file $build/5_route_congestion.rpt -verbose
+
+write_db $build/5_route_global.odb
 
 # ------------------------------------------------------------------------------
 # Detailed route
