@@ -13,3 +13,7 @@ equiv-place,2026-12-25,8b14c46,equiv,,,,,,,,placed and stitched netlist (3_place
 place-reread,2026-12-25,eeee598,place,1.000,0.000,0.491,6,,465553,36950,constraints read again after stitching; the lockup links carry their bound and the repair no longer chases them; core_clk worst +1.00; 411 buffers and 10083 resizes (808 and 10802 before); hotspot 144%
 sta-place,2026-12-25,bc81bb3,place,1.000,0,,,,,,func constraints read after scan stitching on the place-repair layout (3_place.def of 04:02) at ss with placement parasitics and ideal clocks: core_clk worst +1.00 in u_picker.remainder; lockup links and scan ports bounded; the -2.34 scan-link miss of place-repair comes from reading the constraints before stitching
 place-l5,2026-12-25,c8d808a,place,0.390,0.000,,,,489130,39353,LANES=5 (33471 synthesized cells); core_clk worst +0.39 in a lane product after setup repair with ideal clocks; utilization 45.63% over the L core; LANES=5 kept as nearest the planned 40000 placed cells
+cts-inverters,2026-12-25,eea2831,cts,0.640,0,0.150,,,508380,40286,inverter tree (clkinv_16/8 with clkbuf_16 root; 900 um span; slew aim 0.4 ns): core_clk 3.01 to 3.26 ns late at ss by the clock report (placement parasitics) against 3.71 to 4.06 with default settings; 34 hold buffers; both modes at ss tt ff
+route-first,2026-12-25,eea2831,route,,,,5,26105,,,repair_design on global routes crowded the template's lower corners (837% local demand; 3766 gcell edges short after it); router gave up with 26105 markers
+route-d030,2026-12-25,eea2831,route,,,,6561,28304,,,scratch copy placed at density 0.30: same crowding at the template's lower east corner (722%); lower density not kept
+route-v3,2026-12-25,a123c03,route,,,,3,9,531729,43054,slew repair moved to the tree stage with 20% margin; antennas then timing repaired on global routes; 9 router markers all at the TDM pins against the notch; 2014 antenna nets left because the router skipped its cure
