@@ -10,6 +10,10 @@ load_constraints
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Every switching port gets its own buffer, which sign-off asks for. The clock
+# ports are left to the tree.
+buffer_ports -inputs -outputs
+
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------

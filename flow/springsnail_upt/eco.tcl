@@ -1,0 +1,33 @@
+# ==============================================================================
+# eco.tcl : repair of slew, load and timing on the routed layout
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+load_scenes
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+
+# Slew and load were left open on the global routes (run route-first), so
+# about 3,000 slew and 1,000 load misses reach this stage. Each round repairs
+# on extracted wires, routes the changed nets, extracts again and is undone
+# if it made things worse.
+repair_routed_timing \
+  -setup_margin 0.05 \
+  -hold_margin 0.10 \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
+
+check_placement -verbose
+detailed_route -check_only -output_drc $build/5_eco_drc.rpt
+check_antennas -report_file $build/5_eco_antenna.rpt
+
+write_db  $build/5_eco.odb
+write_def $build/5_eco.def
