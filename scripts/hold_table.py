@@ -23,7 +23,8 @@ CORNERS = {
 }
 DOMAIN_OF_PORT = {"core_clk": "core", "tdm_bclk": "tdm", "pclk": "apb"}
 
-# Hold repair names its cells hold<N>. A delay cell under any other name
+# Hold repair names its cells hold<N>, and the antenna repair, which also
+# uses delay cells as repeaters, antbuf<N>. A delay cell under any other name
 # means that the naming has changed, and the table cannot be trusted.
 DUMP = r"""
 set platform {%(platform)s}
@@ -50,7 +51,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   set name [$inst getName]
   set held [regexp {^hold[0-9]+$} $name]
-  if {!$held && [regexp {dlygate|dlymetal|clkdlybuf} [$master getName]]} {
+  if {!$held && ![regexp {^antbuf[0-9]+$} $name] && [regexp {dlygate|dlymetal|clkdlybuf} [$master getName]]} {
     puts $out "UNNAMED $name [$master getName]"
     continue
   }
@@ -91,7 +92,7 @@ def run_mode(args, mode, workdir):
         liberty.append(f"foreach lib [lsort [glob {args.views}/*.lib]] {{ read_liberty -corner {corner} $lib }}")
     if args.spef_dir:
         parasitics = "\n".join(
-            f"read_spef -corner {corner} {os.path.join(args.spef_dir, library + '.spef')}"
+            f"read_spef -corner {corner} {os.path.join(args.spef_dir, library.split('__')[1] + '.spef')}"
             for corner, library in CORNERS.items())
     else:
         parasitics = f"source {PLATFORM}/setRC.tcl\nestimate_parasitics -placement"
@@ -154,7 +155,7 @@ def main():
     parser = argparse.ArgumentParser(description="hold-buffer area by corner, mode and domain pair")
     parser.add_argument("--def", dest="def_file", default=os.path.join(ROOT, "build", DESIGN, "6_final.def"))
     parser.add_argument("--views", default=os.path.join(ROOT, "build", DESIGN, "views"))
-    parser.add_argument("--spef-dir", help="folder with one SPEF per corner, named by its library; "
+    parser.add_argument("--spef-dir", help="folder with one SPEF per corner, named as ss_100C_1v60.spef; "
                                            "else a placement estimate")
     parser.add_argument("--report", default=os.path.join(ROOT, "build", DESIGN, "hold_table.rpt"))
     parser.add_argument("--timeout", type=int, default=1800)
