@@ -20,7 +20,7 @@ PNR_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scan.tcl
 PNR_MODE_SDC := $(wildcard constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_env.sdc)
 PNR_LATE_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scenes.tcl
 
-.PHONY: floorplan place cts route finish clock-report hold-table check-floorplan placed-figure pnr-force
+.PHONY: floorplan place cts route eco finish clock-report hold-table check-floorplan placed-figure pnr-force
 
 floorplan: $(BUILD)/2_floorplan.def
 	python3 scripts/utilization.py --def $(BUILD)/2_floorplan.def $(if $(PNR_OUTLINE_WIDTH),,--target 45 --tolerance 0.5)
@@ -30,6 +30,8 @@ place: $(BUILD)/3_place.def check-floorplan
 cts: $(BUILD)/4_cts.def
 
 route: $(BUILD)/5_route.def
+
+eco: $(BUILD)/5_eco.def
 
 finish: $(BUILD)/6_final.def
 
@@ -75,8 +77,15 @@ $(BUILD)/5_route.def: $(BUILD)/5_route.sum
 	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/5_route.log $(PNR_FLOW)/route.tcl \
 	  > /dev/null || { rm -f $@; tail -30 $(BUILD)/5_route.log; exit 1; }
 
-$(BUILD)/6_final.sum: pnr-force $(BUILD)/5_route.def
-	$(call pnr_sum,$(BUILD)/5_route.odb $(PNR_MODE_SDC) $(PNR_LATE_SCRIPTS) $(PNR_FLOW)/finish.tcl,$(shell laypnr --version))
+$(BUILD)/5_eco.sum: pnr-force $(BUILD)/5_route.def
+	$(call pnr_sum,$(BUILD)/5_route.odb $(PNR_MODE_SDC) $(PNR_LATE_SCRIPTS) $(PNR_FLOW)/eco.tcl,$(shell laypnr --version))
+
+$(BUILD)/5_eco.def: $(BUILD)/5_eco.sum
+	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/5_eco.log $(PNR_FLOW)/eco.tcl \
+	  > /dev/null || { rm -f $@; tail -30 $(BUILD)/5_eco.log; exit 1; }
+
+$(BUILD)/6_final.sum: pnr-force $(BUILD)/5_eco.def
+	$(call pnr_sum,$(BUILD)/5_eco.odb $(PNR_MODE_SDC) $(PNR_LATE_SCRIPTS) $(PNR_FLOW)/finish.tcl,$(shell laypnr --version))
 
 $(BUILD)/6_final.def: $(BUILD)/6_final.sum
 	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/6_final.log $(PNR_FLOW)/finish.tcl \
@@ -94,7 +103,7 @@ pnr-force:
 SIGNOFF_SPEF ?=
 
 clock-report: $(BUILD)/6_final.def
-	python3 scripts/clock_tree_report.py --def $< $(if $(SIGNOFF_SPEF),--spef $(SIGNOFF_SPEF)/sky130_fd_sc_hd__ss_100C_1v60.spef)
+	python3 scripts/clock_tree_report.py --def $< $(if $(SIGNOFF_SPEF),--spef $(SIGNOFF_SPEF)/ss_100C_1v60.spef)
 
 hold-table: $(BUILD)/6_final.def
 	python3 scripts/hold_table.py --def $< $(if $(SIGNOFF_SPEF),--spef-dir $(SIGNOFF_SPEF))
