@@ -493,16 +493,20 @@ QUICK = Settings(holdoff=200)
 
 
 def frames_after(emissions, settings, margin=24):
-    """Return a frame count that lets the last burst's capture complete, with a margin."""
+    """Return a frame count that lets the last burst's capture complete, with a margin.
+
+    The trigger comes no later than the correlation peak at the nearest
+    microphone, and the capture completes STOP lags after it.
+    """
     last = max(emissions, key=lambda emission: emission.frame)
-    latest = max(last.frame + distance / MM_PER_SAMPLE for distance in last.distances())
-    return int(latest) + BURST_LENGTH + settings.stop + margin
+    nearest = last.frame + min(last.distances()) / MM_PER_SAMPLE
+    return int(nearest) + BURST_LENGTH + settings.stop + margin
 
 
 def workload_case():
     """Sustained traffic with one burst and its echo over a path 0.7 m longer, 392 lags after the trigger."""
     emissions = [Emission(FIRST_BURST, (120.0, 80.0, 1.0), echoes=((700.0, 0.6),))]
-    echo_peak = FIRST_BURST + (max(emissions[0].distances()) + 700.0) / MM_PER_SAMPLE + BURST_LENGTH
+    echo_peak = FIRST_BURST + (min(emissions[0].distances()) + 700.0) / MM_PER_SAMPLE + BURST_LENGTH
     scene = Scene(int(echo_peak) + Settings().stop + 24, emissions, seed=11)
     return Case("workload", scene)
 
