@@ -18,7 +18,8 @@ The bench drives core_clk at the period given by ``+period_ns`` (11.6257 ns
 by default), tdm_bclk at 40.6901 ns with the high phase set by ``+duty``
 (50% by default) and pclk at 20 ns, each from a random phase. Every reset is
 applied at exactly its minimum length from the specification (section 2.2).
-``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+``scan_en`` and ``scan_in`` are held at 0, and so is ``test_mode`` except in
+the last part of the registers run.
 
 The TDM driver launches ``tdm_fsync`` and ``tdm_sdata`` from the falling bclk
 edge, after a random delay of 2.0 to 9.0 ns at each edge. Each frame carries
@@ -37,6 +38,14 @@ over, the bench reads STATUS and expects the stream live and nothing primed
 or armed. At frame 400, before the first trigger, it expects priming over,
 nothing captured or solving, and armed equal to DET_EN. At the end it expects
 the tracking bit that the model gives.
+
+In the first_fix and track runs the bench also reads STATUS every 5 us from
+frame 400. CAPTURING lasts until the picker has read the windows, and an idle
+solver takes the arrivals at once, so after CAPTURING falls the bench expects
+SOLVING or a new report within 1 us. That allows for the picker's last
+interpolation and is a third of one window sweep. The workload is not polled,
+to keep its activity, and a case with stream events is not, because a restart
+abandons a capture.
 
 A run ends with the line ``BENCH PASS``. A failed check prints ``BENCH FAIL``
 with the expected and received values and the time, and calls ``$error``. A
@@ -60,15 +69,18 @@ The model also refuses a case whose reports stray from the true pen position.
 Every report must lie within 5 mm of the pen in x, y and z, and a first fix
 (status bit 6) within 1 mm in x and y.
 
-The cases program their own detector settings. They are listed below.
+A case ends 24 frames after its last capture can complete, which is STOP
+lags after the correlation peak at the nearest microphone, since the trigger
+comes no later than that peak. The cases program their own detector settings.
+They are listed below.
 
 =========  ======  =========  ========  ======  =======  ====  =======
 Case       Frames  MAG_SHIFT  NF_SHIFT  THRESH  PRIME    STOP  HOLDOFF
 =========  ======  =========  ========  ======  =======  ====  =======
-workload   1145    21         4         3.0     32       128   700
-first_fix  1011    21         4         3.0     32       128   200
-resets     1568    21         4         3.0     32 or 1  128   200
-track      4889    21         4         3.0     32       128   200
+workload   1064    21         4         3.0     32       128   700
+first_fix  933     21         4         3.0     32       128   200
+resets     1505    21         4         3.0     32 or 1  128   200
+track      4836    21         4         3.0     32       128   200
 =========  ======  =========  ========  ======  =======  ====  =======
 
 The reset values of DET_SCALE, DET_PRIME and DET_STOP are not used. In a
@@ -93,7 +105,8 @@ Plusargs                                   Checks                               
                                            10 cycles of turnaround; no OVERRUN
 +test=first_fix +duty=55                   first fix after reset at z = 0, then the pen at z = 1 mm     O2, R1, R2
                                            tracked, solved in x and y alone below the determinant
-                                           floor (status bit 4); duty 55%
+                                           floor (status bit 4); each capture held until the
+                                           solver takes it; duty 55%
 +test=resets +duty=45 +seed=2              a burst with detection off, core reset 1 ms after it         O1, L1, R4,
                                            and one-lag priming: no report; 24 resets (core, TDM,        R5
                                            all three) swept over the cycles of a frame transfer;
@@ -109,8 +122,12 @@ Plusargs                                   Checks                               
                                            template load and read back; empty report FIFO;
                                            each reset alone and all three together in traffic,
                                            with an access in the first cycle after each; RESTART
-                                           and ``irq`` masked, enabled and cleared; random start
-                                           state
+                                           and ``irq`` masked, enabled and cleared; in test mode
+                                           (``test_mode`` 1, ``scan_en`` 0) all three resets,
+                                           register writes and reads, an APB reset that keeps
+                                           them, a core reset that clears them and refuses
+                                           access while it lasts, the stream live before and
+                                           after a TDM reset; random start state
 +test=apb_resets +seed=1                   each reset at every core cycle (0 to 16) and pclk cycle      L2
                                            (0 to 8) of a read and of a write, two rounds: correct
                                            data or pslverr, no other register changed, a core
@@ -126,7 +143,8 @@ Plusargs                                   Checks                               
 +test=track                                17 bursts 260 frames apart, the pen tracked at z = 1 mm      O2, R1
                                            with the reader held off: 16 reports in order,
                                            OVERFLOW, the seventeenth dropped; then the empty
-                                           FIFO reads 0 and a pop of it does nothing
+                                           FIFO reads 0 and a pop of it does nothing; each
+                                           capture held until the solver takes it
 =========================================  ===========================================================  ==============
 
 4 Results
@@ -135,37 +153,40 @@ Plusargs                                   Checks                               
 Every run was made on the RTL with the kit's SRAM macro models and the
 sky130_fd_sc_hd cell models, in Verilator 5.046 (``--binary --timing``, two
 states) and in the four-state simulator (macros starting unknown). The
-results are listed below. The four-state simulator also ran the registers run
-from a random two-state start of the design.
+results are listed below. Before its test-mode part was added, the registers
+run was also made in the four-state simulator from a random two-state start
+of the design.
 
 =========================================  =========  =========  =========  ==================
 Run                                        Simulated  Verilator  4-state    Result
 =========================================  =========  =========  =========  ==================
-+test=workload                             6.0 ms     12.9 s     2.4 s      pass, 1 report
-+test=first_fix +duty=55                   5.3 ms     10.0 s     1.7 s      pass, 2 reports
-+test=resets +duty=45 +seed=2              8.2 ms     14.5 s     2.9 s      pass, 1 report
-+test=registers +seed=3 ...                0.2 ms     0.3 s      0.3 s      pass
-+test=apb_resets +seed=1                   0.33 ms    0.7 s      0.3 s      pass
-+test=apb_resets +seed=2                   0.33 ms    0.7 s      0.3 s      pass
-+test=track                                26 ms      56 s       6.4 s      pass, 16 reports
++test=workload                             5.6 ms     9.3 s      1.6 s      pass, 1 report
++test=first_fix +duty=55                   4.9 ms     8.9 s      1.4 s      pass, 2 reports
++test=resets +duty=45 +seed=2              7.9 ms     12.4 s     1.8 s      pass, 1 report
++test=registers +seed=3 ...                0.26 ms    0.5 s      0.3 s      pass
++test=apb_resets +seed=1                   0.33 ms    0.8 s      0.4 s      pass
++test=apb_resets +seed=2                   0.33 ms    0.8 s      0.5 s      pass
++test=track                                25.6 ms    62 s       4.9 s      pass, 16 reports
 =========================================  =========  =========  =========  ==================
 
 The Verilator times of the six sign-off runs come from the sign-off's own
-check (``--only design,bench``), in which both checks and every run passed.
-They were taken with a load average of about 7.6 on the 15 cores, at 460 to
-640 us of simulated time per second, and add up to 39.1 s for 20.4 ms of
-simulated time, just under the sign-off's 40 s. Earlier trials of nearly the
-same runs moved by a quarter with the load. The kit's SRAM models print
-every read. The track run was timed apart, under a load average of about 8.
-The workload prints block_cycles 264 with 5 lanes (LANES 5 since the first
-placement), a turnaround of 4 cycles.
+check (``--only lock,design,bench``), in which every check and run passed.
+They were taken with a load average of about 7 to 9 on the 15 cores, at 470
+to 640 us of simulated time per second, and add up to 32.6 s for 19.4 ms of
+simulated time, under the sign-off's 40 s. Before the cases were shortened
+the same runs took 39.1 s for 20.4 ms, and trials of nearly the same runs
+moved by a quarter with the load. The kit's SRAM models print every read.
+The track run and the four-state runs were timed apart, under a load
+average of about 6 to 8. The workload prints block_cycles 264 with 5 lanes
+(LANES 5 since the first placement), a turnaround of 4 cycles.
 
 5 Checks seen to fail
 =====================
 
 Each check was made to fail once on a changed copy of the RTL or of a case,
 with the run named below. The copies were run in the four-state simulator and
-not kept.
+not kept, except the last two rows, which are mutants of the sign-off's
+mutant check, run in Verilator.
 
 =============================================================  ===================  ==========================================
 Change                                                         Run                  Seen
@@ -187,6 +208,9 @@ interrupt level held at 0                                      registers        
 BANK_BLOCKS bit 20 stuck at 1                                  workload             block takes 0 cycles for 5 lanes
 no restart when the sample stream restarts                     resets               report of the burst cut by the TDM reset
 priming count bit 14 inverted (primed after one lag)           first_fix            STATUS 0x00000007 at frame 272
+core reset synchronizer bypass input inverted                  registers            read of 0x044 kept failing after a reset
+rings released on complete, not on pick_done                   first_fix            capture released 5.1 us before the solver
+                                                                                    took it
 =============================================================  ===================  ==========================================
 
 6 Open items
@@ -200,10 +224,12 @@ lag spread that a restart allows. The sample FIFO's unit bench covers R4.
 The report FIFO full and overflow are checked only in the track run, outside
 the sign-off list. The bench was not run on a netlist.
 
-The sign-off's mutant check was run once on the six sign-off runs. It
-caught 24 of the 30 mutants drawn over all modules, against 26 needed, and
-passed on the control draw. The six survivors of the first draw are listed
-below, with the reason each escapes.
+The sign-off's mutant check was run on the six sign-off runs with four
+jobs, in 556 s. It caught 26 of the 30 mutants drawn over all modules (26
+needed) and 16 of the 20 in control logic (14 needed), so both draws pass.
+Two more mutants of the first draw were proved equivalent and one was set
+aside. The four survivors of the first draw are listed below, with the
+reason each escapes.
 
 =========================================================  ====================================================
 Survivor                                                   Why the runs miss it
@@ -212,17 +238,17 @@ one microphone's priming compare, bit 14 inverted          that microphone prime
                                                            all six, which prime together
 sample FIFO read pointer, stage 1 bit 2 inverted           the FIFO looks full at three frames, and it never
                                                            holds more than one
-core reset synchronizer bypass input inverted              acts only while test_mode is 1
-done flag of microphone 3 inverted at the stop lag         microphones are served 0 to 5, so 4 and 5 finish
-                                                           the round after 3 in any case
+done flag of microphone 3 inverted at the stop lag         microphones are served 0 to 5, so 3 sets its flag
+                                                           before 4 and 5 toggle it, and the capture completes
+                                                           at most one lag late, past the stop lag, which is
+                                                           not written
 overrun check in IDLE inverted                             no run makes the bank fall behind
-rings released on complete, not on pick_done               the lags written while the picker reads land at
-                                                           the oldest end of the window, far from every peak
 =========================================================  ====================================================
 
-The resets, workload and first_fix runs also passed in the four-state
-simulator with seeds 1 to 7, 2 to 4 and 2 to 4, at duty cycles of 45, 50
-and 55%, and apb_resets with seeds 3 to 5.
+On the current cases the resets, workload and first_fix runs also passed
+in the four-state simulator with seeds 1 to 7, 2 to 4 and 2 to 4, at duty
+cycles of 45, 50 and 55%, registers with seeds 1, 2 and 4, track with seed
+2, and apb_resets with seeds 3 to 5.
 
 7 Running
 =========
