@@ -7,7 +7,6 @@ import os
 import re
 import subprocess
 import sys
-import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DESIGN = "springsnail_upt"
@@ -69,6 +68,8 @@ close $out
 
 def run_mode(args, mode, workdir):
     dump = os.path.join(workdir, f"{mode}.txt")
+    if os.path.exists(dump):
+        os.remove(dump)
     sdc = os.path.join(ROOT, "constraints", f"{DESIGN}_{mode}.sdc")
     if args.spef:
         parasitics = f"read_spef {args.spef}"
@@ -137,20 +138,21 @@ def main():
     try:
         if not os.path.exists(args.def_file):
             raise RuntimeError(f"no layout at {args.def_file}")
-        with tempfile.TemporaryDirectory(prefix="clock_tree_") as workdir:
-            for mode in MODES:
-                sinks = run_mode(args, mode, workdir)
-                for domain, limit in LIMITS.items():
-                    pins = sinks[domain]
-                    latest = max(pins, key=lambda item: item[2])
-                    earliest = min(pins, key=lambda item: item[2])
-                    skew = latest[2] - earliest[2]
-                    macros = sum(1 for pin in pins if re.search(r"/clk[01]$", pin[0]))
-                    ok = skew <= limit["skew"] and latest[2] <= limit["insertion"]
-                    failed |= not ok
-                    rows.append((mode, domain, len(pins), macros, earliest[2], latest[2], skew,
-                                 limit["skew"], limit["insertion"], "ok" if ok else "FAIL",
-                                 earliest[0], latest[0]))
+        workdir = os.path.splitext(args.report)[0] + "_work"
+        os.makedirs(workdir, exist_ok=True)
+        for mode in MODES:
+            sinks = run_mode(args, mode, workdir)
+            for domain, limit in LIMITS.items():
+                pins = sinks[domain]
+                latest = max(pins, key=lambda item: item[2])
+                earliest = min(pins, key=lambda item: item[2])
+                skew = latest[2] - earliest[2]
+                macros = sum(1 for pin in pins if re.search(r"/clk[01]$", pin[0]))
+                ok = skew <= limit["skew"] and latest[2] <= limit["insertion"]
+                failed |= not ok
+                rows.append((mode, domain, len(pins), macros, earliest[2], latest[2], skew,
+                             limit["skew"], limit["insertion"], "ok" if ok else "FAIL",
+                             earliest[0], latest[0]))
     except (RuntimeError, subprocess.TimeoutExpired, OSError, ValueError) as error:
         print(f"clock_tree_report: FAIL: {error}")
         return 1

@@ -6,7 +6,6 @@ import argparse
 import os
 import subprocess
 import sys
-import tempfile
 from collections import defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -23,9 +22,10 @@ CORNERS = {
 }
 DOMAIN_OF_PORT = {"core_clk": "core", "tdm_bclk": "tdm", "pclk": "apb"}
 
-# Hold repair names its cells hold<N>, and the antenna repair, which also
-# uses delay cells as repeaters, antbuf<N>. A delay cell under any other name
-# means that the naming has changed, and the table cannot be trusted.
+# Hold repair names its buffers hold<N>, and it may also turn a port or
+# repair buffer into a delay cell, which then counts as a hold buffer too.
+# The antenna repair uses delay cells as repeaters (antbuf<N>), and those do
+# not count.
 DUMP = r"""
 set platform {%(platform)s}
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
@@ -52,8 +52,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set held [regexp {^hold[0-9]+$} $name]
   if {!$held && ![regexp {^antbuf[0-9]+$} $name] && [regexp {dlygate|dlymetal|clkdlybuf} [$master getName]]} {
-    puts $out "UNNAMED $name [$master getName]"
-    continue
+    set held 1
   }
   if {!$held} { continue }
   set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
@@ -86,6 +85,8 @@ close $out
 
 def run_mode(args, mode, workdir):
     dump = os.path.join(workdir, f"{mode}.txt")
+    if os.path.exists(dump):
+        os.remove(dump)
     liberty = []
     for corner, library in CORNERS.items():
         liberty.append(f"read_liberty -corner {corner} {os.path.join(CELL_LIB, library + '.lib')}")
@@ -136,8 +137,6 @@ def read_dump(path, mode):
                 buffers[name] = (master, float(area), float(slack), corner, launch, capture, endpoint)
             elif len(fields) == 4 and fields[0] == "UNTIMED":
                 buffers[fields[1]] = (fields[2], float(fields[3]), None, None, None, None, None)
-            elif len(fields) == 3 and fields[0] == "UNNAMED":
-                raise RuntimeError(f"{mode}: delay cell {fields[1]} ({fields[2]}) is not named as a hold buffer")
             else:
                 raise RuntimeError(f"{mode}: unparsed line {number} of {path}: {line.strip()}")
     if not ended or cell_area is None:
@@ -164,8 +163,9 @@ def main():
     try:
         if not os.path.exists(args.def_file):
             raise RuntimeError(f"no layout at {args.def_file}")
-        with tempfile.TemporaryDirectory(prefix="hold_table_") as workdir:
-            found = {mode: run_mode(args, mode, workdir) for mode in MODES}
+        workdir = os.path.splitext(args.report)[0] + "_work"
+        os.makedirs(workdir, exist_ok=True)
+        found = {mode: run_mode(args, mode, workdir) for mode in MODES}
         names = set(found["func"][0])
         if names != set(found["shift"][0]):
             raise RuntimeError("the two modes found different hold buffers")

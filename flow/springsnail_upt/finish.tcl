@@ -34,7 +34,8 @@ write_verilog -remove_cells [concat $tap_cell $fill_cells] $build/6_final.v
 # Reports
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# Maximum rules, as sign-off takes them at ss
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre -for_timing
 set report $build/6_final.rpt
 file delete $report
 foreach mode {func shift} {
