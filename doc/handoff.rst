@@ -159,8 +159,9 @@ height_um   pin size along y
 7 Hold table
 ============
 
-The hold table is made by scripts/hold_table.py when that script exists. It
-did not exist when these views were first built, and the table was not made.
+The hold table is written by scripts/hold_table.py from the routed DEF. When
+SIGNOFF_SPEF names the folder of a sign-off run's parasitics, the table is
+timed with them, and otherwise with an estimate that the table states.
 
 8 Make targets
 ==============
@@ -189,9 +190,56 @@ VIEWS_THREADS     4                       threads of each view session
 9 Checks run
 ============
 
+9.1 Stream
+----------
+
 The stream was first made from the placed, unrouted layout (``3_place``),
-before the routed one existed. It held 85,189 instances of 197 cells, 140,577
-vias of the supply grid and 111 pin labels, all equal to the DEF, and the
-die box was (0, 0) to (3165, 2110) um. The timing views need routed metal,
-and their extraction stops on the unrouted layout, so they were not made
-from it.
+before the routed one existed, and then from each routed database in turn.
+Each stream passed every check of section 2. The figures are listed below.
+
+==================  ===========  =====  =======  ==========
+Layout              Instances    Cells  Vias     Pin labels
+==================  ===========  =====  =======  ==========
+placed              85,189       197    140,577  111
+first routed        460,387      234    790,691  111
+second routed       460,230      232    770,971  111
+third routed        460,671      246    777,857  111
+==================  ===========  =====  =======  ==========
+
+The die box was (0, 0) to (3165, 2110) um in every case. The BEOL rules of
+the kit's KLayout deck found no marker on the placed layout's stream, which
+holds the supply grid, the pins and the macros.
+
+9.2 Sign-off decks
+------------------
+
+The sign-off command was run with its drc and lvs checks only, on the GDS
+and DEF of the routed database in build/springsnail_upt. Its results are
+listed below. In every run the GDS equalled the database, wire for wire and
+cell for cell, and each SRAM equalled its own layout.
+
+==============  ===============================  =========================================
+Database        drc                              lvs
+==============  ===============================  =========================================
+first routed    FAIL, 9,738 markers in 12 rules  FAIL, 370 shorts and 136 wires touching
+                (metal spacing, mcon, holes)     the SRAMs' inner met4
+second routed   PASS, no marker                  FAIL, 1 short: tdm_rst_n with tdm_sdata[0]
+==============  ===============================  =========================================
+
+Every marker and short lies in the routing, where the router's own check
+reports the same faults: 26,105 on the first routed database, and on the
+second a short between the tdm_rst_n and tdm_sdata[0] wires on met3, between
+x = 1888.4 and 1896.0 um, where the two pins, 2.72 um apart, leave the
+keep-out. The density rules and Magic's rules were not run.
+
+9.3 Views
+---------
+
+The extraction of every routed database so far has stopped on that short,
+so no timing model, SPEF, abstract or constraint file has been handed off.
+A trial on the second routed database, with the faults kept, wrote all of
+them. Its abstract was read back by OpenROAD with 111 pins and 16
+obstructions, and its fast model gives about a third of the slow model's
+clock-to-output on prdata (0.89 against 2.47 ns at the smallest load). The
+hold table was not made, because scripts/hold_table.py stopped on a delay
+cell that is not named as a hold buffer (antbuf8968).
