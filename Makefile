@@ -48,4 +48,4 @@ final: gds
 views: final
 
 signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff.sh
