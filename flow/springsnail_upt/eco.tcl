@@ -15,13 +15,26 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Repair on extracted wires
 # ------------------------------------------------------------------------------
 
+# The scan_en and test_mode trees sit under case analysis in both modes,
+# which the routed repair leaves alone. At ss their leaves reached 3.2 ns of
+# slew, so those nets are repaired first and routed again.
+set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
+global_route -start_incremental
+repair_design -case_ports -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental
+detailed_route \
+  -bottom_routing_layer met1 \
+  -top_routing_layer met4 \
+  -verbose 1
+
 # Slew and load were left open on the global routes (run route-first), so
 # about 3,000 slew and 1,000 load misses reach this stage. Each round repairs
 # on extracted wires, routes the changed nets, extracts again and is undone
 # if it made things worse. The wires are extracted with the kit's maximum
 # rules, as sign-off does at ss, because the nominal ones left 423 slew
 # misses there.
-set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 repair_routed_timing \
   -setup_margin 0.05 \
   -hold_margin 0.10 \
