@@ -29,6 +29,7 @@ step "lock, design and bench"     make bench
 step "mutants"                    make mutants SIGNOFF_JOBS="$JOBS"
 step "unit benches"               make -j 4 unit
 step "four-state reset check"     make reset-check
+step "coverage"                   make coverage
 
 # Flow through placement
 step "synthesis, floorplan, scan and placement"   make place
