@@ -98,9 +98,10 @@ pnr-force:
 # ----------------------------------------------------------------------------
 
 # Both scripts time the final DEF with OpenROAD. SIGNOFF_SPEF names the
-# folder of the sign-off run's parasitics; without it they use a placement
-# estimate, which the reports say.
-SIGNOFF_SPEF ?=
+# folder of the sign-off run's parasitics, by default that of the full run,
+# which make signoff runs first; without one they use a placement estimate,
+# which the reports say.
+SIGNOFF_SPEF ?= $(wildcard build/signoff/full/parasitics)
 
 clock-report: $(BUILD)/6_final.def
 	python3 scripts/clock_tree_report.py --def $< $(if $(SIGNOFF_SPEF),--spef $(SIGNOFF_SPEF)/ss_100C_1v60.spef)
