@@ -17,3 +17,6 @@ cts-inverters,2026-12-25,eea2831,cts,0.640,0,0.150,,,508380,40286,inverter tree 
 route-first,2026-12-25,eea2831,route,,,,5,26105,,,repair_design on global routes crowded the template's lower corners (837% local demand; 3766 gcell edges short after it); router gave up with 26105 markers
 route-d030,2026-12-25,eea2831,route,,,,6561,28304,,,scratch copy placed at density 0.30: same crowding at the template's lower east corner (722%); lower density not kept
 route-v3,2026-12-25,a123c03,route,,,,3,9,531729,43054,slew repair moved to the tree stage with 20% margin; antennas then timing repaired on global routes; 9 router markers all at the TDM pins against the notch; 2014 antenna nets left because the router skipped its cure
+eco-nominal,2026-12-25,38abac2,eco,0.340,0,0.139,3,7,,,routed repair with nominal extraction; sign-off slack and clocks pass; electrical fails: 423 slew pins at ss (worst 3.2 ns on the scan_en tree) and 25 load pins
+eco-max,2026-12-25,f40a8c4,eco,0.332,0,0.139,3,9,542457,,routed repair extracting with the kit's maximum rules: load misses gone; 212 slew pins left at ss, all behind scan_en; core_clk 2.902 to 3.408 ns (skew 0.506) on sign-off parasitics; 59 hold buffers 424 um2 (0.08%)
+eco-caseports,2026-12-25,d699dd3,eco,,,,,9,,,scan_en and test_mode nets repaired with -case_ports under case analysis: the timer gives constant nets no slew and 206 slew pins stay (worst 3.35 ns)
