@@ -229,9 +229,9 @@ third routed    PASS, no marker                  FAIL, 1 short: tdm_rst_n with t
 
 Every marker and short lies in the routing, where the router's own check
 reports the same faults: 26,105 on the first routed database, and on the
-second and third a short between the tdm_rst_n and tdm_sdata[0] wires on met3, between
-x = 1888.4 and 1896.0 um, where the two pins, 2.72 um apart, leave the
-keep-out. The density rules and Magic's rules were not run.
+second and third a short between the tdm_rst_n and tdm_sdata[0] wires on
+met3, between x = 1888.4 and 1896.0 um, where the two pins, 2.72 um apart,
+leave the keep-out. The density rules and Magic's rules were not run.
 
 9.3 Views
 ---------
@@ -239,7 +239,8 @@ keep-out. The density rules and Magic's rules were not run.
 The extraction of every routed database so far has stopped on that short,
 so no timing model, SPEF, abstract or constraint file has been handed off.
 A trial on the second routed database, with the faults kept, wrote all of
-them, and the views are made by the same targets once the short is gone. Its abstract was read back by OpenROAD with 111 pins and 16
+them, and the same targets make the views once the short is gone. The
+trial's abstract was read back by OpenROAD with 111 pins and 16
 obstructions, and its fast model gives about a third of the slow model's
 clock-to-output on prdata (0.89 against 2.47 ns at the smallest load). The
 hold table was not made, because scripts/hold_table.py stopped on a delay
