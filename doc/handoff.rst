@@ -236,8 +236,9 @@ leave the keep-out. The density rules and Magic's rules were not run.
 9.3 Views
 ---------
 
-The extraction of every routed database so far has stopped on that short,
-so no timing model, SPEF, abstract or constraint file has been handed off.
+The extraction of every routed database so far has stopped on faults of the
+routing (8,229 on the first, the TDM short on the second and third), so no
+timing model, SPEF, abstract or constraint file has been handed off.
 A trial on the second routed database, with the faults kept, wrote all of
 them, and the same targets make the views once the short is gone. The
 trial's abstract was read back by OpenROAD with 111 pins and 16
