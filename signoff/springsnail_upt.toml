@@ -123,3 +123,52 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
+
+# ------------------------------------------------------------------------------
+# Power and IR drop
+# ------------------------------------------------------------------------------
+
+# The hub feeds each met5 strap where it meets the outline: the lower band's
+# straps at the west and east edges, the arm's at the west edge only, because
+# they stop at the notch keep-out. The points follow the frozen outline.
+[power]
+sources.VDD = [
+  ["met5", 0.000, 1945.880],
+  ["met5", 0.000, 1765.880],
+  ["met5", 0.000, 1585.880],
+  ["met5", 0.000, 1405.880],
+  ["met5", 0.000, 1225.880],
+  ["met5", 0.000, 1045.880],
+  ["met5", 3165.000, 1045.880],
+  ["met5", 0.000, 865.880],
+  ["met5", 3165.000, 865.880],
+  ["met5", 0.000, 685.880],
+  ["met5", 3165.000, 685.880],
+  ["met5", 0.000, 505.880],
+  ["met5", 3165.000, 505.880],
+  ["met5", 0.000, 325.880],
+  ["met5", 3165.000, 325.880],
+  ["met5", 0.000, 145.880],
+  ["met5", 3165.000, 145.880]
+]
+sources.VSS = [
+  ["met5", 0.000, 2035.880],
+  ["met5", 0.000, 1855.880],
+  ["met5", 0.000, 1675.880],
+  ["met5", 0.000, 1495.880],
+  ["met5", 0.000, 1315.880],
+  ["met5", 0.000, 1135.880],
+  ["met5", 3165.000, 1135.880],
+  ["met5", 0.000, 955.880],
+  ["met5", 3165.000, 955.880],
+  ["met5", 0.000, 775.880],
+  ["met5", 3165.000, 775.880],
+  ["met5", 0.000, 595.880],
+  ["met5", 3165.000, 595.880],
+  ["met5", 0.000, 415.880],
+  ["met5", 3165.000, 415.880],
+  ["met5", 0.000, 235.880],
+  ["met5", 3165.000, 235.880],
+  ["met5", 0.000, 55.880],
+  ["met5", 3165.000, 55.880]
+]
