@@ -15,13 +15,24 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Repair on extracted wires
 # ------------------------------------------------------------------------------
 
-# The scan_en and test_mode trees sit under case analysis in both modes,
-# which the routed repair leaves alone. At ss their leaves reached 3.2 ns of
-# slew, so those nets are repaired first and routed again.
+# The scan_en and test_mode trees sit under case analysis in both modes, so
+# the timer gives them no slew and no repair sees them, while sign-off found
+# 3.2 ns at their leaves at ss. The case analysis is lifted for one repair of
+# those nets and set again, and the changed nets are routed once more.
 set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
+set test_ports [get_ports {scan_en test_mode}]
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis $test_ports
+}
 global_route -start_incremental
 repair_design -case_ports -slew_margin 10 -cap_margin 10
+foreach {mode value} {func 0 shift 1} {
+  set_mode $mode
+  set_case_analysis $value $test_ports
+}
+set_mode func
 detailed_placement
 global_route -end_incremental
 detailed_route \
