@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl : repair of slew, load and timing on the routed layout
+# eco.tcl : routed repair of slew, load and timing
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]

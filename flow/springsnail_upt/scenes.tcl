@@ -1,5 +1,5 @@
 # ==============================================================================
-# scenes.tcl : both modes at ss, tt and ff for the layout stages
+# scenes.tcl : both modes at ss, tt and ff
 # ==============================================================================
 
 # The slow library comes from setup.tcl. The SRAMs have one typical view,
