@@ -86,9 +86,12 @@ for shift-mode chain links.
 ========
 
 The clock report was run on the placed layout, which has no tree, and failed
-with 45.7 ns of core_clk skew. It also failed on a missing layout. The hold
-table was run on a copy of the tree stage's layout in which one hold buffer
-was renamed, and failed on the delay cell that it could not account for.
+with 45.7 ns of core_clk skew. It also failed on a missing layout. The first
+hold table was run on a copy of the tree stage's layout in which one hold
+buffer was renamed, and failed on the delay cell that it could not account
+for. The table now counts every delay cell but the antenna repeaters as hold
+area, because the hold repair also turns port buffers into delay cells; that
+version failed on a DEF cut short, which OpenROAD could not read.
 
 5 Open
 ======
