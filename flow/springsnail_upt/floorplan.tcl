@@ -216,7 +216,7 @@ place_sram $upper $window_x [sram_bottom [expr {$inner_y - $gap}] $window_height
 # Every layer is closed over the notch and the keep-out, except met3 where the
 # TDM pin wires cross the keep-out to the inner edge.
 set tdm_pins {tdm_rst_n tdm_sdata[0] tdm_bclk tdm_fsync tdm_sdata[1]}
-set tdm_pitch [dbu 2.72]
+set tdm_pitch [dbu 8.16]
 set tdm_first [expr {[dbu $notch_y] + [dbu $keepout] + 4 * $tdm_pitch}]
 set met3_pitch 680
 set met3_offset 340
@@ -239,10 +239,13 @@ set notch_lower [dbu $notch_y]
 odb::dbObstruction_create $block $met3 $keepout_x $keepout_y $die_right $notch_lower
 set opening_low $notch_lower
 set notch_stub [expr {$notch_left + 1000}]
+# Each opening is three tracks to either side of its pin, so that the router
+# can reach the pin without a jog against the obstruction.
+set opening_half [expr {3 * $met3_pitch}]
 foreach y $tdm_tracks {
-  odb::dbObstruction_create $block $met3 $keepout_x $opening_low $die_right [expr {$y - $met3_pitch}]
-  odb::dbObstruction_create $block $met3 $notch_stub [expr {$y - $met3_pitch}] $die_right [expr {$y + $met3_pitch}]
-  set opening_low [expr {$y + $met3_pitch}]
+  odb::dbObstruction_create $block $met3 $keepout_x $opening_low $die_right [expr {$y - $opening_half}]
+  odb::dbObstruction_create $block $met3 $notch_stub [expr {$y - $opening_half}] $die_right [expr {$y + $opening_half}]
+  set opening_low [expr {$y + $opening_half}]
 }
 odb::dbObstruction_create $block $met3 $keepout_x $opening_low $die_right $die_top
 puts [format "floorplan: notch and keep-out closed from (%.2f, %.2f)" [um $keepout_x] [um $keepout_y]]
@@ -407,9 +410,12 @@ foreach port $south_pins {
 }
 
 # Inner edge
+# The router takes the notch as an obstruction, so a pin that touches the
+# notch edge is a short. Each pin therefore stops one met3 spacing short of it.
 set pin_length 0.8
+set pin_gap    0.3
 foreach port $tdm_pins y $tdm_tracks {
-  place_pin -pin_name $port -layer met3 -location [list [expr {$notch_x - $pin_length / 2}] [um $y]] \
+  place_pin -pin_name $port -layer met3 -location [list [expr {$notch_x - $pin_gap - $pin_length / 2}] [um $y]] \
     -pin_size [list $pin_length 0.3]
 }
 
