@@ -10,7 +10,7 @@ PNR_NETLIST ?= $(BUILD)/1_synth.v
 PNR_THREADS ?= 8
 
 # Empty until RTL freeze; then the frozen outline width in um
-PNR_OUTLINE_WIDTH ?=
+PNR_OUTLINE_WIDTH ?= 3165
 PNR         := laypnr -threads $(PNR_THREADS) -no_splash -exit
 SRAM_NAMES  := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 PNR_VIEW_FILES := $(foreach m,$(SRAM_NAMES),$(PNR_VIEWS)/$(m).lef $(PNR_VIEWS)/$(m)_TT_1p8V_25C.lib)
