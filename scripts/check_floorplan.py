@@ -32,7 +32,7 @@ SIGNAL_LAYERS = {"li1", "met1", "met2", "met3", "met4"}
 WIRE_HALF_WIDTH = {"li1": 85.0, "met1": 70.0, "met2": 70.0, "met3": 150.0, "met4": 150.0, "met5": 800.0}
 
 TDM_PINS = {"tdm_bclk", "tdm_rst_n", "tdm_fsync", "tdm_sdata[0]", "tdm_sdata[1]"}
-PIN_GAP = 0.3
+PIN_GAP = 0.5
 WEST_PINS = {"core_clk", "core_rst_n"}
 SOUTH_PATTERN = re.compile(
     r"^(pclk|presetn|paddr\[\d+\]|psel|penable|pwrite|pwdata\[\d+\]|prdata\[\d+\]|pready|"
@@ -512,7 +512,7 @@ def check_pins(report, design, boxes, roles, outline):
         elif name in TDM_PINS:
             counts["inner"] += 1
             reach = notch_y + 0.25 * (outline.height * units - notch_y)
-            # A TDM pin stops one met3 spacing (0.3 um) short of the notch edge
+            # A TDM pin stops 0.5 um short of the notch edge, past met3 wide-metal spacing
             gap = notch_x - box[2]
             if not 0 <= gap <= PIN_GAP * units + 1 or pin["layer"] != "met3" or not notch_y <= box[1] <= reach:
                 problems.append("%s not on met3 at the notch's west side near its south end" % name)

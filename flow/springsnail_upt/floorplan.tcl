@@ -411,9 +411,10 @@ foreach port $south_pins {
 
 # Inner edge
 # The router takes the notch as an obstruction, so a pin that touches the
-# notch edge is a short. Each pin therefore stops one met3 spacing short of it.
+# notch edge is a short. Each pin therefore stops short of it by the wide-metal
+# spacing of met3 (0.4 um) and a margin.
 set pin_length 0.8
-set pin_gap    0.3
+set pin_gap    0.5
 foreach port $tdm_pins y $tdm_tracks {
   place_pin -pin_name $port -layer met3 -location [list [expr {$notch_x - $pin_gap - $pin_length / 2}] [um $y]] \
     -pin_size [list $pin_length 0.3]
