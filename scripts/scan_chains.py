@@ -145,9 +145,12 @@ class Netlist:
                 if pin == "SCD" or (pin == "D" and LOCKUP_NAME.match(name)):
                     reached.append((name, inverted))
                 elif BUFFER.match(master) and pin == "A":
-                    pending.append((self.pin(name, "X"), inverted, depth + 1))
+                    # Antenna repair hangs load-only buffers on long nets
+                    if "X" in self.instances[name][1]:
+                        pending.append((self.pin(name, "X"), inverted, depth + 1))
                 elif INVERTER.match(master) and pin == "A":
-                    pending.append((self.pin(name, "Y"), not inverted, depth + 1))
+                    if "Y" in self.instances[name][1]:
+                        pending.append((self.pin(name, "Y"), not inverted, depth + 1))
         return reached, nets
 
 
