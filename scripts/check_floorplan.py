@@ -41,9 +41,9 @@ ORIENTATIONS = {"hist_north": "FS", "hist_south": "N", "tmpl": "FS"}
 
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df")
 LOCKUP = re.compile(r"^scan_lockup_")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|bufinv)_")
-BUFFER_DEPTH = 8
+BUFFER_DEPTH = 32
 
 
 # ------------------------------------------------------------------------------
@@ -197,7 +197,9 @@ def parse_net(design, section, statement):
                 position += 2
             elif token in ("+", ";") or token.startswith("+"):
                 break
-            elif token.upper() in ("SHAPE", "STYLE", "MASK", "TAPER", "TAPERRULE", "VIRTUAL", "RECT"):
+            elif token.upper() == "TAPER":
+                pass
+            elif token.upper() in ("SHAPE", "STYLE", "MASK", "TAPERRULE", "VIRTUAL", "RECT"):
                 position += 1
             elif last is not None and re.match(r"^[A-Za-z_]", token):
                 vias.append((token, last))

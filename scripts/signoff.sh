@@ -30,6 +30,7 @@ step "hold-buffer table"                    make hold-table
 step "scan shift through every chain"       make scan-check SCAN_CHECK_STAGE=6_final
 step "four-state reset check"               make reset-check
 step "floorplan rules and utilization"      make check-floorplan
+step "floorplan rules on the routed layout" make check-floorplan-final
 
 echo
 for name in "${failures[@]}"; do
