@@ -20,7 +20,7 @@ PNR_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scan.tcl
 PNR_MODE_SDC := $(wildcard constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_env.sdc)
 PNR_LATE_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scenes.tcl
 
-.PHONY: floorplan place cts route eco finish clock-report hold-table check-floorplan placed-figure pnr-force
+.PHONY: check-floorplan-final floorplan place cts route eco finish clock-report hold-table check-floorplan placed-figure pnr-force
 
 floorplan: $(BUILD)/2_floorplan.def
 	python3 scripts/utilization.py --def $(BUILD)/2_floorplan.def $(if $(PNR_OUTLINE_WIDTH),,--target 45 --tolerance 0.5)
@@ -116,6 +116,10 @@ hold-table: $(BUILD)/6_final.def
 check-floorplan: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --chains $(BUILD)/scan_chains.txt
 	python3 scripts/utilization.py --def $(BUILD)/3_place.def
+
+# The same rules on the routed layout, where the wires in the keep-out exist
+check-floorplan-final: $(BUILD)/6_final.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/6_final.def --chains $(BUILD)/scan_chains.txt
 
 # The committed picture is the placed layout drawn by OpenROAD and scaled down
 $(BUILD)/3_place.png: $(BUILD)/3_place.def $(PNR_FLOW)/image.tcl
