@@ -26,11 +26,8 @@ foreach mode {func shift} {
   set_mode $mode
   unset_case_analysis $test_ports
 }
-# These nets are repaired on global routes and never again, since the case
-# analysis hides them from the later rounds, so they take a wider margin:
-# at 10% seven scan-enable pins ended 8 ps over the limit (run signoff-2).
 global_route -start_incremental
-repair_design -case_ports -slew_margin 25 -cap_margin 25
+repair_design -case_ports -slew_margin 10 -cap_margin 10
 foreach {mode value} {func 0 shift 1} {
   set_mode $mode
   set_case_analysis $value $test_ports
