@@ -20,7 +20,7 @@ PNR_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scan.tcl
 PNR_MODE_SDC := $(wildcard constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_env.sdc)
 PNR_LATE_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scenes.tcl
 
-.PHONY: check-floorplan-final floorplan place cts route eco finish clock-report hold-table check-floorplan placed-figure pnr-force
+.PHONY: routed-figure check-floorplan-final floorplan place cts route eco finish clock-report hold-table check-floorplan placed-figure pnr-force
 
 floorplan: $(BUILD)/2_floorplan.def
 	python3 scripts/utilization.py --def $(BUILD)/2_floorplan.def $(if $(PNR_OUTLINE_WIDTH),,--target 45 --tolerance 0.5)
@@ -129,3 +129,11 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.def $(PNR_FLOW)/image.tcl
 placed-figure: $(BUILD)/3_place.png
 	@mkdir -p doc/figures
 	magick $< -resize 1000x -colors 64 doc/figures/placed.png
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.def $(PNR_FLOW)/image.tcl
+	STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PNR_FLOW)/image.tcl > $(BUILD)/6_final_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/6_final_image.log; exit 1; }
+
+routed-figure: $(BUILD)/6_final.png
+	@mkdir -p doc/figures
+	magick $< -resize 1000x -colors 64 doc/figures/routed.png
