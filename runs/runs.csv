@@ -23,3 +23,4 @@ eco-caseports,2026-12-25,d699dd3,eco,,,,,9,,,scan_en and test_mode nets repaired
 eco-final,2026-12-25,967d649,final,0.321,0,0.137,3,8,543688,44765,case analysis of scan_en and test_mode lifted for their repair; sign-off slack electrical and clocks pass; core_clk 2.900 to 3.441 ns (skew 0.542) at ss on sign-off parasitics; 59 hold buffers 424 um2 (0.08%); 8 router markers at the TDM pins; 1 antenna net
 signoff-1,2026-12-25,967d649,signoff,0.321,0,0.137,3,0,547216,44756,whole sign-off on eco-final: 26 checks pass; routing and lvs fail on the tdm_rst_n/tdm_sdata[0] short at the TDM pins; antenna fails on 2 SRAM address nets; record has no row yet; IR 0.93%; power 95.7 mW
 eco-margin25,2026-12-25,2bb4445,eco,,,,,2739,,,scan-enable repair at a 25% slew margin to clear 7 SCE pins 8 ps over 1.5 ns: the repair buffered 611 nets design-wide (628 buffers) and the router left 2739 markers and 212 antenna nets; reverted, the 7 pins stay listed
+signoff-2,2026-12-25,fe47493,signoff,0.384,0,0.141,,0,555331,44713,whole sign-off after the TDM pin fix: 28 checks pass incl. routing antenna drc lvs; electrical fails on 7 scan-enable pins at 1.508 ns; own clock report fails core_clk 3.70 to 4.56 ns skew 0.86; hold buffers 0.12%
