@@ -16,6 +16,9 @@ ORIENTATIONS = {
 }
 
 
+EDGE_GAP_UM = 0.6
+
+
 def inner_edge(points):
     """The vertical edge of the outline that lies inside its bounding box."""
     xs = [x for x, _ in points]
@@ -58,7 +61,8 @@ def main():
         right = int(place.group(1)) + max(x for x, _ in corners)
         bottom = int(place.group(2)) + min(y for _, y in corners)
         top = int(place.group(2)) + max(y for _, y in corners)
-        if right == edge_x and edge_low <= bottom and top <= edge_high:
+        # The TDM pins stop 0.5 um short of the notch edge (wide-metal spacing)
+        if 0 <= edge_x - right <= EDGE_GAP_UM * units and edge_low <= bottom and top <= edge_high:
             found.append((bottom + top, name, layer, right - left, top - bottom,
                           direction.group(1) if direction else "-"))
 
