@@ -225,24 +225,24 @@ first routed    FAIL, 9,738 markers in 12 rules  FAIL, 370 shorts and 136 wires 
                 (metal spacing, mcon, holes)     the SRAMs' inner met4
 second routed   PASS, no marker                  FAIL, 1 short: tdm_rst_n with tdm_sdata[0]
 third routed    PASS, no marker                  FAIL, 1 short: tdm_rst_n with tdm_sdata[0]
+signoff-2       PASS, no marker                  PASS
 ==============  ===============================  =========================================
 
-Every marker and short lies in the routing, where the router's own check
-reports the same faults: 26,105 on the first routed database, and on the
-second and third a short between the tdm_rst_n and tdm_sdata[0] wires on
-met3, between x = 1888.4 and 1896.0 um, where the two pins, 2.72 um apart,
-leave the keep-out. The density rules and Magic's rules were not run.
+Every marker and short of the first three lay in the routing, where the
+router's own check reports the same faults. The short of the second and
+third lay between the tdm_rst_n and tdm_sdata[0] wires on met3, where the two
+pins, then 2.72 um apart, left the keep-out. The pins were then spaced
+8.16 um apart and stopped 0.5 um short of the notch edge, and the database
+of run signoff-2 passes both checks in the whole sign-off run. The density
+rules and Magic's rules were not run.
 
 9.3 Views
 ---------
 
-The extraction of every routed database so far has stopped on faults of the
-routing (8,229 on the first, the TDM short on the second and third), so no
-timing model, SPEF, abstract or constraint file has been handed off.
-A trial on the second routed database, with the faults kept, wrote all of
-them, and the same targets make the views once the short is gone. The
-trial's abstract was read back by OpenROAD with 111 pins and 16
-obstructions, and its fast model gives about a third of the slow model's
-clock-to-output on prdata (0.89 against 2.47 ns at the smallest load). The
-hold table was not made, because scripts/hold_table.py stopped on a delay
-cell that is not named as a hold buffer (antbuf8968).
+The views of the table in section 1 were written by ``make views`` from the
+database of run signoff-2, whose extraction finds no fault. The hold table
+(91 cells, 673 um2, 0.12% of the standard-cell area) was written from the
+sign-off run's parasitics. The abstract was not read back into a top level
+in this run. The SRAM Liberty is typical only, and any timing figure that
+rests on a macro pin, in the Liberty views and in the sign-off reports, is an
+estimate.

@@ -201,17 +201,16 @@ macro pin, in the Liberty view and in the sign-off reports, is an estimate.
 9 Open items
 ============
 
-The layout is not yet routed or signed off. The flow runs through
-placement. Clock tree synthesis, routing, extraction and sign-off have not
-been run, so the hand-off views do not exist yet and this document gives no
-timing, area, power or IR-drop figures. They will be added as the runs give
-them.
+The block is routed and the whole sign-off has run on it (run signoff-2).
+It is not signed off: seven scan-enable pins are 8 ps over the 1.5 ns slew
+limit, and the core_clk tree has 3.696 to 4.557 ns of insertion and
+0.861 ns of skew at ss, against 3.5 and 0.6 ns. The hand-off views are made
+by ``make views`` from that layout.
 
-The items below are also still open.
+The items below are settled.
 
-- W, and with it the outline and the pin coordinates, is frozen only at RTL
-  freeze.
-- LANES (4 or 5) is set at the first full synthesis, and with it the cell
-  count and CAPS.LANES.
-- The scan chains are stitched in layout. ``scan_out`` is tied low in the
-  RTL, and no shift simulation through the chains has been run.
+- The outline is frozen at W = 3,165 um (H = 2,110 um, notch 1,266 x
+  950 um). LANES is 5, so CAPS.LANES reads 5.
+- The scan chains are stitched in layout, and ``scan_out`` is tied low in the
+  RTL. The shift simulation through all eight chains passes on the routed
+  netlist.
