@@ -222,7 +222,9 @@ restart that follows, so only the lag count moves, and by no more than the
 lag spread that a restart allows. The sample FIFO's unit bench covers R4.
 
 The report FIFO full and overflow are checked only in the track run, outside
-the sign-off list. The bench was not run on a netlist.
+the sign-off list. The six sign-off runs also pass on the synthesized and
+the routed netlists, from three random starts and from all ones, in the
+sign-off's gate-level check (run signoff-2).
 
 The sign-off's mutant check was run on the six sign-off runs with four
 jobs, in 556 s. It caught 26 of the 30 mutants drawn over all modules (26
@@ -266,3 +268,37 @@ root. A Verilator run from the root takes the form below.
      $LIB/sky130_fd_sc_hd/verilog/primitives.v $LIB/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
      rtl/*.sv tb/springsnail_upt_tb.sv
    build/tb/obj/sim +test=resets +duty=45 +seed=2
+
+8 Own checks
+============
+
+The sign-off command does not trace scan chains, check resets in four
+states or hold the layout to the floorplan rules, so the checks below are
+the project's own. Each was seen to fail on the bad input named.
+
+==========================  ===============================================  ==========================================
+Check                       What it holds                                    Seen to fail on
+==========================  ===============================================  ==========================================
+make reset-check            in four states, with registers and SRAMs         a copy of the RTL without the reset of
+                            unknown, every control output and read value     bank_enable, and one without that of
+                            known after each reset, alone and together       irq_enable
+make scan-check             a pattern, a walking one and a random tail       a cut link, swapped links or ports, a
+                            through all eight chains of the placed or        misclocked lockup latch, a wrong chain
+                            routed netlist, lengths from the chain list      list, a compile error, a time-out
+make check-place            no constraint that matches nothing, no           a constraint naming a missing pin, and
+                            unconstrained endpoint, no open supply pin,      constraints without the pclk clock
+                            nine fixed macros inside the die
+make check-floorplan        outline, keep-out, pins, macros, rows and        a cell and a tap in the notch, a strap in
+                            taps, layers, chains, utilization over the L     the keep-out, a cut chain, pclk off its
+                                                                             edge, a floorplan of macros alone
+make clock-report           skew and insertion per domain at ss, macro       the placed layout without a tree, a
+                            clock pins included, both modes                  missing DEF
+make hold-table             hold-buffer area by corner, mode and domain      a DEF cut short
+                            pair against 8% of the cell area
+==========================  ===============================================  ==========================================
+
+On the layout of run signoff-2 the reset check, the scan check on the
+routed netlist, the placement checks and the hold table pass. The clock
+report fails the core_clk targets, and the floorplan rules on the routed
+layout fail on the TDM pin wires' jogs inside the keep-out; both are listed
+as misses.
