@@ -15,8 +15,7 @@ through it in ordinary operation, at limits, errors and mode changes, and
 against the budgets. A second reading of the plan later added five cases
 (R1 to R5). Each finding below is a failing case that the plan had, the fix
 now in the specification, and the test or run that covers it. Each test or
-run named below has been run, except where the row says that it waits for
-the routed database.
+run named below has been run; a row says where its result is a miss.
 
 2 Findings
 ==========
@@ -87,27 +86,30 @@ The findings, their fixes and the tests that cover them are listed below.
      - Medium
      - Three shift clocks defined apart, the crossing bounds repeated on
        the crossing D pins in the shift constraints.
-     - Shift-mode hold at ff_n40C_1v95 in the sign-off run (open until the
-       first routed database).
+     - Shift-mode hold at ff_n40C_1v95 in the sign-off run: +0.137 ns
+       (run signoff-2).
    * - B1
      - The TDM pins lie inside the notch keep-out.
      - High
      - TDM pin wires are the only wires in the keep-out, crossing it on met3
        at right angles.
-     - Floorplan rule script on the placed database.
+     - Floorplan rule script on the placed and routed databases; sign-off
+       routing and lvs pass (run signoff-2). The wires jog 0.7 um beside
+       their pins inside the keep-out, which is listed as a miss.
    * - B2
      - Arm met5 straps fed from one end reach the IR limit.
      - High
      - Sources only at strap ends on the outline, arm straps at least 3.2 um
        wide, port clocks gated by access enables.
-     - Sign-off ir check with those sources (open until the first routed
-       database).
+     - Sign-off ir check with those sources: 0.93% on VDD, 0.87% on VSS
+       (run signoff-2).
    * - B3
      - Windows on the east edge break the core insertion limit.
      - Medium
      - Every core-domain sink within about 2.6 mm of the core_clk pin.
-     - Floorplan rule script (distance from core_clk); clock tree report
-       script after the clock tree.
+     - Floorplan rule script (distance from core_clk); clock tree report:
+       core_clk insertion 3.696 to 4.557 ns at ss, latest at u_win1's clock
+       pin, still over 3.5 ns (run signoff-2, listed as a miss).
    * - B4
      - Macro pins on three edges turn 40 um edge strips into unplanned
        channels.
