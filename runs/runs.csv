@@ -24,3 +24,4 @@ eco-final,2026-12-25,967d649,final,0.321,0,0.137,3,8,543688,44765,case analysis 
 signoff-1,2026-12-25,967d649,signoff,0.321,0,0.137,3,0,547216,44756,whole sign-off on eco-final: 26 checks pass; routing and lvs fail on the tdm_rst_n/tdm_sdata[0] short at the TDM pins; antenna fails on 2 SRAM address nets; record has no row yet; IR 0.93%; power 95.7 mW
 eco-margin25,2026-12-25,2bb4445,eco,,,,,2739,,,scan-enable repair at a 25% slew margin to clear 7 SCE pins 8 ps over 1.5 ns: the repair buffered 611 nets design-wide (628 buffers) and the router left 2739 markers and 212 antenna nets; reverted, the 7 pins stay listed
 signoff-2,2026-12-25,fe47493,signoff,0.384,0,0.141,,0,555331,44713,whole sign-off after the TDM pin fix: 28 checks pass incl. routing antenna drc lvs; electrical fails on 7 scan-enable pins at 1.508 ns; own clock report fails core_clk 3.70 to 4.56 ns skew 0.86; hold buffers 0.12%
+make-signoff,2026-12-25,1f4ced0,signoff,0.384,0,0.141,,0,555331,44713,make signoff from a fresh clone: eco and finish rebuilt, SIGNOFF OPEN (28 pass; electrical open on the 7 scan-enable pins); own checks 5 pass, clock report and routed floorplan rules fail as listed; figures equal run signoff-2; 30 minutes
