@@ -20,13 +20,18 @@ SRAM_KINDS  := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
 SRAM_LIBS   := $(foreach kind,$(SRAM_KINDS),$(VIEWS_DIR)/$(kind)_TT_1p8V_25C.lib)
 SRAM_LEFS   := $(foreach kind,$(SRAM_KINDS),$(VIEWS_DIR)/$(kind).lef)
 
-.PHONY: synth eqcheck eqcheck-placed macro-views content-sum
+.PHONY: synth eqcheck eqcheck-placed equiv equiv-placed macro-views content-sum
 
 synth: $(SYNTH_DIR)/1_synth.v
 
 eqcheck: $(EQUIV_DIR)/pass
 
 eqcheck-placed: $(PLACED_EQUIV_DIR)/pass
+
+# Tool-neutral names for the CI and the README
+equiv: eqcheck
+
+equiv-placed: eqcheck-placed
 
 macro-views: $(SRAM_LIBS) $(SRAM_LEFS)
 
