@@ -33,7 +33,7 @@ step "coverage"                   make coverage
 
 # Flow through placement
 step "synthesis, floorplan, scan and placement"   make place
-step "equivalence of the placed netlist"          make eqcheck-placed
+step "equivalence of the placed netlist"          make equiv-placed
 step "constraints and taps on the placed layout"  make early
 step "supplies, macros and constraint names"      make check-place
 step "floorplan and scan rules"                   make check-floorplan
