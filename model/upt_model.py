@@ -82,6 +82,24 @@ class Emission:
 
 
 @dataclasses.dataclass
+class Tone:
+    """A steady tone at one microphone from frame 0, faded out over FADE frames up to frame end."""
+
+    mic: int
+    end: int
+    amplitude: float
+    frequency: float
+
+    FADE = 16
+
+    def samples(self, frames):
+        """Return the tone over the given number of frames."""
+        index = np.arange(frames, dtype=float)
+        envelope = np.clip((self.end - index) / self.FADE, 0.0, 1.0)
+        return self.amplitude * envelope * np.sin(2.0 * math.pi * self.frequency / SAMPLE_RATE * index)
+
+
+@dataclasses.dataclass
 class Scene:
     """A run of frames with the pen's emissions, background noise and its seed."""
 
@@ -89,6 +107,7 @@ class Scene:
     emissions: list
     noise_rms: float = 8.0
     seed: int = 1
+    tones: tuple = ()
 
     def samples(self):
         """Return the 16-bit samples as an array of shape (frames, 6)."""
@@ -104,6 +123,8 @@ class Scene:
                     in_phase, _ = burst(index - arrival)
                     signal[:, mic] += gain * PEN_GAIN / length * in_phase
         signal += generator.normal(0.0, self.noise_rms, signal.shape)
+        for tone in self.tones:
+            signal[:, tone.mic] += tone.samples(self.frames)
         return np.clip(np.round(signal), -32768, 32767).astype(np.int64)
 
     def arrival_frames(self, emission):
@@ -121,7 +142,12 @@ EVENT_TDM_RESET = 2
 EVENT_EARLY_FSYNC = 3
 EVENT_APB_RESET = 4
 EVENT_ALL_RESETS = 5
+EVENT_CLOCK_STOP = 6
+EVENT_NOT_PRIMED = 7
 EVENT_SEED_OFFSET = 0xFF
+
+# Events that leave the sample stream running: no restart and no lost frame
+STEADY_EVENTS = (EVENT_APB_RESET, EVENT_CLOCK_STOP, EVENT_NOT_PRIMED)
 
 # Frame delays after an event's frame: (first frame written, first frame after
 # the restart that starts the blocks). After a core reset the restart comes
@@ -170,7 +196,7 @@ def segments(frames, events, choice, start_choice=0):
     core_reset = True
     register_set = 0
     for event in sorted(events, key=lambda item: item.frame):
-        if event.kind == EVENT_APB_RESET:
+        if event.kind in STEADY_EVENTS:
             continue
         result.append(Segment(first, event.frame, lag, core_reset, register_set))
         lag = (lag + event.frame - first) & LAG_MASK
@@ -392,7 +418,7 @@ def lag_range(events, first_trigger, last_trigger):
     lost_low = 0
     lost_high = 0
     for event in sorted(events, key=lambda item: item.frame):
-        if event.frame >= first_trigger or event.kind == EVENT_APB_RESET:
+        if event.frame >= first_trigger or event.kind in STEADY_EVENTS:
             continue
         delays = RESTART_DELAYS[event.kind]
         if event.kind in (EVENT_CORE_RESET, EVENT_ALL_RESETS):
@@ -560,7 +586,69 @@ def track_case():
     return Case("track", scene, settings=[QUICK])
 
 
-CASES = (workload_case, first_fix_case, resets_case, track_case)
+# A 40 kHz tone at microphone 2, inside the template's band, holds every lag
+# of that microphone above threshold through the others' priming. Its first
+# noise-floor update comes at frame 330 and its last priming update at frame
+# 361, against frame 287 for the others. STATUS must show primed at 0 midway.
+LOUD_MIC = 2
+LOUD_TONE = Tone(LOUD_MIC, end=150, amplitude=3000.0, frequency=40000.0)
+NOT_PRIMED_FRAME = 346
+
+# Each core clock stop lasts three frames, so that three frames wait in the
+# four-frame sample FIFO. Four stops nine frames apart start at four
+# successive read pointer values, before the first block needs the history.
+CLOCK_STOP_FRAMES = 3
+CLOCK_STOP_FIRST = 200
+CLOCK_STOP_OFFSET = 100
+
+
+def priming_frames(case, lanes, start_choice):
+    """Return, per microphone, the frames of its first and of its last priming update (restart at case start)."""
+    samples = case.scene.samples()
+    y_i, y_q = correlations(samples)
+    detector = case.settings[0].detector()
+    first = [None] * MICS
+    last = [None] * MICS
+    for mic, first_lag in upt_corr.block_order(case.scene.frames - start_choice, lanes, 0):
+        for lane in range(lanes):
+            frame = start_choice + first_lag + lane
+            count = detector.prime_count[mic]
+            detector.process(mic, first_lag + lane, int(y_i[frame, mic]), int(y_q[frame, mic]))
+            if detector.prime_count[mic] > count:
+                first[mic] = frame if first[mic] is None else first[mic]
+                last[mic] = frame
+        if detector.capture is not None:
+            detector.pick_done()
+    return first, last
+
+
+def check_priming(case, margin=8):
+    """Refuse the case unless only the loud microphone is unprimed at NOT_PRIMED_FRAME and halfway through."""
+    for lanes in LANES:
+        for start_choice in (0, 1):
+            first, last = priming_frames(case, lanes, start_choice)
+            quiet = [last[mic] for mic in range(MICS) if mic != LOUD_MIC]
+            if (max(quiet) > NOT_PRIMED_FRAME - margin or first[LOUD_MIC] > NOT_PRIMED_FRAME - margin or
+                    last[LOUD_MIC] < NOT_PRIMED_FRAME + margin):
+                raise AssertionError(f"case {case.name}: priming frames {first} to {last} do not suit the check")
+
+
+def stall_case():
+    """Three-frame core clock stops, then microphone 2 held above threshold through priming, then a first fix."""
+    # With the pen near the centre the arrivals spread over 50 lags, so STOP
+    # 80 suffices and the run stays short.
+    settings = dataclasses.replace(QUICK, stop=80)
+    emissions = [Emission(150, (160.0, 100.0, 0.0))]
+    scene = Scene(frames_after(emissions, settings), emissions, seed=16, tones=(LOUD_TONE,))
+    events = [Event(EVENT_CLOCK_STOP, CLOCK_STOP_FIRST + 9 * number, offset=CLOCK_STOP_OFFSET, phase=0,
+                    register_set=CLOCK_STOP_FRAMES) for number in range(4)]
+    events.append(Event(EVENT_NOT_PRIMED, NOT_PRIMED_FRAME, offset=0, phase=0))
+    case = Case("stall", scene, events, settings=[settings])
+    check_priming(case)
+    return case
+
+
+CASES = (workload_case, first_fix_case, resets_case, track_case, stall_case)
 
 
 def main():
