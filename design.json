@@ -74,7 +74,8 @@
       "+test=resets +duty=45 +seed=2",
       "+test=registers +seed=3 +verilator+rand+reset+2",
       "+test=apb_resets +seed=1",
-      "+test=apb_resets +seed=2"
+      "+test=apb_resets +seed=2",
+      "+test=stall +seed=4"
     ]
   },
   "spec": "doc/specification.rst",
