@@ -320,6 +320,105 @@ module detect_tb #(
     end
   endtask
 
+  // Directed block: zero sums, or a saturating sum in lane 0. With MAG_SHIFT 0
+  // the magnitudes are 0 and 65535, so the bench knows every ring write.
+  task automatic present_directed(input int mic, input logic [15:0] lag, input bit loud, input logic [15:0] stop_lag,
+                                  inout bit capturing_now);
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [15:0] lane_lag;
+      logic [15:0] mag;
+      lane_lag = lag + 16'(lane);
+      mag      = (loud && lane == 0) ? 16'hFFFF : 16'h0000;
+      res_i[40*lane +: 40] = (loud && lane == 0) ? 40'h00_1000_0000 : 40'd0;
+      res_q[40*lane +: 40] = 40'd0;
+      if (loud && lane == 0) begin
+        capturing_now = 1'b1;
+      end
+      if (!capturing_now || $signed(lane_lag - stop_lag) <= 0) begin
+        expected_writes.push_back(ring_write(mic, lane_lag, mag));
+      end
+    end
+    res_mic   = 3'(mic);
+    res_lag   = lag;
+    res_valid = 1'b1;
+    @(negedge clk);
+    res_valid = 1'b0;
+    repeat (BLOCK_GAP) @(negedge clk);
+    if (expected_writes.size() != 0) begin
+      fail($sformatf("directed block of mic %0d at lag %h: %0d window writes missing", mic, lag,
+                     expected_writes.size()));
+      expected_writes.delete();
+    end
+  endtask
+
+  // Microphone 4 runs one lag behind the others, as after an overrun restart
+  // of that microphone alone. After the trigger on microphone 0, microphone 3
+  // reaches the stop lag first, and microphone 4 then processes three lags
+  // before it. The capture must complete exactly when the last microphone
+  // reaches the stop lag.
+  task automatic test_out_of_step();
+    localparam logic [15:0] BASE = 16'h2000;
+    localparam logic [7:0]  STOP = 8'd2;
+    logic [15:0] stop_lag;
+    bit          capturing_now;
+    int          captures_before;
+    int          order [5];
+    int          timeout;
+
+    timeout = 0;
+    while (capturing && timeout < PICK_TIMEOUT) begin
+      @(negedge clk);
+      timeout++;
+    end
+    restart = 1'b1;
+    @(negedge clk);
+    restart       = 1'b0;
+    cfg_mag_shift = 6'd0;
+    cfg_thresh    = 16'h0300;
+    cfg_prime     = 16'd1;
+    cfg_stop      = STOP;
+    cfg_holdoff   = 16'd0;
+    det_enable    = 1'b1;
+    stop_lag      = BASE + 16'(STOP);
+    capturing_now = 1'b0;
+
+    // One block of priming each
+    for (int mic = 0; mic < MICS; mic++) begin
+      present_directed(mic, (mic == 4) ? BASE - 16'(LANES + 1) : BASE - 16'(LANES), 1'b0, stop_lag, capturing_now);
+    end
+    if ({capturing, armed, primed} !== 3'b011) begin
+      fail($sformatf("out of step: status %b after priming, expected 011", {capturing, armed, primed}));
+    end
+
+    // Trigger, then the other five in an order that leaves microphone 4 late
+    captures_before = capture_count;
+    present_directed(0, BASE, 1'b1, stop_lag, capturing_now);
+    order = '{3, 4, 1, 2, 5};
+    foreach (order[index]) begin
+      if (capture_count != captures_before) begin
+        fail($sformatf("out of step: capture complete before microphone %0d reached the stop lag", order[index]));
+      end
+      present_directed(order[index], (order[index] == 4) ? BASE - 16'd1 : BASE, 1'b0, stop_lag, capturing_now);
+    end
+    if (capture_count != captures_before + 1 || cap_lag !== BASE) begin
+      fail($sformatf("out of step: %0d captures with lag %h, expected one at %h", capture_count - captures_before,
+                     cap_lag, BASE));
+    end
+
+    // Let the picker finish
+    timeout = 0;
+    while (!pick_valid && timeout < PICK_TIMEOUT) begin
+      @(negedge clk);
+      timeout++;
+    end
+    if (!pick_valid) begin
+      fail("out of step: no pick_valid");
+    end
+    pick_ready = 1'b1;
+    @(negedge clk);
+    pick_ready = 1'b0;
+  endtask
+
   task automatic check_capture(input int number);
     int          base;
     logic [15:0] stop_lag;
@@ -536,6 +635,9 @@ module detect_tb #(
     if (lag_index != int'(config_words[12])) begin
       fail($sformatf("%0d lags checked, model %0d", lag_index, config_words[12]));
     end
+
+    // Capture completion with the microphones out of step
+    test_out_of_step();
 
     $display("checked %0d lags, %0d blocks, %0d captures, %0d direct picks", lag_index, block_count, capture_count,
              config_words[13]);
