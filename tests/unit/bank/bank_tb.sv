@@ -327,6 +327,11 @@ module bank_tb;
             if (overrun) begin
                 overruns++;
             end
+            // Late microphones are handled only while no block is held
+            if (overrun && (tap_en1 || block_done)) begin
+                $error("overrun while a block of mic %0d is held", blk_mic);
+                errors++;
+            end
             if (tap_en1 && !tap_first && tap_cycle == TAP_CYCLES - 1) begin
                 last_tap = cycles;
             end
