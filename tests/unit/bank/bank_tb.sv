@@ -287,6 +287,9 @@ module bank_tb;
     int restarts;
     int collisions;
     int overruns;
+    bit tmpl_expected;
+    logic [7:0] tmpl_expected_addr;
+    int tap_index;
     int busy_cycles;
     int done_blocks;
     bit write_waiting;
@@ -295,6 +298,8 @@ module bank_tb;
     int max_gap;
     int back_to_back;
     bit gap_busy;
+
+    assign tap_index = tap_first ? 0 : tap_cycle;
 
     always @(posedge clk) begin
         cycles++;
@@ -327,6 +332,14 @@ module bank_tb;
             if (overrun) begin
                 overruns++;
             end
+            // Template reads: tap c in cycle c+1, only for c up to 255
+            if (tmpl_en1 !== tmpl_expected || (tmpl_en1 && tmpl_addr1 !== tmpl_expected_addr)) begin
+                $error("template read en %b addr %0d, expected en %b addr %0d", tmpl_en1, tmpl_addr1,
+                       tmpl_expected, tmpl_expected_addr);
+                errors++;
+            end
+            tmpl_expected      <= tap_en1 && tap_index <= 255;
+            tmpl_expected_addr <= 8'(tap_index);
             // Late microphones are handled only while no block is held
             if (overrun && (tap_en1 || block_done)) begin
                 $error("overrun while a block of mic %0d is held", blk_mic);
