@@ -35,6 +35,26 @@ early: $(BUILD)/3_place.def
 	signoff run $(CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early
 
 # ----------------------------------------------------------------------------
+# Known-risk analyses of the routed layout
+# ----------------------------------------------------------------------------
+
+# Parasitics of the full sign-off run, one SPEF a corner; without them the
+# reports say that they rest on a placement estimate.
+ANALYSES_DIR  ?= $(BUILD)/analyses
+ANALYSES_SPEF ?= $(wildcard build/signoff/full/parasitics)
+
+.PHONY: analyses analyses-doc
+
+analyses: $(BUILD)/6_final.def
+	python3 scripts/analyses.py --def $< --views $(BUILD)/views --chains $(BUILD)/scan_chains.txt \
+	  --out $(ANALYSES_DIR) $(if $(ANALYSES_SPEF),--spef-dir $(ANALYSES_SPEF))
+
+# Rewrites the tables of doc/analyses.rst from the last analyses run
+analyses-doc:
+	@test -n "$(ANALYSES_RUN)" || { echo "analyses-doc: give ANALYSES_RUN, the run name for the tables"; exit 1; }
+	python3 scripts/analyses.py --reuse --out $(ANALYSES_DIR) --doc doc/analyses.rst --run $(ANALYSES_RUN)
+
+# ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
