@@ -10,7 +10,7 @@ Springsnail-UPT Integration Notes
 =======
 
 ``springsnail_upt`` is one flat hard block on sky130 with the
-sky130_fd_sc_hd library and nine SRAM macros, about 40,000 placed cells at
+sky130_fd_sc_hd library and nine SRAM macros, about 45,000 placed cells at
 an 86.016 MHz core clock. Its outline is an L that leaves a notch for the
 codec's ADC bank. It has three asynchronous clock domains, each with a reset of
 its own. All crossings between them lie inside the block, and the hub times
@@ -18,23 +18,28 @@ each interface against its clock alone.
 
 The ports, their timing and the register map are given in the Ports and
 Registers document. The budgets at the boundary are those of the
-specification, section 10.
+Ultrasonic Pen Tracker specification, section 10.
+
+The figures in these notes come from run signoff-2, on the layout of commit
+fe47493, unless a section names another run. The release run will refresh
+them.
 
 2 Clocks
 ========
 
-The block takes three functional clocks and, in scan shift, one test clock
+The hub provides three functional clocks and, in scan shift, one test clock
 on all three clock pins. None is generated or divided inside, and no clock
 leaves the block. The clocks and the limits of their trees inside the block
 are given below.
 
-=========  ===========  =====================  ========  ===========  =============
-Port       Frequency    Source                 Edge      Skew max     Insertion max
-=========  ===========  =====================  ========  ===========  =============
-core_clk   86.016 MHz   hub audio PLL          west      0.6 ns       3.5 ns
-tdm_bclk   24.576 MHz   codec, with its data   inner     0.5 ns       3.0 ns
-pclk       50 MHz       hub peripheral fabric  south     0.5 ns       3.0 ns
-=========  ===========  =====================  ========  ===========  =============
+=============  ===========  =======================  ======  ========  =============
+Port           Frequency    Source                   Edge    Skew max  Insertion max
+=============  ===========  =======================  ======  ========  =============
+core_clk       86.016 MHz   hub audio PLL            west    0.6 ns    3.5 ns
+tdm_bclk       24.576 MHz   codec, with its data     inner   0.5 ns    3.0 ns
+pclk           50 MHz       hub peripheral fabric    south   0.5 ns    3.0 ns
+scan clock     20 MHz       hub test controller      all     as above  as above
+=============  ===========  =======================  ======  ========  =============
 
 ``tdm_bclk`` must have a duty cycle of 45 to 55%, because the TDM inputs are
 launched on its falling edge and captured on its rising edge. The APB
@@ -42,6 +47,11 @@ budgets are met against the mean arrival of ``pclk`` inside the block, and
 the TDM and scan budgets against the clock pin. The clock ports are timed as
 driven by sky130_fd_sc_hd__clkbuf_4, the other inputs by
 sky130_fd_sc_hd__buf_4, and the outputs into 20 fF.
+
+In scan shift the scan clock must reach ``core_clk``, ``tdm_bclk`` and
+``pclk`` within 0.3 ns of each other. The shift constraints add that 0.3 ns
+to the uncertainty of every path between two of the pins, and the lockup
+latches and scan hold rest on it.
 
 3 Resets
 ========
@@ -82,49 +92,69 @@ shift   1        1          one 20 MHz scan clock on all three clock pins
 
 To enter scan shift, the hub's test controller holds the three reset ports
 high, sets ``test_mode`` and ``scan_en`` to 1, and drives its scan clock
-onto ``core_clk``, ``tdm_bclk`` and ``pclk``, arriving within 0.3 ns of each
-other. ``test_mode`` takes each reset straight from its port, and a reset
-port driven low during shift clears its domain. ``scan_en`` makes the
-clock gates transparent. The functional inputs must be held still, and the
-functional outputs are not meaningful.
+onto the three clock pins as section 2 requires. ``test_mode`` takes each
+reset straight from its port, and a reset port driven low during shift
+clears its domain. ``scan_en`` makes the clock gates transparent. The
+functional inputs must be held still, and the functional outputs are not
+meaningful.
 
 The eight chains start at ``scan_in[7:0]`` and end at ``scan_out[7:0]``.
 They are stitched by location after placement and may cross clock domains,
 with a lockup latch at each crossing. ``scan_in`` and ``scan_out`` are timed
 at 40% of the scan period, 20 ns, against the clock pin. Only shift is
-constrained as a test mode.
+constrained as a test mode. Chain 7 alone crosses domains, through two
+lockup latches, and the hold at each crossing is given in the Known-Risk
+Analyses document, section 4.
 
 Shift leaves the registers and all nine SRAMs with arbitrary contents,
 because the SRAM port enables come from registers that shift. After test,
 the hub returns ``scan_en`` and ``test_mode`` to 0, applies all three resets
 and loads the template again before functional use.
 
-5 Outline and keep-out
-======================
+5 Outline, Keep-out and Layers
+==============================
 
 The outline is a rectangle of width W and height H = W / 1.5 less a notch at
 its north-east corner, 0.4 W wide and 0.45 H high. Its area is 0.82 W H.
 With the origin at the south-west corner the outline runs through (0, 0),
-(W, 0), (W, 0.55 H), (0.6 W, 0.55 H), (0.6 W, H) and (0, H). W follows from
-the first synthesized area at the starting utilization of 45%, and the
-outline is frozen at RTL freeze.
+(W, 0), (W, 0.55 H), (0.6 W, 0.55 H), (0.6 W, H) and (0, H). The outline is
+frozen at W = 3,165 um, so H = 2,110 um and the notch is 1,266 by 950 um,
+with its west side at x = 1,899 um from y = 1,160 um to the top edge.
 
 The notch holds the codec's ADC bank. A 10 um keep-out runs inside the block
 along both edges of the notch, for the ADC's guard ring. No cell, tap, fill
-or power strap of the block enters it, and all layers are blocked there
-except met3, on which the five TDM pin wires cross it at right angles.
-Elsewhere the standard-cell core is inset 10 um from the outline.
+or power strap of the block enters it, and every layer is blocked there
+except met3, on which the five TDM pin wires cross it at right angles. No
+other wire of the block enters the keep-out. Elsewhere the standard-cell core
+is inset 10 um from the outline.
 
-Signals route on met1 to met4, and the power grid uses met1, met4 and met5.
-The block therefore takes all layers up to met5, and the hub routes no
-signal across it.
+The block uses the layers below.
+
+======  ============================================  ===========================
+Layer   Use in the block                              Hub over the block
+======  ============================================  ===========================
+li1     inside the cells                              blocked
+met1    signal, and the cell rows' supply rails       blocked
+met2    signal                                        blocked
+met3    signal, and the TDM pin wires                 blocked
+met4    signal, and the vertical supply stripes       blocked
+met5    the horizontal supply straps (supply pins)    blocked
+======  ============================================  ===========================
+
+Signals route on met1 to met4 and the grid uses met4 and met5, so the block
+takes every layer up to met5 over the whole L. The LEF abstract blocks li1
+to met5 over two rectangles, the lower band from (0, 0) to (3165, 1160) um
+and the arm from (0, 1160) to (1899, 2110) um. The hub may therefore route no signal or
+supply wire over the block. It reaches the block only at the pins on the
+outline, and its met5 grid meets the block's straps at their ends. The notch
+is free on every layer for the ADC bank and its wires to the TDM pins.
 
 6 Pins
 ======
 
-The pins lie on three edges, as below. Their order and spacing on each edge
-are given in the Floorplan and Clocking document, section 4, and their
-coordinates come with the LEF abstract of the frozen outline.
+The pins lie on three edges, as below. Their spacing on each edge is given
+in the Floorplan and Clocking document, section 4, and their coordinates in
+the LEF abstract.
 
 ==========================  ======  ====  ===========================================
 Edge                        Layer   Pins  Place
@@ -138,9 +168,27 @@ south                       met2    102   APB, irq and scan, between the south
 ==========================  ======  ====  ===========================================
 
 The height of ``core_clk`` is chosen to bring the farthest macro clock pin
-nearest, so that the core tree keeps within its insertion limit. The five
-TDM pin wires cross the keep-out on met3, and the codec's wires reach them
-from the notch.
+nearest, so that the core tree keeps within its insertion limit.
+
+The inner-edge pin order is given below. scripts/pin_order.py wrote it from
+the final DEF of run signoff-2, and ``make views`` writes the same table
+into the hand-off as springsnail_upt_inner_pins.txt. The notch edge lies at
+x = 1,899 um, and each pin is a met3 shape 0.8 um long and 0.3 um wide whose
+east end stops 0.5 um short of it. Positions are the pin centres, measured
+along the notch's west side from its south end at y = 1,160 um.
+
+=====  ============  =========  =====  ========  ===============
+Order  Pin           Direction  Layer  y (um)    Along side (um)
+=====  ============  =========  =====  ========  ===============
+1      tdm_rst_n     input      met3   1202.580  42.580
+2      tdm_sdata[0]  input      met3   1210.740  50.740
+3      tdm_bclk      input      met3   1218.900  58.900
+4      tdm_fsync     input      met3   1227.060  67.060
+5      tdm_sdata[1]  input      met3   1235.220  75.220
+=====  ============  =========  =====  ========  ===============
+
+The pins stand on met3 tracks 8.16 um apart. The codec's wires must reach
+them on met3 from the notch, in the same order.
 
 7 Power
 =======
@@ -148,26 +196,76 @@ from the notch.
 The block has one supply pair, VDD and VSS, at 1.8 V nominal, and the SRAM
 supplies (vccd1 and vssd1) are tied to it inside the block. The grid is made
 of met1 rails, met4 stripes and met5 straps, as given in the Floorplan and
-Clocking document, section 5. The met5 straps are horizontal, lie on the hub's 180 um
-pitch and are the block's supply pins.
+Clocking document, section 5. The met5 straps are horizontal, 3.2 um wide,
+lie on the hub's 180 um pitch for each net and are the block's supply pins.
 
-The hub feeds each strap where it meets the outline. A strap in the lower
+The hub must feed each strap where it meets the outline. A strap in the lower
 band, below the notch, reaches both the west and the east edge and is fed at
 both. A strap in the arm, beside the notch, stops at the keep-out and is fed
-from the west edge only. The hub's met5 grid must meet the straps on the same
-pitch, at the positions given by the LEF abstract.
+from the west edge only. The feed points are listed below, with y the centre
+line of the strap. They are the points of the floorplan step's
+supply_feeds.txt and of the [power] sources in the sign-off configuration,
+which the IR analysis assumed fed at the nominal supply. The short met5
+straps over the strips beside the macros also belong to the supply pins in
+the abstract, but they stop short of the outline and take no feed.
+
+====  ================  =========  =======================================
+Rail  Edge              x (um)     y (um)
+====  ================  =========  =======================================
+VDD   west              0.000      145.880 to 1945.880 every 180 um, 11
+VDD   east              3165.000   145.880 to 1045.880 every 180 um, 6
+VSS   west              0.000      55.880 to 2035.880 every 180 um, 12
+VSS   east              3165.000   55.880 to 1135.880 every 180 um, 7
+====  ================  =========  =======================================
 
 Static IR drop inside the block is held to 3% per rail from those feed
 points, with each SRAM counted at 3 mW on top of its Liberty power. The
-drop in the hub up to the feed points adds to this figure, and the hub's
-budget must allow for the block's share.
+figures of run signoff-2, on the workload's activity and as a share of the
+1.8 V supply, are given below.
 
-8 Hand-off views
+====  ==========  =======  ==========  ============================================
+Rail  Drop (mV)   Drop     Limit       Worst point
+====  ==========  =======  ==========  ============================================
+VDD   16.8        0.93%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
+VSS   15.7        0.87%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
+====  ==========  =======  ==========  ============================================
+
+The drop in the hub up to the feed points adds to these figures. If the hub
+holds the total to 3%, its own share up to the feed points must stay within
+2.07% on VDD and 2.13% on VSS. The SRAM power in the analysis is its
+typical Liberty figure plus the 3 mW margin, so the drop near the macros is
+an estimate.
+
+8 Hold Buffers
+==============
+
+Hold repair added buffers and delay cells in both modes. scripts/hold_table.py
+counts each of them once, at the corner, mode and pair of clock domains where
+hold through it is tightest, and marks the pairs whose endpoint is an SRAM
+pin. The table below is its output on the layout of run signoff-2 with that
+run's parasitics, and run analyses-dev gave the same table again. No hold
+buffer of that layout is tightest at an SRAM pin.
+
+======  =====  ============  =====  =========
+Corner  Mode   Pair          Cells  Area um2
+======  =====  ============  =====  =========
+ff      func   core to core  20     80.1
+ff      func   tdm to tdm    23     130.1
+ff      shift  core to core  48     462.9
+total                        91     673.1
+======  =====  ============  =====  =========
+
+The same cells serve both modes, so the total is the figure for each mode:
+673.1 um2, 0.12% of the 551,252 um2 of standard cells (taps, fill and antenna
+diodes aside), against the limit of 8% (44,100 um2). It is the figure that
+``make signoff`` reports for run signoff-2.
+
+9 Hand-off Views
 ================
 
-The views below are handed over at hub floorplan freeze. The Makefile is to
-build them from a clean checkout and the routed layout, and none exists yet
-(section 9).
+The views below are handed over at hub floorplan freeze. ``make views``
+builds them from the routed layout, and the Hand-off Views document lists
+the files and the checks made on each.
 
 .. list-table::
    :header-rows: 1
@@ -191,15 +289,19 @@ build them from a clean checkout and the routed layout, and none exists yet
      - the constraints of the func and shift modes, with the port budgets
    * - Inner-edge pin order
      - the five TDM pins with their coordinates on the notch's west side
+       (section 6)
    * - Hold-buffer table
      - hold-buffer area by corner, mode and pair of clock domains, macro pins
-       included, summing to the sign-off figure
+       included, summing to the sign-off figure (section 8)
 
-The SRAM Liberty is typical only, and any timing figure that rests on a
-macro pin, in the Liberty view and in the sign-off reports, is an estimate.
+The SRAM Liberty is typical only (TT, 1.8 V, 25 C). Every timing figure that
+rests on a macro pin, in the Liberty views, in the sign-off reports and in
+the Known-Risk Analyses document, is therefore an estimate at the slow and
+fast corners. No path between a port and its first or last register passes
+a macro, so the port timing that the hub sees does not rest on it.
 
-9 Open items
-============
+10 Open Items
+=============
 
 The block is routed and the whole sign-off has run on it (run signoff-2).
 It is not signed off: seven scan-enable pins are 8 ps over the 1.5 ns slew
