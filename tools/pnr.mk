@@ -20,7 +20,7 @@ PNR_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scan.tcl
 PNR_MODE_SDC := $(wildcard constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_env.sdc)
 PNR_LATE_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scenes.tcl
 
-.PHONY: routed-figure check-floorplan-final floorplan place cts route eco finish clock-report hold-table check-floorplan placed-figure pnr-force
+.PHONY: routed-figure check-floorplan-final floorplan place cts route eco finish clock-report clock-paths hold-table check-floorplan placed-figure pnr-force
 
 floorplan: $(BUILD)/2_floorplan.def
 	python3 scripts/utilization.py --def $(BUILD)/2_floorplan.def $(if $(PNR_OUTLINE_WIDTH),,--target 45 --tolerance 0.5)
@@ -97,7 +97,7 @@ pnr-force:
 # Clock trees and hold buffers of the final layout
 # ----------------------------------------------------------------------------
 
-# Both scripts time the final DEF with OpenROAD. SIGNOFF_SPEF names the
+# These scripts time the final DEF with OpenROAD. SIGNOFF_SPEF names the
 # folder of the sign-off run's parasitics, by default that of the full run,
 # which make signoff runs first; without one they use a placement estimate,
 # which the reports say.
@@ -105,6 +105,9 @@ SIGNOFF_SPEF ?= $(wildcard build/signoff/full/parasitics)
 
 clock-report: $(BUILD)/6_final.def
 	python3 scripts/clock_tree_report.py --def $< $(if $(SIGNOFF_SPEF),--spef $(SIGNOFF_SPEF)/ss_100C_1v60.spef)
+
+clock-paths: $(BUILD)/6_final.def
+	python3 scripts/clock_tree_paths.py --def $< $(if $(SIGNOFF_SPEF),--spef $(SIGNOFF_SPEF)/ss_100C_1v60.spef)
 
 hold-table: $(BUILD)/6_final.def
 	python3 scripts/hold_table.py --def $< $(if $(SIGNOFF_SPEF),--spef-dir $(SIGNOFF_SPEF))
