@@ -47,6 +47,11 @@ interpolation and is a third of one window sweep. The workload is not polled,
 to keep its activity, and a case with stream events is not, because a restart
 abandons a capture.
 
+A case can also stop core_clk for a whole number of frames while the TDM
+stream goes on. The bench holds the APB bus during the stop, because a
+transfer would time out while the core cannot answer it. A case can read
+STATUS at a given frame and expect the stream live and not yet primed.
+
 A run ends with the line ``BENCH PASS``. A failed check prints ``BENCH FAIL``
 with the expected and received values and the time, and calls ``$error``. A
 watchdog ends every run at 40 ms of simulated time unless ``+watchdog_ms``
@@ -81,7 +86,21 @@ workload   1064    21         4         3.0     32       128   700
 first_fix  933     21         4         3.0     32       128   200
 resets     1505    21         4         3.0     32 or 1  128   200
 track      4836    21         4         3.0     32       128   200
+stall      565     21         4         3.0     32       80    200
 =========  ======  =========  ========  ======  =======  ====  =======
+
+The stall case adds a 40 kHz tone of 3,000 LSB at microphone 2, inside the
+template's band, which fades out by frame 150. Every lag of that microphone
+stays above threshold through the others' priming, so its noise-floor
+updates run from frame 330 to 361, while the other microphones finish at
+frame 287. The model refuses the case unless the STATUS read at frame 346
+falls at least 8 frames inside that span for every restart frame and lane
+count. Its four core_clk stops of three frames each start at frames 200,
+209, 218 and 227, at four successive values of the FIFO read pointer, and
+each leaves three frames waiting in the four-frame FIFO. They come before
+the first block, so the history only has to keep every frame. With the pen
+near the centre of the tablet the arrivals spread over 50 lags, so STOP 80
+suffices.
 
 The reset values of DET_SCALE, DET_PRIME and DET_STOP are not used. In a
 trial with them the model missed the second of two bursts 800 frames apart,
@@ -133,6 +152,11 @@ Plusargs                                   Checks                               
                                            data or pslverr, no other register changed, a core
                                            reset leaves reset values
 +test=apb_resets +seed=2                   the same with other phases                                   L2
++test=stall +seed=4                        four core_clk stops of three frames before the first block:  O1, L1
+                                           no frame lost (report lag within its spread of 1);
+                                           microphone 2 held above threshold through priming:
+                                           STATUS live and not primed at frame 346; first fix
+                                           at z = 0
 =========================================  ===========================================================  ==============
 
 The run below is too long for the sign-off's 40 s and is run apart.
@@ -142,7 +166,8 @@ Plusargs                                   Checks                               
 =========================================  ===========================================================  ==============
 +test=track                                17 bursts 260 frames apart, the pen tracked at z = 1 mm      O2, R1
                                            with the reader held off: 16 reports in order,
-                                           OVERFLOW, the seventeenth dropped; then the empty
+                                           OVERFLOW, the seventeenth dropped, the report count
+                                           after every pop; then the empty
                                            FIFO reads 0 and a pop of it does nothing; each
                                            capture held until the solver takes it
 =========================================  ===========================================================  ==============
@@ -166,27 +191,40 @@ Run                                        Simulated  Verilator  4-state    Resu
 +test=registers +seed=3 ...                0.26 ms    0.5 s      0.3 s      pass
 +test=apb_resets +seed=1                   0.33 ms    0.8 s      0.4 s      pass
 +test=apb_resets +seed=2                   0.33 ms    0.8 s      0.5 s      pass
++test=stall +seed=4                        3.0 ms     6.5 s      1.2 s      pass, 1 report
 +test=track                                25.6 ms    62 s       4.9 s      pass, 16 reports
 =========================================  =========  =========  =========  ==================
 
-The Verilator times of the six sign-off runs come from the sign-off's own
+The Verilator times of the six earlier runs come from the sign-off's own
 check (``--only lock,design,bench``), in which every check and run passed.
 They were taken with a load average of about 7 to 9 on the 15 cores, at 470
 to 640 us of simulated time per second, and add up to 32.6 s for 19.4 ms of
-simulated time, under the sign-off's 40 s. Before the cases were shortened
-the same runs took 39.1 s for 20.4 ms, and trials of nearly the same runs
-moved by a quarter with the load. The kit's SRAM models print every read.
-The track run and the four-state runs were timed apart, under a load
-average of about 6 to 8. The workload prints block_cycles 264 with 5 lanes
-(LANES 5 since the first placement), a turnaround of 4 cycles.
+simulated time. Before the cases were shortened the same runs took 39.1 s
+for 20.4 ms. The kit's SRAM models print every read. The track run and the
+four-state runs were timed apart, under a load average of about 6 to 8, and
+the stall run in the four-state simulator at a load of about 9. The workload
+prints block_cycles 264 with 5 lanes (LANES 5 since the first placement), a
+turnaround of 4 cycles.
+
+The stall run's 6.5 s comes from the sign-off's bench check of run
+mutants-3 (``--only bench``), in which all seven runs passed. A layout run
+used about six cores at the time (load average 9 to 10), and the seven runs
+took 47 s together for 22.4 ms of simulated time, at 395 to 560 us per
+second. That is over the sign-off's 40 s, and the six earlier runs alone
+took 40.6 s of it. The same build, run one after another, took 40.2 s at a
+load average of about 9 and 44.2 s at about 7. On a nearly idle machine
+(load average 1.4) the seven runs of the mutant check's build with no
+mutant took 36.5 s, of which the stall run took 5.1 s. The bench therefore
+meets the 40 s only while the machine is lightly loaded, and the stall run
+adds about an eighth to the total.
 
 5 Checks seen to fail
 =====================
 
 Each check was made to fail once on a changed copy of the RTL or of a case,
 with the run named below. The copies were run in the four-state simulator and
-not kept, except the last two rows, which are mutants of the sign-off's
-mutant check, run in Verilator.
+not kept, except the rows that give a mutant number, which are mutants of the
+sign-off's mutant check, run in Verilator on its mutated netlist.
 
 =============================================================  ===================  ==========================================
 Change                                                         Run                  Seen
@@ -211,6 +249,10 @@ priming count bit 14 inverted (primed after one lag)           first_fix        
 core reset synchronizer bypass input inverted                  registers            read of 0x044 kept failing after a reset
 rings released on complete, not on pick_done                   first_fix            capture released 5.1 us before the solver
                                                                                     took it
+microphone 2 primed after one update (mutant 5)                stall                STATUS 0x00000007 at frame 346
+FIFO read pointer seen by the writer, bit 2 inverted           stall                report lag 0x01b2, expected 0x01b4 (spread
+(mutant 15)                                                                         1), two frames lost
+report count bit 4 taken as 0 in the decrement (mutant 92)     track                report count 31 after 1 pops, expected 15
 =============================================================  ===================  ==========================================
 
 6 Open items
@@ -221,31 +263,72 @@ was not caught by the resets run. The frames that it repeats lie before the
 restart that follows, so only the lag count moves, and by no more than the
 lag spread that a restart allows. The sample FIFO's unit bench covers R4.
 
-The report FIFO full and overflow are checked only in the track run, outside
-the sign-off list. The six sign-off runs also pass on the synthesized and
+The report FIFO full and overflow, and the report count after a pop from a
+full FIFO, are checked only in the track run, outside the sign-off list. The
+six earlier sign-off runs also pass on the synthesized and
 the routed netlists, from three random starts and from all ones, in the
-sign-off's gate-level check (run signoff-2).
+sign-off's gate-level check (run signoff-2). The stall run has not been run
+on the netlists.
 
-The sign-off's mutant check was run on the six sign-off runs with four
-jobs, in 556 s. It caught 26 of the 30 mutants drawn over all modules (26
-needed) and 16 of the 20 in control logic (14 needed), so both draws pass.
-Two more mutants of the first draw were proved equivalent and one was set
-aside. The four survivors of the first draw are listed below, with the
-reason each escapes.
+The sign-off's mutant check was last run on the seven sign-off runs with
+four jobs, in 581 s (run mutants-3). It caught 28 of the 30 mutants drawn
+over all modules (26 needed) and 16 of the 20 in control logic (14 needed),
+so both draws pass. The draw was the same as in the run before, in which the
+six earlier runs caught 26 and 16. The stall run catches the two more
+(mutants 5 and 15). Two more mutants of the first draw were proved
+equivalent.
 
-=========================================================  ====================================================
-Survivor                                                   Why the runs miss it
-=========================================================  ====================================================
-one microphone's priming compare, bit 14 inverted          that microphone primes early, but armed waits for
-                                                           all six, which prime together
-sample FIFO read pointer, stage 1 bit 2 inverted           the FIFO looks full at three frames, and it never
-                                                           holds more than one
-done flag of microphone 3 inverted at the stop lag         microphones are served 0 to 5, so 3 sets its flag
-                                                           before 4 and 5 toggle it, and the capture completes
-                                                           at most one lag late, past the stop lag, which is
-                                                           not written
-overrun check in IDLE inverted                             no run makes the bank fall behind
-=========================================================  ====================================================
+Mutant 0 (``u_corr_sched.tmpl_addr1`` without reset) was set aside by the
+command's rule on a RAM's pins while idle. The register is loaded from
+``tap_count``, which has a reset, at every core_clk edge, and the template
+macro uses it only while ``tmpl_en1`` is high. ``tmpl_en1`` is reset, so the
+missing reset changes only the address pins of an idle port 1 before the
+first edge. It is neither an address bit inverted at every access nor a read
+that no output uses.
+
+The six survivors of run mutants-3 are listed below with the reason each
+escapes the sign-off runs. Mutants 23, 29, 92 and 97 fail a unit bench or
+the track run, neither of which the sign-off runs. The unit benches failed
+them in both simulators, each with a changed copy of its RTL unit made as
+the mutated netlist has it, and pass with the unmodified units.
+
+==================================  ==============================================  ==========================================
+Survivor                            Why the sign-off runs miss it                   Caught by
+==================================  ==============================================  ==========================================
+23: done flag of microphone 3       the flag toggles at every lag before the stop   detector unit bench, microphone 4 one lag
+inverted at lags before the stop    lag. In every run the six microphones are in    behind the others: "0 captures with lag
+lag                                 step, so microphones 4 and 5 toggle it an       2000, expected one at 2000"
+                                    even number of times after 3 sets it. A
+                                    trigger on 4 or 5 can only complete the
+                                    capture one block early, and microphone 3
+                                    still writes the stop lag before the picker
+                                    reads its ring
+29: overrun check in IDLE           overruns are handled in PICK, LOAD, TAP and     bank unit bench, frames faster than the
+inverted                            DONE as well. No run makes the bank fall 256    bank: "overrun while a block of mic 2 is
+                                    lags behind, which needs frames faster than     held"
+                                    the bank, and what follows an overrun
+                                    depends on the cycle that handles it, which
+                                    the model does not follow
+92: report count bit 4 taken as 0   only a pop from a full FIFO shows it, and       track run (report count 31 after 1 pops,
+in the decrement                    only the track run fills the FIFO               expected 15); report FIFO unit bench
+                                                                                    ("count 31, model 15")
+93: half_valid of lane 1 without    equivalent at the ports. It is loaded from a    none
+reset                               reset register at every edge, and the reset
+                                    synchronizer holds the lanes in reset for two
+                                    edges after each release. A start value can
+                                    only enable one accumulation before the first
+                                    block, whose first tap overwrites it
+97: template read after tap 255     the extra reads at taps 256 to 254 + L change   bank unit bench, every template read
+                                    only the template macro's port 1 and its        checked: "template read en 1
+                                    capture register. Those words reach no lane     addr 0, expected en 0" (specification
+                                    while its tap is valid, so no port changes      5.4)
+104: picker first lag reloaded in   it follows ``cap_lag`` and STOP while the       none
+every cycle                         picker scans. ``cap_lag`` is held until the
+                                    next ``cap_valid``, no capture comes before
+                                    ``pick_done``, and STOP must not change until
+                                    ``pick_done`` (specification 13.4), so under
+                                    specified use nothing changes
+==================================  ==============================================  ==========================================
 
 On the current cases the resets, workload and first_fix runs also passed
 in the four-state simulator with seeds 1 to 7, 2 to 4 and 2 to 4, at duty
