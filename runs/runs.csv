@@ -25,3 +25,4 @@ signoff-1,2026-12-25,967d649,signoff,0.321,0,0.137,3,0,547216,44756,whole sign-o
 eco-margin25,2026-12-25,2bb4445,eco,,,,,2739,,,scan-enable repair at a 25% slew margin to clear 7 SCE pins 8 ps over 1.5 ns: the repair buffered 611 nets design-wide (628 buffers) and the router left 2739 markers and 212 antenna nets; reverted, the 7 pins stay listed
 signoff-2,2026-12-25,fe47493,signoff,0.384,0,0.141,,0,555331,44713,whole sign-off after the TDM pin fix: 28 checks pass incl. routing antenna drc lvs; electrical fails on 7 scan-enable pins at 1.508 ns; own clock report fails core_clk 3.70 to 4.56 ns skew 0.86; hold buffers 0.12%
 make-signoff,2026-12-25,1f4ced0,signoff,0.384,0,0.141,,0,555331,44713,make signoff from a fresh clone: eco and finish rebuilt, SIGNOFF OPEN (28 pass; electrical open on the 7 scan-enable pins); own checks 5 pass, clock report and routed floorplan rules fail as listed; figures equal run signoff-2; 30 minutes
+mutants-3,2026-12-25,0e41823,mutants,,,,,,,,mutant check alone with 4 jobs in 581 s: all modules 28 of 30 caught (26 before; 26 needed) and control 16 of 20 (14 needed); the new stall run catches mutants 5 and 15; survivors 23 29 92 93 97 104
