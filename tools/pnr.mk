@@ -20,7 +20,7 @@ PNR_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scan.tcl
 PNR_MODE_SDC := $(wildcard constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_env.sdc)
 PNR_LATE_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scenes.tcl
 
-.PHONY: routed-figure check-floorplan-final floorplan place cts route eco finish clock-report clock-paths hold-table check-floorplan placed-figure pnr-force
+.PHONY: routed-figure clock-figure check-floorplan-final floorplan place cts route eco finish clock-report clock-paths hold-table check-floorplan placed-figure pnr-force
 
 floorplan: $(BUILD)/2_floorplan.def
 	python3 scripts/utilization.py --def $(BUILD)/2_floorplan.def $(if $(PNR_OUTLINE_WIDTH),,--target 45 --tolerance 0.5)
@@ -140,3 +140,10 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.def $(PNR_FLOW)/image.tcl
 routed-figure: $(BUILD)/6_final.png
 	@mkdir -p doc/figures
 	magick $< -resize 1000x -colors 64 doc/figures/routed.png
+
+# The core_clk tree is drawn from the final DEF at the scale of routed.png
+CLOCK_FIGURE ?= doc/figures/core_clk_tree.png
+
+clock-figure: $(BUILD)/6_final.def
+	@mkdir -p $(dir $(CLOCK_FIGURE))
+	python3 scripts/clock_tree_figure.py --def $< --out $(CLOCK_FIGURE)
