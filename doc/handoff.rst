@@ -18,21 +18,25 @@ routed layout (``6_final.odb`` and ``6_final.def`` in
 File                                        Content
 ==========================================  ==================================================
 springsnail_upt.gds                         full layout with the cell and SRAM layouts
-springsnail_upt.lef                         abstract: L outline, pins, supply straps,
-                                            obstructions
+springsnail_upt.lef                         abstract: pins, supply straps, obstructions cut
+                                            to the L
 springsnail_upt_ss_100C_1v60.lib            timing model at the slow corner
 springsnail_upt_tt_025C_1v80.lib            timing model at the typical corner
 springsnail_upt_ff_n40C_1v95.lib            timing model at the fast corner
 springsnail_upt_CORNER.spef                 parasitics of the routed layout, one file a corner
-springsnail_upt.v                           post-route netlist, scan chains included
-springsnail_upt_func.sdc                    constraints of the functional mode
-springsnail_upt_shift.sdc                   constraints of scan shift
+springsnail_upt.v                           post-route netlist, scan chains included, without
+                                            tap, fill and decap cells
+springsnail_upt_pg.v                        physical netlist for LVS: every cell, with the
+                                            supply pins of cells and SRAMs
+springsnail_upt_func.sdc                    constraints of the functional mode, stand-alone
+springsnail_upt_shift.sdc                   constraints of scan shift, stand-alone
 springsnail_upt_inner_pins.txt              TDM pin order on the notch's west side
 springsnail_upt_hold_table.txt              hold-buffer area by corner, mode and domain pair
 ==========================================  ==================================================
 
 The SRAM Liberty is typical only. Every figure in the timing models that
 rests on a macro pin is therefore an estimate at the slow and fast corners.
+``make views-check`` reads every view back as the hub would (section 8).
 
 2 GDS
 =====
@@ -81,26 +85,45 @@ version does.
 3 Abstract
 ==========
 
-The abstract is written by write_abstract_lef with every layer in use blocked
-over the die. That command blocks the bounding box, notch included, so the
-script cuts each obstruction back to the L, one rectangle for the lower band
-and one for the arm. It fails if an obstruction is not the bounding box.
-The notch is then free on every layer for the codec's ADC bank and its wires
-to the TDM pins.
+The abstract is written by write_abstract_lef with every layer in use
+blocked over the die. That command blocks the bounding box, notch included,
+and covers the pins. scripts/handoff_obstruct.py therefore rewrites each
+obstruction as the L less an opening round every pin of the same layer, and
+fails if an obstruction it is given is not the bounding box. The notch is
+then free on every layer for the codec's ADC bank and its wires to the TDM
+pins.
+
+The opening round a pin is as wide as the largest spacing of its layer in
+the technology LEF, because a router keeps the wide-metal spacing to an
+obstruction. The openings are listed below.
+
+=======  ==============  ================
+Layer    Pins            Opening (um)
+=======  ==============  ================
+met2     south edge      0.28
+met3     west and inner  0.40
+met5     VDD, VSS        1.60
+=======  ==============  ================
 
 The signal pins are those of the layout, on met2 (south edge) and met3 (west
-and inner edges). The supply pins VDD and VSS are the met5 straps, which end
-at the outline where the hub feeds them.
+and inner edges). The supply pins VDD and VSS are the 32 met5 straps of each
+net, which end at the outline where the hub feeds them.
 
-4 Timing models
-===============
+4 Parasitics and timing models
+==============================
 
-Each corner's model is written in a session of its own, with that corner's
-cell Liberty and the typical SRAM Liberty loaded. With several corners in one
-session, every model would take the slow corner's clock-to-output and hide
-hold misses at the hub. The session extracts the routed layout with the
-kit's rules for that corner, writes the SPEF and reads it back, and then
-writes the model from the functional constraints.
+Each corner's SPEF is extracted by OpenROAD from the routed DEF with the
+kit's OpenRCX rules for that corner and the sky130hd platform's via
+resistances, which the technology LEF lacks. The layout tool's own
+extraction of the database read 149 ps less setup slack at ss than the
+sign-off run, and the extraction without via resistance 43 ps more at tt
+(run views-dev). The SPEF of this recipe has the sign-off run's wire
+capacitance at every corner and its worst slack within 7 ps.
+
+Each corner's model is then written in a session of its own, with that
+corner's cell Liberty, the typical SRAM Liberty and that corner's SPEF
+loaded. With several corners in one session, every model would take the
+slow corner's clock-to-output and hide hold misses at the hub.
 
 The constraints for the models are a copy of the functional ones without the
 set_driving_cell lines, since the model would otherwise count the driving
@@ -110,7 +133,10 @@ latch links and the bounds on scan_out) are left out of the model, which
 makes it tighter than the block on those paths only. None of them is timed
 by the hub in the functional mode.
 
-The corners and their extraction rules are listed below.
+The setup and hold arcs of a model include the 5% derates. Its delay arcs
+(clock to output and the insertion delay of each clock) do not, since the
+hub derates the model's delays itself. The corners and their extraction
+rules are listed below.
 
 =============  ==================================
 Corner         Extraction rules (sky130A OpenRCX)
@@ -120,20 +146,25 @@ tt_025C_1v80   nom
 ff_n40C_1v95   min
 =============  ==================================
 
-5 Netlist and constraints
-=========================
+5 Netlists and constraints
+==========================
 
-The netlist is written from the routed database without tap, fill and decap
-cells, which carry no logic. It contains the clock trees, the repair and
-hold buffers, the antenna diodes, the lockup latches and the stitched scan
-chains.
+The netlist ``springsnail_upt.v`` is written from the routed database
+without tap, fill and decap cells, which carry no logic. It contains the
+clock trees, the repair and hold buffers, the antenna diodes, the lockup
+latches and the stitched scan chains. The physical netlist
+``springsnail_upt_pg.v`` holds every component of the DEF, tap and fill cells
+included, with VPWR, VGND, VPB and VNB of every cell and vccd1 and vssd1 of
+every SRAM on VDD or VSS, as the hub's LVS needs.
 
-The constraints of both modes are written from the routed database, with the
-slow corner's parasitics read, after the project's own constraint files have
-been applied. The APB budgets of the functional mode are thereby given
-against the clock pin of the pclk register whose arrival lies nearest the
-mean of the pclk tree, as the specification's port budgets require. The
-driving cells and output loads of the constraints are kept in these files.
+The constraints of both modes are written by write_sdc from the routed
+database, with the slow corner's parasitics read, after the project's own
+constraint files have been applied. The APB budgets of the functional mode
+are thereby given against the clock pin of the pclk register whose arrival
+lies nearest the mean of the pclk tree, as the specification's port budgets
+require. The written files hold SDC commands only. They source no file, and
+the environment constraints (drivers, loads, derates, slew limit) are
+written into each.
 
 6 Inner-edge pin order
 ======================
@@ -163,11 +194,150 @@ The hold table is written by scripts/hold_table.py from the routed DEF. When
 SIGNOFF_SPEF names the folder of a sign-off run's parasitics, the table is
 timed with them, and otherwise with an estimate that the table states.
 
-8 Make targets
+8 Read-back checks
+==================
+
+Each view is read back by a short script of the project, the way the hub
+reads it, and each script ends in a PASS or FAIL line and its exit code. A
+check that cannot read its input, or whose timing session ends in an error,
+fails. ``make views-check`` runs them all on ``build/handoff`` and prints
+the verdict lines. The checks are listed below.
+
+============  ===========================================  ==========================================
+Check         Reads                                        Passes when
+============  ===========================================  ==========================================
+lef           abstract, final DEF, hand-off GDS            outline, pins and straps equal the DEF
+                                                           and the GDS, obstructions cover the L
+netlist       both netlists, final DEF, cell and SRAM      the physical netlist has every component
+              LEF                                          with its supply pins on VDD or VSS, the
+                                                           logic netlist every logic component
+equiv         logic netlist, RTL                           the equivalence checker proves them equal
+sdc           SDC of each mode on the netlist with the     stand-alone, no object unmatched, no open
+              hand-off SPEF, then with sign-off's SPEF     endpoint, worst slack near sign-off's
+lib           each corner's model, netlist, SPEF and the   every arc and pin load within tolerance of
+              functional SDC                               the block's own timing at that corner
+============  ===========================================  ==========================================
+
+8.1 Abstract
+------------
+
+scripts/handoff_lef_check.py reads the LEF and the DEF as text and the GDS
+with KLayout's Python module. The LEF's size must equal the DEF's die box,
+and the GDS boundary (235/4) must equal the DEF's L-shaped outline. Every
+DEF pin must be a LEF pin of the same direction and use with the same
+shapes, each shape must be covered by the GDS pin shapes (datatype 16) of
+its layer, and a GDS label of the pin's name must lie inside one of them.
+VDD and VSS must be on met4 or met5 only and lie on drawn metal in the GDS.
+Every routing layer drawn in the GDS must be obstructed, no obstruction may
+reach into the notch or over a pin of its layer, and no part of the L may be
+left open farther than 2 um from a pin of that layer.
+
+8.2 Netlists
+------------
+
+scripts/handoff_netlist_check.py counts the instances of each master in the
+physical netlist against the DEF's components, and checks that every power
+and ground pin of the cell and SRAM LEF is connected to VDD or VSS. The
+logic netlist must hold the same counts less the tap, fill and decap cells.
+The equivalence check proves the logic netlist equal to the RTL in the same
+way as the placed netlist, with scan_en held at 0 and the scan outputs taken
+off both sides. Its job runs on four threads.
+
+8.3 Constraints
+---------------
+
+scripts/handoff_sdc_check.py first reads the SDC as text and fails on any
+statement that is not an SDC command or that names a file. It then times the
+netlist in OpenSTA (sta), one mode and corner a session, with the corner's
+cell Liberty, the SRAM Liberty, the SPEF and the SDC, and fails on the
+following.
+
+- Any warning or error of the session, such as ``Warning 366: ... port
+  'paddr[12]' not found``. Warning 1010 (no common period of two clocks) is
+  allowed, since the SDC bounds each pair of asynchronous clocks by
+  set_max_delay.
+- An endpoint that ``check_setup -unconstrained_endpoints`` lists and that no
+  set_max_delay bounds. That command also lists the endpoints whose only
+  bound is a set_max_delay from a port: in the functional mode the eight
+  scan data pins fed from scan_in, and in scan shift the 46 APB and TDM
+  input registers fed from the held functional inputs. They are looked up
+  and counted as bounded.
+- A worst setup or hold slack more than the tolerance from the sign-off
+  run's figure for that mode and corner (``setup_slack_MODE_CORNER_ns`` and
+  ``hold_slack_MODE_CORNER_ns`` in its report.json).
+
+Each SDC is timed twice. With sign-off's own SPEF the tolerance is 2 ps,
+which holds the SDC to the one that sign-off timed. With the hand-off SPEF
+the tolerance is 20 ps, which allows for the two extractions (section 4). A
+worst path that passes an SRAM pin is marked as an estimate.
+
+8.4 Timing models
+-----------------
+
+scripts/handoff_lib_check.py reads the Liberty model and evaluates each arc
+at an ideal input slew and at the port's load from the SDC (20 fF on every
+output). It times the block in OpenSTA at the same corner with the
+functional SDC less its drivers, and each port's delay set to zero on its
+own clock. The block figures are the following.
+
+- Setup: data arrival at the register, less the capture clock's latency,
+  plus the register's setup time, with derates. Hold is the mirror image.
+- Clock to output: arrival at the output port from the clock port's edge,
+  without derates.
+- Insertion delay: the earliest and latest clock arrival of each clock's
+  sinks, without derates.
+- Pin load: the total capacitance of each input port's net.
+
+An arc passes within 10 ps or 1% of the block's figure, whichever is
+larger, and a pin load within 0.5 fF. The model is a table of slew and load
+that the layout tool fills from its own delay calculation, while the check
+times the same SPEF in OpenSTA and interpolates the table at the SDC's load.
+The tolerance allows for both. An arc that the model has
+and the block has not, or the reverse, fails. Ports whose paths are bounded
+by set_max_delay alone (the resets and the scan ports) are listed and not
+compared. Each corner is compared with its own timing, so a model with
+another corner's clock-to-output fails.
+
+8.5 Failing inputs
+------------------
+
+Each check was seen to fail on a bad input in run views-dev. The inputs and
+what the checks printed are listed below.
+
+===========  ==================================================  ==================================================
+Check        Input                                               Printed
+===========  ==================================================  ==================================================
+lef          abstract as written before this recipe, with the    ``FAIL layer met2: obstruction over a pin of the
+             obstructions over the pins                          same layer`` (and met3, met5)
+lef          tdm_fsync moved 1 um north                          ``FAIL pin tdm_fsync: met3 (1897700,1227910;
+                                                                 1898500,1228210) is not a pin shape in the GDS``
+lef          PIN VSS deleted                                     ``FAIL pin VSS: in the DEF, missing from the LEF``
+netlist      one fill_8 deleted from the physical netlist        ``FAIL physical netlist: 249637 instances of
+                                                                 sky130_fd_sc_hd__fill_8, DEF 249638``
+netlist      VPWR of one nand2_1 left open                       ``FAIL physical netlist: 1 supply pins not on VDD
+                                                                 or VSS, first ['_27108_.VPWR']``
+equiv        _27108_ changed from nand2_1 to nor2_1              ``equiv check: FAIL`` with exit 2, no relation
+                                                                 found within the job's time budget
+sdc          the project's own functional SDC                    ``FAIL statement 30: 'source' is not an SDC
+                                                                 command`` and 15 more, among them a worst setup
+                                                                 138 ps from sign-off's, with ideal clocks
+sdc          paddr[0] renamed paddr[12]                          ``FAIL session: Warning 366: ... line 22, port
+                                                                 'paddr[12]' not found.``
+sdc          the set_max_delay from core_rst_n and scan_in       ``FAIL unconstrained endpoint
+             deleted                                             u_solver.regs[4][0]$_DFFE_PP_/SCD`` and 7 more
+lib          first clock-to-output value of prdata[0] in the     ``FAIL output prdata[0] pclk min rise: model
+             fast model raised by 0.1 ns                         0.8391 ns, block 0.8257 ns, off by +13.4 ps``
+lib          the slow model checked as the fast one              ``FAIL clock core_clk max rise: model 4.1949 ns,
+                                                                 block 1.5431 ns``, 344 faults
+===========  ==================================================  ==================================================
+
+9 Make targets
 ==============
 
 The targets and variables of the hand-off are listed below. The GDS and the
-views are redone only when the content of their inputs changes.
+views are redone only when the content of their inputs changes. The checks
+read the views as they stand and make none. ``make -k views-check`` runs
+every check when one fails.
 
 =================  ===============================================================
 Target             Makes
@@ -175,23 +345,28 @@ Target             Makes
 gds                6_final.gds beside the routed DEF
 final              the routed layout and its GDS
 views              every view of section 1 in build/handoff
+views-check        every check of section 8, logs in build/handoff_check
 signoff            the final layout, then the sign-off run
 =================  ===============================================================
 
-================  ======================  =====================================
-Variable          Default                 Meaning
-================  ======================  =====================================
-FINAL_DIR         build/springsnail_upt   folder of the routed DEF and database
-FINAL_STAGE       6_final                 stem of their names
-HANDOFF_DIR       build/handoff           folder of the views
-VIEWS_THREADS     4                       threads of each view session
-================  ======================  =====================================
+================  =================================  =====================================
+Variable          Default                            Meaning
+================  =================================  =====================================
+FINAL_DIR         build/springsnail_upt              folder of the routed DEF and database
+FINAL_STAGE       6_final                            stem of their names
+HANDOFF_DIR       build/handoff                      folder of the views
+VIEWS_THREADS     4                                  threads of each view session
+VIEWS_CHECK_DIR   build/handoff_check                logs and work files of the checks
+SIGNOFF_REPORT    build/signoff/full/report.json     sign-off report of the same layout
+SIGNOFF_SPEF      build/signoff/full/parasitics      sign-off parasitics, one file a corner
+SDC_TOLERANCE_NS  0.020                              slack tolerance with the hand-off SPEF
+================  =================================  =====================================
 
-9 Checks run
-============
+10 Checks run
+=============
 
-9.1 Stream
-----------
+10.1 Stream
+-----------
 
 The stream was first made from the placed, unrouted layout (``3_place``),
 before the routed one existed, and then from each routed database in turn.
@@ -210,8 +385,8 @@ The die box was (0, 0) to (3165, 2110) um in every case. The BEOL rules of
 the kit's KLayout deck found no marker on the placed layout's stream, which
 holds the supply grid, the pins and the macros.
 
-9.2 Sign-off decks
-------------------
+10.2 Sign-off decks
+-------------------
 
 The sign-off command was run with its drc and lvs checks only, on the GDS
 and DEF of the routed database in build/springsnail_upt. Its results are
@@ -236,13 +411,69 @@ pins, then 2.72 um apart, left the keep-out. The pins were then spaced
 of run signoff-2 passes both checks in the whole sign-off run. The density
 rules and Magic's rules were not run.
 
-9.3 Views
----------
+10.3 Views
+----------
 
-The views of the table in section 1 were written by ``make views`` from the
-database of run signoff-2, whose extraction finds no fault. The hold table
-(91 cells, 673 um2, 0.12% of the standard-cell area) was written from the
-sign-off run's parasitics. The abstract was not read back into a top level
-in this run. The SRAM Liberty is typical only, and any timing figure that
-rests on a macro pin, in the Liberty views and in the sign-off reports, is an
-estimate.
+The views were written by ``make views`` from a frozen copy of the routed
+database, DEF and GDS of layout commit fe47493, which run signoff-2 signed
+off, and ``make -k views-check`` read them back with that run's report and
+parasitics (run views-dev). The release figures will come from the release
+run. The results are listed below.
+
+=========  =======  ===============================================================
+Check      Result   Figures
+=========  =======  ===============================================================
+lef        PASS     111 pins, 32 met5 straps each of VDD and VSS, eight layers
+                    obstructed
+netlist    PASS     461,028 instances for 461,028 components, 44,722 in the logic
+                    netlist
+equiv      PASS     proved in about 20 s, 1,630 cells that only load a net (antenna
+                    diodes) left out of the comparison
+sdc        PASS     all 12 sessions, table below
+lib ss     FAIL     4 of 340 arcs: prdata[4] rise, and prdata[4], [5] and [6] early
+                    rise, 24.6 to 27.0 ps faster in the model (1.1 to 1.2%)
+lib tt     FAIL     the same 4 arcs, 13.2 to 14.7 ps faster in the model
+lib ff     PASS     largest difference 9.9 ps (prdata[4] early rise)
+=========  =======  ===============================================================
+
+The worst slacks of the constraint check are compared with run signoff-2
+below. Figures marked (e) rest on a path through an SRAM pin and are
+estimates. With sign-off's own SPEF every figure equalled sign-off's to
+0.1 ps.
+
+=====  =============  ==============  ==============  =============  =============
+Mode   Corner         Setup (ns)      Sign-off (ns)   Hold (ns)      Sign-off (ns)
+=====  =============  ==============  ==============  =============  =============
+func   ss_100C_1v60   0.3907          0.3838          0.4571         0.4570
+func   tt_025C_1v80   3.3172 (e)      3.3120          0.2264         0.2264
+func   ff_n40C_1v95   3.9613 (e)      3.9571          0.1411         0.1411
+shift  ss_100C_1v60   5.3000          5.2934          0.5308 (e)     0.5324
+shift  tt_025C_1v80   8.4885          8.4822          0.2893         0.2883
+shift  ff_n40C_1v95   9.7613          9.7567          0.1540         0.1505
+=====  =============  ==============  ==============  =============  =============
+
+The figures below show that each model carries its own corner. They are the
+late clock-to-output of prdata[0] at 20 fF and the latest core_clk insertion
+delay, both without derates.
+
+=============  ==================  ==================  ====================  ====================
+Corner         prdata[0], model    prdata[0], block    core_clk, model       core_clk, block
+=============  ==================  ==================  ====================  ====================
+ss_100C_1v60   2.2795 ns           2.2957 ns           4.1949 ns             4.1951 ns
+tt_025C_1v80   1.2381 ns           1.2469 ns           2.3255 ns             2.3258 ns
+ff_n40C_1v95   0.8196 ns           0.8257 ns           1.5430 ns             1.5431 ns
+=============  ==================  ==================  ====================  ====================
+
+The four misses of the slow and typical models are listed in
+signoff/pending. The model's own table for prdata[4] at ss lies 24 to 25 ps
+below the block at both load points round 20 fF (2.0 and 33.5 fF), so the
+difference is in the model and not in the check's interpolation. Every
+setup, hold and insertion arc agrees within 1.8 ps, and all 140 clock-to-output
+arcs of the model are faster than the block's at every corner. At the hub
+the model is therefore optimistic on the APB outputs by up to 27 ps at ss,
+against their 8 ns budget, and pessimistic by as much for hold.
+
+The abstract was not read into a top-level floorplan or router, and the
+physical netlist was not run through LVS against the GDS in this run. The
+hold table (91 cells, 673 um2, 0.12% of the standard-cell area) was written
+from the sign-off run's parasitics.
