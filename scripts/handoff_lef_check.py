@@ -128,7 +128,6 @@ def main():
     lef = read_lef(args.lef, units)
     layout = db.Layout()
     layout.read(args.gds)
-    scale = round(1 / (layout.dbu * units)) if layout.dbu * units != 1 else 1
     if abs(layout.dbu * units - 1) > 1e-9:
         failures.append(f"GDS database unit {layout.dbu} um does not match the DEF's {1 / units} um")
     tops = [cell.name for cell in layout.top_cells()]
