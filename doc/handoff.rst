@@ -316,6 +316,8 @@ netlist      one fill_8 deleted from the physical netlist        ``FAIL physical
                                                                  sky130_fd_sc_hd__fill_8, DEF 249638``
 netlist      VPWR of one nand2_1 left open                       ``FAIL physical netlist: 1 supply pins not on VDD
                                                                  or VSS, first ['_27108_.VPWR']``
+equiv        pready's output buffer made an inverter             ``equiv check: FAIL`` with exit 1, the difference
+                                                                 found at pready
 equiv        _27108_ changed from nand2_1 to nor2_1              ``equiv check: FAIL`` with exit 2, no relation
                                                                  found within the job's time budget
 sdc          the project's own functional SDC                    ``FAIL statement 30: 'source' is not an SDC

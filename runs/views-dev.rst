@@ -100,6 +100,7 @@ Physical netlist                           none             461,028 cells
 
 The abstract was not read into a top-level floorplan or router, and the
 physical netlist was not run through LVS against the GDS. The checks do not
-yet run in ``make signoff`` or in CI. The equivalence check's failing input
-(one nand2_1 made a nor2_1) ended without a proof after the job's time
-budget rather than with a counterexample.
+yet run in ``make signoff`` or in CI. Of the two bad inputs of the
+equivalence check, the inverted pready buffer was found as a difference at
+pready, while one nand2_1 made a nor2_1 ended without a proof after the
+job's time budget, which the check counts as a failure.
