@@ -43,7 +43,19 @@ if {$timed} {
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+report_design_rule_misses "place: before repair"
+
+# Both modes hold scan_en and test_mode by case analysis, which hides their
+# nets from every repair. The hold is lifted for this repair, so that both
+# nets get buffer trees of at most 20 loads a driver before the clock tree,
+# with the margin that the later stages keep for routing.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+set_max_fanout 20 $test_ports
+repair_design -slew_margin 20 -cap_margin 20
+report_design_rule_misses "place: after repair, scan_en and test_mode free"
+set_case_analysis 0 $test_ports
+
 repair_timing -setup
 detailed_placement
 check_placement -verbose

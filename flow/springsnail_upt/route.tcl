@@ -47,6 +47,7 @@ global_route -allow_congestion -congestion_iterations 100 \
 # repair_design crowded both lower corners of the template to seven or eight
 # times their tracks (6,000 to 7,000 gcell edges short, against 5 before).
 estimate_parasitics -global_routing
+report_design_rule_misses "route: global routes"
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.15
 detailed_placement

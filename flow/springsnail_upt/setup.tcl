@@ -35,6 +35,12 @@ set_dont_use {
 
 source $platform/setRC.tcl
 
+# Estimates foretell the kit's maximum extraction, which sign-off reads at ss.
+# With the platform's layer values alone the tree stage saw core_clk 0.5 ns
+# earlier than the same tree read on these rules.
+set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set_extraction_rules_file $rc_rules
+
 # ------------------------------------------------------------------------------
 # Sizes shared by the stages
 # ------------------------------------------------------------------------------
@@ -57,4 +63,11 @@ proc load_constraints {} {
   }
   read_sdc $sdc
   return 1
+}
+
+# Slew, load and fanout misses of the loaded scenes, for the stage logs
+proc report_design_rule_misses {stage} {
+  puts [format "%s: design rule misses: slew %d, capacitance %d, fanout %d" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
 }
