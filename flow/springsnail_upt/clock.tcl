@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] scenes.tcl]
 read_db $build/3_place.odb
 load_constraints
 
+set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Every switching port gets its own buffer, which sign-off asks for. The clock
@@ -18,23 +19,92 @@ buffer_ports -inputs -outputs
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Clock nets are estimated on met3 and met4, where they are routed.
-set_wire_rc -clock -layers {met3 met4}
-estimate_parasitics -placement
+# SRAM clock gates
+# Each gate is moved next to its macro's clock pin and sized up, so that the
+# long wire of its branch lies in the tree, driven by a tree cell, and the
+# gate drives a few microns into the pin. The placer had left some gates
+# 500 um from their macro, as sdlclkp_1 driving that wire (run signoff-2).
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gate_clearance [expr {int(4.0 * [$block getDefUnits])}]
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_\w+)\.u_gate([01])\.u_cell$} [$inst getName] -> memory port]} {
+    continue
+  }
+  set macro [$block findInst $memory.u_sram]
+  set pin   [[$macro findITerm clk$port] getBBox]
+  set edge  [$macro getBBox]
+  $inst swapMaster $gate_master
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  if {[$pin xCenter] - [$edge xMin] < $gate_clearance / 2} {
+    set x [expr {[$edge xMin] - $gate_clearance - $width}]
+    set y [expr {[$pin yCenter] - $height / 2}]
+  } elseif {[$edge yMax] - [$pin yCenter] < $gate_clearance / 2} {
+    set x [expr {[$pin xCenter] - $width / 2}]
+    set y [expr {[$edge yMax] + $gate_clearance}]
+  } else {
+    set x [expr {[$pin xCenter] - $width / 2}]
+    set y [expr {[$edge yMin] - $gate_clearance - $height}]
+  }
+  $inst setLocation $x $y
+  $inst setDoNotTouch 1
+}
+detailed_placement
 
-# With clock buffers alone the tree builder stacks eight or nine levels at
-# about 0.45 ns each, which puts core_clk past its 3.5 ns insertion limit at
-# ss. Inverter levels with a 0.4 ns slew aim and long buffer spans keep it
-# near 3.1 ns. Every core sink, the SRAM clock gates among them, hangs on one
-# tree, so the macro clock pins stay balanced with their capture registers.
-clock_tree_synthesis \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_16} \
-  -distance_between_buffers 900 \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 70 \
-  -max_slew 0.4 \
-  -max_skew 0.3
+# The tree is built from the strongest cells alone. clkinv_8 stages on the
+# trunk and 70 um sink clusters made eleven levels and 3.70 to 4.56 ns at ss
+# (run signoff-2). inv_16 drives 0.2 pF at ss in about two thirds of the time
+# of clkinv_16. Upper levels get the double-width rule by default.
+#
+# On one placement the builder's latest sink moves by up to 0.6 ns with the
+# root cell, the cluster span and the buffer distance, and no setting is best
+# on every placement (run cts-trials). Each candidate is therefore built in a
+# trial and timed at ss on estimates from the maximum rules. The tree with
+# the earliest latest sink among those with at most 0.45 ns of skew is built
+# again and kept.
+proc core_latency {} {
+  estimate_parasitics -placement
+  with_output_to_variable text {report_clock_latency -clock core_clk -digits 4}
+  if {![regexp {([0-9.]+)\s+([0-9.]+)\s+latency\n} $text -> early late]} {
+    error "clock: no core_clk latency in the report"
+  }
+  return [list $early $late]
+}
+
+set tree_candidates {
+  {sky130_fd_sc_hd__inv_16    150 900}
+  {sky130_fd_sc_hd__clkbuf_16 150 900}
+  {sky130_fd_sc_hd__inv_16    120 900}
+  {sky130_fd_sc_hd__inv_16    150 700}
+}
+proc build_tree {root span distance} {
+  clock_tree_synthesis \
+    -root_buf $root \
+    -buf_list {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_16} \
+    -distance_between_buffers $distance \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter $span \
+    -max_slew 0.4 \
+    -max_skew 0.3
+}
+
+estimate_parasitics -placement
+set best_late 1e9
+foreach candidate $tree_candidates {
+  begin_trial
+  build_tree {*}$candidate
+  lassign [core_latency] early late
+  end_trial -undo
+  puts [format "clock: tree %s: core_clk sinks %.3f to %.3f ns" $candidate $early $late]
+  set score [expr {$late - $early <= 0.45 ? $late : $late + 10.0}]
+  if {$score < $best_late} {
+    set best_late $score
+    set best_tree $candidate
+  }
+}
+estimate_parasitics -placement
+build_tree {*}$best_tree
+puts [format "clock: kept tree %s: core_clk sinks %.3f to %.3f ns" $best_tree {*}[core_latency]]
 
 estimate_parasitics -placement
 report_clock_latency -digits 3
@@ -56,7 +126,9 @@ estimate_parasitics -placement
 
 # Slew and load are mended here with a margin, because a repair on global
 # routes crowded the template's lower corners to eight times their tracks.
+report_design_rule_misses "cts: before repair"
 repair_design -slew_margin 20 -cap_margin 20
+report_design_rule_misses "cts: after repair"
 repair_timing -setup -setup_margin 0.1
 
 # The margin covers the gap between the placement estimate and the fast
