@@ -124,7 +124,7 @@ with its west side at x = 1,899 um from y = 1,160 um to the top edge.
 The notch holds the codec's ADC bank. A 10 um keep-out runs inside the block
 along both edges of the notch, for the ADC's guard ring. No cell, tap, fill
 or power strap of the block enters it, and every layer is blocked there
-except met3, on which the five TDM pin wires cross it at right angles. No
+except met3, which the five TDM pins cross at right angles. No
 other wire of the block enters the keep-out. Elsewhere the standard-cell core
 is inset 10 um from the outline.
 
@@ -173,8 +173,9 @@ nearest, so that the core tree keeps within its insertion limit.
 The inner-edge pin order is given below. scripts/pin_order.py wrote it from
 the final DEF of run signoff-2, and ``make views`` writes the same table
 into the hand-off as springsnail_upt_inner_pins.txt. The notch edge lies at
-x = 1,899 um, and each pin is a met3 shape 0.8 um long and 0.3 um wide whose
-east end stops 0.5 um short of it. Positions are the pin centres, measured
+x = 1,899 um, and each pin is a met3 shape 10.5 um long and 0.3 um wide
+whose east end stops 0.5 um short of it. The pins span the keep-out, and the
+block's own wires meet them inside the core. Positions are the pin centres, measured
 along the notch's west side from its south end at y = 1,160 um.
 
 =====  ============  =========  =====  ========  ===============

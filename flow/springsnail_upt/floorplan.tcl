@@ -412,9 +412,12 @@ foreach port $south_pins {
 # Inner edge
 # The router takes the notch as an obstruction, so a pin that touches the
 # notch edge is a short. Each pin therefore stops short of it by the wide-metal
-# spacing of met3 (0.4 um) and a margin.
-set pin_length 0.8
+# spacing of met3 (0.4 um) and a margin. Each pin runs on its track across the
+# keep-out and 1 um beyond it, so that the router meets it outside. With short
+# pins the router ran every TDM wire 0.7 um off the pin's track inside the
+# keep-out (run signoff-2), and with a one-track opening it shorted them.
 set pin_gap    0.5
+set pin_length [expr {$keepout + 1.0 - $pin_gap}]
 foreach port $tdm_pins y $tdm_tracks {
   place_pin -pin_name $port -layer met3 -location [list [expr {$notch_x - $pin_gap - $pin_length / 2}] [um $y]] \
     -pin_size [list $pin_length 0.3]
