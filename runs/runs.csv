@@ -26,3 +26,6 @@ eco-margin25,2026-12-25,2bb4445,eco,,,,,2739,,,scan-enable repair at a 25% slew 
 signoff-2,2026-12-25,fe47493,signoff,0.384,0,0.141,,0,555331,44713,whole sign-off after the TDM pin fix: 28 checks pass incl. routing antenna drc lvs; electrical fails on 7 scan-enable pins at 1.508 ns; own clock report fails core_clk 3.70 to 4.56 ns skew 0.86; hold buffers 0.12%
 make-signoff,2026-12-25,1f4ced0,signoff,0.384,0,0.141,,0,555331,44713,make signoff from a fresh clone: eco and finish rebuilt, SIGNOFF OPEN (28 pass; electrical open on the 7 scan-enable pins); own checks 5 pass, clock report and routed floorplan rules fail as listed; figures equal run signoff-2; 30 minutes
 mutants-3,2026-12-25,0e41823,mutants,,,,,,,,mutant check alone with 4 jobs in 581 s: all modules 28 of 30 caught (26 before; 26 needed) and control 16 of 20 (14 needed); the new stall run catches mutants 5 and 15; survivors 23 29 92 93 97 104
+route-narrow,2026-12-25,2475b4c,route,,,,8,12,,,TDM pin openings cut to one track each side: the router shorted tdm_bclk (double-width rule) and tdm_fsync to the obstruction and to their neighbours; the extraction without connection faults allowed stopped on 4 TDM nets; not kept
+route-longpins,2026-12-25,5fca846,route,,,,,0,,,TDM pins 10.5 um long across the keep-out: detailed route 0 markers; extraction finds no fault; routed misses 3307 slew and 1168 load (placement estimate 45 and 10; global-route estimate 1600 and 618); violating nets run 2.6 times their bounding box at the median and up to 11 times
+eco-extracted,2026-12-25,5fca846,eco,,,,,130566,,,first routed repair design-wide on extracted wires with scan_en and test_mode free: 1627 slew and 1525 load nets buffered and the incremental detailed route rose to 130566 markers; stopped; the repair is now held to the 560 scan_en and test_mode tree nets (27 buffers in a test on the same database)
