@@ -104,6 +104,108 @@ repair_routed_timing \
 
 report_design_rule_misses "eco: after repair"
 
+# ------------------------------------------------------------------------------
+# Clock pins with slow edges
+# ------------------------------------------------------------------------------
+
+# Sign-off holds register clock pins to 150 ps of slew at tt. The tree of run
+# signoff-3 had 74 pins at up to 156 ps there, 0.238 to 0.247 ns at ss, on a
+# few leaf nets. A sharper slew aim for the whole tree, or splitting every
+# leaf over 0.215 ns on the tree stage's estimates, cost 0.13 to 0.17 ns of
+# insertion (run cts-trials), so only the leaves over 0.22 ns at ss on the
+# extracted wires are split here, and their nets routed.
+proc split_slow_leaves {limit} {
+  set block [ord::get_db_block]
+  set slow {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+    if {[get_property $pin slew_max] > $limit} {
+      dict set slow [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  set count 0
+  foreach name [dict keys $slow] {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 4} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {__(clkbuf|clkinv|inv)_16$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    set points {}
+    foreach iterm $sinks {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list $iterm [$box xCenter] [$box yCenter]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set location [$inst getLocation]
+    set own [expr {[lindex $location [expr {$axis - 1}]]}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    set low  [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set low_mean [expr {([tcl::mathfunc::max {*}[lmap p $low {lindex $p $axis}]] + [tcl::mathfunc::min {*}[lmap p $low {lindex $p $axis}]]) / 2}]
+    set high_mean [expr {([tcl::mathfunc::max {*}[lmap p $high {lindex $p $axis}]] + [tcl::mathfunc::min {*}[lmap p $high {lindex $p $axis}]]) / 2}]
+    set moved [expr {abs($own - $low_mean) > abs($own - $high_mean) ? $low : $high}]
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    set sx 0
+    set sy 0
+    foreach point $moved {
+      set sx [expr {$sx + [lindex $point 1]}]
+      set sy [expr {$sy + [lindex $point 2]}]
+    }
+    $copy setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $copy_net
+      }
+    }
+    foreach point $moved {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr count
+  }
+  return $count
+}
+
+global_route -start_incremental
+set split_leaves [split_slow_leaves 0.22]
+puts "eco: $split_leaves core_clk leaves split"
+global_connect
+detailed_placement
+global_route -end_incremental
+detailed_route \
+  -bottom_routing_layer met1 \
+  -top_routing_layer met4 \
+  -verbose 1
+extract_parasitics -for_timing -ext_model_file $rc_rules
+report_design_rule_misses "eco: after the leaf split"
+
 check_placement -verbose
 detailed_route -check_only -output_drc $build/5_eco_drc.rpt
 check_antennas -report_file $build/5_eco_antenna.rpt
