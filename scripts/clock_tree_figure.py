@@ -468,7 +468,7 @@ def draw(design, masters, cells, sinks, rows, def_file, out):
     # Legend in the north-east corner
     line_height = 16
     right = WIDTH - border * scale - 8
-    left = right - 330
+    left = right - max(330, 190 + 6.5 * max(len(row["groups"]) for row in rows))
     top = border * scale + 8
     bottom = top + line_height * (len(rows) + 3) + 6
     columns = (left + 48, left + 88, left + 138, left + 180)
