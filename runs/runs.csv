@@ -29,3 +29,5 @@ mutants-3,2026-12-25,0e41823,mutants,,,,,,,,mutant check alone with 4 jobs in 58
 route-narrow,2026-12-25,2475b4c,route,,,,8,12,,,TDM pin openings cut to one track each side: the router shorted tdm_bclk (double-width rule) and tdm_fsync to the obstruction and to their neighbours; the extraction without connection faults allowed stopped on 4 TDM nets; not kept
 route-longpins,2026-12-25,5fca846,route,,,,,0,,,TDM pins 10.5 um long across the keep-out: detailed route 0 markers; extraction finds no fault; routed misses 3307 slew and 1168 load (placement estimate 45 and 10; global-route estimate 1600 and 618); violating nets run 2.6 times their bounding box at the median and up to 11 times
 eco-extracted,2026-12-25,5fca846,eco,,,,,130566,,,first routed repair design-wide on extracted wires with scan_en and test_mode free: 1627 slew and 1525 load nets buffered and the incremental detailed route rose to 130566 markers; stopped; the repair is now held to the 560 scan_en and test_mode tree nets (27 buffers in a test on the same database)
+signoff-3,2026-12-25,bfc14d9,signoff,0.664,0,0.130,,0,539425,46351,whole sign-off on the trial-built tree: 27 checks pass incl. electrical (scan-enable slews met) slack routing drc lvs; clocks fails 74 register clock pins at up to 155.85 ps against 150 ps at tt; record fails on figures moved since signoff-2; core_clk 2.969 to 3.356 ns skew 0.387 at ss (clock report); bench 45 s under load
+eco-split,2026-12-25,bc6b61e,eco,,,,,,,,91 core_clk leaves over 0.22 ns at ss split after the routed repair: worst register clock pin 0.221 ns at ss; one data net left 16 ps over its slew limit and 3 fF over its load limit by the reroute, so the routed repair runs once more after the split
