@@ -89,7 +89,31 @@ each tap with a tree of the builder's (3.75 to 4.18 ns). Both were slower,
 because each clkbuf_16 level costs 0.35 to 0.45 ns at ss and the builder's
 own levels below the taps were no shallower.
 
-4 Not checked here
+4 Edges at the register clock pins
+==================================
+
+Sign-off holds register clock pins to 150 ps of slew at tt. The kept tree of
+run signoff-3 reached 156 ps at 74 pins (0.238 to 0.247 ns at ss, on a few
+leaf nets). Five ways to sharpen them were timed at the tree stage on the
+same placement, against the kept tree's 2.438 to 2.879 ns and 0.258 ns of
+slew (estimates at ss):
+
+======================================================  ===============  =========
+Change                                                  Sinks (ns)       Slew (ns)
+======================================================  ===============  =========
+slew aim 0.22 ns, 150 um clusters                       2.600 to 3.005   0.219
+slew aim 0.22 ns, 120 um clusters                       2.536 to 3.044   0.209
+every leaf over 0.215 ns split (154 leaves)             2.450 to 3.045   0.216
+clkinv_16 swapped for inv_16, clkbuf_16 for buf_16      2.414 to 2.977   0.259
+the builder's own tree repair with a 0.22 ns aim        no change        0.258
+======================================================  ===============  =========
+
+Each sharper tree cost 0.13 to 0.17 ns of insertion. The routed repair
+stage therefore splits only the leaves whose clock pins pass 0.22 ns at ss
+on the extracted wires, with a copy of the leaf driver on the same input,
+which keeps the tree's depth.
+
+5 Not checked here
 ==================
 
 The figures above are estimates at the tree stage. The routed figures and
