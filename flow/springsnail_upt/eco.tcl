@@ -203,7 +203,15 @@ detailed_route \
   -bottom_routing_layer met1 \
   -top_routing_layer met4 \
   -verbose 1
-extract_parasitics -for_timing -ext_model_file $rc_rules
+
+# The reroute moves some neighbouring wires, so the routed repair runs again
+# on what it leaves (one data net 16 ps over its slew limit, run eco-split).
+repair_routed_timing \
+  -setup_margin 0.05 \
+  -hold_margin 0.10 \
+  -extract_args [list -ext_model_file $rc_rules] \
+  -design_args {-slew_margin 10 -cap_margin 10} \
+  -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 report_design_rule_misses "eco: after the leaf split"
 
 check_placement -verbose
