@@ -91,11 +91,11 @@ The findings, their fixes and the tests that cover them are listed below.
    * - B1
      - The TDM pins lie inside the notch keep-out.
      - High
-     - TDM pin wires are the only wires in the keep-out, crossing it on met3
-       at right angles.
-     - Floorplan rule script on the placed and routed databases; sign-off
-       routing and lvs pass (run signoff-2). The wires jog 0.7 um beside
-       their pins inside the keep-out, which is listed as a miss.
+     - The TDM pins are the only metal in the keep-out, each a met3 shape
+       across it on its own track, met by the router inside the core.
+     - Floorplan rule script on the placed and routed databases: no wire,
+       via or cell in the keep-out; sign-off routing and lvs pass (run
+       signoff-4).
    * - B2
      - Arm met5 straps fed from one end reach the IR limit.
      - High
@@ -108,8 +108,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - Medium
      - Every core-domain sink within about 2.6 mm of the core_clk pin.
      - Floorplan rule script (distance from core_clk); clock tree report:
-       core_clk insertion 3.696 to 4.557 ns at ss, latest at u_win1's clock
-       pin, still over 3.5 ns (run signoff-2, listed as a miss).
+       core_clk insertion 3.009 to 3.461 ns and skew 0.452 ns at ss (run
+       signoff-4), with 0.039 ns in hand.
    * - B4
      - Macro pins on three edges turn 40 um edge strips into unplanned
        channels.

@@ -136,7 +136,7 @@ Layer   Use in the block                              Hub over the block
 li1     inside the cells                              blocked
 met1    signal, and the cell rows' supply rails       blocked
 met2    signal                                        blocked
-met3    signal, and the TDM pin wires                 blocked
+met3    signal, and the TDM pins                      blocked
 met4    signal, and the vertical supply stripes       blocked
 met5    the horizontal supply straps (supply pins)    blocked
 ======  ============================================  ===========================

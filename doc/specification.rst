@@ -695,7 +695,7 @@ The outline is an L: a rectangle of width W and height H = W / 1.5, less a
 north-east notch of 0.4 W by 0.45 H, so its area is 0.82 W H. The notch holds
 the codec's ADC bank. No cell, tap, fill or power strap of the block enters
 the notch or a 10 um keep-out along its two edges. The only wires in the
-keep-out are the TDM pin wires, which cross it at right angles on met3. The
+keep-out are the TDM pins, which cross it at right angles on met3. The
 core is inset 10 um from the outline. Utilization is the area of standard
 cells, taps and macros over the area of the L-shaped core, and the starting
 value is 45%. The outline is frozen from that figure at RTL freeze.

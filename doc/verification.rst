@@ -380,8 +380,6 @@ make hold-table             hold-buffer area by corner, mode and domain      a D
                             pair against 8% of the cell area
 ==========================  ===============================================  ==========================================
 
-On the layout of run signoff-2 the reset check, the scan check on the
-routed netlist, the placement checks and the hold table pass. The clock
-report fails the core_clk targets, and the floorplan rules on the routed
-layout fail on the TDM pin wires' jogs inside the keep-out; both are listed
-as misses.
+On the layout of run signoff-4 the reset check, the scan check on the
+routed netlist, the placement checks, the hold table, the clock report and
+the floorplan rules on the routed layout pass.
