@@ -117,8 +117,9 @@ kit's OpenRCX rules for that corner and the sky130hd platform's via
 resistances, which the technology LEF lacks. The layout tool's own
 extraction of the database read 149 ps less setup slack at ss than the
 sign-off run, and the extraction without via resistance 43 ps more at tt
-(run views-dev). The SPEF of this recipe has the sign-off run's wire
-capacitance at every corner and its worst slack within 7 ps.
+(run views-dev). The SPEF of this recipe had the sign-off run's wire
+capacitance at every corner in that run. In run views-4 its worst slacks lie
+within 8 ps of the sign-off run's (section 10.3).
 
 Each corner's model is then written in a session of its own, with that
 corner's cell Liberty, the typical SRAM Liberty and that corner's SPEF
@@ -301,8 +302,10 @@ another corner's clock-to-output fails.
 8.5 Failing inputs
 ------------------
 
-Each check was seen to fail on a bad input in run views-dev. The inputs and
-what the checks printed are listed below.
+Each check was seen to fail on a bad input in run views-dev, on the views of
+the layout of commit fe47493. The names and counts printed below belong to
+that layout. The bad inputs were not run again on the views of run views-4.
+The inputs and what the checks printed are listed below.
 
 ===========  ==================================================  ==================================================
 Check        Input                                               Printed
@@ -372,7 +375,9 @@ SDC_TOLERANCE_NS  0.020                              slack tolerance with the ha
 
 The stream was first made from the placed, unrouted layout (``3_place``),
 before the routed one existed, and then from each routed database in turn.
-Each stream passed every check of section 2. The figures are listed below.
+The last row is the layout of commit 43674e3, which run signoff-4 signed off
+and from which the views of run views-4 were made. Each stream passed every
+check of section 2. The figures are listed below.
 
 ==================  ===========  =====  =======  ==========
 Layout              Instances    Cells  Vias     Pin labels
@@ -381,6 +386,7 @@ placed              85,189       197    140,577  111
 first routed        460,387      234    790,691  111
 second routed       460,230      232    770,971  111
 third routed        460,671      246    777,857  111
+signoff-4           464,417      223    789,057  111
 ==================  ===========  =====  =======  ==========
 
 The die box was (0, 0) to (3165, 2110) um in every case. The BEOL rules of
@@ -390,8 +396,9 @@ holds the supply grid, the pins and the macros.
 10.2 Sign-off decks
 -------------------
 
-The sign-off command was run with its drc and lvs checks only, on the GDS
-and DEF of the routed database in build/springsnail_upt. Its results are
+The sign-off command was run on the GDS and DEF of the routed database in
+build/springsnail_upt, with its drc and lvs checks only on the first three
+databases and in whole in runs signoff-2 and signoff-4. Its results are
 listed below. In every run the GDS equalled the database, wire for wire and
 cell for cell, and each SRAM equalled its own layout.
 
@@ -403,6 +410,8 @@ first routed    FAIL, 9,738 markers in 12 rules  FAIL, 370 shorts and 136 wires 
 second routed   PASS, no marker                  FAIL, 1 short: tdm_rst_n with tdm_sdata[0]
 third routed    PASS, no marker                  FAIL, 1 short: tdm_rst_n with tdm_sdata[0]
 signoff-2       PASS, no marker                  PASS
+signoff-4       PASS, no marker (236 rules)      PASS, 464,417 instances, 46,759 nets and
+                                                 111 ports compared
 ==============  ===============================  =========================================
 
 Every marker and short of the first three lay in the routing, where the
@@ -410,35 +419,43 @@ router's own check reports the same faults. The short of the second and
 third lay between the tdm_rst_n and tdm_sdata[0] wires on met3, where the two
 pins, then 2.72 um apart, left the keep-out. The pins were then spaced
 8.16 um apart and stopped 0.5 um short of the notch edge, and the database
-of run signoff-2 passes both checks in the whole sign-off run. The density
-rules and Magic's rules were not run.
+of run signoff-2 passed both checks in its whole sign-off run. In the layout
+of run signoff-4 each pin is 10.5 um long and spans the keep-out, from 1 um
+inside the core to 0.5 um short of the notch edge, and that layout passes
+both checks in its whole sign-off run as well. The sign-off DRC takes the
+SRAMs as black boxes and does not check density. Magic's rules were not run.
 
 10.3 Views
 ----------
 
-The views were written by ``make views`` from a frozen copy of the routed
-database, DEF and GDS of layout commit fe47493, which run signoff-2 signed
-off, and ``make -k views-check`` read them back with that run's report and
-parasitics (run views-dev). The release figures will come from the release
-run. The results are listed below.
+The views were written by ``make views`` from the routed database, DEF and
+GDS of layout commit 43674e3 in build/springsnail_upt, the layout that run
+signoff-4 signed off, in about 7 minutes with four threads.
+``make views-check`` then read them back with that run's report and
+parasitics. It stopped at the slow model's check, which failed, and the
+typical and fast model checks were then run by their own make targets (run
+views-4). The results are listed below.
 
 =========  =======  ===============================================================
 Check      Result   Figures
 =========  =======  ===============================================================
 lef        PASS     111 pins, 32 met5 straps each of VDD and VSS, eight layers
                     obstructed
-netlist    PASS     461,028 instances for 461,028 components, 44,722 in the logic
+netlist    PASS     464,417 instances for 464,417 components, 46,481 in the logic
                     netlist
-equiv      PASS     proved in about 20 s, 1,630 cells that only load a net (antenna
-                    diodes) left out of the comparison
+equiv      PASS     proved in about 20 s, 1,718 cells that only load a net (the
+                    antenna diodes) left out of the comparison
 sdc        PASS     all 12 sessions, table below
-lib ss     FAIL     4 of 340 arcs: prdata[4] rise, and prdata[4], [5] and [6] early
-                    rise, 24.6 to 27.0 ps faster in the model (1.1 to 1.2%)
-lib tt     FAIL     the same 4 arcs, 13.2 to 14.7 ps faster in the model
-lib ff     PASS     largest difference 9.9 ps (prdata[4] early rise)
+lib ss     FAIL     7 of 340 arcs: prdata[4], [5] and [13] late and early rise,
+                    prdata[6] early rise, 22.1 to 26.8 ps faster in the model
+                    (1.0 to 1.2%)
+lib tt     FAIL     7 of 340 arcs: prdata[4] and [13] late and early rise,
+                    prdata[0], [5] and [6] early rise, 11.8 to 14.3 ps faster in
+                    the model (1.0 to 1.2%)
+lib ff     PASS     largest difference 9.7 ps (prdata[5] early rise)
 =========  =======  ===============================================================
 
-The worst slacks of the constraint check are compared with run signoff-2
+The worst slacks of the constraint check are compared with run signoff-4
 below. Figures marked (e) rest on a path through an SRAM pin and are
 estimates. With sign-off's own SPEF every figure equalled sign-off's to
 0.1 ps.
@@ -446,36 +463,44 @@ estimates. With sign-off's own SPEF every figure equalled sign-off's to
 =====  =============  ==============  ==============  =============  =============
 Mode   Corner         Setup (ns)      Sign-off (ns)   Hold (ns)      Sign-off (ns)
 =====  =============  ==============  ==============  =============  =============
-func   ss_100C_1v60   0.3907          0.3838          0.4571         0.4570
-func   tt_025C_1v80   3.3172 (e)      3.3120          0.2264         0.2264
-func   ff_n40C_1v95   3.9613 (e)      3.9571          0.1411         0.1411
-shift  ss_100C_1v60   5.3000          5.2934          0.5308 (e)     0.5324
-shift  tt_025C_1v80   8.4885          8.4822          0.2893         0.2883
-shift  ff_n40C_1v95   9.7613          9.7567          0.1540         0.1505
+func   ss_100C_1v60   0.6775          0.6785          0.4184         0.4186
+func   tt_025C_1v80   3.0655 (e)      3.0713          0.2077         0.2079
+func   ff_n40C_1v95   3.8717 (e)      3.8793          0.1227         0.1256
+shift  ss_100C_1v60   5.3106          5.3078          0.5351         0.5385
+shift  tt_025C_1v80   8.3927          8.3896          0.2442         0.2473
+shift  ff_n40C_1v95   9.7483          9.7458          0.1227         0.1256
 =====  =============  ==============  ==============  =============  =============
 
 The figures below show that each model carries its own corner. They are the
-late clock-to-output of prdata[0] at 20 fF and the latest core_clk insertion
-delay, both without derates.
+late rising clock-to-output of prdata[0] at 20 fF and the latest core_clk
+insertion delay of the rising edge, both without derates and with an ideal
+slew at the clock port (section 8.4), and are not the figures of the clock
+report in the Floorplan and Clocking document, section 6.
 
 =============  ==================  ==================  ====================  ====================
 Corner         prdata[0], model    prdata[0], block    core_clk, model       core_clk, block
 =============  ==================  ==================  ====================  ====================
-ss_100C_1v60   2.2795 ns           2.2957 ns           4.1949 ns             4.1951 ns
-tt_025C_1v80   1.2381 ns           1.2469 ns           2.3255 ns             2.3258 ns
-ff_n40C_1v95   0.8196 ns           0.8257 ns           1.5430 ns             1.5431 ns
+ss_100C_1v60   2.4893 ns           2.5109 ns           3.0532 ns             3.0530 ns
+tt_025C_1v80   1.3171 ns           1.3294 ns           1.7334 ns             1.7338 ns
+ff_n40C_1v95   0.8633 ns           0.8715 ns           1.1521 ns             1.1522 ns
 =============  ==================  ==================  ====================  ====================
 
-The four misses of the slow and typical models are listed in
-signoff/pending. The model's own table for prdata[4] at ss lies 24 to 25 ps
-below the block at both load points round 20 fF (2.0 and 33.5 fF), so the
-difference is in the model and not in the check's interpolation. Every
-setup, hold and insertion arc agrees within 1.8 ps, and all 140 clock-to-output
-arcs of the model are faster than the block's at every corner. At the hub
-the model is therefore optimistic on the APB outputs by up to 27 ps at ss,
-against their 8 ns budget, and pessimistic by as much for hold.
+The failing arcs of the slow and typical models stand as a listed miss in
+signoff/pending (key handoff_lib_model), and the views are handed over with
+them. All 140 clock-to-output arcs of the three models are faster than the
+block's, by 9.3 to 26.8 ps at ss, 4.2 to 14.3 ps at tt and 2.9 to 9.7 ps at
+ff (0.4 to 1.2%). Every setup, hold and insertion arc agrees within 1.6 ps.
+The model's figure for prdata[4] at ss (2.1346 ns, early rise) is the linear
+interpolation of its own table at 20 fF between the 1.9 and 33.5 fF load
+points, so the check reads the table as a timer does. In run views-dev the
+table's own points lay 24 to 25 ps below the block at both loads, which put
+the difference in the model and not in the check. That comparison was not
+repeated on the views of run views-4. At the hub the model is therefore
+optimistic on the APB outputs by up to 27 ps at ss, against their 8 ns
+budget, and pessimistic by as much for hold.
 
 The abstract was not read into a top-level floorplan or router, and the
 physical netlist was not run through LVS against the GDS in this run. The
-hold table (91 cells, 673 um2, 0.12% of the standard-cell area) was written
-from the sign-off run's parasitics.
+hold table (38 cells, 330.3 um2, 0.06% of the standard-cell area) was
+written from the sign-off run's parasitics and equals the one of run
+signoff-4.
