@@ -10,7 +10,7 @@ Springsnail-UPT Integration Notes
 =======
 
 ``springsnail_upt`` is one flat hard block on sky130 with the
-sky130_fd_sc_hd library and nine SRAM macros, about 45,000 placed cells at
+sky130_fd_sc_hd library and nine SRAM macros, about 46,500 placed cells at
 an 86.016 MHz core clock. Its outline is an L that leaves a notch for the
 codec's ADC bank. It has three asynchronous clock domains, each with a reset of
 its own. All crossings between them lie inside the block, and the hub times
@@ -20,9 +20,8 @@ The ports, their timing and the register map are given in the Ports and
 Registers document. The budgets at the boundary are those of the
 Ultrasonic Pen Tracker specification, section 10.
 
-The figures in these notes come from run signoff-2, on the layout of commit
-fe47493, unless a section names another run. The release run will refresh
-them.
+The figures in these notes come from run signoff-4, which signed off the
+layout of commit 43674e3, unless a section names another run.
 
 2 Clocks
 ========
@@ -47,6 +46,11 @@ budgets are met against the mean arrival of ``pclk`` inside the block, and
 the TDM and scan budgets against the clock pin. The clock ports are timed as
 driven by sky130_fd_sc_hd__clkbuf_4, the other inputs by
 sky130_fd_sc_hd__buf_4, and the outputs into 20 fF.
+
+The trees are described, with their measured skew and insertion, in the
+Floorplan and Clocking document, section 6. At ss core_clk reaches its sinks
+3.009 to 3.461 ns after its port, so 0.039 ns of the 3.5 ns limit is left
+(section 10).
 
 In scan shift the scan clock must reach ``core_clk``, ``tdm_bclk`` and
 ``pclk`` within 0.3 ns of each other. The shift constraints add that 0.3 ns
@@ -171,22 +175,25 @@ The height of ``core_clk`` is chosen to bring the farthest macro clock pin
 nearest, so that the core tree keeps within its insertion limit.
 
 The inner-edge pin order is given below. scripts/pin_order.py wrote it from
-the final DEF of run signoff-2, and ``make views`` writes the same table
-into the hand-off as springsnail_upt_inner_pins.txt. The notch edge lies at
-x = 1,899 um, and each pin is a met3 shape 10.5 um long and 0.3 um wide
-whose east end stops 0.5 um short of it. The pins span the keep-out, and the
-block's own wires meet them inside the core. Positions are the pin centres, measured
-along the notch's west side from its south end at y = 1,160 um.
+the final DEF of run signoff-4, and ``make views`` wrote the same order into
+the hand-off as springsnail_upt_inner_pins.txt (run views-4). That file
+gives the x of the edge and the size of each pin. The notch edge lies at
+x = 1,899 um, and each pin is a met3 shape 10.5 um long and 0.3 um wide,
+from x = 1,888.0 to 1,898.5 um. Its east end stops 0.5 um short of the edge
+and its west end lies 1 um inside the core. The pins span the keep-out, and
+the block's own wires meet them inside the core. Positions are the pin
+centres, and the distance along the notch's west side is measured from its
+south end at y = 1,160 um.
 
-=====  ============  =========  =====  ========  ===============
-Order  Pin           Direction  Layer  y (um)    Along side (um)
-=====  ============  =========  =====  ========  ===============
-1      tdm_rst_n     input      met3   1202.580  42.580
-2      tdm_sdata[0]  input      met3   1210.740  50.740
-3      tdm_bclk      input      met3   1218.900  58.900
-4      tdm_fsync     input      met3   1227.060  67.060
-5      tdm_sdata[1]  input      met3   1235.220  75.220
-=====  ============  =========  =====  ========  ===============
+=====  ============  =========  =====  ========  ========  ===============
+Order  Pin           Direction  Layer  x (um)    y (um)    Along side (um)
+=====  ============  =========  =====  ========  ========  ===============
+1      tdm_rst_n     input      met3   1893.250  1202.580  42.580
+2      tdm_sdata[0]  input      met3   1893.250  1210.740  50.740
+3      tdm_bclk      input      met3   1893.250  1218.900  58.900
+4      tdm_fsync     input      met3   1893.250  1227.060  67.060
+5      tdm_sdata[1]  input      met3   1893.250  1235.220  75.220
+=====  ============  =========  =====  ========  ========  ===============
 
 The pins stand on met3 tracks 8.16 um apart. The codec's wires must reach
 them on met3 from the notch, in the same order.
@@ -221,14 +228,14 @@ VSS   east              3165.000   55.880 to 1135.880 every 180 um, 7
 
 Static IR drop inside the block is held to 3% per rail from those feed
 points, with each SRAM counted at 3 mW on top of its Liberty power. The
-figures of run signoff-2, on the workload's activity and as a share of the
+figures of run signoff-4, on the workload's activity and as a share of the
 1.8 V supply, are given below.
 
 ====  ==========  =======  ==========  ============================================
 Rail  Drop (mV)   Drop     Limit       Worst point
 ====  ==========  =======  ==========  ============================================
-VDD   16.8        0.93%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
-VSS   15.7        0.87%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
+VDD   16.6        0.92%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
+VSS   15.5        0.86%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
 ====  ==========  =======  ==========  ============================================
 
 The drop in the hub up to the feed points adds to these figures. If the hub
@@ -243,23 +250,22 @@ an estimate.
 Hold repair added buffers and delay cells in both modes. scripts/hold_table.py
 counts each of them once, at the corner, mode and pair of clock domains where
 hold through it is tightest, and marks the pairs whose endpoint is an SRAM
-pin. The table below is its output on the layout of run signoff-2 with that
-run's parasitics, and run analyses-dev gave the same table again. No hold
-buffer of that layout is tightest at an SRAM pin.
+pin. The table below is its output on the layout of run signoff-4 with that
+run's parasitics, and run views-4 wrote the same table into the hand-off. No
+hold buffer of that layout is tightest at an SRAM pin.
 
 ======  =====  ============  =====  =========
 Corner  Mode   Pair          Cells  Area um2
 ======  =====  ============  =====  =========
-ff      func   core to core  20     80.1
-ff      func   tdm to tdm    23     130.1
-ff      shift  core to core  48     462.9
-total                        91     673.1
+ff      func   core to core  11     60.1
+ff      shift  core to core  27     270.3
+total                        38     330.3
 ======  =====  ============  =====  =========
 
 The same cells serve both modes, so the total is the figure for each mode:
-673.1 um2, 0.12% of the 551,252 um2 of standard cells (taps, fill and antenna
-diodes aside), against the limit of 8% (44,100 um2). It is the figure that
-``make signoff`` reports for run signoff-2.
+330.3 um2, 0.06% of the 537,489 um2 of standard cells (taps, fill and antenna
+diodes aside), against the limit of 8% (42,999 um2). It is the figure of the
+project's own hold-table check on the layout of run signoff-4.
 
 9 Hand-off Views
 ================
@@ -283,7 +289,11 @@ the files and the checks made on each.
      - timing of the ports at ss, tt and ff, for the hub's timing of the
        TDM and APB interfaces
    * - Post-route netlist
-     - Verilog of the routed block, scan chains included
+     - Verilog of the routed block, scan chains included, without tap, fill
+       and decap cells
+   * - Physical netlist
+     - Verilog of every cell of the layout, taps and fill included, with the
+       supply pins of the cells and SRAMs on VDD and VSS, for the hub's LVS
    * - SPEF
      - parasitics extracted from the routed layout at each corner
    * - SDC
@@ -304,11 +314,23 @@ a macro, so the port timing that the hub sees does not rest on it.
 10 Open Items
 =============
 
-The block is routed and the whole sign-off has run on it (run signoff-2).
-It is not signed off: seven scan-enable pins are 8 ps over the 1.5 ns slew
-limit, and the core_clk tree has 3.696 to 4.557 ns of insertion and
-0.861 ns of skew at ss, against 3.5 and 0.6 ns. The hand-off views are made
-by ``make views`` from that layout.
+The block is signed off. The whole sign-off passed on the layout of commit
+43674e3 in both modes at every corner (run signoff-4, SIGNOFF PASS), and the
+project's own checks pass on the same layout. The hand-off views were made
+from it by ``make views`` and read back (run views-4). Two items stay open.
+
+- The slow and typical timing models give some APB data outputs faster than
+  the block's own timing, beyond the model check's tolerance of 1%. At ss
+  prdata[4], [5], [6] and [13] (rise) are 22.1 to 26.8 ps fast, and at tt
+  prdata[0], [4], [5], [6] and [13] (rise) are 11.8 to 14.3 ps fast. Every
+  clock-to-output arc of the three models is 0.4 to 1.2% fast. Until the
+  models are corrected, the hub can add 27 ps at ss and 15 ps at tt to the
+  models' clock-to-output of the APB outputs. The miss is listed in
+  signoff/pending, and the Hand-off Views document, section 10.3, gives the
+  figures.
+- core_clk meets its 3.5 ns insertion limit with 0.039 ns in hand at ss,
+  against the 0.2 ns margin aimed at, because the routed tree reads about
+  0.48 ns later than the tree stage's estimate.
 
 The items below are settled.
 
