@@ -30,6 +30,9 @@ same.
   check_floorplan: PASS, 0 rules failed
   signoff: 7 passed, 0 failed
 
+  (--release, same clone)
+  SIGNOFF PASS springsnail_upt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 2 Figures
 =========
 
@@ -58,5 +61,8 @@ Bench runs                               47 s (over the 40 s budget; a note)
 - The bench's runs took 47 s under the sign-off's load, over their 40 s
   budget, which the bench check notes without failing.
 - core_clk keeps 0.039 ns of insertion in hand against the 0.2 ns aimed at.
-- The release bars (``--release``) and the hand-off views from this clone
-  are recorded in the run table.
+- The release bars were run in the same clone afterwards with
+  ``signoff run signoff/springsnail_upt.toml --release`` (26 minutes): SIGNOFF
+  PASS, with the report marked as a release. ``make views`` and ``make -k
+  views-check`` in the clone built every hand-off view and read it back; all
+  checks pass except the slow and typical timing models (run views-release).

@@ -35,3 +35,4 @@ signoff-4,2026-12-25,43674e3,signoff,0.679,0,0.126,,0,541788,46472,whole sign-of
 views-4,2026-12-25,43674e3,views,,,,,,,,hand-off views of the signoff-4 layout read back: LEF against GDS and DEF pass; netlist counts pass (464417 instances); netlist proved equal to the RTL; both SDCs at 3 corners pass within 20 ps (7.6 ps worst) of sign-off; Liberty ff passes; ss and tt fail on prdata[0] [4] [5] [6] [13] rise outputs 11.8 to 26.8 ps fast (listed miss)
 release-1.0,2026-12-25,98ce616,signoff,0.679,0,0.126,,0,541788,46472,make signoff from a fresh clone with an empty build folder in 57 min: SIGNOFF PASS (30 checks incl. record and lock) and 7 own checks pass; DEF and GDS byte-identical to signoff-4; bench 47 s under load
 views-release,2026-12-25,98ce616,views,,,,,,,,make views and make -k views-check in the fresh clone of release-1.0: LEF netlist equivalence and all 12 SDC sessions pass; Liberty ff passes; ss and tt fail 7 arcs each on the APB data outputs as in views-4 (listed miss)
+release-1.0-bars,2026-12-25,98ce616,signoff,0.679,0,0.126,,0,541788,46472,signoff run --release in the fresh clone of release-1.0 (26 min): SIGNOFF PASS with release true (30 checks incl. record); bench 44 s under load (note)
