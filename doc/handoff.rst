@@ -499,6 +499,12 @@ repeated on the views of run views-4. At the hub the model is therefore
 optimistic on the APB outputs by up to 27 ps at ss, against their 8 ns
 budget, and pessimistic by as much for hold.
 
+OpenROAD's own model writer was tried at ss on the same database, SPEF and
+constraints. Its model failed the check on 330 arcs, most of them input
+setup and hold about 50 ps off, so it was not taken. Timing the block with
+the constraints less their driving cells left the same seven ss failures,
+so the driver at the clock port is not the cause.
+
 The abstract was not read into a top-level floorplan or router, and the
 physical netlist was not run through LVS against the GDS in this run. The
 hold table (38 cells, 330.3 um2, 0.06% of the standard-cell area) was
