@@ -1,0 +1,3 @@
+# ============================================================================
+# bench_runs.txt : bench runs added by the release 1.2 ECO
+# ============================================================================
