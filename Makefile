@@ -7,7 +7,7 @@ BUILD      := build/$(TOP)
 CONFIG     := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test ci unit bench early signoff clean-signoff
+.PHONY: all test ci unit bench early signoff clean-signoff final views views-check
 
 all: final views
 
@@ -70,9 +70,16 @@ test: ci
 ci:
 	bash scripts/ci.sh
 
-final: gds
+# Release 1.1's routed layout, then the release 1.2 ECO on its spare cells
+final: gds metal-eco
 
+# The hand-off views are those of release 1.2: the ECO layout, proved against
+# the patched sources
 views: final
+	$(MAKE) --no-print-directory handoff-views $(ECO_VIEW_VARS)
+
+views-check:
+	$(MAKE) --no-print-directory handoff-views-check $(ECO_VIEW_VARS)
 
 signoff: final
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff.sh
