@@ -13,7 +13,7 @@ FINAL_ODB   = $(FINAL_DIR)/$(FINAL_STAGE).odb
 FINAL_GDS   = $(FINAL_DIR)/$(FINAL_STAGE).gds
 VIEWS_WORK ?= $(HANDOFF_DIR)_work
 
-.PHONY: gds views views-force views-check
+.PHONY: gds handoff-views views-force handoff-views-check
 
 gds: $(FINAL_GDS)
 
@@ -55,7 +55,7 @@ HANDOFF_ABSTRACT := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_
                     $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
 HANDOFF_HOLD     := $(if $(wildcard scripts/hold_table.py),$(HANDOFF_DIR)/$(TOP)_hold_table.txt)
 
-views: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_TIMING) $(HANDOFF_ABSTRACT) $(HANDOFF_DIR)/$(TOP)_inner_pins.txt $(HANDOFF_HOLD)
+handoff-views: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_TIMING) $(HANDOFF_ABSTRACT) $(HANDOFF_DIR)/$(TOP)_inner_pins.txt $(HANDOFF_HOLD)
 	@$(if $(HANDOFF_HOLD),,echo "views: scripts/hold_table.py does not exist, so the hold table was not made")
 	@ls $(HANDOFF_DIR)
 
@@ -139,7 +139,7 @@ LIB_CHECKS  := $(foreach corner,$(VIEWS_CORNERS),views-check-lib-$(corner))
 
 .PHONY: views-check-lef views-check-netlist views-check-equiv $(SDC_CHECKS) $(LIB_CHECKS)
 
-views-check: views-check-lef views-check-netlist views-check-equiv $(SDC_CHECKS) $(LIB_CHECKS)
+handoff-views-check: views-check-lef views-check-netlist views-check-equiv $(SDC_CHECKS) $(LIB_CHECKS)
 	@grep -h ' check.*: \(PASS\|FAIL\)' $(VIEWS_CHECK_DIR)/*.log
 
 # Runs a check with its output kept in $(VIEWS_CHECK_DIR)/$(1).log

@@ -7,9 +7,9 @@ SPARE_LEFS      = $(foreach lef,$(filter-out %.tlef,$(STREAM_LEFS)),--lef $(lef)
 
 .PHONY: views-check-spares
 
-views: $(HANDOFF_SPARES)
+handoff-views: $(HANDOFF_SPARES)
 
-views-check: views-check-spares
+handoff-views-check: views-check-spares
 
 $(HANDOFF_SPARES): $(FINAL_DEF) scripts/spare_list.py
 	@mkdir -p $(@D)
