@@ -1,0 +1,177 @@
+.. ============================================================================
+.. eco.rst : release 1.2 metal-only change on the spare cells
+.. ============================================================================
+
+=========================================
+Release 1.2 Metal-Only Change (ECO Plan)
+=========================================
+
+1 Change
+========
+
+Release 1.2 adds one interrupt cause to release 1.1 (commit 3c1eaf3).
+IRQ_STATUS bit 4 (LOST) is set in the core cycle in which the tracking
+filter drops its track because a fix lies beyond TRACK_CFG.LOST from the
+prediction, and IRQ_ENABLE bit 4 lets it drive ``irq``. The register
+behaviour is given in the Ports and Registers document, section on
+IRQ_STATUS. Nothing else changes at the ports or in the register map.
+
+The base layers of release 1.1 are frozen. The change is made in metal on
+the spare cells that release 1.1 placed for this purpose (Floorplan and
+Clocking document, section 9), and no cell is added, removed, moved or
+resized. The frozen RTL, testbench and layout scripts stay as they are, so
+``make`` still rebuilds release 1.1 byte for byte. The RTL change is the
+patch ``eco/rtl.patch``, which make applies to a copy under
+``build/springsnail_upt_eco/src``, and the testbench change is
+``eco/tb.patch``.
+
+In the patched RTL the solver gives a one-cycle ``track_drop`` in the step
+that sets its LOST flag, qualified by the flag being clear, which it always
+is at that step because every fix clears it on entry. The register unit ORs
+it into the sticky interrupt bits as bit 4, so a clear in the same cycle
+loses no event, as for bits 1 to 3.
+
+2 Cones That Change
+===================
+
+The ECO stage compares the routed netlist of release 1.1 with the
+synthesized patched RTL register by register. Both netlists are simulated on
+the same 65,536 random values of every register, macro output and input port,
+with ``scan_en`` and ``test_mode`` at 0, and a register input whose values
+differ is a changed cone. The comparison found the four register inputs in
+the table below and no changed output port (run eco-plan).
+
+=================================  ==========  ==========================================
+Register                           Status      Next state in release 1.2
+=================================  ==========  ==========================================
+u_regs.irq_sticky[4]               new         held, set by ``track_drop``, cleared by W1C
+u_regs.irq_enable[4]               new         loaded by a write to IRQ_ENABLE
+u_regs.irq_level                   changed     release 1.1 input OR bit 4 pending and enabled
+u_regs.ack_rdata[4]                changed     release 1.1 input OR bit 4 of IRQ_STATUS/ENABLE
+=================================  ==========  ==========================================
+
+The two changed registers are written as their release 1.1 input ORed with
+a term in the new registers. Each term's gate is found among the routed
+nets: the stage sets the new registers to each combination of values,
+computes the added function and takes the routed net, or the AND of two, that
+lies between what must be added and what may be. For the read data these are
+the address decodes of IRQ_STATUS and IRQ_ENABLE that already feed bits 0 to
+3, and for the interrupt level the term is the AND of the two new bits. The
+new registers' inputs are built from the patched netlist's gates, tapping
+every net that a routed net equals in value. The set term of the sticky bit
+taps the solver's step decode and the LOST flag; the flag's own input net is
+not tapped, because its driver (o41ai_1) may take only 0.018 pF.
+
+3 Spare Cells and Groups
+========================
+
+The patch is mapped onto the spare cell types alone (inv_2, nand2_2,
+nor2_2, a21oi_2, o21ai_2, mux2_2) by synthesis from a library with no other
+cell. Each cell of the mapped patch is pulled to the centroid of what it
+connects to, and then takes the free spare of its type nearest that point.
+A net that would run farther than 200 um from its driver gets an inverter
+pair, one inverter beside the driver and one beside the loads, so that no
+spare and no tapped net drives more wire than its load limit allows. The
+cells used are listed below (run eco-plan).
+
+=============  =====  ==========================================================
+Cell type      Used   Purpose
+=============  =====  ==========================================================
+dfrtp_2        2      IRQ_STATUS bit 4 and IRQ_ENABLE bit 4
+nand2_2        7      enable load, read terms, set term, level term
+nor2_2         2      set term, read data OR
+a21oi_2        2      read data term, level OR
+o21ai_2        2      sticky hold and clear, set term
+inv_2          13     3 in the logic, 10 as 5 inverter pairs on long nets
+total          28     of 676 spare cells, in 9 of the 52 groups
+=============  =====  ==========================================================
+
+The groups used lie where the logic is. Groups 21 and 22 stand beside the
+interrupt registers of release 1.1 (about x 1,210 to 1,380 um, y 726 to
+740 um), where the IRQ_STATUS and IRQ_ENABLE decodes are, and take the two
+flops, the load and clear logic and the read terms. Groups 8 and 9 lie
+between them and the read data register, groups 19, 20 and 6 beside the
+solver's step decode, and groups 0 and 10 beside the interrupt level
+register near the APB pins. The inverter pairs carry the set term from the
+solver (316 um), the read term to the read data register (320 um) and the
+level term to the level register (528 um).
+
+4 Clock, Reset and Scan
+=======================
+
+Each new flop takes its clock from the core_clk leaf net that drives the
+nearest register on the same clock in release 1.1: clknet_leaf_543 at 5.0 um
+and clknet_leaf_499 at 19.2 um. The leaf drivers gain one flop each, about
+2 fF of pin and the short branch, and the tree is not rebuilt. Each flop's
+reset is the copy of the core reset tree that drives the neighbouring
+interrupt registers, so both reset with the core reset and with nothing else.
+
+The two flops are spare flops outside the scan chains, which keep their
+flops and their order. In scan shift they take their functional inputs and
+are clocked by the scan clock on core_clk, so hold into and out of them is
+timed in the shift mode as well. No chain controls or observes them, so the
+stuck-at faults on the 77 pins of the 28 cells (154 faults) are left to
+functional test. That is about 0.05% of the 340,000 pin faults of the
+block's 44,300 logic cells, counted on the release 1.2 netlist. The
+integration notes give this to the test team.
+
+5 Timing
+========
+
+The table below gives the worst slack of the paths into and out of the
+patch at ss, tt and ff in both modes, on the layout tool's extraction with the
+kit's maximum rules, in ns (run eco-plan). The sign-off figures are in the
+run record of release 1.2.
+
+=======  ======  ==================  ======  ======  ====================
+Mode     Corner  Endpoint            Setup   Hold    Note
+=======  ======  ==================  ======  ======  ====================
+func     ss      IRQ_STATUS bit 4    2.269   1.709   set from the solver
+func     ss      IRQ_ENABLE bit 4    2.194   1.595
+func     ss      ack_rdata[4]        1.327   2.200   read data
+func     ss      irq_level           3.094   3.808
+func     ff      IRQ_STATUS bit 4    8.472   0.496
+func     ff      IRQ_ENABLE bit 4    8.309   0.500
+shift    ff      IRQ_STATUS bit 4    45.696  0.496   scan clock
+shift    ff      IRQ_ENABLE bit 4    45.532  0.500   scan clock
+=======  ======  ==================  ======  ======  ====================
+
+The longest path of the patch runs from the solver's step registers at
+about (880, 620) um through the set term and an inverter pair to IRQ_STATUS
+bit 4 at (1,213, 726) um, about 470 um of wire and seven cells, and keeps
+2.27 ns of the 11.63 ns period at ss.
+
+6 Routing and Masks
+===================
+
+Only the nets whose pins change are routed: the tapped nets, the new nets,
+the tie nets of the groups used, the clock leaf nets that gain a flop, the
+reset net copies and the old input nets of the two changed registers, 57 in
+all (run eco-plan). Every other net is held in place as special wiring in a
+scratch session of the router, and the routed nets are spliced into the
+edited database. The router cures antennas with metal bridges alone. The
+first layout had no DRC marker, no antenna violation and no slew, load or
+fanout miss.
+
+Cells, fill, pins and outline stay, so the masks of the base layers do not
+change, and met5 and via4, which carry only the supply grid, stay too. The
+changed masks are the metal and via layers from li1 to met4, as the layer
+comparison of the release 1.2 GDS with release 1.1's in the run record shows.
+
+7 Targets
+=========
+
+The ECO's sign-off configuration holds these targets as goals, set from this
+plan before the sign-off run.
+
+======================  ======  ============================================
+Figure                  Bound   Reason
+======================  ======  ============================================
+cells_added             0       metal-only
+cells_removed           0       metal-only
+cells_resized           0       metal-only
+cells_moved             0       metal-only
+nets_rerouted           60      57 in the plan, with room for three reset or
+                                clock copies chosen otherwise
+spare cells used        30      28 in the plan, checked by the spare list
+======================  ======  ============================================
