@@ -159,7 +159,8 @@ Plusargs                                   Checks                               
                                            at z = 0
 =========================================  ===========================================================  ==============
 
-The run below is too long for the sign-off's 40 s and is run apart.
+The run below is run apart, because it alone takes about as long as the
+seven above together, and the mutant check would repeat it for every mutant.
 
 =========================================  ===========================================================  ==============
 Plusargs                                   Checks                                                       Findings
@@ -185,38 +186,43 @@ of the design.
 =========================================  =========  =========  =========  ==================
 Run                                        Simulated  Verilator  4-state    Result
 =========================================  =========  =========  =========  ==================
-+test=workload                             5.6 ms     9.3 s      1.6 s      pass, 1 report
-+test=first_fix +duty=55                   4.9 ms     8.9 s      1.4 s      pass, 2 reports
-+test=resets +duty=45 +seed=2              7.9 ms     12.4 s     1.8 s      pass, 1 report
-+test=registers +seed=3 ...                0.26 ms    0.5 s      0.3 s      pass
-+test=apb_resets +seed=1                   0.33 ms    0.8 s      0.4 s      pass
-+test=apb_resets +seed=2                   0.33 ms    0.8 s      0.5 s      pass
-+test=stall +seed=4                        3.0 ms     6.5 s      1.2 s      pass, 1 report
-+test=track                                25.6 ms    62 s       4.9 s      pass, 16 reports
++test=workload                             5.6 ms     3.1 s      1.6 s      pass, 1 report
++test=first_fix +duty=55                   4.9 ms     3.3 s      1.4 s      pass, 2 reports
++test=resets +duty=45 +seed=2              7.9 ms     5.2 s      1.8 s      pass, 1 report
++test=registers +seed=3 ...                0.26 ms    0.2 s      0.3 s      pass
++test=apb_resets +seed=1                   0.33 ms    0.2 s      0.4 s      pass
++test=apb_resets +seed=2                   0.33 ms    0.3 s      0.5 s      pass
++test=stall +seed=4                        3.0 ms     1.9 s      1.2 s      pass, 1 report
++test=track                                25.6 ms    17.8 s     4.9 s      pass, 16 reports
 =========================================  =========  =========  =========  ==================
 
-The Verilator times of the six earlier runs come from the sign-off's own
-check (``--only lock,design,bench``), in which every check and run passed.
-They were taken with a load average of about 7 to 9 on the 15 cores, at 470
-to 640 us of simulated time per second, and add up to 32.6 s for 19.4 ms of
-simulated time. Before the cases were shortened the same runs took 39.1 s
-for 20.4 ms. The kit's SRAM models print every read. The track run and the
-four-state runs were timed apart, under a load average of about 6 to 8, and
-the stall run in the four-state simulator at a load of about 9. The workload
-prints block_cycles 264 with 5 lanes (LANES 5 since the first placement), a
-turnaround of 4 cycles.
+The Verilator times come from the sign-off's bench check (``--only
+design,bench``) of run bench-tickets, in which every check and run passed.
+The check ran the seven runs side by side on a nearly idle machine (load
+average about 1.3), and they add up to 14.2 s for 22.4 ms of simulated time,
+at 1.3 to 1.8 ms of simulated time per second. With four cores for the check
+and a load average of about 6, the same runs took 20.0 s. Run one after
+another on the idle machine, they took 11.7 s. The track run was timed apart
+from the same build at a load average of about 6. The four-state times come
+from earlier runs at a load average of about 6 to 9. The seven runs of the
+present bench were repeated in the four-state simulator in run bench-tickets,
+and all pass. The workload prints block_cycles 264 with 5 lanes (LANES 5
+since the first placement), a turnaround of 4 cycles.
 
-The stall run's 6.5 s comes from the sign-off's bench check of run
-mutants-3 (``--only bench``), in which all seven runs passed. A layout run
-used about six cores at the time (load average 9 to 10), and the seven runs
-took 47 s together for 22.4 ms of simulated time, at 395 to 560 us per
-second. That is over the sign-off's 40 s, and the six earlier runs alone
-took 40.6 s of it. The same build, run one after another, took 40.2 s at a
-load average of about 9 and 44.2 s at about 7. On a nearly idle machine
-(load average 1.4) the seven runs of the mutant check's build with no
-mutant took 36.5 s, of which the stall run took 5.1 s. The bench therefore
-meets the 40 s only while the machine is lightly loaded, and the stall run
-adds about an eighth to the total.
+Before run bench-tickets the seven runs took 41.2 s in the same check on the
+same machine (44.3 s one after another), and 55 s in run bench-1.1, against
+the sign-off's 40 s. About two thirds of that time went to the simulator's
+handling of waits, not to the design. Verilator inlines every call of a task,
+and the APB master waited for its turn with
+``wait (ticket_serving == ticket)``, in which ``ticket`` is a variable of the
+task. Each of the 183 calls of the transfer task and the 5 of the clock stop
+therefore had a trigger of its own, and all 226 trigger queues were visited
+at every time step, whether or not a process waited in them. The master now
+waits on ``ticket_serving`` alone and compares after each change, which
+leaves 39 queues. The logs of the seven runs and of the track run are the
+same as before apart from the run times, and the coverage and mutant checks
+give the same figures as before (98.0% of lines, 96.0% of branches, 28 of 30
+and 16 of 20 mutants caught, with the same six survivors as run mutants-3).
 
 5 Checks seen to fail
 =====================

@@ -55,3 +55,4 @@ release-1.1-bars,2026-12-25,3c1eaf3,signoff,1.025,0,0.159,,0,550938,45553,signof
 views-1.1,2026-12-25,3c1eaf3,views,,,,,,,,make views (5 min) and make -k views-check (8 min) in the fresh clone of release-1.1: LEF netlist equivalence spares all 12 SDC sessions and the ss tt ff timing models pass
 bench-1.1,2026-12-25,96f23c7,bench,,,,,,,,"make bench alone on an idle machine: the seven bench runs took 55 s in all against the 40 s budget (note, not a failure); 46 s wall for the check"
 ci-1.1,2026-12-25,96f23c7,ci,,,,,,,,bash .ci/run in a fresh clone with an empty HOME: make test 11 passed 0 failed in 13 min (bench mutants unit benches reset check coverage placement placed equivalence early check placement checks floorplan rules scan flush)
+bench-tickets,2026-12-25,6ce11fa,bench,,,,,,,,"signoff --only design,bench with the APB master waiting on ticket_serving alone: the seven bench runs took 14.2 s in all idle (41.2 s before on the same machine, 44.3 s to 11.7 s one after another) and 20.0 s with 4 cores at load 6; run logs unchanged; coverage 98.0% lines 96.0% branches; mutants 28 of 30 and 16 of 20 in 418 s"
