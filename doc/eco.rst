@@ -36,7 +36,7 @@ loses no event, as for bits 1 to 3.
 
 The ECO stage compares the routed netlist of release 1.1 with the
 synthesized patched RTL register by register. Both netlists are simulated on
-the same 65,536 random values of every register, macro output and input port,
+the same 262,144 random values of every register, macro output and input port,
 with ``scan_en`` and ``test_mode`` at 0, and a register input whose values
 differ is a changed cone. The comparison found the four register inputs in
 the table below and no changed output port (run eco-plan).
@@ -62,6 +62,11 @@ every net that a routed net equals in value. The set term of the sticky bit
 taps the solver's step decode and the LOST flag; the flag's own input net is
 not tapped, because its driver (o41ai_1) may take only 0.018 pF.
 
+A net is taken for its equal only on those random values. The proof comes
+afterwards, from the sign-off's equivalence checks of the ECO netlist
+against the patched synthesis and the patched RTL, and from the read-back of
+the hand-off netlist.
+
 3 Spare Cells and Groups
 ========================
 
@@ -78,33 +83,42 @@ cells used are listed below (run eco-plan).
 Cell type      Used   Purpose
 =============  =====  ==========================================================
 dfrtp_2        2      IRQ_STATUS bit 4 and IRQ_ENABLE bit 4
-nand2_2        7      enable load, read terms, set term, level term
+nand2_2        7      enable load and hold, read terms, set term
 nor2_2         2      set term, read data OR
 a21oi_2        2      read data term, level OR
 o21ai_2        2      sticky hold and clear, set term
 inv_2          13     3 in the logic, 10 as 5 inverter pairs on long nets
-total          28     of 676 spare cells, in 9 of the 52 groups
+total          28     of the 624 spare logic cells (676 with the 52 ties),
+                      in 9 of the 52 groups
 =============  =====  ==========================================================
 
-The groups used lie where the logic is. Groups 21 and 22 stand beside the
-interrupt registers of release 1.1 (about x 1,210 to 1,380 um, y 726 to
-740 um), where the IRQ_STATUS and IRQ_ENABLE decodes are, and take the two
-flops, the load and clear logic and the read terms. Groups 8 and 9 lie
-between them and the read data register, groups 19, 20 and 6 beside the
-solver's step decode, and groups 0 and 10 beside the interrupt level
-register near the APB pins. The inverter pairs carry the set term from the
-solver (316 um), the read term to the read data register (320 um) and the
-level term to the level register (528 um).
+The groups used lie where the logic is. Groups 21 and 22 (x 1,210 to
+1,380 um, y 726 to 740 um) are the groups nearest the interrupt registers of
+release 1.1 (x 1,319 to 1,340 um, y 767 to 922 um) and the IRQ_STATUS and
+IRQ_ENABLE decodes, and take the two flops, the load and clear logic and the
+read terms. Groups 8 and 9 lie between them and the read data register at
+(1,579, 522) um, groups 19, 20 and 6 on the way from the solver's step
+decode at about (822, 631) um, and groups 0 and 10 on the way to the
+interrupt level register at (1,647, 166) um near the APB pins.
+
+Five nets carry an inverter pair. They are the IRQ_ENABLE hold term, a tap
+(241 um), the set term from the solver (316 um), the level term (320 um),
+the IRQ_ENABLE load term (320 um) and the level term's last stage to the
+level register (528 um). The level term thus passes two pairs in series, on
+about 1,555 um of wire for two points 848 um apart, because each gate is
+placed before the pairs are added. It keeps 3.09 ns of slack at ss, so the
+four inverters were left there.
 
 4 Clock, Reset and Scan
 =======================
 
 Each new flop takes its clock from the core_clk leaf net that drives the
 nearest register on the same clock in release 1.1: clknet_leaf_543 at 5.0 um
-and clknet_leaf_499 at 19.2 um. The leaf drivers gain one flop each, about
-2 fF of pin and the short branch, and the tree is not rebuilt. Each flop's
-reset is the copy of the core reset tree that drives the neighbouring
-interrupt registers, so both reset with the core reset and with nothing else.
+and clknet_leaf_499 at 19.2 um. Both leaves are ungated branches of core_clk.
+The leaf drivers gain one flop each, a pin and a short branch, and the tree
+is not rebuilt. Each flop's reset is the nearest branch of the core reset
+tree, which there feeds configuration registers of the register unit, so
+both reset with the core reset and with nothing else.
 
 The two flops are spare flops outside the scan chains, which keep their
 flops and their order. In scan shift they take their functional inputs and
@@ -126,7 +140,7 @@ run record of release 1.2.
 =======  ======  ==================  ======  ======  ====================
 Mode     Corner  Endpoint            Setup   Hold    Note
 =======  ======  ==================  ======  ======  ====================
-func     ss      IRQ_STATUS bit 4    2.269   1.709   set from the solver
+func     ss      IRQ_STATUS bit 4    2.269   1.709   write-clear decode
 func     ss      IRQ_ENABLE bit 4    2.194   1.595
 func     ss      ack_rdata[4]        1.327   2.200   read data
 func     ss      irq_level           3.094   3.808
@@ -136,10 +150,14 @@ shift    ff      IRQ_STATUS bit 4    45.696  0.496   scan clock
 shift    ff      IRQ_ENABLE bit 4    45.532  0.500   scan clock
 =======  ======  ==================  ======  ======  ====================
 
-The longest path of the patch runs from the solver's step registers at
-about (880, 620) um through the set term and an inverter pair to IRQ_STATUS
-bit 4 at (1,213, 726) um, about 470 um of wire and seven cells, and keeps
-2.27 ns of the 11.63 ns period at ss.
+The worst path into IRQ_STATUS bit 4 (2.27 ns at ss) starts at the access
+address register and runs through the IRQ_STATUS write-clear decode, a
+tapped net whose wire grew from 168 to 249 um and whose slew at ss is
+1.06 ns, under the 1.5 ns limit. The path of the event itself runs from the
+solver's step registers at about (822, 631) um through the set term, an
+inverter pair and five spare cells, on 648 um of the changed nets' wire, to
+IRQ_STATUS bit 4 at (1,213, 726) um, and keeps 4.87 ns of the 11.63 ns
+period at ss.
 
 6 Routing and Masks
 ===================
@@ -150,8 +168,8 @@ reset net copies and the old input nets of the two changed registers, 57 in
 all (run eco-plan). Every other net is held in place as special wiring in a
 scratch session of the router, and the routed nets are spliced into the
 edited database. The router cures antennas with metal bridges alone. The
-first layout had no DRC marker, no antenna violation and no slew, load or
-fanout miss.
+layout of run eco-plan had no DRC marker, no antenna violation and no slew,
+load or fanout miss.
 
 Cells, fill, pins and outline stay, so the masks of the base layers do not
 change, and met5 and via4, which carry only the supply grid, stay too. The
@@ -161,8 +179,9 @@ comparison of the release 1.2 GDS with release 1.1's in the run record shows.
 7 Targets
 =========
 
-The ECO's sign-off configuration holds these targets as goals, set from this
-plan before the sign-off run.
+The ECO's sign-off configuration holds the cell and net targets below as
+goals, set from this plan before the sign-off run. The spare count is not a
+figure of the sign-off, and the spare list's read-back check counts it.
 
 ======================  ======  ============================================
 Figure                  Bound   Reason

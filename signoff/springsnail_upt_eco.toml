@@ -25,7 +25,7 @@ keep   = ["placement", "base_layers", "pins", "pin_order", "outline", "ports"]
 layers = ["met5", "via4"]
 reason = "release 1.2 adds IRQ_STATUS.LOST and IRQ_ENABLE bit 4 on spare cells, in metal only"
 
-# Targets of the ECO plan (integration notes, section on release 1.2)
+# Targets of the ECO plan (Release 1.2 Metal-Only Change document, section 7)
 [[goal]]
 figure = "cells_added"
 max    = 0
