@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# spare_list.py : spare cell list from a DEF, and its read-back
+# spare_list.py : used and free spare cells of a DEF
 # ==============================================================================
 
 import argparse
@@ -13,7 +13,8 @@ TIE_PINS = {"HI", "LO"}
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+)(.*?)(?:;|$)")
 PLACE = re.compile(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)")
 CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
-COLUMNS = ("instance", "cell", "x_um", "y_um", "orient")
+COLUMNS = ("instance", "cell", "x_um", "y_um", "orient", "status")
+STATUSES = ("free", "used")
 
 
 class Fault(Exception):
@@ -117,43 +118,69 @@ def group(name):
     return name.split("_")[1]
 
 
-def check_ties(spares, nets, pins):
-    """Every spare input on a spare tie, no spare output driving a net."""
+def classify(spares, nets, pins):
+    """Status of every spare, and the open inputs."""
     problems = []
     on_net = {}
+    tie_group = {}
     for net, connections in nets.items():
-        drivers = [(inst, pin) for inst, pin in connections
-                   if inst in spares and spares[inst]["cell"] == TIE_MASTER and pin in TIE_PINS]
-        foreign = [f"{inst}/{pin}" for inst, pin in connections if not inst.startswith(PREFIX)]
-        if foreign:
-            problems.append(f"net {net} joins spares to {', '.join(foreign[:3])}")
         for inst, pin in connections:
-            on_net[(inst, pin)] = (net, drivers)
+            on_net[(inst, pin)] = net
+            if inst in spares and spares[inst]["cell"] == TIE_MASTER and pin in TIE_PINS:
+                tie_group[net] = group(inst)
+
+    # Logic and flops. An open input is a fault whatever the status.
     for name, spare in sorted(spares.items()):
+        spare["reasons"] = []
+        spare["status"] = "unknown"
+        if spare["cell"] == TIE_MASTER:
+            continue
         master = pins.get(spare["cell"])
         if master is None:
             problems.append(f"{name}: no LEF view of {spare['cell']}")
             continue
         for pin, direction in sorted(master.items()):
-            net, drivers = on_net.get((name, pin), (None, []))
+            net = on_net.get((name, pin))
             if direction == "INPUT":
                 if net is None:
                     problems.append(f"{name}/{pin} is open")
-                elif group(name) not in {group(inst) for inst, _ in drivers}:
-                    problems.append(f"{name}/{pin} is on {net}, which its group's tie does not drive")
-            elif net is not None and not (spare["cell"] == TIE_MASTER and pin in TIE_PINS):
-                problems.append(f"{name}/{pin} drives {net}")
-    return problems
+                elif tie_group.get(net) != group(name):
+                    spare["reasons"].append(f"{pin} on {net}")
+            elif net is not None:
+                spare["reasons"].append(f"{pin} drives {net}")
+        spare["status"] = "used" if spare["reasons"] else "free"
+
+    # A tie stays free while it drives only its own group's spares, used or
+    # not, so the inputs left in a group with used cells keep their tie. A
+    # tie whose net has lost every load is free as well.
+    ties_unloaded = []
+    for name, spare in sorted(spares.items()):
+        if spare["cell"] != TIE_MASTER:
+            continue
+        tie_nets = {on_net.get((name, pin)) for pin in TIE_PINS} - {None}
+        loads = [(inst, pin, net) for net in sorted(tie_nets) for inst, pin in nets[net] if inst != name]
+        for inst, pin, net in loads:
+            if not inst.startswith(PREFIX) or group(inst) != group(name):
+                spare["reasons"].append(f"{net} reaches {inst}/{pin}")
+        if not loads:
+            ties_unloaded.append(name)
+        spare["status"] = "used" if spare["reasons"] else "free"
+    return problems, ties_unloaded
 
 
 def format_row(name, spare):
-    return f"{name:<24s} {spare['cell']:<28s} {spare['x']:10.3f} {spare['y']:10.3f} {spare['orient']}"
+    return f"{name:<24s} {spare['cell']:<28s} {spare['x']:10.3f} {spare['y']:10.3f} {spare['orient']:<3s} {spare['status']}"
+
+
+def format_place(spare):
+    return f"{spare['cell']} at ({spare['x']:.3f}, {spare['y']:.3f}) {spare['orient']}"
 
 
 def write_list(path, def_file, spares):
     with open(path, "w") as handle:
         handle.write(f"# Spare cells of springsnail_upt, written by scripts/spare_list.py from {def_file.split('/')[-1]}\n")
-        handle.write("# Lower-left corners in um and DEF orientations. Every input is tied by the group's conb_1.\n")
+        handle.write("# Lower-left corners in um and DEF orientations. A free spare has every input on its group's\n")
+        handle.write("# conb_1 and its output open. A used spare has an input off the tie or its output on a net.\n")
         handle.write("# " + " ".join(COLUMNS) + "\n")
         for name in sorted(spares):
             handle.write(format_row(name, spares[name]) + "\n")
@@ -168,10 +195,12 @@ def read_list(path):
             words = line.split()
             if len(words) != len(COLUMNS):
                 raise Fault(f"{path}:{number}: {len(words)} columns, not {len(COLUMNS)}")
-            name, cell, x, y, orient = words
+            name, cell, x, y, orient, status = words
+            if status not in STATUSES:
+                raise Fault(f"{path}:{number}: status {status}, not one of {', '.join(STATUSES)}")
             if name in listed:
                 raise Fault(f"{path}:{number}: {name} listed twice")
-            listed[name] = {"cell": cell, "x": float(x), "y": float(y), "orient": orient}
+            listed[name] = {"cell": cell, "x": float(x), "y": float(y), "orient": orient, "status": status}
     if not listed:
         raise Fault(f"{path}: no spare listed")
     return listed
@@ -184,9 +213,12 @@ def compare(listed, spares):
     for name in sorted(set(listed) - set(spares)):
         problems.append(f"{name} is listed and not in the DEF")
     for name in sorted(set(listed) & set(spares)):
-        if format_row(name, listed[name]) != format_row(name, spares[name]):
-            problems.append(f"{name}: listed as {format_row(name, listed[name]).split(None, 1)[1]}, "
-                            f"DEF has {format_row(name, spares[name]).split(None, 1)[1]}")
+        old, new = listed[name], spares[name]
+        if format_place(old) != format_place(new):
+            problems.append(f"{name}: listed as {format_place(old)}, DEF has {format_place(new)}")
+        if old["status"] != new["status"]:
+            reasons = ", ".join(new["reasons"][:4]) or "every input on its group's tie, output open"
+            problems.append(f"{name}: listed as {old['status']}, DEF has it {new['status']} ({reasons})")
     return problems
 
 
@@ -207,7 +239,7 @@ def main():
     try:
         pins = read_pins(args.lef)
         spares, nets = read_def(args.def_file)
-        problems = check_ties(spares, nets, pins)
+        problems, ties_unloaded = classify(spares, nets, pins)
         if args.check:
             problems += compare(read_list(args.check), spares)
     except (OSError, Fault, ValueError) as error:
@@ -215,17 +247,22 @@ def main():
         return 1
 
     groups = len({group(name) for name in spares})
+    used = sum(spare.get("status") == "used" for spare in spares.values())
+    free = sum(spare.get("status") == "free" for spare in spares.values())
+    for name in ties_unloaded:
+        print(f"spare check: {name} drives no input any more and counts as free")
     for problem in problems[:40]:
         print(f"spare check: {problem}")
     if problems:
-        print(f"spare check: FAIL, {len(problems)} problems in {len(spares)} spare cells")
+        noun = "problem" if len(problems) == 1 else "problems"
+        print(f"spare check: FAIL, {len(problems)} {noun} in {len(spares)} spare cells")
         return 1
     if args.out:
         write_list(args.out, args.def_file, spares)
-        print(f"spare list: {len(spares)} cells in {groups} groups written to {args.out}")
+        print(f"spare list: {len(spares)} cells in {groups} groups written to {args.out}, {used} used, {free} free")
     else:
-        print(f"spare check: PASS, {len(spares)} cells in {groups} groups match {args.check}, "
-              f"every input on its group's tie, no output on a net")
+        print(f"spare check: PASS, {len(spares)} cells in {groups} groups match {args.check}, {used} used, {free} free, "
+              f"every free input on its group's tie and no free output on a net")
     return 0
 
 
