@@ -150,3 +150,24 @@ $(ECO_SCAN_DIR)/netlist/7_eco.v: $(ECO_DIR)/7_eco.def
 
 eco-scan-check: $(ECO_SCAN_DIR)/netlist/7_eco.v
 	$(MAKE) --no-print-directory scan-check SCAN_CHECK_DIR=$(ECO_SCAN_DIR) SCAN_CHECK_NETLIST=$<
+
+# ----------------------------------------------------------------------------
+# Pictures and changed masks of the ECO layout
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-figure eco-gds-layers
+
+$(ECO_DIR)/7_eco.png $(ECO_DIR)/7_eco_zoom.png &: $(ECO_DIR)/7_eco.def flow/springsnail_upt/eco_image.tcl
+	$(FIGURE_VIEWER) flow/springsnail_upt/eco_image.tcl > $(ECO_DIR)/7_eco_image.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/7_eco_image.log; exit 1; }
+
+eco-figure: $(ECO_DIR)/7_eco.png $(ECO_DIR)/7_eco_zoom.png
+	@mkdir -p doc/figures
+	magick $(ECO_DIR)/7_eco.png -resize 1000x -colors 64 -define png:exclude-chunk=date,time doc/figures/eco.png
+	magick $(ECO_DIR)/7_eco_zoom.png -resize 1000x -colors 64 -define png:exclude-chunk=date,time doc/figures/eco_zoom.png
+
+# Layer by layer XOR of release 1.1 and the ECO
+eco-gds-layers: eco-gds
+	$(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/6_final.gds $(ECO_DIR)/7_eco.gds --tech $(STREAM_TECH) --threads 4 \
+	  > $(ECO_DIR)/7_eco_layers.rpt || { cat $(ECO_DIR)/7_eco_layers.rpt; exit 1; }
+	@cat $(ECO_DIR)/7_eco_layers.rpt

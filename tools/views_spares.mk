@@ -15,7 +15,7 @@ $(HANDOFF_SPARES): $(FINAL_DEF) scripts/spare_list.py
 	@mkdir -p $(@D)
 	python3 scripts/spare_list.py --def $(FINAL_DEF) $(SPARE_LEFS) --out $@ || { rm -f $@; exit 1; }
 
-# The list against the routed DEF: same cells, places and orientations,
-# every input on its group's tie and no output on a net
+# The list against the routed DEF: same cells, places, orientations and
+# status, every free spare's input on its group's tie and its output open
 views-check-spares:
 	$(call view_check,spares,python3 scripts/spare_list.py --def $(FINAL_DEF) $(SPARE_LEFS) --check $(HANDOFF_SPARES))
