@@ -254,3 +254,149 @@ The findings, their fixes and the tests that cover them are listed below.
        p81_d30r, p81_d30 and p81_d25r; floorplan rule script on the 81.42
        um floorplan and on p81_d45, p81_d30r and p81_d25r (all rules pass,
        utilization 45.89% to 46.06% against 45.82%).
+
+3 Release 1.2 ECO Plan
+======================
+
+The plan of the release 1.2 metal-only change (Release 1.2 Metal-Only Change
+document) was reviewed before the signed-off ECO layout, by a reviewer who
+had no part in it, on the layout of run eco-plan. The reviewer worked the
+cases below through the patched RTL, the mapped spare-cell patch with its
+named taps, the ECO netlist and the layout, and ran the layout tool's timing
+on the maximum-rule extraction, a SAT check of each changed register input
+against the patched synthesis, and the equivalence checker on the ECO
+netlist against the patched RTL. The faults found are listed first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - E1
+     - The plan gave the 2.27 ns path into IRQ_STATUS bit 4 as the set path
+       from the solver. It starts at the access address register and runs
+       through the write-clear decode, over a tapped net (on a nand2_1)
+       whose wire grew from 168 to 249 um and whose slew at ss is 1.06 ns.
+       The event's own path keeps 4.87 ns over 648 um and five spare cells.
+     - Medium
+     - Section 5 of the plan gives both paths. The tapped net's slew is
+       held to the 1.5 ns limit by the sign-off's electrical check.
+     - Sign-off electrical and slack checks of run signoff-eco; ECO slack
+       table (eco_timing.tcl) of run signoff-eco.
+   * - E2
+     - The plan gave 65,536 random values where the stage uses 262,144, and
+       the taps rest on equality over those values alone.
+     - Low
+     - Figure corrected. The equivalence of the ECO netlist with the
+       patched synthesis and the patched RTL is proved afterwards, not
+       assumed.
+     - Sign-off equiv and rtl checks of run signoff-eco; hand-off netlist
+       equivalence (make views-check) of run views-1.2.
+   * - E3
+     - The plan named three inverter pairs where there are five, and gave
+       one pair the wrong term.
+     - Low
+     - Section 3 lists the five pairs from the placement record.
+     - Placement record of run eco-plan.
+   * - E4
+     - The level term passes two inverter pairs in series, about 1,555 um of
+       wire for two points 848 um apart, and takes four of the ten repeater
+       inverters.
+     - Low
+     - None: the term keeps 3.09 ns at ss and 596 spare logic cells stay
+       free. The placement step adds pairs after it places each gate, which
+       the plan now says.
+     - ECO slack table of run signoff-eco.
+   * - E5
+     - The plan gave the spare groups' coordinates as those of the interrupt
+       registers, and called group 10 beside the level register.
+     - Low
+     - Section 3 gives the measured positions of both.
+     - Placement record of run eco-plan.
+   * - E6
+     - The plan said the new flops' reset net feeds the neighbouring
+       interrupt registers. It is another branch of the core reset tree,
+       feeding configuration registers.
+     - Low
+     - Reworded. The function is right: both nets trace to the core reset
+       synchronizer and the test-mode reset mux.
+     - Sign-off equiv (resets) and crossings checks of run signoff-eco;
+       core reset alone in the bench's lost run.
+   * - E7
+     - The plan called the first layout clean, which was the third, and no
+       run row or layer comparison stood behind its figures and its mask
+       statement.
+     - Low
+     - Section 6 names run eco-plan, which has a row and a record, and the
+       changed masks come from the layer comparison of the two GDS files.
+     - Run eco-plan; layer comparison of run signoff-eco.
+   * - E8
+     - The plan listed "spare cells used 30" as a goal of the sign-off
+       configuration, which has none, and counted the 52 tie cells among
+       the spares.
+     - Low
+     - The spare count is checked by the spare list's read-back, and the
+       plan counts 28 of the 624 spare logic cells.
+     - Spare list check (make views-check) of run views-1.2.
+   * - E9
+     - A TRACK_RESET write or TRACK_EN = 0 that lands after the solver's
+       track step and before its LOST step leaves that fix's LOST decision
+       standing, so LOST is set although the track was reset. The interface
+       text did not give this outcome.
+     - Low
+     - The Ports and Registers document gives the outcome: a fix in progress
+       completes with the track it started with, its report carries LOST,
+       and IRQ_STATUS.LOST is set with it, as in release 1.1's report status.
+     - Read from the RTL; not simulated by the bench.
+
+The cases that the reviewer worked and found sound are listed below with
+the evidence and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 38 26
+
+   * - ID
+     - Case
+     - Result
+     - Test or run
+   * - E10
+     - A LOST event in the same core cycle as a W1C clear of bit 4.
+     - The bit ends set, stepped through the patched RTL and the mapped
+       patch with its taps; the SAT check covers every other value.
+     - Event meeting a clear in the bench's lost run.
+   * - E11
+     - A track loss with the report FIFO full.
+     - The sticky bit's next state depends on 34 registers, none of the
+       report FIFO, so LOST and OVERFLOW both end set.
+     - Loss at a full FIFO in the bench's lost run.
+   * - E12
+     - A core reset alone in mid-traffic, with an access in the first cycle
+       after it.
+     - Both new flops reset from the core reset tree alone. Recovery and
+       removal keep 4.94 and 3.93 ns at ss, 8.93 and 1.46 ns at ff.
+     - Core reset in the bench's lost run; sign-off slack (recovery,
+       removal) of run signoff-eco.
+   * - E13
+     - Hold at ff on the new flops in scan shift.
+     - Every path into them launches from the core tree on scan_clk_core,
+       none from the TDM or APB scan clocks, and the worst keeps 0.496 ns.
+     - Sign-off slack, shift mode at ff, of run signoff-eco.
+   * - E14
+     - The wire from the solver's event to the register unit against the
+       period.
+     - 648 um of the changed nets' wire and five spare cells, with an
+       inverter pair, keeping 4.87 ns of the 11.63 ns period at ss.
+     - ECO slack table of run signoff-eco.
+   * - E15
+     - Clock leaves, cells and layout.
+     - Both leaves are ungated branches of core_clk and their sinks clock
+       13 to 29 ps later at ss. No cell is added, moved or resized, no used
+       spare keeps a tied input or an open output, and the 57 routed nets
+       leave no DRC marker, antenna or slew, load or fanout miss.
+     - Sign-off frozen, drc, antenna and electrical checks and the clock
+       report of run signoff-eco.
