@@ -209,6 +209,14 @@ IRQ_STATUS or IRQ_ENABLE within one ``core_clk`` cycle and three ``pclk``
 cycles. A new report raises ``irq`` within two ``core_clk`` cycles and three
 ``pclk`` cycles.
 
+IRQ_STATUS.LOST, from release 1.2, is set in the ``core_clk`` cycle in which
+the tracking filter drops its track because a fix lies beyond TRACK_CFG.LOST
+from the prediction on some axis. That is the event that sets the LOST bit
+of the report's status word (section 6). LOST is set whether or not the
+report finds room in the report FIFO. A TRACK_RESET write, a write that
+clears TRACK_EN and a reset also drop the track, but none of them sets LOST.
+A fix loaded while no track is held is not a loss either.
+
 A write to IRQ_STATUS or IRQ_ENABLE has reached ``irq`` by the time the
 write completes. After a REPORT_POP that empties the FIFO, ``irq`` can stay
 high for up to two ``pclk`` cycles after the write completes. A handler
@@ -290,7 +298,9 @@ IRQ_STATUS   0       REPORT       the FIFO is not empty, level, read-only
 IRQ_STATUS   1       OVERFLOW     a report was dropped at a full FIFO, sticky
 IRQ_STATUS   2       OVERRUN      a microphone fell more than 256 lags behind, sticky
 IRQ_STATUS   3       RESTART      the sample stream restarted, sticky
+IRQ_STATUS   4       LOST         a held track was lost, sticky, from release 1.2
 IRQ_ENABLE   3:0     same bits    1 lets the IRQ_STATUS bit drive irq
+IRQ_ENABLE   4       LOST         1 lets LOST drive irq, from release 1.2
 DET_SCALE    5:0     MAG_SHIFT    right shift of the magnitude
 DET_SCALE    11:8    NF_SHIFT     noise-floor time constant, 2^NF_SHIFT lags
 DET_SCALE    31:16   THRESH       threshold over the noise floor, unsigned 8.8
@@ -314,6 +324,10 @@ TRACK_CFG    31:16   LOST         largest filter residual of a held track, 1/16 
 TEMPLATE     15:0    TQ           quadrature tap, signed
 TEMPLATE     31:16   TI           in-phase tap, signed
 ===========  ======  ===========  ======================================================
+
+IRQ_STATUS.LOST and IRQ_ENABLE bit 4 reset to 0 with the core reset, like
+the other bits of the two registers. In release 1.1 both bits read 0 and
+ignore writes.
 
 At reset the registers hold a six-microphone layout on a 320 by 200 mm
 tablet, sound travel of 1.7864 mm per sample period, a start point at (160, 100,
@@ -349,7 +363,8 @@ Reads have no side effects. The writes below do more than store a value.
        its fix is loaded as the new track. The other CTRL bits are written by
        the same write.
    * - IRQ_STATUS
-     - clears each of bits 3:1 written with 1. Bit 0 is not affected.
+     - clears each of bits 4:1 written with 1 (bit 4 from release 1.2). Bit 0
+       is not affected.
    * - PERF_SNAP
      - copies BANK_BUSY into BUSY_SNAP and BANK_BLOCKS into BLOCKS_SNAP in the
        same cycle. The counters keep running.
@@ -415,7 +430,9 @@ REPORT0 to REPORT2 in any order and writing REPORT_POP. The head does not
 change between these reads, because only REPORT_POP removes it.
 
 A report that finds the FIFO full is dropped and sets IRQ_STATUS.OVERFLOW.
-The 16 older reports are kept.
+The 16 older reports are kept. When the dropped report's fix lost the track,
+IRQ_STATUS.LOST is set as well, so both bits are then set (LOST from release
+1.2).
 
 7 Requests that meet
 ====================
@@ -451,7 +468,11 @@ address or resource. Where the order is free, either outcome is correct.
      - The read gives the head before the push, which is 0 when the FIFO was
        empty.
    * - Sticky IRQ_STATUS bit cleared in the cycle of its own event
-     - The bit stays 1.
+     - The bit stays 1. This holds for LOST (release 1.2) as for bits 1
+       to 3.
+   * - Track loss whose report finds the FIFO full
+     - The report is dropped. OVERFLOW and LOST (release 1.2) are both
+       set.
    * - PERF_SNAP in a cycle that counts
      - The snapshot holds the counts before that cycle's increments. Both
        snapshots come from the same cycle.
@@ -479,7 +500,9 @@ address or resource. Where the order is free, either outcome is correct.
        as it stands when the step begins, and the report is either filtered by
        the old track or loaded as a new one (LOADED). The order is free.
        After the report, either no track is held or the track is this
-       report's fix.
+       report's fix. From release 1.2, IRQ_STATUS.LOST is set exactly when
+       the report has its LOST status bit, and the TRACK_RESET itself never
+       sets it.
    * - Restart (section 8.4) during a capture
      - A capture not yet complete is abandoned and gives no report. A
        capture complete before the restart, that is one whose stop lag all six
@@ -510,6 +533,9 @@ second ``pclk`` edge after ``core_rst_n`` falls until the second ``pclk``
 edge after the core has left reset. The last refusal therefore starts at most
 4 ``pclk`` cycles after ``core_rst_n`` rises. ``irq`` falls within three
 ``pclk`` cycles of the reset and stays low, because IRQ_ENABLE resets to 0.
+From release 1.2 the reset also clears IRQ_STATUS.LOST and IRQ_ENABLE bit 4.
+The tracker is cleared without a loss, so LOST reads 0 after the reset, also
+when the reset cut off a solve.
 
 The TDM logic is not reset and stays aligned, but frames are discarded from
 the reset until the sample stream restarts. Once ``tdm_bclk`` runs, the
@@ -523,7 +549,9 @@ restart sets IRQ_STATUS.RESTART and STATUS.LIVE, and a frame that starts
 and the writing half of the sample FIFO. The core sees STATUS.LIVE fall within
 a few ``core_clk`` cycles, and the sample stream restarts once the TDM logic
 has left reset (section 8.4). The APB side sees nothing but the restart, in
-STATUS and IRQ_STATUS.
+STATUS and IRQ_STATUS. IRQ_STATUS.LOST and IRQ_ENABLE bit 4 (release 1.2)
+keep their values. The restart leaves the tracker as it is, so a capture
+completed before it is still solved, and a loss in that solve sets LOST.
 
 After the reset, the receiver aligns on the first rising edge of
 ``tdm_fsync``. A frame sync that is already high when the reset ends is not
@@ -535,7 +563,9 @@ taken as an edge. A frame that starts 12 or more bit clocks after
 
 ``presetn`` must be low for at least 80 ns. It clears the slave state and
 the request of the handshake, and drives ``prdata``, ``pready``, ``pslverr``
-and ``irq`` to 0. It changes no core register by itself.
+and ``irq`` to 0. It changes no core register by itself, so IRQ_STATUS.LOST
+and IRQ_ENABLE bit 4 (release 1.2) keep their values, and a loss during the
+reset still sets LOST.
 
 The core finishes a request it had already seen, then drops its acknowledge
 when it sees the request low. The slave raises no new request until it has

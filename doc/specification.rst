@@ -528,8 +528,10 @@ Address   Name         Access  Reset       Fields
                                            [4] solving, [5] tracking, [12:8] report count
 0x010     IRQ_STATUS   RO/W1C  0           [0] REPORT (FIFO not empty, level, read-only),
                                            [1] OVERFLOW, [2] OVERRUN, [3] RESTART (each start of the sample
-                                           stream after a hold; sticky, W1C)
-0x014     IRQ_ENABLE   RW      0           same bits as IRQ_STATUS
+                                           stream after a hold), [4] LOST (a held track dropped because a fix
+                                           lay beyond TRACK_CFG.LOST, from release 1.2). Bits 4:1 are sticky
+                                           and W1C.
+0x014     IRQ_ENABLE   RW      0           same bits as IRQ_STATUS, bit 4 from release 1.2
 0x018     PERF_SNAP    WO      -           any write copies BANK_BUSY and BANK_BLOCKS
 0x01C     BUSY_SNAP    RO      0           BANK_BUSY at the last PERF_SNAP write
 0x020     BLOCKS_SNAP  RO      0           BANK_BLOCKS at the last PERF_SNAP write
