@@ -171,3 +171,33 @@ eco-gds-layers: eco-gds
 	$(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/6_final.gds $(ECO_DIR)/7_eco.gds --tech $(STREAM_TECH) --threads 4 \
 	  > $(ECO_DIR)/7_eco_layers.rpt || { cat $(ECO_DIR)/7_eco_layers.rpt; exit 1; }
 	@cat $(ECO_DIR)/7_eco_layers.rpt
+
+# ----------------------------------------------------------------------------
+# Unit bench of the patched register unit, in both simulators
+# ----------------------------------------------------------------------------
+
+# The top-level bench cannot place a LOST event in the cycle of a clear, so
+# this bench drives upt_regs alone, cycle by cycle. Its list exists only
+# after eco-sources, so the top name is read when the recipe runs.
+.PHONY: eco-unit eco-unit-poppy eco-unit-verilator
+
+ECO_UNIT_LIST ?= $(ECO_SRC)/tests/unit/regs_lost/files.f
+ECO_UNIT_DIR  ?= build/unit_eco/regs_lost
+
+eco_unit_top = $$(sed -n '1s@^// *top: *@@p' $(ECO_UNIT_LIST))
+
+eco-unit: eco-unit-poppy eco-unit-verilator
+
+eco-unit-poppy: $(ECO_DIR)/design.json
+	@mkdir -p $(ECO_UNIT_DIR)
+	poppy sim $(UNIT_DEFINES) -f $(ECO_UNIT_LIST) --top $(eco_unit_top) --seed 1 > $(ECO_UNIT_DIR)/poppy.log 2>&1 || { tail -20 $(ECO_UNIT_DIR)/poppy.log; exit 1; }
+	@grep -qx 'PASS' $(ECO_UNIT_DIR)/poppy.log && ! grep -q '^FAIL' $(ECO_UNIT_DIR)/poppy.log || { tail -20 $(ECO_UNIT_DIR)/poppy.log; echo "eco unit: no PASS line (poppy)"; exit 1; }
+	@echo "eco unit regs_lost: poppy PASS"
+
+eco-unit-verilator: $(ECO_DIR)/design.json
+	@mkdir -p $(ECO_UNIT_DIR)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style $(UNIT_DEFINES) --top-module $(eco_unit_top) \
+	  -Mdir $(ECO_UNIT_DIR)/obj -o sim -f $(ECO_UNIT_LIST) > $(ECO_UNIT_DIR)/verilator_build.log 2>&1 || { tail -20 $(ECO_UNIT_DIR)/verilator_build.log; exit 1; }
+	$(ECO_UNIT_DIR)/obj/sim > $(ECO_UNIT_DIR)/verilator.log 2>&1 || { tail -20 $(ECO_UNIT_DIR)/verilator.log; exit 1; }
+	@grep -qx 'PASS' $(ECO_UNIT_DIR)/verilator.log && ! grep -q '^FAIL' $(ECO_UNIT_DIR)/verilator.log || { tail -20 $(ECO_UNIT_DIR)/verilator.log; echo "eco unit: no PASS line (verilator)"; exit 1; }
+	@echo "eco unit regs_lost: verilator PASS"
