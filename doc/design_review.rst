@@ -368,7 +368,10 @@ the evidence and the test or run that covers each.
      - A LOST event in the same core cycle as a W1C clear of bit 4.
      - The bit ends set, stepped through the patched RTL and the mapped
        patch with its taps; the SAT check covers every other value.
-     - Event meeting a clear in the bench's lost run.
+     - The ECO unit bench regs_lost (``make eco-unit``), which sweeps the
+       clear across the event and compares LOST with RESTART at each
+       offset. The top-level bench cannot place the clear in the event's
+       cycle, because the crossings' latency is only bounded.
    * - E11
      - A track loss with the report FIFO full.
      - The sticky bit's next state depends on 34 registers, none of the
