@@ -325,7 +325,33 @@ the Known-Risk Analyses document, is therefore an estimate at the slow and
 fast corners. No path between a port and its first or last register passes
 a macro, so the port timing that the hub sees does not rest on it.
 
-10 Open Items
+10 Release 1.2
+==============
+
+Release 1.2 adds IRQ_STATUS bit 4 (LOST) and IRQ_ENABLE bit 4, as given in
+the Ports and Registers document, and changes nothing else at the ports, in
+the register map or in the timing that the hub sees. It is a metal-only
+change on the spare cells of release 1.1, planned in the Release 1.2
+Metal-Only Change document. The ports, pin shapes and order, outline, cells,
+fill, supply grid and met5 are those of release 1.1, so the hub's floorplan,
+pin planning and LEF abstract stay valid. The masks that change are mcon,
+met1 to met4 and via to via3 (layer comparison of run signoff-eco).
+
+The change uses 28 of the 624 spare logic cells, in 9 of the 52 groups, and
+the hand-off spare list marks them as used. 596 spare logic cells and all
+52 tie cells stay free for later changes.
+
+The two new flops are spare flops outside the scan chains. The eight chains
+keep their flops, their order and their lengths, and the scan flush passes
+through all of them on the release 1.2 layout. No chain controls or
+observes the new flops, so the stuck-at faults on the 77 pins of the 28
+used cells (154 of the block's about 340,000 pin faults, 0.05%) are not
+reached by scan patterns and must be covered by functional test. The
+simplest such test is the one that the bench runs: with TRACK_CFG.LOST
+small, a second fix sets LOST, which is then read, enabled onto ``irq`` and
+cleared.
+
+11 Open Items
 =============
 
 The block is signed off. The whole sign-off passed on the release 1.1

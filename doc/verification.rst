@@ -397,3 +397,81 @@ supply current check reads the DC average current of met1, met4, met5 and the
 vias from met1 to met5, since the static analysis writes no current for li1,
 mcon or the met2 and met3 wiring. Its limits are the LEF's, given at 90 C and
 not derated to the 100 C of the slow corner.
+
+9 Release 1.2
+=============
+
+Release 1.2 adds IRQ_STATUS bit 4 (LOST) and IRQ_ENABLE bit 4 as a
+metal-only change. The testbench of release 1.1 stays as it is, and the
+tests of the new bit are the patch ``eco/tb.patch``, applied with the RTL
+patch to copies under ``build/springsnail_upt_eco/src``. They were written
+from the Ports and Registers document. The ECO's sign-off configuration runs
+the patched bench on the patched RTL and, in its gate simulation, on the
+synthesized patched netlist and the ECO's final netlist.
+
+The patch adds these checks to the runs of section 3:
+
+- registers: IRQ_ENABLE keeps bits 4:0, and IRQ_STATUS and IRQ_ENABLE read 0
+  after reset in bits 4:0.
+- workload: LOST is 0 at the end, and a TRACK_RESET then drops the track
+  without setting it.
+- first_fix and stall: LOST is 0 at the end, and clearing TRACK_EN drops the
+  held track without setting it.
+- track (run apart): TRACK_CFG.LOST is written to 0 after the sixteenth
+  report, so the seventeenth fix is a loss that finds the FIFO full, and
+  both LOST and OVERFLOW are expected.
+
+It also adds the run ``+test=lost +seed=5``, the first_fix case with
+TRACK_CFG.LOST at 1 mm. The first fix is loaded without setting LOST, and
+the second is a loss, whose report is checked exactly against values worked
+out from the case's own expected reports. With the bit masked, LOST does not
+drive ``irq`` and a clear of the other bits leaves it set. With it enabled,
+``irq`` is high by the time the enabling write completes, and after the W1C
+clear the bit reads 0 and ``irq`` is low. Clearing TRACK_EN, fixes on
+captured noise with TRACK_EN at 0 and a TRACK_RESET do not set it. A loss
+with the FIFO full sets LOST and OVERFLOW. A core reset alone during traffic,
+with an access right after it, leaves LOST, IRQ_ENABLE and ``irq`` at 0. The
+run passes with seeds 1 to 9 at duty 45 to 55%.
+
+The top-level bench cannot place a loss in the core cycle of a clear,
+because the crossings' latency is only bounded. A unit bench of the register
+unit alone, created in the patched copy by ``eco/unit.patch`` and run in both
+simulators by ``make eco-unit``, drives upt_regs cycle by cycle. It finds the
+write cycle of a W1C write, then sweeps the clear of bits 3 and 4 across
+their events from 6 cycles before to 8 after, and checks at every offset that
+LOST equals RESTART (the behaviour of release 1.1) and that IRQ_STATUS is
+0x04 before the write cycle and 0x1C from it on, with ``irq_level`` at each.
+It also checks IRQ_ENABLE bit 4 and a core reset alone with an access in the
+first cycle after it.
+
+The results are listed below (run signoff-eco unless named).
+
+=====================================  ==========================================================
+Check                                  Result
+=====================================  ==========================================================
+Bench, 8 runs on the patched RTL       PASS, 13 of 13 items
+Gate simulation                        PASS, 16 of 16 items, the ECO's final netlist included
+Coverage                               98.38% of lines, 96.73% of branches (bar 90%)
+Mutants, all and control               28 of 30 and 16 of 20 (bars 26 and 14)
+Faults in the new logic                9 of 9 caught by the bench
+Patched bench on the release 1.1 RTL   fails: registers, lost and track (run eco-tb)
+Unit bench regs_lost                   PASS in both simulators; fails on a clear that wins, on
+                                       bit 4 left out of the irq OR and on an unwritten enable
+                                       (run eco-unit)
+=====================================  ==========================================================
+
+The nine faults of the ECO configuration each damage one term of the
+patched RTL: the set, the clear, the enable write, the OR onto ``irq``, the
+read of each register, the reset of each new flop and the event's qualifier.
+One mutant of the sign-off's draw lies in the new logic (the ``active &&
+!issue`` term of ``track_drop``) and is caught by the lost run. The
+six survivors are the same mutations as those of section 6, where the
+overrun check in IDLE is number 29 and here number 30.
+
+These cases are not simulated. The TDM and APB resets alone are not checked
+against LOST, which they leave alone by the design of the reset domains. A
+TRACK_RESET that lands during a solve between the track step and the LOST
+step was found by reading the RTL (Design Review document, row E9), and the
+interface gives its outcome. The loss at a full FIFO in the lost run comes
+from captured noise, and the burst-based one is in the track run, outside
+the sign-off's list.

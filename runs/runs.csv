@@ -58,3 +58,5 @@ ci-1.1,2026-12-25,96f23c7,ci,,,,,,,,bash .ci/run in a fresh clone with an empty 
 bench-tickets,2026-12-25,6ce11fa,bench,,,,,,,,"signoff --only design,bench with the APB master waiting on ticket_serving alone: the seven bench runs took 14.2 s in all idle (41.2 s before on the same machine, 44.3 s to 11.7 s one after another) and 20.0 s with 4 cores at load 6; run logs unchanged; coverage 98.0% lines 96.0% branches; mutants 28 of 30 and 16 of 20 in 418 s"
 eco-plan,2026-12-25,96eb966,eco,0.84,0,0.16,,0,,45553,"make metal-eco on release 1.1 (signoff-5): 14-node patch on 28 spares in 9 groups (2 dfrtp, 7 nand2, 2 nor2, 2 a21oi, 2 o21ai, 13 inv incl. 5 pairs), 57 nets routed with all others held, 0 DRC, 0 antenna, 0 slew/load misses; flow timing at max rules: func ss setup +0.84 (release 1.1 path), patch paths +1.33 ns at ss, hold +0.496 at ff; earlier trials -1.38 ns with 21/7 misses and +0.36 with 5/2"
 signoff-eco,2026-12-25,8c4b5b2,signoff,1.025,0,0.159,,0,550938,45553,"signoff run of the release 1.2 ECO configuration on the ECO layout of run eco-plan with --record: SIGNOFF PASS, 31 checks (frozen: no cell added, removed, resized or moved, 57 nets rerouted; bench 8 runs incl. +test=lost; gatesim on the ECO netlist; faults 9 of 9; mutants 28/30 and 16/20; coverage 98.38% lines 96.73% branches); setup func +1.025 shift +6.904 ns at ss; hold +0.159 ns at ff; power 96.99 mW; wire 5.660 m"
+eco-tb,2026-12-25,05b1f61,bench,,,,,,,,"the patched bench (eco/tb.patch) on the patched RTL with a scratch configuration: design and bench PASS in 8 runs (25.0 s under load, 14.2 s lighter), mutants 28/30 and 16/20 (one drawn in track_drop, caught by the lost run), coverage 98.38% lines 96.73% branches; on the release 1.1 RTL the registers, lost and track runs fail; each of the 9 faults caught by hand and by the faults check"
+eco-unit,2026-12-25,a47562a,bench,,,,,,,,"unit bench regs_lost (eco/unit.patch) on the patched register unit: PASS in both simulators (17 us simulated); fails in both on a clear that wins over the event for bit 4, a clear that wins for all bits, bit 4 left out of the irq OR, IRQ_ENABLE bit 4 not written and track_drop not connected"
