@@ -162,6 +162,18 @@ period at ss.
 6 Routing and Masks
 ===================
 
+The pictures below show the ECO layout with the used spare cells in yellow
+and the routed nets in green over the dimmed wiring of release 1.1, whole
+and around the patch, drawn by ``make eco-figure``. The two registers whose
+inputs change are marked in magenta in the second.
+
+.. image:: figures/eco.png
+   :width: 640
+
+.. image:: figures/eco_zoom.png
+   :width: 640
+
+
 Only the nets whose pins change are routed: the tapped nets, the new nets,
 the tie nets of the groups used, the clock leaf nets that gain a flop, the
 reset net copies and the old input nets of the two changed registers, 57 in
@@ -172,9 +184,29 @@ layout of run eco-plan had no DRC marker, no antenna violation and no slew,
 load or fanout miss.
 
 Cells, fill, pins and outline stay, so the masks of the base layers do not
-change, and met5 and via4, which carry only the supply grid, stay too. The
-changed masks are the metal and via layers from li1 to met4, as the layer
-comparison of the release 1.2 GDS with release 1.1's in the run record shows.
+change, and met5 and via4, which carry only the supply grid, stay too. A new
+connection to a spare cell's pin needs a contact from li1 to met1, so mcon
+changes with the metal. The layer comparison of the release 1.2 GDS with
+release 1.1's (``make eco-gds-layers``, run signoff-eco) found the changes
+below, and no change on any other of the 51 layers, li1 and every layer
+under it included.
+
+=======  ================  ================  ============
+Layer    Release 1.1       Release 1.2       XOR (um2)
+=======  ================  ================  ============
+mcon     8,170,403         8,170,430         5.5
+met1     5,339,677         5,340,073         385.2
+via      1,451,059         1,451,360         13.4
+met2     3,252,085         3,253,192         569.2
+via2     178,199           178,630           22.3
+met3     554,826           555,807           1,390.6
+via3     134,890           134,996           6.1
+met4     155,121           155,286           628.3
+=======  ================  ================  ============
+
+The shape counts are those of the flattened layer. li1 gains 27 shapes, the
+pads of the new contacts, which lie inside the cells' own li1 pins, so its
+area does not change.
 
 7 Targets
 =========

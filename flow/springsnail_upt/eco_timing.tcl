@@ -15,7 +15,7 @@ if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
   foreach {corner library} $scene_libraries {
     set spef [glob $::env(SPEF_DIR)/${corner}_*.spef]
     foreach mode {func shift} {
-      read_spef -scene ${mode}_$corner $spef
+      read_spef -corner ${mode}_$corner $spef
     }
   }
   set source "sign-off parasitics"
@@ -48,6 +48,13 @@ foreach name [concat $flops $changed] {
   lappend endpoints [get_pins -of_objects [get_cells $name] -filter "direction == input && name == D"]
 }
 
+proc worst_slack {paths} {
+  if {[llength $paths] == 0} {
+    return none
+  }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
 set report [open $eco_build/7_eco_timing.rpt w]
 puts $report "slack of the ECO paths ($source), ns"
 puts $report [format "%-6s %-6s %-40s %9s %9s" mode corner endpoint setup hold]
@@ -57,16 +64,16 @@ foreach mode {func shift} {
     foreach pin $endpoints {
       set paths_max [find_timing_paths -to $pin -path_delay max -scenes ${mode}_$corner]
       set paths_min [find_timing_paths -to $pin -path_delay min -scenes ${mode}_$corner]
-      set setup [expr {[llength $paths_max] ? [format %.3f [get_property [lindex $paths_max 0] slack]] : "none"}]
-      set hold  [expr {[llength $paths_min] ? [format %.3f [get_property [lindex $paths_min 0] slack]] : "none"}]
+      set setup [worst_slack $paths_max]
+      set hold  [worst_slack $paths_min]
       puts $report [format "%-6s %-6s %-40s %9s %9s" $mode $corner [get_full_name $pin] $setup $hold]
     }
     foreach flop $flops {
       set pin [get_pins $flop/Q]
       set paths_max [find_timing_paths -from $pin -path_delay max -scenes ${mode}_$corner]
       set paths_min [find_timing_paths -from $pin -path_delay min -scenes ${mode}_$corner]
-      set setup [expr {[llength $paths_max] ? [format %.3f [get_property [lindex $paths_max 0] slack]] : "none"}]
-      set hold  [expr {[llength $paths_min] ? [format %.3f [get_property [lindex $paths_min 0] slack]] : "none"}]
+      set setup [worst_slack $paths_max]
+      set hold  [worst_slack $paths_min]
       puts $report [format "%-6s %-6s %-40s %9s %9s" $mode $corner "from $flop/Q" $setup $hold]
     }
   }
