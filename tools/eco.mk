@@ -201,3 +201,12 @@ eco-unit-verilator: $(ECO_DIR)/design.json
 	$(ECO_UNIT_DIR)/obj/sim > $(ECO_UNIT_DIR)/verilator.log 2>&1 || { tail -20 $(ECO_UNIT_DIR)/verilator.log; exit 1; }
 	@grep -qx 'PASS' $(ECO_UNIT_DIR)/verilator.log && ! grep -q '^FAIL' $(ECO_UNIT_DIR)/verilator.log || { tail -20 $(ECO_UNIT_DIR)/verilator.log; echo "eco unit: no PASS line (verilator)"; exit 1; }
 	@echo "eco unit regs_lost: verilator PASS"
+
+# Slack of the paths into and out of the patch, on the sign-off run's
+# parasitics when they exist
+.PHONY: eco-timing
+
+eco-timing: $(ECO_DIR)/7_eco.def
+	SPEF_DIR=$(abspath $(ECO_SPEF)) $(ECO_LAYPNR) -log $(ECO_DIR)/7_eco_timing.log flow/springsnail_upt/eco_timing.tcl > /dev/null \
+	  || { tail -20 $(ECO_DIR)/7_eco_timing.log; exit 1; }
+	@cat $(ECO_DIR)/7_eco_timing.rpt
