@@ -9,10 +9,12 @@ Springsnail-UPT Hand-off Views
 1 Views
 =======
 
-The hub receives the block as the views below. They are made from the
-routed layout (``6_final.odb`` and ``6_final.def`` in
-``build/springsnail_upt``) by ``make views``, which writes them to
-``build/handoff``. None of them is committed.
+The hub receives the block as the views below. From release 1.2 on they
+are made from the ECO layout (``7_eco.odb`` and ``7_eco.def`` in
+``build/springsnail_upt_eco``) by ``make views``, which writes them to
+``build/handoff``, and the netlist is proved against the patched RTL.
+Release 1.1's views came from ``6_final`` in ``build/springsnail_upt`` by
+the same recipes. None of them is committed.
 
 ==========================================  ==================================================
 File                                        Content
@@ -32,8 +34,8 @@ springsnail_upt_func.sdc                    constraints of the functional mode, 
 springsnail_upt_shift.sdc                   constraints of scan shift, stand-alone
 springsnail_upt_inner_pins.txt              TDM pin order on the notch's west side
 springsnail_upt_hold_table.txt              hold-buffer area by corner, mode and domain pair
-springsnail_upt_spares.txt                  spare cells with their masters, places and
-                                            orientations
+springsnail_upt_spares.txt                  spare cells with their masters, places,
+                                            orientations and status (used or free)
 ==========================================  ==================================================
 
 The SRAM Liberty is typical only. Every figure in the timing models that
@@ -532,6 +534,36 @@ hold table (29 cells, 251.5 um2, 0.05% of the standard-cell area) was
 written from the sign-off run's parasitics and equals the output of the
 project's own hold-table check in run signoff-5. The inner-edge pin order is
 that of release 1.0, pin for pin.
+
+10.5 Release 1.2
+----------------
+
+The views of release 1.2 were written by ``make views`` from the ECO layout
+of run signoff-eco in about 4 minutes, and ``make -k views-check`` read them
+back with that run's report and parasitics in about 8 minutes (run
+views-eco). Every check passed, as listed below.
+
+=========  =======  ===============================================================
+Check      Result   Figures
+=========  =======  ===============================================================
+lef        PASS     111 pins, 31 met5 strap shapes on VDD and 32 on VSS, eight
+                    layers obstructed, outline and notch as in release 1.1
+netlist    PASS     465,376 instances for 465,376 components, 45,562 in the logic
+                    netlist
+equiv      PASS     the hand-off netlist proved equal to the patched RTL
+sdc        PASS     all 12 sessions, within 2.0 ps of sign-off with the hand-off
+                    SPEF and equal to 0.1 ps with sign-off's
+lib ss     PASS     largest difference +2.4 ps (psel setup, falling)
+lib tt     PASS     largest difference -1.2 ps (pready early fall)
+lib ff     PASS     largest difference +0.7 ps (psel setup, rising)
+spares     PASS     676 cells in 52 groups, 28 used and 648 free, every free
+                    input on its group's tie and no free output on a net
+=========  =======  ===============================================================
+
+The spare check was seen to fail on a used spare listed as free, a free
+spare listed as used, a free spare with an input moved off its tie, a free
+spare with an open input, a moved spare and a missing spare, and it passes
+on release 1.1's DEF with all 676 free.
 
 10.4 Timing models
 ------------------

@@ -60,3 +60,4 @@ eco-plan,2026-12-25,96eb966,eco,0.84,0,0.16,,0,,45553,"make metal-eco on release
 signoff-eco,2026-12-25,8c4b5b2,signoff,1.025,0,0.159,,0,550938,45553,"signoff run of the release 1.2 ECO configuration on the ECO layout of run eco-plan with --record: SIGNOFF PASS, 31 checks (frozen: no cell added, removed, resized or moved, 57 nets rerouted; bench 8 runs incl. +test=lost; gatesim on the ECO netlist; faults 9 of 9; mutants 28/30 and 16/20; coverage 98.38% lines 96.73% branches); setup func +1.025 shift +6.904 ns at ss; hold +0.159 ns at ff; power 96.99 mW; wire 5.660 m"
 eco-tb,2026-12-25,05b1f61,bench,,,,,,,,"the patched bench (eco/tb.patch) on the patched RTL with a scratch configuration: design and bench PASS in 8 runs (25.0 s under load, 14.2 s lighter), mutants 28/30 and 16/20 (one drawn in track_drop, caught by the lost run), coverage 98.38% lines 96.73% branches; on the release 1.1 RTL the registers, lost and track runs fail; each of the 9 faults caught by hand and by the faults check"
 eco-unit,2026-12-25,a47562a,bench,,,,,,,,"unit bench regs_lost (eco/unit.patch) on the patched register unit: PASS in both simulators (17 us simulated); fails in both on a clear that wins over the event for bit 4, a clear that wins for all bits, bit 4 left out of the irq OR, IRQ_ENABLE bit 4 not written and track_drop not connected"
+views-eco,2026-12-25,917a4d6,views,,,,,,,,"make views (4.4 min) and make -k views-check (7.9 min) on the ECO layout with run signoff-eco: lef, netlist (465,376 instances), equiv against the patched RTL, 12 sdc sessions (within 2.0 ps), lib ss/tt/ff (within 2.4 ps) and spares (28 used, 648 free) all PASS"
