@@ -61,3 +61,4 @@ signoff-eco,2026-12-25,8c4b5b2,signoff,1.025,0,0.159,,0,550938,45553,"signoff ru
 eco-tb,2026-12-25,05b1f61,bench,,,,,,,,"the patched bench (eco/tb.patch) on the patched RTL with a scratch configuration: design and bench PASS in 8 runs (25.0 s under load, 14.2 s lighter), mutants 28/30 and 16/20 (one drawn in track_drop, caught by the lost run), coverage 98.38% lines 96.73% branches; on the release 1.1 RTL the registers, lost and track runs fail; each of the 9 faults caught by hand and by the faults check"
 eco-unit,2026-12-25,a47562a,bench,,,,,,,,"unit bench regs_lost (eco/unit.patch) on the patched register unit: PASS in both simulators (17 us simulated); fails in both on a clear that wins over the event for bit 4, a clear that wins for all bits, bit 4 left out of the irq OR, IRQ_ENABLE bit 4 not written and track_drop not connected"
 views-eco,2026-12-25,917a4d6,views,,,,,,,,"make views (4.4 min) and make -k views-check (7.9 min) on the ECO layout with run signoff-eco: lef, netlist (465,376 instances), equiv against the patched RTL, 12 sdc sessions (within 2.0 ps), lib ss/tt/ff (within 2.4 ps) and spares (28 used, 648 free) all PASS"
+ci-1.2,2026-12-25,15be7f9,ci,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME and CI_JOBS=4, beside the release clone: make test 14 passed 0 failed in 11 min (bench, mutants, unit benches, reset check, coverage, ECO bench, ECO unit bench, ECO reset check, placement, placed equivalence, early check, placement checks, floorplan rules, scan flush)"
