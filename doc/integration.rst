@@ -22,6 +22,9 @@ Ultrasonic Pen Tracker specification, section 10.
 
 The figures in these notes come from run signoff-5, which signed off the
 release 1.1 layout of commit fb3ef72, unless a section names another run.
+Release 1.2 (run signoff-eco) changes the metal of 57 nets on that layout,
+and every figure of these notes holds for it within the digits given, but
+for core_clk's earliest sink, which arrives 2 ps later (section 10).
 
 2 Clocks
 ========
