@@ -62,3 +62,6 @@ eco-tb,2026-12-25,05b1f61,bench,,,,,,,,"the patched bench (eco/tb.patch) on the 
 eco-unit,2026-12-25,a47562a,bench,,,,,,,,"unit bench regs_lost (eco/unit.patch) on the patched register unit: PASS in both simulators (17 us simulated); fails in both on a clear that wins over the event for bit 4, a clear that wins for all bits, bit 4 left out of the irq OR, IRQ_ENABLE bit 4 not written and track_drop not connected"
 views-eco,2026-12-25,917a4d6,views,,,,,,,,"make views (4.4 min) and make -k views-check (7.9 min) on the ECO layout with run signoff-eco: lef, netlist (465,376 instances), equiv against the patched RTL, 12 sdc sessions (within 2.0 ps), lib ss/tt/ff (within 2.4 ps) and spares (28 used, 648 free) all PASS"
 ci-1.2,2026-12-25,15be7f9,ci,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME and CI_JOBS=4, beside the release clone: make test 14 passed 0 failed in 11 min (bench, mutants, unit benches, reset check, coverage, ECO bench, ECO unit bench, ECO reset check, placement, placed equivalence, early check, placement checks, floorplan rules, scan flush)"
+release-1.2,2026-12-25,917a4d6,signoff,1.025,0,0.159,,0,550938,45553,"make signoff in a fresh clone with an empty build folder, 70 min: release 1.1 rebuilt (DEF and GDS byte-identical to signoff-5) and the ECO built on it (DEF, GDS and netlist byte-identical to signoff-eco); SIGNOFF PASS springsnail_upt (29 passed) and springsnail_upt_eco (31 passed), record included, lock not applicable in the clone folder; 15 of 15 steps pass including the own checks of both layouts"
+release-1.2-bars,2026-12-25,917a4d6,signoff,1.025,0,0.159,,0,550938,45553,"signoff run signoff/springsnail_upt_eco.toml --release in the release-1.2 clone, 24 min: SIGNOFF PASS, 32 passed (lock, faults 9 of 9 and record included), report marked release"
+views-1.2,2026-12-25,917a4d6,views,,,,,,,,"make views (3.9 min) and make -k views-check (5.8 min) in the release-1.2 clone from the ECO database: lef, netlist, equiv with the patched RTL, 12 sdc sessions against hand-off and sign-off parasitics, lib ss/tt/ff and spares (28 used, 648 free) all PASS"
