@@ -70,16 +70,14 @@ test: ci
 ci:
 	bash scripts/ci.sh
 
-# Release 1.1's routed layout, then the release 1.2 ECO on its spare cells
-final: gds metal-eco
+# The routed layout and its GDS
+final: gds
 
-# The hand-off views are those of release 1.2: the ECO layout, proved against
-# the patched sources
 views: final
-	$(MAKE) --no-print-directory handoff-views $(ECO_VIEW_VARS)
+	$(MAKE) --no-print-directory handoff-views
 
 views-check:
-	$(MAKE) --no-print-directory handoff-views-check $(ECO_VIEW_VARS)
+	$(MAKE) --no-print-directory handoff-views-check
 
 signoff: final
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff.sh

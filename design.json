@@ -75,7 +75,8 @@
       "+test=registers +seed=3 +verilator+rand+reset+2",
       "+test=apb_resets +seed=1",
       "+test=apb_resets +seed=2",
-      "+test=stall +seed=4"
+      "+test=stall +seed=4",
+      "+test=lost +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,6 +6,11 @@
 Release 1.2 Metal-Only Change (ECO Plan)
 =========================================
 
+This document records release 1.2 as built at commit 917a4d6, where its
+make targets, scripts and configuration stand. From release 1.3 the change
+is part of rtl/, tb/ and tests/unit, and the ECO stage is no longer on the
+main line; the paths and targets named below are those of that commit.
+
 1 Change
 ========
 

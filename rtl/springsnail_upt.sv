@@ -110,6 +110,7 @@ module springsnail_upt #(
   logic [15:0]         rep_lag;
   logic                solver_busy;
   logic                tracking;
+  logic                track_drop;
 
   logic                rep_pop;
   logic [95:0]         rep_head;
@@ -506,7 +507,8 @@ module springsnail_upt #(
     .rep_status    (rep_status),
     .rep_lag       (rep_lag),
     .busy          (solver_busy),
-    .tracking      (tracking)
+    .tracking      (tracking),
+    .track_drop    (track_drop)
   );
 
   upt_report_fifo u_report_fifo (
@@ -558,6 +560,7 @@ module springsnail_upt #(
     .capturing      (capturing),
     .solver_busy    (solver_busy),
     .tracking       (tracking),
+    .track_drop     (track_drop),
     .bank_enable    (bank_enable),
     .det_enable     (det_enable),
     .track_enable   (track_enable),

@@ -44,6 +44,7 @@ module upt_regs #(
   input  logic         capturing,
   input  logic         solver_busy,
   input  logic         tracking,
+  input  logic         track_drop,
 
   // Control and configuration
   output logic         bank_enable,
@@ -200,8 +201,8 @@ module upt_regs #(
   // Address decode and read data
   // ==========================================================================
 
-  logic [3:0]  irq_status;
-  logic [3:0]  irq_enable;
+  logic [4:0]  irq_status;
+  logic [4:0]  irq_enable;
   logic [31:0] busy_snap;
   logic [31:0] blocks_snap;
   logic [31:0] mic_pos [6];
@@ -237,10 +238,10 @@ module upt_regs #(
         writable   = 1'b0;
       end
       ADDR_IRQ_STATUS: begin
-        read_value = {28'd0, irq_status};
+        read_value = {27'd0, irq_status};
       end
       ADDR_IRQ_ENABLE: begin
-        read_value = {28'd0, irq_enable};
+        read_value = {27'd0, irq_enable};
       end
       ADDR_PERF_SNAP: begin
         read_value = 32'd0;
@@ -414,26 +415,26 @@ module upt_regs #(
   // Interrupts
   // ==========================================================================
 
-  logic [3:1] irq_sticky;
-  logic [3:1] irq_event;
-  logic [3:1] irq_clear;
+  logic [4:1] irq_sticky;
+  logic [4:1] irq_event;
+  logic [4:1] irq_clear;
 
-  assign irq_event  = {stream_restart, overrun, rep_overflow};
-  assign irq_clear  = (write_strobe && access_addr == ADDR_IRQ_STATUS) ? access_wdata[3:1] : 3'd0;
+  assign irq_event  = {track_drop, stream_restart, overrun, rep_overflow};
+  assign irq_clear  = (write_strobe && access_addr == ADDR_IRQ_STATUS) ? access_wdata[4:1] : 4'd0;
   assign irq_status = {irq_sticky, (rep_count != 5'd0)};
 
   // A new event wins over a clear in the same cycle, so none is lost.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      irq_sticky <= 3'd0;
-      irq_enable <= 4'd0;
+      irq_sticky <= 4'd0;
+      irq_enable <= 5'd0;
       irq_level  <= 1'b0;
     end else begin
       irq_sticky <= (irq_sticky & ~irq_clear) | irq_event;
       irq_level  <= |(irq_status & irq_enable);
 
       if (write_strobe && access_addr == ADDR_IRQ_ENABLE) begin
-        irq_enable <= access_wdata[3:0];
+        irq_enable <= access_wdata[4:0];
       end
     end
   end

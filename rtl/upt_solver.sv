@@ -34,7 +34,8 @@ module upt_solver (
     output logic [15:0]  rep_status,
     output logic [15:0]  rep_lag,
     output logic         busy,
-    output logic         tracking
+    output logic         tracking,
+    output logic         track_drop
 );
 
     // ========================================================================
@@ -724,6 +725,11 @@ module upt_solver (
     assign residual_large  = regs[R_RES] > 32'sh3FFFF || regs[R_RES] < -32'sh3FFFF;
 
     assign lost_any        = |lost_axis;
+
+    // The track is dropped in the cycle that sets flag_lost. Every fix clears
+    // the flag on entry, so it is low at each P_LOST step.
+    assign track_drop      = active && !issue && current.kind == K_CTRL && !pipe_busy &&
+                             pc == P_LOST && lost_any && !flag_lost;
 
     // Square root and divider handshakes
     assign sqrt_start = active && pc == P_ROOT && !pipe_busy && !unit_started;

@@ -31,11 +31,6 @@ step "unit benches"               make -j 4 unit
 step "four-state reset check"     make reset-check
 step "coverage"                   make coverage
 
-# Function of the release 1.2 ECO sources
-step "ECO lock, design and bench"       make eco-bench
-step "ECO unit bench of the LOST bit"   make eco-unit
-step "ECO four-state reset check"       make eco-reset-check
-
 # Flow through placement
 step "synthesis, floorplan, scan and placement"   make place
 step "equivalence of the placed netlist"          make equiv-placed

@@ -33,16 +33,6 @@ step "floorplan rules and utilization"      make check-floorplan
 step "floorplan rules on the routed layout" make check-floorplan-final
 step "supply via and wire current"         make supply-current
 
-# Release 1.2: the metal-only ECO on release 1.1's spare cells
-step "ECO sign-off, both modes, every corner" \
-  signoff run signoff/springsnail_upt_eco.toml -j "$JOBS" --out build/signoff/eco
-step "ECO clock skew and insertion"         make eco-clock-report
-step "ECO hold-buffer table"                make eco-hold-table
-step "ECO scan shift through every chain"   make eco-scan-check
-step "ECO four-state reset check"           make eco-reset-check
-step "ECO floorplan rules and utilization"  make eco-check-floorplan
-step "ECO supply via and wire current"      make eco-supply-current
-
 echo
 for name in "${failures[@]}"; do
   echo "signoff: failed: $name"

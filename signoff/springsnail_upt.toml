@@ -172,3 +172,55 @@ sources.VSS = [
   ["met5", 0.000, 55.880],
   ["met5", 3165.000, 55.880]
 ]
+
+# ------------------------------------------------------------------------------
+# Faults in the track-loss interrupt logic (from release 1.2)
+# ------------------------------------------------------------------------------
+
+# Each damages one term of the RTL, which the bench must
+# catch: set, clear, enable write, the OR onto irq, both reads, both resets
+# and the event's qualifier.
+[[fault]]
+name  = "lost_never_set"
+build = "sed -i \"s/{track_drop, stream_restart/{1'b0, stream_restart/\" rtl/upt_regs.sv"
+fails = "bench"
+
+[[fault]]
+name  = "lost_clear_ignored"
+build = "sed -i \"s/access_wdata\\[4:1\\] : 4'd0/{1'b0, access_wdata[3:1]} : 4'd0/\" rtl/upt_regs.sv"
+fails = "bench"
+
+[[fault]]
+name  = "lost_enable_not_written"
+build = "sed -i \"s/irq_enable <= access_wdata\\[4:0\\]/irq_enable <= {1'b0, access_wdata[3:0]}/\" rtl/upt_regs.sv"
+fails = "bench"
+
+[[fault]]
+name  = "lost_not_on_irq"
+build = "sed -i \"s/|(irq_status & irq_enable)/|(irq_status[3:0] \\& irq_enable[3:0])/\" rtl/upt_regs.sv"
+fails = "bench"
+
+[[fault]]
+name  = "lost_status_reads_0"
+build = "sed -i \"s/{27'd0, irq_status}/{28'd0, irq_status[3:0]}/\" rtl/upt_regs.sv"
+fails = "bench"
+
+[[fault]]
+name  = "lost_enable_reads_0"
+build = "sed -i \"s/{27'd0, irq_enable}/{28'd0, irq_enable[3:0]}/\" rtl/upt_regs.sv"
+fails = "bench"
+
+[[fault]]
+name  = "lost_status_without_reset"
+build = "sed -i \"s/irq_sticky <= 4'd0;/irq_sticky[3:1] <= 3'd0;/\" rtl/upt_regs.sv"
+fails = "bench"
+
+[[fault]]
+name  = "lost_enable_without_reset"
+build = "sed -i \"s/irq_enable <= 5'd0;/irq_enable[3:0] <= 4'd0;/\" rtl/upt_regs.sv"
+fails = "bench"
+
+[[fault]]
+name  = "lost_set_without_residual"
+build = "sed -i \"s/pc == P_LOST && lost_any && /pc == P_LOST \\&\\& /\" rtl/upt_solver.sv"
+fails = "bench"

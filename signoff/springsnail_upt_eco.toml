@@ -1,259 +1,0 @@
-# ==============================================================================
-# springsnail_upt_eco.toml : sign-off of the release 1.2 spare-cell ECO
-# ==============================================================================
-
-include = "signoff/springsnail_upt.limits.toml"
-design  = "build/springsnail_upt_eco/design.json"
-
-# One scan clock drives all three clock pins in shift
-related_clocks = [["scan_clk_core", "scan_clk_tdm", "scan_clk_apb"]]
-
-[files]
-synth = "build/springsnail_upt_eco/1_synth.v"
-def   = "build/springsnail_upt_eco/7_eco.def"
-gds   = "build/springsnail_upt_eco/7_eco.gds"
-
-# ------------------------------------------------------------------------------
-# Metal-only change on release 1.1
-# ------------------------------------------------------------------------------
-
-# Release 1.1's routed layout is the start. Cells, fill, pins, pin order,
-# outline and ports stay, and so do met5 and via4, which carry only the grid.
-[frozen]
-start  = "build/springsnail_upt/6_final.def"
-keep   = ["placement", "base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["met5", "via4"]
-reason = "release 1.2 adds IRQ_STATUS.LOST and IRQ_ENABLE bit 4 on spare cells, in metal only"
-
-# Targets of the ECO plan (Release 1.2 Metal-Only Change document, section 7)
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 60
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/springsnail_upt_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/springsnail_upt_shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------------
-
-# Run-time LEF copies with antenna gate areas on the input pins (tools/synth.mk)
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef  = "build/springsnail_upt/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/springsnail_upt/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-[[timing.macro_pin]]
-name   = ["u_*.u_sram/addr0*", "u_*.u_sram/addr1*", "u_*.u_sram/wmask0*"]
-reason = "the SRAM Liberty asks for 0.04 ns of slew on these pins, which no cell of the kit meets; they are held to the constraints' design-wide limit"
-
-# ------------------------------------------------------------------------------
-# Clock crossings: functional mode
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_sample_fifo.write_gray", "u_sample_fifo.wr_live", "u_sample_fifo.wr_clear"]
-reason = "tdm_bclk to core_clk: the sample FIFO's Gray write pointer and its restart levels"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_sample_fifo.read_gray", "u_sample_fifo.rd_hold"]
-reason = "core_clk to tdm_bclk: the sample FIFO's Gray read pointer and the reader's hold level"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb_slave.req"]
-reason = "pclk to core_clk: the APB request level of the 4-phase handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_regs.ack", "u_regs.core_in_reset", "u_regs.irq_level"]
-reason = "core_clk to pclk: the acknowledge level, the core-in-reset flag and the interrupt level"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_sample_fifo.entry"]
-to     = ["u_history.frame"]
-reason = "FIFO frame words, read only behind the synchronized write pointer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb_slave.req_addr", "u_apb_slave.req_wdata", "u_apb_slave.req_write"]
-to     = ["u_regs.access_addr", "u_regs.access_wdata", "u_regs.access_write"]
-reason = "held request, loaded when req rises and taken on the synchronized rising edge of req"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.ack_rdata", "u_regs.ack_error"]
-to     = ["u_apb_slave.prdata", "u_apb_slave.pslverr"]
-reason = "held answer, loaded when ack rises and taken when the synchronized ack is seen"
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "tdm_rst_n", "presetn"]
-modes  = ["func"]
-reason = "each reset port is released through its own upt_reset_sync"
-
-# ------------------------------------------------------------------------------
-# Clock crossings: scan shift
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "tdm_rst_n", "presetn"]
-modes  = ["shift"]
-reason = "test_mode takes every reset straight from its port, and the resets stay released while the chains shift"
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["paddr[0]", "paddr[1]", "penable"]
-reason = "registers are word-addressed, so address bits 1:0 are ignored, and a transfer starts on psel alone"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain changes clock domain"
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
-
-# ------------------------------------------------------------------------------
-# Power and IR drop
-# ------------------------------------------------------------------------------
-
-# The hub feeds each met5 strap where it meets the outline: the lower band's
-# straps at the west and east edges, the arm's at the west edge only, because
-# they stop at the notch keep-out. The points follow the frozen outline.
-[power]
-sources.VDD = [
-  ["met5", 0.000, 1945.880],
-  ["met5", 0.000, 1765.880],
-  ["met5", 0.000, 1585.880],
-  ["met5", 0.000, 1405.880],
-  ["met5", 0.000, 1225.880],
-  ["met5", 0.000, 1045.880],
-  ["met5", 3165.000, 1045.880],
-  ["met5", 0.000, 865.880],
-  ["met5", 3165.000, 865.880],
-  ["met5", 0.000, 685.880],
-  ["met5", 3165.000, 685.880],
-  ["met5", 0.000, 505.880],
-  ["met5", 3165.000, 505.880],
-  ["met5", 0.000, 325.880],
-  ["met5", 3165.000, 325.880],
-  ["met5", 0.000, 145.880],
-  ["met5", 3165.000, 145.880]
-]
-sources.VSS = [
-  ["met5", 0.000, 2035.880],
-  ["met5", 0.000, 1855.880],
-  ["met5", 0.000, 1675.880],
-  ["met5", 0.000, 1495.880],
-  ["met5", 0.000, 1315.880],
-  ["met5", 0.000, 1135.880],
-  ["met5", 3165.000, 1135.880],
-  ["met5", 0.000, 955.880],
-  ["met5", 3165.000, 955.880],
-  ["met5", 0.000, 775.880],
-  ["met5", 3165.000, 775.880],
-  ["met5", 0.000, 595.880],
-  ["met5", 3165.000, 595.880],
-  ["met5", 0.000, 415.880],
-  ["met5", 3165.000, 415.880],
-  ["met5", 0.000, 235.880],
-  ["met5", 3165.000, 235.880],
-  ["met5", 0.000, 55.880],
-  ["met5", 3165.000, 55.880]
-]
-
-# ------------------------------------------------------------------------------
-# Faults in the release 1.2 interrupt logic
-# ------------------------------------------------------------------------------
-
-# Each damages one term of the patched copy of the RTL, which the bench must
-# catch: set, clear, enable write, the OR onto irq, both reads, both resets
-# and the event's qualifier.
-[[fault]]
-name  = "lost_never_set"
-build = "sed -i \"s/{track_drop, stream_restart/{1'b0, stream_restart/\" build/springsnail_upt_eco/src/rtl/upt_regs.sv"
-fails = "bench"
-
-[[fault]]
-name  = "lost_clear_ignored"
-build = "sed -i \"s/access_wdata\\[4:1\\] : 4'd0/{1'b0, access_wdata[3:1]} : 4'd0/\" build/springsnail_upt_eco/src/rtl/upt_regs.sv"
-fails = "bench"
-
-[[fault]]
-name  = "lost_enable_not_written"
-build = "sed -i \"s/irq_enable <= access_wdata\\[4:0\\]/irq_enable <= {1'b0, access_wdata[3:0]}/\" build/springsnail_upt_eco/src/rtl/upt_regs.sv"
-fails = "bench"
-
-[[fault]]
-name  = "lost_not_on_irq"
-build = "sed -i \"s/|(irq_status & irq_enable)/|(irq_status[3:0] \\& irq_enable[3:0])/\" build/springsnail_upt_eco/src/rtl/upt_regs.sv"
-fails = "bench"
-
-[[fault]]
-name  = "lost_status_reads_0"
-build = "sed -i \"s/{27'd0, irq_status}/{28'd0, irq_status[3:0]}/\" build/springsnail_upt_eco/src/rtl/upt_regs.sv"
-fails = "bench"
-
-[[fault]]
-name  = "lost_enable_reads_0"
-build = "sed -i \"s/{27'd0, irq_enable}/{28'd0, irq_enable[3:0]}/\" build/springsnail_upt_eco/src/rtl/upt_regs.sv"
-fails = "bench"
-
-[[fault]]
-name  = "lost_status_without_reset"
-build = "sed -i \"s/irq_sticky <= 4'd0;/irq_sticky[3:1] <= 3'd0;/\" build/springsnail_upt_eco/src/rtl/upt_regs.sv"
-fails = "bench"
-
-[[fault]]
-name  = "lost_enable_without_reset"
-build = "sed -i \"s/irq_enable <= 5'd0;/irq_enable[3:0] <= 4'd0;/\" build/springsnail_upt_eco/src/rtl/upt_regs.sv"
-fails = "bench"
-
-[[fault]]
-name  = "lost_set_without_residual"
-build = "sed -i \"s/pc == P_LOST && lost_any && /pc == P_LOST \\&\\& /\" build/springsnail_upt_eco/src/rtl/upt_solver.sv"
-fails = "bench"

@@ -1,0 +1,4 @@
+// top: regs_lost_tb
+rtl/upt_sync.sv
+rtl/upt_regs.sv
+tests/unit/regs_lost/regs_lost_tb.sv
