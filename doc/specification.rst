@@ -76,6 +76,82 @@ clock pins within 0.3 ns of each other. Clock gates are transparent while
 ``scan_en`` is 1, and each reset synchronizer passes its reset port straight
 through while ``test_mode`` is 1.
 
+2.4 Clock gating
+----------------
+
+From release 1.3 the core_clk registers that hold their value in most
+cycles are clocked through integrated clock gates. Each gate is an
+instance of upt_clock_gate, whose enable is sampled while the clock is low
+and whose test enable (``scan_en``) holds it open. A gated group keeps its
+load condition in the RTL, and the gate's enable is exactly the OR of the
+conditions under which any register of the group loads, so that the group
+behaves in every cycle as it did ungated. A pipeline stage that loaded in
+every cycle is gated by its own valid bit only where no register reads it
+in a cycle without that bit. The groups are listed below with the power
+that their registers drew on the workload in release 1.2 (section 2.4.2).
+
+=========================  =====  ======  ============================================
+Group                      Gates  Flops   Enable
+=========================  =====  ======  ============================================
+report FIFO entries        16     1,536   a push accepted into that entry
+register configuration     1      ~450    a register write of any address
+APB request capture        1      42      the synchronized request's rising edge
+APB answer                 1      33      the answer being given
+busy and block counters    2      64      bank busy, block done
+SRAM read capture          18     ~500    a read issued two cycles before on the port
+correlation lanes          15     ~1,200  each stage's valid bit (tap, half, product)
+detector datapath          1      ~600    the detector busy with a block
+picker and solver          ~10    ~1,900  each group's own load condition
+=========================  =====  ======  ============================================
+
+Control state (state machines, valid bits, flags, pointers and counts,
+the interrupt logic and every register that loads or clears on a level
+such as TRACK_EN low) stays on the ungated clock. The flops and gates of
+each group are named in the clock report (``make clock-report``).
+
+2.4.1 Enable timing and special cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The enable must be valid in the cycle of the load, because the gate's latch
+is transparent while the clock is low and passes the next rising edge only
+if the enable was 1 before it. No enable has to rise a cycle ahead, since
+every enable is the load condition of that same cycle. The cases that
+reach a gated group are handled as follows.
+
+- Core reset clears the registers with an asynchronous reset without a
+  clock edge, gated or not. Registers without reset are datapath values
+  that are written before they are read, as in release 1.2. The enables
+  come from reset control state, so every gate is closed in the first cycle
+  after core reset, and a load in that cycle (an APB write that arrives
+  with the reset's release) opens its gate in that cycle.
+- The first access after the reset of pclk or tdm_bclk alone reaches the
+  core only through the synchronized request or the sample FIFO, both on
+  ungated registers, so its enables are the same as for any access.
+- The report FIFO accepts a push only while it is not full, so a push into
+  a full FIFO opens no entry gate. The overflow flag, count and pointers
+  are ungated.
+- The solver's start (a pick accepted while idle) opens the gates of the
+  burst inputs in that cycle, and its sequencer's active flag and pipeline
+  valid bits open the datapath gates. TRACK_RESET and TRACK_EN low clear
+  the track state on the ungated clock, so no gate has to follow them.
+- In shift mode ``scan_en`` holds every gate open, so the eight chains shift
+  through gated and ungated flops alike. In capture (``scan_en`` 0,
+  ``test_mode`` 1) the gates follow their enables.
+
+2.4.2 Power target
+~~~~~~~~~~~~~~~~~~
+
+The power check of the sign-off on the workload must read at most
+77.5 mW, 20% below release 1.2's 96.99 mW, at the signed-off period. In
+release 1.2 the core_clk tree drew 23.0 mW, 18.4 mW of it in 664 clkbuf_16
+leaf drivers, and the registers 34.3 mW: solver 7.0, report FIFO 6.6, five
+lanes 6.4, detector 3.2, register unit 2.6 and picker 2.0 mW. A gated flop
+idle on the workload saves its clock-pin power (about 4 uW) and its share
+of a leaf driver (about 2 uW). The groups above hold about 5,000 flops, and
+smaller leaf drivers (section 6.1 of the Floorplan and Clocking document)
+cut the rest of the tree, so the plan expects about 70 mW. Each gate adds
+its own power and that of its enable logic, a few microwatts.
+
 3 Ports
 =======
 
