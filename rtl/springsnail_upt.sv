@@ -378,6 +378,7 @@ module springsnail_upt #(
   ) u_corr_bank (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
     .hist_rdata1 (hist_rdata1),
     .tmpl_rdata1 (tmpl_rdata1),
     .tap_en1     (tap_en1),
@@ -403,6 +404,7 @@ module springsnail_upt #(
   ) u_detector (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_enable   (scan_en),
     .res_valid     (res_valid),
     .res_mic       (res_mic),
     .res_lag       (res_lag),
@@ -463,6 +465,7 @@ module springsnail_upt #(
   upt_picker u_picker (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .test_enable  (scan_en),
     .cap_valid    (cap_valid),
     .cap_lag      (cap_lag),
     .cfg_stop     (cfg_stop),
@@ -481,6 +484,7 @@ module springsnail_upt #(
   upt_solver u_solver (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_enable   (scan_en),
     .pick_valid    (pick_valid),
     .pick_arrival  (pick_arrival),
     .pick_found    (pick_found),
@@ -514,6 +518,7 @@ module springsnail_upt #(
   upt_report_fifo u_report_fifo (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .test_enable (scan_en),
     .push      (rep_valid),
     .push_data ({rep_lag, rep_status, rep_quality, rep_z, rep_y, rep_x}),
     .pop       (rep_pop),
@@ -531,6 +536,7 @@ module springsnail_upt #(
   ) u_regs (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .test_enable    (scan_en),
     .req            (req),
     .req_addr       (req_addr),
     .req_wdata      (req_wdata),

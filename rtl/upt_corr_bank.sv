@@ -7,6 +7,7 @@ module upt_corr_bank #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  test_enable,
     input  logic [191:0]          hist_rdata1,
     input  logic [31:0]           tmpl_rdata1,
     input  logic                  tap_en1,
@@ -162,6 +163,7 @@ module upt_corr_bank #(
         upt_corr_lane u_lane (
             .clk       (clk),
             .rst_n     (rst_n),
+            .test_enable (test_enable),
             .sample    (sample),
             .tmpl      (lane_tmpl[lane]),
             .tap_valid (lane_valid[lane]),

@@ -5,6 +5,7 @@
 module upt_corr_lane (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               test_enable,
     input  logic signed [15:0] sample,
     input  logic        [31:0] tmpl,
     input  logic               tap_valid,

@@ -7,6 +7,7 @@ module upt_detector #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   input  logic                  res_valid,
   input  logic [2:0]            res_mic,

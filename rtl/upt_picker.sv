@@ -5,6 +5,7 @@
 module upt_picker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        cap_valid,
   input  logic [15:0] cap_lag,

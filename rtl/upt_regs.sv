@@ -7,6 +7,7 @@ module upt_regs #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // Request from upt_apb_slave
   input  logic         req,

@@ -5,6 +5,7 @@
 module upt_report_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        push,
   input  logic [95:0] push_data,
   input  logic        pop,

@@ -5,6 +5,7 @@
 module upt_solver (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_enable,
 
     input  logic         pick_valid,
     input  logic [95:0]  pick_arrival,

@@ -146,6 +146,7 @@ module bank_tb;
     ) u_corr_bank (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (1'b0),
         .hist_rdata1 (hist_rdata1),
         .tmpl_rdata1 (tmpl_rdata1),
         .tap_en1     (tap_en1),

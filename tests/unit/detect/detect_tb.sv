@@ -65,6 +65,7 @@ module detect_tb #(
   ) u_detector (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (1'b0),
     .res_valid     (res_valid),
     .res_mic       (res_mic),
     .res_lag       (res_lag),
@@ -93,6 +94,7 @@ module detect_tb #(
   upt_picker u_picker (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (1'b0),
     .cap_valid    (cap_valid),
     .cap_lag      (cap_lag),
     .cfg_stop     (cfg_stop),
@@ -154,6 +156,7 @@ module detect_tb #(
   upt_picker u_picker_direct (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (1'b0),
     .cap_valid    (direct_cap_valid),
     .cap_lag      (direct_cap_lag),
     .cfg_stop     (direct_stop),

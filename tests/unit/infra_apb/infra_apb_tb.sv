@@ -140,6 +140,7 @@ module infra_apb_tb;
   ) u_regs (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .test_enable    (1'b0),
     .req            (req),
     .req_addr       (req_addr),
     .req_wdata      (req_wdata),
@@ -169,6 +170,7 @@ module infra_apb_tb;
     .capturing      (capturing),
     .solver_busy    (solver_busy),
     .tracking       (tracking),
+    .track_drop     (1'b0),
     .bank_enable    (bank_enable),
     .det_enable     (det_enable),
     .track_enable   (track_enable),
@@ -196,6 +198,7 @@ module infra_apb_tb;
   upt_report_fifo u_report_fifo (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .test_enable (1'b0),
     .push      (rep_push),
     .push_data (rep_data),
     .pop       (rep_pop),
@@ -269,8 +272,8 @@ module infra_apb_tb;
     add(12'h004, READ_ONLY,  32'hFFFF_FFFF, 32'h0008_FF64);
     add(12'h008, READ_WRITE, 32'h0000_0007, 32'h0000_0004);
     add(12'h00C, READ_ONLY,  32'h0000_1F3F, 32'h0000_0000);
-    add(12'h010, CLEAR_ONE,  32'h0000_000F, 32'h0000_0000);
-    add(12'h014, READ_WRITE, 32'h0000_000F, 32'h0000_0000);
+    add(12'h010, CLEAR_ONE,  32'h0000_001F, 32'h0000_0000);
+    add(12'h014, READ_WRITE, 32'h0000_001F, 32'h0000_0000);
     add(12'h018, WRITE_ONLY, 32'h0000_0000, 32'h0000_0000);
     add(12'h01C, READ_ONLY,  32'hFFFF_FFFF, 32'h0000_0000);
     add(12'h020, READ_ONLY,  32'hFFFF_FFFF, 32'h0000_0000);

@@ -18,6 +18,7 @@ module infra_report_tb;
   upt_report_fifo dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_enable (1'b0),
     .push      (push),
     .push_data (push_data),
     .pop       (pop),

@@ -93,6 +93,7 @@ module regs_lost_tb;
   ) u_regs (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
     .req            (req),
     .req_addr       (req_addr),
     .req_wdata      (req_wdata),

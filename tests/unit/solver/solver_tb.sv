@@ -58,6 +58,7 @@ module solver_tb;
     upt_solver dut (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_enable   (1'b0),
         .pick_valid    (pick_valid),
         .pick_arrival  (pick_arrival),
         .pick_found    (pick_found),
