@@ -62,9 +62,24 @@ module upt_report_fifo (
   // Storage
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      entry[write_index] <= push_data;
+  // Each entry is clocked only in the cycle that writes it
+  logic [15:0] entry_write;
+  logic [15:0] entry_clk;
+
+  for (genvar index = 0; index < 16; index++) begin : g_entry
+    assign entry_write[index] = accept & (write_index == 4'(index));
+
+    upt_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (entry_write[index]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index]) begin
+      if (entry_write[index]) begin
+        entry[index] <= push_data;
+      end
     end
   end
 
