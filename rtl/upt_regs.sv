@@ -173,8 +173,16 @@ module upt_regs #(
   logic [9:0]  access_addr;
   logic [31:0] access_wdata;
   logic        access_write;
+  logic        request_clk;
 
-  always_ff @(posedge clk) begin
+  upt_clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (request_edge),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (request_edge) begin
       access_addr  <= req_addr[11:2];
       access_wdata <= req_wdata;
@@ -377,7 +385,16 @@ module upt_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic answer_clk;
+
+  upt_clock_gate u_gate_answer (
+    .clk         (clk),
+    .enable      (answer_now),
+    .test_enable (test_enable),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (answer_now) begin
       ack_rdata <= template_wait[2] ? tmpl_rdata0 : (access_write ? 32'd0 : read_value);
       ack_error <= decode_step & access_error;
@@ -446,26 +463,58 @@ module upt_regs #(
 
   logic [31:0] busy_count;
   logic [31:0] blocks_count;
+  logic        busy_clk;
+  logic        blocks_clk;
+  logic        config_clk;
+  logic        busy_load;
+  logic        blocks_load;
+  logic        config_load;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates of registers with reset values stay open while the core is in
+  // reset. Silicon resets them without a clock, but simulation applies an
+  // asynchronous reset only on its edge, which a reset held from time zero
+  // never has.
+  assign busy_load   = bank_busy | core_in_reset;
+  assign blocks_load = block_done | core_in_reset;
+  assign config_load = write_strobe | core_in_reset;
+
+  upt_clock_gate u_gate_busy (
+    .clk         (clk),
+    .enable      (busy_load),
+    .test_enable (test_enable),
+    .gated_clk   (busy_clk)
+  );
+
+  upt_clock_gate u_gate_blocks (
+    .clk         (clk),
+    .enable      (blocks_load),
+    .test_enable (test_enable),
+    .gated_clk   (blocks_clk)
+  );
+
+  always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy_count   <= 32'd0;
+      busy_count <= 32'd0;
+    end else if (bank_busy) begin
+      busy_count <= busy_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge blocks_clk or negedge rst_n) begin
+    if (!rst_n) begin
       blocks_count <= 32'd0;
-      busy_snap    <= 32'd0;
-      blocks_snap  <= 32'd0;
-    end else begin
-      if (bank_busy) begin
-        busy_count <= busy_count + 32'd1;
-      end
+    end else if (block_done) begin
+      blocks_count <= blocks_count + 32'd1;
+    end
+  end
 
-      if (block_done) begin
-        blocks_count <= blocks_count + 32'd1;
-      end
-
-      if (write_strobe && access_addr == ADDR_PERF_SNAP) begin
-        busy_snap   <= busy_count;
-        blocks_snap <= blocks_count;
-      end
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_snap   <= 32'd0;
+      blocks_snap <= 32'd0;
+    end else if (write_strobe && access_addr == ADDR_PERF_SNAP) begin
+      busy_snap   <= busy_count;
+      blocks_snap <= blocks_count;
     end
   end
 
@@ -473,7 +522,15 @@ module upt_regs #(
   // Configuration
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Snapshots, configuration and microphone positions load only on a write
+  upt_clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (config_load),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_mag_shift <= DET_SCALE_RESET[5:0];
       cfg_nf_shift  <= DET_SCALE_RESET[11:8];
@@ -538,7 +595,7 @@ module upt_regs #(
   end
 
   // Microphone positions
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < 6; m++) begin
         mic_pos[m] <= MIC_POS_RESET[32*m +: 32];
