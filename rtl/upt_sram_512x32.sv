@@ -62,10 +62,30 @@ module upt_sram_512x32 (
     read1_pending <= en1;
   end
 
-  always_ff @(posedge clk) begin
+  logic capture0_clk;
+  logic capture1_clk;
+
+  upt_clock_gate u_gate_capture0 (
+    .clk         (clk),
+    .enable      (read0_pending),
+    .test_enable (test_enable),
+    .gated_clk   (capture0_clk)
+  );
+
+  upt_clock_gate u_gate_capture1 (
+    .clk         (clk),
+    .enable      (read1_pending),
+    .test_enable (test_enable),
+    .gated_clk   (capture1_clk)
+  );
+
+  always_ff @(posedge capture0_clk) begin
     if (read0_pending) begin
       rdata0 <= dout0;
     end
+  end
+
+  always_ff @(posedge capture1_clk) begin
     if (read1_pending) begin
       rdata1 <= dout1;
     end
