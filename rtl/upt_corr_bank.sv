@@ -147,8 +147,21 @@ module upt_corr_bank #(
             end
         end
 
-        always_ff @(posedge clk) begin
-            lane_tmpl[lane] <= lane_tmpl[lane-1];
+        // A lane reads its template word only behind its valid bit, so the
+        // word moves on only with the valid bit of the lane before.
+        logic tmpl_clk;
+
+        upt_clock_gate u_gate_tmpl (
+            .clk         (clk),
+            .enable      (lane_valid[lane-1]),
+            .test_enable (test_enable),
+            .gated_clk   (tmpl_clk)
+        );
+
+        always_ff @(posedge tmpl_clk) begin
+            if (lane_valid[lane-1]) begin
+                lane_tmpl[lane] <= lane_tmpl[lane-1];
+            end
         end
     end
 
@@ -206,7 +219,16 @@ module upt_corr_bank #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic result_clk;
+
+    upt_clock_gate u_gate_result (
+        .clk         (clk),
+        .enable      (finish[2]),
+        .test_enable (test_enable),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
         if (finish[2]) begin
             res_i <= acc_i;
             res_q <= acc_q;

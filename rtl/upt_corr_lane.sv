@@ -62,11 +62,24 @@ module upt_corr_lane (
     logic signed [23:0] half_q_low;
     logic signed [23:0] half_q_high;
 
-    always_ff @(posedge clk) begin
-        half_i_low  <= sample * tmpl_i_low;
-        half_i_high <= sample * tmpl_i_high;
-        half_q_low  <= sample * tmpl_q_low;
-        half_q_high <= sample * tmpl_q_high;
+    // The halves are read only behind half_valid, and the products only
+    // behind product_valid, so each stage loads only with a valid tap.
+    logic half_clk;
+
+    upt_clock_gate u_gate_half (
+        .clk         (clk),
+        .enable      (tap_valid),
+        .test_enable (test_enable),
+        .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+        if (tap_valid) begin
+            half_i_low  <= sample * tmpl_i_low;
+            half_i_high <= sample * tmpl_i_high;
+            half_q_low  <= sample * tmpl_q_low;
+            half_q_high <= sample * tmpl_q_high;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -85,9 +98,20 @@ module upt_corr_lane (
     assign extended_i_low = {{8{half_i_low[23]}}, half_i_low};
     assign extended_q_low = {{8{half_q_low[23]}}, half_q_low};
 
-    always_ff @(posedge clk) begin
-        product_i <= shifted_i_high + extended_i_low;
-        product_q <= shifted_q_high + extended_q_low;
+    logic product_clk;
+
+    upt_clock_gate u_gate_product (
+        .clk         (clk),
+        .enable      (half_valid),
+        .test_enable (test_enable),
+        .gated_clk   (product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+        if (half_valid) begin
+            product_i <= shifted_i_high + extended_i_low;
+            product_q <= shifted_q_high + extended_q_low;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -106,7 +130,16 @@ module upt_corr_lane (
     assign addend_i = {{8{product_i[31]}}, product_i};
     assign addend_q = {{8{product_q[31]}}, product_q};
 
-    always_ff @(posedge clk) begin
+    logic acc_clk;
+
+    upt_clock_gate u_gate_acc (
+        .clk         (clk),
+        .enable      (product_valid),
+        .test_enable (test_enable),
+        .gated_clk   (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk) begin
         if (product_valid) begin
             acc_i <= base_i + addend_i;
             acc_q <= base_q + addend_q;
