@@ -110,9 +110,19 @@ module upt_detector #(
   logic [15:0]        mag;
 
   assign cordic    = (step >= STEP_CORDIC) & (step < STEP_SCALE);
+
+  // Datapath registers load only while a block is worked
+  logic datapath_clk;
+
+  upt_clock_gate u_gate_datapath (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (test_enable),
+    .gated_clk   (datapath_clk)
+  );
   assign iteration = 4'(step[4:1] - 4'd1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (busy) begin
       if (step == STEP_LOAD) begin
         vector_x <= 42'(res_i[40*lane +: 40]);
@@ -182,7 +192,7 @@ module upt_detector #(
   assign partial   = {1'b0, product[31:16]} + (product[0] ? {1'b0, multiplicand} : 17'd0);
   assign above     = {8'd0, mag} > product[31:8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (busy) begin
       if (step == STEP_LOAD) begin
         multiplicand <= floor_int;
@@ -205,7 +215,7 @@ module upt_detector #(
   logic        reached_stop;
   logic        holdoff_over;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (busy) begin
       if (step == STEP_ABS) begin
         since_stop    <= lag - stop_lag;
@@ -331,7 +341,7 @@ module upt_detector #(
   logic signed [32:0] step_size;
   logic [15:0]        count_next;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (decide) begin
       below      <= ~above;
       difference <= $signed({1'b0, mag, 16'd0}) - $signed({1'b0, floor_now});
@@ -342,7 +352,32 @@ module upt_detector #(
     end
   end
 
+  // Gates of registers with reset values stay open while the unit is in
+  // reset. Silicon resets them without a clock, but simulation applies an
+  // asynchronous reset only on its edge, which a reset held from time zero
+  // never has.
+  logic in_reset;
+  logic floor_update;
+  logic floor_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  assign floor_update = restart | (busy & (step == STEP_UPDATE) & below);
+
+  upt_clock_gate u_gate_floor (
+    .clk         (clk),
+    .enable      (floor_update | in_reset),
+    .test_enable (test_enable),
+    .gated_clk   (floor_clk)
+  );
+
+  always_ff @(posedge floor_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < MICS; m++) begin
         noise_floor[m] <= '0;
