@@ -329,6 +329,20 @@ module upt_solver (
     assign pick_ready = !active;
     assign busy       = active;
 
+    // Gates of registers with reset values stay open while the unit is in
+    // reset. Silicon resets them without a clock, but simulation applies an
+    // asynchronous reset only on its edge, which a reset held from time zero
+    // never has.
+    logic in_reset;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_reset <= 1'b1;
+        end else begin
+            in_reset <= 1'b0;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Burst inputs
     // ------------------------------------------------------------------------
@@ -336,18 +350,29 @@ module upt_solver (
     logic [95:0] arrival;
     logic [5:0]  found;
     logic [15:0] lag;
+    logic        burst_load;
+    logic        burst_clk;
 
-    always_ff @(posedge clk) begin
-        if (pick_valid && pick_ready) begin
+    assign burst_load = pick_valid && pick_ready;
+
+    upt_clock_gate u_gate_burst (
+        .clk         (clk),
+        .enable      (burst_load | in_reset),
+        .test_enable (test_enable),
+        .gated_clk   (burst_clk)
+    );
+
+    always_ff @(posedge burst_clk) begin
+        if (burst_load) begin
             arrival <= pick_arrival;
             lag     <= pick_lag;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge burst_clk or negedge rst_n) begin
         if (!rst_n) begin
             found <= 6'd0;
-        end else if (pick_valid && pick_ready) begin
+        end else if (burst_load) begin
             found <= pick_found;
         end
     end
@@ -412,13 +437,30 @@ module upt_solver (
     end
 
     // b shifts down a byte a cycle. Its last byte goes in with its sign.
-    always_ff @(posedge clk) begin
+    // The multiplier reads b only in the four cycles after issue_start, so
+    // the shift is clocked only from issue_start to the last phase.
+    logic operand_load;
+    logic operand_clk;
+
+    assign operand_load = issue_start || issue_phase != 2'd0;
+
+    upt_clock_gate u_gate_operands (
+        .clk         (clk),
+        .enable      (operand_load),
+        .test_enable (test_enable),
+        .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
         if (issue_start) begin
             operand_a <= source(current.a, current.axis, reg_a);
             operand_b <= source(current.b, current.axis, reg_b);
         end else begin
             operand_b <= operand_b >>> 8;
         end
+    end
+
+    always_ff @(posedge clk) begin
         operand_pass <= issue_phase;
     end
 
@@ -448,7 +490,21 @@ module upt_solver (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // A tag stage is read only in the cycle after a step entered it, so the
+    // tags move only in the issue cycle and while a step is in stages 0 to 3.
+    logic tag_load;
+    logic tag_clk;
+
+    assign tag_load = issue || stage_valid[3:0] != 4'd0;
+
+    upt_clock_gate u_gate_tags (
+        .clk         (clk),
+        .enable      (tag_load),
+        .test_enable (test_enable),
+        .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
         tag_shift[0]  <= current.shift;
         tag_negate[0] <= current.negate;
         tag_base[0]   <= current.base;
@@ -471,12 +527,21 @@ module upt_solver (
 
     logic signed [63:0] product;
 
+    logic pass_valid;
+
+    // A pass is in the multiplier's first stage in the four cycles after
+    // issue_start: phases 1 to 3, then the cycle after issue.
+    assign pass_valid = issue_phase != 2'd0 || stage_valid[0];
+
     upt_solver_mul u_mul (
-        .clk     (clk),
-        .a       (operand_a),
-        .b_byte  (operand_byte),
-        .pass    (operand_pass),
-        .product (product)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .pass_valid  (pass_valid),
+        .a           (operand_a),
+        .b_byte      (operand_byte),
+        .pass        (operand_pass),
+        .product     (product)
     );
 
     // ------------------------------------------------------------------------
@@ -511,7 +576,20 @@ module upt_solver (
         endcase
     end
 
-    always_ff @(posedge clk) begin
+    // Term and accumulator clock
+    logic accumulate_load;
+    logic accumulate_clk;
+
+    assign accumulate_load = stage_valid[2] || stage_valid[3];
+
+    upt_clock_gate u_gate_accumulate (
+        .clk         (clk),
+        .enable      (accumulate_load),
+        .test_enable (test_enable),
+        .gated_clk   (accumulate_clk)
+    );
+
+    always_ff @(posedge accumulate_clk) begin
         if (stage_valid[2]) begin
             if (shifted > 64'sh7F_FFFF_FFFF) begin
                 term <= 40'sh7F_FFFF_FFFF;
@@ -544,7 +622,7 @@ module upt_solver (
     assign addend = tag_negate[3] ? ~42'(term) : 42'(term);
     assign sum    = 42'(base_value) + addend + 42'(tag_negate[3] ^ term_round);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge accumulate_clk) begin
         if (stage_valid[3]) begin
             if (sum > 42'sh7F_FFFF_FFFF) begin
                 acc <= 40'sh7F_FFFF_FFFF;
@@ -587,17 +665,19 @@ module upt_solver (
     logic [39:0] div_divisor;
 
     upt_solver_sqrt u_sqrt (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .start    (sqrt_start),
-        .radicand ({acc[35:0], 4'd0}),
-        .root     (root),
-        .done     (sqrt_done)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .start       (sqrt_start),
+        .radicand    ({acc[35:0], 4'd0}),
+        .root        (root),
+        .done        (sqrt_done)
     );
 
     upt_solver_div u_div (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_enable   (test_enable),
         .start         (div_start),
         .high          (div_high),
         .low           (div_low),
@@ -620,7 +700,16 @@ module upt_solver (
 
     assign acc_magnitude = acc[39] ? 40'(-acc) : acc;
 
-    always_ff @(posedge clk) begin
+    logic divider_operand_clk;
+
+    upt_clock_gate u_gate_divider_operands (
+        .clk         (clk),
+        .enable      (div_setup),
+        .test_enable (test_enable),
+        .gated_clk   (divider_operand_clk)
+    );
+
+    always_ff @(posedge divider_operand_clk) begin
         if (div_setup) begin
             numerator_sign <= acc[39];
             case (pc)
@@ -771,12 +860,6 @@ module upt_solver (
             residual_max  <= 19'd0;
             delta_small   <= 3'b000;
             rep_valid     <= 1'b0;
-            rep_x         <= 16'd0;
-            rep_y         <= 16'd0;
-            rep_z         <= 16'd0;
-            rep_quality   <= 16'd0;
-            rep_status    <= 16'd0;
-            rep_lag       <= 16'd0;
         end else begin
             rep_valid <= 1'b0;
 
@@ -942,15 +1025,8 @@ module upt_solver (
                     end
 
                     default: begin
-                        active      <= 1'b0;
-                        rep_valid   <= 1'b1;
-                        rep_x       <= report_track ? track_pos[0] : position[0];
-                        rep_y       <= report_track ? track_pos[1] : position[1];
-                        rep_z       <= report_track ? track_pos[2] : position[2];
-                        rep_quality <= residual_max[18] ? 16'hFFFF : residual_max[17:2];
-                        rep_status  <= {~found, flag_failed, !track_enable, flag_lost, flag_loaded,
-                                        flag_clamp, flag_fallback, iteration};
-                        rep_lag     <= lag;
+                        active    <= 1'b0;
+                        rep_valid <= 1'b1;
                     end
                 endcase
             end
@@ -958,11 +1034,67 @@ module upt_solver (
     end
 
     // ------------------------------------------------------------------------
+    // Report registers
+    // ------------------------------------------------------------------------
+
+    // The report is the default branch above, which only pc P_REPORT and the
+    // unused codes above it reach.
+    logic report_step;
+    logic report_clk;
+
+    assign report_step = active && !issue && current.kind == K_CTRL && !pipe_busy && pc >= P_REPORT;
+
+    upt_clock_gate u_gate_report (
+        .clk         (clk),
+        .enable      (report_step | in_reset),
+        .test_enable (test_enable),
+        .gated_clk   (report_clk)
+    );
+
+    always_ff @(posedge report_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rep_x       <= 16'd0;
+            rep_y       <= 16'd0;
+            rep_z       <= 16'd0;
+            rep_quality <= 16'd0;
+            rep_status  <= 16'd0;
+            rep_lag     <= 16'd0;
+        end else if (report_step) begin
+            rep_x       <= report_track ? track_pos[0] : position[0];
+            rep_y       <= report_track ? track_pos[1] : position[1];
+            rep_z       <= report_track ? track_pos[2] : position[2];
+            rep_quality <= residual_max[18] ? 16'hFFFF : residual_max[17:2];
+            rep_status  <= {~found, flag_failed, !track_enable, flag_lost, flag_loaded,
+                            flag_clamp, flag_fallback, iteration};
+            rep_lag     <= lag;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Step registers
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (active && !pipe_busy && div_done) begin
+    logic divide_step;
+    logic fallback_step;
+    logic residual_step;
+    logic step_load;
+    logic step_clk;
+
+    assign divide_step   = active && !pipe_busy && div_done &&
+                           (pc == P_DIV_Z || pc == P_DIV_X || pc == P_DIV_X2 || pc == P_DIV_Y || pc == P_DIV_Y2);
+    assign fallback_step = active && !pipe_busy && pc == P_FALLBACK;
+    assign residual_step = active && !pipe_busy && pc == P_RES_ABS;
+    assign step_load     = divide_step || fallback_step || residual_step;
+
+    upt_clock_gate u_gate_step (
+        .clk         (clk),
+        .enable      (step_load),
+        .test_enable (test_enable),
+        .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+        if (divide_step) begin
             case (pc)
                 P_DIV_Z:  delta[2] <= step_value;
                 P_DIV_X,
@@ -972,10 +1104,10 @@ module upt_solver (
                 default:  ;
             endcase
         end
-        if (active && !pipe_busy && pc == P_FALLBACK) begin
+        if (fallback_step) begin
             delta[2] <= 17'sd0;
         end
-        if (active && !pipe_busy && pc == P_RES_ABS) begin
+        if (residual_step) begin
             if (residual_large) begin
                 residual_magnitude <= 19'h40000;
             end else begin
@@ -996,8 +1128,20 @@ module upt_solver (
     // Microphone vector and arrival difference
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (active && !pipe_busy && pc == P_MIC) begin
+    logic mic_step;
+    logic mic_clk;
+
+    assign mic_step = active && !pipe_busy && pc == P_MIC;
+
+    upt_clock_gate u_gate_mic_vector (
+        .clk         (clk),
+        .enable      (mic_step),
+        .test_enable (test_enable),
+        .gated_clk   (mic_clk)
+    );
+
+    always_ff @(posedge mic_clk) begin
+        if (mic_step) begin
             u_vec[0]     <= 17'(position[0]) - 17'(mic_x);
             u_vec[1]     <= 17'(position[1]) - 17'(mic_y);
             u_vec[2]     <= 17'(position[2]);
@@ -1009,8 +1153,24 @@ module upt_solver (
     // Register file and positions
     // ========================================================================
 
-    always_ff @(posedge clk) begin
-        if (active && !pipe_busy && pc == P_ITER) begin
+    // The file, the determinant and the compares taken from them share one
+    // clock, since all of them load only on a write-back or an iteration start.
+    logic register_clear;
+    logic register_load;
+    logic register_clk;
+
+    assign register_clear = active && !pipe_busy && pc == P_ITER;
+    assign register_load  = register_clear || (write_back && (write_dst < REGS || write_dst == D_DET));
+
+    upt_clock_gate u_gate_regs (
+        .clk         (clk),
+        .enable      (register_load),
+        .test_enable (test_enable),
+        .gated_clk   (register_clk)
+    );
+
+    always_ff @(posedge register_clk) begin
+        if (register_clear) begin
             for (int i = 0; i <= R_BZ; i++) begin
                 regs[i] <= 32'sd0;
             end
@@ -1024,7 +1184,7 @@ module upt_solver (
 
     // Threshold compares are taken as the result is written, so that the
     // configuration inputs reach no jump directly.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge register_clk) begin
         if (write_back && write_dst == D_DET) begin
             det_large <= acc > $signed({8'd0, cfg_det_floor});
         end
@@ -1043,33 +1203,44 @@ module upt_solver (
 
     // The solver position, the track and its velocity are control state:
     // they reach the report outputs, so they are reset.
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic position_start;
+    logic position_write;
+    logic position_clamp;
+    logic position_update;
+    logic position_load;
+    logic position_clk;
+
+    assign position_start  = !active && pick_valid && !(tracking && track_enable);
+    assign position_write  = write_back && write_dst == D_POS;
+    assign position_clamp  = active && !pipe_busy && pc == P_ZLIM && position[2] < zmin;
+    assign position_update = active && !pipe_busy && pc == P_UPDATE;
+    assign position_load   = position_start || position_write || position_clamp || position_update;
+
+    upt_clock_gate u_gate_position (
+        .clk         (clk),
+        .enable      (position_load | in_reset),
+        .test_enable (test_enable),
+        .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int k = 0; k < 3; k++) begin
-                position[k]  <= 16'sd0;
-                track_pos[k] <= 16'sd0;
-                track_vel[k] <= 16'sd0;
+                position[k] <= 16'sd0;
             end
-            tracking <= 1'b0;
         end else begin
-            if (!active && pick_valid && !(tracking && track_enable)) begin
+            if (position_start) begin
                 position[0] <= cfg_start_x;
                 position[1] <= cfg_start_y;
                 position[2] <= cfg_start_z;
             end
-            if (write_back && write_dst == D_POS) begin
+            if (position_write) begin
                 position[write_axis] <= acc_half;
             end
-            if (write_back && write_dst == D_TPOS) begin
-                track_pos[write_axis] <= acc_half;
-            end
-            if (write_back && write_dst == D_TVEL) begin
-                track_vel[write_axis] <= acc_half;
-            end
-            if (active && !pipe_busy && pc == P_ZLIM && position[2] < zmin) begin
+            if (position_clamp) begin
                 position[2] <= zmin;
             end
-            if (active && !pipe_busy && pc == P_UPDATE) begin
+            if (position_update) begin
                 for (int k = 0; k < 2; k++) begin
                     position[k] <= next_pos[k] > 18'sh7FFF ? 16'sh7FFF : (next_pos[k] < -18'sh8000 ? -16'sh8000 : next_pos[k][15:0]);
                 end
@@ -1079,18 +1250,57 @@ module upt_solver (
                     position[2] <= next_pos[2] > 18'sh7FFF ? 16'sh7FFF : next_pos[2][15:0];
                 end
             end
-            if (active && !pipe_busy && pc == P_LOAD) begin
+        end
+    end
+
+    // Track
+    logic load_step;
+    logic track_write;
+    logic track_load;
+    logic track_clk;
+
+    assign load_step   = active && !pipe_busy && pc == P_LOAD;
+    assign track_write = write_back && (write_dst == D_TPOS || write_dst == D_TVEL);
+    assign track_load  = track_write || load_step;
+
+    upt_clock_gate u_gate_track (
+        .clk         (clk),
+        .enable      (track_load | in_reset),
+        .test_enable (test_enable),
+        .gated_clk   (track_clk)
+    );
+
+    always_ff @(posedge track_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < 3; k++) begin
+                track_pos[k] <= 16'sd0;
+                track_vel[k] <= 16'sd0;
+            end
+        end else begin
+            if (write_back && write_dst == D_TPOS) begin
+                track_pos[write_axis] <= acc_half;
+            end
+            if (write_back && write_dst == D_TVEL) begin
+                track_vel[write_axis] <= acc_half;
+            end
+            if (load_step) begin
                 for (int k = 0; k < 3; k++) begin
                     track_pos[k] <= position[k];
                     track_vel[k] <= 16'sd0;
                 end
             end
+        end
+    end
 
-            if (track_reset || !track_enable) begin
-                tracking <= 1'b0;
-            end else if (active && !pipe_busy && pc == P_LOAD) begin
-                tracking <= 1'b1;
-            end
+    // TRACK_RESET and TRACK_EN low clear the flag on a level, so it stays on
+    // the free clock.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tracking <= 1'b0;
+        end else if (track_reset || !track_enable) begin
+            tracking <= 1'b0;
+        end else if (load_step) begin
+            tracking <= 1'b1;
         end
     end
 

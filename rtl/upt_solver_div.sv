@@ -5,6 +5,7 @@
 module upt_solver_div (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        start,
     input  logic [47:0] high,
     input  logic [26:0] low,
@@ -59,7 +60,20 @@ module upt_solver_div (
     assign trial      = {remainder, pending[26]};
     assign difference = {1'b0, trial} - {2'b00, divisor};
 
-    always_ff @(posedge clk) begin
+    // Datapath clock, from start to the last step
+    logic datapath_load;
+    logic datapath_clk;
+
+    assign datapath_load = start || running;
+
+    upt_clock_gate u_gate_datapath (
+        .clk         (clk),
+        .enable      (datapath_load),
+        .test_enable (test_enable),
+        .gated_clk   (datapath_clk)
+    );
+
+    always_ff @(posedge datapath_clk) begin
         if (start) begin
             remainder <= high[39:0];
             pending   <= low;

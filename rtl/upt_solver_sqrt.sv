@@ -5,6 +5,7 @@
 module upt_solver_sqrt (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        start,
     input  logic [39:0] radicand,
     output logic [19:0] root,
@@ -52,7 +53,20 @@ module upt_solver_sqrt (
     assign trial      = {2'b00, root, 2'b01};
     assign difference = {1'b0, shifted} - {1'b0, trial};
 
-    always_ff @(posedge clk) begin
+    // Datapath clock, from start to the last step
+    logic datapath_load;
+    logic datapath_clk;
+
+    assign datapath_load = start || running;
+
+    upt_clock_gate u_gate_datapath (
+        .clk         (clk),
+        .enable      (datapath_load),
+        .test_enable (test_enable),
+        .gated_clk   (datapath_clk)
+    );
+
+    always_ff @(posedge datapath_clk) begin
         if (start) begin
             pending   <= radicand;
             remainder <= 22'd0;
