@@ -112,6 +112,59 @@ scan-check: $(SCAN_CHECK_NETLIST) $(SCAN_CHECK_MODELS)
 	@test ! -e $(SCAN_CHECK_TRACE) || { echo "scan check: the bench passes, the chain list check above fails"; exit 1; }
 	@echo "scan check: PASS"
 
+# ----------------------------------------------------------------------------
+# Gate activity check
+# ----------------------------------------------------------------------------
+
+# A gate held open changes only power, which the bench cannot see. The monitor
+# in tests/gate_activity/ is bound to every upt_clock_gate and counts its edges
+# on the bench's workload, and the script holds each gate's open fraction to
+# its row in the limits table. GATE_ACTIVITY_RTL may point at a changed copy of
+# rtl/ under build/gate_activity/ to see the check fail on a bad design.
+# GATE_ACTIVITY_WRITE=1 writes the limits table from the run instead.
+GATE_ACTIVITY_DIR     ?= build/gate_activity
+GATE_ACTIVITY_RTL     ?= rtl
+GATE_ACTIVITY_LIMITS  ?= tests/gate_activity/limits.txt
+GATE_ACTIVITY_WRITE   ?=
+GATE_ACTIVITY_SECONDS ?= 300
+GATE_ACTIVITY_THREADS ?= 4
+GATE_ACTIVITY_MONITOR := tests/gate_activity/gate_monitor.sv
+GATE_ACTIVITY_LOG     := $(GATE_ACTIVITY_DIR)/poppy.log
+GATE_ACTIVITY_ERR     := $(GATE_ACTIVITY_DIR)/poppy.err
+GATE_ACTIVITY_MODELS  := $(GATE_ACTIVITY_DIR)/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+                         $(GATE_ACTIVITY_DIR)/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+# Design and bench files, the workload's plusargs and the core_clk period,
+# read from design.json as the sign-off reads them
+design_json = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
+
+GATE_ACTIVITY_RTL_FILES = $(patsubst rtl/%,$(GATE_ACTIVITY_RTL)/%,$(call design_json," ".join(design["files"])))
+GATE_ACTIVITY_BENCH     = $(call design_json," ".join(design["bench"]["files"]))
+GATE_ACTIVITY_TOP       = $(call design_json,design["bench"]["top"])
+GATE_ACTIVITY_PLUSARGS  = $(call design_json,next(args for args in design["bench"]["plusargs"] if args.split()[0] == "+test=workload")) \
+                          +period_ns=$(call design_json,next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk"))
+
+$(GATE_ACTIVITY_DIR)/models/%.v: $(RESET_CHECK_SRAM_DIR)/%.v
+	@mkdir -p $(dir $@)
+	sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' $< > $@
+
+.PHONY: gate-activity
+
+# The script reads the log even after a failed run, so that its table and
+# findings stand beside the simulator's message.
+gate-activity: $(GATE_ACTIVITY_MODELS)
+	rm -f $(GATE_ACTIVITY_LOG) $(GATE_ACTIVITY_ERR)
+	status=0; \
+	timeout $(GATE_ACTIVITY_SECONDS) poppy sim --threads $(GATE_ACTIVITY_THREADS) --build-threads $(GATE_ACTIVITY_THREADS) \
+	  $(RESET_CHECK_DEFINES) $(RESET_CHECK_CELLS) $(GATE_ACTIVITY_MODELS) $(GATE_ACTIVITY_RTL_FILES) \
+	  $(GATE_ACTIVITY_BENCH) $(GATE_ACTIVITY_MONITOR) --top $(GATE_ACTIVITY_TOP) --seed 1 $(GATE_ACTIVITY_PLUSARGS) \
+	  > $(GATE_ACTIVITY_LOG) 2> $(GATE_ACTIVITY_ERR) || status=$$?; \
+	test $$status = 0 || tail -n 20 $(GATE_ACTIVITY_ERR); \
+	python3 scripts/gate_activity.py $(GATE_ACTIVITY_LOG) --limits $(GATE_ACTIVITY_LIMITS) --rtl $(GATE_ACTIVITY_RTL) \
+	  $(if $(GATE_ACTIVITY_WRITE),--write-limits --command "make gate-activity GATE_ACTIVITY_WRITE=1$(if $(filter-out rtl,$(GATE_ACTIVITY_RTL)), GATE_ACTIVITY_RTL=$(GATE_ACTIVITY_RTL))") \
+	  || exit 1; \
+	test $$status = 0 || { echo "gate activity: the run ended in error (status $$status) or timed out"; exit 1; }
+
 # ============================================================================
 # Placement checks: supplies, macros, constraint names, endpoints
 # ============================================================================
