@@ -224,3 +224,88 @@ fails = "bench"
 name  = "lost_set_without_residual"
 build = "sed -i \"s/pc == P_LOST && lost_any && /pc == P_LOST \\&\\& /\" rtl/upt_solver.sv"
 fails = "bench"
+
+# ------------------------------------------------------------------------------
+# Faults: clock gates held open
+# ------------------------------------------------------------------------------
+
+# A gate whose enable is stuck at 1 changes only power, so the bench passes
+# it. The gate activity check must fail on one gate of each group forced open.
+
+[[fault]]
+name    = "gate_open_sram256_capture1"
+build   = "sed -i \"/upt_clock_gate u_gate_capture1 (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_sram_256x32.sv"
+command = "make gate-activity"
+says    = "over its limit"
+
+[[fault]]
+name    = "gate_open_sram512_port0"
+build   = "sed -i \"/upt_clock_gate u_gate0 (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_sram_512x32.sv"
+command = "make gate-activity"
+says    = "over its limit"
+
+[[fault]]
+name    = "gate_open_fifo_entry"
+build   = "sed -i \"/upt_clock_gate u_gate_entry (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_report_fifo.sv"
+command = "make gate-activity"
+says    = "over its limit"
+
+[[fault]]
+name    = "gate_open_regs_config"
+build   = "sed -i \"/upt_clock_gate u_gate_config (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_regs.sv"
+command = "make gate-activity"
+says    = "over its limit"
+
+[[fault]]
+name    = "gate_open_regs_request"
+build   = "sed -i \"/upt_clock_gate u_gate_request (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_regs.sv"
+command = "make gate-activity"
+says    = "over its limit"
+
+[[fault]]
+name    = "gate_open_regs_answer"
+build   = "sed -i \"/upt_clock_gate u_gate_answer (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_regs.sv"
+command = "make gate-activity"
+says    = "over its limit"
+
+[[fault]]
+name    = "gate_open_regs_busy"
+build   = "sed -i \"/upt_clock_gate u_gate_busy (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_regs.sv"
+command = "make gate-activity"
+says    = "over its limit"
+
+[[fault]]
+name    = "gate_open_lane_half"
+build   = "sed -i \"/upt_clock_gate u_gate_half (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_corr_lane.sv"
+command = "make gate-activity"
+says    = "over its limit"
+
+[[fault]]
+name    = "gate_open_bank_tmpl"
+build   = "sed -i \"/upt_clock_gate u_gate_tmpl (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_corr_bank.sv"
+command = "make gate-activity"
+says    = "over its limit"
+
+[[fault]]
+name    = "gate_open_detector_datapath"
+build   = "sed -i \"/upt_clock_gate u_gate_datapath (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_detector.sv"
+command = "make gate-activity"
+says    = "over its limit"
+
+[[fault]]
+name    = "gate_open_picker_peak"
+build   = "sed -i \"/upt_clock_gate u_gate_peak (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_picker.sv"
+command = "make gate-activity"
+says    = "over its limit"
+
+[[fault]]
+name    = "gate_open_solver_operands"
+build   = "sed -i \"/upt_clock_gate u_gate_operands (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_solver.sv"
+command = "make gate-activity"
+says    = "over its limit"
+
+[[fault]]
+name    = "gate_open_solver_mul_stages"
+build   = "sed -i \"/upt_clock_gate u_gate_stages (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_solver_mul.sv"
+command = "make gate-activity"
+says    = "over its limit"
