@@ -56,6 +56,16 @@ supply-current: $(BUILD)/6_final.def
 	python3 scripts/supply_current.py --def $< $(foreach lef,$(wildcard $(BUILD)/views/sky130_sram_*.lef),--lef $(lef)) \
 	  --currents $(SUPPLY_CURRENTS) --report $(BUILD)/supply_current.rpt
 
+# Power of a sign-off run by class, unit and clock cell; POWER_GROUPS_AFTER
+# adds a second run's columns beside the first
+POWER_GROUPS_BEFORE ?= build/signoff/full
+POWER_GROUPS_AFTER  ?=
+
+.PHONY: power-groups
+
+power-groups:
+	python3 scripts/power_groups.py $(POWER_GROUPS_BEFORE) $(POWER_GROUPS_AFTER)
+
 # Rewrites the tables of doc/analyses.rst from the last analyses run
 analyses-doc:
 	@test -n "$(ANALYSES_RUN)" || { echo "analyses-doc: give ANALYSES_RUN, the run name for the tables"; exit 1; }

@@ -29,6 +29,7 @@ step "lock, design and bench"     make bench
 step "mutants"                    make mutants SIGNOFF_JOBS="$JOBS"
 step "unit benches"               make -j 4 unit
 step "four-state reset check"     make reset-check
+step "clock gate activity"        make gate-activity
 step "coverage"                   make coverage
 
 # Flow through placement
