@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] gates.tcl]
 
 read_db $build/3_place.odb
 load_constraints
@@ -51,29 +52,41 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# The tree is built from the strongest cells alone. clkinv_8 stages on the
-# trunk and 70 um sink clusters made eleven levels and 3.70 to 4.56 ns at ss
-# (run signoff-2). inv_16 drives 0.2 pF at ss in about two thirds of the time
-# of clkinv_16. Upper levels get the double-width rule by default.
+# Register clock gates and leaf pairs
+# Every core_clk register is driven by a pair of cells beside it, a copy of
+# its clock gate or a clkbuf_4 for a free register, then a leaf buffer for
+# at most 16 clock pins within 100 um (gates.tcl). A gate on a whole group
+# fed a tree of its own across the core, and the builder padded the free
+# registers by whole stages to match it, which put core_clk at 3.4 to
+# 4.6 ns at ss on the estimate (run cts-gating). With every register the same
+# two cells deep, the builder balances the pair inputs alone.
+build_leaf_pairs core_clk 16 100.0 sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkbuf_4 {{sky130_fd_sc_hd__clkbuf_16 20}}
+detailed_placement
+
+# The tree over the pair inputs is built from the strongest cells alone.
+# clkinv_8 stages on the trunk and 70 um sink clusters made eleven levels
+# and 3.70 to 4.56 ns at ss (run signoff-2). inv_16 drives 0.2 pF at ss in
+# about two thirds of the time of clkinv_16. Upper levels get the
+# double-width rule by default.
 #
-# On one placement the builder's latest sink moves by up to 0.6 ns with the
-# root cell, the cluster span and the buffer distance, and no setting is best
-# on every placement (run cts-trials). Each candidate is therefore built in a
-# trial and timed at ss on estimates from the maximum rules. The tree with
-# the earliest latest sink among those with at most 0.45 ns of skew and no
-# register clock pin over 0.20 ns is built again and kept.
-#
-# Clusters of 20 sinks keep the leaves within the clock-pin slew that
-# sign-off asks at tt: clusters of 30 left 6,000 pins over 0.20 ns at ss on
-# the same placement for the same insertion, and 79 leaves had to be split
-# after routing (run route-spread).
+# The builder's latest pair input moves by up to 0.5 ns with its settings on
+# one placement, and no setting is best on every placement (runs cts-trials,
+# cts-gating). Each candidate is therefore built in a trial, its leaf
+# buffers are sized, and it is timed at ss on estimates from the maximum
+# rules. The tree with the latest register clock pin earliest among those
+# with at most 0.45 ns of skew and no register clock pin over 0.20 ns is
+# built again and kept. Register clock pins exclude the gates, whose own
+# pins see the clock a pair delay early by design.
 proc core_latency {} {
   estimate_parasitics -placement
-  with_output_to_variable text {report_clock_latency -clock core_clk -digits 4}
-  if {![regexp {([0-9.]+)\s+([0-9.]+)\s+latency\n} $text -> early late]} {
-    error "clock: no core_clk latency in the report"
+  set first 1e9
+  set last 0.0
+  foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+    set late  [get_property $pin arrival_max_rise]
+    set first [expr {min($first, $late)}]
+    set last  [expr {max($last, $late)}]
   }
-  return [list $early $late]
+  return [list $first $last]
 }
 
 proc worst_clock_pin_slew {} {
@@ -85,20 +98,24 @@ proc worst_clock_pin_slew {} {
 }
 
 set tree_candidates {
-  {sky130_fd_sc_hd__inv_16 120 700 20}
-  {sky130_fd_sc_hd__inv_16 100 700 20}
-  {sky130_fd_sc_hd__inv_16 100 900 20}
-  {sky130_fd_sc_hd__inv_16 120 700 16}
+  {sky130_fd_sc_hd__inv_16 900 100 20}
+  {sky130_fd_sc_hd__inv_16 900 200 30}
+  {sky130_fd_sc_hd__inv_16 700 300 40}
+  {sky130_fd_sc_hd__inv_16 900 120 16}
 }
-proc build_tree {root span distance size} {
+proc build_tree {root distance span size} {
   clock_tree_synthesis \
+    -clk_nets {core_clk tdm_bclk pclk} \
+    -no_insertion_delay \
     -root_buf $root \
     -buf_list {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_16} \
     -distance_between_buffers $distance \
     -sink_clustering_size $size \
     -sink_clustering_max_diameter $span \
-    -max_slew 0.4 \
+    -max_slew 0.2 \
     -max_skew 0.3
+  estimate_parasitics -placement
+  size_leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} 0.19
 }
 
 estimate_parasitics -placement
@@ -119,6 +136,7 @@ foreach candidate $tree_candidates {
 estimate_parasitics -placement
 build_tree {*}$best_tree
 puts [format "clock: kept tree %s: core_clk sinks %.3f to %.3f ns" $best_tree {*}[core_latency]]
+report_leaf_buffers
 
 estimate_parasitics -placement
 report_clock_latency -digits 3

@@ -138,7 +138,17 @@ proc split_slow_leaves {limit} {
       continue
     }
     set inst [$driver getInst]
-    if {![regexp {__(clkbuf|clkinv|inv)_16$} [[$inst getMaster] getName]]} {
+    if {![regexp {__(clkbuf_(4|8|16)|clkinv_16|inv_16)$} [[$inst getMaster] getName]]} {
+      continue
+    }
+
+    # A leaf sized below clkbuf_16 is sized up before it is split
+    set larger [dict create sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
+                            sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $larger $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+      incr count
       continue
     }
     set input_net ""
@@ -195,7 +205,7 @@ proc split_slow_leaves {limit} {
 
 global_route -start_incremental
 set split_leaves [split_slow_leaves 0.22]
-puts "eco: $split_leaves core_clk leaves split"
+puts "eco: $split_leaves core_clk leaves sized up or split"
 global_connect
 detailed_placement
 global_route -end_incremental
