@@ -21,6 +21,12 @@ CELL_PREFIX = "sky130_fd_sc_hd__"
 # from, which for a gated branch is the gate's output net.
 CLOCK_TREE = re.compile(r"^clkbuf_(?:leaf_\d+|\d+(?:_\d+)*(?:__f)?)_(\S+)$")
 CLOCK_LOAD = re.compile(r"^clkload\d+$")
+
+# The core_clk leaf pairs that the layout flow builds ahead of the tree: the
+# leaf buffers (NAME_leaf), the first buffers of free registers
+# (core_clk_freeN) and the buffers ahead of the SRAM port gates
+# (GATE_first).
+LEAF_PAIR = re.compile(r"(?:_leaf|^core_clk_free\d+|\.u_cell_first)$")
 CLOCK_GATE = re.compile(r"^s?dlclkp_")
 REGISTER = re.compile(r"^(?:s?e?df|dl[rx])")
 TIE_FILL = re.compile(r"^(?:conb|fill|decap|tapvpwrvgnd|diode)_")
@@ -63,12 +69,13 @@ def classify(name, master):
     base = master[len(CELL_PREFIX):] if master.startswith(CELL_PREFIX) else None
     leaf = name.rsplit(".", 1)[-1]
     tree = CLOCK_TREE.match(name)
+    pair = base is not None and base.startswith("clkbuf_") and LEAF_PAIR.search(name)
     unit = UNIT.match(name)
 
     # Class, as the sign-off report's figures split the power
     if base is None:
         kind = "macros"
-    elif tree or CLOCK_LOAD.match(name) or CLOCK_GATE.match(base):
+    elif tree or pair or CLOCK_LOAD.match(name) or CLOCK_GATE.match(base):
         kind = "clock network"
     elif REGISTER.match(base):
         kind = "registers"
@@ -76,7 +83,7 @@ def classify(name, master):
         kind = "combinational"
 
     # Group, for the table by unit
-    if tree or CLOCK_LOAD.match(name):
+    if tree or pair or CLOCK_LOAD.match(name):
         group = "clock tree cells"
     elif base is not None and CLOCK_GATE.match(base):
         group = "clock gates"
@@ -92,7 +99,7 @@ def classify(name, master):
         group = "logic named by synthesis"
     else:
         group = "cells added by the layout flow"
-    return kind, group, tree.group(1) if tree else None
+    return kind, group, tree.group(1) if tree else ("core_clk" if pair else None)
 
 
 def read_allowance(path):
@@ -254,7 +261,7 @@ def main():
     print_section(
         "Power by class",
         "The instances table gives no class, so each cell is classed by its master and name. The clock network "
-        "holds the cells named by clock tree synthesis (clkbuf_..._CLOCK) and the clock gates (sdlclkp and dlclkp), the "
+        "holds the cells named by clock tree synthesis (clkbuf_..._CLOCK), the leaf pairs of the layout flow and the clock gates (sdlclkp and dlclkp), the "
         "registers hold every flop and latch master, macros are the cells outside the standard cell library, and "
         "all other cells are combinational. The macros include the full-access allowance of the limits file. "
         "The report's own class figures stand beside them.",
