@@ -56,6 +56,16 @@ supply-current: $(BUILD)/6_final.def
 	python3 scripts/supply_current.py --def $< $(foreach lef,$(wildcard $(BUILD)/views/sky130_sram_*.lef),--lef $(lef)) \
 	  --currents $(SUPPLY_CURRENTS) --report $(BUILD)/supply_current.rpt
 
+# Frame of release 1.2 for the frozen check: give RELEASE_DEF, the final DEF
+# of a build of commit 917a4d6 (build/springsnail_upt_eco/7_eco.def there)
+RELEASE_DEF ?=
+
+.PHONY: release-frame
+
+release-frame:
+	@test -n "$(RELEASE_DEF)" || { echo "release-frame: give RELEASE_DEF, release 1.2's final DEF"; exit 1; }
+	python3 scripts/frozen_frame.py --def $(RELEASE_DEF) --release 1.2 --out signoff/release_1.2_frame.def
+
 # Power of a sign-off run by class, unit and clock cell; POWER_GROUPS_AFTER
 # adds a second run's columns beside the first
 POWER_GROUPS_BEFORE ?= build/signoff/full

@@ -14,6 +14,25 @@ def   = "build/springsnail_upt/6_final.def"
 gds   = "build/springsnail_upt/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Targets of release 1.3
+# ------------------------------------------------------------------------------
+
+# 20% below release 1.2's 96.99 mW on the same workload (run signoff-eco)
+[[goal]]
+figure = "power_mw"
+max    = 77.5
+
+# The hub sees no change: outline, pins and their order, ports, macro places
+# and the met5 supply straps with their via4 cuts are those of release 1.2.
+# The frame is written from release 1.2's final DEF by scripts/frozen_frame.py
+# (make release-frame).
+[frozen]
+start  = "signoff/release_1.2_frame.def"
+keep   = ["outline", "pins", "pin_order", "ports", "placement"]
+layers = ["met5", "via4"]
+reason = "release 1.3 is a new layout of release 1.2's block inside the same frame"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
@@ -309,3 +328,23 @@ name    = "gate_open_solver_mul_stages"
 build   = "sed -i \"/upt_clock_gate u_gate_stages (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_solver_mul.sv"
 command = "make gate-activity"
 says    = "over its limit"
+
+# ------------------------------------------------------------------------------
+# Faults: gate enables narrower than their load conditions
+# ------------------------------------------------------------------------------
+
+# A missing term in an enable loses a load that only a rare case needs: the
+# solver's start loading START_XY and START_Z, and the detector's restart
+# clearing the noise floors while it is idle.
+
+[[fault]]
+name    = "position_gate_without_start"
+build   = "sed -i \"s/assign position_load   = position_start || /assign position_load   = /\" rtl/upt_solver.sv"
+command = "make unit-poppy-solver"
+says    = "FAIL case"
+
+[[fault]]
+name    = "floor_gate_without_restart"
+build   = "sed -i \"s/assign floor_update = restart | /assign floor_update = /\" rtl/upt_detector.sv"
+command = "make unit-poppy-detect"
+says    = "mismatches"

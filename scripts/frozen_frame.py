@@ -1,0 +1,154 @@
+# ==============================================================================
+# frozen_frame.py : outline, pins, macros and met5 grid of a released DEF
+# ==============================================================================
+
+import argparse
+import re
+import sys
+
+KEPT_LAYERS = ("met5",)
+KEPT_CUTS = ("via4",)
+MACRO_PATTERN = re.compile(r"^sky130_sram_")
+
+
+def sections(lines):
+    """Split a DEF into its header lines and named sections."""
+    header = []
+    blocks = {}
+    order = []
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        match = re.match(r"^(VIAS|COMPONENTS|PINS|SPECIALNETS|NETS|BLOCKAGES|GROUPS|REGIONS|FILLS|PINPROPERTIES|NONDEFAULTRULES)\b", line)
+        if match:
+            name = match.group(1)
+            end = index
+            while not lines[end].startswith("END " + name):
+                end += 1
+                if end >= len(lines):
+                    raise ValueError(f"section {name} has no end")
+            blocks[name] = lines[index + 1:end]
+            order.append(name)
+            index = end + 1
+            continue
+        if line.startswith("END DESIGN"):
+            break
+        header.append(line)
+        index += 1
+    return header, blocks, order
+
+
+def statements(body):
+    """Join a section's lines into statements that start with '-' and end with ';'."""
+    result = []
+    current = []
+    for line in body:
+        if line.lstrip().startswith("- ") and current:
+            raise ValueError(f"statement not closed before: {line.strip()}")
+        current.append(line)
+        if line.rstrip().endswith(";"):
+            result.append(current)
+            current = []
+    if current:
+        raise ValueError("a statement is cut short at the end of its section")
+    return result
+
+
+def kept_vias(vias):
+    names = set()
+    kept = []
+    for statement in statements(vias):
+        text = " ".join(statement)
+        match = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
+        if not match:
+            raise ValueError(f"via without layers: {text[:80]}")
+        if match.group(2) in KEPT_CUTS:
+            names.add(text.split()[1])
+            kept.extend(statement)
+    return names, kept
+
+
+def kept_special_net(statement, via_names):
+    """The net's name and use, with only its met5 wires and via4 cuts."""
+    text = " ".join(line.strip() for line in statement)
+    head = re.match(r"^- (\S+) (.*?)(\+ ROUTED .*)?;$", text)
+    if not head:
+        raise ValueError(f"unparsed special net: {text[:80]}")
+    name, connections, routed = head.group(1), head.group(2), head.group(3) or ""
+    use = re.search(r"\+ USE (\S+)", connections)
+    segments = re.split(r"\s(?=NEW )|(?<=ROUTED)\s", routed.replace("+ ROUTED", "ROUTED", 1))
+    kept = []
+    for segment in segments:
+        segment = segment.strip()
+        if segment in ("", "ROUTED"):
+            continue
+        if segment.startswith("NEW "):
+            segment = segment[4:]
+        fields = segment.split()
+        layer = fields[0]
+        has_via = any(field in via_names for field in fields)
+        if layer in KEPT_LAYERS or has_via:
+            kept.append(segment)
+    lines = [f"    - {name} {connections.strip()}"]
+    for number, segment in enumerate(kept):
+        lines.append(("      + ROUTED " if number == 0 else "      NEW ") + segment)
+    lines[-1] += " ;"
+    if use is None:
+        raise ValueError(f"special net {name} has no USE")
+    return lines, len(kept)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="frame of a released DEF for the frozen check")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--release", required=True, help="release name for the header")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(args.def_file) as handle:
+        lines = handle.read().split("\n")
+    header, blocks, _ = sections(lines)
+    for name in ("COMPONENTS", "PINS", "SPECIALNETS", "VIAS"):
+        if name not in blocks:
+            sys.exit(f"frozen_frame: {args.def_file} has no {name} section")
+
+    via_names, vias = kept_vias(blocks["VIAS"])
+    macros = [s for s in statements(blocks["COMPONENTS"]) if MACRO_PATTERN.match(s[0].split()[2])]
+    pins = statements(blocks["PINS"])
+    special = []
+    segments = 0
+    for statement in statements(blocks["SPECIALNETS"]):
+        net, count = kept_special_net(statement, via_names)
+        special.extend(net)
+        segments += count
+    if not macros or not pins or segments == 0:
+        sys.exit(f"frozen_frame: {len(macros)} macros, {len(pins)} pins, {segments} grid shapes found")
+
+    kept_header = [line for line in header if not line.startswith(("TRACKS", "GCELLGRID"))]
+    out = [f"# Frame of release {args.release}: outline, rows, pins, macros and the met5",
+           f"# supply wires and via4 cuts, for the frozen check of later releases.",
+           f"# Generated by scripts/frozen_frame.py from the release's final DEF.",
+           ""]
+    out.extend(line for line in kept_header if line.strip())
+    out.append(f"VIAS {len(via_names)} ;")
+    out.extend(vias)
+    out.append("END VIAS")
+    out.append(f"COMPONENTS {len(macros)} ;")
+    for statement in macros:
+        out.extend(statement)
+    out.append("END COMPONENTS")
+    out.append(f"PINS {len(pins)} ;")
+    for statement in pins:
+        out.extend(statement)
+    out.append("END PINS")
+    out.append(f"SPECIALNETS {len(statements(blocks['SPECIALNETS']))} ;")
+    out.extend(special)
+    out.append("END SPECIALNETS")
+    out.append("END DESIGN")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    print(f"frozen_frame: {len(macros)} macros, {len(pins)} pins, {segments} met5 and via4 shapes written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()
