@@ -76,11 +76,17 @@ module upt_report_fifo (
       .gated_clk   (entry_clk[index])
     );
 
+    // A register of its own on each entry's clock, since one array written
+    // on sixteen clocks reads as a memory
+    logic [95:0] word;
+
     always_ff @(posedge entry_clk[index]) begin
       if (entry_write[index]) begin
-        entry[index] <= push_data;
+        word <= push_data;
       end
     end
+
+    assign entry[index] = word;
   end
 
   // Entries have no reset. The head is forced to zero while empty.
