@@ -84,8 +84,26 @@ $(BUILD)/5_eco.def: $(BUILD)/5_eco.sum
 	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/5_eco.log $(PNR_FLOW)/eco.tcl \
 	  > /dev/null || { rm -f $@; tail -30 $(BUILD)/5_eco.log; exit 1; }
 
-$(BUILD)/6_final.sum: pnr-force $(BUILD)/5_eco.def
-	$(call pnr_sum,$(BUILD)/5_eco.odb $(PNR_MODE_SDC) $(PNR_LATE_SCRIPTS) $(PNR_FLOW)/finish.tcl,$(shell laypnr --version))
+# laypnr's antenna check passes nets that OpenROAD's, which the sign-off
+# runs, fails, so OpenROAD lists the pins over a limit on the routed DEF,
+# laypnr puts a diode beside each and routes them, and OpenROAD checks again.
+ANTENNA_CHECK = VIEWS=$(BUILD)/views openroad -no_splash -exit $(PNR_FLOW)/antenna_check.tcl
+
+$(BUILD)/5_antenna.sum: pnr-force $(BUILD)/5_eco.def
+	$(call pnr_sum,$(BUILD)/5_eco.odb $(PNR_SCRIPTS) $(PNR_FLOW)/antenna_check.tcl $(PNR_FLOW)/antenna.tcl,$(shell laypnr --version) $(shell openroad -version))
+
+$(BUILD)/5_antenna.def: $(BUILD)/5_antenna.sum
+	rm -f $@
+	DEF=$(BUILD)/5_eco.def REPORT=$(BUILD)/5_eco_antenna_openroad.rpt PINS=$(BUILD)/5_eco_antenna_pins.txt \
+	  $(ANTENNA_CHECK) > $(BUILD)/5_eco_antenna_check.log 2>&1 || { tail -20 $(BUILD)/5_eco_antenna_check.log; exit 1; }
+	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/5_antenna.log $(PNR_FLOW)/antenna.tcl \
+	  > /dev/null || { tail -30 $(BUILD)/5_antenna.log; exit 1; }
+	DEF=$(BUILD)/5_antenna.def REPORT=$(BUILD)/5_antenna_openroad.rpt PINS=$(BUILD)/5_antenna_pins.txt \
+	  $(ANTENNA_CHECK) > $(BUILD)/5_antenna_check.log 2>&1 || { rm -f $@; tail -20 $(BUILD)/5_antenna_check.log; exit 1; }
+	@test ! -s $(BUILD)/5_antenna_pins.txt || { rm -f $@; echo "antenna: pins still over a limit:"; cat $(BUILD)/5_antenna_pins.txt; exit 1; }
+
+$(BUILD)/6_final.sum: pnr-force $(BUILD)/5_antenna.def
+	$(call pnr_sum,$(BUILD)/5_antenna.odb $(PNR_MODE_SDC) $(PNR_LATE_SCRIPTS) $(PNR_FLOW)/finish.tcl,$(shell laypnr --version))
 
 $(BUILD)/6_final.def: $(BUILD)/6_final.sum
 	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/6_final.log $(PNR_FLOW)/finish.tcl \
