@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
 
-read_db $build/5_eco.odb
+read_db $build/5_antenna.odb
 set ::clock_tree_built 1
 load_scenes
 
