@@ -42,6 +42,29 @@ set clock_tree_built 1
 read_sdc %(sdc)s
 set_propagated_clock [all_clocks]
 %(parasitics)s
+# A sink is gated when a clock gate drives its net or the net of the leaf
+# buffer that drives it
+proc driver_cell {pin} {
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    return [get_cells -of_objects $driver]
+  }
+  return ""
+}
+proc branch {pin} {
+  set cell [driver_cell $pin]
+  for {set level 0} {$level < 2 && $cell ne ""} {incr level} {
+    if {[string match "*sdlclkp*" [get_property $cell ref_name]]} {
+      return gated
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction==input"]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set cell [driver_cell [lindex $inputs 0]]
+  }
+  return free
+}
 set out [open %(dump)s w]
 foreach clock [all_clocks] {
   set sources [get_property $clock sources]
@@ -56,7 +79,7 @@ foreach clock [all_clocks] {
     if {![info exists early] || $early eq "---"} {
       puts $out "UNTIMED [get_full_name $clock] $port [get_full_name $pin]"
     } else {
-      puts $out "PIN [get_full_name $clock] $port [get_full_name $pin] $early $late"
+      puts $out "PIN [get_full_name $clock] $port [get_full_name $pin] $early $late [branch $pin]"
     }
     unset -nocomplain early late
   }
@@ -106,11 +129,11 @@ def read_dump(path, mode):
             fields = line.split()
             if fields == ["END"]:
                 ended = True
-            elif len(fields) == 6 and fields[0] == "PIN":
-                _, clock, port, pin, early, late = fields
+            elif len(fields) == 7 and fields[0] == "PIN" and fields[6] in ("gated", "free"):
+                _, clock, port, pin, early, late, branch = fields
                 if port not in DOMAIN_OF_PORT:
                     raise RuntimeError(f"{mode}: clock {clock} on unknown port {port}")
-                sinks.setdefault(DOMAIN_OF_PORT[port], []).append((pin, float(early), float(late)))
+                sinks.setdefault(DOMAIN_OF_PORT[port], []).append((pin, float(early), float(late), branch))
             elif len(fields) == 4 and fields[0] == "UNTIMED":
                 raise RuntimeError(f"{mode}: no arrival at {fields[3]} of {fields[1]}")
             else:
@@ -134,6 +157,7 @@ def main():
     args = parser.parse_args()
 
     rows = []
+    branches = []
     failed = False
     try:
         if not os.path.exists(args.def_file):
@@ -153,6 +177,11 @@ def main():
                 rows.append((mode, domain, len(pins), macros, earliest[2], latest[2], skew,
                              limit["skew"], limit["insertion"], "ok" if ok else "FAIL",
                              earliest[0], latest[0]))
+                for branch in ("gated", "free"):
+                    part = [pin for pin in pins if pin[3] == branch and not re.search(r"/clk[01]$", pin[0])]
+                    if part:
+                        branches.append((mode, domain, branch, len(part), min(p[2] for p in part),
+                                         max(p[2] for p in part)))
     except (RuntimeError, subprocess.TimeoutExpired, OSError, ValueError) as error:
         print(f"clock_tree_report: FAIL: {error}")
         return 1
@@ -166,6 +195,12 @@ def main():
     for row in rows:
         lines.append(f"{row[0]:6} {row[1]:6} {row[2]:6d} {row[3]:5d} {row[4]:7.3f} {row[5]:7.3f} {row[6]:7.3f}"
                      f" {row[7]:6.2f} {row[8]:6.2f}  {row[9]}")
+    lines.append("")
+    lines.append("Register sinks behind a clock gate and free, SRAM pins aside")
+    lines.append("")
+    lines.append(f"{'mode':6} {'domain':6} {'branch':6} {'sinks':>6} {'first':>7} {'last':>7}")
+    for row in branches:
+        lines.append(f"{row[0]:6} {row[1]:6} {row[2]:6} {row[3]:6d} {row[4]:7.3f} {row[5]:7.3f}")
     lines.append("")
     for row in rows:
         lines.append(f"{row[0]} {row[1]}: first {row[10]}, last {row[11]}")
