@@ -351,7 +351,10 @@ netlist against the patched RTL. The faults found are listed first.
      - The Ports and Registers document gives the outcome: a fix in progress
        completes with the track it started with, its report carries LOST,
        and IRQ_STATUS.LOST is set with it, as in release 1.1's report status.
-     - Read from the RTL; not simulated by the bench.
+     - Read from the RTL in release 1.2. From release 1.3 the unit bench
+       track_reset_lost sweeps a TRACK_RESET over every cycle from four
+       before the track step to the report (LOST 0 before the track step,
+       1 from it on); TRACK_EN = 0 in that window is not swept.
 
 The cases that the reviewer worked and found sound are listed below with
 the evidence and the test or run that covers each.
@@ -403,3 +406,157 @@ the evidence and the test or run that covers each.
        leave no DRC marker, antenna or slew, load or fanout miss.
      - Sign-off frozen, drc, antenna and electrical checks and the clock
        report of run signoff-eco.
+
+4 Release 1.3 Clock Gating Plan
+===============================
+
+The gating plan of release 1.3 (section 2.4 of the specification and
+section 6.1 of the Floorplan and Clocking document, as first written) was
+reviewed by a reviewer who had no part in it, before any layout of the gated
+RTL. The reviewer read the plan, the RTL as it was being gated (two
+snapshots), release 1.2's layout and its sign-off power table, and ran
+timing on release 1.2's layout with placement parasitics. The faults found
+are listed first. The fix of each stands in the plan, the RTL or the tree
+stage named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - C1
+     - clkbuf_4 driving the plan's 0.10 to 0.15 pF leaf clusters gives 0.47
+       to 0.69 ns of slew at ss, over the tree's 0.20 ns and sign-off's
+       150 ps at tt. The 0.52 pF quoted is clkbuf_4's capacitance limit at
+       tt. The five-leaf rule for a report FIFO entry fails with clkbuf_8
+       too.
+     - High
+     - Each leaf takes the smallest of clkbuf_4, clkbuf_8 and clkbuf_16 that
+       keeps its clock pins within 0.19 ns at ss on the estimate. The fixed
+       rule is dropped.
+     - Tree stage's slew rejection and leaf count (run cts-gating);
+       sign-off clocks check and the clock report of run signoff-13.
+   * - C2
+     - The placer spreads a gated group by its data paths (a FIFO entry over
+       about 700 by 750 um), so a gate among its registers with a few leaves
+       below it does not exist.
+     - Medium
+     - Each gate is copied for every cluster of at most 20 of its clock pins
+       within 100 um, and each copy drives its cluster through one leaf
+       buffer beside it. Free registers get a clkbuf_4 and a leaf in the
+       same way, so every register lies two cells below the tree.
+     - Trials of run cts-gating (a gate on each whole group put core_clk at
+       4.0 to 4.6 ns at ss); clock report of run signoff-13.
+   * - C3
+     - A detector gate on busy alone misses the restart that clears the
+       noise floors and priming counts while the detector is idle.
+     - High
+     - A second gate, open on a floor update or a restart, was already in
+       the RTL the reviewer read second.
+     - Detector unit bench; project fault floor_gate_without_restart (the
+       bench fails without the restart term).
+   * - C4
+     - Simulation applies an asynchronous reset only on its edge, so a
+       gated register with a reset value behind a closed gate is not reset
+       when the reset is held from time zero (xx in one simulator, 00 in
+       another, where 5A is expected).
+     - Medium
+     - Every gate of registers with reset values is held open while its
+       unit is in reset, in every unit.
+     - Bench workload run (it failed on the register unit without the fix,
+       run gating-rtl); four-state reset check; registers run with random
+       start state.
+   * - C5
+     - The solver's start must also open the position gate, which loads
+       START_XY and START_Z while the sequencer is idle.
+     - Medium
+     - The position gate's enable holds the start term.
+     - Solver unit bench; project fault position_gate_without_start (the
+       bench fails without the term).
+   * - C6
+     - A write-strobe gate on the CTRL block would hold TRACK_RESET and
+       REPORT_POP, which clear in every cycle.
+     - Low
+     - The CTRL block stays on the free clock, as the plan now says.
+     - Bench track and registers runs.
+   * - C7
+     - SRAM capture is 10 gates with registers and 320 flops, not 18 and
+       about 500, and its enable is the read pending bit, one cycle after
+       the read.
+     - Low
+     - Plan corrected.
+     - Bench runs (back-to-back history and template reads); gate activity
+       check.
+   * - C8
+     - The table summed to 6,325 flops where the text gave about 5,000, and
+       the lanes (51%), detector (31%) and busy counter (52%) are not idle.
+     - Low
+     - The plan's table gives each group's open share on the workload and
+       the estimate is weighted by it.
+     - Gate activity check (make gate-activity).
+   * - C9
+     - The answer enable and the write strobe are not a decode of one or
+       two registers; they pass 11 to 12 cells.
+     - Low
+     - The Floorplan and Clocking document names the deepest enables.
+     - Sign-off slack (setup at the gates' enable pins) of run signoff-13.
+   * - C10
+     - The statement that a load in the first cycle after core reset opens
+       its gate in that cycle cannot happen, since the request copies
+       reset to 1.
+     - Low
+     - Reworded from the RTL.
+     - First access after each reset in the bench's resets and apb_resets
+       runs and in the unit benches lost_apb_reset and infra_apb.
+   * - C11
+     - The history frame register (96 flops, about 0.6 mW) and the bank's
+       result register were missing from the plan.
+     - Low
+     - The result register is gated. The history frame register is not
+       gated in this release and the plan says so.
+     - Power by unit of run signoff-13.
+
+The cases that the reviewer worked and found sound are listed below with
+the evidence and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Case
+     - Evidence
+     - Test or run
+   * - A register write in the first cycle after core reset, and the first
+       APB access after presetn alone.
+     - Every enable comes from a register that resets to a closed enable or
+       is masked by one, and the first request needs at least three core
+       edges after the release.
+     - Bench resets and apb_resets runs; unit benches lost_apb_reset and
+       infra_apb.
+   * - Report FIFO, request, answer, counter and lane enables.
+     - Each equals its registers' load condition; a push into a full FIFO
+       opens nothing; each lane stage is read only behind its valid bit.
+     - Bench runs; unit benches infra_report and bank; gate activity check.
+   * - Enable setup at ss with the gate's clock ahead of its registers.
+     - 2.7 ns or more of slack with up to 1.45 ns of lead on release 1.2's
+       layout.
+     - Sign-off slack of run signoff-13.
+   * - Shift hold at ff with gated and free flops stitched by location.
+     - No chain link fails below 0.2 ns of added skew, and the 8%
+       hold-buffer budget is passed only above about 0.4 ns.
+     - Sign-off slack (shift, ff) and the hold-buffer table of run
+       signoff-13.
+   * - The power target from the instance table.
+     - 27.0 mW of 96.99 mW is the fixed SRAM allowance; the groups save
+       22 to 35 mW weighted by their open shares, which reaches the target
+       at about 61 to 74 mW.
+     - Sign-off power and make power-groups of run signoff-13.
+   * - The gates in scan shift and capture.
+     - scan_en holds every gate open in shift; in capture the enables come
+       from scan flops.
+     - Scan flush (make scan-check) of run signoff-13.
+

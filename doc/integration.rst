@@ -20,11 +20,11 @@ The ports, their timing and the register map are given in the Ports and
 Registers document. The budgets at the boundary are those of the
 Ultrasonic Pen Tracker specification, section 10.
 
-The figures in these notes come from run signoff-5, which signed off the
-release 1.1 layout of commit fb3ef72, unless a section names another run.
-Release 1.2 (run signoff-eco) changes the metal of 57 nets on that layout,
-and every figure of these notes holds for it within the digits given, but
-for core_clk's earliest sink, which arrives 2 ps later (section 10).
+The figures in these notes come from run signoff-13, which signed off the
+release 1.3 layout, unless a section names another run. Release 1.3 is a
+new layout of the same block inside release 1.2's frame (section 11).
+Sections 5 and 6 on the outline, keep-out and pins hold for every release
+since 1.1.
 
 2 Clocks
 ========
@@ -52,8 +52,10 @@ sky130_fd_sc_hd__buf_4, and the outputs into 20 fF.
 
 The trees are described, with their measured skew and insertion, in the
 Floorplan and Clocking document, section 6. At ss core_clk reaches its sinks
-2.591 to 2.879 ns after its port in run signoff-5, so 0.621 ns of the 3.5 ns
-limit is left.
+2.897 to 3.264 ns after its port in run signoff-13, so 0.236 ns of the
+3.5 ns limit is left (release 1.2: 2.593 to 2.879 ns). Most core_clk
+registers are clocked through gates in release 1.3, which the hub does not
+see.
 
 In scan shift the scan clock must reach ``core_clk``, ``tdm_bclk`` and
 ``pclk`` within 0.3 ns of each other. The shift constraints add that 0.3 ns
@@ -231,19 +233,20 @@ VSS   east              3165.000   55.880 to 1135.880 every 180 um, 7
 
 Static IR drop inside the block is held to 3% per rail from those feed
 points, with each SRAM counted at 3 mW on top of its Liberty power. The
-figures of run signoff-5, on the workload's activity and as a share of the
-1.8 V supply, are given below.
+figures of run signoff-13, on the workload's activity (63.6 mW in all,
+27.0 mW of it the SRAM allowance) and as a share of the 1.8 V supply, are
+given below.
 
 ====  ==========  =======  ==========  ============================================
 Rail  Drop (mV)   Drop     Limit       Worst point
 ====  ==========  =======  ==========  ============================================
-VDD   16.6        0.92%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
-VSS   15.2        0.84%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
+VDD   10.7        0.59%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
+VSS   9.4         0.52%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
 ====  ==========  =======  ==========  ============================================
 
 The drop in the hub up to the feed points adds to these figures. If the hub
 holds the total to 3%, its own share up to the feed points must stay within
-2.08% on VDD and 2.15% on VSS. The SRAM power in the analysis is its
+2.41% on VDD and 2.48% on VSS. The SRAM power in the analysis is its
 typical Liberty figure plus the 3 mW margin, so the drop near the macros is
 an estimate.
 
@@ -251,9 +254,9 @@ The sign-off does not measure the current in the grid, so the project's
 supply current check reads the currents of its static analysis against the
 LEF's DC average limits. The via4 arrays that join the met5 straps to the
 SRAMs' met4 supply bars have two cuts each and carry the most against their
-limit, 2.81 mA on VDD (u_win1) and 3.09 mA on VSS (u_hist0), 56.4% and 62.0%
-of 4.98 mA (run supply-current-5). Every other grid wire and via stays
-within 39% of its limit. At an activity of 0.2 on every net the same arrays
+limit, 1.82 mA on VDD (u_win1) and 2.48 mA on VSS (u_hist0), 36.5% and 49.7%
+of 4.98 mA (run signoff-13; release 1.1 and 1.2: 56.4% and 62.0%). Every
+other grid wire and via stays within 21% of its limit. At an activity of 0.2 on every net the same arrays
 were estimated at up to 114% on the release 1.0 grid (Design Review, section
 2, row G2), so a hub that runs the block at much higher activity than the
 workload should add via4 cuts or straps there.
@@ -265,24 +268,22 @@ Hold repair added buffers and delay cells in both modes.
 scripts/hold_table.py counts each of them once, at the corner, mode and pair
 of clock domains where hold through it is tightest, and marks the pairs
 whose endpoint is an SRAM pin. The table below is its output on the layout
-of run signoff-5 with that run's parasitics, and run views-5 wrote the same
-table into the hand-off. Two hold buffers of that layout are tightest at an
-SRAM pin.
+of run signoff-13 with that run's parasitics. No hold buffer of that layout
+is tightest at an SRAM pin.
 
 ======  =====  =========================  =====  =========
 Corner  Mode   Pair                       Cells  Area um2
 ======  =====  =========================  =====  =========
-ff      func   apb to apb                 1      3.8
-ff      func   core to core               2      7.5
-ff      func   core to core, SRAM pin     2      7.5
-ff      shift  core to core               24     232.7
-total                                     29     251.5
+ff      func   core to core               25     96.3
+ff      shift  core to core               32     307.8
+total                                     57     404.1
 ======  =====  =========================  =====  =========
 
 The same cells serve both modes, so the total is the figure for each mode:
-251.5 um2, 0.05% of the 547,800 um2 of standard cells (taps, fill and antenna
-diodes aside), against the limit of 8% (43,824 um2). It is the figure of the
-project's own hold-table check on the layout of run signoff-5.
+404.1 um2, 0.07% of the 589,583 um2 of standard cells (taps, fill and antenna
+diodes aside), against the limit of 8% (47,167 um2). It is the figure of the
+project's own hold-table check on the layout of run signoff-13 (release 1.2:
+29 cells, 251.5 um2).
 
 9 Hand-off Views
 ================
@@ -354,17 +355,39 @@ simplest such test is the one that the bench runs: with TRACK_CFG.LOST
 small, a second fix sets LOST, which is then read, enabled onto ``irq`` and
 cleared.
 
-11 Open Items
+11 Release 1.3
+==============
+
+Release 1.3 is a new layout of the block for power, with release 1.2's
+change in its RTL. The ports, register map, reset behaviour and port
+timing budgets are those of release 1.2. The outline, pin names, layers,
+shapes, positions and order, the ports, the macro places and orientations,
+and the met5 straps with their via4 cuts are release 1.2's, which the
+sign-off's frozen check proves against a frame of release 1.2's final DEF
+(signoff/release_1.2_frame.def) in run signoff-13. The hub's floorplan, pin
+planning and LEF abstract therefore stay valid. The base layers and every
+metal below met5 change.
+
+The core domain's registers are clocked through 1,144 integrated clock gates
+(sdlclkp_4), open only when their registers load, and the power on the
+workload falls from 96.99 to 63.64 mW. The gates are transparent while
+``scan_en`` is 1, so the eight scan chains shift as before, and in capture
+they follow their enables, which come from scan flops. A gate whose enable
+is stuck at 1 changes only power and is not seen by a functional pattern.
+
+The release keeps 676 spare cells in 52 groups (6,961.7 um2, 1.17% of the
+standard-cell area), none used. The spare list of release 1.2 with its 28
+used cells does not apply to this layout.
+
+12 Open Items
 =============
 
-The block is signed off. The whole sign-off passed on the release 1.1
-layout of commit fb3ef72 in both modes at every corner (run signoff-5,
-SIGNOFF PASS in 29 checks), and the project's own checks pass on the same
-layout. The hand-off views were made from it by ``make views`` and every
-read-back check passed, the three timing models included (run views-5). No
-item of the block stays open. The current in the via4 arrays that feed the
-SRAMs rests on the typical-only SRAM power and the workload's activity
-(section 7).
+The block is signed off. The whole sign-off passed on the release 1.3
+layout in both modes at every corner (run signoff-13, 31 checks with the
+power goal, the frozen table and the faults), and the project's own checks
+pass on the same layout. The current in the via4 arrays that feed the SRAMs
+rests on the typical-only SRAM power and the workload's activity (section
+7).
 
 The items below are settled.
 
@@ -372,8 +395,8 @@ The items below are settled.
   each clock-to-output table at the SDC load plus the pin's own
   capacitance, and the models pass at ss, tt and ff (runs views-libmodel and
   views-5). The Hand-off Views document, section 10, gives the figures.
-- core_clk meets its 3.5 ns insertion limit with 0.621 ns in hand at ss
-  (run signoff-5), against the 0.2 ns margin aimed at.
+- core_clk meets its 3.5 ns insertion limit with 0.236 ns in hand at ss
+  (run signoff-13), against the 0.2 ns margin aimed at.
 - The outline is frozen at W = 3,165 um (H = 2,110 um, notch 1,266 x
   950 um). LANES is 5, so CAPS.LANES reads 5.
 - The scan chains are stitched in layout, and ``scan_out`` is tied low in the

@@ -82,32 +82,43 @@ through while ``test_mode`` is 1.
 From release 1.3 the core_clk registers that hold their value in most
 cycles are clocked through integrated clock gates. Each gate is an
 instance of upt_clock_gate, whose enable is sampled while the clock is low
-and whose test enable (``scan_en``) holds it open. A gated group keeps its
-load condition in the RTL, and the gate's enable is exactly the OR of the
-conditions under which any register of the group loads, so that the group
-behaves in every cycle as it did ungated. A pipeline stage that loaded in
-every cycle is gated by its own valid bit only where no register reads it
-in a cycle without that bit. The groups are listed below with the power
-that their registers drew on the workload in release 1.2 (section 2.4.2).
+and whose test enable (``scan_en``) holds it open. A gated register keeps
+its load condition in the RTL, and the gate's enable is the OR of the load
+conditions of the registers behind it, so that each register behaves in
+every cycle as it did ungated. A pipeline stage that loaded in every cycle
+is gated by its own valid bit only where no register reads it in a cycle
+without that bit. The groups are listed below with their flops and
+register power on the workload in release 1.2 (run signoff-eco) and the
+share of workload cycles in which their gates are open (``make
+gate-activity``).
 
-=========================  =====  ======  ============================================
-Group                      Gates  Flops   Enable
-=========================  =====  ======  ============================================
-report FIFO entries        16     1,536   a push accepted into that entry
-register configuration     1      ~450    a register write of any address
-APB request capture        1      42      the synchronized request's rising edge
-APB answer                 1      33      the answer being given
-busy and block counters    2      64      bank busy, block done
-SRAM read capture          18     ~500    a read issued two cycles before on the port
-correlation lanes          15     ~1,200  each stage's valid bit (tap, half, product)
-detector datapath          1      ~600    the detector busy with a block
-picker and solver          ~10    ~1,900  each group's own load condition
-=========================  =====  ======  ============================================
+==============================  =====  =====  ======  =========  ===================================
+Group                           Gates  Flops  mW 1.2  Open       Enable
+==============================  =====  =====  ======  =========  ===================================
+report FIFO entries             16     1,536  6.51    0.00%      a push accepted into that entry
+register configuration          1      478    1.91    0.06%      a register write of any address
+APB request capture             1      43     0.18    0.06%      the synchronized request's rising edge
+APB answer                      1      33     0.14    0.06%      the answer being given
+busy and block counters         2      64     0.27    53%, 0.2%  bank busy, block done
+SRAM read capture               10     320    1.47    0 to 51%   the port's read pending bit
+correlation lanes               15     1,200  6.32    51%        each stage's valid bit
+template delay and result       5      528    2.51    51%, 0.2%  the lane before's valid bit, finish
+detector datapath               1      349    1.54    31%        the detector busy with a block
+detector noise floors           1      294    1.19    0.9%       a floor update or a restart
+picker                          6      438    1.78    0 to 0.7%  each group's own load condition
+solver                          14     1,729  6.75    0 to 1.2%  each group's own load condition
+==============================  =====  =====  ======  =========  ===================================
 
-Control state (state machines, valid bits, flags, pointers and counts,
-the interrupt logic and every register that loads or clears on a level
-such as TRACK_EN low) stays on the ungated clock. The flops and gates of
-each group are named in the clock report (``make clock-report``).
+The RTL has a capture gate on each of the 18 SRAM ports. The eight on
+history port 0 and window port 0, which are write-only, drive no register,
+and synthesis removes them. The read pending bit is the port enable registered at the macro's
+own edge, one cycle before the data is taken.
+
+Control state stays on the free clock: state machines, valid bits, flags,
+pointers and counts, the interrupt logic, the CTRL register with its
+TRACK_RESET and REPORT_POP pulses, the solver's tracking flag, and every
+register that loads or clears on a level such as TRACK_EN low. The history
+frame register (96 flops, 0.2% open) is not gated in this release.
 
 2.4.1 Enable timing and special cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -119,38 +130,47 @@ every enable is the load condition of that same cycle. The cases that
 reach a gated group are handled as follows.
 
 - Core reset clears the registers with an asynchronous reset without a
-  clock edge, gated or not. Registers without reset are datapath values
-  that are written before they are read, as in release 1.2. The enables
-  come from reset control state, so every gate is closed in the first cycle
-  after core reset, and a load in that cycle (an APB write that arrives
-  with the reset's release) opens its gate in that cycle.
-- The first access after the reset of pclk or tdm_bclk alone reaches the
-  core only through the synchronized request or the sample FIFO, both on
-  ungated registers, so its enables are the same as for any access.
+  clock edge. Simulation applies an asynchronous reset only on its edge,
+  which a reset held from time zero never has, so every gate of registers
+  with reset values is also held open while its unit is in reset (its
+  enable is ORed with a flag set by the reset and cleared at the first edge
+  after it). Registers without reset are datapath values that are written
+  before they are read, as in release 1.2.
+- Every enable comes from registers that reset to a closed enable or is
+  masked by one (the request synchronizer and its last value reset to 1, so
+  a request held across the release is never executed). No register of a
+  gated group loads in the first cycle after core reset for that reason,
+  and the first access after the reset of pclk or tdm_bclk alone reaches
+  the core only through the synchronized request or the sample FIFO, both
+  on ungated registers.
 - The report FIFO accepts a push only while it is not full, so a push into
   a full FIFO opens no entry gate. The overflow flag, count and pointers
   are ungated.
 - The solver's start (a pick accepted while idle) opens the gates of the
-  burst inputs in that cycle, and its sequencer's active flag and pipeline
-  valid bits open the datapath gates. TRACK_RESET and TRACK_EN low clear
-  the track state on the ungated clock, so no gate has to follow them.
+  burst inputs and of the position, which loads START_XY and START_Z, in
+  that cycle. Its sequencer's active flag and pipeline valid bits open the
+  datapath gates. TRACK_RESET and TRACK_EN low clear the tracking flag on
+  the free clock.
+- The detector's restart (stream restart, BANK_EN rising, the first cycle
+  after reset) opens the noise floor gate, so that the floors and priming
+  counts clear while the detector is idle.
 - In shift mode ``scan_en`` holds every gate open, so the eight chains shift
-  through gated and ungated flops alike. In capture (``scan_en`` 0,
+  through gated and free flops alike. In capture (``scan_en`` 0,
   ``test_mode`` 1) the gates follow their enables.
 
 2.4.2 Power target
 ~~~~~~~~~~~~~~~~~~
 
 The power check of the sign-off on the workload must read at most
-77.5 mW, 20% below release 1.2's 96.99 mW, at the signed-off period. In
-release 1.2 the core_clk tree drew 23.0 mW, 18.4 mW of it in 664 clkbuf_16
-leaf drivers, and the registers 34.3 mW: solver 7.0, report FIFO 6.6, five
-lanes 6.4, detector 3.2, register unit 2.6 and picker 2.0 mW. A gated flop
-idle on the workload saves its clock-pin power (about 4 uW) and its share
-of a leaf driver (about 2 uW). The groups above hold about 5,000 flops, and
-smaller leaf drivers (section 6.1 of the Floorplan and Clocking document)
-cut the rest of the tree, so the plan expects about 70 mW. Each gate adds
-its own power and that of its enable logic, a few microwatts.
+77.5 mW, 20% below release 1.2's 96.99 mW, at the signed-off period. Of
+release 1.2's figure, 27.0 mW is the fixed allowance for the nine SRAM
+macros, which gating cannot reduce. The core_clk tree drew 23.0 mW, 18.4 mW
+of it in 664 clkbuf_16 leaf drivers, and the registers 34.3 mW. A gated
+flop saves its clock-pin power (about 4 uW) and its share of a leaf driver
+(about 2 uW) in every cycle in which its gate is closed. Weighted by the
+open shares above, the groups save about 22 mW from their flops alone and
+about 35 mW with their leaf drivers, which puts the target within reach
+(61 to 74 mW). A gate closed draws about 4 uW at its clock pin.
 
 3 Ports
 =======

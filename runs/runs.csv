@@ -65,3 +65,6 @@ ci-1.2,2026-12-25,15be7f9,ci,,,,,,,,"bash .ci/run in a fresh clone with an empty
 release-1.2,2026-12-25,917a4d6,signoff,1.025,0,0.159,,0,550938,45553,"make signoff in a fresh clone with an empty build folder, 70 min: release 1.1 rebuilt (DEF and GDS byte-identical to signoff-5) and the ECO built on it (DEF, GDS and netlist byte-identical to signoff-eco); SIGNOFF PASS springsnail_upt (29 passed) and springsnail_upt_eco (31 passed), record included, lock not applicable in the clone folder; 15 of 15 steps pass including the own checks of both layouts"
 release-1.2-bars,2026-12-25,917a4d6,signoff,1.025,0,0.159,,0,550938,45553,"signoff run signoff/springsnail_upt_eco.toml --release in the release-1.2 clone, 24 min: SIGNOFF PASS, 32 passed (lock, faults 9 of 9 and record included), report marked release"
 views-1.2,2026-12-25,917a4d6,views,,,,,,,,"make views (3.9 min) and make -k views-check (5.8 min) in the release-1.2 clone from the ECO database: lef, netlist, equiv with the patched RTL, 12 sdc sessions against hand-off and sign-off parasitics, lib ss/tt/ff and spares (28 used, 648 free) all PASS"
+gating-rtl,2026-12-26,84fa7a0,bench,,,,,,,,"register clock gates unit by unit on the locked bench's workload: report FIFO, SRAM wrappers, bank and detector pass; the register unit failed the workload (configuration not reset in simulation behind a closed gate) until its gates were held open during reset; every unit bench, ten bench runs and the four-state reset check pass"
+cts-gating,2026-12-26,84fa7a0,cts,,,,,,,,"tree trials on the gated placement: gates on whole groups 4.27-4.47 ns (builder's register latency at ss, estimate), copies for 48 pins 3.62-3.79, gate-only leaves 3.11-3.43 with slew over 0.20, leaf pairs for every register 2.73-3.44 by setting; leaf pairs kept (commit 1c170ca: 2.882-3.214 estimate, 2.897-3.264 routed)"
+signoff-13,2026-12-26,7dae586,signoff,0.423,0,0.144,3046,0,593061,48983,"make signoff: 31 checks pass (power 63.64 mW against the 77.5 mW goal, frozen, faults 24 of 24, mutants 26/30 and 18/20), record failed on release 1.2's figures and was renewed by --only size,placement,routing,slack,exceptions,constrained,power,record --record; 7 own checks pass; core_clk 2.897-3.264 ns skew 0.367; 57 hold cells 0.07%; overflow is route-stage tracks over 80%"
