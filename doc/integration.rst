@@ -375,9 +375,11 @@ workload falls from 96.99 to 63.64 mW. The gates are transparent while
 they follow their enables, which come from scan flops. A gate whose enable
 is stuck at 1 changes only power and is not seen by a functional pattern.
 
-The release keeps 676 spare cells in 52 groups (6,961.7 um2, 1.17% of the
-standard-cell area), none used. The spare list of release 1.2 with its 28
-used cells does not apply to this layout.
+The release has 715 spare cells in 55 groups (7,363.4 um2, 1.24% of the
+593,061 um2 of placed cells), none used. The groups follow the new
+placement by the same rules as in release 1.1, so their places differ, and
+the spare list of release 1.2 with its 28 used cells does not apply to this
+layout.
 
 12 Open Items
 =============
