@@ -9,12 +9,11 @@ Springsnail-UPT Hand-off Views
 1 Views
 =======
 
-The hub receives the block as the views below. From release 1.2 on they
-are made from the ECO layout (``7_eco.odb`` and ``7_eco.def`` in
-``build/springsnail_upt_eco``) by ``make views``, which writes them to
-``build/handoff``, and the netlist is proved against the patched RTL.
-Release 1.1's views came from ``6_final`` in ``build/springsnail_upt`` by
-the same recipes. None of them is committed.
+The hub receives the block as the views below. They are made from the
+final layout (``6_final.odb`` and ``6_final.def`` in
+``build/springsnail_upt``) by ``make views``, which writes them to
+``build/handoff``. Release 1.2's views came from its ECO layout by the same
+recipes at commit 917a4d6. None of them is committed.
 
 ==========================================  ==================================================
 File                                        Content
@@ -564,6 +563,41 @@ The spare check was seen to fail on a used spare listed as free, a free
 spare listed as used, a free spare with an input moved off its tie, a free
 spare with an open input, a moved spare and a missing spare, and it passes
 on release 1.1's DEF with all 676 free.
+
+10.6 Release 1.3
+----------------
+
+The views of release 1.3 were written by ``make views`` from the final
+layout in a fresh clone of commit 9c434a0, after its ``make signoff``, and
+``make -k views-check`` read them back with that run's report and
+parasitics (run views-1.3). Every check passed but the equivalence of the
+hand-off netlist with the RTL, which ended undecided, as listed below.
+
+=========  ==========  ===============================================================
+Check      Result      Figures
+=========  ==========  ===============================================================
+lef        PASS        111 pins, 31 met5 strap shapes on VDD and 32 on VSS, eight
+                       layers obstructed
+netlist    PASS        466,134 instances for 466,134 components, 48,992 in the logic
+                       netlist
+equiv      FAIL        undecided after the job's 900 s (and after 2,700 s in a trial):
+                       1,560 registers without a partner, the first the detector
+                       datapath's vector_x, vector_y, part_x and part_y, and 185
+                       points undecided; no difference found
+sdc        PASS        all 12 sessions, within 20 ps of sign-off with the hand-off
+                       SPEF and 2 ps with sign-off's
+lib ss     PASS        largest difference +2.0 ps (psel setup, rising)
+lib tt     PASS        largest difference -1.2 ps (prdata[4] early rise)
+lib ff     PASS        largest difference +0.7 ps (psel setup, rising)
+spares     PASS        715 cells in 55 groups, all free, every free input on its
+                       group's tie and no free output on a net
+=========  ==========  ===============================================================
+
+The equivalence of the final netlist with the RTL stands on the sign-off's
+equiv and rtl checks, which pass register by register in runs signoff-13
+and release-1.3, and the hand-off netlist is that netlist less its tap,
+fill and decap cells (netlist check). The hand-off check's own proof is
+open in signoff/pending (row handoff_netlist_equiv).
 
 10.4 Timing models
 ------------------

@@ -68,3 +68,7 @@ views-1.2,2026-12-25,917a4d6,views,,,,,,,,"make views (3.9 min) and make -k view
 gating-rtl,2026-12-26,84fa7a0,bench,,,,,,,,"register clock gates unit by unit on the locked bench's workload: report FIFO, SRAM wrappers, bank and detector pass; the register unit failed the workload (configuration not reset in simulation behind a closed gate) until its gates were held open during reset; every unit bench, ten bench runs and the four-state reset check pass"
 cts-gating,2026-12-26,84fa7a0,cts,,,,,,,,"tree trials on the gated placement: gates on whole groups 4.27-4.47 ns (builder's register latency at ss, estimate), copies for 48 pins 3.62-3.79, gate-only leaves 3.11-3.43 with slew over 0.20, leaf pairs for every register 2.73-3.44 by setting; leaf pairs kept (commit 1c170ca: 2.882-3.214 estimate, 2.897-3.264 routed)"
 signoff-13,2026-12-26,7dae586,signoff,0.423,0,0.144,3046,0,593061,48983,"make signoff: 31 checks pass (power 63.64 mW against the 77.5 mW goal, frozen, faults 24 of 24, mutants 26/30 and 18/20), record failed on release 1.2's figures and was renewed by --only size,placement,routing,slack,exceptions,constrained,power,record --record; 7 own checks pass; core_clk 2.897-3.264 ns skew 0.367; 57 hold cells 0.07%; overflow is route-stage tracks over 80%"
+release-1.3,2026-12-26,9c434a0,signoff,0.423,0,0.144,3046,0,593061,48983,"make signoff in a fresh clone beside the locked copies, 57 min: DEF and GDS byte-identical to signoff-13; SIGNOFF PASS, 32 passed (lock, power goal 63.64 mW, frozen, faults 24 of 24, record); 8 of 8 steps pass including every own check"
+release-1.3-bars,2026-12-26,9c434a0,signoff,0.423,0,0.144,,0,593061,48983,"signoff run --release in the release-1.3 clone, 41 min: SIGNOFF PASS, 32 passed, report marked release"
+views-1.3,2026-12-26,9c434a0,views,,,,,,,,"make views (8 min) and make -k views-check (21 min) in the release-1.3 clone: lef, netlist, 12 sdc sessions, lib ss/tt/ff and spares (715 free in 55 groups) PASS; equiv of the hand-off netlist with the RTL undecided after 900 s (1,560 registers without partner), a listed miss"
+ci-1.3,2026-12-26,9c434a0,ci,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME: 12 passed, 0 failed, 769 s"
