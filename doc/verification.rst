@@ -474,7 +474,8 @@ TRACK_RESET that lands during a solve between the track step and the LOST
 step was found by reading the RTL (Design Review document, row E9), and the
 interface gives its outcome. The loss at a full FIFO in the lost run comes
 from captured noise, and the burst-based one is in the track run, outside
-the sign-off's list.
+the sign-off's list. From release 1.3 the first two cases have unit
+benches of their own (section 10.2).
 
 10 Release 1.3
 ==============
