@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 11.6257,
-      "target_ns": 11.6257
+      "period_ns": 10.1725,
+      "target_ns": 10.1725
     },
     {
       "port": "tdm_bclk",
@@ -76,7 +76,11 @@
       "+test=apb_resets +seed=1",
       "+test=apb_resets +seed=2",
       "+test=stall +seed=4",
-      "+test=lost +seed=5"
+      "+test=lost +seed=5",
+      "+test=workload +period_ns=11.6257",
+      "+test=first_fix +duty=45 +period_ns=11.6257",
+      "+test=resets +duty=55 +seed=6 +period_ns=11.6257",
+      "+test=stall +seed=7 +period_ns=11.6257"
     ]
   },
   "spec": "doc/specification.rst",

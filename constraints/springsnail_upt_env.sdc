@@ -1,6 +1,14 @@
 # ============================================================================
-# springsnail_upt_env.sdc : drivers, loads, derates and design rules
+# springsnail_upt_env.sdc : core period, drivers, loads, derates, rules
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Core clock period
+# ----------------------------------------------------------------------------
+
+# 98.304 MHz (512 x 192 kHz), the fastest core_clk of the datasheet's range.
+# Every bound that follows the core period in either mode is taken from it.
+set core_clk_period 10.1725
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -2,11 +2,13 @@
 # springsnail_upt_func.sdc : functional mode constraints
 # ============================================================================
 
+source [file join [file dirname [info script]] springsnail_upt_env.sdc]
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 11.6257                     [get_ports core_clk]
+create_clock -name core_clk -period $core_clk_period            [get_ports core_clk]
 create_clock -name pclk     -period 20.0                        [get_ports pclk]
 
 # The falling edge stands at 55% of the period, the codec's longest high
@@ -14,6 +16,8 @@ create_clock -name pclk     -period 20.0                        [get_ports pclk]
 # shortest the codec gives (18.3 ns).
 create_clock -name tdm_bclk -period 40.6901 -waveform {0 22.3796} [get_ports tdm_bclk]
 
+# The core setup uncertainty stays at 3% of the 86.016 MHz period, above
+# 3% of the faster clock.
 set_clock_uncertainty -setup 0.349 [get_clocks core_clk]
 set_clock_uncertainty -setup 1.221 [get_clocks tdm_bclk]
 set_clock_uncertainty -setup 0.600 [get_clocks pclk]
@@ -27,7 +31,6 @@ set_clock_uncertainty -hold  0.050 [get_clocks {core_clk tdm_bclk pclk}]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-source [file join [file dirname [info script]] springsnail_upt_env.sdc]
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
@@ -59,9 +62,9 @@ set_output_delay {*}$apb_clock -max 8.0 $apb_outputs
 
 # Each reset is asserted asynchronously and released through upt_reset_sync,
 # so it has no input delay. Its path to the synchronizer is bounded by one
-# period of that synchronizer's clock, and hold is not checked because the
+# period of that synchronizer's clock (core_rst_n by the fastest core_clk), and hold is not checked because the
 # release is sampled again by the second stage.
-set_max_delay -ignore_clock_latency 11.6257 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_ports core_rst_n]
 set_false_path -hold                        -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 40.6901 -from [get_ports tdm_rst_n]
 set_false_path -hold                        -from [get_ports tdm_rst_n]
@@ -77,13 +80,13 @@ set_false_path -hold                        -from [get_ports presetn]
 # core_clk period, the faster clock of each pair, so that the bits of a Gray
 # pointer or a held word arrive within one capture cycle of each other. Hold
 # is not checked between asynchronous clocks.
-set_max_delay -ignore_clock_latency 11.6257 -from [get_clocks tdm_bclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks tdm_bclk] -to [get_clocks core_clk]
 set_false_path -hold                        -from [get_clocks tdm_bclk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 11.6257 -from [get_clocks core_clk] -to [get_clocks tdm_bclk]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks core_clk] -to [get_clocks tdm_bclk]
 set_false_path -hold                        -from [get_clocks core_clk] -to [get_clocks tdm_bclk]
-set_max_delay -ignore_clock_latency 11.6257 -from [get_clocks pclk]     -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks pclk]     -to [get_clocks core_clk]
 set_false_path -hold                        -from [get_clocks pclk]     -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 11.6257 -from [get_clocks core_clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks core_clk] -to [get_clocks pclk]
 set_false_path -hold                        -from [get_clocks core_clk] -to [get_clocks pclk]
 
 # ----------------------------------------------------------------------------
@@ -99,9 +102,9 @@ set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 # scan data pin and scan_out is ignored. They are bounded by one core_clk
 # period, and hold is not checked.
 if {[llength $scan_data_pins]} {
-  set_max_delay -ignore_clock_latency 11.6257 -from [get_ports {scan_in[*]}]
+  set_max_delay -ignore_clock_latency $core_clk_period -from [get_ports {scan_in[*]}]
   set_false_path -hold                        -from [get_ports {scan_in[*]}]
-  set_max_delay -ignore_clock_latency 11.6257 -to   [get_ports {scan_out[*]}]
+  set_max_delay -ignore_clock_latency $core_clk_period -to   [get_ports {scan_out[*]}]
   set_false_path -hold                        -to   [get_ports {scan_out[*]}]
 }
 
@@ -109,6 +112,6 @@ if {[llength $scan_data_pins]} {
 # the next domain, which scan_en deselects here. Each such link is bounded
 # like a crossing, and hold is not checked.
 if {[llength $lockup_outputs]} {
-  set_max_delay -ignore_clock_latency 11.6257 -through $lockup_outputs
+  set_max_delay -ignore_clock_latency $core_clk_period -through $lockup_outputs
   set_false_path -hold                        -through $lockup_outputs
 }

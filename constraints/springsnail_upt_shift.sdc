@@ -101,13 +101,14 @@ set into_apb [get_pins {
 # The scan flops' Liberty checks the functional D pin whatever the scan
 # enable, so the functional crossings would be timed here as synchronous
 # paths. The scan enable deselects those D pins in shift, so each crossing
-# keeps its functional bound of one core_clk period and hold is not checked.
+# keeps its functional bound of one core_clk period at the fastest core
+# clock, and hold is not checked.
 # Chains that cross domains enter the scan data pins and stay timed.
-set_max_delay -ignore_clock_latency 11.6257 -from [get_clocks scan_clk_tdm]  -to $into_core
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks scan_clk_tdm]  -to $into_core
 set_false_path -hold                        -from [get_clocks scan_clk_tdm]  -to $into_core
-set_max_delay -ignore_clock_latency 11.6257 -from [get_clocks scan_clk_apb]  -to $into_core
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks scan_clk_apb]  -to $into_core
 set_false_path -hold                        -from [get_clocks scan_clk_apb]  -to $into_core
-set_max_delay -ignore_clock_latency 11.6257 -from [get_clocks scan_clk_core] -to $into_tdm
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks scan_clk_core] -to $into_tdm
 set_false_path -hold                        -from [get_clocks scan_clk_core] -to $into_tdm
-set_max_delay -ignore_clock_latency 11.6257 -from [get_clocks scan_clk_core] -to $into_apb
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks scan_clk_core] -to $into_apb
 set_false_path -hold                        -from [get_clocks scan_clk_core] -to $into_apb

@@ -13,11 +13,21 @@ synth = "build/springsnail_upt/1_synth.v"
 def   = "build/springsnail_upt/6_final.def"
 gds   = "build/springsnail_upt/6_final.gds"
 
+[vars]
+power_run = "test=workload"
+
 # ------------------------------------------------------------------------------
-# Targets of release 1.3
+# Targets of release 1.4
 # ------------------------------------------------------------------------------
 
-# 20% below release 1.2's 96.99 mW on the same workload (run signoff-eco)
+# The 98.304 MHz speed grade, the faster end of the core_clk range
+[[goal]]
+figure = "period_ns"
+max    = 10.1725
+
+# Release 1.3's power goal, held at the faster clock. The workload run at
+# 86.016 MHz gives the other end of the range with
+# -D power_run=test=workload,period_ns=11.6257.
 [[goal]]
 figure = "power_mw"
 max    = 77.5
@@ -30,7 +40,7 @@ max    = 77.5
 start  = "signoff/release_1.2_frame.def"
 keep   = ["outline", "pins", "pin_order", "ports", "placement"]
 layers = ["met5", "via4"]
-reason = "release 1.3 is a new layout of release 1.2's block inside the same frame"
+reason = "releases 1.3 and 1.4 are new layouts of release 1.2's block inside the same frame"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -150,7 +160,9 @@ reason = "the scan flops are swapped in after the floorplan and the chains stitc
 # The hub feeds each met5 strap where it meets the outline: the lower band's
 # straps at the west and east edges, the arm's at the west edge only, because
 # they stop at the notch keep-out. The points follow the frozen outline.
+# The workload is the bench's run at the design's core period.
 [power]
+workload = "$power_run"
 sources.VDD = [
   ["met5", 0.000, 1945.880],
   ["met5", 0.000, 1765.880],
