@@ -360,3 +360,64 @@ name    = "floor_gate_without_restart"
 build   = "sed -i \"s/assign floor_update = restart | /assign floor_update = /\" rtl/upt_detector.sv"
 command = "make unit-poppy-detect"
 says    = "mismatches"
+
+# ------------------------------------------------------------------------------
+# Faults: position clamp, TRACK_EN against LOST, resets (from release 1.4)
+# ------------------------------------------------------------------------------
+
+# The unit benches of release 1.4 must catch each. The first is mutant 27 of
+# release 1.3's draw, which no earlier test caught.
+
+[[fault]]
+name    = "position_clamp_start_inverted"
+build   = "sed -i \"s/!pipe_busy && pc == P_ZLIM && position/!pipe_busy \\&\\& !(pc == P_ZLIM) \\&\\& position/\" rtl/upt_solver.sv"
+command = "make unit-poppy-solver_zmin"
+says    = "cycles before the report"
+
+[[fault]]
+name    = "position_clamp_removed"
+build   = "sed -i \"s/pc == P_ZLIM && position\\[2\\] < zmin;/pc == P_ZLIM \\&\\& 1'b0;/\" rtl/upt_solver.sv"
+command = "make unit-poppy-solver_zmin"
+says    = "FAIL skipped solve"
+
+[[fault]]
+name    = "track_drop_needs_track_enable"
+build   = "sed -i \"s/pc == P_LOST && lost_any && !flag_lost;/pc == P_LOST \\&\\& lost_any \\&\\& !flag_lost \\&\\& track_enable;/\" rtl/upt_solver.sv"
+command = "make unit-poppy-track_enable_lost"
+says    = "with report LOST 1"
+
+[[fault]]
+name    = "tracking_kept_with_track_enable_low"
+build   = "sed -i \"s/end else if (track_reset || !track_enable) begin/end else if (track_reset) begin/\" rtl/upt_solver.sv"
+command = "make unit-poppy-track_enable_lost"
+says    = "track held with TRACK_EN low"
+
+[[fault]]
+name    = "held_write_data_cleared_by_presetn"
+build   = "sed -i -e \"s/^  always_ff @(posedge pclk) begin\\$/  always_ff @(posedge pclk or negedge presetn) begin/\" -e \"s/^    if (raise) begin\\$/    if (!presetn) begin\\n      req_wdata <= 32'd0;\\n    end else if (raise) begin/\" rtl/upt_apb_slave.sv"
+command = "make unit-poppy-apb_write_reset"
+says    = "neither old"
+
+[[fault]]
+name    = "ack_copy_resets_to_0"
+build   = "sed -i \"s/RESET_VALUE (1'b1)/RESET_VALUE (1'b0)/\" rtl/upt_apb_slave.sv"
+command = "make unit-poppy-apb_write_reset"
+says    = "first transfer after presetn took"
+
+[[fault]]
+name    = "lost_kept_by_resets_together"
+build   = "sed -i \"s/irq_sticky <= 4'd0;/irq_sticky[3:1] <= 3'd0;/\" rtl/upt_regs.sv"
+command = "make unit-poppy-resets_lost"
+says    = "irq high with nothing pending"
+
+[[fault]]
+name    = "report_count_without_reset"
+build   = "sed -i \"s/      count       <= 5'd0;/      count       <= count;/\" rtl/upt_report_fifo.sv"
+command = "make unit-poppy-resets_lost"
+says    = "expected 00000008"
+
+[[fault]]
+name    = "irq_kept_in_presetn"
+build   = "sed -i \"s/      irq <= 1'b0;/      irq <= irq;/\" rtl/upt_apb_slave.sv"
+command = "make unit-poppy-resets_lost"
+says    = "FAIL in presetn"

@@ -1,0 +1,7 @@
+// top: solver_zmin_tb
+rtl/upt_clock_gate.sv
+rtl/upt_solver_mul.sv
+rtl/upt_solver_div.sv
+rtl/upt_solver_sqrt.sv
+rtl/upt_solver.sv
+tests/unit/solver_zmin/solver_zmin_tb.sv

@@ -1,0 +1,9 @@
+// top: track_enable_lost_tb
+rtl/upt_clock_gate.sv
+rtl/upt_sync.sv
+rtl/upt_regs.sv
+rtl/upt_solver_mul.sv
+rtl/upt_solver_div.sv
+rtl/upt_solver_sqrt.sv
+rtl/upt_solver.sv
+tests/unit/track_enable_lost/track_enable_lost_tb.sv
