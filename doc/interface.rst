@@ -258,7 +258,7 @@ Address    Name         Access  Reset       Function
 0x09C      START_XY     RW      0x06400A00  solver start point, x and y
 0x0A0      START_Z      RW      0x00100140  solver start point z, lowest z
 0x0A4      SOLVE_CFG    RW      0x00000008  iteration limit
-0x0A8      DET_FLOOR    RW      0x00000000  determinant floor
+0x0A8      DET_FLOOR    RW      0x00008000  determinant floor
 0x0AC      TRACK_CFG    RW      0x0C806080  tracking filter
 0x0C0      REPORT0      RO      0x00000000  head report, x and y
 0x0C4      REPORT1      RO      0x00000000  head report, z and quality
@@ -358,6 +358,9 @@ Reads have no side effects. The writes below do more than store a value.
        reported. The noise floors keep updating.
    * - CTRL, TRACK_EN 1 to 0
      - drops the track. Later reports carry the raw fix with BYPASS set.
+       BYPASS is taken when the report is written, so a fall during the
+       tracker step of a filtered burst gives that burst's filtered fix with
+       BYPASS set.
    * - CTRL, TRACK_RESET 1
      - drops the track. The next burst starts from START_XY and START_Z, and
        its fix is loaded as the new track. The other CTRL bits are written by
@@ -418,7 +421,7 @@ Bits     Name        Meaning
 5        ZCLAMP      z was raised to ZMIN after some iteration
 6        LOADED      the fix was loaded into the tracker as a new track
 7        LOST        the held track was lost (LOADED is also set)
-8        BYPASS      TRACK_EN was low, the raw fix is reported
+8        BYPASS      TRACK_EN was low when the report was written (section 5.3)
 9        FAILED      no fix, because too few arrivals were found or the 2x2 step
                      failed
 15:10    MISSING     bit 10 + m set: no arrival was found at microphone m
@@ -481,6 +484,9 @@ address or resource. Where the order is free, either outcome is correct.
    * - APB transfer in the first cycle after core_rst_n rises
      - ``pslverr``, as for every transfer that starts until the pclk domain
        sees the core out of reset, at most 4 ``pclk`` cycles after the rise.
+       When presetn rises with core_rst_n, the pclk side is itself in reset
+       over that window, and its first transfer may complete normally. The
+       order is free.
    * - APB transfer under way when core_rst_n falls
      - Completes with ``pslverr``, or normally if the acknowledge was seen
        first. The order is free. A register write is undone by the reset in

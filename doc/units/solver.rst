@@ -134,6 +134,8 @@ The solve runs the following steps.
    64 mm, which keeps a start far from the pen from diverging.
 8. The position is updated, x and y saturating to 16 bits. A z below ZMIN is
    set to ZMIN and the report is flagged as clamped.
+   ZMIN is read at the start point and at the z check and update of each
+   iteration, and nowhere else.
 9. The solve stops when every quotient of the iteration is below 2 (an update
    of less than one LSB) or after SOLVE_CFG iterations. A SOLVE_CFG of 0 runs
    one iteration and one above 8 runs eight.
@@ -215,7 +217,8 @@ normal use.
 Most of an iteration goes to the square root (20 cycles) and the reciprocal
 (27 cycles) of each microphone and to the four issue cycles of each
 multiply-accumulate step. Eight iterations and the tracker take at most about
-9,900 cycles (115 us), against a burst interval of at least 358,400 cycles.
+9,900 cycles (115.1 us at 86.016 MHz, 100.7 us at 98.304 MHz), against a
+burst interval of at least 358,400 cycles (409,600 at 98.304 MHz).
 The longest solve in the unit bench took 9,881 cycles. A multiplier of one
 pass per step, as the unit had before, took 5,447 cycles for the same solve.
 
