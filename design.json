@@ -74,7 +74,7 @@
       "+test=resets +duty=45 +seed=2",
       "+test=registers +seed=3 +verilator+rand+reset+2",
       "+test=apb_resets +seed=1",
-      "+test=apb_resets +seed=2",
+      "+test=apb_resets +seed=2 +period_ns=11.6257",
       "+test=stall +seed=4",
       "+test=lost +seed=5",
       "+test=workload +period_ns=11.6257",

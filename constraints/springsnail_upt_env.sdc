@@ -8,7 +8,12 @@
 
 # 98.304 MHz (512 x 192 kHz), the fastest core_clk of the datasheet's range.
 # Every bound that follows the core period in either mode is taken from it.
-set core_clk_period 10.1725
+# A sign-off mode may set it beforehand, to measure the same layout at
+# 86.016 MHz (11.6257 ns).
+if {![info exists ::core_clk_period]} {
+  set ::core_clk_period 10.1725
+}
+set core_clk_period $::core_clk_period
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -13,8 +13,12 @@ synth = "build/springsnail_upt/1_synth.v"
 def   = "build/springsnail_upt/6_final.def"
 gds   = "build/springsnail_upt/6_final.gds"
 
+# The core period of both modes and the workload run that gives power. The
+# other end of the core_clk range is measured on the same layout with
+# -D core_period=11.6257 -D power_run=test=workload,period_ns=11.6257.
 [vars]
-power_run = "test=workload"
+core_period = "10.1725"
+power_run   = "test=workload"
 
 # ------------------------------------------------------------------------------
 # Targets of release 1.4
@@ -25,9 +29,7 @@ power_run = "test=workload"
 figure = "period_ns"
 max    = 10.1725
 
-# Release 1.3's power goal, held at the faster clock. The workload run at
-# 86.016 MHz gives the other end of the range with
-# -D power_run=test=workload,period_ns=11.6257.
+# Release 1.3's power goal, held at the faster clock
 [[goal]]
 figure = "power_mw"
 max    = 77.5
@@ -49,10 +51,12 @@ reason = "releases 1.3 and 1.4 are new layouts of release 1.2's block inside the
 [[mode]]
 name = "func"
 sdc  = ["constraints/springsnail_upt_func.sdc"]
+vars = { core_clk_period = "$core_period" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/springsnail_upt_shift.sdc"]
+vars = { core_clk_period = "$core_period" }
 
 # ------------------------------------------------------------------------------
 # Macros
