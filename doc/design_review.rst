@@ -560,3 +560,160 @@ the evidence and the test or run that covers each.
        from scan flops.
      - Scan flush (make scan-check) of run signoff-13.
 
+
+5 Release 1.4 Timing Plan
+=========================
+
+The timing plan of release 1.4 (the 98.304 MHz speed grade: section 2.5 of
+the specification, section 6.2 of the Floorplan and Clocking document and
+run place-98m) was reviewed by a reviewer who had no part in it, after the
+placement of release 1.3's RTL at 10.1725 ns and during the sign-off run of
+the first layout at that period. The reviewer read the plan, the
+constraints, the RTL, that layout and its sign-off reports, and timed the
+gate enables, crossings and clock latencies on its parasitics. The faults
+found are listed first, with the fix in the plan or the layout and the test
+or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - P1
+     - The plan gave a gate's enable 0.3 ns less time than its registers,
+       a leaf buffer. On the layout the worst gate check, from the
+       picker's limit register into a copy of its peak gate (21 cells),
+       loses 0.949 ns: 0.733 ns to the gate copy and its leaf, the rest to
+       skew. It keeps 1.064 ns, against 1.544 ns in release 1.3.
+     - Medium
+     - The Floorplan and Clocking document gives the 0.7 to 0.95 ns and
+       names the worst enable (sections 6.1 and 6.2).
+     - Sign-off slack (gating checks, func, ss) of runs signoff-14 and
+       release-1.4.
+   * - P2
+     - The reset release (recovery) paths were left out of the plan. The
+       core reset reaches its pins through a string of 35 cells (8.8 ns)
+       that the repairs built, and the worst recovery check keeps 0.650 ns
+       at ss, against 3.421 ns in release 1.3.
+     - Medium
+     - The class is in the plan (Floorplan and Clocking document, section
+       6.3). A trial that rebuilt each reset net as a tree after global
+       placement was buffered into strings again by the placement repair,
+       which treats the paths as uncritical (2.51 ns at placement against
+       2.70 ns without it), and was not taken. The check passes at every
+       corner.
+     - Sign-off slack (recovery, func) of runs signoff-14 and release-1.4.
+   * - P3
+     - The Ports and Registers document, the integration notes and the
+       README gave one core clock of 86.016 MHz and 448 cycles a sample.
+     - Medium
+     - Each gives the range of 86.016 to 98.304 MHz and 448 to 512 cycles
+       a sample.
+     - Reading of the three documents; the bench runs at both periods.
+   * - P4
+     - Stale figures: the setup uncertainty called 3% of the period, the
+       SRAM capture's half period of 5.81 ns, the gates' open shares and
+       the unit synthesis tables taken at 11.63 ns without saying so, and
+       the overflow row of release 1.3.
+     - Low
+     - 0.349 ns stays as the locked least uncertainty, and the
+       specification says so; the half period is 5.09 ns; the shares and
+       unit tables name release 1.3's period; the overflow row has the
+       release 1.4 figures.
+     - Reading of the specification; run signoff-14 for the overflow.
+   * - P5
+     - The configuration's note on a power figure at 86.016 MHz from the
+       workload run at 11.6257 ns cannot work, because the power check runs
+       the workload at the constraints' period within 1%.
+     - Low
+     - The constraints take core_clk_period from a mode variable that the
+       configuration sets from its own variable core_period, so that
+       ``-D core_period=11.6257`` with the 86.016 MHz workload run times
+       and measures the same layout at that clock.
+     - Power check with those variables on the release 1.4 layout (run
+       power-86m).
+   * - P6
+     - The specification pointed to synchronizer MTBF figures that the
+       Known-Risk Analyses document did not have.
+     - Low
+     - The document has a synchronizer MTBF section, from
+       scripts/sync_mtbf.py (``make sync-mtbf``).
+     - make sync-mtbf on the release 1.4 layout.
+   * - P7
+     - The placement record named a sign-off that had not finished, and
+       the record check would fail on release 1.3's recorded figures.
+     - Medium
+     - The record names the sign-off run once it ended, and its figures
+       were recorded with ``--record``.
+     - Record check of run release-1.4.
+   * - P8
+     - The bench stands at the sign-off's limit of twelve runs and above
+       its 40 s guidance on a loaded machine; apb_resets, registers and
+       lost ran only at 10.1725 ns, and the unit benches only at
+       11.6257 ns.
+     - Low
+     - One apb_resets run moved to 11.6257 ns, so that the reset sweep
+       over an APB transfer runs at both core to pclk ratios. registers and
+       lost stay at 10.1725 ns, and the unit benches at 11.6257 ns, as the
+       Top-Level Verification document says.
+     - Bench check of run release-1.4.
+   * - P9
+     - The SRAM capture paths take half a core_clk period, and the
+       specification did not state core_clk's duty cycle. At 45% the
+       template's port 0 would keep about 1.08 ns (estimate).
+     - Low
+     - The specification asks the hub for a 50% duty cycle, as the
+       constraints assume.
+     - Sign-off slack of the SRAM capture paths (estimates) of run
+       release-1.4.
+
+The cases that the reviewer worked and found sound are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Case
+     - Evidence
+     - Test or run
+   * - A pipeline stage's valid, stall and flush through TRACK_RESET and a
+       stream restart.
+     - No stage is added: the RTL equals release 1.3's, and it holds no
+       constant of time or of 448 cycles a sample.
+     - The twelve bench runs at both periods, block cycles 264 and
+       turnaround 4 at both.
+   * - The bank's load and turnaround at 448 and 512 cycles a sample.
+     - 1,584 cycles in 2,240 (70.7%) and in 2,560 (61.9%) at L = 5; the
+       solve and burst interval figures of section 2.5 hold.
+     - Bench workload runs at both periods.
+   * - Crossing bounds and the reset input at one period of the faster
+       clock, in both modes.
+     - Every bound reads core_clk_period. Worst slack against 10.1725 ns:
+       tdm to core 6.014 ns, pclk to core 5.869, core to pclk 6.685, core
+       to tdm 8.681, core_rst_n 5.014.
+     - Sign-off crossings, constrained, exceptions and sdc checks of run
+       signoff-14.
+   * - Minimum reset lengths and APB transfer lengths at both ends.
+     - None of the reset lengths rests on the core period; the transfers
+       take 6 or 7 pclk cycles and a template read 8 at 98.304 MHz, as the
+       interface gives.
+     - Bench resets, apb_resets and registers runs; unit benches
+       apb_write_reset and resets_lost.
+   * - Hold at ff after the setup upsizing, against the 8% budget.
+     - Worst hold 0.147 ns at ff in both modes; 33 hold cells, 293 um2,
+       0.05%; SRAM pins 0.191 ns at ff (estimate).
+     - Sign-off slack and the hold-buffer table of run signoff-14.
+   * - Power at the faster clock.
+     - The clock network and free flops scale with the clock, the gated
+       flops and data with the work, about 66.5 mW estimated; 65.86 mW
+       measured against 77.5 mW.
+     - Sign-off power of run signoff-14.
+   * - core_clk insertion and skew.
+     - Latest sink 3.068 ns at ss (sign-off figure), skew 0.295 ns; two of
+       the four tree candidates passed 3.5 ns on this placement, so the
+       margin rests on the choice among them.
+     - Sign-off clocks check and the clock report of run signoff-14.

@@ -11,7 +11,7 @@ Springsnail-UPT Integration Notes
 
 ``springsnail_upt`` is one flat hard block on sky130 with the
 sky130_fd_sc_hd library and nine SRAM macros, about 45,600 placed cells at
-an 86.016 MHz core clock. Its outline is an L that leaves a notch for the
+a core clock of 86.016 to 98.304 MHz. Its outline is an L that leaves a notch for the
 codec's ADC bank. It has three asynchronous clock domains, each with a reset of
 its own. All crossings between them lie inside the block, and the hub times
 each interface against its clock alone.
@@ -37,7 +37,8 @@ are given below.
 =============  ===========  =======================  ======  ========  =============
 Port           Frequency    Source                   Edge    Skew max  Insertion max
 =============  ===========  =======================  ======  ========  =============
-core_clk       86.016 MHz   hub audio PLL            west    0.6 ns    3.5 ns
+core_clk       86.016 to    hub audio PLL            west    0.6 ns    3.5 ns
+               98.304 MHz
 tdm_bclk       24.576 MHz   codec, with its data     inner   0.5 ns    3.0 ns
 pclk           50 MHz       hub peripheral fabric    south   0.5 ns    3.0 ns
 scan clock     20 MHz       hub test controller      all     as above  as above

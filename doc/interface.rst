@@ -26,7 +26,7 @@ clock named, and each output comes straight from a register of that clock.
 =============  ===  =====  ========  ==================================================
 Port           Dir  Width  Clock     Function
 =============  ===  =====  ========  ==================================================
-core_clk       in   1                core clock, 86.016 MHz
+core_clk       in   1                core clock, 86.016 to 98.304 MHz
 core_rst_n     in   1      async     core reset, active low
 tdm_bclk       in   1                TDM bit clock, 24.576 MHz
 tdm_rst_n      in   1      async     TDM reset, active low
@@ -64,14 +64,17 @@ its clock after the port rises.
 =========  ===========  ===========  ==========  ==============
 Clock      Frequency    Period (ns)  Reset       Minimum length
 =========  ===========  ===========  ==========  ==============
-core_clk   86.016 MHz   11.6257      core_rst_n  80 ns
+core_clk   86.016 to    11.6257 to   core_rst_n  80 ns
+           98.304 MHz   10.1725
 tdm_bclk   24.576 MHz   40.6901      tdm_rst_n   163 ns
 pclk       50 MHz       20.0         presetn     80 ns
 =========  ===========  ===========  ==========  ==============
 
 A sample period (one TDM frame) is 128 ``tdm_bclk`` cycles and 448
-``core_clk`` cycles. The resets may be asserted and released in any order,
-and may overlap. Section 8 gives what each does.
+``core_clk`` cycles at 86.016 MHz, or 512 at 98.304 MHz. Every figure in
+``core_clk`` cycles below holds at both ends of the range. The resets may
+be asserted and released in any order, and may overlap. Section 8 gives
+what each does.
 
 2 TDM input
 ===========

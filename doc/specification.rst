@@ -18,8 +18,8 @@ report (x, y, z, a quality figure and a status word) enters a 16-entry FIFO
 that is read over APB, and an interrupt announces it.
 
 The block is one level, ``springsnail_upt``, implemented flat on sky130 with
-the sky130_fd_sc_hd library and nine sky130 SRAM macros, at an 86.016 MHz core
-clock. The planned size is about 40,000 placed cells.
+the sky130_fd_sc_hd library and nine sky130 SRAM macros, at a core clock of
+86.016 to 98.304 MHz. The planned size is about 40,000 placed cells.
 
 2 Clocks, resets and modes
 ==========================
@@ -32,13 +32,17 @@ The block has three functional clocks, asynchronous to each other.
 =========  ==========================  ===========  ======================  ==========
 Clock      Frequency                   Period (ns)  Source                  Pin edge
 =========  ==========================  ===========  ======================  ==========
-core_clk   86.016 MHz (448 x 192 kHz)  11.6257      hub audio PLL           west
+core_clk   86.016 to 98.304 MHz        11.6257 to   hub audio PLL           west
+           (448 or 512 x 192 kHz)      10.1725
 tdm_bclk   24.576 MHz (128 x 192 kHz)  40.6901      codec, with its data    inner
 pclk       50 MHz                      20.0         hub peripheral fabric   south
 =========  ==========================  ===========  ======================  ==========
 
-The tdm_bclk duty cycle is 45 to 55%. A sample period (one TDM frame) is 448
-core_clk cycles and 128 tdm_bclk cycles.
+The hub must give core_clk a 50% duty cycle, which the constraints assume
+and the SRAM read capture of section 10 relies on. The tdm_bclk duty cycle
+is 45 to 55%. A sample period (one TDM frame) is 448 to 512 core_clk cycles
+and 128 tdm_bclk cycles. From release 1.4 the block is timed at
+98.304 MHz, which covers the whole range (section 2.5).
 
 2.2 Resets
 ----------
@@ -90,7 +94,8 @@ is gated by its own valid bit only where no register reads it in a cycle
 without that bit. The groups are listed below with their flops and
 register power on the workload in release 1.2 (run signoff-eco) and the
 share of workload cycles in which their gates are open (``make
-gate-activity``).
+gate-activity`` at 11.6257 ns, in release 1.3). At 10.1725 ns each share is
+lower, because the same work takes 512 cycles a sample in place of 448.
 
 ==============================  =====  =====  ======  =========  ===================================
 Group                           Gates  Flops  mW 1.2  Open       Enable
@@ -162,7 +167,8 @@ reach a gated group are handled as follows.
 ~~~~~~~~~~~~~~~~~~
 
 The power check of the sign-off on the workload must read at most
-77.5 mW, 20% below release 1.2's 96.99 mW, at the signed-off period. Of
+77.5 mW, 20% below release 1.2's 96.99 mW, at the signed-off period. From
+release 1.4 that period is 10.1725 ns. Of
 release 1.2's figure, 27.0 mW is the fixed allowance for the nine SRAM
 macros, which gating cannot reduce. The core_clk tree drew 23.0 mW, 18.4 mW
 of it in 664 clkbuf_16 leaf drivers, and the registers 34.3 mW. A gated
@@ -171,6 +177,30 @@ flop saves its clock-pin power (about 4 uW) and its share of a leaf driver
 open shares above, the groups save about 22 mW from their flops alone and
 about 35 mW with their leaf drivers, which puts the target within reach
 (61 to 74 mW). A gate closed draws about 4 uW at its clock pin.
+
+2.5 Core clock range
+--------------------
+
+A hub may clock core_clk at 86.016 MHz or at 98.304 MHz, its audio PLL's
+448th or 512th multiple of the 192 kHz sample rate. The block is timed at
+the faster clock, so that one layout serves both. Every cycle count of this
+specification is the same at both ends, and only the share of a sample
+period that the work takes changes, as listed below for L = 5.
+
+==============================  =================  =================
+Figure                          86.016 MHz         98.304 MHz
+==============================  =================  =================
+Sample period                   448 cycles         512 cycles
+Six blocks in L sample periods  1,584 of 2,240     1,584 of 2,560
+                                (70.7%)            (61.9%)
+Longest solve (9,900 cycles)    115.1 us           100.7 us
+Shortest burst interval         358,400 cycles     409,600 cycles
+==============================  =================  =================
+
+The crossings are bounded by one period of the faster core clock
+(10.1725 ns), and the minimum reset lengths of section 7.4 rest on pclk and
+tdm_bclk, so they hold at both ends. The synchronizers' MTBF at both ends
+is given in the Known-Risk Analyses document.
 
 3 Ports
 =======
@@ -827,7 +857,8 @@ below.
 ==========================  ==================================================
 Item                        Value
 ==========================  ==================================================
-Setup uncertainty           3% of each period: 0.349 ns core, 1.221 ns TDM,
+Setup uncertainty           3% of each period: 0.349 ns core (3% of
+                            11.6257 ns, kept at 10.1725 ns), 1.221 ns TDM,
                             0.6 ns APB, 1.5 ns shift
 Hold uncertainty            0.05 ns
 TDM inputs                  2.0 ns min, 9.0 ns max after the falling edge,
@@ -842,8 +873,8 @@ Hold buffers                under 8% of standard-cell area, both modes
 Static IR drop              3% per rail, with 3 mW per SRAM
 ==========================  ==================================================
 
-The SRAM capture path has half a period (5.81 ns) from the macro's falling
-edge, less the macro's clock-to-output, the uncertainty and the setup time.
+The SRAM capture path has half a period (5.09 ns at 98.304 MHz) from the
+macro's falling edge, less the macro's clock-to-output, the uncertainty and the setup time.
 The macro clock pins are therefore on the register tree, balanced with their
 capture registers.
 

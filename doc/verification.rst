@@ -586,3 +586,117 @@ The mutant proofs ran only once the report FIFO's entries were registers of
 their own; with one array written on sixteen clocks the prover could not
 model the design, and 22 of 30 were caught.
 
+
+11 Release 1.4
+==============
+
+Release 1.4 times the same RTL at 98.304 MHz (section 2.5 of the
+specification). The testbench of release 1.2 stays unchanged, and the
+bench takes the core period from ``+period_ns``, so the sign-off runs it at
+both ends of the range. Every new test stands outside it.
+
+11.1 Runs at both periods
+-------------------------
+
+The sign-off appends the design's core period (10.1725 ns) to every run,
+and the bench takes the first ``+period_ns`` it is given, so a run that
+names 11.6257 ns runs at 86.016 MHz. The twelve runs are listed below; the
+sign-off allows no more.
+
+=============================================  ==========  ==================================
+Plusargs                                       Period ns   Why at this period
+=============================================  ==========  ==================================
++test=workload                                 10.1725     throughput and power at 512 cycles
++test=first_fix +duty=55                       10.1725
++test=resets +duty=45 +seed=2                  10.1725
++test=registers +seed=3 +verilator+rand...     10.1725
++test=apb_resets +seed=1                       10.1725     core to pclk ratio 1.97
++test=apb_resets +seed=2 +period_ns=11.6257    11.6257     core to pclk ratio 1.72
++test=stall +seed=4                            10.1725
++test=lost +seed=5                             10.1725
++test=workload +period_ns=11.6257              11.6257     throughput at 448 cycles
++test=first_fix +duty=45 +period_ns=11.6257    11.6257
++test=resets +duty=55 +seed=6 +period_ns=...   11.6257     resets swept over a frame
++test=stall +seed=7 +period_ns=11.6257         11.6257     clock stops
+=============================================  ==========  ==================================
+
+The registers and lost runs run at 10.1725 ns only, and the unit benches
+at 11.6257 ns only. In run signoff-14, on a machine at a load average of
+about 13, the twelve runs took 84.6 s in all, of which the four added at
+11.6257 ns took 36.8 s, against the sign-off's guidance of 40 s; the check
+notes it and passes. The workload gives block_cycles 264 and a turnaround
+of 4 cycles at both periods.
+
+11.2 Unit benches of release 1.4
+--------------------------------
+
+Four unit benches place the cases that release 1.3 left unsimulated. Each
+passes in both simulators and was seen to fail on every fault planted in a
+copy of the RTL; the sign-off's faults check plants nine of them.
+
+- solver_zmin (upt_solver) starts the first-fix cases from z0 below ZMIN
+  (ZMIN-1, 0, -ZMIN, -32768), and each report must equal the one from
+  z0 = ZMIN. A solve skipped for too few microphones must report its start
+  point with z raised to ZMIN. ZMIN is then raised above the fix in each of
+  the last 24 cycles before the report of a lost and of a filtered burst,
+  after the last iteration, and the report must not change, because ZMIN
+  is read only at the start point and in the iterations. The bench
+  catches mutant 27 of the sign-off's draw (the position clamp with its
+  ``pc == P_ZLIM`` term inverted), which clamps one cycle late and differs
+  only when ZMIN changes during a solve.
+- track_enable_lost (upt_solver with upt_regs) holds TRACK_EN low from
+  every cycle between four before the track step and three after the report
+  of a lost burst. Every offset gives one report of the same fix. From the
+  track step on, the report is lost and loaded, and IRQ_STATUS.LOST is set
+  exactly with the report's LOST bit. BYPASS marks every report written
+  with TRACK_EN low, and no track is held afterwards.
+- apb_write_reset (the whole block) cuts a write with presetn in each of its
+  pclk cycles at two phases, with the master dropping the transfer or
+  holding its access phase through the reset. The APB outputs and ``irq``
+  are 0 in reset, the register holds the old or the new value and no other
+  register changes, a cut in the setup phase leaves the old value and one
+  from cycle 6 on the new, and the first access after presetn is answered
+  in 9 or 10 cycles.
+- resets_lost (the whole block) asserts the three resets together, at their
+  minimum lengths or with core_rst_n held to 163 ns, in each pclk cycle of a
+  read, a LOST clear and a register write, from a random state and with a
+  loss event during the reset. LOST, IRQ_ENABLE and the report count are 0
+  afterwards, IRQ_STATUS ends at RESTART alone and ``irq`` stays low.
+  Transfers started while the core is in reset are refused with
+  ``prdata`` = 0, and the first answered one is correct. It also passed
+  from five random start states in each simulator, run by hand, since the
+  make targets take none.
+
+The faults and what each bench printed are listed below.
+
+=============================================  =================  ==========================================
+Change                                         Bench              Seen
+=============================================  =================  ==========================================
+position clamp with pc == P_ZLIM inverted      solver_zmin        report z 0x0153 for 0x0053, ZMIN raised
+(mutant 27)                                                       2 cycles before the report
+position clamp at P_ZLIM removed               solver_zmin        skipped solve from z0 = -16 reports z
+                                                                  below ZMIN
+track drop only with TRACK_EN set              track_enable_lost  0 track drops with report LOST 1
+tracking kept with TRACK_EN low                track_enable_lost  track held with TRACK_EN low
+held write data cleared by presetn             apb_write_reset    register holds neither old nor new value
+acknowledge copy resets to 0                   apb_write_reset    first transfer after presetn took 7 cycles
+LOST without reset                             resets_lost        IRQ_STATUS 0x00000018 after the resets
+report count without reset                     resets_lost        read of 0x0c8 gave xxxxxxxx
+irq register kept in presetn                   resets_lost        irq 1 in presetn
+=============================================  =================  ==========================================
+
+The cases below were found by writing these benches, and are not swept.
+
+- A TRACK_EN fall during the tracker step of a filtered (not lost) burst
+  gives that burst's filtered fix with BYPASS set, because BYPASS is taken
+  when the report is written. The Ports and Registers document now gives
+  that outcome (section 5.3); no bench sweeps it.
+- With presetn and core_rst_n released together, the first transfer is
+  answered normally, not refused, because the pclk side's own reset covers
+  the window. resets_lost accepts either, as the interface now allows.
+- A write cut by presetn takes effect when the core had seen its request,
+  which it does within the 80 ns reset for every cut from cycle 2 on, as
+  the interface allows.
+- track_enable_lost reads the solver's step register to find its sweep
+  bounds, and the whole-block benches force the solver's loss and report
+  outputs, as the release 1.3 benches do.

@@ -77,14 +77,15 @@ against the limit of 10. ``bank_busy`` is high from PICK to SETTLE of every
 block, so each block counts 259 + L busy cycles whether or not another block
 follows.
 
-The resulting figures are listed below.
+The resulting figures are listed below at 448 and 512 cycles a sample period
+(86.016 and 98.304 MHz).
 
-=====  ============  =========================  ========================
-L      block_cycles  Six blocks                 Share of L sample periods
-=====  ============  =========================  ========================
-4      263           1,578 of 1,792 cycles      88.1%
-5      264           1,584 of 2,240 cycles      70.7%
-=====  ============  =========================  ========================
+=====  ============  ===============  =======  ===============  =======
+L      block_cycles  Six blocks, 448  Share    Six blocks, 512  Share
+=====  ============  ===============  =======  ===============  =======
+4      263           1,578 of 1,792   88.1%    1,578 of 2,048   77.1%
+5      264           1,584 of 2,240   70.7%    1,584 of 2,560   61.9%
+=====  ============  ===============  =======  ===============  =======
 
 12.4 Readiness and processing order
 -----------------------------------
@@ -194,7 +195,8 @@ on a netlist, and the units have not yet run inside the top level.
 ----------
 
 Synthesis at the slow corner (ss, 1.60 V, 100 C) against the 11.63 ns clock
-with 3% uncertainty gives the figures below. They are estimates before
+of release 1.3 with 3% uncertainty gives the figures below, which were not
+made again at 10.17 ns. They are estimates before
 layout, and every unit meets the clock by that estimate.
 
 =====================  ======  =====  ==========

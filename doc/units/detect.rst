@@ -321,7 +321,8 @@ Restart clears a complete capture                     FAIL, ring writes under th
 A restart in the same cycle as ``pick_done`` is not covered by the bench.
 
 Each unit was also synthesized alone at ss, 1.60 V, 100 C with the core
-clock of 11.63 ns, registers kept as in the flow. Both meet the clock by the
+clock of 11.63 ns of release 1.3, registers kept as in the flow. This was
+not made again at 10.17 ns. Both meet the clock by the
 synthesis estimate of the layout, which trades its spare time for area.
 
 =============  =====  =========  =============  ==============================

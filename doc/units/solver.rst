@@ -226,7 +226,8 @@ pass per step, as the unit had before, took 5,447 cycles for the same solve.
 --------------------
 
 The unit was synthesized alone for sky130_fd_sc_hd at ss_100C_1v60 against
-the 11.6257 ns core clock with 0.349 ns uncertainty and 2 ns at its ports. The
+the 11.6257 ns core clock of release 1.3 with 0.349 ns uncertainty and 2 ns
+at its ports, and not again at 10.1725 ns. The
 table below gives the cells of each module, with the hierarchy kept, before
 and after the multiplier was cut to one byte of b a pass.
 
