@@ -72,3 +72,5 @@ release-1.3,2026-12-26,9c434a0,signoff,0.423,0,0.144,3046,0,593061,48983,"make s
 release-1.3-bars,2026-12-26,9c434a0,signoff,0.423,0,0.144,,0,593061,48983,"signoff run --release in the release-1.3 clone, 41 min: SIGNOFF PASS, 32 passed, report marked release"
 views-1.3,2026-12-26,9c434a0,views,,,,,,,,"make views (8 min) and make -k views-check (21 min) in the release-1.3 clone: lef, netlist, 12 sdc sessions, lib ss/tt/ff and spares (715 free in 55 groups) PASS; equiv of the hand-off netlist with the RTL undecided after 900 s (1,560 registers without partner), a listed miss"
 ci-1.3,2026-12-26,9c434a0,ci,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME: 12 passed, 0 failed, 769 s"
+place-98m,2026-12-26,08865aa,cts,0.326,0,0.153,2591,,,34924,"release 1.3's RTL synthesized, placed and given its tree at 10.1725 ns: synthesis 34,924 cells (33,704 at 11.6257), placement +0.350 ns ideal, tree stage +0.341 ns (builder) and +0.326 at the bank's sample register by the grouping script; no endpoint fails; route-stage global route 2,591 edges over 80% by 3,442 tracks; release 1.3's own layout has 488 endpoints within 1.4532 ns"
+signoff-14,2026-12-26,08865aa,signoff,0.440,0,0.147,3530,0,593405,50088,"make signoff on the first layout at 10.1725 ns: 31 checks pass, record fails on release 1.3's figures (period, power, cells, wire, excepted endpoints) and was renewed by --only size,placement,routing,slack,exceptions,constrained,power,record --record (run record-14); power 65.86 mW; core_clk 3.012-3.322 ns skew 0.309; recovery 0.650 ns at ss; 33 hold cells 0.05%; IR 0.66%; 7 own checks pass; overflow is route-stage tracks over 80% (2,664 edges)"

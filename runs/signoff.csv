@@ -5,19 +5,19 @@ springsnail_upt,bench_lanes,5
 springsnail_upt,bench_workload_end_ns,5.61544e+06
 springsnail_upt,bench_workload_start_ns,163
 springsnail_upt,block_turnaround_cycles,4
-springsnail_upt,cell_area_um2,593061
+springsnail_upt,cell_area_um2,593405
 springsnail_upt,core_area_um2,6.56886e+06
 springsnail_upt,die_area_um2,6.67815e+06
-springsnail_upt,excepted_endpoints,5490
+springsnail_upt,excepted_endpoints,5508
 springsnail_upt,exceptions,38
-springsnail_upt,hold_slack_ns,0.143848
-springsnail_upt,max_delays_ns,122.316
-springsnail_upt,period_ns,11.6257
-springsnail_upt,power_mw,63.6449
-springsnail_upt,setup_slack_ns,0.422897
-springsnail_upt,synth_cells,33695
-springsnail_upt,timed_endpoints,51752
-springsnail_upt,wire_length_um,6.14149e+06
+springsnail_upt,hold_slack_ns,0.147403
+springsnail_upt,max_delays_ns,120.863
+springsnail_upt,period_ns,10.1725
+springsnail_upt,power_mw,65.8612
+springsnail_upt,setup_slack_ns,0.44006
+springsnail_upt,synth_cells,34915
+springsnail_upt,timed_endpoints,51705
+springsnail_upt,wire_length_um,5.93626e+06
 springsnail_upt_eco,bench_block_cycles,264
 springsnail_upt_eco,bench_block_turnaround_cycles,4
 springsnail_upt_eco,bench_lanes,5
