@@ -49,6 +49,17 @@ analyses: $(BUILD)/6_final.def
 	python3 scripts/analyses.py --def $< --views $(BUILD)/views --chains $(BUILD)/scan_chains.txt \
 	  --out $(ANALYSES_DIR) $(if $(ANALYSES_SPEF),--spef-dir $(ANALYSES_SPEF))
 
+# Synchronizer MTBF: first-stage cells extracted from the kit's layout and
+# simulated, resolution time from the routed layout and the full sign-off
+# run's parasitics
+SYNC_MTBF_DIR ?= $(BUILD)/sync_mtbf
+
+.PHONY: sync-mtbf
+
+sync-mtbf: $(BUILD)/6_final.def
+	python3 scripts/sync_mtbf.py --def $< --views $(BUILD)/views --spef-dir build/signoff/full/parasitics \
+	  --out $(SYNC_MTBF_DIR) --jobs 3
+
 # Supply via and wire current of the full sign-off run against the LEF limits
 SUPPLY_CURRENTS ?= build/signoff/full/ir
 
