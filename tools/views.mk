@@ -175,26 +175,33 @@ $(LIB_CHECKS): views-check-lib-%:
 	  --netlist $(HANDOFF_DIR)/$(TOP).v --spef $(HANDOFF_DIR)/$(TOP)_$*.spef --sdc $(HANDOFF_DIR)/$(TOP)_func.sdc \
 	  --cell-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(CHECK_MACROS) --work $(VIEWS_CHECK_DIR)/lib)
 
-# The hand-off netlist is proved in two steps with the same claim: the placed
-# netlist against the RTL (eqcheck-placed), then the hand-off netlist against
-# that same copy of the placed netlist, gates against gates. The synthesis
-# stages cannot guide a proof straight from the RTL, because they hold no
-# name for the tree stage's copies of the register clock gates. Scan outputs
-# come off both netlists, and the hand-off netlist's output buffers for them
-# are left open. The second job runs on VIEWS_THREADS threads.
+# The hand-off netlist is proved like the placed one: scan outputs off the
+# reference and off a copy of the netlist, the synthesis stages as hints, and
+# its output buffers for the scan outputs left open. The synthesis stages
+# hold no name for the tree stage's copies of the register clock gates, so
+# scripts/handoff_gate_copies.py first checks that each copy takes its
+# gate's clock, enable and test enable through buffers and inverters alone,
+# and gives the copy's loads to the gate; the job proves that netlist. The
+# job runs on VIEWS_THREADS threads.
 HANDOFF_EQUIV_DIR = $(VIEWS_CHECK_DIR)/equiv
 
-views-check-equiv: $(PLACED_EQUIV_DIR)/pass
+views-check-equiv:
 	rm -rf $(HANDOFF_EQUIV_DIR)
 	@mkdir -p $(HANDOFF_EQUIV_DIR)/in
-	cp $(PLACED_EQUIV_DIR)/in/net.v $(HANDOFF_EQUIV_DIR)/in/placed.v
-	cp $(PLACED_EQUIV_DIR)/in/ref.v.boxes $(HANDOFF_EQUIV_DIR)/in/ref.v.boxes
+	cp -r $(EQUIV_DIR)/in/stages $(HANDOFF_EQUIV_DIR)/in/stages
 	sed -e '/^ *scan_out,$$/d' -e '/^ *output \[7:0\] scan_out;$$/d' -e 's/(scan_out\[[0-7]\])/()/' \
-	  $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_EQUIV_DIR)/in/net.v
-	if grep -q 'scan_out' $(HANDOFF_EQUIV_DIR)/in/net.v; then echo "$(HANDOFF_DIR)/$(TOP).v: scan_out left in the copy"; exit 1; fi
+	  $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_EQUIV_DIR)/handoff.v
+	if grep -q 'scan_out' $(HANDOFF_EQUIV_DIR)/handoff.v; then echo "$(HANDOFF_DIR)/$(TOP).v: scan_out left in the copy"; exit 1; fi
+	python3 scripts/handoff_gate_copies.py $(HANDOFF_EQUIV_DIR)/handoff.v --out $(HANDOFF_EQUIV_DIR)/in/net.v \
+	  > $(VIEWS_CHECK_DIR)/gate_copies.log 2>&1 || { cat $(VIEWS_CHECK_DIR)/gate_copies.log; exit 1; }
+	@cat $(VIEWS_CHECK_DIR)/gate_copies.log
+	gatesyn ref --top $(TOP) $(if $(LANES),-G LANES=$(LANES)) --lib $(CELL_LIB) \
+	  $(foreach kind,$(SRAM_KINDS),--lib $(SRAM_KIT)/lib/$(kind)_TT_1p8V_25C.lib) --remove-port scan_out \
+	  --findings $(HANDOFF_EQUIV_DIR)/in/ref.findings -o $(HANDOFF_EQUIV_DIR)/in/ref.v $(SYNTH_RTL) \
+	  > $(HANDOFF_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(HANDOFF_EQUIV_DIR)/ref.log; exit 1; }
 	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_KIT@|$(SRAM_KIT)|g' -e 's/^threads: .*/threads: $(VIEWS_THREADS)/' \
-	  tools/eqcheck/springsnail_upt_handoff.yaml > $(HANDOFF_EQUIV_DIR)/job.yaml
+	  tools/eqcheck/springsnail_upt.yaml > $(HANDOFF_EQUIV_DIR)/job.yaml
 	cd $$(realpath $(HANDOFF_EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -3 eqcheck.log | tee $(abspath $(VIEWS_CHECK_DIR))/equiv.log; \
 	  if [ $$status -ne 0 ]; then echo "equiv check: FAIL, the checker ended with exit $$status" | tee -a $(abspath $(VIEWS_CHECK_DIR))/equiv.log; exit 1; fi
-	@echo "equiv check: PASS, $(HANDOFF_DIR)/$(TOP).v proved equal to $(PLACED_NETLIST), which is proved equal to the RTL" | tee -a $(VIEWS_CHECK_DIR)/equiv.log
+	@echo "equiv check: PASS, $(HANDOFF_DIR)/$(TOP).v with its gate copies merged proved equal to the RTL" | tee -a $(VIEWS_CHECK_DIR)/equiv.log
