@@ -641,8 +641,15 @@ or run that covers each.
        Known-Risk Analyses document did not have.
      - Low
      - The document has a synchronizer MTBF section, from
-       scripts/sync_mtbf.py (``make sync-mtbf``).
-     - make sync-mtbf on the release 1.4 layout.
+       scripts/sync_mtbf.py (``make sync-mtbf``). It finds the APB request
+       synchronizer at about 50 years at 98.304 MHz and ss, with a
+       set-type first stage (tau 243 ps against 180 ps for the reset-type
+       cells) and the highest edge rate the handshake allows, and every
+       other crossing at 10^6.1 years or more. The specification sets no
+       MTBF limit, and release 1.4 changes nothing there; the document
+       gives the options (a request carried inverted, 10^6.8 years; a
+       third stage).
+     - make sync-mtbf on the layout of run signoff-14.
    * - P7
      - The placement record named a sign-off that had not finished, and
        the record check would fail on release 1.3's recorded figures.
