@@ -877,6 +877,10 @@ def main():
     parser.add_argument("--min-years", type=float, help="fail when a crossing's MTBF is below this")
     args = parser.parse_args()
 
+    # The simulator and Magic run in the work folder, so every path is made
+    # absolute first.
+    for name in ("def_file", "spef_dir", "views", "out"):
+        setattr(args, name, os.path.abspath(getattr(args, name)))
     workdir = os.path.join(args.out, "work")
     path = os.path.join(args.out, "sync_mtbf.rpt")
     try:
