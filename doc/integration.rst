@@ -20,9 +20,10 @@ The ports, their timing and the register map are given in the Ports and
 Registers document. The budgets at the boundary are those of the
 Ultrasonic Pen Tracker specification, section 10.
 
-The figures in these notes come from run signoff-13, which signed off the
-release 1.3 layout, unless a section names another run. Release 1.3 is a
-new layout of the same block inside release 1.2's frame (section 11).
+The figures in these notes come from run signoff-14, which signed off the
+release 1.4 layout, unless a section names another run. Releases 1.3 and
+1.4 are new layouts of the same block inside release 1.2's frame (sections
+11 and 12).
 Sections 5 and 6 on the outline, keep-out and pins hold for every release
 since 1.1.
 
@@ -53,10 +54,16 @@ sky130_fd_sc_hd__buf_4, and the outputs into 20 fF.
 
 The trees are described, with their measured skew and insertion, in the
 Floorplan and Clocking document, section 6. At ss core_clk reaches its sinks
-2.897 to 3.264 ns after its port in run signoff-13, so 0.236 ns of the
-3.5 ns limit is left (release 1.2: 2.593 to 2.879 ns). Most core_clk
-registers are clocked through gates in release 1.3, which the hub does not
+3.012 to 3.322 ns after its port in run signoff-14, so 0.178 ns of the
+3.5 ns limit is left (release 1.3: 2.897 to 3.264 ns). Most core_clk
+registers are clocked through gates from release 1.3, which the hub does not
 see.
+
+core_clk may run at 86.016 or at 98.304 MHz, with a 50% duty cycle. The
+block is timed at 98.304 MHz, and every cycle count of the Ports and
+Registers document holds at both. The bank then takes 70.7% of its cycles
+at 86.016 MHz and 61.9% at 98.304 MHz, and a burst is reported within
+115.1 us and 100.7 us of its last arrival respectively (section 12).
 
 In scan shift the scan clock must reach ``core_clk``, ``tdm_bclk`` and
 ``pclk`` within 0.3 ns of each other. The shift constraints add that 0.3 ns
@@ -70,7 +77,8 @@ Each reset is active low, asserted asynchronously and released through a
 two-stage synchronizer in its domain. The hub can therefore drive it from
 any source without synchronizing it. The resets may be asserted and released in
 any order, and may overlap. Each must stay low for at least the length
-below, which the specification derives in section 7.4.
+below, which the specification derives in section 7.4. They rest on pclk
+and tdm_bclk, so they hold at both core_clk frequencies.
 
 ==========  ========  ==============
 Reset       Domain    Minimum length
@@ -234,20 +242,20 @@ VSS   east              3165.000   55.880 to 1135.880 every 180 um, 7
 
 Static IR drop inside the block is held to 3% per rail from those feed
 points, with each SRAM counted at 3 mW on top of its Liberty power. The
-figures of run signoff-13, on the workload's activity (63.6 mW in all,
-27.0 mW of it the SRAM allowance) and as a share of the 1.8 V supply, are
-given below.
+figures of run signoff-14, on the workload's activity at 98.304 MHz
+(65.9 mW in all, 27.0 mW of it the SRAM allowance) and as a share of the
+1.8 V supply, are given below.
 
 ====  ==========  =======  ==========  ============================================
 Rail  Drop (mV)   Drop     Limit       Worst point
 ====  ==========  =======  ==========  ============================================
-VDD   10.7        0.59%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
-VSS   9.4         0.52%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
+VDD   11.9        0.66%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
+VSS   10.6        0.59%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
 ====  ==========  =======  ==========  ============================================
 
 The drop in the hub up to the feed points adds to these figures. If the hub
 holds the total to 3%, its own share up to the feed points must stay within
-2.41% on VDD and 2.48% on VSS. The SRAM power in the analysis is its
+2.34% on VDD and 2.41% on VSS. The SRAM power in the analysis is its
 typical Liberty figure plus the 3 mW margin, so the drop near the macros is
 an estimate.
 
@@ -255,9 +263,9 @@ The sign-off does not measure the current in the grid, so the project's
 supply current check reads the currents of its static analysis against the
 LEF's DC average limits. The via4 arrays that join the met5 straps to the
 SRAMs' met4 supply bars have two cuts each and carry the most against their
-limit, 1.82 mA on VDD (u_win1) and 2.48 mA on VSS (u_hist0), 36.5% and 49.7%
-of 4.98 mA (run signoff-13; release 1.1 and 1.2: 56.4% and 62.0%). Every
-other grid wire and via stays within 21% of its limit. At an activity of 0.2 on every net the same arrays
+limit, 1.86 mA on VDD (u_win1) and 2.66 mA on VSS (u_hist0), 37.4% and 53.4%
+of 4.98 mA (run signoff-14; release 1.3: 36.5% and 49.7%). Every other grid
+wire and via stays within 23% of its limit. At an activity of 0.2 on every net the same arrays
 were estimated at up to 114% on the release 1.0 grid (Design Review, section
 2, row G2), so a hub that runs the block at much higher activity than the
 workload should add via4 cuts or straps there.
@@ -269,22 +277,24 @@ Hold repair added buffers and delay cells in both modes.
 scripts/hold_table.py counts each of them once, at the corner, mode and pair
 of clock domains where hold through it is tightest, and marks the pairs
 whose endpoint is an SRAM pin. The table below is its output on the layout
-of run signoff-13 with that run's parasitics. No hold buffer of that layout
+of run signoff-14 with that run's parasitics. One hold buffer of that layout
 is tightest at an SRAM pin.
 
 ======  =====  =========================  =====  =========
 Corner  Mode   Pair                       Cells  Area um2
 ======  =====  =========================  =====  =========
-ff      func   core to core               25     96.3
-ff      shift  core to core               32     307.8
-total                                     57     404.1
+ff      func   apb to apb                 1      3.8
+ff      func   core to core               4      16.3
+ff      func   core to core, SRAM pin     1      3.8
+ff      shift  core to core               27     269.0
+total                                     33     292.8
 ======  =====  =========================  =====  =========
 
 The same cells serve both modes, so the total is the figure for each mode:
-404.1 um2, 0.07% of the 589,583 um2 of standard cells (taps, fill and antenna
-diodes aside), against the limit of 8% (47,167 um2). It is the figure of the
-project's own hold-table check on the layout of run signoff-13 (release 1.2:
-29 cells, 251.5 um2).
+292.8 um2, 0.05% of the 590,645 um2 of standard cells (taps, fill and antenna
+diodes aside), against the limit of 8% (47,252 um2). It is the figure of the
+project's own hold-table check on the layout of run signoff-14 (release 1.3:
+57 cells, 404.1 um2).
 
 9 Hand-off Views
 ================
@@ -382,15 +392,58 @@ placement by the same rules as in release 1.1, so their places differ, and
 the spare list of release 1.2 with its 28 used cells does not apply to this
 layout.
 
-12 Open Items
+12 Release 1.4
+==============
+
+Release 1.4 is a new layout of release 1.3's RTL, timed at 98.304 MHz, so
+that one layout serves the hubs that clock core_clk at 86.016 MHz and at
+98.304 MHz. The ports, register map, reset behaviour and port timing
+budgets are those of release 1.3. The outline, pins and their order, the
+ports, the macro places and the met5 straps with their via4 cuts are
+release 1.2's, which the sign-off's frozen check proves in run signoff-14,
+so the hub's floorplan, pin planning and LEF abstract stay valid. The base
+layers and every metal below met5 change.
+
+The figures that follow the clock are given below for the two ends of the
+range, on the same layout.
+
+==============================  ==================  ==================
+Figure                          86.016 MHz          98.304 MHz
+==============================  ==================  ==================
+Sample period                   448 cycles          512 cycles
+Bank load at L = 5              70.7%               61.9%
+Longest solve and report        9,900 cycles,       9,900 cycles,
+                                115.1 us            100.7 us
+Power on the workload           63.92 mW            65.86 mW
+                                (run power-86m)     (run signoff-14)
+APB request synchronizer MTBF   10^4.4 years        10^1.7 years
+at ss (estimate)
+==============================  ==================  ==================
+
+Every other synchronizer keeps 10^6.1 years or more at ss at either clock
+(Known-Risk Analyses document, section 6). The request synchronizer's
+figure assumes transfers back to back and a first stage at 100 C on slow
+silicon. Release 1.4 leaves that synchronizer as it is, so a hub that needs
+more at 98.304 MHz should take it up.
+
+The release has 676 spare cells in 52 groups (6,961.7 um2), none used,
+placed by the rules of release 1.1 on the new placement.
+
+13 Open Items
 =============
 
-The block is signed off. The whole sign-off passed on the release 1.3
-layout in both modes at every corner (run signoff-13, 31 checks with the
-power goal, the frozen table and the faults), and the project's own checks
+The block is signed off. The whole sign-off passed on the release 1.4
+layout in both modes at every corner (run release-1.4, with the period and
+power goals, the frozen table and the faults), and the project's own checks
 pass on the same layout. The current in the via4 arrays that feed the SRAMs
 rests on the typical-only SRAM power and the workload's activity (section
 7).
+
+Two figures are for the hub to weigh. The APB request synchronizer's MTBF
+at 98.304 MHz is about 50 years at ss with transfers back to back
+(section 12), and the core reset's release keeps 0.650 ns of recovery
+slack at ss, the least of any check (Floorplan and Clocking document,
+section 6.3).
 
 The items below are settled.
 
@@ -398,8 +451,8 @@ The items below are settled.
   each clock-to-output table at the SDC load plus the pin's own
   capacitance, and the models pass at ss, tt and ff (runs views-libmodel and
   views-5). The Hand-off Views document, section 10, gives the figures.
-- core_clk meets its 3.5 ns insertion limit with 0.236 ns in hand at ss
-  (run signoff-13), against the 0.2 ns margin aimed at.
+- core_clk meets its 3.5 ns insertion limit with 0.178 ns in hand at ss
+  (run signoff-14), under the 0.2 ns margin aimed at in release 1.1.
 - The outline is frozen at W = 3,165 um (H = 2,110 um, notch 1,266 x
   950 um). LANES is 5, so CAPS.LANES reads 5.
 - The scan chains are stitched in layout, and ``scan_out`` is tied low in the
