@@ -261,7 +261,14 @@ and ground pin of the cell and SRAM LEF is connected to VDD or VSS. The
 logic netlist must hold the same counts less the tap, fill and decap cells.
 The equivalence check proves the logic netlist equal to the RTL in the same
 way as the placed netlist, with scan_en held at 0 and the scan outputs taken
-off both sides. Its job runs on four threads.
+off both sides. Its job runs on four threads. From release 1.4 it first
+merges the tree stage's copies of the register clock gates into their gates
+(scripts/handoff_gate_copies.py): each copy must be its gate's cell, in any
+size, with its clock, enable and test enable from the gate's own sources
+through buffers, delay cells and inverter pairs alone, and the gate then
+drives the copy's leaf buffer. The synthesis stages that guide the proof
+name no copy, and on release 1.3's netlist the proof without the merge
+ended undecided after 900 s with 1,560 registers unpaired.
 
 8.3 Constraints
 ---------------
@@ -349,6 +356,11 @@ equiv        pready's output buffer made an inverter             ``equiv check: 
                                                                  found at pready
 equiv        _27108_ changed from nand2_1 to nor2_1              ``equiv check: FAIL`` with exit 2, no relation
                                                                  found within the job's time budget
+equiv        a copy of report FIFO entry 0's gate given entry    ``gate copies: FAIL, u_report_fifo.g_entry[0].
+             1's enable (release 1.4)                            u_gate_entry.u_cell_copy1: GATE comes from
+                                                                 _00836_ (direct), its gate's from _00832_``
+equiv        pready's output buffer made an inverter (release    ``equiv check: FAIL`` with exit 1
+             1.4, with the merge)
 sdc          the project's own functional SDC                    ``FAIL statement 30: 'source' is not an SDC
                                                                  command`` and 15 more, among them a worst setup
                                                                  138 ps from sign-off's, with ideal clocks
