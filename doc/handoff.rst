@@ -611,6 +611,37 @@ and release-1.3, and the hand-off netlist is that netlist less its tap,
 fill and decap cells (netlist check). The hand-off check's own proof is
 open in signoff/pending (row handoff_netlist_equiv).
 
+10.7 Release 1.4
+----------------
+
+The views of release 1.4 were written by ``make views`` from the final
+layout in a fresh clone of commit 581bc95, after its ``make signoff``, and
+``make -k views-check`` read them back with that run's report and
+parasitics (run views-1.4, 11 minutes for both). Every check passed, as
+listed below.
+
+=========  ==========  ===============================================================
+Check      Result      Figures
+=========  ==========  ===============================================================
+lef        PASS        111 pins, 31 met5 strap shapes on VDD and 32 on VSS, eight
+                       layers obstructed
+netlist    PASS        466,697 instances for 466,697 components, 50,097 in the logic
+                       netlist
+equiv      PASS        1,025 gate copies of 73 gates merged, then proved equal to the
+                       RTL in about 21 s
+sdc        PASS        all 12 sessions, within 20 ps of sign-off with the hand-off
+                       SPEF and 2 ps with sign-off's
+lib ss     PASS        largest difference +2.0 ps (prdata[10] clock to output, rising)
+lib tt     PASS        largest difference -1.2 ps (pready early fall)
+lib ff     PASS        largest difference +0.6 ps (prdata[10] clock to output, rising)
+spares     PASS        676 cells in 52 groups, all free, every free input on its
+                       group's tie and no free output on a net
+=========  ==========  ===============================================================
+
+The SDC views carry core_clk at 10.1725 ns. A hub that clocks the block at
+86.016 MHz can time it with the same views, since a setup check that meets
+the shorter period meets the longer one, and hold does not depend on it.
+
 10.4 Timing models
 ------------------
 

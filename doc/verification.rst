@@ -700,3 +700,33 @@ The cases below were found by writing these benches, and are not swept.
 - track_enable_lost reads the solver's step register to find its sweep
   bounds, and the whole-block benches force the solver's loss and report
   outputs, as the release 1.3 benches do.
+
+11.3 Results
+------------
+
+The results of the release 1.4 sign-off are listed below (run signoff-14,
+and run release-1.4 from a fresh clone of the release commit, which gave the
+same layout byte for byte).
+
+=====================================  ==========================================================
+Check                                  Result
+=====================================  ==========================================================
+Bench, 12 runs at both periods         PASS, 17 of 17 items
+Gate simulation                        PASS, 24 of 24 items
+Coverage                               98.18% of lines, 94.01% of branches (bar 90%)
+Mutants, all and control               26 of 30 and 18 of 20 (bars 26 and 14)
+Faults                                 33 of 33 caught (9 LOST, 13 gates held open, 2 enables,
+                                       9 of section 11.2)
+Gate activity check                    PASS, 99 gates within their limits at 10.1725 ns
+Unit benches                           PASS in both simulators, the four of section 11.2
+                                       included
+=====================================  ==========================================================
+
+The mutant draw is the same as release 1.3's, since the RTL is the same.
+Six mutants survive the sign-off's runs: a report FIFO bit of entry 12
+(caught by infra_report), the overrun check in IDLE, the done flag of
+microphone 3 and the report count bit 4 (section 6), a lane's half_valid
+without reset (equivalent at the ports), and the position clamp with its
+``pc == P_ZLIM`` term inverted, mutant 27, which solver_zmin now catches.
+The unit benches are not extra benches of the sign-off, so its mutant
+check does not count them.

@@ -74,3 +74,9 @@ views-1.3,2026-12-26,9c434a0,views,,,,,,,,"make views (8 min) and make -k views-
 ci-1.3,2026-12-26,9c434a0,ci,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME: 12 passed, 0 failed, 769 s"
 place-98m,2026-12-26,08865aa,cts,0.326,0,0.153,2591,,,34924,"release 1.3's RTL synthesized, placed and given its tree at 10.1725 ns: synthesis 34,924 cells (33,704 at 11.6257), placement +0.350 ns ideal, tree stage +0.341 ns (builder) and +0.326 at the bank's sample register by the grouping script; no endpoint fails; route-stage global route 2,591 edges over 80% by 3,442 tracks; release 1.3's own layout has 488 endpoints within 1.4532 ns"
 signoff-14,2026-12-26,08865aa,signoff,0.440,0,0.147,3530,0,593405,50088,"make signoff on the first layout at 10.1725 ns: 31 checks pass, record fails on release 1.3's figures (period, power, cells, wire, excepted endpoints) and was renewed by --only size,placement,routing,slack,exceptions,constrained,power,record --record (run record-14); power 65.86 mW; core_clk 3.012-3.322 ns skew 0.309; recovery 0.650 ns at ss; 33 hold cells 0.05%; IR 0.66%; 7 own checks pass; overflow is route-stage tracks over 80% (2,664 edges)"
+power-86m,2026-12-26,a1194cf,signoff,,,,,,,,"signoff run --only power -D core_period=11.6257 -D power_run=test=workload,period_ns=11.6257 on the signoff-14 layout: 63.92 mW at 86.016 MHz (clock network 13.78, registers 10.02, combinational 11.22, macros 28.91) against 65.86 at 98.304 MHz"
+analyses-14,2026-12-26,fb0ba3c,analyses,,,,,,,,"make analyses on the signoff-14 layout and parasitics: SRAM read paths 1.590 ns worst (template port 0), next stage 0.654; accumulator loops 0.735 ns; scan crossings 0.478 ns; SRAM hold 0.191 ns at ff (estimate)"
+sync-mtbf-14,2026-12-26,581bc95,analyses,,,,,,,,"make sync-mtbf on the signoff-14 layout: first-stage cells extracted and simulated at ss/tt/ff (tau 180-187 ps reset-type, 243 ps set-type at ss); lowest MTBF 10^1.7 years (APB request synchronizer, 98.304 MHz, ss, edges every 6 pclk cycles), 10^4.4 at 86.016 MHz; every other crossing 10^6.1 years or more"
+handoff-equiv,2026-12-26,d2f26f7,views,,,,,,,,"cause of the undecided hand-off netlist proof shown on release 1.3's netlists: the tree stage's register clock gate copies, named by no hint stage; a two-step proof passed on 1.3 (24 s + 16 s) but was undecided on 1.4 (1,337 registers unpaired); with the 1,025 copies merged into their 73 gates after a structural check the one-step job proves 1.4's hand-off netlist in 21 s; fails on a pready inverter and a copy given another gate's enable"
+release-1.4,2026-12-26,581bc95,signoff,0.440,0,0.147,3530,0,593405,50088,"make signoff in a fresh clone beside the locked copies, 50 min: DEF and GDS byte-identical to signoff-14; SIGNOFF PASS, 32 passed (lock, goals period 10.1725 ns and power 65.86 mW, frozen, faults 33 of 33, record); 8 of 8 steps pass including every own check"
+views-1.4,2026-12-26,581bc95,views,,,,,,,,"make views and make -k views-check in the release-1.4 clone (11 min): lef, netlist, equiv (1,025 gate copies merged, proved in about 21 s), 12 sdc sessions, lib ss/tt/ff (within 2.0 ps) and spares (676 free in 52 groups) all PASS"
