@@ -44,11 +44,33 @@ The own checks passed: clock report (core_clk 3.012 to 3.322 ns, skew
 chains, four-state reset check, floorplan rules on the placed and routed
 layouts, utilization (46.45% placed) and supply current.
 
-@@BARS@@
+``signoff run signoff/springsnail_upt.toml --release`` in the same clone
+passed in 41 minutes, with the report marked as a release:
 
-@@VIEWS@@
+.. code-block:: text
 
-@@CI@@
+   PASS  faults       33 of 33 items passed, 221 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS springsnail_upt: 32 passed; not applicable: rebuilt, levels
+
+No item of signoff/pending was needed by either sign-off run.
+
+``make views`` wrote the hand-off views in the clone and ``make -k
+views-check`` read them back, 11 minutes for both (run views-1.4). Every
+check passed: lef, netlist, the twelve constraint sessions, the three
+timing models, the spare list (676 free cells in 52 groups) and the proof
+of the hand-off netlist against the RTL, which merged 1,025 gate copies of
+73 gates and passed in about 21 s (run handoff-equiv).
+
+``bash .ci/run`` ran in another fresh clone of commit 581bc95 with an
+empty HOME and CI=true, beside a copy of the locked limits, with CI_JOBS=4
+while the release run was going (run ci-1.4):
+
+.. code-block:: text
+
+   ci: 12 passed, 0 failed
+
+It took 16 minutes, the new unit benches included.
 
 2 Against release 1.3
 =====================

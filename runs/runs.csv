@@ -80,3 +80,5 @@ sync-mtbf-14,2026-12-26,581bc95,analyses,,,,,,,,"make sync-mtbf on the signoff-1
 handoff-equiv,2026-12-26,d2f26f7,views,,,,,,,,"cause of the undecided hand-off netlist proof shown on release 1.3's netlists: the tree stage's register clock gate copies, named by no hint stage; a two-step proof passed on 1.3 (24 s + 16 s) but was undecided on 1.4 (1,337 registers unpaired); with the 1,025 copies merged into their 73 gates after a structural check the one-step job proves 1.4's hand-off netlist in 21 s; fails on a pready inverter and a copy given another gate's enable"
 release-1.4,2026-12-26,581bc95,signoff,0.440,0,0.147,3530,0,593405,50088,"make signoff in a fresh clone beside the locked copies, 50 min: DEF and GDS byte-identical to signoff-14; SIGNOFF PASS, 32 passed (lock, goals period 10.1725 ns and power 65.86 mW, frozen, faults 33 of 33, record); 8 of 8 steps pass including every own check"
 views-1.4,2026-12-26,581bc95,views,,,,,,,,"make views and make -k views-check in the release-1.4 clone (11 min): lef, netlist, equiv (1,025 gate copies merged, proved in about 21 s), 12 sdc sessions, lib ss/tt/ff (within 2.0 ps) and spares (676 free in 52 groups) all PASS"
+release-1.4-bars,2026-12-26,581bc95,signoff,0.440,0,0.147,,0,593405,50088,"signoff run --release in the release-1.4 clone, 41 min: SIGNOFF PASS, 32 passed (faults 33 of 33, record), report marked release"
+ci-1.4,2026-12-26,581bc95,ci,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME and CI_JOBS=4, beside the release-1.4 clone: 12 passed, 0 failed, 16 min"
