@@ -51,3 +51,30 @@ The clock network and the free registers switch with the clock, 14% more
 often at 98.304 MHz. The combinational logic and the macros switch with the
 work, which is the same for each sample at both clocks, so their power does
 not change. The workload simulated the same 5.62 ms at both clocks.
+
+The groups by unit are listed below at both clocks, each unit's total
+holding its registers, its macros with their allowance and the few other
+cells that keep its name. The tree cells and gates are counted apart.
+
+==============================  ==========  ==========
+Group                           86.016 MHz  98.304 MHz
+==============================  ==========  ==========
+u_corr_bank                     5.818 mW    5.883 mW
+u_detector                      1.036 mW    1.104 mW
+u_corr_sched                    0.716 mW    0.815 mW
+u_sample_fifo                   0.554 mW    0.563 mW
+u_history                       0.484 mW    0.553 mW
+u_solver                        0.315 mW    0.356 mW
+u_picker                        0.197 mW    0.225 mW
+u_apb_slave                     0.208 mW    0.208 mW
+u_regs                          0.179 mW    0.194 mW
+u_tdm_rx                        0.158 mW    0.158 mW
+u_report_fifo                   0.057 mW    0.065 mW
+u_tmpl (with its macro)         4.012 mW    4.013 mW
+u_hist0 to u_hist5, each        3.18 mW     3.18 mW
+u_win0, u_win1, each            3.04 mW     3.04 mW
+clock tree cells                10.493 mW   11.646 mW
+clock gates                     3.291 mW    3.668 mW
+logic named by synthesis        5.087 mW    5.087 mW
+cells added by the layout flow  6.129 mW    6.129 mW
+==============================  ==========  ==========
