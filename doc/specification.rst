@@ -62,6 +62,17 @@ presetn       pclk      80 ns              APB slave state, irq register, pclk h
 
 The minimum lengths are derived in section 7.4.
 
+Each reset synchronizer's output reaches its register pins through a buffer
+tree that the layout flow builds after the first global placement and that
+no later repair changes. The pins are split by location into groups of at
+most 24, each driven by a buffer at its centre, and the group buffers are
+joined in levels of at most eight up to a root buffer beside the
+synchronizer. The release reaches every register in the core cycle in
+which the second stage rises, and the core reset must keep at least 3.0 ns of
+recovery slack at ss and a non-negative removal slack at ff (section 10).
+The levels, cells and insertion of each tree are given in the floorplan
+document.
+
 2.3 Modes
 ---------
 
@@ -741,7 +752,7 @@ An APB transfer is carried to the core by a 4-phase handshake.
 =============  ===========  =====  ==========================================================
 Signal         From         Reset  Meaning
 =============  ===========  =====  ==========================================================
-req            pclk         0      a transfer is requested
+req_n          pclk         1      a transfer is requested (active low)
 req_addr       pclk         none   address, loaded when req rises
 req_wdata      pclk         none   write data, loaded when req rises
 req_write      pclk         none   direction, loaded when req rises
@@ -752,19 +763,24 @@ core_in_reset  core_clk     1      the core domain is in reset (cleared after re
 irq_level      core_clk     0      any enabled interrupt is pending
 =============  ===========  =====  ==========================================================
 
+The request is carried active low, straight from a pclk register, so that
+the core half's synchronizer resets to 0 and its first stage is a
+reset-type register (section 7.5).
+
 - pclk side. A transfer starts when ``psel`` is high with no transfer under
-  way, whether or not ``penable`` is already high. The slave raises ``req`` if
-  ``ack`` is seen low, loading the held registers in the same cycle; otherwise
-  it waits for ``ack`` low first. ``pready`` stays low until ``ack`` is seen
-  high, then the transfer completes with ``prdata`` = ``ack_rdata`` and
-  ``pslverr`` = ``ack_error``, and ``req`` falls. If ``core_in_reset`` is seen
-  high while a transfer waits, the transfer completes at once with
-  ``pslverr`` and ``req`` falls.
-- Core side. The core acts on ``req`` only when it has seen it low and then
-  high since its own reset, so a request left high across a core reset is
-  never executed. It performs the access, loads ``ack_rdata`` and
-  ``ack_error``, and raises ``ack``; it lowers ``ack`` when ``req`` is seen
-  low.
+  way, whether or not ``penable`` is already high. The slave asserts the
+  request (``req_n`` low) if ``ack`` is seen low, loading the held registers
+  in the same cycle; otherwise it waits for ``ack`` low first. ``pready``
+  stays low until ``ack`` is seen high, then the transfer completes with
+  ``prdata`` = ``ack_rdata`` and ``pslverr`` = ``ack_error``, and ``req_n``
+  rises. If ``core_in_reset`` is seen high while a transfer waits, the
+  transfer completes at once with ``pslverr`` and ``req_n`` rises.
+- Core side. The synchronized ``req_n`` and its last value reset to 0, so
+  the core sees a request as asserted from its own reset on. It acts on a
+  request only when it has seen ``req_n`` high and then low since that
+  reset, so a request left asserted across a core reset is never executed.
+  It performs the access, loads ``ack_rdata`` and ``ack_error``, and raises
+  ``ack``; it lowers ``ack`` when ``req_n`` is seen high.
 - ``irq`` is ``irq_level`` through a synchronizer and one more pclk register.
 
 7.3 Crossing list
@@ -776,11 +792,14 @@ From           To           Signals
 tdm_bclk       core_clk     Gray write pointer, wr_live, wr_clear through upt_sync; frame
                             registers qualified by the synchronized pointer
 core_clk       tdm_bclk     Gray read pointer, rd_hold through upt_sync
-pclk           core_clk     req through upt_sync; req_addr, req_wdata, req_write qualified
+pclk           core_clk     req_n through upt_sync; req_addr, req_wdata, req_write qualified
 core_clk       pclk         ack, core_in_reset, irq_level through upt_sync; ack_rdata,
                             ack_error qualified by ack
 reset ports    each domain  upt_reset_sync
 =============  ===========  =================================================================
+
+Every synchronized signal comes straight from a register of the launching
+domain, with no logic between that register and the first stage.
 
 7.4 Minimum reset lengths
 -------------------------
@@ -794,9 +813,37 @@ A reset must last long enough for the other side of every crossing to see it.
 - tdm_rst_n clears ``wr_live``, which stays low until the core has answered,
   whatever the length. Its own synchronizer needs two bclk edges, so the
   minimum is set at 4 bclk periods, 163 ns.
-- presetn clears ``req`` and the pclk half of the handshake; the core answers
-  the falling level whatever the length. The minimum is set at 4 pclk periods,
-  80 ns.
+- presetn sets ``req_n`` to 1 and clears the pclk half of the handshake; the
+  core answers the withdrawn request whatever the length. The minimum is set
+  at 4 pclk periods, 80 ns.
+
+7.5 Synchronizer MTBF
+---------------------
+
+Each synchronizer must have a mean time between failures of at least
+10^6 years, and the failure rates of all synchronizers of the block must
+add up to at most one in 10^5 years. Both hold at ss and 98.304 MHz, with
+the highest edge rate that each handshake allows. A hub carries this block
+once, so a field of 10^5 hubs in continuous operation sees fewer than one
+synchronizer failure a year from it, and each of the 14 synchronizers can
+stand at the per-synchronizer figure with room to spare. For each bit,
+
+::
+
+   MTBF = exp(t_r / tau) / (T_w * f_clk * f_data)
+
+where ``tau`` and ``T_w`` are the resolution time constant and capture
+window of the first-stage cell, extracted from the cell layout and
+simulated at ss, ``f_clk`` is the capturing clock and ``f_data`` the
+highest average edge rate of the synchronized signal. ``t_r`` is the setup
+slack of the routed path from the first to the second stage at ss. The
+rates of a synchronizer's bits are added. The figures at 86.016 MHz are
+given beside those at 98.304 MHz in the Known-Risk Analyses document.
+
+To keep ``t_r`` near the whole period, the first stage drives its second
+stage and nothing else at a distance. The two stages stand within 20 um of
+each other (section 9), and the second stage is the first stage's scan
+successor (section 11).
 
 8 Memories
 ==========
@@ -840,7 +887,9 @@ APB, irq, scan_*                   south, between the south history row and
 =================================  ===========================================
 
 Every core-domain sink lies within about 2.6 mm (Manhattan) of the core_clk
-pin, so that the tree meets its insertion limit at ss. Every strip between a
+pin, so that the tree meets its insertion limit at ss. The centres of the
+two stages of each synchronizer lie within 20 um (Manhattan) of each other.
+Every strip between a
 macro and the core edge, and every channel between macros, is at least 60 um
 wide and carries a soft placement blockage. Signals route on met1 to met4.
 The power grid uses met1 rails, met4 stripes and met5 straps on the hub's
@@ -867,9 +916,11 @@ APB inputs                  1.0 ns min, 9.0 ns max after pclk
 APB outputs and irq         due 8.0 ns before the next edge
 Scan in and out             40% of the 50 ns period, against the clock pin
 Drivers and loads           buf_4 on inputs, clkbuf_4 on clocks, 20 fF loads
-core_clk tree               skew 0.6 ns, insertion 3.5 ns at most
+core_clk tree               skew 0.6 ns, insertion 3.30 ns at most
 tdm_bclk and pclk trees     skew 0.5 ns, insertion 3.0 ns at most
 Hold buffers                under 8% of standard-cell area, both modes
+Core reset release          recovery slack 3.0 ns at least at ss, removal
+                            slack 0 at least at ff, both modes
 Static IR drop              3% per rail, with 3 mW per SRAM
 ==========================  ==================================================
 
@@ -883,8 +934,10 @@ capture registers.
 
 Eight chains of about equal length are stitched by location after the first
 global placement. A chain that changes clock domain passes a lockup latch
-(sky130_fd_sc_hd__dlxtn, clocked by the launching domain) at each change. No
-chain ends on the first stage of a synchronizer. In shift mode the clock
+(sky130_fd_sc_hd__dlxtn, clocked by the launching domain) at each change.
+The second stage of each synchronizer follows its first stage in the same
+chain, so no chain ends on a first stage and the first stage's output stays
+within its pair. In shift mode the clock
 gates are transparent and the reset synchronizers pass their ports through.
 
 .. include:: units/bank.rst
