@@ -124,7 +124,7 @@ module springsnail_upt #(
   logic [31:0]         tmpl_wdata0;
   logic [31:0]         tmpl_rdata0;
 
-  logic                req;
+  logic                req_n;
   logic [11:0]         req_addr;
   logic [31:0]         req_wdata;
   logic                req_write;
@@ -537,7 +537,7 @@ module springsnail_upt #(
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
     .test_enable    (scan_en),
-    .req            (req),
+    .req_n          (req_n),
     .req_addr       (req_addr),
     .req_wdata      (req_wdata),
     .req_write      (req_write),
@@ -603,7 +603,7 @@ module springsnail_upt #(
     .pready        (pready),
     .pslverr       (pslverr),
     .irq           (irq),
-    .req           (req),
+    .req_n         (req_n),
     .req_addr      (req_addr),
     .req_wdata     (req_wdata),
     .req_write     (req_write),

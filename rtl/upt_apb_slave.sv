@@ -17,7 +17,7 @@ module upt_apb_slave (
   output logic        irq,
 
   // Request to upt_regs
-  output logic        req,
+  output logic        req_n,
   output logic [11:0] req_addr,
   output logic [31:0] req_wdata,
   output logic        req_write,
@@ -78,14 +78,16 @@ module upt_apb_slave (
   assign new_transfer = psel & ~busy & ~pready;
   assign active       = new_transfer | busy;
 
-  assign raise  = active & ~req & ~ack_seen & ~core_reset_seen;
-  assign answer = req & ack_seen;
+  // The request is carried active low, so the core's synchronizer resets to
+  // 0 and its first stage is a reset-type register, which resolves faster.
+  assign raise  = active & req_n & ~ack_seen & ~core_reset_seen;
+  assign answer = ~req_n & ack_seen;
   assign refuse = active & ~answer & core_reset_seen;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       busy    <= 1'b0;
-      req     <= 1'b0;
+      req_n   <= 1'b1;
       pready  <= 1'b0;
       pslverr <= 1'b0;
       prdata  <= 32'd0;
@@ -98,18 +100,18 @@ module upt_apb_slave (
       end
 
       if (raise) begin
-        req <= 1'b1;
+        req_n <= 1'b0;
       end
 
       if (answer) begin
         busy    <= 1'b0;
-        req     <= 1'b0;
+        req_n   <= 1'b1;
         pready  <= 1'b1;
         pslverr <= ack_error;
         prdata  <= ack_rdata;
       end else if (refuse) begin
         busy    <= 1'b0;
-        req     <= 1'b0;
+        req_n   <= 1'b1;
         pready  <= 1'b1;
         pslverr <= 1'b1;
         prdata  <= 32'd0;

@@ -10,7 +10,7 @@ module upt_regs #(
   input  logic         test_enable,
 
   // Request from upt_apb_slave
-  input  logic         req,
+  input  logic         req_n,
   input  logic [11:0]  req_addr,
   input  logic [31:0]  req_wdata,
   input  logic         req_write,
@@ -138,21 +138,24 @@ module upt_regs #(
   // Request detection
   // ==========================================================================
 
-  // The request copy and its last value reset to 1, so a request left high
-  // across a core reset shows no rising edge and is never executed.
+  // The request copy resets to asserted (req_n 0), and so does its last
+  // value, so a request left asserted across a core reset shows no edge and
+  // is never executed.
+  logic req_n_seen;
   logic req_seen;
   logic req_last;
   logic request_edge;
 
   upt_sync #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
+    .WIDTH (1)
   ) u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (req),
-    .q     (req_seen)
+    .d     (req_n),
+    .q     (req_n_seen)
   );
+
+  assign req_seen = ~req_n_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -91,8 +91,8 @@ reason = "core_clk to tdm_bclk: the sample FIFO's Gray read pointer and the read
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_slave.req"]
-reason = "pclk to core_clk: the APB request level of the 4-phase handshake"
+from   = ["u_apb_slave.req_n"]
+reason = "pclk to core_clk: the APB request level of the 4-phase handshake, carried active low so that the first stage resets to 0"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -109,7 +109,7 @@ reason = "FIFO frame words, read only behind the synchronized write pointer"
 scheme = "qualified"
 from   = ["u_apb_slave.req_addr", "u_apb_slave.req_wdata", "u_apb_slave.req_write"]
 to     = ["u_regs.access_addr", "u_regs.access_wdata", "u_regs.access_write"]
-reason = "held request, loaded when req rises and taken on the synchronized rising edge of req"
+reason = "held request, loaded when req_n falls and taken on the synchronized falling edge of req_n"
 
 [[crossing]]
 scheme = "qualified"
