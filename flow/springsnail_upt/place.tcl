@@ -5,6 +5,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] gates.tcl]
+source [file join [file dirname [info script]] crossings.tcl]
 
 read_db $build/2_floorplan.odb
 set timed [load_constraints]
@@ -27,6 +29,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # no slew or load miss at its first extraction, against 472 and 154 at 0.35
 # (run route-spread).
 set density 0.25
+set reset_nets [reset_nets_hold 16]
 if {$timed} {
   global_placement -timing_driven -routability_driven -density $density
 } else {
@@ -34,9 +37,10 @@ if {$timed} {
 }
 
 # ------------------------------------------------------------------------------
-# Scan chains
+# Synchronizer pairs and scan chains
 # ------------------------------------------------------------------------------
 
+sync_pairs_place
 scan_stitch_chains $scan_chains $lockup_cell 100.0 $build/scan_chains.txt
 global_connect
 
@@ -45,6 +49,13 @@ global_connect
 # ------------------------------------------------------------------------------
 
 spares_place
+
+# ------------------------------------------------------------------------------
+# Reset trees
+# ------------------------------------------------------------------------------
+
+# Groups of 24 pins within 200 um, eight buffers a driver above them
+reset_trees_build $reset_nets 24 200.0 8 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
 
 # The constraints bound the lockup links and the scan ports only once the
 # chains exist, so they are read again before any repair.

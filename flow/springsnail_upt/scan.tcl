@@ -161,20 +161,43 @@ proc scan_stitch_chains {count lockup_master band_height report} {
     puts [format "scan: %-10s %6d flops" $entry [llength [dict get $domains $entry]]]
   }
 
-  # Equal shares, no chain ending on a synchronizer's first stage
+  # Each synchronizer's second stage right behind its first stage, so that
+  # the first stage's output stays within the pair
+  set seconds {}
+  dict for {key pair} [sync_pairs] {
+    dict set seconds [lindex $pair 0] [lindex $pair 1]
+  }
+  set followers [dict values $seconds]
+  set paired {}
+  foreach entry $order {
+    set inst [lindex $entry 1]
+    if {$inst in $followers} {
+      continue
+    }
+    lappend paired $entry
+    if {[dict exists $seconds $inst]} {
+      lappend paired [list [lindex $entry 0] [dict get $seconds $inst]]
+    }
+  }
+  if {[llength $paired] != [llength $order]} {
+    error "scan: [llength $order] flops, [llength $paired] after pairing the synchronizer stages"
+  }
+  set order $paired
+
+  # Equal shares; a cut behind a first stage moves one place on
   set total [llength $order]
+  set cuts {0}
+  for {set k 1} {$k < $count} {incr k} {
+    set cut [expr {$k * $total / $count}]
+    if {[dict exists $seconds [lindex $order [expr {$cut - 1}] 1]]} {
+      incr cut
+    }
+    lappend cuts $cut
+  }
+  lappend cuts $total
   set chains {}
   for {set k 0} {$k < $count} {incr k} {
-    set first [expr {$k * $total / $count}]
-    set last  [expr {($k + 1) * $total / $count - 1}]
-    set chain [lrange $order $first $last]
-    set end [expr {[llength $chain] - 1}]
-    for {set i $end} {$i > 0 && [regexp {stage1} [[lindex $chain $i 1] getName]]} {incr i -1} {}
-    if {$i != $end} {
-      set moved [lindex $chain $i]
-      set chain [linsert [lreplace $chain $i $i] end $moved]
-    }
-    lappend chains $chain
+    lappend chains [lrange $order [lindex $cuts $k] [expr {[lindex $cuts [expr {$k + 1}]] - 1}]]
   }
 
   # Wiring, with a lockup latch at each change of clock domain

@@ -1,0 +1,169 @@
+# ==============================================================================
+# crossings.tcl : synchronizer pairs and reset buffer trees
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Synchronizer pairs
+# ------------------------------------------------------------------------------
+
+# First and second stages by synchronizer and bit: a dict from
+# "synchronizer bit" to {first second}
+proc sync_pairs {} {
+  set stages {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(.*_sync)\.stage([12])(\\?\[[0-9]+\\?\])?(\$.*)?$} [$inst getName] -> sync stage bit]} {
+      continue
+    }
+    dict set stages "$sync $bit" $stage $inst
+  }
+  set pairs {}
+  dict for {key entry} $stages {
+    if {![dict exists $entry 1] || ![dict exists $entry 2]} {
+      error "crossings: synchronizer $key lacks a stage"
+    }
+    dict set pairs $key [list [dict get $entry 1] [dict get $entry 2]]
+  }
+  return $pairs
+}
+
+# The two stages go side by side at their midpoint, first stage west, for the
+# detailed placer to legalize. Global placement sets them by their other
+# nets, which left stage pairs up to some hundred um apart.
+proc sync_pairs_place {} {
+  set moved 0
+  dict for {key pair} [sync_pairs] {
+    lassign $pair first second
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    $first setLocation $x $y
+    $second setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
+    $first setPlacementStatus PLACED
+    $second setPlacementStatus PLACED
+    incr moved
+  }
+  puts "crossings: $moved synchronizer stage pairs placed side by side"
+}
+
+# ------------------------------------------------------------------------------
+# Reset trees
+# ------------------------------------------------------------------------------
+
+# Nets that drive at least min_pins register set or reset pins: the outputs
+# of the reset synchronizers
+proc reset_nets {min_pins} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        incr count
+      }
+    }
+    if {$count >= $min_pins} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The net's loads are split by place into groups of at most leaf_pins within
+# leaf_span, each driven by a leaf_cell at its centre. The drivers of one
+# level are split again, fanout at most to a driver, until one level has at
+# most fanout drivers, which a root buffer beside the net's driver feeds.
+# Every net and buffer of the tree is marked dont_touch, so that no later
+# repair strings it again.
+proc reset_tree_build {net name leaf_pins leaf_span fanout leaf_cell upper_cell} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "crossings: reset net [$net getName] has no driver"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set load_count [llength $loads]
+
+  set level  1
+  set master $leaf_cell
+  set groups [split_sinks_by_place $loads $leaf_pins $leaf_span]
+  set buffers {}
+  set nets [list $net]
+  while {1} {
+    set inputs {}
+    set index 0
+    foreach group $groups {
+      set buffer [odb::dbInst_create $block [$db findMaster $master] ${name}_l${level}_$index]
+      set output [odb::dbNet_create $block ${name}_l${level}_$index]
+      [$buffer findITerm X] connect $output
+      foreach load $group {
+        $load disconnect
+        $load connect $output
+      }
+      place_at_centre $buffer $group
+      lappend nets $output
+      lappend inputs [$buffer findITerm A]
+      lappend buffers $buffer
+      incr index
+    }
+    puts [format "crossings: %s level %d, %d x %s" $name $level $index $master]
+    if {[llength $inputs] <= $fanout} {
+      break
+    }
+    set groups [split_sinks_by_place $inputs $fanout 10000.0]
+    set master $upper_cell
+    incr level
+  }
+
+  # Root beside the synchronizer
+  set root   [odb::dbInst_create $block [$db findMaster $upper_cell] ${name}_root]
+  set output [odb::dbNet_create $block ${name}_root]
+  [$root findITerm X] connect $output
+  foreach input $inputs {
+    $input connect $output
+  }
+  [$root findITerm A] connect $net
+  lassign [[$driver getInst] getLocation] x y
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  lappend buffers $root
+  lappend nets $output
+  foreach item [concat $buffers $nets] {
+    $item setDoNotTouch 1
+  }
+  puts [format "crossings: %s, %d loads, %d levels below the root, %d buffers" \
+    $name $load_count $level [llength $buffers]]
+}
+
+# The timing-driven placer buffers nets of many loads as it goes, so the
+# reset nets are held by dont_touch through global placement.
+proc reset_nets_hold {min_pins} {
+  set nets [reset_nets $min_pins]
+  if {[llength $nets] == 0} {
+    error "crossings: no reset net with $min_pins or more set or reset pins"
+  }
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  return $nets
+}
+
+# Each tree is named by the clock port of its registers
+proc reset_trees_build {nets leaf_pins leaf_span fanout leaf_cell upper_cell} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+    set port ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        set port [scan_clock_port [scan_pin [$iterm getInst] {CLK CLK_N}]]
+        break
+      }
+    }
+    reset_tree_build $net reset_tree_$port $leaf_pins $leaf_span $fanout $leaf_cell $upper_cell
+  }
+}
