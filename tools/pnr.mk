@@ -57,7 +57,7 @@ $(BUILD)/2_floorplan.def: $(BUILD)/2_floorplan.sum
 	  > /dev/null || { rm -f $@; tail -30 $(BUILD)/2_floorplan.log; exit 1; }
 
 $(BUILD)/3_place.sum: pnr-force $(BUILD)/2_floorplan.def
-	$(call pnr_sum,$(BUILD)/2_floorplan.odb $(PNR_SDC) $(PNR_SCRIPTS) $(PNR_FLOW)/place.tcl,$(shell laypnr --version))
+	$(call pnr_sum,$(BUILD)/2_floorplan.odb $(PNR_SDC) $(PNR_SCRIPTS) $(PNR_FLOW)/place.tcl $(PNR_FLOW)/spares.tcl $(PNR_FLOW)/gates.tcl $(PNR_FLOW)/crossings.tcl,$(shell laypnr --version))
 
 $(BUILD)/3_place.def: $(BUILD)/3_place.sum
 	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/3_place.log $(PNR_FLOW)/place.tcl \
