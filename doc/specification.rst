@@ -825,8 +825,9 @@ Each synchronizer must have a mean time between failures of at least
 add up to at most one in 10^5 years. Both hold at ss and 98.304 MHz, with
 the highest edge rate that each handshake allows. A hub carries this block
 once, so a field of 10^5 hubs in continuous operation sees fewer than one
-synchronizer failure a year from it, and each of the 14 synchronizers can
-stand at the per-synchronizer figure with room to spare. For each bit,
+synchronizer failure a year from it. The block has ten synchronizers, so
+the per-synchronizer bound, met by all ten at once, still meets the block's
+bound. For each bit,
 
 ::
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# check_floorplan.py : floorplan, keep-out, pin and scan rules
+# check_floorplan.py : floorplan, keep-out, pin, scan and synchronizer rules
 # ==============================================================================
 
 import argparse
@@ -44,6 +44,8 @@ LOCKUP = re.compile(r"^scan_lockup_")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|bufinv)_")
 BUFFER_DEPTH = 32
+SYNC_STAGE = re.compile(r"^((?:[^.]+\.)*u_[^.]*sync[^.]*)\.stage([12])(\\?\[\d+\\?\])?(\$\S*)?$")
+SYNC_DISTANCE = 20.0
 
 
 # ------------------------------------------------------------------------------
@@ -569,7 +571,9 @@ def clock_port(net, design, drivers, memo, depth=0):
     return result
 
 
-def check_chains(report, design, masters, chain_file):
+def index_pins(design, masters):
+    if "net_of" in design:
+        return
     components = design["components"]
     net_of = {}
     drivers = {}
@@ -582,7 +586,38 @@ def check_chains(report, design, masters, chain_file):
             if masters.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
                 drivers[name] = (inst, pin, master)
     design["net_of"] = net_of
-    flops = {n for n, c in components.items() if SCAN_FLOP.match(c[0])}
+    design["drivers"] = drivers
+    design["scan_flops"] = {n for n, c in components.items() if SCAN_FLOP.match(c[0])}
+
+
+def scan_loads(design, net, end_net=None):
+    components = design["components"]
+    net_of = design["net_of"]
+    flops = design["scan_flops"]
+    frontier = [(net, 0)]
+    loads = []
+    for depth in range(BUFFER_DEPTH):
+        loads = [(i, p, parity) for n, parity in frontier for i, p in design["nets"].get(n, {"pins": []})["pins"]
+                 if (i in flops and p == "SCD") or (LOCKUP.match(i) and p == "D")]
+        if loads or end_net in [n for n, parity in frontier]:
+            break
+        following = []
+        for n, parity in frontier:
+            for i, p in design["nets"].get(n, {"pins": []})["pins"]:
+                master = components.get(i, ("",))[0]
+                if BUFFER.match(master) and p != "X" and (i, "X") in net_of:
+                    following.append((net_of[(i, "X")], parity))
+                elif INVERTER.match(master) and p != "Y" and (i, "Y") in net_of:
+                    following.append((net_of[(i, "Y")], 1 - parity))
+        frontier = following
+    return loads, frontier
+
+
+def check_chains(report, design, masters, chain_file):
+    index_pins(design, masters)
+    net_of = design["net_of"]
+    drivers = design["drivers"]
+    flops = design["scan_flops"]
     memo = {}
 
     def domain(inst, pin_names):
@@ -605,22 +640,7 @@ def check_chains(report, design, masters, chain_file):
         pending_lockup = None
         last = None
         while net is not None:
-            frontier = [(net, 0)]
-            loads = []
-            for depth in range(BUFFER_DEPTH):
-                loads = [(i, p, parity) for n, parity in frontier for i, p in design["nets"].get(n, {"pins": []})["pins"]
-                         if (i in flops and p == "SCD") or (LOCKUP.match(i) and p == "D")]
-                if loads or end_net in [n for n, parity in frontier]:
-                    break
-                following = []
-                for n, parity in frontier:
-                    for i, p in design["nets"].get(n, {"pins": []})["pins"]:
-                        master = components.get(i, ("",))[0]
-                        if BUFFER.match(master) and (i, "X") in net_of:
-                            following.append((net_of[(i, "X")], parity))
-                        elif INVERTER.match(master) and (i, "Y") in net_of:
-                            following.append((net_of[(i, "Y")], 1 - parity))
-                frontier = following
+            loads, frontier = scan_loads(design, net, end_net)
             if end_net in [n for n, parity in frontier] and length > 0 and not loads:
                 net = end_net
                 break
@@ -679,6 +699,142 @@ def check_chains(report, design, masters, chain_file):
                     "%s lists %s" % (os.path.basename(chain_file), "/".join(str(n) for n in listed)))
 
 
+def plain(name):
+    return re.sub(r"\$\S*$", "", name.replace("\\", ""))
+
+
+def centre(design, masters, inst):
+    if inst in design["pins"]:
+        box = design["pins"][inst]["box"]
+    else:
+        box = component_box(design["components"][inst], masters, design["units"])
+    if box is None:
+        return None
+    return ((box[0] + box[2]) / 2.0 / design["units"], (box[1] + box[3]) / 2.0 / design["units"])
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def load_kind(design, masters, inst, pin):
+    if inst == "PIN":
+        return "port %s" % pin
+    master = design["components"].get(inst, ("",))[0]
+    if BUFFER.match(master) or INVERTER.match(master):
+        return "repair buffer %s (%s)" % (plain(inst), master.replace("sky130_fd_sc_hd__", ""))
+    if masters.get(master, {}).get("class") == "CORE ANTENNACELL":
+        return "antenna diode %s" % plain(inst)
+    if inst in design["scan_flops"] and pin == "SCD":
+        return "scan input of %s" % plain(inst)
+    return "%s pin %s (%s)" % (plain(inst), pin, master.replace("sky130_fd_sc_hd__", ""))
+
+
+def check_synchronizers(report, design, masters):
+    index_pins(design, masters)
+    net_of = design["net_of"]
+
+    # Pairs by unit and bit
+    stages = defaultdict(lambda: {"1": [], "2": []})
+    for name in design["components"]:
+        match = SYNC_STAGE.match(name)
+        if match:
+            unit, stage, bit = match.group(1), match.group(2), match.group(3) or ""
+            stages[plain(unit) + plain(bit)][stage].append(name)
+    pairs = []
+    unpaired = []
+    for key in sorted(stages):
+        found = stages[key]
+        if len(found["1"]) > 1 or len(found["2"]) > 1:
+            unpaired.append("%s has %d first and %d second stages" % (key, len(found["1"]), len(found["2"])))
+        elif not found["2"]:
+            unpaired.append("%s stage1 has no stage2" % key)
+        elif not found["1"]:
+            unpaired.append("%s stage2 has no stage1" % key)
+        else:
+            pairs.append((key, found["1"][0], found["2"][0]))
+    units = set(re.sub(r"\[\d+\]$", "", key) for key in stages)
+    report.rule("synchronizers: pairs", pairs and not unpaired,
+                "%d synchronizers, %d stage pairs%s" % (
+                    len(units), len(pairs), ("; " + "; ".join(unpaired[:5])) if unpaired else ""))
+    if not pairs:
+        for name in ("distance", "scan order", "stage1 load"):
+            report.rule("synchronizers: " + name, False, "no stage pairs to check")
+        return
+
+    # Stage centres
+    far = []
+    widest = (0.0, "")
+    for key, first, second in pairs:
+        if "UNPLACED" in (design["components"][first][1], design["components"][second][1]):
+            far.append((float("inf"), "%s unplaced" % key))
+            continue
+        gap = distance(centre(design, masters, first), centre(design, masters, second))
+        widest = max(widest, (gap, key))
+        if gap > SYNC_DISTANCE:
+            far.append((gap, "%s %.1f um" % (key, gap)))
+    far.sort(key=lambda item: -item[0])
+    report.rule("synchronizers: distance", not far,
+                "stage centres at most %.0f um apart (Manhattan), widest %.1f um at %s%s" % (
+                    SYNC_DISTANCE, widest[0], widest[1],
+                    ("; over: " + ", ".join(text for gap, text in far[:5])) if far else ""))
+
+    # Scan successor
+    misordered = []
+    for key, first, second in pairs:
+        output = net_of.get((first, "Q")) or net_of.get((first, "Q_N"))
+        if output is None:
+            misordered.append((float("inf"), "%s stage1 has no output net" % key))
+            continue
+        loads, frontier = scan_loads(design, output)
+        if [(i, p) for i, p, parity in loads] == [(second, "SCD")]:
+            if loads[0][2]:
+                misordered.append((0.0, "%s stage2 follows through an odd number of inverters" % key))
+            continue
+        if not loads:
+            misordered.append((float("inf"), "%s stage1 reaches no scan input" % key))
+            continue
+        here = centre(design, masters, first)
+        gaps = [distance(here, centre(design, masters, i)) for i, p, parity in loads]
+        away = max(gaps)
+        reached = ", ".join("%s (%.0f um away)" % (load_kind(design, masters, i, p), gap)
+                            for (i, p, parity), gap in list(zip(loads, gaps))[:3])
+        misordered.append((away, "%s stage1 shifts into %s" % (key, reached)))
+    misordered.sort(key=lambda item: -item[0])
+    report.rule("synchronizers: scan order", not misordered,
+                "%d of %d second stages are their first stage's scan successor%s" % (
+                    len(pairs) - len(misordered), len(pairs),
+                    ("; " + "; ".join(text for away, text in misordered[:5])) if misordered else ""))
+
+    # First-stage fanout
+    loaded = []
+    for key, first, second in pairs:
+        master = design["components"][first][0]
+        outputs = [pin for pin, direction in masters.get(master, {}).get("pins", {}).items()
+                   if direction == "OUTPUT" and (first, pin) in net_of]
+        if not outputs:
+            loaded.append((float("inf"), "%s stage1 has no output net" % key))
+            continue
+        pins = set()
+        for pin in outputs:
+            pins.update((i, p) for i, p in design["nets"][net_of[(first, pin)]]["pins"] if i != first)
+        if (second, "D") not in pins:
+            loaded.append((float("inf"), "%s stage1 does not drive stage2 D" % key))
+        here = centre(design, masters, first)
+        for inst, pin in sorted(pins - {(second, "D"), (second, "SCD")}):
+            place = centre(design, masters, pin if inst == "PIN" else inst)
+            away = distance(here, place) if place else float("inf")
+            loaded.append((away, "%s stage1 also drives %s%s" % (
+                key, load_kind(design, masters, inst, pin), (" (%.0f um away)" % away) if place else "")))
+    loaded.sort(key=lambda item: -item[0])
+    if loaded:
+        detail = "%d %s; %s" % (len(loaded), "fault" if len(loaded) == 1 else "faults",
+                                 "; ".join(text for away, text in loaded[:5]))
+    else:
+        detail = "%d first stages drive only their second stage's D and SCD" % len(pairs)
+    report.rule("synchronizers: stage1 load", not loaded, detail)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan rules of springsnail_upt")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -709,8 +865,10 @@ def main():
     check_layers(report, design)
     if args.no_scan:
         print("SKIP  scan: chains                 not stitched before placement (--no-scan)")
+        print("SKIP  synchronizers                not placed or stitched before placement (--no-scan)")
     else:
         check_chains(report, design, masters, args.chains)
+        check_synchronizers(report, design, masters)
     print("check_floorplan: %s, %d rules failed" % ("FAIL" if report.failures else "PASS", report.failures))
     return 1 if report.failures else 0
 
