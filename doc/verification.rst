@@ -381,7 +381,8 @@ make check-floorplan        outline, keep-out, pins, macros, rows and        a c
                             taps, layers, chains, utilization over the L     the keep-out, a cut chain, pclk off its
                                                                              edge, a floorplan of macros alone
 make clock-report           skew and insertion per domain at ss, macro       the placed layout without a tree, a
-                            clock pins included, both modes                  missing DEF
+                            clock pins included, both modes, core_clk        missing DEF, release 1.4's routed
+                            insertion at most 3.30 ns                        layout (core_clk 3.322 ns)
 make hold-table             hold-buffer area by corner, mode and domain      a DEF cut short
                             pair against 8% of the cell area
 make supply-current         supply current of every grid wire and via        currents doubled, a current file cut

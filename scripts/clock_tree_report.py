@@ -15,7 +15,7 @@ CELL_LIB = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs
 
 # Limits of the specification's timing budgets, in ns
 LIMITS = {
-    "core": {"skew": 0.6, "insertion": 3.5},
+    "core": {"skew": 0.6, "insertion": 3.30},
     "tdm": {"skew": 0.5, "insertion": 3.0},
     "apb": {"skew": 0.5, "insertion": 3.0},
 }
