@@ -11,7 +11,7 @@ Run signoff-4: Whole Sign-off
 
 The whole sign-off ran with eight jobs on the layout of commit 43674e3 in
 30 minutes, with ``--record``, and ended in SIGNOFF PASS. The layout comes
-from the flow of this milestone: estimates from the maximum extraction rules
+from the flow of release 1.0: estimates from the maximum extraction rules
 at every stage, scan_en and test_mode trees at placement, the trial-built
 core_clk tree, TDM pins across the keep-out, and the routed repair with the
 held scan-tree step and the leaf split.
