@@ -5,6 +5,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] gates.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] crossings.tcl]
 
 read_db $build/3_place.odb
 load_constraints
@@ -137,6 +139,7 @@ estimate_parasitics -placement
 build_tree {*}$best_tree
 puts [format "clock: kept tree %s: core_clk sinks %.3f to %.3f ns" $best_tree {*}[core_latency]]
 report_leaf_buffers
+sync_pairs_share_clock
 
 estimate_parasitics -placement
 report_clock_latency -digits 3

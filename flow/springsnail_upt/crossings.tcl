@@ -46,6 +46,39 @@ proc sync_pairs_place {} {
   puts "crossings: $moved synchronizer stage pairs placed side by side"
 }
 
+# Once the chains are stitched, each first stage's output net holds only
+# its second stage's D and SCD, and dont_touch keeps every repair off it. A
+# hold repair at the tree stage had put a buffer there, where the two stages
+# hung on different leaves of the tree.
+proc sync_pairs_hold {} {
+  dict for {key pair} [sync_pairs] {
+    set net [[[lindex $pair 0] findITerm Q] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne [lindex $pair 1]} {
+        error "crossings: first stage of $key also drives [[$iterm getInst] getName]"
+      }
+    }
+    $net setDoNotTouch 1
+  }
+}
+
+# After the tree is built, each second stage takes its clock from the net
+# of its first stage, so that the pair sees no skew.
+proc sync_pairs_share_clock {} {
+  set moved 0
+  dict for {key pair} [sync_pairs] {
+    lassign $pair first second
+    set first_clock  [scan_pin $first {CLK CLK_N}]
+    set second_clock [scan_pin $second {CLK CLK_N}]
+    if {[$first_clock getNet] ne [$second_clock getNet]} {
+      $second_clock disconnect
+      $second_clock connect [$first_clock getNet]
+      incr moved
+    }
+  }
+  puts "crossings: $moved second stages moved onto their first stage's clock net"
+}
+
 # ------------------------------------------------------------------------------
 # Reset trees
 # ------------------------------------------------------------------------------
@@ -72,8 +105,6 @@ proc reset_nets {min_pins} {
 # leaf_span, each driven by a leaf_cell at its centre. The drivers of one
 # level are split again, fanout at most to a driver, until one level has at
 # most fanout drivers, which a root buffer beside the net's driver feeds.
-# Every net and buffer of the tree is marked dont_touch, so that no later
-# repair strings it again.
 proc reset_tree_build {net name leaf_pins leaf_span fanout leaf_cell upper_cell} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
@@ -93,20 +124,18 @@ proc reset_tree_build {net name leaf_pins leaf_span fanout leaf_cell upper_cell}
   set master $leaf_cell
   set groups [split_sinks_by_place $loads $leaf_pins $leaf_span]
   set buffers {}
-  set nets [list $net]
   while {1} {
     set inputs {}
     set index 0
     foreach group $groups {
       set buffer [odb::dbInst_create $block [$db findMaster $master] ${name}_l${level}_$index]
-      set output [odb::dbNet_create $block ${name}_l${level}_$index]
+      set output [odb::dbNet_create $block ${name}_l${level}_${index}_out]
       [$buffer findITerm X] connect $output
       foreach load $group {
         $load disconnect
         $load connect $output
       }
       place_at_centre $buffer $group
-      lappend nets $output
       lappend inputs [$buffer findITerm A]
       lappend buffers $buffer
       incr index
@@ -122,7 +151,7 @@ proc reset_tree_build {net name leaf_pins leaf_span fanout leaf_cell upper_cell}
 
   # Root beside the synchronizer
   set root   [odb::dbInst_create $block [$db findMaster $upper_cell] ${name}_root]
-  set output [odb::dbNet_create $block ${name}_root]
+  set output [odb::dbNet_create $block ${name}_root_out]
   [$root findITerm X] connect $output
   foreach input $inputs {
     $input connect $output
@@ -132,10 +161,6 @@ proc reset_tree_build {net name leaf_pins leaf_span fanout leaf_cell upper_cell}
   $root setLocation $x $y
   $root setPlacementStatus PLACED
   lappend buffers $root
-  lappend nets $output
-  foreach item [concat $buffers $nets] {
-    $item setDoNotTouch 1
-  }
   puts [format "crossings: %s, %d loads, %d levels below the root, %d buffers" \
     $name $load_count $level [llength $buffers]]
 }
@@ -153,8 +178,37 @@ proc reset_nets_hold {min_pins} {
   return $nets
 }
 
-# Each tree is named by the clock port of its registers
+# The nets and buffers of a tree, from the synchronizer's net down through
+# buffers to the register pins
+proc reset_tree_items {net} {
+  set nets {}
+  set buffers {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $current
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend buffers $inst
+      lappend queue [[$inst findITerm X] getNet]
+    }
+  }
+  return [list $nets $buffers]
+}
+
+# Each tree is named by the clock port of its registers. The nets above the
+# leaves cross the core as long wires, and the router's estimate saw the
+# core reset's root net swing by 0.72 of the supply from its neighbours at
+# single spacing, so they are spaced at twice the layer's own. Every net and
+# buffer of a tree is marked dont_touch, so that no later repair strings it
+# again. A repair of the tree's long wires alone, tried in its place, made
+# strings of 30 repeaters and cut the recovery slack to 1.4 ns.
 proc reset_trees_build {nets leaf_pins leaf_span fanout leaf_cell upper_cell} {
+  set names {}
   foreach net $nets {
     $net setDoNotTouch 0
     set port ""
@@ -165,5 +219,31 @@ proc reset_trees_build {nets leaf_pins leaf_span fanout leaf_cell upper_cell} {
       }
     }
     reset_tree_build $net reset_tree_$port $leaf_pins $leaf_span $fanout $leaf_cell $upper_cell
+    lappend names reset_tree_$port
+  }
+
+  create_ndr -name reset_spacing -spacing *2
+  foreach net $nets name $names {
+    lassign [reset_tree_items $net] tree_nets buffers
+    foreach buffer $buffers {
+      if {![string match ${name}_* [$buffer getName]]} {
+        error "crossings: [$buffer getName] lies in $name"
+      }
+      $buffer setDoNotTouch 1
+    }
+    foreach tree_net $tree_nets {
+      set leaf 0
+      foreach iterm [$tree_net getITerms] {
+        if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+          set leaf 1
+          break
+        }
+      }
+      if {!$leaf} {
+        assign_ndr -ndr reset_spacing -net [$tree_net getName]
+      }
+      $tree_net setDoNotTouch 1
+    }
+    puts [format "crossings: %s, %d buffers, %d nets" $name [llength $buffers] [llength $tree_nets]]
   }
 }

@@ -42,6 +42,7 @@ if {$timed} {
 
 sync_pairs_place
 scan_stitch_chains $scan_chains $lockup_cell 100.0 $build/scan_chains.txt
+sync_pairs_hold
 global_connect
 
 # ------------------------------------------------------------------------------
@@ -54,8 +55,8 @@ spares_place
 # Reset trees
 # ------------------------------------------------------------------------------
 
-# Groups of 24 pins within 200 um, eight buffers a driver above them
-reset_trees_build $reset_nets 24 200.0 8 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
+# Groups of 24 pins within 200 um, four buffers a driver above them
+reset_trees_build $reset_nets 24 200.0 4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
 
 # The constraints bound the lockup links and the scan ports only once the
 # chains exist, so they are read again before any repair.
