@@ -64,7 +64,7 @@ $(BUILD)/3_place.def: $(BUILD)/3_place.sum
 	  > /dev/null || { rm -f $@; tail -30 $(BUILD)/3_place.log; exit 1; }
 
 $(BUILD)/4_cts.sum: pnr-force $(BUILD)/3_place.def
-	$(call pnr_sum,$(BUILD)/3_place.odb $(PNR_MODE_SDC) $(PNR_LATE_SCRIPTS) $(PNR_FLOW)/gates.tcl $(PNR_FLOW)/clock.tcl,$(shell laypnr --version))
+	$(call pnr_sum,$(BUILD)/3_place.odb $(PNR_MODE_SDC) $(PNR_LATE_SCRIPTS) $(PNR_FLOW)/gates.tcl $(PNR_FLOW)/scan.tcl $(PNR_FLOW)/crossings.tcl $(PNR_FLOW)/clock.tcl,$(shell laypnr --version))
 
 $(BUILD)/4_cts.def: $(BUILD)/4_cts.sum
 	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/4_cts.log $(PNR_FLOW)/clock.tcl \
