@@ -66,7 +66,7 @@ Each reset synchronizer's output reaches its register pins through a buffer
 tree that the layout flow builds after the first global placement and that
 no later repair changes. The pins are split by location into groups of at
 most 24, each driven by a buffer at its centre, and the group buffers are
-joined in levels of at most eight up to a root buffer beside the
+joined in levels of at most four up to a root buffer beside the
 synchronizer. The release reaches every register in the core cycle in
 which the second stage rises, and the core reset must keep at least 3.0 ns of
 recovery slack at ss and a non-negative removal slack at ff (section 10).
@@ -753,9 +753,9 @@ An APB transfer is carried to the core by a 4-phase handshake.
 Signal         From         Reset  Meaning
 =============  ===========  =====  ==========================================================
 req_n          pclk         1      a transfer is requested (active low)
-req_addr       pclk         none   address, loaded when req rises
-req_wdata      pclk         none   write data, loaded when req rises
-req_write      pclk         none   direction, loaded when req rises
+req_addr       pclk         none   address, loaded when req_n falls
+req_wdata      pclk         none   write data, loaded when req_n falls
+req_write      pclk         none   direction, loaded when req_n falls
 ack            core_clk     0      the transfer is done
 ack_rdata      core_clk     none   read data, loaded when ack rises
 ack_error      core_clk     none   error, loaded when ack rises
