@@ -146,6 +146,11 @@ request and acknowledge handshake, executed there, and answered with
 ``pready`` high for one cycle. ``pready`` is low in the setup phase, and a
 transfer has at least one access cycle.
 
+The request of the handshake is carried active low (``req_n``, 1 when
+idle and after ``presetn``). The core acts on a request only when it has
+seen ``req_n`` high and then low since its own reset, and it answers with
+``ack`` high until it sees ``req_n`` high again.
+
 The slave takes up a transfer in any cycle in which ``psel`` is high, no
 transfer is under way and ``pready`` is low, and ignores ``penable``. A
 master that follows APB3 sees no difference, and an access phase already
@@ -546,6 +551,11 @@ From release 1.2 the reset also clears IRQ_STATUS.LOST and IRQ_ENABLE bit 4.
 The tracker is cleared without a loss, so LOST reads 0 after the reset, also
 when the reset cut off a solve.
 
+A request that the ``pclk`` side holds asserted (``req_n`` low) across the
+reset is never executed after it, because the core has not seen ``req_n``
+high since its reset. The transfer completes as section 7 gives, and the
+next transfer raises a new request.
+
 The TDM logic is not reset and stays aligned, but frames are discarded from
 the reset until the sample stream restarts. Once ``tdm_bclk`` runs, the
 restart sets IRQ_STATUS.RESTART and STATUS.LIVE, and a frame that starts
@@ -570,14 +580,14 @@ taken as an edge. A frame that starts 12 or more bit clocks after
 8.3 APB reset
 -------------
 
-``presetn`` must be low for at least 80 ns. It clears the slave state and
-the request of the handshake, and drives ``prdata``, ``pready``, ``pslverr``
-and ``irq`` to 0. It changes no core register by itself, so IRQ_STATUS.LOST
-and IRQ_ENABLE bit 4 (release 1.2) keep their values, and a loss during the
-reset still sets LOST.
+``presetn`` must be low for at least 80 ns. It clears the slave state,
+withdraws the request of the handshake (``req_n`` to 1), and drives
+``prdata``, ``pready``, ``pslverr`` and ``irq`` to 0. It changes no core
+register by itself, so IRQ_STATUS.LOST and IRQ_ENABLE bit 4 (release 1.2)
+keep their values, and a loss during the reset still sets LOST.
 
 The core finishes a request it had already seen, then drops its acknowledge
-when it sees the request low. The slave raises no new request until it has
+when it sees ``req_n`` high. The slave raises no new request until it has
 seen that acknowledge low. A transfer that starts in the first cycle
 after ``presetn`` rises is answered normally, in 9 or 10 cycles. ``irq``
 follows the core again three ``pclk`` cycles after the slave leaves reset.

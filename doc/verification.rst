@@ -237,7 +237,7 @@ Change                                                         Run              
 =============================================================  ===================  ==========================================
 DET_FLOOR reset to 0 (an earlier register block)               registers            read of 0x0a8 gave 0x00000000
 held write data cleared by presetn                             apb_resets           register holds neither old nor new value
-core acts on a request left high across its reset              apb_resets           registers changed after the core reset
+core acts on a request left asserted across its reset          apb_resets           registers changed after the core reset
 template access allowed while BANK_EN is 1                     registers            write completed without pslverr
 BANK_BUSY counts every cycle                                   workload             block takes 363 cycles for 4 lanes
 report FIFO overflow flag never set                            track                no OVERFLOW after the seventeenth report
@@ -731,3 +731,136 @@ without reset (equivalent at the ports), and the position clamp with its
 ``pc == P_ZLIM`` term inverted, mutant 27, which solver_zmin now catches.
 The unit benches are not extra benches of the sign-off, so its mutant
 check does not count them.
+
+
+12 Release 1.5
+==============
+
+Release 1.5 carries the APB request active low (``req_n``, section 7.2 of
+the specification), so that the request synchronizer of the core domain
+resets to 0 and its first stage is a reset-type register. The function at
+the pins is unchanged, and the testbench of release 1.2 passes on the new
+RTL as it stands. The unit benches that drive the request take the new
+polarity, one new unit bench holds a request across a core reset, and every
+unit bench takes its common parts from one shared harness.
+
+12.1 Shared harness
+-------------------
+
+``tests/unit/common/unit_harness.svh`` is included inside each unit bench
+module, and each file list names its folder with ``+incdir``. A bench
+defines the parts it takes before the include. The whole-block benches
+also share the RTL file list ``tests/unit/common/block.f``. The parts are
+listed below.
+
+=============  ==============================================================  ====================================
+Define         Contents                                                        Benches
+=============  ==============================================================  ====================================
+none           error count and report, register addresses, fields, masks and   all
+               reset values
+UNIT_WATCHDOG  time limit of a run                                             all but bank, detect and solver,
+                                                                               which have limits of their own
+UNIT_BLOCK     the three clocks at their phases, minimum-length resets,        apb_write_reset, resets_lost,
+               springsnail_upt, TDM frames, APB master with cut and held       lost_apb_reset, lost_tdm_reset
+               transfers, outputs in presetn, irq monitor, forced loss event
+UNIT_CORE      core_clk and a core reset as the reset synchronizer drives it   solver, solver_zmin, regs_lost,
+                                                                               track_enable_lost, track_reset_lost,
+                                                                               req_held_reset
+UNIT_SOLVER    upt_solver, the solver case reader, the burst offer             solver, solver_zmin,
+                                                                               track_enable_lost, track_reset_lost
+UNIT_REGS      upt_regs and the request master on ``req_n``                    regs_lost, track_enable_lost,
+                                                                               track_reset_lost, req_held_reset
+UNIT_TRACK     step trace, bursts with a sweep hook, track build, sweep        track_enable_lost, track_reset_lost
+               bounds
+=============  ==============================================================  ====================================
+
+Moving the shared processes changed the order in which the benches draw
+random numbers, so the sweep counts printed by infra_apb, infra_report,
+infra_stream and resets_lost moved. The detector bench now ends with the
+common error count, so the sign-off fault on its noise floor gate looks
+for its ``mismatch:`` lines.
+
+12.2 Request held across a core reset
+-------------------------------------
+
+req_held_reset drives ``upt_regs`` alone. A CTRL write, a template write, a
+REPORT_POP and an ID read are each asserted on ``req_n`` 1 ns after a core
+edge, and the reset falls 0 to 8 edges later, so the sweep runs from a
+request that the core never saw before the reset to one that it had
+executed and answered (19 of the 36 trials). The request stays asserted
+through the reset and for 24 cycles after it, then is withdrawn for 1 to 3
+cycles. In that time ``ack``, the template port, ``rep_pop`` and the CTRL
+outputs must keep their reset values. The same request asserted again must
+then be executed. The bench passes in both simulators, and in four states
+from five random start states of ``upt_regs``. The faults below each make
+the core run the held request at the release, and the sign-off's faults
+check plants both.
+
+============================================  ======================================  ==========================================
+Change                                        Sign-off fault                          Seen
+============================================  ======================================  ==========================================
+last request value reset to the withdrawn     held_request_executed                   CTRL write asserted 0 edges before the
+level (``req_last`` 0)                                                                reset: held request executed after the
+                                                                                      reset, 26 cycles with ack 1
+request copy reset to the withdrawn level     request_copy_resets_withdrawn           the same, 24 cycles with ack 1
+(``u_req_sync`` RESET_VALUE 1)
+============================================  ======================================  ==========================================
+
+12.3 Unit benches and their faults
+----------------------------------
+
+Every unit bench passes in both simulators with the shared harness, and in
+four states for seeds 1 to 8. Each was seen to fail, in both simulators, on
+every fault below, planted in a copy of the RTL. A fault with a name is one
+that the sign-off's faults check plants.
+
+==================  ==============================  ==============================================================
+Bench               Drives                          Faults
+==================  ==============================  ==============================================================
+infra_stream        upt_tdm_rx, upt_sample_fifo     write pointer cleared by the TDM reset, no full check, frame
+                                                    sync registers reset low
+infra_apb           upt_apb_slave, upt_regs,        template access allowed with the bank on, a slave that starts
+                    upt_report_fifo, template       only in a setup phase, a template write answered at decode
+infra_report        upt_report_fifo                 a push accepted while full with a pop, count bit 4 taken as 0
+                                                    in the decrement (mutant 92)
+bank                history, scheduler, lanes       overrun check in IDLE inverted (mutant 29), template read after
+                                                    tap 255 (mutant 97)
+detect              upt_detector, upt_picker        done flag of microphone 3 toggled before the stop lag (mutant
+                                                    23), floor_gate_without_restart
+solver              upt_solver                      position_gate_without_start
+solver_zmin         upt_solver                      position_clamp_start_inverted, position_clamp_removed
+regs_lost           upt_regs                        a clear that wins over its event, bit 4 left out of the irq OR,
+                                                    IRQ_ENABLE bit 4 not written
+track_enable_lost   upt_solver, upt_regs            track_drop_needs_track_enable,
+                                                    tracking_kept_with_track_enable_low
+track_reset_lost    upt_solver, upt_regs            TRACK_RESET ignored by the tracker, LOST never set
+apb_write_reset     whole block                     held_write_data_cleared_by_presetn, ack_copy_resets_to_0
+resets_lost         whole block                     lost_kept_by_resets_together, report_count_without_reset,
+                                                    irq_kept_in_presetn
+lost_tdm_reset      whole block                     LOST cleared by the stream restart, LOST never set
+lost_apb_reset      whole block                     irq register kept in presetn, the slave's irq and core-in-reset
+                                                    copies reset to 1
+req_held_reset      upt_regs                        held_request_executed, request_copy_resets_withdrawn
+==================  ==============================  ==============================================================
+
+12.4 Results
+------------
+
+The results on the release 1.5 RTL are listed below.
+
+=====================================  ==========================================================
+Check                                  Result
+=====================================  ==========================================================
+Lock, design and bench                 PASS, 3 of 3, 14 of 14 and 17 of 17 items (12 runs,
+                                       56 s in all)
+Unit benches                           PASS, 15 benches in both simulators, and 105 more
+                                       four-state runs for seeds 2 to 8
+Faults of the unit benches             20 faults, each failing its bench in both simulators;
+                                       the 13 sign-off faults run by unit benches fail with
+                                       their text
+Clock-domain crossings                 not run, since the sign-off reads them from the final
+                                       netlist of a layout
+=====================================  ==========================================================
+
+Coverage, mutants, gate simulation and the sign-off's whole faults check
+were not run on the release 1.5 RTL.

@@ -363,7 +363,7 @@ says    = "FAIL case"
 name    = "floor_gate_without_restart"
 build   = "sed -i \"s/assign floor_update = restart | /assign floor_update = /\" rtl/upt_detector.sv"
 command = "make unit-poppy-detect"
-says    = "mismatches"
+says    = "mismatch:"
 
 # ------------------------------------------------------------------------------
 # Faults: position clamp, TRACK_EN against LOST, resets (from release 1.4)
@@ -425,3 +425,23 @@ name    = "irq_kept_in_presetn"
 build   = "sed -i \"s/      irq <= 1'b0;/      irq <= irq;/\" rtl/upt_apb_slave.sv"
 command = "make unit-poppy-resets_lost"
 says    = "FAIL in presetn"
+
+# ------------------------------------------------------------------------------
+# Faults: request held across a core reset (from release 1.5)
+# ------------------------------------------------------------------------------
+
+# The core acts on a request only once it has seen req_n high since its own
+# reset. Either start value below lets a request held through the reset run
+# at the release, which the req_held_reset unit bench must catch.
+
+[[fault]]
+name    = "held_request_executed"
+build   = "sed -i \"s/req_last      <= 1'b1;/req_last      <= 1'b0;/\" rtl/upt_regs.sv"
+command = "make unit-poppy-req_held_reset"
+says    = "held request executed"
+
+[[fault]]
+name    = "request_copy_resets_withdrawn"
+build   = "sed -i \"s/^    .WIDTH (1)\\$/    .WIDTH (1),\\n    .RESET_VALUE (1'b1)/\" rtl/upt_regs.sv"
+command = "make unit-poppy-req_held_reset"
+says    = "held request executed"

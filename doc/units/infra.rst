@@ -91,19 +91,21 @@ sees them high before the cleared pointer.
 The slave takes up a transfer in any cycle in which ``psel`` is high, no
 transfer is under way and ``pready`` is low. It does not wait for a setup
 phase, so an access phase that is already running when presetn ends is still
-answered. ``penable`` is not used. The slave raises ``req`` when ``ack`` is
-seen low, and loads ``req_addr``, ``req_wdata`` and ``req_write`` from the
-APB inputs in the same cycle. These inputs are stable through the access
-phase, so a request raised late still carries the right values.
+answered. ``penable`` is not used. The request is carried active low. The
+slave asserts it (``req_n`` low) when ``ack`` is seen low, and loads
+``req_addr``, ``req_wdata`` and ``req_write`` from the APB inputs in the
+same cycle. These inputs are stable through the access phase, so a request
+asserted late still carries the right values. ``req_n`` is a register reset
+to 1 by presetn, and it rises again when the transfer completes or is
+refused.
 
-The copy of ``ack`` resets to 1, so after presetn no request is raised before
-the core has dropped the acknowledge of a request that presetn cut short.
-The copy of ``core_in_reset`` resets to 0, so an access in the first cycle
-after presetn is not refused without cause. While ``core_in_reset`` is seen
-high, a new transfer is refused in its setup cycle, and a waiting transfer
-completes with ``pslverr`` in the next cycle. A refused transfer returns
-``prdata`` = 0. ``prdata`` keeps
-its value between transfers.
+The copy of ``ack`` resets to 1, so after presetn no request is asserted
+before the core has dropped the acknowledge of a request that presetn cut
+short. The copy of ``core_in_reset`` resets to 0, so an access in the first
+cycle after presetn is not refused without cause. While ``core_in_reset`` is
+seen high, a new transfer is refused in its setup cycle, and a waiting
+transfer completes with ``pslverr`` in the next cycle. A refused transfer
+returns ``prdata`` = 0. ``prdata`` keeps its value between transfers.
 
 The transfer lengths below were measured in the unit bench, counted in pclk
 cycles from the setup phase to the cycle with ``pready`` high, both included.
@@ -123,14 +125,17 @@ reached the core before presetn fell still takes effect.
 16.4 Registers
 --------------
 
-``upt_regs`` synchronizes ``req`` into the core domain. The synchronizer and
-the register behind it reset to 1, so a request left high across a core
-reset shows no rising edge and is never executed. On a rising edge the held
-address, data and direction are copied into core registers. In the next
-cycle the address is decoded, a write takes effect, and ``ack`` rises with
-``ack_rdata`` and ``ack_error``. A template access issues ``tmpl_en0`` in the
-cycle after decode, and a template read answers when ``tmpl_rdata0`` is
-valid, three cycles after decode.
+``upt_regs`` synchronizes ``req_n`` into the core domain in ``u_req_sync``,
+whose stages reset to 0, so its first stage is a reset-type register. The
+request is seen asserted (``req_seen``) while the synchronized ``req_n`` is
+low, which it is from the core reset on. Its last value (``req_last``) also
+resets to asserted, so a request left asserted across a core reset shows no
+edge and is never executed. On the edge at which the request is seen
+asserted, the held address, data and direction are copied into core
+registers. In the next cycle the address is decoded, a write takes effect,
+and ``ack`` rises with ``ack_rdata`` and ``ack_error``. A template access
+issues ``tmpl_en0`` in the cycle after decode, and a template read answers
+when ``tmpl_rdata0`` is valid, three cycles after decode.
 
 A template write answers one cycle after decode (``template_written``). The
 macro's gated clock rises at the same edge and takes the write. A core reset
@@ -142,7 +147,7 @@ template write that completes without ``pslverr`` is therefore always in the
 template, which has no reset. ``tmpl_addr0``, ``tmpl_wdata0`` and
 ``tmpl_we0`` come straight from the copy registers, which hold until the next
 request, and ``tmpl_wmask0`` is 4'b1111. ``ack`` falls in the cycle after
-``req`` is seen low.
+``req_n`` is seen high.
 
 The following rules complete section 6 of the specification.
 
@@ -178,7 +183,7 @@ bound each of them as the specification states.
 From                               To                                                 Qualifier
 =================================  =================================================  =============
 u_sample_fifo entries              upt_history capture, through ``rd_frame``          write pointer
-req_addr, req_wdata, req_write     u_regs access_addr, access_wdata, access_write     req
+req_addr, req_wdata, req_write     u_regs access_addr, access_wdata, access_write     req_n
 ack_rdata, ack_error               u_apb_slave prdata, pslverr                        ack
 =================================  =================================================  =============
 
@@ -187,11 +192,16 @@ Every other crossing signal enters the stage1 register of a ``upt_sync``.
 16.7 Verification
 -----------------
 
-Three unit benches check these units. Each was run with the simulator in
-four states and with Verilator (``--binary --timing``, registers started at
-random values), infra_stream for seeds 1 to 60 and the other two for seeds
-1 to 40, and all 280 runs passed. The four-state runs were repeated for seeds
-1 to 8 with each unit started from a random state, and passed.
+Four unit benches check these units. The first three were run with the
+simulator in four states and with Verilator (``--binary --timing``,
+registers started at random values), infra_stream for seeds 1 to 60 and the
+other two for seeds 1 to 40, and all 280 runs passed. The four-state runs
+were repeated for seeds 1 to 8 with each unit started from a random state,
+and passed. From release 1.5 every unit bench takes its common parts from
+one shared harness (Top-Level Verification document, section 12), which
+moved the random sequences. All four were run again in four states for
+seeds 1 to 8 and in Verilator, and passed, and req_held_reset also passed
+in four states from five random start states of ``upt_regs``.
 
 ==============  =====================================================================================
 Bench           Checks
@@ -210,6 +220,11 @@ infra_apb       reset value and write-read of every register, reserved bits, byt
                 of a read and of a write, a core reset at 329 offsets of a template write,
                 presetn at 65 offsets of a write followed by a read in the first cycle after it
 infra_report    full, empty, push and pop together at empty, full and between, 4,000 random cycles
+req_held_reset  ``upt_regs`` alone: a CTRL write, a template write, a REPORT_POP and an ID read, each
+                asserted 0 to 8 core edges before a core reset and held through its release for 24
+                cycles, then withdrawn for 1 to 3 cycles. No acknowledge, template write, pop or
+                control output change follows the reset, and the same request asserted again is
+                executed
 ==============  =====================================================================================
 
 In the core reset sweep a transfer that starts before the reset returns the
@@ -223,8 +238,9 @@ steps of 0.73 ns, so every ``pclk`` cycle and every core cycle of the
 transfer is hit at least twice. Each word is read back after the reset with
 BANK_EN at 0. A write that completed without ``pslverr`` must hold the new
 word, and one that completed with ``pslverr`` the old or the new word. Both
-kinds of refused write must occur. With seed 1, 167 writes were answered,
-150 were refused with the old word and 12 were refused with the new word.
+kinds of refused write must occur. With seed 1 in four states, 167 writes
+were answered, 151 were refused with the old word and 11 were refused with
+the new word (150 and 12 before the shared harness).
 After this sweep was added, infra_apb was run again for seeds 1 to 8 in both
 simulators and in four states from a random start state, and passed.
 
@@ -235,10 +251,12 @@ the first runs and fixed), template access allowed with the bank on, a
 slave that starts only in a setup phase (hung transfers after presetn), a
 template write answered at decode (in seed 1, 8 writes answered without
 ``pslverr`` were lost, in both simulators), and a report FIFO that accepts
-a push while full with a pop. A ``req``
-synchronizer reset to 0 was not detected, because with resets of the
-specification's minimum length the APB side always drops ``req`` before
-the core leaves reset.
+a push while full with a pop. A request copy that starts at the withdrawn
+level after a core reset was not detected by the first three, because with
+resets of the specification's minimum length the APB side always withdraws
+the request before the core leaves reset. req_held_reset holds the request
+asserted across the reset and fails on it, and on a last value that resets
+to the withdrawn level, with ``held request executed after the reset``.
 
 Gate-level simulation and equivalence checks of these units were not run.
 

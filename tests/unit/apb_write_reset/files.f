@@ -1,25 +1,6 @@
 // top: apb_write_reset_tb
 $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-rtl/upt_sync.sv
-rtl/upt_reset_sync.sv
-rtl/upt_clock_gate.sv
-rtl/upt_sram_256x32.sv
-rtl/upt_sram_512x32.sv
-rtl/upt_tdm_rx.sv
-rtl/upt_sample_fifo.sv
-rtl/upt_history.sv
-rtl/upt_corr_sched.sv
-rtl/upt_corr_lane.sv
-rtl/upt_corr_bank.sv
-rtl/upt_detector.sv
-rtl/upt_picker.sv
-rtl/upt_solver_sqrt.sv
-rtl/upt_solver_div.sv
-rtl/upt_solver_mul.sv
-rtl/upt_solver.sv
-rtl/upt_report_fifo.sv
-rtl/upt_regs.sv
-rtl/upt_apb_slave.sv
-rtl/springsnail_upt.sv
++incdir+tests/unit/common
+-f tests/unit/common/block.f
 tests/unit/apb_write_reset/apb_write_reset_tb.sv

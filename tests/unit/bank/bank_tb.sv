@@ -6,6 +6,8 @@
 
 module bank_tb;
 
+`include "unit_harness.svh"
+
     parameter int LANES = 4;
 
     localparam int    MICS           = 6;
@@ -283,7 +285,6 @@ module bank_tb;
     // Checks on every cycle
     // ========================================================================
 
-    int errors;
     int cycles;
     int restarts;
     int collisions;
@@ -311,18 +312,15 @@ module bank_tb;
             if ($isunknown({hist_en0, hist_addr0, hist_wmask0, write_lag, restart, tap_en1, tap_mic, tap_addr1,
                             tap_half, tmpl_en1, tmpl_addr1, tap_first, tap_last, blk_mic, blk_lag, bank_busy,
                             block_done, overrun, res_valid, res_mic, res_lag})) begin
-                $error("unknown control output after reset");
-                errors++;
+                fail("unknown control output after reset");
             end
             if (hist_en0 && tap_en1 && hist_addr0 == tap_addr1) begin
-                $error("write and tap read of word %0d in one cycle", hist_addr0);
-                errors++;
+                fail($sformatf("write and tap read of word %0d in one cycle", hist_addr0));
             end
             if (write_waiting && !hist_en0) begin
                 collisions++;
                 if (!(tap_en1 && tap_addr1 == hist_addr0)) begin
-                    $error("write of lag %0d held with no tap read of its word", write_lag);
-                    errors++;
+                    fail($sformatf("write of lag %0d held with no tap read of its word", write_lag));
                 end
             end
             if (rd_take) begin
@@ -335,23 +333,20 @@ module bank_tb;
             end
             // Template reads: tap c in cycle c+1, only for c up to 255
             if (tmpl_en1 !== tmpl_expected || (tmpl_en1 && tmpl_addr1 !== tmpl_expected_addr)) begin
-                $error("template read en %b addr %0d, expected en %b addr %0d", tmpl_en1, tmpl_addr1,
-                       tmpl_expected, tmpl_expected_addr);
-                errors++;
+                fail($sformatf("template read en %b addr %0d, expected en %b addr %0d", tmpl_en1, tmpl_addr1,
+                               tmpl_expected, tmpl_expected_addr));
             end
             tmpl_expected      <= tap_en1 && tap_index <= 255;
             tmpl_expected_addr <= 8'(tap_index);
             // Late microphones are handled only while no block is held
             if (overrun && (tap_en1 || block_done)) begin
-                $error("overrun while a block of mic %0d is held", blk_mic);
-                errors++;
+                fail($sformatf("overrun while a block of mic %0d is held", blk_mic));
             end
             if (tap_en1 && !tap_first && tap_cycle == TAP_CYCLES - 1) begin
                 last_tap = cycles;
             end
             if (res_valid && cycles - last_tap != RESULT_DELAY) begin
-                $error("result %0d cycles after the last tap, expected %0d", cycles - last_tap, RESULT_DELAY);
-                errors++;
+                fail($sformatf("result %0d cycles after the last tap, expected %0d", cycles - last_tap, RESULT_DELAY));
             end
             if (bank_busy) begin
                 busy_cycles++;
@@ -360,8 +355,7 @@ module bank_tb;
                 done_blocks++;
             end
             if (tap_en1 && tap_first && $signed(write_lag - blk_lag) > 257) begin
-                $error("block %0d of mic %0d starts %0d lags behind", blk_lag, blk_mic, write_lag - blk_lag);
-                errors++;
+                fail($sformatf("block %0d of mic %0d starts %0d lags behind", blk_lag, blk_mic, write_lag - blk_lag));
             end
             if (tap_en1) begin
                 if (gap > 0 && gap_busy) begin
@@ -378,8 +372,7 @@ module bank_tb;
             end
         end
         if (cycles > LIMIT_CYCLES) begin
-            $error("watchdog after %0d cycles", cycles);
-            $display("FAIL watchdog");
+            fail($sformatf("watchdog after %0d cycles", cycles));
             $finish;
         end
     end
@@ -407,9 +400,8 @@ module bank_tb;
     task automatic check_lanes(input logic [39:0] lane_i [LANES], input logic [39:0] lane_q [LANES]);
         for (int lane = 0; lane < LANES; lane++) begin
             if (res_i[40*lane +: 40] !== lane_i[lane] || res_q[40*lane +: 40] !== lane_q[lane]) begin
-                $error("mic %0d lag %0d lane %0d: got %h %h, expected %h %h", res_mic, res_lag, lane,
-                       res_i[40*lane +: 40], res_q[40*lane +: 40], lane_i[lane], lane_q[lane]);
-                errors++;
+                fail($sformatf("mic %0d lag %0d lane %0d: got %h %h, expected %h %h", res_mic, res_lag, lane,
+                               res_i[40*lane +: 40], res_q[40*lane +: 40], lane_i[lane], lane_q[lane]));
             end
         end
     endtask
@@ -422,13 +414,11 @@ module bank_tb;
             results++;
             if (check_mode == CHECK_MODEL) begin
                 if (expected_next >= expected_blocks * (1 + 2 * LANES)) begin
-                    $error("result beyond the model's %0d blocks", expected_blocks);
-                    errors++;
+                    fail($sformatf("result beyond the model's %0d blocks", expected_blocks));
                 end else begin
                     if (res_mic !== expected_word[expected_next][18:16] || res_lag !== expected_word[expected_next][15:0]) begin
-                        $error("block order: got mic %0d lag %0d, expected mic %0d lag %0d", res_mic, res_lag,
-                               expected_word[expected_next][18:16], expected_word[expected_next][15:0]);
-                        errors++;
+                        fail($sformatf("block order: got mic %0d lag %0d, expected mic %0d lag %0d", res_mic, res_lag,
+                                       expected_word[expected_next][18:16], expected_word[expected_next][15:0]));
                     end
                     for (int lane = 0; lane < LANES; lane++) begin
                         lane_i[lane] = expected_word[expected_next + 1 + 2 * lane];
@@ -443,9 +433,8 @@ module bank_tb;
                     known = known || res_lag == overrun_pointer[index];
                 end
                 if (!known) begin
-                    $error("mic %0d block at lag %0d follows neither its pointer %0d nor an overrun", res_mic, res_lag,
-                           next_pointer[res_mic]);
-                    errors++;
+                    fail($sformatf("mic %0d block at lag %0d follows neither its pointer %0d nor an overrun",
+                                   res_mic, res_lag, next_pointer[res_mic]));
                 end
                 for (int lane = 0; lane < LANES; lane++) begin
                     lane_i[lane] = reference_sum(res_mic, res_lag + lane, 1'b0);
@@ -484,8 +473,7 @@ module bank_tb;
             @(posedge clk);
         end
         if (write_lag !== lag) begin
-            $error("restart at lag %0d, expected %0d", write_lag, lag);
-            errors++;
+            fail($sformatf("restart at lag %0d, expected %0d", write_lag, lag));
         end
         for (int mic = 0; mic < MICS; mic++) begin
             next_pointer[mic] = lag + 16'd255;
@@ -500,7 +488,6 @@ module bank_tb;
     int block_cycles;
 
     initial begin
-        errors           = 0;
         write_waiting    = 1'b0;
         results          = 0;
         collision_offers = 0;
@@ -527,8 +514,7 @@ module bank_tb;
         rst_n = 1'b1;
         @(posedge clk);
         if (restart !== 1'b1) begin
-            $error("no restart in the first cycle after reset");
-            errors++;
+            fail("no restart in the first cycle after reset");
         end
         @(negedge clk);
 
@@ -562,8 +548,7 @@ module bank_tb;
         wait_cycles(20);
         block_cycles = (busy_cycles - busy_before) / (done_blocks - blocks_before);
         if ((busy_cycles - busy_before) % (done_blocks - blocks_before) != 0) begin
-            $error("busy cycles %0d are not a whole number of blocks", busy_cycles - busy_before);
-            errors++;
+            fail($sformatf("busy cycles %0d are not a whole number of blocks", busy_cycles - busy_before));
         end
 
         // Stream restart in the middle of a block
@@ -583,8 +568,7 @@ module bank_tb;
         expect_restart(next_lag);
         wait_cycles(TAP_CYCLES + 20);
         if (results != results_before) begin
-            $error("the block cut by a restart gave a result");
-            errors++;
+            fail("the block cut by a restart gave a result");
         end
 
         // Frames faster than the bank, until microphones overrun
@@ -597,35 +581,25 @@ module bank_tb;
         $display("blocks %0d results %0d restarts %0d collisions %0d overruns %0d", done_blocks, results,
                  restarts, collisions, overruns);
         if (block_cycles != TAP_CYCLES + TURNAROUND || block_cycles - LANES - 255 > 10) begin
-            $error("block_cycles %0d, expected %0d", block_cycles, TAP_CYCLES + TURNAROUND);
-            errors++;
+            fail($sformatf("block_cycles %0d, expected %0d", block_cycles, TAP_CYCLES + TURNAROUND));
         end
         if (max_gap != TURNAROUND || back_to_back == 0) begin
-            $error("turnaround %0d over %0d back-to-back blocks, expected %0d", max_gap, back_to_back, TURNAROUND);
-            errors++;
+            fail($sformatf("turnaround %0d over %0d back-to-back blocks, expected %0d", max_gap, back_to_back,
+                           TURNAROUND));
         end
         if (expected_next != expected_blocks * (1 + 2 * LANES)) begin
-            $error("model blocks seen: %0d words of %0d", expected_next, expected_blocks * (1 + 2 * LANES));
-            errors++;
+            fail($sformatf("model blocks seen: %0d words of %0d", expected_next, expected_blocks * (1 + 2 * LANES)));
         end
         if (collisions == 0 || collision_offers == 0) begin
-            $error("no write met a tap read of its word");
-            errors++;
+            fail("no write met a tap read of its word");
         end
         if (overruns == 0) begin
-            $error("no overrun");
-            errors++;
+            fail("no overrun");
         end
         if (restarts - restarts_before != 2) begin
-            $error("%0d stream restarts seen, expected 2", restarts - restarts_before);
-            errors++;
+            fail($sformatf("%0d stream restarts seen, expected 2", restarts - restarts_before));
         end
-        if (errors == 0) begin
-            $display("PASS");
-        end else begin
-            $display("FAIL %0d errors", errors);
-        end
-        $finish;
+        finish_run();
     end
 
 endmodule

@@ -6,6 +6,8 @@ module detect_tb #(
   parameter int LANES = 4
 );
 
+`include "unit_harness.svh"
+
   localparam int MICS         = 6;
   localparam int MAX_BLOCKS   = 4096;
   localparam int MAX_LAGS     = 16384;
@@ -212,12 +214,13 @@ module detect_tb #(
   logic [31:0] capture_words   [0:4*CAPTURE_SIZE-1];
   logic [31:0] pick_words      [0:16*(10+MICS*256)-1];
 
-  int errors = 0;
-
-  task automatic fail(input string message);
-    errors++;
-    if (errors <= 20) begin
-      $error("mismatch: %s", message);
+  // Only the first 20 mismatches are printed, because one fault can break
+  // every lag that follows
+  task automatic mismatch(input string message);
+    if (errors < 20) begin
+      fail({"mismatch: ", message});
+    end else begin
+      errors++;
     end
   endtask
 
@@ -235,12 +238,12 @@ module detect_tb #(
   always @(posedge clk) begin
     if (rst_n && win_en0 != 2'b00) begin
       if (expected_writes.size() == 0) begin
-        fail($sformatf("unexpected window write en %b addr %0d data %h", win_en0, win_addr0, win_wdata0));
+        mismatch($sformatf("unexpected window write en %b addr %0d data %h", win_en0, win_addr0, win_wdata0));
       end else begin
         logic [46:0] expected;
         expected = expected_writes.pop_front();
         if ({win_en0, win_addr0, win_wmask0, win_wdata0} !== expected) begin
-          fail($sformatf("window write %h, model %h", {win_en0, win_addr0, win_wmask0, win_wdata0}, expected));
+          mismatch($sformatf("window write %h, model %h", {win_en0, win_addr0, win_wmask0, win_wdata0}, expected));
         end
       end
     end
@@ -274,7 +277,7 @@ module detect_tb #(
   // Control outputs are never unknown after reset
   always @(posedge clk) begin
     if (rst_n && $isunknown({win_en0, win_en1, cap_valid, pick_done, pick_valid, primed, armed, capturing})) begin
-      fail("a control output is unknown");
+      mismatch("a control output is unknown");
     end
   end
 
@@ -318,7 +321,7 @@ module detect_tb #(
     end
     repeat (BLOCK_GAP) @(negedge clk);
     if (expected_writes.size() != 0) begin
-      fail($sformatf("block at lag %h: %0d window writes missing", lag, expected_writes.size()));
+      mismatch($sformatf("block at lag %h: %0d window writes missing", lag, expected_writes.size()));
       expected_writes.delete();
     end
   endtask
@@ -348,8 +351,8 @@ module detect_tb #(
     res_valid = 1'b0;
     repeat (BLOCK_GAP) @(negedge clk);
     if (expected_writes.size() != 0) begin
-      fail($sformatf("directed block of mic %0d at lag %h: %0d window writes missing", mic, lag,
-                     expected_writes.size()));
+      mismatch($sformatf("directed block of mic %0d at lag %h: %0d window writes missing", mic, lag,
+                         expected_writes.size()));
       expected_writes.delete();
     end
   endtask
@@ -390,7 +393,7 @@ module detect_tb #(
       present_directed(mic, (mic == 4) ? BASE - 16'(LANES + 1) : BASE - 16'(LANES), 1'b0, stop_lag, capturing_now);
     end
     if ({capturing, armed, primed} !== 3'b011) begin
-      fail($sformatf("out of step: status %b after priming, expected 011", {capturing, armed, primed}));
+      mismatch($sformatf("out of step: status %b after priming, expected 011", {capturing, armed, primed}));
     end
 
     // Trigger, then the other five in an order that leaves microphone 4 late
@@ -399,13 +402,13 @@ module detect_tb #(
     order = '{3, 4, 1, 2, 5};
     foreach (order[index]) begin
       if (capture_count != captures_before) begin
-        fail($sformatf("out of step: capture complete before microphone %0d reached the stop lag", order[index]));
+        mismatch($sformatf("out of step: capture complete before microphone %0d reached the stop lag", order[index]));
       end
       present_directed(order[index], (order[index] == 4) ? BASE - 16'd1 : BASE, 1'b0, stop_lag, capturing_now);
     end
     if (capture_count != captures_before + 1 || cap_lag !== BASE) begin
-      fail($sformatf("out of step: %0d captures with lag %h, expected one at %h", capture_count - captures_before,
-                     cap_lag, BASE));
+      mismatch($sformatf("out of step: %0d captures with lag %h, expected one at %h", capture_count - captures_before,
+                         cap_lag, BASE));
     end
 
     // Let the picker finish
@@ -415,7 +418,7 @@ module detect_tb #(
       timeout++;
     end
     if (!pick_valid) begin
-      fail("out of step: no pick_valid");
+      mismatch("out of step: no pick_valid");
     end
     pick_ready = 1'b1;
     @(negedge clk);
@@ -433,17 +436,17 @@ module detect_tb #(
 
     base = number * CAPTURE_SIZE;
     if (capture_count != number + 1) begin
-      fail($sformatf("capture %0d: %0d captures seen", number, capture_count));
+      mismatch($sformatf("capture %0d: %0d captures seen", number, capture_count));
       return;
     end
     if (capture_block[number] != int'(capture_words[base]) || capture_lag[number] != capture_words[base + 2][15:0]) begin
-      fail($sformatf("capture %0d: block %0d lag %h, model block %0d lag %h", number, capture_block[number],
-                     capture_lag[number], capture_words[base], capture_words[base + 2][15:0]));
+      mismatch($sformatf("capture %0d: block %0d lag %h, model block %0d lag %h", number, capture_block[number],
+                         capture_lag[number], capture_words[base], capture_words[base + 2][15:0]));
     end
 
     // The model takes pick_done after this block, so the picker must still be reading
     if (pick_done_count != number) begin
-      fail($sformatf("capture %0d: picker done before block %0d was processed", number, block_number));
+      mismatch($sformatf("capture %0d: picker done before block %0d was processed", number, block_number));
     end
 
     // Ring contents, lags s-255 to s
@@ -459,7 +462,7 @@ module detect_tb #(
         mag      = lag[0] ? word[31:16] : word[15:0];
         expected = capture_words[base + 10 + 256 * mic + index][15:0];
         if (mag !== expected) begin
-          fail($sformatf("capture %0d mic %0d ring lag %h: %h, model %h", number, mic, lag, mag, expected));
+          mismatch($sformatf("capture %0d mic %0d ring lag %h: %h, model %h", number, mic, lag, mag, expected));
         end
       end
     end
@@ -471,17 +474,17 @@ module detect_tb #(
       timeout++;
     end
     if (!pick_valid) begin
-      fail($sformatf("capture %0d: no pick_valid", number));
+      mismatch($sformatf("capture %0d: no pick_valid", number));
       return;
     end
     if (pick_lag != capture_words[base + 2][15:0] || pick_found != capture_words[base + 3][5:0]) begin
-      fail($sformatf("capture %0d: pick lag %h found %b, model %h %b", number, pick_lag, pick_found,
-                     capture_words[base + 2][15:0], capture_words[base + 3][5:0]));
+      mismatch($sformatf("capture %0d: pick lag %h found %b, model %h %b", number, pick_lag, pick_found,
+                         capture_words[base + 2][15:0], capture_words[base + 3][5:0]));
     end
     for (int mic = 0; mic < MICS; mic++) begin
       if (pick_arrival[16*mic +: 16] != capture_words[base + 4 + mic][15:0]) begin
-        fail($sformatf("capture %0d mic %0d: arrival %0d, model %0d", number, mic,
-                       $signed(pick_arrival[16*mic +: 16]), $signed(capture_words[base + 4 + mic][15:0])));
+        mismatch($sformatf("capture %0d mic %0d: arrival %0d, model %0d", number, mic,
+                           $signed(pick_arrival[16*mic +: 16]), $signed(capture_words[base + 4 + mic][15:0])));
       end
     end
     pick_ready = 1'b1;
@@ -489,7 +492,7 @@ module detect_tb #(
     pick_ready = 1'b0;
     @(negedge clk);
     if (pick_valid) begin
-      fail($sformatf("capture %0d: pick_valid held after pick_ready", number));
+      mismatch($sformatf("capture %0d: pick_valid held after pick_ready", number));
     end
   endtask
 
@@ -531,16 +534,17 @@ module detect_tb #(
       timeout++;
     end
     if (!direct_valid) begin
-      fail($sformatf("pick case %0d: no pick_valid", number));
+      mismatch($sformatf("pick case %0d: no pick_valid", number));
       return;
     end
     if (direct_lag != direct_cap_lag || direct_found != pick_words[base + 3][5:0]) begin
-      fail($sformatf("pick case %0d: lag %h found %b, model %b", number, direct_lag, direct_found, pick_words[base + 3][5:0]));
+      mismatch($sformatf("pick case %0d: lag %h found %b, model %b", number, direct_lag, direct_found,
+                         pick_words[base + 3][5:0]));
     end
     for (int mic = 0; mic < MICS; mic++) begin
       if (direct_arrival[16*mic +: 16] != pick_words[base + 4 + mic][15:0]) begin
-        fail($sformatf("pick case %0d mic %0d: arrival %0d, model %0d", number, mic,
-                       $signed(direct_arrival[16*mic +: 16]), $signed(pick_words[base + 4 + mic][15:0])));
+        mismatch($sformatf("pick case %0d mic %0d: arrival %0d, model %0d", number, mic,
+                           $signed(direct_arrival[16*mic +: 16]), $signed(pick_words[base + 4 + mic][15:0])));
       end
     end
     direct_ready = 1'b1;
@@ -570,8 +574,8 @@ module detect_tb #(
     $readmemh({cases, "captures.mem"}, capture_words);
     $readmemh({cases, "picks.mem"}, pick_words);
     if (config_words[7] != LANES) begin
-      $error("FAIL cases are for %0d lanes", config_words[7]);
-      $finish;
+      fail($sformatf("cases are for %0d lanes", config_words[7]));
+      finish_run();
     end
     directed_count    = int'(config_words[8]);
     block_count       = int'(config_words[9]);
@@ -628,15 +632,16 @@ module detect_tb #(
         next_capture++;
       end
       if ({capturing, armed, primed} !== status_words[number][2:0]) begin
-        fail($sformatf("block %0d: status %b, model %b", number, {capturing, armed, primed}, status_words[number][2:0]));
+        mismatch($sformatf("block %0d: status %b, model %b", number, {capturing, armed, primed},
+                           status_words[number][2:0]));
       end
     end
 
     if (capture_count != captures_expected) begin
-      fail($sformatf("%0d captures, model %0d", capture_count, captures_expected));
+      mismatch($sformatf("%0d captures, model %0d", capture_count, captures_expected));
     end
     if (lag_index != int'(config_words[12])) begin
-      fail($sformatf("%0d lags checked, model %0d", lag_index, config_words[12]));
+      mismatch($sformatf("%0d lags checked, model %0d", lag_index, config_words[12]));
     end
 
     // Capture completion with the microphones out of step
@@ -644,12 +649,7 @@ module detect_tb #(
 
     $display("checked %0d lags, %0d blocks, %0d captures, %0d direct picks", lag_index, block_count, capture_count,
              config_words[13]);
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $error("FAIL %0d mismatches", errors);
-    end
-    $finish;
+    finish_run();
   end
 
 endmodule

@@ -1,4 +1,5 @@
 // top: detect_tb
++incdir+tests/unit/common
 rtl/upt_clock_gate.sv
 rtl/upt_sram_512x32.sv
 $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v

@@ -1,4 +1,5 @@
 // top: infra_apb_tb
++incdir+tests/unit/common
 rtl/upt_sync.sv
 rtl/upt_reset_sync.sv
 rtl/upt_clock_gate.sv

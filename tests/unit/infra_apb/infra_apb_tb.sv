@@ -6,6 +6,9 @@
 
 module infra_apb_tb;
 
+`define UNIT_WATCHDOG 20ms
+`include "unit_harness.svh"
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -54,7 +57,7 @@ module infra_apb_tb;
   logic         pslverr;
   logic         irq;
 
-  logic         req;
+  logic         req_n;
   logic [11:0]  req_addr;
   logic [31:0]  req_wdata;
   logic         req_write;
@@ -124,7 +127,7 @@ module infra_apb_tb;
     .pready        (pready),
     .pslverr       (pslverr),
     .irq           (irq),
-    .req           (req),
+    .req_n         (req_n),
     .req_addr      (req_addr),
     .req_wdata     (req_wdata),
     .req_write     (req_write),
@@ -141,7 +144,7 @@ module infra_apb_tb;
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .test_enable    (1'b0),
-    .req            (req),
+    .req_n          (req_n),
     .req_addr       (req_addr),
     .req_wdata      (req_wdata),
     .req_write      (req_write),
@@ -207,7 +210,6 @@ module infra_apb_tb;
     .overflow  (rep_overflow)
   );
 
-  int          errors = 0;
   logic [95:0] report_model [$];
 
   // ==========================================================================
@@ -234,8 +236,7 @@ module infra_apb_tb;
   always @(posedge core_clk) begin
     if (tmpl_en0 === 1'b1 && tmpl_we0 === 1'b1) begin
       if (tmpl_wmask0 !== 4'b1111) begin
-        $error("template write mask %b", tmpl_wmask0);
-        errors++;
+        fail($sformatf("template write mask %b", tmpl_wmask0));
       end
       template_writes++;
     end
@@ -347,8 +348,7 @@ module infra_apb_tb;
         || cfg_max_iter !== model[12'h0A4][3:0]
         || cfg_det_floor !== model[12'h0A8]
         || {cfg_lost, cfg_beta, cfg_alpha} !== model[12'h0AC]) begin
-      $error("%s: configuration outputs differ from the register model", label);
-      errors++;
+      fail($sformatf("%s: configuration outputs differ from the register model", label));
     end
   endtask
 
@@ -382,8 +382,7 @@ module infra_apb_tb;
       #2;
       cycles++;
       if (cycles > 200) begin
-        $error("transfer at %h never completed", addr);
-        errors++;
+        fail($sformatf("transfer at %h never completed", addr));
         break;
       end
     end
@@ -408,9 +407,8 @@ module infra_apb_tb;
     bit          done;
     apb(1'b0, addr, 32'd0, rdata, error, done);
     if (error !== want_error || (!want_error && rdata !== want) || (want_error && rdata !== 32'd0)) begin
-      $error("%s: read %h gave %h error %b, expected %h error %b", label, addr, rdata, error,
-             want, want_error);
-      errors++;
+      fail($sformatf("%s: read %h gave %h error %b, expected %h error %b", label, addr, rdata, error,
+                     want, want_error));
     end
   endtask
 
@@ -421,8 +419,7 @@ module infra_apb_tb;
     bit          done;
     apb(1'b1, addr, data, rdata, error, done);
     if (error !== want_error) begin
-      $error("%s: write %h gave error %b, expected %b", label, addr, error, want_error);
-      errors++;
+      fail($sformatf("%s: write %h gave error %b, expected %b", label, addr, error, want_error));
     end
   endtask
 
@@ -467,16 +464,14 @@ module infra_apb_tb;
 
   always @(posedge pclk) begin
     if (presetn === 1'b1 && $isunknown({prdata, pready, pslverr, irq})) begin
-      $error("unknown APB output after reset");
-      errors++;
+      fail("unknown APB output after reset");
     end
   end
 
   always @(posedge core_clk) begin
     if (core_rst_n === 1'b1 && $isunknown({ack, core_in_reset, irq_level, tmpl_en0, rep_pop,
                                             bank_enable, det_enable, track_enable, track_reset})) begin
-      $error("unknown core control output after reset");
-      errors++;
+      fail("unknown core control output after reset");
     end
   end
 
@@ -565,8 +560,7 @@ module infra_apb_tb;
         expect_read(addr, 32'd0, 1'b1, "template read with bank on");
       end
       if (template_writes != writes_before) begin
-        $error("template written while the bank is on");
-        errors++;
+        fail("template written while the bank is on");
       end
     end
     model[12'h008][0] = 1'b0;
@@ -583,8 +577,7 @@ module infra_apb_tb;
           pulses += (track_reset === 1'b1);
         end
         if (pulses != 1) begin
-          $error("track reset gave %0d pulses", pulses);
-          errors++;
+          fail($sformatf("track reset gave %0d pulses", pulses));
         end
       end
     join
@@ -600,8 +593,7 @@ module infra_apb_tb;
     model[12'h014] = 32'h1;
     expect_write(12'h014, model[12'h014], 1'b0, "irq enable");
     if (irq !== 1'b0) begin
-      $error("irq high with no report");
-      errors++;
+      fail("irq high with no report");
     end
     for (int i = 0; i < 17; i++) begin
       push_report({$urandom(), $urandom(), $urandom()});
@@ -609,8 +601,7 @@ module infra_apb_tb;
     model[12'h010][1] = 1'b1;
     repeat (8) @(posedge pclk);
     if (irq !== 1'b1) begin
-      $error("irq low with reports waiting");
-      errors++;
+      fail("irq low with reports waiting");
     end
     read_all("reports waiting");
     for (int i = 0; i < 16; i++) begin
@@ -623,8 +614,7 @@ module infra_apb_tb;
     expect_write(12'h0CC, $urandom(), 1'b0, "pop of an empty FIFO");
     repeat (8) @(posedge pclk);
     if (irq !== 1'b0) begin
-      $error("irq high after the last report was popped");
-      errors++;
+      fail("irq high after the last report was popped");
     end
     @(posedge core_clk);
     #1;
@@ -642,8 +632,7 @@ module infra_apb_tb;
     expect_write(12'h014, model[12'h014], 1'b0, "irq enable restart");
     repeat (8) @(posedge pclk);
     if (irq !== 1'b1) begin
-      $error("irq low with a restart pending");
-      errors++;
+      fail("irq low with a restart pending");
     end
     expect_write(12'h010, 32'h0000_0005, 1'b0, "clear overrun");
     model[12'h010][2] = 1'b0;
@@ -654,8 +643,7 @@ module infra_apb_tb;
     expect_read(12'h010, live_value(12'h010), 1'b0, "clear the rest");
     repeat (8) @(posedge pclk);
     if (irq !== 1'b0) begin
-      $error("irq high after the clear");
-      errors++;
+      fail("irq high after the clear");
     end
 
     // Performance snapshot
@@ -706,12 +694,7 @@ module infra_apb_tb;
     // presetn in the middle of a write, then an access at once
     apb_reset_sweep();
 
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL %0d errors", errors);
-    end
-    $finish;
+    finish_run();
   end
 
   // ==========================================================================
@@ -757,8 +740,7 @@ module infra_apb_tb;
           end
         join
         if (!done) begin
-          $error("sweep: transfer at offset %0.2f did not complete", offset);
-          errors++;
+          fail($sformatf("sweep: transfer at offset %0.2f did not complete", offset));
         end
         wait_core_ready();
         if (error === 1'b1) begin
@@ -768,13 +750,11 @@ module infra_apb_tb;
         end
         if (write == 0 && error === 1'b0) begin
           if (offset > 0.0 && rdata !== old_value || offset <= 0.0 && rdata !== RESET_VALUE) begin
-            $error("sweep: read at offset %0.2f gave %h (old %h)", offset, rdata, old_value);
-            errors++;
+            fail($sformatf("sweep: read at offset %0.2f gave %h (old %h)", offset, rdata, old_value));
           end
         end
         if (write == 0 && error === 1'b1 && rdata !== 32'd0) begin
-          $error("sweep: refused read at offset %0.2f gave data %h", offset, rdata);
-          errors++;
+          fail($sformatf("sweep: refused read at offset %0.2f gave data %h", offset, rdata));
         end
         expect_read(ADDR, (write == 1 && offset <= 0.0 && error === 1'b0) ? new_value : RESET_VALUE,
                     1'b0, $sformatf("sweep value, write %0d at offset %0.2f error %b", write, offset, error));
@@ -787,8 +767,7 @@ module infra_apb_tb;
     read_all("after the core reset sweep");
     $display("core reset sweep: %0d answered, %0d refused", answered, refused);
     if (answered == 0 || refused == 0) begin
-      $error("core reset sweep missed a case");
-      errors++;
+      fail("core reset sweep missed a case");
     end
   endtask
 
@@ -875,8 +854,7 @@ module infra_apb_tb;
         core_hits[core_cycle]++;
       end
       if (!done) begin
-        $error("template sweep: write at offset %0.2f did not complete", offset);
-        errors++;
+        fail($sformatf("template sweep: write at offset %0.2f did not complete", offset));
         continue;
       end
 
@@ -884,23 +862,20 @@ module infra_apb_tb;
       wait_core_ready();
       apb(1'b0, addr, 32'd0, final_value, read_error, read_done);
       if (!read_done || read_error !== 1'b0) begin
-        $error("template sweep: read back at offset %0.2f refused", offset);
-        errors++;
+        fail($sformatf("template sweep: read back at offset %0.2f refused", offset));
       end else if (error === 1'b0) begin
         answered++;
         if (final_value !== new_value) begin
-          $error("template sweep: write answered at offset %0.2f, word %h holds %h, written %h (old %h)",
-                 offset, addr[9:2], final_value, new_value, old_value);
-          errors++;
+          fail($sformatf("template sweep: write answered at offset %0.2f, word %h holds %h, written %h (old %h)",
+                         offset, addr[9:2], final_value, new_value, old_value));
         end
       end else if (final_value === old_value) begin
         refused_old++;
       end else if (final_value === new_value) begin
         refused_new++;
       end else begin
-        $error("template sweep: write refused at offset %0.2f, word %h holds %h, neither %h nor %h",
-               offset, addr[9:2], final_value, old_value, new_value);
-        errors++;
+        fail($sformatf("template sweep: write refused at offset %0.2f, word %h holds %h, neither %h nor %h",
+                       offset, addr[9:2], final_value, old_value, new_value));
       end
     end
 
@@ -919,19 +894,16 @@ module infra_apb_tb;
       end
     end
     if (answered == 0 || refused_old == 0 || refused_new == 0) begin
-      $error("template reset sweep missed an outcome");
-      errors++;
+      fail("template reset sweep missed an outcome");
     end
     for (int i = 0; i <= 9; i++) begin
       if (pclk_hits[i] < 2) begin
-        $error("template reset sweep: pclk cycle %0d hit %0d times", i, pclk_hits[i]);
-        errors++;
+        fail($sformatf("template reset sweep: pclk cycle %0d hit %0d times", i, pclk_hits[i]));
       end
     end
     for (int i = 0; i <= 16; i++) begin
       if (core_hits[i] < 2) begin
-        $error("template reset sweep: core cycle %0d hit %0d times", i, core_hits[i]);
-        errors++;
+        fail($sformatf("template reset sweep: core cycle %0d hit %0d times", i, core_hits[i]));
       end
     end
   endtask
@@ -968,21 +940,12 @@ module infra_apb_tb;
       abort_transfer = 1'b0;
       apb(1'b0, ADDR, 32'd0, rdata, error, done);
       if (!done || error !== 1'b0 || rdata !== old_value && rdata !== new_value) begin
-        $error("apb sweep: read after presetn at offset %0.2f gave %h error %b", offset, rdata, error);
-        errors++;
+        fail($sformatf("apb sweep: read after presetn at offset %0.2f gave %h error %b", offset, rdata, error));
       end
       expect_write(ADDR, old_value, 1'b0, "apb sweep after");
       expect_read(ADDR, old_value, 1'b0, "apb sweep after");
     end
     model[ADDR] = old_value;
   endtask
-
-  // Watchdog
-  initial begin
-    #20ms;
-    $error("watchdog");
-    $display("FAIL watchdog");
-    $finish;
-  end
 
 endmodule

@@ -6,6 +6,9 @@
 
 module infra_report_tb;
 
+`define UNIT_WATCHDOG 1ms
+`include "unit_harness.svh"
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        push = 1'b0;
@@ -35,7 +38,6 @@ module infra_report_tb;
 
   logic [95:0] model [$];
   logic        expect_overflow = 1'b0;
-  int          errors = 0;
   int          pushes = 0;
   int          both = 0;
 
@@ -43,16 +45,13 @@ module infra_report_tb;
     logic [95:0] want;
     want = (model.size() == 0) ? 96'd0 : model[0];
     if (count !== 5'(model.size())) begin
-      $error("count %0d, model %0d", count, model.size());
-      errors++;
+      fail($sformatf("count %0d, model %0d", count, model.size()));
     end
     if (head !== want) begin
-      $error("head %h, model %h", head, want);
-      errors++;
+      fail($sformatf("head %h, model %h", head, want));
     end
     if (overflow !== expect_overflow) begin
-      $error("overflow %b, model %b", overflow, expect_overflow);
-      errors++;
+      fail($sformatf("overflow %b, model %b", overflow, expect_overflow));
     end
   endtask
 
@@ -120,25 +119,11 @@ module infra_report_tb;
     end
 
     if (both == 0) begin
-      $error("push and pop together were never seen");
-      errors++;
+      fail("push and pop together were never seen");
     end
 
-    if (errors == 0) begin
-      $display("pushes %0d, push and pop together %0d", pushes, both);
-      $display("PASS");
-    end else begin
-      $display("FAIL %0d errors", errors);
-    end
-    $finish;
-  end
-
-  // Watchdog
-  initial begin
-    #1ms;
-    $error("watchdog");
-    $display("FAIL watchdog");
-    $finish;
+    $display("pushes %0d, push and pop together %0d", pushes, both);
+    finish_run();
   end
 
 endmodule

@@ -1,4 +1,5 @@
 // top: infra_stream_tb
++incdir+tests/unit/common
 rtl/upt_sync.sv
 rtl/upt_reset_sync.sv
 rtl/upt_tdm_rx.sv

@@ -6,6 +6,9 @@
 
 module infra_stream_tb;
 
+`define UNIT_WATCHDOG 120ms
+`include "unit_harness.svh"
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -92,8 +95,6 @@ module infra_stream_tb;
     .stream_live (stream_live),
     .restart     (restart)
   );
-
-  int errors = 0;
 
   // ==========================================================================
   // Codec
@@ -207,29 +208,24 @@ module infra_stream_tb;
     number = data[15:3];
     for (int m = 0; m < 6; m++) begin
       if (data[16*m +: 16] !== sample_of(number, m)) begin
-        $error("microphone %0d out of step: %h in frame %0d (%h)", m, data[16*m +: 16], number, data);
-        errors++;
+        fail($sformatf("microphone %0d out of step: %h in frame %0d (%h)", m, data[16*m +: 16], number, data));
         return;
       end
     end
     if (number > last_complete || broken.exists(number)) begin
-      $error("phantom frame %0d (complete up to %0d)", number, last_complete);
-      errors++;
+      fail($sformatf("phantom frame %0d (complete up to %0d)", number, last_complete));
     end
     if (number <= last_frame) begin
-      $error("frame %0d read again or out of order after %0d", number, last_frame);
-      errors++;
+      fail($sformatf("frame %0d read again or out of order after %0d", number, last_frame));
     end else if (number != last_frame + 1) begin
       if (stall_gap && stall_reads == 4) begin
         stall_gap = 1'b0;
       end else if (!gap_allowed) begin
-        $error("frame %0d follows %0d without a restart", number, last_frame);
-        errors++;
+        fail($sformatf("frame %0d follows %0d without a restart", number, last_frame));
       end
     end
     if (first_after && frame_time[number] < restart_time) begin
-      $error("frame %0d started before the restart", number);
-      errors++;
+      fail($sformatf("frame %0d started before the restart", number));
     end
     stall_reads++;
     last_frame  = number;
@@ -242,12 +238,10 @@ module infra_stream_tb;
     rd_take <= 1'b0;
     if (core_rst_n === 1'b1) begin
       if ($isunknown({rd_valid, stream_live, restart})) begin
-        $error("unknown stream control after reset");
-        errors++;
+        fail("unknown stream control after reset");
       end
       if (rd_valid === 1'b1 && stream_live !== 1'b1) begin
-        $error("frame offered while the stream is held");
-        errors++;
+        fail("frame offered while the stream is held");
       end
       // The random reader waits at most 600 cycles, so it never fills the FIFO.
       waited = (rd_valid === 1'b1) ? waited + 1 : 0;
@@ -270,8 +264,7 @@ module infra_stream_tb;
 
   always @(posedge tdm_bclk) begin
     if (tdm_rst_n === 1'b1 && $isunknown({frame_start, frame_valid, align_lost, aligned})) begin
-      $error("unknown receiver output after reset");
-      errors++;
+      fail("unknown receiver output after reset");
     end
     if (counting && align_lost === 1'b1) begin
       lost_pulses++;
@@ -292,17 +285,14 @@ module infra_stream_tb;
     read_before     = frames_read;
     wait_frames(count);
     if (restarts != restarts_before || lost_pulses != lost_before) begin
-      $error("%s: %0d restarts and %0d alignment losses in a steady stream", label,
-             restarts - restarts_before, lost_pulses - lost_before);
-      errors++;
+      fail($sformatf("%s: %0d restarts and %0d alignment losses in a steady stream", label,
+                     restarts - restarts_before, lost_pulses - lost_before));
     end
     if (frames_read - read_before < count - 3) begin
-      $error("%s: %0d frames read in %0d frames", label, frames_read - read_before, count);
-      errors++;
+      fail($sformatf("%s: %0d frames read in %0d frames", label, frames_read - read_before, count));
     end
     if (aligned !== 1'b1 || stream_live !== 1'b1) begin
-      $error("%s: stream not running", label);
-      errors++;
+      fail($sformatf("%s: stream not running", label));
     end
   endtask
 
@@ -312,13 +302,11 @@ module infra_stream_tb;
     wait_frames(6);
     read_before = frames_read;
     if (restarts <= restarts_before || restarts > restarts_before + most) begin
-      $error("%s: %0d restart pulses", label, restarts - restarts_before);
-      errors++;
+      fail($sformatf("%s: %0d restart pulses", label, restarts - restarts_before));
     end
     steady(12, label);
     if (frames_read == read_before) begin
-      $error("%s: the stream did not resume", label);
-      errors++;
+      fail($sformatf("%s: the stream did not resume", label));
     end
   endtask
 
@@ -371,8 +359,7 @@ module infra_stream_tb;
       early_requests = 1;
       wait_frames(3);
       if (lost_pulses == lost_before) begin
-        $error("early frame sync: no alignment loss");
-        errors++;
+        fail("early frame sync: no alignment loss");
       end
       recover(restarts_seen, 1, "early frame sync");
     end
@@ -384,8 +371,7 @@ module infra_stream_tb;
       missing_request = 1;
       wait_frames(3);
       if (lost_pulses == lost_before) begin
-        $error("missing frame sync: no alignment loss");
-        errors++;
+        fail("missing frame sync: no alignment loss");
       end
       recover(restarts_seen, 1, "missing frame sync");
     end
@@ -450,8 +436,7 @@ module infra_stream_tb;
     reader_stalled = 1'b1;
     wait_frames(8);
     if (rd_valid !== 1'b1) begin
-      $error("stalled reader: no frame waiting");
-      errors++;
+      fail("stalled reader: no frame waiting");
     end
     // The four waiting frames follow the last one read, then the drop
     stall_gap      = 1'b1;
@@ -460,26 +445,12 @@ module infra_stream_tb;
     steady(12, "after a full FIFO");
 
     if (lost_pulses != 12) begin
-      $error("%0d alignment losses for 12 injected", lost_pulses);
-      errors++;
+      fail($sformatf("%0d alignment losses for 12 injected", lost_pulses));
     end
 
     $display("frames sent %0d, read %0d, restarts %0d, alignment losses %0d",
              next_frame, frames_read, restarts, lost_pulses);
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL %0d errors", errors);
-    end
-    $finish;
-  end
-
-  // Watchdog
-  initial begin
-    #120ms;
-    $error("watchdog");
-    $display("FAIL watchdog");
-    $finish;
+    finish_run();
   end
 
 endmodule

@@ -6,52 +6,13 @@
 
 module lost_apb_reset_tb;
 
-  // ==========================================================================
-  // Clocks and resets
-  // ==========================================================================
-
-  localparam real CORE_PERIOD = 11.6257;
-  localparam real BCLK_PERIOD = 40.6901;
-  localparam real PCLK_PERIOD = 20.0;
-  localparam real CORE_RESET  = 80.0;
-  localparam real TDM_RESET   = 163.0;
-  localparam real APB_RESET   = 80.0;
-
-  logic core_clk   = 1'b0;
-  logic tdm_bclk   = 1'b0;
-  logic pclk       = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic tdm_rst_n  = 1'b0;
-  logic presetn    = 1'b0;
-
-  // Phases apart, so that the three clocks slide against each other
-  initial begin
-    #3.1;
-    forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
-  end
-
-  initial begin
-    #7.7;
-    forever #(BCLK_PERIOD / 2.0) tdm_bclk = ~tdm_bclk;
-  end
-
-  initial begin
-    #1.3;
-    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
-  end
+`define UNIT_BLOCK
+`define UNIT_WATCHDOG 2ms
+`include "unit_harness.svh"
 
   // ==========================================================================
-  // Registers and sweep
+  // Sweep
   // ==========================================================================
-
-  localparam logic [11:0] ADDR_ID         = 12'h000;
-  localparam logic [11:0] ADDR_STATUS     = 12'h00C;
-  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h010;
-  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h014;
-
-  localparam logic [31:0] ID_VALUE    = 32'h5550_5431;
-  localparam logic [31:0] STATUS_LIVE = 32'h01;
-  localparam logic [31:0] IRQ_LOST    = 32'h10;
 
   // presetn falls in each pclk cycle of a read, counted from its setup
   // phase, up to LAST_CUT. LOST events are placed in core cycles from the
@@ -61,195 +22,14 @@ module lost_apb_reset_tb;
   localparam int FIRST_EVENT  = -2;
   localparam int LAST_EVENT   = 12;
   localparam int LEAD_CYCLES  = 1 - FIRST_EVENT;
-  localparam int APB_TIMEOUT  = 100;
-  localparam int LIVE_TIMEOUT = 40;
 
-  // The first transfer after presetn takes 9 or 10 cycles, and irq follows
-  // the core again on the fifth pclk edge after presetn rises: the slave
-  // leaves reset on the second, and irq takes three more.
-  localparam int FIRST_SHORTEST = 9;
-  localparam int FIRST_LONGEST  = 10;
-  localparam int IRQ_EDGE       = 5;
-
-  // irq follows IRQ_STATUS within one core cycle and three pclk cycles
-  localparam real IRQ_DELAY = CORE_PERIOD + 3.0 * PCLK_PERIOD + 1.0;
+  // irq follows the core again on the fifth pclk edge after presetn rises:
+  // the slave leaves reset on the second, and irq takes three more.
+  localparam int IRQ_EDGE = 5;
 
   // ==========================================================================
-  // Design
+  // irq after presetn
   // ==========================================================================
-
-  logic        tdm_fsync = 1'b0;
-  logic [1:0]  tdm_sdata = 2'b00;
-  logic [11:0] paddr     = '0;
-  logic        psel      = 1'b0;
-  logic        penable   = 1'b0;
-  logic        pwrite    = 1'b0;
-  logic [31:0] pwdata    = '0;
-  logic [31:0] prdata;
-  logic        pready;
-  logic        pslverr;
-  logic        irq;
-  logic [7:0]  scan_out;
-
-  springsnail_upt dut (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .tdm_bclk   (tdm_bclk),
-    .tdm_rst_n  (tdm_rst_n),
-    .tdm_fsync  (tdm_fsync),
-    .tdm_sdata  (tdm_sdata),
-    .pclk       (pclk),
-    .presetn    (presetn),
-    .paddr      (paddr),
-    .psel       (psel),
-    .penable    (penable),
-    .pwrite     (pwrite),
-    .pwdata     (pwdata),
-    .prdata     (prdata),
-    .pready     (pready),
-    .pslverr    (pslverr),
-    .irq        (irq),
-    .scan_en    (1'b0),
-    .test_mode  (1'b0),
-    .scan_in    (8'd0),
-    .scan_out   (scan_out)
-  );
-
-  int errors = 0;
-
-  task automatic fail(input string message);
-    errors++;
-    $display("FAIL %s at %t", message, $realtime);
-    $error("%s", message);
-  endtask
-
-  // ==========================================================================
-  // TDM frames
-  // ==========================================================================
-
-  // Frames of random samples run throughout, launched 4 ns after the
-  // falling edge
-  int bit_position = 127;
-
-  initial begin
-    forever begin
-      @(negedge tdm_bclk);
-      #4;
-      bit_position = bit_position == 127 ? 0 : bit_position + 1;
-      tdm_fsync    = bit_position < 4;
-      tdm_sdata    = 2'($urandom());
-    end
-  end
-
-  // ==========================================================================
-  // APB master
-  // ==========================================================================
-
-  // Inputs change 2 ns after pclk. A transfer counts its cycles from the
-  // setup phase to the cycle with pready, both included. presetn low ends
-  // it without an answer, and the master then drops psel at once.
-  task automatic apb(input bit write, input logic [11:0] addr, input logic [31:0] data,
-                     output logic [31:0] rdata, output logic error, output int cycles, output bit aborted);
-    rdata   = 'x;
-    error   = 1'bx;
-    aborted = 1'b0;
-    @(posedge pclk);
-    #2;
-    psel    = 1'b1;
-    penable = 1'b0;
-    pwrite  = write;
-    paddr   = addr;
-    pwdata  = write ? data : 32'($urandom());
-    cycles  = 0;
-    forever begin
-      @(negedge pclk);
-      cycles++;
-      if (presetn !== 1'b1) begin
-        aborted = 1'b1;
-        break;
-      end
-      if (pready === 1'b1) begin
-        rdata = prdata;
-        error = pslverr;
-        break;
-      end
-      if (cycles == APB_TIMEOUT) begin
-        fail($sformatf("no pready for %h in %0d cycles", addr, cycles));
-        aborted = 1'b1;
-        break;
-      end
-      @(posedge pclk);
-      #2;
-      penable = 1'b1;
-    end
-    if (!aborted) begin
-      @(posedge pclk);
-      #2;
-    end
-    psel    = 1'b0;
-    penable = 1'b0;
-  endtask
-
-  task automatic write_register(input logic [11:0] addr, input logic [31:0] data, input string label);
-    logic [31:0] rdata;
-    logic        error;
-    int          cycles;
-    bit          aborted;
-    apb(1'b1, addr, data, rdata, error, cycles, aborted);
-    if (error !== 1'b0 || aborted) begin
-      fail($sformatf("%s: write %h gave pslverr %b, cut short %b", label, addr, error, aborted));
-    end
-  endtask
-
-  task automatic read_register(input logic [11:0] addr, output logic [31:0] rdata, input string label);
-    logic error;
-    int   cycles;
-    bit   aborted;
-    apb(1'b0, addr, 32'd0, rdata, error, cycles, aborted);
-    if (error !== 1'b0 || aborted) begin
-      fail($sformatf("%s: read %h gave pslverr %b, cut short %b", label, addr, error, aborted));
-    end
-  endtask
-
-  task automatic expect_register(input logic [11:0] addr, input logic [31:0] want, input string label);
-    logic [31:0] rdata;
-    read_register(addr, rdata, label);
-    if (rdata !== want) begin
-      fail($sformatf("%s: read %h gave %h, expected %h", label, addr, rdata, want));
-    end
-  endtask
-
-  // ==========================================================================
-  // Outputs in reset
-  // ==========================================================================
-
-  // presetn clears the slave asynchronously, so its outputs are 0 in every
-  // pclk cycle in which presetn is low
-  int reset_cycles = 0;
-  int cut_reads     = 0;
-  int first_fewest  = 1000;
-  int first_most    = 0;
-
-  task automatic count_first(input int cycles, input string label);
-    if (cycles < first_fewest) begin
-      first_fewest = cycles;
-    end
-    if (cycles > first_most) begin
-      first_most = cycles;
-    end
-    if (cycles < FIRST_SHORTEST || cycles > FIRST_LONGEST) begin
-      fail($sformatf("%s: first transfer took %0d cycles", label, cycles));
-    end
-  endtask
-
-  always @(negedge pclk) begin
-    if (presetn === 1'b0) begin
-      reset_cycles++;
-      if (prdata !== 32'd0 || pready !== 1'b0 || pslverr !== 1'b0 || irq !== 1'b0) begin
-        fail($sformatf("in presetn: prdata %h pready %b pslverr %b irq %b", prdata, pready, pslverr, irq));
-      end
-    end
-  end
 
   // irq after presetn rises: 0 up to the edge before IRQ_EDGE, then 1
   task automatic check_irq_after_reset(input string label);
@@ -263,47 +43,10 @@ module lost_apb_reset_tb;
   endtask
 
   // ==========================================================================
-  // Loss event
-  // ==========================================================================
-
-  // A track loss needs a whole burst, so the solver's track_drop output is
-  // forced high for one core cycle instead
-  task automatic pulse_drop();
-    @(posedge core_clk);
-    #1;
-    force dut.track_drop = 1'b1;
-    @(posedge core_clk);
-    #1;
-    release dut.track_drop;
-  endtask
-
-  // ==========================================================================
-  // Resets
-  // ==========================================================================
-
-  // presetn is low for its minimum length
-  task automatic apb_reset();
-    presetn = 1'b0;
-    #(APB_RESET);
-    presetn = 1'b1;
-  endtask
-
-  task automatic wait_live(input string label);
-    logic [31:0] status;
-    int          reads;
-    reads = 0;
-    do begin
-      read_register(ADDR_STATUS, status, label);
-      reads++;
-    end while ((status & STATUS_LIVE) == 0 && reads < LIVE_TIMEOUT);
-    if ((status & STATUS_LIVE) == 0) begin
-      fail($sformatf("%s: stream not live after %0d reads", label, reads));
-    end
-  endtask
-
-  // ==========================================================================
   // Test sequence
   // ==========================================================================
+
+  int cut_reads = 0;
 
   initial begin
     logic [31:0] value;
@@ -312,13 +55,7 @@ module lost_apb_reset_tb;
     bit          aborted;
 
     // All resets, then the stream runs
-    #(CORE_RESET + TDM_RESET);
-    core_rst_n = 1'b1;
-    tdm_rst_n  = 1'b1;
-    presetn    = 1'b1;
-    repeat (8) @(posedge pclk);
-    expect_register(ADDR_ID, ID_VALUE, "start");
-    wait_live("start");
+    start_block();
     write_register(ADDR_IRQ_STATUS, 32'h1E, "start");
     expect_register(ADDR_IRQ_STATUS, 32'd0, "start");
     write_register(ADDR_IRQ_ENABLE, IRQ_LOST, "start");
@@ -430,19 +167,7 @@ module lost_apb_reset_tb;
     $display("%0d pclk cycles in reset, first transfers after it took %0d to %0d cycles", reset_cycles,
              first_fewest, first_most);
 
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL %0d errors", errors);
-    end
-    $finish;
-  end
-
-  // Watchdog
-  initial begin
-    #2ms;
-    fail("watchdog");
-    $finish;
+    finish_run();
   end
 
 endmodule

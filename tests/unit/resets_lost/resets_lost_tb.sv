@@ -6,79 +6,13 @@
 
 module resets_lost_tb;
 
-  // ==========================================================================
-  // Clocks and resets
-  // ==========================================================================
-
-  localparam real CORE_PERIOD = 11.6257;
-  localparam real BCLK_PERIOD = 40.6901;
-  localparam real PCLK_PERIOD = 20.0;
-  localparam real CORE_RESET  = 80.0;
-  localparam real TDM_RESET   = 163.0;
-  localparam real APB_RESET   = 80.0;
-
-  logic core_clk   = 1'b0;
-  logic tdm_bclk   = 1'b0;
-  logic pclk       = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic tdm_rst_n  = 1'b0;
-  logic presetn    = 1'b0;
-
-  // Phases apart, so that the three clocks slide against each other
-  initial begin
-    #3.1;
-    forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
-  end
-
-  initial begin
-    #7.7;
-    forever #(BCLK_PERIOD / 2.0) tdm_bclk = ~tdm_bclk;
-  end
-
-  initial begin
-    #1.3;
-    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
-  end
+`define UNIT_BLOCK
+`define UNIT_WATCHDOG 20ms
+`include "unit_harness.svh"
 
   // ==========================================================================
-  // Registers and sweep
+  // Sweep
   // ==========================================================================
-
-  localparam logic [11:0] ADDR_ID         = 12'h000;
-  localparam logic [11:0] ADDR_CTRL       = 12'h008;
-  localparam logic [11:0] ADDR_STATUS     = 12'h00C;
-  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h010;
-  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h014;
-  localparam logic [11:0] ADDR_REPORT2    = 12'h0C8;
-  localparam logic [11:0] ADDR_DET_FLOOR  = 12'h0A8;
-
-  localparam logic [31:0] ID_VALUE     = 32'h5550_5431;
-  localparam logic [31:0] CTRL_RESET   = 32'h04;
-  localparam logic [31:0] STATUS_LIVE  = 32'h01;
-  localparam logic [31:0] STATUS_COUNT = 32'h1F00;
-  localparam logic [31:0] IRQ_REPORT   = 32'h01;
-  localparam logic [31:0] IRQ_RESTART  = 32'h08;
-  localparam logic [31:0] IRQ_LOST     = 32'h10;
-  localparam logic [31:0] IRQ_ALL      = 32'h1F;
-
-  localparam int REGISTERS = 16;
-
-  // Read-write configuration registers, their writable bits and reset
-  // values (DET_FLOOR as the specification's register map gives it)
-  localparam logic [11:0] REGISTER_ADDR [REGISTERS] = '{
-    12'h040, 12'h044, 12'h048, 12'h04C, 12'h080, 12'h084, 12'h088, 12'h08C,
-    12'h090, 12'h094, 12'h098, 12'h09C, 12'h0A0, 12'h0A4, 12'h0A8, 12'h0AC
-  };
-  localparam logic [31:0] REGISTER_MASK [REGISTERS] = '{
-    32'hFFFF_0F3F, 32'h0000_FFFF, 32'hFFFF_00FF, 32'h0000_00FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
-    32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_000F,
-    32'hFFFF_FFFF, 32'hFFFF_FFFF
-  };
-  localparam logic [31:0] REGISTER_RESET [REGISTERS] = '{
-    32'h2000_0916, 32'h0000_0400, 32'h02BC_00F0, 32'h0000_009A, 32'h0000_0000, 32'h0000_0A00, 32'h0000_1400,
-    32'h0C80_0000, 32'h0C80_0A00, 32'h0C80_1400, 32'h0000_1C95, 32'h0640_0A00, 32'h0010_0140, 32'h0000_0008,
-    32'h0000_8000, 32'h0C80_6080
-  };
 
   // The resets fall in each pclk cycle of a transfer, counted from its
   // setup phase, up to LAST_CUT, for each kind of transfer. A LOST event is
@@ -89,8 +23,6 @@ module resets_lost_tb;
   localparam int LAST_CUT     = 8;
   localparam int FIRST_EVENT  = 0;
   localparam int LAST_EVENT   = 6;
-  localparam int APB_TIMEOUT  = 100;
-  localparam int LIVE_TIMEOUT = 60;
   localparam int PROBES       = 8;
 
   // A transfer that starts in a later pclk cycle after core_rst_n rises
@@ -103,202 +35,12 @@ module resets_lost_tb;
   localparam int EACH_MINIMUM = 0;
   localparam int CORE_LONGER  = 1;
 
-  // irq follows IRQ_STATUS within one core cycle and three pclk cycles
-  localparam real IRQ_DELAY = CORE_PERIOD + 3.0 * PCLK_PERIOD + 1.0;
-
   // ==========================================================================
-  // Design
+  // Report forced onto the solver's outputs
   // ==========================================================================
 
-  logic        tdm_fsync = 1'b0;
-  logic [1:0]  tdm_sdata = 2'b00;
-  logic [11:0] paddr     = '0;
-  logic        psel      = 1'b0;
-  logic        penable   = 1'b0;
-  logic        pwrite    = 1'b0;
-  logic [31:0] pwdata    = '0;
-  logic [31:0] prdata;
-  logic        pready;
-  logic        pslverr;
-  logic        irq;
-  logic [7:0]  scan_out;
-
-  springsnail_upt dut (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .tdm_bclk   (tdm_bclk),
-    .tdm_rst_n  (tdm_rst_n),
-    .tdm_fsync  (tdm_fsync),
-    .tdm_sdata  (tdm_sdata),
-    .pclk       (pclk),
-    .presetn    (presetn),
-    .paddr      (paddr),
-    .psel       (psel),
-    .penable    (penable),
-    .pwrite     (pwrite),
-    .pwdata     (pwdata),
-    .prdata     (prdata),
-    .pready     (pready),
-    .pslverr    (pslverr),
-    .irq        (irq),
-    .scan_en    (1'b0),
-    .test_mode  (1'b0),
-    .scan_in    (8'd0),
-    .scan_out   (scan_out)
-  );
-
-  int errors = 0;
-
-  task automatic fail(input string message);
-    errors++;
-    $display("FAIL %s at %t", message, $realtime);
-    $error("%s", message);
-  endtask
-
-  // ==========================================================================
-  // TDM frames
-  // ==========================================================================
-
-  // Frames of random samples run throughout, through the TDM reset too,
-  // launched 4 ns after the falling edge
-  int bit_position = 127;
-
-  initial begin
-    forever begin
-      @(negedge tdm_bclk);
-      #4;
-      bit_position = bit_position == 127 ? 0 : bit_position + 1;
-      tdm_fsync    = bit_position < 4;
-      tdm_sdata    = 2'($urandom());
-    end
-  end
-
-  // ==========================================================================
-  // APB master
-  // ==========================================================================
-
-  // Time of the rising edge that starts the last setup phase
-  realtime setup_edge;
-
-  // Inputs change 2 ns after pclk. A transfer counts its cycles from the
-  // setup phase to the cycle with pready, both included. presetn low ends
-  // it without an answer, and the master then drops psel at once.
-  task automatic apb(input bit write, input logic [11:0] addr, input logic [31:0] data,
-                     output logic [31:0] rdata, output logic error, output int cycles, output bit aborted);
-    rdata   = 'x;
-    error   = 1'bx;
-    aborted = 1'b0;
-    @(posedge pclk);
-    setup_edge = $realtime;
-    #2;
-    psel    = 1'b1;
-    penable = 1'b0;
-    pwrite  = write;
-    paddr   = addr;
-    pwdata  = write ? data : 32'($urandom());
-    cycles  = 0;
-    forever begin
-      @(negedge pclk);
-      cycles++;
-      if (presetn !== 1'b1) begin
-        aborted = 1'b1;
-        break;
-      end
-      if (pready === 1'b1) begin
-        rdata = prdata;
-        error = pslverr;
-        break;
-      end
-      if (cycles == APB_TIMEOUT) begin
-        fail($sformatf("no pready for %h in %0d cycles", addr, cycles));
-        aborted = 1'b1;
-        break;
-      end
-      @(posedge pclk);
-      #2;
-      penable = 1'b1;
-    end
-    if (!aborted) begin
-      @(posedge pclk);
-      #2;
-    end
-    psel    = 1'b0;
-    penable = 1'b0;
-    paddr   = 12'($urandom());
-    pwdata  = $urandom();
-    pwrite  = 1'($urandom());
-  endtask
-
-  task automatic write_register(input logic [11:0] addr, input logic [31:0] data, input string label);
-    logic [31:0] rdata;
-    logic        error;
-    int          cycles;
-    bit          aborted;
-    apb(1'b1, addr, data, rdata, error, cycles, aborted);
-    if (error !== 1'b0 || aborted) begin
-      fail($sformatf("%s: write %h gave pslverr %b, cut short %b", label, addr, error, aborted));
-    end
-  endtask
-
-  task automatic read_register(input logic [11:0] addr, output logic [31:0] rdata, input string label);
-    logic error;
-    int   cycles;
-    bit   aborted;
-    apb(1'b0, addr, 32'd0, rdata, error, cycles, aborted);
-    if (error !== 1'b0 || aborted) begin
-      fail($sformatf("%s: read %h gave pslverr %b, cut short %b", label, addr, error, aborted));
-    end
-  endtask
-
-  task automatic expect_register(input logic [11:0] addr, input logic [31:0] want, input string label);
-    logic [31:0] rdata;
-    read_register(addr, rdata, label);
-    if (rdata !== want) begin
-      fail($sformatf("%s: read %h gave %h, expected %h", label, addr, rdata, want));
-    end
-  endtask
-
-  // ==========================================================================
-  // Outputs in reset and irq
-  // ==========================================================================
-
-  // presetn clears the slave asynchronously, so its outputs are 0 in every
-  // pclk cycle in which presetn is low. While irq_low is set, irq must be 0
-  // at every pclk cycle. The outputs are sampled 1 ns after the falling
-  // edge, because a reset that falls on the edge itself races the sample.
-  int reset_cycles   = 0;
-  bit irq_low        = 1'b0;
-  int irq_high_count = 0;
-
-  always begin
-    @(negedge pclk);
-    #1;
-    if (presetn === 1'b0) begin
-      reset_cycles++;
-      if (prdata !== 32'd0 || pready !== 1'b0 || pslverr !== 1'b0 || irq !== 1'b0) begin
-        fail($sformatf("in presetn: prdata %h pready %b pslverr %b irq %b", prdata, pready, pslverr, irq));
-      end
-    end
-    if (irq_low && irq !== 1'b0) begin
-      irq_high_count++;
-    end
-  end
-
-  // ==========================================================================
-  // Events forced onto the solver's outputs
-  // ==========================================================================
-
-  // A track loss and a report need a whole burst, so the solver's outputs
-  // are forced for one core cycle instead
-  task automatic pulse_drop();
-    @(posedge core_clk);
-    #1;
-    force dut.track_drop = 1'b1;
-    @(posedge core_clk);
-    #1;
-    release dut.track_drop;
-  endtask
-
+  // A report needs a whole burst, so the solver's outputs are forced for one
+  // core cycle instead
   task automatic push_report();
     @(posedge core_clk);
     #1;
@@ -308,23 +50,6 @@ module resets_lost_tb;
     #1;
     release dut.rep_valid;
     release dut.rep_status;
-  endtask
-
-  // ==========================================================================
-  // Stream
-  // ==========================================================================
-
-  task automatic wait_live(input string label);
-    logic [31:0] status;
-    int          reads;
-    reads = 0;
-    do begin
-      read_register(ADDR_STATUS, status, label);
-      reads++;
-    end while ((status & STATUS_LIVE) == 0 && reads < LIVE_TIMEOUT);
-    if ((status & STATUS_LIVE) == 0) begin
-      fail($sformatf("%s: stream not live after %0d reads", label, reads));
-    end
   endtask
 
   // ==========================================================================
@@ -375,10 +100,10 @@ module resets_lost_tb;
       fail($sformatf("start: STATUS %h, reports after reset", value));
     end
     irq_low = 1'b0;
-    if (irq_high_count != 0) begin
-      fail($sformatf("start: irq high in %0d pclk cycles after reset", irq_high_count));
+    if (irq_wrong != 0) begin
+      fail($sformatf("start: irq high in %0d pclk cycles after reset", irq_wrong));
     end
-    irq_high_count = 0;
+    irq_wrong = 0;
 
     for (int cut = 1; cut <= LAST_CUT; cut++) begin
       for (int kind = 0; kind < KINDS; kind++) begin
@@ -552,10 +277,10 @@ module resets_lost_tb;
         end
         expect_register(ADDR_IRQ_STATUS, IRQ_RESTART, trial);
         irq_low = 1'b0;
-        if (irq_high_count != 0) begin
-          fail($sformatf("%s: irq high in %0d pclk cycles from the resets", trial, irq_high_count));
+        if (irq_wrong != 0) begin
+          fail($sformatf("%s: irq high in %0d pclk cycles from the resets", trial, irq_wrong));
         end
-        irq_high_count = 0;
+        irq_wrong = 0;
 
         // Every source enabled: only RESTART is pending
         write_register(ADDR_IRQ_ENABLE, IRQ_ALL, trial);
@@ -578,19 +303,7 @@ module resets_lost_tb;
       fail("the sweep missed a cut transfer or a refused probe");
     end
 
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL %0d errors", errors);
-    end
-    $finish;
-  end
-
-  // Watchdog
-  initial begin
-    #20ms;
-    fail("watchdog");
-    $finish;
+    finish_run();
   end
 
 endmodule

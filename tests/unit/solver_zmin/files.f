@@ -1,4 +1,5 @@
 // top: solver_zmin_tb
++incdir+tests/unit/common
 rtl/upt_clock_gate.sv
 rtl/upt_solver_mul.sv
 rtl/upt_solver_div.sv

@@ -6,33 +6,20 @@
 
 module solver_zmin_tb;
 
+`define UNIT_CORE
+`define UNIT_SOLVER
+`define UNIT_WATCHDOG 100ms
+`include "unit_harness.svh"
+
+  localparam int RESET_CYCLES = 4;
+
+  // The tracker runs throughout
+  assign track_enable = 1'b1;
+  assign track_reset  = 1'b0;
+
   // ==========================================================================
-  // Clock and reset
+  // Sweeps
   // ==========================================================================
-
-  localparam real CORE_PERIOD  = 11.6257;
-  localparam int  RESET_CYCLES = 4;
-
-  logic clk   = 1'b0;
-  logic rst_n = 1'b0;
-
-  always #(CORE_PERIOD / 2.0) clk = ~clk;
-
-  // ==========================================================================
-  // Cases
-  // ==========================================================================
-
-  localparam int         MAX_CASES      = 256;
-  localparam logic [7:0] OP_BURST       = 8'd0;
-  localparam logic [7:0] OP_TRACK_RESET = 8'd1;
-  localparam logic [7:0] OP_RESET       = 8'd3;
-  localparam logic [7:0] OP_END         = 8'hFF;
-
-  localparam logic [15:0] REPORT_LOADED = 16'h0040;
-  localparam logic [15:0] REPORT_LOST   = 16'h0080;
-  localparam logic [15:0] REPORT_FAILED = 16'h0200;
-
-  localparam int SOLVE_LIMIT = 20_000;
 
   // A held track forms its prediction and residual on each axis before it
   // can load a lost fix, six multiply-accumulate steps of four issue cycles
@@ -45,99 +32,16 @@ module solver_zmin_tb;
   localparam int START_BELOW = 4;
 
   // ==========================================================================
-  // Design
-  // ==========================================================================
-
-  logic         pick_valid   = 1'b0;
-  logic [95:0]  pick_arrival = '0;
-  logic [5:0]   pick_found   = '0;
-  logic [15:0]  pick_lag     = '0;
-  logic         pick_ready;
-
-  logic [191:0] cfg_mic_pos;
-  logic [15:0]  cfg_sound;
-  logic [15:0]  cfg_start_x;
-  logic [15:0]  cfg_start_y;
-  logic [15:0]  cfg_start_z;
-  logic [15:0]  cfg_zmin;
-  logic [3:0]   cfg_max_iter;
-  logic [31:0]  cfg_det_floor;
-  logic [7:0]   cfg_alpha;
-  logic [7:0]   cfg_beta;
-  logic [15:0]  cfg_lost;
-  logic         track_enable = 1'b1;
-  logic         track_reset  = 1'b0;
-
-  logic         rep_valid;
-  logic [15:0]  rep_x;
-  logic [15:0]  rep_y;
-  logic [15:0]  rep_z;
-  logic [15:0]  rep_quality;
-  logic [15:0]  rep_status;
-  logic [15:0]  rep_lag;
-  logic         busy;
-  logic         tracking;
-  logic         track_drop;
-
-  upt_solver u_solver (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_enable   (1'b0),
-    .pick_valid    (pick_valid),
-    .pick_arrival  (pick_arrival),
-    .pick_found    (pick_found),
-    .pick_lag      (pick_lag),
-    .pick_ready    (pick_ready),
-    .cfg_mic_pos   (cfg_mic_pos),
-    .cfg_sound     (cfg_sound),
-    .cfg_start_x   (cfg_start_x),
-    .cfg_start_y   (cfg_start_y),
-    .cfg_start_z   (cfg_start_z),
-    .cfg_zmin      (cfg_zmin),
-    .cfg_max_iter  (cfg_max_iter),
-    .cfg_det_floor (cfg_det_floor),
-    .cfg_alpha     (cfg_alpha),
-    .cfg_beta      (cfg_beta),
-    .cfg_lost      (cfg_lost),
-    .track_enable  (track_enable),
-    .track_reset   (track_reset),
-    .rep_valid     (rep_valid),
-    .rep_x         (rep_x),
-    .rep_y         (rep_y),
-    .rep_z         (rep_z),
-    .rep_quality   (rep_quality),
-    .rep_status    (rep_status),
-    .rep_lag       (rep_lag),
-    .busy          (busy),
-    .tracking      (tracking),
-    .track_drop    (track_drop)
-  );
-
-  int errors = 0;
-
-  task automatic fail(input string message);
-    errors++;
-    $display("FAIL %s", message);
-    $error("%s", message);
-  endtask
-
-  // ==========================================================================
   // Reset and bursts
   // ==========================================================================
 
-  task automatic core_reset();
-    @(negedge clk);
-    rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(negedge clk);
-    rst_n = 1'b1;
+  task automatic solver_reset();
+    core_reset(RESET_CYCLES);
     @(negedge clk);
     if (!pick_ready || busy || tracking || rep_valid) begin
       fail("solver not idle after reset");
     end
   endtask
-
-  logic [31:0]  config_words [16];
-  logic [223:0] case_words [MAX_CASES];
 
   // A burst is offered at a falling edge and counted from the next. With
   // change_at 0 or more, cfg_zmin takes new_zmin at that count and keeps it
@@ -150,15 +54,7 @@ module solver_zmin_tb;
     report   = 'x;
     reports  = 0;
     cycles   = -1;
-    while (!pick_ready) begin
-      @(negedge clk);
-    end
-    pick_found   = word[213:208];
-    pick_lag     = word[207:192];
-    pick_arrival = word[191:96];
-    pick_valid   = 1'b1;
-    @(negedge clk);
-    pick_valid   = 1'b0;
+    offer_burst(word);
     if (!busy) begin
       fail("burst not taken");
       return;
@@ -169,7 +65,7 @@ module solver_zmin_tb;
         cfg_zmin = new_zmin;
       end
       if (rep_valid) begin
-        report = {rep_lag, rep_status, rep_quality, rep_z, rep_y, rep_x};
+        report = report_word;
         reports++;
         cycles = count;
       end
@@ -230,24 +126,7 @@ module solver_zmin_tb;
     int                 late_trials;
     bit                 after_reset;
 
-    for (int i = 0; i < MAX_CASES; i++) begin
-      case_words[i] = '1;
-    end
-    $readmemh("tests/cases/solver/config.mem", config_words);
-    $readmemh("tests/cases/solver/cases.mem", case_words);
-    for (int m = 0; m < 6; m++) begin
-      cfg_mic_pos[32*m +: 32] = config_words[m];
-    end
-    cfg_sound     = config_words[6][15:0];
-    cfg_start_x   = config_words[7][15:0];
-    cfg_start_y   = config_words[8][15:0];
-    cfg_start_z   = config_words[9][15:0];
-    cfg_zmin      = config_words[10][15:0];
-    cfg_max_iter  = config_words[11][3:0];
-    cfg_det_floor = config_words[12];
-    cfg_alpha     = config_words[13][7:0];
-    cfg_beta      = config_words[14][7:0];
-    cfg_lost      = config_words[15][15:0];
+    load_cases("tests/cases/solver/");
     zmin          = cfg_zmin;
     start_z       = cfg_start_z;
     starts        = '{zmin - 16'sd1, 16'sd0, -zmin, -16'sh8000};
@@ -288,8 +167,7 @@ module solver_zmin_tb;
     if (first_fixes[1] < 0 || skipped_burst < 0 || lost_burst <= first_burst) begin
       fail($sformatf("the cases lack a burst: first fixes %0d %0d, skipped %0d, lost %0d after %0d",
                      first_fixes[0], first_fixes[1], skipped_burst, lost_burst, first_burst));
-      $display("FAIL %0d errors", errors);
-      $finish;
+      finish_run();
     end
     $display("first fixes %0d and %0d, skipped solve %0d, track from %0d lost at %0d", first_fixes[0],
              first_fixes[1], skipped_burst, first_burst, lost_burst);
@@ -301,18 +179,18 @@ module solver_zmin_tb;
     foreach (first_fixes[f]) begin
       string label;
       label = $sformatf("case %0d", first_fixes[f]);
-      core_reset();
+      solver_reset();
       model_burst(first_fixes[f], label);
 
       cfg_start_z = zmin;
-      core_reset();
+      solver_reset();
       run_burst(case_words[first_fixes[f]], -1, 16'd0, reference, reports, cycles);
       if (reports != 1 || report_z(reference) < zmin) begin
         fail($sformatf("%s from z0 = ZMIN: %0d reports, last %h", label, reports, reference));
       end
       for (int s = 0; s < START_BELOW; s++) begin
         cfg_start_z = starts[s];
-        core_reset();
+        solver_reset();
         run_burst(case_words[first_fixes[f]], -1, 16'd0, report, reports, cycles);
         if (reports != 1 || report !== reference) begin
           fail($sformatf("%s from z0 = %0d below ZMIN %0d: %0d reports, last %h, from ZMIN %h", label, starts[s],
@@ -331,7 +209,7 @@ module solver_zmin_tb;
       logic signed [15:0] z0;
       z0          = s < 0 ? start_z : starts[s];
       cfg_start_z = z0;
-      core_reset();
+      solver_reset();
       run_burst(word, -1, 16'd0, report, reports, cycles);
       expected = {word[207:192], ~word[213:208], REPORT_FAILED[9:0], 16'd0, z0 < zmin ? zmin : z0, cfg_start_y,
                   cfg_start_x};
@@ -352,7 +230,7 @@ module solver_zmin_tb;
       string label;
       int    report_cycle;
       label = $sformatf("case %0d", burst);
-      core_reset();
+      solver_reset();
       for (int i = first_burst; i < burst; i++) begin
         model_burst(i, label);
       end
@@ -364,7 +242,7 @@ module solver_zmin_tb;
       end
       late_zmin = report_z(reference) + 16'sd256;
       for (int k = 1; k <= LATE_CYCLES; k++) begin
-        core_reset();
+        solver_reset();
         for (int i = first_burst; i < burst; i++) begin
           model_burst(i, label);
         end
@@ -380,19 +258,7 @@ module solver_zmin_tb;
     end
 
     $display("%0d trials with ZMIN raised late", late_trials);
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL %0d errors", errors);
-    end
-    $finish;
-  end
-
-  // Watchdog
-  initial begin
-    #100ms;
-    fail("watchdog");
-    $finish;
+    finish_run();
   end
 
 endmodule

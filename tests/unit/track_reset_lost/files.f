@@ -1,4 +1,5 @@
 // top: track_reset_lost_tb
++incdir+tests/unit/common
 rtl/upt_clock_gate.sv
 rtl/upt_sync.sv
 rtl/upt_regs.sv
