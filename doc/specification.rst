@@ -66,8 +66,8 @@ Each reset synchronizer's output reaches its register pins through a buffer
 tree that the layout flow builds after the first global placement and that
 no later repair changes. The pins are split by location into groups of at
 most 24, each driven by a buffer at its centre, and the group buffers are
-joined in levels of at most four up to a root buffer beside the
-synchronizer. The release reaches every register in the core cycle in
+joined in levels of at most four up to a root buffer, which stands with the
+synchronizer at the centre of the top level. The release reaches every register in the core cycle in
 which the second stage rises, and the core reset must keep at least 3.0 ns of
 recovery slack at ss and a non-negative removal slack at ff (section 10).
 The levels, cells and insertion of each tree are given in the floorplan

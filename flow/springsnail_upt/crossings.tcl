@@ -104,7 +104,7 @@ proc reset_nets {min_pins} {
 # The net's loads are split by place into groups of at most leaf_pins within
 # leaf_span, each driven by a leaf_cell at its centre. The drivers of one
 # level are split again, fanout at most to a driver, until one level has at
-# most fanout drivers, which a root buffer beside the net's driver feeds.
+# most fanout drivers, which a root buffer at their centre feeds.
 proc reset_tree_build {net name leaf_pins leaf_span fanout leaf_cell upper_cell} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
@@ -149,7 +149,9 @@ proc reset_tree_build {net name leaf_pins leaf_span fanout leaf_cell upper_cell}
     incr level
   }
 
-  # Root beside the synchronizer
+  # The synchronizer, its multiplexer and the root move to the centre of
+  # the top level, which halves the root net against a root beside the
+  # synchronizer where the placer had put it
   set root   [odb::dbInst_create $block [$db findMaster $upper_cell] ${name}_root]
   set output [odb::dbNet_create $block ${name}_root_out]
   [$root findITerm X] connect $output
@@ -157,9 +159,29 @@ proc reset_tree_build {net name leaf_pins leaf_span fanout leaf_cell upper_cell}
     $input connect $output
   }
   [$root findITerm A] connect $net
-  lassign [[$driver getInst] getLocation] x y
-  $root setLocation $x $y
-  $root setPlacementStatus PLACED
+  place_at_centre $root $inputs
+  lassign [$root getLocation] x y
+  set row [[$root getMaster] getHeight]
+  set movers [list [$driver getInst]]
+  foreach iterm [[$driver getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set source [[$iterm getNet] getFirstOutput]
+    if {$source ne "NULL" && [regexp {_reset_sync\.stage2} [[$source getInst] getName]]} {
+      dict for {key pair} [sync_pairs] {
+        if {[lindex $pair 1] eq [$source getInst]} {
+          lappend movers {*}$pair
+        }
+      }
+    }
+  }
+  set offset $row
+  foreach mover $movers {
+    $mover setLocation $x [expr {$y + $offset}]
+    $mover setPlacementStatus PLACED
+    set offset [expr {$offset + $row}]
+  }
   lappend buffers $root
   puts [format "crossings: %s, %d loads, %d levels below the root, %d buffers" \
     $name $load_count $level [llength $buffers]]
@@ -200,14 +222,17 @@ proc reset_tree_items {net} {
   return [list $nets $buffers]
 }
 
-# Each tree is named by the clock port of its registers. The nets above the
-# leaves cross the core as long wires, and the router's estimate saw the
-# core reset's root net swing by 0.72 of the supply from its neighbours at
-# single spacing, so they are spaced at twice the layer's own. Every net and
-# buffer of a tree is marked dont_touch, so that no later repair strings it
-# again. A repair of the tree's long wires alone, tried in its place, made
-# strings of 30 repeaters and cut the recovery slack to 1.4 ns.
-proc reset_trees_build {nets leaf_pins leaf_span fanout leaf_cell upper_cell} {
+# Each tree is named by the clock port of its registers. A repair of the
+# trees' nets alone, with the tree buffers and every other net held, then
+# puts repeaters into long wires and into nets that the router's estimate
+# sees flipped by their neighbours: the core reset's root net, 2.8 mm long
+# with a root beside the synchronizer, could swing by 0.72 of the supply.
+# The same repair with the tree buffers free sized the root down to buf_2
+# and strung 30 repeaters, which cut the recovery slack at placement to
+# 1.4 ns. The nets above the leaves are routed at twice the layer's
+# spacing. Every net and buffer of a tree is then marked dont_touch, so
+# that no later repair strings it again.
+proc reset_trees_build {nets leaf_pins leaf_span fanout leaf_cell upper_cell max_wire} {
   set names {}
   foreach net $nets {
     $net setDoNotTouch 0
@@ -222,12 +247,36 @@ proc reset_trees_build {nets leaf_pins leaf_span fanout leaf_cell upper_cell} {
     lappend names reset_tree_$port
   }
 
+  # Repeaters on the long wires of the trees alone, the tree buffers kept
+  # as built
+  set tree_nets {}
+  foreach net $nets {
+    lassign [reset_tree_items $net] some_nets buffers
+    lappend tree_nets {*}$some_nets
+    foreach buffer $buffers {
+      $buffer setDoNotTouch 1
+    }
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch] && $net ni $tree_nets} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  estimate_parasitics -placement
+  repair_design -max_wire_length $max_wire
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+
   create_ndr -name reset_spacing -spacing *2
+  set repeaters 0
   foreach net $nets name $names {
     lassign [reset_tree_items $net] tree_nets buffers
     foreach buffer $buffers {
       if {![string match ${name}_* [$buffer getName]]} {
-        error "crossings: [$buffer getName] lies in $name"
+        $buffer rename ${name}_repeater_[incr repeaters]
       }
       $buffer setDoNotTouch 1
     }

@@ -37,6 +37,14 @@ if {$timed} {
 }
 
 # ------------------------------------------------------------------------------
+# Reset trees
+# ------------------------------------------------------------------------------
+
+# Groups of 24 pins within 200 um, four buffers a driver above them,
+# repeaters on wires over 1 mm and on nets that neighbours could flip
+reset_trees_build $reset_nets 24 200.0 4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16 1000.0
+
+# ------------------------------------------------------------------------------
 # Synchronizer pairs and scan chains
 # ------------------------------------------------------------------------------
 
@@ -50,13 +58,6 @@ global_connect
 # ------------------------------------------------------------------------------
 
 spares_place
-
-# ------------------------------------------------------------------------------
-# Reset trees
-# ------------------------------------------------------------------------------
-
-# Groups of 24 pins within 200 um, four buffers a driver above them
-reset_trees_build $reset_nets 24 200.0 4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
 
 # The constraints bound the lockup links and the scan ports only once the
 # chains exist, so they are read again before any repair.
