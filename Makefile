@@ -51,14 +51,15 @@ analyses: $(BUILD)/6_final.def
 
 # Synchronizer MTBF: first-stage cells extracted from the kit's layout and
 # simulated, resolution time from the routed layout and the full sign-off
-# run's parasitics
-SYNC_MTBF_DIR ?= $(BUILD)/sync_mtbf
+# run's parasitics, held to the specification's bounds at 98.304 MHz
+SYNC_MTBF_DIR  ?= $(BUILD)/sync_mtbf
+SYNC_MTBF_JOBS ?= 8
 
 .PHONY: sync-mtbf
 
 sync-mtbf: $(BUILD)/6_final.def
 	python3 scripts/sync_mtbf.py --def $< --views $(BUILD)/views --spef-dir build/signoff/full/parasitics \
-	  --out $(SYNC_MTBF_DIR) --jobs 3
+	  --out $(SYNC_MTBF_DIR) --jobs $(SYNC_MTBF_JOBS) --min-years 1e6 --max-rate 1e-5
 
 # Supply via and wire current of the full sign-off run against the LEF limits
 SUPPLY_CURRENTS ?= build/signoff/full/ir
@@ -66,6 +67,14 @@ SUPPLY_CURRENTS ?= build/signoff/full/ir
 supply-current: $(BUILD)/6_final.def
 	python3 scripts/supply_current.py --def $< $(foreach lef,$(wildcard $(BUILD)/views/sky130_sram_*.lef),--lef $(lef)) \
 	  --currents $(SUPPLY_CURRENTS) --report $(BUILD)/supply_current.rpt
+
+# Reset trees of the routed layout against the core reset release budget,
+# with the sign-off run's parasitics when SIGNOFF_SPEF has them
+.PHONY: reset-report
+
+reset-report: $(BUILD)/6_final.def
+	python3 scripts/reset_tree_report.py --def $< --views $(BUILD)/views --report $(BUILD)/reset_tree.rpt \
+	  $(if $(SIGNOFF_SPEF),--spef-dir $(SIGNOFF_SPEF))
 
 # Frame of release 1.2 for the frozen check: give RELEASE_DEF, the final DEF
 # of a build of commit 917a4d6 (build/springsnail_upt_eco/7_eco.def there)

@@ -378,17 +378,28 @@ make check-place            no constraint that matches nothing, no           a c
                             unconstrained endpoint, no open supply pin,      constraints without the pclk clock
                             nine fixed macros inside the die
 make check-floorplan        outline, keep-out, pins, macros, rows and        a cell and a tap in the notch, a strap in
-                            taps, layers, chains, utilization over the L     the keep-out, a cut chain, pclk off its
-                                                                             edge, a floorplan of macros alone
+                            taps, layers, chains, synchronizer pairs,        the keep-out, a cut chain, pclk off its
+                            utilization over the L                           edge, a floorplan of macros alone,
+                                                                             release 1.4's layout (pairs up to 43 um
+                                                                             apart, none chained), a pair moved
+                                                                             apart, a first stage with an extra load
 make clock-report           skew and insertion per domain at ss, macro       the placed layout without a tree, a
                             clock pins included, both modes, core_clk        missing DEF, release 1.4's routed
                             insertion at most 3.30 ns                        layout (core_clk 3.322 ns)
+make reset-report           each reset tree's cells and levels from every    release 1.4's layout (strings of 10 to
+                            set and reset pin, insertion, recovery at ss     36 repair cells), a tree level skipped,
+                            and removal at ff in both modes, core recovery   a recovery limit above the slack,
+                            at least 3.0 ns                                  parasitics that can't be read
 make hold-table             hold-buffer area by corner, mode and domain      a DEF cut short
                             pair against 8% of the cell area
 make supply-current         supply current of every grid wire and via        currents doubled, a current file cut
                             array, from the sign-off run's static            short, a missing current folder, the
                             analysis, against the LEF's DC average limits    via4 limit removed from the LEF, no
                                                                              macro LEFs, an unreadable value
+make sync-mtbf              each synchronizer's MTBF and their summed        release 1.4's layout (request
+                            failure rate at 98.304 MHz, against the          synchronizer at 10^1.74 years), a first
+                            specification's bounds                           stage fed through gates, a missing
+                                                                             synchronizer
 ==========================  ===============================================  ==========================================
 
 On the layout of run signoff-5 the reset check, the scan check on the

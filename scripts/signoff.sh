@@ -26,12 +26,14 @@ step() {
 step "sign-off, both modes, every corner" \
   signoff run signoff/springsnail_upt.toml -j "$JOBS" --out build/signoff/full
 step "clock skew and insertion per domain"  make clock-report
+step "reset distribution"                   make reset-report
 step "hold-buffer table"                    make hold-table
 step "scan shift through every chain"       make scan-check SCAN_CHECK_STAGE=6_final
 step "four-state reset check"               make reset-check
 step "floorplan rules and utilization"      make check-floorplan
 step "floorplan rules on the routed layout" make check-floorplan-final
 step "supply via and wire current"         make supply-current
+step "synchronizer MTBF"                    make sync-mtbf SYNC_MTBF_JOBS="$JOBS"
 
 echo
 for name in "${failures[@]}"; do

@@ -36,6 +36,7 @@ SECONDS_PER_YEAR = 365.25 * 24 * 3600
 # on core_clk gains or loses the difference at any other period.
 CORE_CLOCK = "core_clk"
 CORE_PERIODS = (("98.304 MHz", 10.1725), ("86.016 MHz", 11.6257))
+JUDGED_PERIOD = CORE_PERIODS[0][0]
 
 BCLK_PER_FRAME = 80       # bits 0 to 79 from a frame sync edge make a frame
 PCLK_PER_REQUEST = 6      # shortest request cycle, after a refusal or presetn
@@ -74,13 +75,13 @@ TOGGLE_RATES = {
         lambda clocks: 1e9 / clocks["tdm_bclk"] + 2 * core_reset_cycle_hz(clocks),
         "one edge for each edge of wr_live, since each needs wr_live seen at the other level, and two per"
         " core reset, which sets it"),
-    "u_apb_slave.req": (
+    "u_apb_slave.req_n": (
         request_hz,
         "two edges per 6 pclk cycles: 8 for a transfer back to back, 6 when a request is refused at a core"
         " reset or cut by presetn"),
     "u_regs.ack": (
         request_hz,
-        "no more edges than req: it rises on a request edge and falls when req is seen low"),
+        "no more edges than req_n: it rises on a request edge and falls when req_n is seen high"),
     "u_regs.core_in_reset": (
         lambda clocks: 2 * core_reset_cycle_hz(clocks),
         "two edges per core reset, which holds the flag for 80 ns and two core cycles"),
@@ -97,6 +98,10 @@ TOGGLE_RATES = {
         lambda clocks: 1e9 / APB_RESET_NS,
         "one release per minimum reset (80 ns)"),
 }
+
+# Release 1.4 carried the request active high from u_apb_slave.req, with
+# the same edges, so that layout reads with the same bound.
+EARLIER_NAMES = {"u_apb_slave.req": "u_apb_slave.req_n"}
 
 # ==============================================================================
 # Stage timing on the layout
@@ -152,10 +157,11 @@ def read_stages(path):
                 clocks[fields[1]] = float(fields[2])
             elif len(fields) == 4 and fields[0] == "SLACK" and fields[2] in CORNERS:
                 slacks[(fields[1], fields[2])] = float(fields[3])
-            elif len(fields) == 9 and fields[0] == "SYNC" and fields[6] in ("data", "reset"):
+            elif len(fields) == 11 and fields[0] == "SYNC" and fields[6] in ("data", "reset"):
                 stages.append({"name": fields[1], "master": fields[2], "partner": fields[3],
                                "partner_master": fields[4], "clock": fields[5], "kind": fields[6],
-                               "start": fields[7], "start_clock": fields[8]})
+                               "start": fields[7], "start_clock": fields[8], "drivers": int(fields[9]),
+                               "gates": int(fields[10])})
             elif len(fields) == 2 and fields[0] == "STAGES":
                 count = int(fields[1])
             else:
@@ -177,12 +183,26 @@ def read_stages(path):
             stage["slack"][corner] = slacks[(stage["name"], corner)]
         stage["unit"], stage["bit"] = re.match(r"^(.*)\.stage1(\[[0-9]+\])?", stage["name"]).groups()
         stage["bit"] = stage["bit"] or ""
+
+        # The edge rates hold for a signal straight from one register or port
+        if stage["drivers"] != 1 or stage["gates"] != 0:
+            raise RuntimeError(f"{stage['name']}: input cone with startpoint count {stage['drivers']} and gate"
+                               f" count {stage['gates']}, where one register or port and buffers are allowed")
+        if stage["kind"] == "data" and stage["start_clock"] == stage["clock"]:
+            raise RuntimeError(f"{stage['name']}: {stage['start']} is on the capturing clock {stage['clock']}")
+
         source = re.sub(r"/[A-Z_]+$", "", stage["start"])
         source = re.sub(r"\$.*$", "", source)
         stage["signal"] = source
-        stage["source"] = re.sub(r"\[[0-9]+\]$", "", source)
+        source = re.sub(r"\[[0-9]+\]$", "", source)
+        stage["source"] = EARLIER_NAMES.get(source, source)
         if stage["source"] not in TOGGLE_RATES:
-            raise RuntimeError(f"no toggle rate for {stage['source']} into {stage['name']}")
+            raise RuntimeError(f"no toggle rate for {source} into {stage['name']}")
+
+    # A synchronizer that the name search misses would drop out of the sum
+    missing = sorted(set(TOGGLE_RATES) - {stage["source"] for stage in stages})
+    if missing:
+        raise RuntimeError(f"no synchronizer found for {', '.join(missing)}")
     return clocks, stages
 
 
@@ -791,8 +811,11 @@ def report(args, clocks, stages, results, rows, netlists):
              "tau and T_w are fitted on each cell's extracted netlist. ratio is the Liberty clock-to-output",
              "over the extracted one at the same slew and load. The stretched figures multiply tau and T_w by",
              "the ratio where it exceeds 1, as a bound on the model, and are not the result.",
-             f"Slew {SLEW_NS} ns (20 to 80%), load {LOAD_PF} pF, log region {FIT_NEAR:.0e} to {FIT_FAR:.0e} s.",
-             "", "Extraction (ports in order and transistors on their nets as in the kit netlist)", ""]
+             f"Slew {SLEW_NS} ns (20 to 80%), load {LOAD_PF} pF, log region {FIT_NEAR:.0e} to {FIT_FAR:.0e} s."]
+    if args.reuse:
+        lines.append(f"Reused from the last run in {args.out}: the stage dump"
+                     + (" and the extractions and simulator outputs." if args.reuse == "all" else "."))
+    lines += ["", "Extraction (ports in order and transistors on their nets as in the kit netlist)", ""]
     header = ("cell", "ports", "transistors", "capacitors")
     body = [(short(master), " ".join(netlist["pins"]), netlist["devices"], netlist["capacitors"])
             for master, netlist in sorted(netlists.items())]
@@ -843,20 +866,48 @@ def report(args, clocks, stages, results, rows, netlists):
             entry["worst"] = (total, corner, min(member["resolution"] for member in members))
         stretched = log10_sum([member["log_rate_stretched"] for member in members])
         entry["stretched"] = stretched if entry["stretched"] is None else max(entry["stretched"], stretched)
+
+    # Captures on pclk and tdm_bclk count at every core period
+    for (unit, label), entry in summary.items():
+        stage = entry["members"][0]["stage"]
+        entry["periods"] = [name for name, _ in CORE_PERIODS] if stage["clock"] != CORE_CLOCK else [label]
+        entry["years"] = log10_years(entry["worst"][0])
+        entry["failed"] = JUDGED_PERIOD in entry["periods"] and entry["years"] < math.log10(args.min_years)
     header = ("synchronizer", "bits", "from", "to", "clock", "worst_corner", "t_r_ns", "log10_mtbf_years",
-              "stretched")
+              "stretched", "bound")
     body = []
     for (unit, label), entry in sorted(summary.items()):
         stage = entry["members"][0]["stage"]
         total, corner, resolution = entry["worst"]
         source_clock = stage["start_clock"] if stage["kind"] == "data" else stage["source"]
+        verdict = "not judged" if JUDGED_PERIOD not in entry["periods"] else "FAIL" if entry["failed"] else "met"
         body.append((unit, len(entry["members"]), source_clock, stage["clock"], label, corner,
-                     f"{resolution * 1e9:.3f}", f"{log10_years(total):.1f}", f"{log10_years(entry['stretched']):.1f}"))
+                     f"{resolution * 1e9:.3f}", f"{entry['years']:.1f}", f"{log10_years(entry['stretched']):.1f}",
+                     verdict))
     lines += table(header, body)
-    lowest = min(summary.items(), key=lambda item: log10_years(item[1]["worst"][0]))
-    lines += ["", f"lowest MTBF 10^{log10_years(lowest[1]['worst'][0]):.1f} years: {lowest[0][0]} at {lowest[0][1]},"
-                  f" {lowest[1]['worst'][1]}"]
-    return lines, body, log10_years(lowest[1]["worst"][0])
+
+    # Bounds
+    bounds = {}
+    for period, _ in CORE_PERIODS:
+        entries = {unit: entry for (unit, _), entry in summary.items() if period in entry["periods"]}
+        lowest = min(entries, key=lambda unit: entries[unit]["years"])
+        rate = 10 ** (log10_sum([entry["worst"][0] for entry in entries.values()]) + math.log10(SECONDS_PER_YEAR))
+        bounds[period] = {"lowest": lowest, "years": entries[lowest]["years"], "rate": rate,
+                           "failed": sorted(unit for unit, entry in entries.items() if entry["failed"])}
+    judged = bounds[JUDGED_PERIOD]
+    judged["rate_failed"] = judged["rate"] > args.max_rate
+    lines += ["", f"Bounds at {JUDGED_PERIOD}, each synchronizer at its worst corner", ""]
+    header = ("bound", "limit", "result", "synchronizer", "status")
+    body = [("lowest MTBF", f"10^{math.log10(args.min_years):.2f} years", f"10^{judged['years']:.2f} years",
+             judged["lowest"], "FAIL" if judged["failed"] else "met"),
+            ("summed failure rate", f"{args.max_rate:.3g} per year", f"{judged['rate']:.3g} per year", "all",
+             "FAIL" if judged["rate_failed"] else "met")]
+    lines += table(header, body)
+    for period, result in bounds.items():
+        if period != JUDGED_PERIOD:
+            lines += ["", f"At {period}, not judged: lowest MTBF 10^{result['years']:.2f} years"
+                          f" ({result['lowest']}), summed failure rate {result['rate']:.3g} per year"]
+    return lines, judged
 
 
 # ==============================================================================
@@ -872,10 +923,15 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "build", DESIGN, "sync_mtbf"))
     parser.add_argument("--reuse", choices=("layout", "all"),
                         help="read the stage dump (layout) or also the simulator outputs (all) of the last run again")
-    parser.add_argument("--jobs", type=int, default=3, help="simulator runs at a time")
+    parser.add_argument("--jobs", type=int, default=8, help="simulator runs at a time")
     parser.add_argument("--timeout", type=int, default=3600)
-    parser.add_argument("--min-years", type=float, help="fail when a crossing's MTBF is below this")
+    parser.add_argument("--min-years", type=float, required=True,
+                        help=f"lowest MTBF of any synchronizer at {JUDGED_PERIOD}, in years")
+    parser.add_argument("--max-rate", type=float, required=True,
+                        help=f"highest summed failure rate of all synchronizers at {JUDGED_PERIOD}, per year")
     args = parser.parse_args()
+    if args.min_years <= 0 or args.max_rate <= 0 or args.jobs < 1:
+        parser.error("--min-years, --max-rate and --jobs must be positive")
 
     # The simulator and Magic run in the work folder, so every path is made
     # absolute first.
@@ -895,19 +951,26 @@ def main():
         netlists = extract_cells(args, workdir, {stage["master"] for stage in stages})
         results = characterize(args, workdir, stages, netlists)
         rows = evaluate(clocks, stages, results)
-        lines, _, lowest = report(args, clocks, stages, results, rows, netlists)
+        lines, judged = report(args, clocks, stages, results, rows, netlists)
     except (RuntimeError, subprocess.SubprocessError, OSError, ValueError, KeyError) as error:
         print(f"sync_mtbf: FAIL: {error}")
         return 1
 
-    failed = args.min_years is not None and lowest < math.log10(args.min_years)
-    verdict = "FAIL" if failed else "PASS"
+    reasons = []
+    if judged["failed"]:
+        reasons.append(f"{', '.join(judged['failed'])} below 10^{math.log10(args.min_years):.2f} years")
+    if judged["rate_failed"]:
+        reasons.append(f"summed failure rate {judged['rate']:.3g} per year above {args.max_rate:.3g}")
+    verdict = "FAIL: " + "; ".join(reasons) if reasons else "PASS"
     lines += ["", f"sync_mtbf: {verdict}"]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"sync_mtbf: lowest crossing MTBF 10^{lowest:.1f} years, report {path}")
+    print(f"sync_mtbf: lowest synchronizer MTBF 10^{judged['years']:.2f} years ({judged['lowest']}) at"
+          f" {JUDGED_PERIOD}, bound 10^{math.log10(args.min_years):.2f}")
+    print(f"sync_mtbf: summed failure rate {judged['rate']:.3g} per year at {JUDGED_PERIOD}, bound {args.max_rate:.3g}")
+    print(f"sync_mtbf: report {path}")
     print(f"sync_mtbf: {verdict}")
-    return 1 if failed else 0
+    return 1 if reasons else 0
 
 
 if __name__ == "__main__":

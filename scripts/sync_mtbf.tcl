@@ -62,22 +62,34 @@ dict for {name cell} $registers {
 
   # Source of the first stage: a register in another domain, or a reset port
   # where the data input is tied
-  set source [lindex [find_timing_paths -to [lib_pin $cell D] -path_delay max -group_path_count 1] 0]
+  set input [lib_pin $cell D]
+  set source [lindex [find_timing_paths -to $input -path_delay max -group_path_count 1] 0]
   set kind data
   if {$source eq ""} {
     set kind reset
-    set async ""
+    set input ""
     foreach pin_name {RESET_B SET_B} {
       set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $pin_name"]
-      if {[llength $pin]} { set async $pin }
+      if {[llength $pin]} { set input $pin }
     }
-    if {$async eq ""} { error "$name has neither a timed data input nor an asynchronous pin" }
-    set source [lindex [find_timing_paths -to $async -path_delay max -group_path_count 1] 0]
+    if {$input eq ""} { error "$name has neither a timed data input nor an asynchronous pin" }
+    set source [lindex [find_timing_paths -to $input -path_delay max -group_path_count 1] 0]
     if {$source eq ""} { error "$name has no timed path into its data or asynchronous pin" }
   }
   set start [get_full_name [get_property $source startpoint]]
   set start_clock [get_property $source startpoint_clock]
   set start_clock [expr {$start_clock in {"" NULL} ? "-" : [get_full_name $start_clock]}]
+
+  # Input cone: startpoints, and cells other than registers, buffers and
+  # inverters. The flat cone also holds the top instance, which has no name.
+  set drivers [llength [get_fanin -to $input -startpoints_only -flat]]
+  set gates 0
+  foreach other [get_fanin -to $input -only_cells -flat] {
+    set other_name [get_full_name $other]
+    if {$other_name eq "" || [dict exists $registers $other_name]} { continue }
+    set lib_cell [get_lib_cells -of_objects $other]
+    if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} { incr gates }
+  }
 
   set capture_clock ""
   dict for {corner library} $corners {
@@ -90,7 +102,7 @@ dict for {name cell} $registers {
     set capture_clock $capture
     puts $out "SLACK $name $corner [get_property $path slack]"
   }
-  puts $out "SYNC $name $master $partner $master2 $capture_clock $kind $start $start_clock"
+  puts $out "SYNC $name $master $partner $master2 $capture_clock $kind $start $start_clock $drivers $gates"
 }
 
 puts $out "STAGES $found"
