@@ -724,3 +724,234 @@ The cases that the reviewer worked and found sound are listed below.
        the four tree candidates passed 3.5 ns on this placement, so the
        margin rests on the choice among them.
      - Sign-off clocks check and the clock report of run signoff-14.
+
+
+6 Release 1.5 Crossings and Reset Plan
+======================================
+
+The crossings and reset plan of release 1.5 (sections 2.2, 7.2 to 7.5, 9,
+10 and 11 of the specification, sections 6.3, 7 and 8 of the Floorplan and
+Clocking document, the request carried active low in the RTL, and the
+placement step's synchronizer pairs, scan order and reset trees) was
+reviewed by a reviewer who had no part in it, after the first three
+layouts of the release 1.5 flow had been routed. The reviewer read the
+plan, the constraints, the RTL, the placement scripts and the three
+layouts. The handshake was simulated against each reset with directed
+benches, and the final layouts were timed at ss and ff in both modes with
+parasitics extracted from their wiring. Those timing figures, and the MTBF
+figures drawn from them, are estimates until the sign-off run of release
+1.5 (run signoff-15) gives its own. The faults found are listed first, with
+the fix and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - S1
+     - In the second and third layouts the routing stage's hold repair put
+       a clkbuf_1 between the first stage of u_sample_fifo.u_state_sync
+       bit 0 and its second stage's D pin. The first stage then drives a
+       second cell, and the floorplan rule script fails on both final DEFs
+       (synchronizers, stage1 load). The link loses 0.147 ns of t_r at ss
+       (8.416 to 8.269 ns, about 10^6.55 to 10^6.30 years) to gain
+       0.043 ns of hold at ff, where the first layout met hold by 0.153 ns
+       without the buffer. The two stages hang on different leaf pairs of
+       the core_clk tree, whose clocks arrive 0.13 ns apart at ff.
+     - Medium
+     - Fixed in the flow. Each first stage's output net is marked
+       dont_touch once the chains are stitched, and each second stage takes
+       its first stage's clock net once the tree is built. On the next
+       layout the floorplan rule script passes with no cell between the
+       stages of any pair.
+     - Floorplan rule script on the final DEF (make check-floorplan-final)
+       and make sync-mtbf of run signoff-15.
+   * - S2
+     - The core reset's root buffer stands at (2,297, 583) um, beside the
+       multiplexer of u_core_reset_sync, which the placer put in the east
+       of the lower band. In the third layout the root net runs 2,837 um
+       to the four buffers of the level below and carries 446 fF, of which
+       24% couples to 605 neighbours, even with the tree nets at twice the
+       spacing (2,938 um, 550 fF and 37% in the first layout, without it).
+       The repair's estimate flags this net from placement to the ECO in
+       every layout ("may move by 0.72 to 0.74 of the supply") and cannot
+       act on a dont_touch net. No sign-off check measures such a glitch,
+       so the premise that the tree is free of crosstalk is not shown, and
+       a glitch that passed the tree would reset 2,102 registers.
+     - Medium
+     - Changed in the flow. The synchronizer, its multiplexer and the root
+       now stand at the centre of the top level, and a repair of the tree
+       nets alone, with the tree buffers held, puts repeaters into the long
+       and flagged nets (12 repeaters in two nets). No later stage flags a
+       tree net. The premise stays unshown, because no check of the project
+       or the sign-off simulates a glitch on the extracted layout (open).
+     - The router's estimate in the stage logs of run signoff-15. A glitch
+       check of the reset tree nets is still missing (open).
+   * - S3
+     - Section 10 of the specification asks for a removal slack of 0 or
+       more at ff in both modes, but shift mode has no removal check. The
+       shift constraints leave the reset ports out of the hold checks and
+       test_mode cuts the synchronizer's path, so the timer finds no
+       removal path in shift mode. Recovery there is timed only against the
+       50 ns bound (43.82 ns of slack at ss).
+     - Low
+     - Not changed. The resets stay released while the chains shift, and
+       the shift constraints keep their ports out of the hold checks, so
+       removal has no timed path in shift mode. The reset report marks it
+       as not timed and quotes the constraint line, and the README lists
+       it as open.
+     - make reset-report of run signoff-15.
+   * - S4
+     - The placement step as first written named each reset tree net after
+       the buffer that drives it. The extracted parasitics then map one name
+       to both, and the timer reads the net's inner nodes as pins of the
+       buffer and drops them (over 1,000 warnings, on at least 148 tree
+       nets). On the first layout the core reset's recovery slack read
+       7.419 ns at ss with those parasitics against 5.172 ns with the
+       buffers renamed, 2.25 ns towards passing on a 3.0 ns limit.
+     - Medium
+     - The tree nets are named NAME_out. On the later layouts every
+       parasitic node is read, and on the third the core reset keeps
+       5.477 ns of recovery slack at ss and 0.835 ns of removal slack at
+       ff.
+     - Sign-off slack (recovery and removal) of run signoff-15, read with
+       no parasitic node left unresolved (open).
+   * - S5
+     - Stale text. Section 2.2 of the specification joins the tree buffers
+       in levels of at most eight, while the placement step joins four,
+       and the request table of its section 7.2 loads the held registers
+       "when req rises". Section 7 of the Floorplan and Clocking document
+       still lists run signoff-5's chains (1,039 and 1,040 flops) rather
+       than release 1.5's eight chains of 1,040. The edge rate table of the
+       Known-Risk Analyses document lets ack fall "when req is seen low"
+       and a request cut by presetn take 6 cycles, where it takes 8 or
+       more.
+     - Low
+     - Fixed: the held registers load when req_n falls, the acknowledge
+       falls when req_n is seen high, a request cut by presetn takes 8
+       cycles or more, the trees join four buffers to a level, and section
+       7 of the Floorplan and Clocking document lists release 1.5's
+       chains.
+     - Reading of the three documents.
+
+The cases that the reviewer worked and found sound are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Case
+     - Evidence
+     - Test or run
+   * - A request left asserted (req_n low) across a core reset, and the
+       first request after it.
+     - The synchronized request and its last value reset to the asserted
+       state, so a level held through the reset shows no edge. In a sweep
+       at the register unit, with the request asserted from 12 core cycles
+       before the reset to one cycle after it, the reset at six phases of
+       the core cycle, the request held 0 to 10 cycles after the release
+       and withdrawn for 1 to 3 cycles, it was never executed and the next
+       request was executed once (3,762 trials at 10.1725 ns, 4,389 at
+       11.6257 ns). A request that falls 1 ns after the core edge at which
+       core_in_reset falls is executed, and the pclk side raised none
+       sooner than 40.19 ns after that edge. A copy of the register unit
+       whose last value resets to the withdrawn state fails the sweep and
+       the unit bench.
+     - Unit bench req_held_reset; directed simulation of the review.
+   * - presetn alone, core_rst_n alone and both, in each phase of a
+       register read and write and a template read and write.
+     - 5,604 trials at each core period, the resets falling every 0.61 ns
+       from 38 ns before the setup phase to 260 ns after it. Every phase of
+       the handshake was hit at least 103 times: raised and not yet seen,
+       seen with ack low, ack high and not yet seen, ack seen, answered and
+       withdrawn. Every transfer answered without pslverr was executed
+       exactly once and read the old or the reset value as the order of
+       access and reset gives. A refused or cut transfer was executed at
+       most once, a refused one returned prdata 0, and none hung.
+     - Unit benches infra_apb, apb_write_reset, lost_apb_reset and
+       resets_lost; directed simulation of the review.
+   * - The first access after each reset.
+     - After presetn alone every first access was answered normally in 9 or
+       10 cycles, because the acknowledge copy resets to 1 and holds the
+       request until the core's acknowledge is seen low. After core_rst_n
+       alone a transfer started up to 2 pclk cycles after the rise was
+       refused in 2 cycles (the Ports and Registers document allows 4), and
+       later ones read the reset value. After both, the first access
+       completed, normally or with pslverr, and the next one normally.
+     - Unit benches apb_write_reset, lost_apb_reset, resets_lost and
+       infra_apb; directed simulation of the review.
+   * - The request's edge rate of 16.67 M edges/s in the MTBF analysis.
+     - A request is raised only with core_in_reset seen low and refused
+       only with it seen high. core_in_reset stays high for at least 80 ns
+       and two core cycles (100.35 ns), so it is sampled high at five pclk
+       edges or more, and two request edges take at least 6 pclk cycles. A
+       transfer back to back takes 8 cycles, and a request cut by presetn 8
+       or more. With psel held high, the most edges in any 1.2 us were 18
+       (15.0 M edges/s) under core resets of 80 ns with gaps of 0 to
+       200 ns, 15 (12.5 M) back to back and 14 (11.7 M) under presetn.
+     - Directed simulation of the review; make sync-mtbf of run
+       signoff-15 (open).
+   * - Scan shift with the new stitching.
+     - In every layout eight chains hold 1,040 flops each, with two lockup
+       latches (core_clk to pclk with GATE_N on a core_clk leaf, pclk to
+       tdm_bclk on a pclk leaf). Every second stage follows its first
+       stage, and no chain ends on a first stage. In the third layout hold
+       at ff in shift mode is 0.167 ns at worst and 0.210 to 0.267 ns on
+       the sixteen stage links, and 45 hold cells take 326.6 um2, 0.05% of
+       602,463 um2 of cells.
+     - Floorplan rule script (scan rules) on the placed and final DEF;
+       sign-off slack (shift, ff) and hold-buffer table of run signoff-15
+       (open).
+   * - The reset distribution and its release checks in both modes.
+     - In functional mode the core reset crosses the multiplexer and five
+       tree levels in 3.0 ns at ss, and keeps 5.477 ns of recovery slack at
+       ss and 0.835 ns of removal slack at ff (third layout). The pclk and
+       tdm_bclk trees keep 0.278 and 0.387 ns of removal slack at ff. In
+       shift mode each port reaches the same tree through the multiplexer,
+       with 43.82 ns of recovery slack at ss against the 50 ns bound.
+       Removal is not timed there (S3).
+     - Sign-off slack (recovery and removal) of run signoff-15 (open).
+   * - The core_clk tree and the core reset tree at the west edge.
+     - They share no routing there. The core reset's synchronizer,
+       multiplexer and root stand 2.1 to 2.3 mm east of the core_clk and
+       core_rst_n pins, and core_rst_n reaches them as a buffered string
+       along y = 589 um that couples at most 1.8 fF to clock nets in any
+       segment. The root net couples 6.4 fF of its 446 fF to clock nets.
+       The clock root (clkbuf_0_core_clk) stands within 25 um of its pin,
+       and the nearest congested gcell edge lies 278 um from the pins and
+       carries no clock trunk or reset net. The root net's own coupling is
+       S2.
+     - Routing congestion report and parasitics of run signoff-15 (open).
+   * - The MTBF derivation's numbers, as amended to ten synchronizers.
+     - Ten synchronizers at 10^6 years each add up to one failure in
+       10^5 years, so the per-synchronizer limit implies the block's. On
+       the third layout, with the fitted tau and T_w of the Known-Risk
+       Analyses document, u_req_sync (now a reset-type sdfrtp_1 first
+       stage with 8.442 ns of t_r) reaches 10^6.98 years, the weakest is
+       u_sample_fifo.u_state_sync at 10^6.30 years (10^6.55 without the
+       buffer of S1), and the block adds up to one failure in 10^6.16
+       years.
+     - make sync-mtbf of run signoff-15 (open).
+   * - The synchronizer inputs and the 20 um rule.
+     - Every first stage's D pin traces to a register of the launching
+       domain through at most a repair inverter pair (core_in_reset,
+       irq_level, write_gray bit 0) or a buffer, and the reset
+       synchronizers' first stages to a tie cell. No gate stands between.
+       The stages of a pair stand at most 16.9 um apart (u_tdm_reset_sync),
+       and every unpadded core_clk link keeps 8.416 to 8.443 ns of t_r at
+       ss in the three layouts. No check of the project looks at the input
+       side.
+     - Trace of the final DEF of the review; floorplan rule script
+       (distance) on the final DEF of run signoff-15 (open).
+   * - The acknowledge synchronizer, which still resets to 1.
+     - Its first stage is a set-type sdfstp_1 (tau 243 ps at ss), but it
+       captures at pclk with 18.088 ns of t_r, about 10^20 years. A copy
+       that resets to 0 only shortened the first transfer after presetn to
+       7 cycles, against the 9 or 10 of the Ports and Registers document,
+       and lost or doubled no access at the minimum reset length.
+     - Unit benches apb_write_reset and lost_apb_reset (first transfers 9
+       to 10 cycles); make sync-mtbf of run signoff-15 (open).
