@@ -869,9 +869,17 @@ Unit benches                           PASS, 15 benches in both simulators, and 
 Faults of the unit benches             20 faults, each failing its bench in both simulators;
                                        the 13 sign-off faults run by unit benches fail with
                                        their text
-Clock-domain crossings                 not run, since the sign-off reads them from the final
-                                       netlist of a layout
+Clock-domain crossings                 PASS, 11 of 11 items on the release 1.5 layout, with
+                                       the crossing list naming u_apb_slave.req_n (run
+                                       signoff-15)
+Coverage, lines and branches           98.18% and 94.01% (run signoff-15)
+Mutants, all and control               26 of 30 and 18 of 20 caught, as in release 1.4 (run
+                                       signoff-15)
+Gate simulation                        PASS, 24 of 24 items (run signoff-15)
+Sign-off faults                        35 of 35 caught, the two faults of req_held_reset
+                                       among them (run signoff-15)
 =====================================  ==========================================================
 
-Coverage, mutants, gate simulation and the sign-off's whole faults check
-were not run on the release 1.5 RTL.
+The first four rows were run on the RTL alone before the layout, and the
+rest in the whole sign-off of the release 1.5 layout, whose bench took 70 s
+for its twelve runs.

@@ -82,3 +82,8 @@ release-1.4,2026-12-26,581bc95,signoff,0.440,0,0.147,3530,0,593405,50088,"make s
 views-1.4,2026-12-26,581bc95,views,,,,,,,,"make views and make -k views-check in the release-1.4 clone (11 min): lef, netlist, equiv (1,025 gate copies merged, proved in about 21 s), 12 sdc sessions, lib ss/tt/ff (within 2.0 ps) and spares (676 free in 52 groups) all PASS"
 release-1.4-bars,2026-12-26,581bc95,signoff,0.440,0,0.147,,0,593405,50088,"signoff run --release in the release-1.4 clone, 41 min: SIGNOFF PASS, 32 passed (faults 33 of 33, record), report marked release"
 ci-1.4,2026-12-26,581bc95,ci,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME and CI_JOBS=4, beside the release-1.4 clone: 12 passed, 0 failed, 16 min"
+reset-trees,2026-12-26,a38bae9,route,0.806,0,0.151,1752,0,613438,53067,"reset tree placement on 701f729's RTL: root beside the synchronizer left a 2.8 mm root net flagged by the router's coupling estimate at 0.72 of the supply in every stage and 3 slew misses (2.453 ns at reset_tree_core_clk_l4_1/A); a repair of the tree nets with the tree buffers free strung 30 repeaters and cut recovery at placement to 1.36 ns (not routed); root at the centre with the synchronizer beside it and the tree buffers held: 12 repeaters, no tree net flagged, electrical 19 of 19 and slack 45 of 45"
+signoff-15,2026-12-26,5b5abe7,signoff,0.806,0,0.151,1752,0,613438,53067,"whole sign-off with --record, 8 jobs, 45 min: SIGNOFF PASS, 31 passed (goals period 10.1725 ns and power 66.79 mW, frozen, faults 35 of 35); own checks pass: core_clk 2.781-3.118 ns skew 0.337, core reset recovery 5.005 ns and removal 0.524 ns, hold buffers 47 cells 0.05%, eight chains flush, floorplan rules with synchronizer pairs, supply current, sync-mtbf lowest 10^7.05 years and 1.56e-7 a year summed"
+power-86m-15,2026-12-26,ca635a3,signoff,,,,,,,,"signoff run --only power -D core_period=11.6257 -D power_run=test=workload,period_ns=11.6257 on the signoff-15 layout: 64.84 mW at 86.016 MHz (clock network 13.82, registers 10.18, combinational 11.94, macros 28.90) against 66.79 at 98.304 MHz"
+sync-mtbf-15,2026-12-26,5b5abe7,analyses,,,,,,,,"make sync-mtbf SYNC_MTBF_JOBS=4 on the signoff-15 layout and parasitics, beside the sign-off run, 8.3 min: every first stage sdfrtp_1 but the acknowledge's sdfstp_1; lowest 10^7.05 years (u_sample_fifo.u_state_sync), u_req_sync 10^7.5 (t_r 8.437 ns), summed 1.56e-7 a year at 98.304 MHz; 10^10.49 and 5.66e-11 at 86.016 MHz; PASS against 10^6 years and 1e-5 a year"
+analyses-15,2026-12-26,5b5abe7,analyses,,,,,,,,"make analyses on the signoff-15 layout and parasitics: SRAM read paths 1.677 ns worst (template port 1); accumulator loops 1.211 ns; scan crossings 0.328 ns; SRAM hold 0.268 ns at ff (estimate)"
