@@ -818,8 +818,9 @@ the fix and the test or run that covers each.
        parasitic node is read, and on the third the core reset keeps
        5.477 ns of recovery slack at ss and 0.835 ns of removal slack at
        ff.
-     - Sign-off slack (recovery and removal) of run signoff-15, read with
-       no parasitic node left unresolved (open).
+     - Sign-off slack of run signoff-15, whose parasitics check passes:
+       recovery 5.005 ns at ss and removal 0.524 ns at ff for the core
+       reset (make reset-report on its parasitics).
    * - S5
      - Stale text. Section 2.2 of the specification joins the tree buffers
        in levels of at most eight, while the placement step joins four,
@@ -894,7 +895,7 @@ The cases that the reviewer worked and found sound are listed below.
        (15.0 M edges/s) under core resets of 80 ns with gaps of 0 to
        200 ns, 15 (12.5 M) back to back and 14 (11.7 M) under presetn.
      - Directed simulation of the review; make sync-mtbf of run
-       signoff-15 (open).
+       signoff-15, which takes the same bound and passes.
    * - Scan shift with the new stitching.
      - In every layout eight chains hold 1,040 flops each, with two lockup
        latches (core_clk to pclk with GATE_N on a core_clk leaf, pclk to
@@ -904,8 +905,9 @@ The cases that the reviewer worked and found sound are listed below.
        the sixteen stage links, and 45 hold cells take 326.6 um2, 0.05% of
        602,463 um2 of cells.
      - Floorplan rule script (scan rules) on the placed and final DEF;
-       sign-off slack (shift, ff) and hold-buffer table of run signoff-15
-       (open).
+       in run signoff-15 hold in shift mode at ff is 0.151 ns, 47 hold
+       cells take 0.05% of the cell area, and the scan check flushes all
+       eight chains.
    * - The reset distribution and its release checks in both modes.
      - In functional mode the core reset crosses the multiplexer and five
        tree levels in 3.0 ns at ss, and keeps 5.477 ns of recovery slack at
@@ -914,7 +916,9 @@ The cases that the reviewer worked and found sound are listed below.
        shift mode each port reaches the same tree through the multiplexer,
        with 43.82 ns of recovery slack at ss against the 50 ns bound.
        Removal is not timed there (S3).
-     - Sign-off slack (recovery and removal) of run signoff-15 (open).
+     - Sign-off slack and make reset-report of run signoff-15: core
+       recovery 5.005 ns at ss, removal 0.524 ns at ff, shift recovery
+       43.18 ns, removal in shift not timed (S3).
    * - The core_clk tree and the core reset tree at the west edge.
      - They share no routing there. The core reset's synchronizer,
        multiplexer and root stand 2.1 to 2.3 mm east of the core_clk and
@@ -925,7 +929,10 @@ The cases that the reviewer worked and found sound are listed below.
        and the nearest congested gcell edge lies 278 um from the pins and
        carries no clock trunk or reset net. The root net's own coupling is
        S2.
-     - Routing congestion report and parasitics of run signoff-15 (open).
+     - Review of the third layout only. On the release 1.5 layout of run
+       signoff-15 the synchronizer and root moved to the centre of the
+       tree, further from the west edge, and the case was not worked
+       again.
    * - The MTBF derivation's numbers, as amended to ten synchronizers.
      - Ten synchronizers at 10^6 years each add up to one failure in
        10^5 years, so the per-synchronizer limit implies the block's. On
@@ -935,7 +942,9 @@ The cases that the reviewer worked and found sound are listed below.
        u_sample_fifo.u_state_sync at 10^6.30 years (10^6.55 without the
        buffer of S1), and the block adds up to one failure in 10^6.16
        years.
-     - make sync-mtbf of run signoff-15 (open).
+     - make sync-mtbf of run signoff-15: u_req_sync 10^7.5 years with
+       8.437 ns of t_r, the weakest u_sample_fifo.u_state_sync at
+       10^7.05 years, the block at 1.56e-7 failures a year.
    * - The synchronizer inputs and the 20 um rule.
      - Every first stage's D pin traces to a register of the launching
        domain through at most a repair inverter pair (core_in_reset,
@@ -945,8 +954,10 @@ The cases that the reviewer worked and found sound are listed below.
        and every unpadded core_clk link keeps 8.416 to 8.443 ns of t_r at
        ss in the three layouts. No check of the project looks at the input
        side.
-     - Trace of the final DEF of the review; floorplan rule script
-       (distance) on the final DEF of run signoff-15 (open).
+     - Trace of the final DEF of the review; floorplan rule script on the
+       final DEF of run signoff-15 (widest pair 19.3 um, u_tdm_reset_sync)
+       and the input check of make sync-mtbf, which fails on a gate in a
+       first stage's input cone.
    * - The acknowledge synchronizer, which still resets to 1.
      - Its first stage is a set-type sdfstp_1 (tau 243 ps at ss), but it
        captures at pclk with 18.088 ns of t_r, about 10^20 years. A copy
@@ -954,4 +965,4 @@ The cases that the reviewer worked and found sound are listed below.
        7 cycles, against the 9 or 10 of the Ports and Registers document,
        and lost or doubled no access at the minimum reset length.
      - Unit benches apb_write_reset and lost_apb_reset (first transfers 9
-       to 10 cycles); make sync-mtbf of run signoff-15 (open).
+       to 10 cycles); make sync-mtbf of run signoff-15 (10^20.0 years).
