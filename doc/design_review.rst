@@ -952,8 +952,8 @@ The cases that the reviewer worked and found sound are listed below.
        synchronizers' first stages to a tie cell. No gate stands between.
        The stages of a pair stand at most 16.9 um apart (u_tdm_reset_sync),
        and every unpadded core_clk link keeps 8.416 to 8.443 ns of t_r at
-       ss in the three layouts. No check of the project looks at the input
-       side.
+       ss in the three layouts. make sync-mtbf checks the input side from
+       release 1.5 on.
      - Trace of the final DEF of the review; floorplan rule script on the
        final DEF of run signoff-15 (widest pair 19.3 um, u_tdm_reset_sync)
        and the input check of make sync-mtbf, which fails on a gate in a
