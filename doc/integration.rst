@@ -10,7 +10,7 @@ Springsnail-UPT Integration Notes
 =======
 
 ``springsnail_upt`` is one flat hard block on sky130 with the
-sky130_fd_sc_hd library and nine SRAM macros, about 45,600 placed cells at
+sky130_fd_sc_hd library and nine SRAM macros, about 53,100 placed cells at
 a core clock of 86.016 to 98.304 MHz. Its outline is an L that leaves a notch for the
 codec's ADC bank. It has three asynchronous clock domains, each with a reset of
 its own. All crossings between them lie inside the block, and the hub times
@@ -20,10 +20,10 @@ The ports, their timing and the register map are given in the Ports and
 Registers document. The budgets at the boundary are those of the
 Ultrasonic Pen Tracker specification, section 10.
 
-The figures in these notes come from run signoff-14, which signed off the
-release 1.4 layout, unless a section names another run. Releases 1.3 and
-1.4 are new layouts of the same block inside release 1.2's frame (sections
-11 and 12).
+The figures in these notes come from run signoff-15, which signed off the
+release 1.5 layout, unless a section names another run. Releases 1.3 to
+1.5 are new layouts of the same block inside release 1.2's frame (sections
+11 to 13).
 Sections 5 and 6 on the outline, keep-out and pins hold for every release
 since 1.1.
 
@@ -38,7 +38,7 @@ are given below.
 =============  ===========  =======================  ======  ========  =============
 Port           Frequency    Source                   Edge    Skew max  Insertion max
 =============  ===========  =======================  ======  ========  =============
-core_clk       86.016 to    hub audio PLL            west    0.6 ns    3.5 ns
+core_clk       86.016 to    hub audio PLL            west    0.6 ns    3.30 ns
                98.304 MHz
 tdm_bclk       24.576 MHz   codec, with its data     inner   0.5 ns    3.0 ns
 pclk           50 MHz       hub peripheral fabric    south   0.5 ns    3.0 ns
@@ -54,8 +54,9 @@ sky130_fd_sc_hd__buf_4, and the outputs into 20 fF.
 
 The trees are described, with their measured skew and insertion, in the
 Floorplan and Clocking document, section 6. At ss core_clk reaches its sinks
-3.012 to 3.322 ns after its port in run signoff-14, so 0.178 ns of the
-3.5 ns limit is left (release 1.3: 2.897 to 3.264 ns). Most core_clk
+2.781 to 3.118 ns after its port in run signoff-15, so 0.182 ns of the
+3.30 ns limit of release 1.5 is left (release 1.4: 3.012 to 3.322 ns
+against 3.5 ns). Most core_clk
 registers are clocked through gates from release 1.3, which the hub does not
 see.
 
@@ -93,6 +94,11 @@ rises, and a domain whose clock is stopped stays in reset until that clock
 runs. A reset of one domain alone is safe at any time. What each one
 does, and what the other domains see, is given in the Ports and Registers
 document, section 8.
+
+From release 1.5 each synchronized reset reaches its registers through a
+buffer tree of its own, which the hub does not see. The core reset keeps
+5.005 ns of recovery slack at ss and 0.524 ns of removal slack at ff (run
+signoff-15, Floorplan and Clocking document, section 6.3).
 
 4 Modes
 =======
@@ -190,7 +196,8 @@ nearest, so that the core tree keeps within its insertion limit.
 
 The inner-edge pin order is given below. ``make views`` wrote it with
 scripts/pin_order.py from the final DEF of run signoff-5 into the hand-off
-as springsnail_upt_inner_pins.txt (run views-5). That file gives the x of
+as springsnail_upt_inner_pins.txt (run views-5), and the views of release
+1.5 are not yet built (run views-1.5). That file gives the x of
 the edge and the size of each pin. The notch edge lies at x = 1,899 um, and
 each pin is a met3 shape 10.5 um long and 0.3 um wide, from x = 1,888.0 to
 1,898.5 um. Its east end stops 0.5 um short of the edge and its west end
@@ -242,20 +249,20 @@ VSS   east              3165.000   55.880 to 1135.880 every 180 um, 7
 
 Static IR drop inside the block is held to 3% per rail from those feed
 points, with each SRAM counted at 3 mW on top of its Liberty power. The
-figures of run signoff-14, on the workload's activity at 98.304 MHz
-(65.9 mW in all, 27.0 mW of it the SRAM allowance) and as a share of the
+figures of run signoff-15, on the workload's activity at 98.304 MHz
+(66.8 mW in all, 27.0 mW of it the SRAM allowance) and as a share of the
 1.8 V supply, are given below.
 
 ====  ==========  =======  ==========  ============================================
 Rail  Drop (mV)   Drop     Limit       Worst point
 ====  ==========  =======  ==========  ============================================
-VDD   11.9        0.66%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
-VSS   10.6        0.59%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
+VDD   11.5        0.64%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
+VSS   10.2        0.57%    3%          u_tmpl.u_sram, (1588.87, 1292.65) um
 ====  ==========  =======  ==========  ============================================
 
 The drop in the hub up to the feed points adds to these figures. If the hub
 holds the total to 3%, its own share up to the feed points must stay within
-2.34% on VDD and 2.41% on VSS. The SRAM power in the analysis is its
+2.36% on VDD and 2.43% on VSS. The SRAM power in the analysis is its
 typical Liberty figure plus the 3 mW margin, so the drop near the macros is
 an estimate.
 
@@ -263,9 +270,9 @@ The sign-off does not measure the current in the grid, so the project's
 supply current check reads the currents of its static analysis against the
 LEF's DC average limits. The via4 arrays that join the met5 straps to the
 SRAMs' met4 supply bars have two cuts each and carry the most against their
-limit, 1.86 mA on VDD (u_win1) and 2.66 mA on VSS (u_hist0), 37.4% and 53.4%
-of 4.98 mA (run signoff-14; release 1.3: 36.5% and 49.7%). Every other grid
-wire and via stays within 23% of its limit. At an activity of 0.2 on every net the same arrays
+limit, 1.85 mA on VDD (u_win1) and 2.58 mA on VSS (u_hist0), 37.1% and 51.9%
+of 4.98 mA (run signoff-15; release 1.4: 37.4% and 53.4%). Every other grid
+wire and via stays within 28% of its limit. At an activity of 0.2 on every net the same arrays
 were estimated at up to 114% on the release 1.0 grid (Design Review, section
 2, row G2), so a hub that runs the block at much higher activity than the
 workload should add via4 cuts or straps there.
@@ -277,24 +284,22 @@ Hold repair added buffers and delay cells in both modes.
 scripts/hold_table.py counts each of them once, at the corner, mode and pair
 of clock domains where hold through it is tightest, and marks the pairs
 whose endpoint is an SRAM pin. The table below is its output on the layout
-of run signoff-14 with that run's parasitics. One hold buffer of that layout
+of run signoff-15 with that run's parasitics. No hold buffer of that layout
 is tightest at an SRAM pin.
 
 ======  =====  =========================  =====  =========
 Corner  Mode   Pair                       Cells  Area um2
 ======  =====  =========================  =====  =========
-ff      func   apb to apb                 1      3.8
-ff      func   core to core               4      16.3
-ff      func   core to core, SRAM pin     1      3.8
-ff      shift  core to core               27     269.0
-total                                     33     292.8
+ff      func   core to core               25     97.6
+ff      shift  core to core               22     212.7
+total                                     47     310.3
 ======  =====  =========================  =====  =========
 
 The same cells serve both modes, so the total is the figure for each mode:
-292.8 um2, 0.05% of the 590,645 um2 of standard cells (taps, fill and antenna
-diodes aside), against the limit of 8% (47,252 um2). It is the figure of the
-project's own hold-table check on the layout of run signoff-14 (release 1.3:
-57 cells, 404.1 um2).
+310.3 um2, 0.05% of the 610,526 um2 of standard cells (taps, fill and antenna
+diodes aside), against the limit of 8% (48,842 um2). It is the figure of the
+project's own hold-table check on the layout of run signoff-15 (release 1.4:
+33 cells, 292.8 um2).
 
 9 Hand-off Views
 ================
@@ -423,27 +428,81 @@ at ss (estimate)
 Every other synchronizer keeps 10^6.1 years or more at ss at either clock
 (Known-Risk Analyses document, section 6). The request synchronizer's
 figure assumes transfers back to back and a first stage at 100 C on slow
-silicon. Release 1.4 leaves that synchronizer as it is, so a hub that needs
-more at 98.304 MHz should take it up.
+silicon. Release 1.4 leaves that synchronizer as it is. Release 1.5 mends
+it at both causes (section 13).
 
 The release has 676 spare cells in 52 groups (6,961.7 um2), none used,
 placed by the rules of release 1.1 on the new placement.
 
-13 Open Items
+13 Release 1.5
+==============
+
+Release 1.5 is a new layout with one RTL change, timed at 98.304 MHz like
+release 1.4. The APB request is carried active low inside the block, so
+that its core-side synchronizer has a reset-type first stage, and every
+synchronizer's stages stand side by side and are chained as scan
+neighbours. Each reset reaches its registers through a buffer tree. The
+ports, register map, reset behaviour, port timing budgets, outline, pins
+and their order, macro places and the met5 straps with their via4 cuts are
+those of release 1.4, which the sign-off's frozen check proves against
+release 1.2's frame in run signoff-15. The base layers and every metal
+below met5 change.
+
+The specification sets each synchronizer at 10^6 years of MTBF or more and
+the block at one failure in 10^5 years or less, at ss and 98.304 MHz with
+the highest edge rate that each handshake allows. The MTBF of the
+synchronizers that capture on core_clk is given below in years as a power
+of ten, at both ends of the clock range (Known-Risk Analyses document,
+section 6, run signoff-15). Those that capture on pclk and tdm_bclk keep
+10^20 years or more.
+
+==========================  ==================  ==================
+Synchronizer                86.016 MHz          98.304 MHz
+==========================  ==================  ==================
+u_regs.u_req_sync           10.9                7.5
+u_sample_fifo.u_state_sync  10.5                7.0
+u_core_reset_sync           11.0                7.5
+u_sample_fifo.u_write_sync  11.9                8.4
+Block, failures a year      5.66e-11            1.56e-7
+==========================  ==================  ==================
+
+The figures that follow the clock are given below for the two ends of the
+range, on the same layout.
+
+==============================  ==================  ==================
+Figure                          86.016 MHz          98.304 MHz
+==============================  ==================  ==================
+Sample period                   448 cycles          512 cycles
+Bank load at L = 5              70.7%               61.9%
+Longest solve and report        9,900 cycles,       9,900 cycles,
+                                115.1 us            100.7 us
+Power on the workload           64.84 mW          66.79 mW
+                                (run power-86m-15)  (run signoff-15)
+==============================  ==================  ==================
+
+The MTBF figures rest on each first-stage cell as extracted from the kit's
+layout and simulated at ss. The Liberty switches that cell 10 to 15% more
+slowly at ss, and with tau and the capture window stretched by that ratio,
+as a bound on the model, the three weakest captures at 98.304 MHz fall to
+10^4.7 to 10^5.7 years.
+
+The release has 637 spare cells in 49 groups (6,560.0 um2), placed by the
+rules of release 1.1 on the new placement.
+
+14 Open Items
 =============
 
-The block is signed off. The whole sign-off passed on the release 1.4
-layout in both modes at every corner (run release-1.4, with the period and
+The block is signed off. The whole sign-off passed on the release 1.5
+layout in both modes at every corner (run release-1.5, with the period and
 power goals, the frozen table and the faults), and the project's own checks
-pass on the same layout. The current in the via4 arrays that feed the SRAMs
-rests on the typical-only SRAM power and the workload's activity (section
-7).
+pass on the same layout, the synchronizer MTBF and reset distribution checks
+among them. The current in the via4 arrays that feed the SRAMs rests on the
+typical-only SRAM power and the workload's activity (section 7).
 
-Two figures are for the hub to weigh. The APB request synchronizer's MTBF
-at 98.304 MHz is about 50 years at ss with transfers back to back
-(section 12), and the core reset's release keeps 0.650 ns of recovery
-slack at ss, the least of any check (Floorplan and Clocking document,
-section 6.3).
+Two points are for the hub to weigh. The MTBF figures rest on the
+extracted cells, and the Liberty's slower model would put three captures
+at 10^4.7 to 10^5.7 years (section 13). No glitch analysis of the reset
+trees was run; the router's own coupling estimate flags none of their nets.
 
 The items below are settled.
 
@@ -451,8 +510,8 @@ The items below are settled.
   each clock-to-output table at the SDC load plus the pin's own
   capacitance, and the models pass at ss, tt and ff (runs views-libmodel and
   views-5). The Hand-off Views document, section 10, gives the figures.
-- core_clk meets its 3.5 ns insertion limit with 0.178 ns in hand at ss
-  (run signoff-14), under the 0.2 ns margin aimed at in release 1.1.
+- core_clk meets its 3.30 ns insertion limit with 0.182 ns in hand at ss
+  (run signoff-15).
 - The outline is frozen at W = 3,165 um (H = 2,110 um, notch 1,266 x
   950 um). LANES is 5, so CAPS.LANES reads 5.
 - The scan chains are stitched in layout, and ``scan_out`` is tied low in the
