@@ -78,7 +78,7 @@ TOGGLE_RATES = {
     "u_apb_slave.req_n": (
         request_hz,
         "two edges per 6 pclk cycles: 8 for a transfer back to back, 6 when a request is refused at a core"
-        " reset or cut by presetn"),
+        " reset, 8 or more when presetn cuts it"),
     "u_regs.ack": (
         request_hz,
         "no more edges than req_n: it rises on a request edge and falls when req_n is seen high"),
