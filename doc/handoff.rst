@@ -642,6 +642,39 @@ The SDC views carry core_clk at 10.1725 ns. A hub that clocks the block at
 86.016 MHz can time it with the same views, since a setup check that meets
 the shorter period meets the longer one, and hold does not depend on it.
 
+10.8 Release 1.5
+----------------
+
+The views of release 1.5 were written by ``make views`` from the final
+layout in a fresh clone of commit ca635a3, after its ``make signoff``, and
+``make -k views-check`` read them back with that run's report and
+parasitics (run views-1.5, 5.5 minutes for the views and about 8 for the
+checks, beside the clone's ``--release`` run). Every check passed, as
+listed below.
+
+=========  ==========  ===============================================================
+Check      Result      Figures
+=========  ==========  ===============================================================
+lef        PASS        111 pins, 31 met5 strap shapes on VDD and 32 on VSS, eight
+                       layers obstructed
+netlist    PASS        467,963 instances for 467,963 components, 53,076 in the logic
+                       netlist
+equiv      PASS        1,024 gate copies of 73 gates merged, then proved equal to the
+                       RTL in about 21 s
+sdc        PASS        all 12 sessions, within 20 ps of sign-off with the hand-off
+                       SPEF (8.8 ps at most) and 2 ps with sign-off's
+lib ss     PASS        largest difference -3.5 ps (prdata[21] early fall)
+lib tt     PASS        largest difference +3.0 ps (prdata[22] late rise)
+lib ff     PASS        largest difference +1.2 ps (prdata[25] late rise)
+spares     PASS        637 cells in 49 groups, all free, every free input on its
+                       group's tie and no free output on a net
+=========  ==========  ===============================================================
+
+The ports, pins, outline and met5 shapes of the abstract are those of
+release 1.4, which the frozen check of run signoff-15 proves. The reset
+trees and synchronizer pairs lie inside the block and change no view's
+interface.
+
 10.4 Timing models
 ------------------
 
