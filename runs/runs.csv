@@ -87,3 +87,6 @@ signoff-15,2026-12-26,5b5abe7,signoff,0.806,0,0.151,1752,0,613438,53067,"whole s
 power-86m-15,2026-12-26,ca635a3,signoff,,,,,,,,"signoff run --only power -D core_period=11.6257 -D power_run=test=workload,period_ns=11.6257 on the signoff-15 layout: 64.84 mW at 86.016 MHz (clock network 13.82, registers 10.18, combinational 11.94, macros 28.90) against 66.79 at 98.304 MHz"
 sync-mtbf-15,2026-12-26,5b5abe7,analyses,,,,,,,,"make sync-mtbf SYNC_MTBF_JOBS=4 on the signoff-15 layout and parasitics, beside the sign-off run, 8.3 min: every first stage sdfrtp_1 but the acknowledge's sdfstp_1; lowest 10^7.05 years (u_sample_fifo.u_state_sync), u_req_sync 10^7.5 (t_r 8.437 ns), summed 1.56e-7 a year at 98.304 MHz; 10^10.49 and 5.66e-11 at 86.016 MHz; PASS against 10^6 years and 1e-5 a year"
 analyses-15,2026-12-26,5b5abe7,analyses,,,,,,,,"make analyses on the signoff-15 layout and parasitics: SRAM read paths 1.677 ns worst (template port 1); accumulator loops 1.211 ns; scan crossings 0.328 ns; SRAM hold 0.268 ns at ff (estimate)"
+release-1.5,2026-12-26,ca635a3,signoff,0.806,0,0.151,1752,0,613438,53067,"make signoff in a fresh clone beside the locked copies, 62 min (CI beside it for 18): DEF and GDS byte-identical to signoff-15; SIGNOFF PASS, 32 passed (lock, goals period 10.1725 ns and power 66.79 mW, frozen, faults 35 of 35, record 21 of 21); 10 of 10 steps pass including the reset distribution and synchronizer MTBF checks"
+views-1.5,2026-12-26,ca635a3,views,,,,,,,,"make views and make -k views-check in the release-1.5 clone (5.5 + 8 min, beside the --release run): lef, netlist, equiv (1,024 gate copies merged, proved in about 21 s), 12 sdc sessions, lib ss/tt/ff (within 3.5 ps) and spares (637 free in 49 groups) all PASS"
+ci-1.5,2026-12-26,ca635a3,ci,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME, CI=true and CI_JOBS=4 and no other environment but PATH, PDK_ROOT and FLOW_HOME, beside the release-1.5 clone: 12 passed, 0 failed, 18 min"
