@@ -90,3 +90,4 @@ analyses-15,2026-12-26,5b5abe7,analyses,,,,,,,,"make analyses on the signoff-15 
 release-1.5,2026-12-26,ca635a3,signoff,0.806,0,0.151,1752,0,613438,53067,"make signoff in a fresh clone beside the locked copies, 62 min (CI beside it for 18): DEF and GDS byte-identical to signoff-15; SIGNOFF PASS, 32 passed (lock, goals period 10.1725 ns and power 66.79 mW, frozen, faults 35 of 35, record 21 of 21); 10 of 10 steps pass including the reset distribution and synchronizer MTBF checks"
 views-1.5,2026-12-26,ca635a3,views,,,,,,,,"make views and make -k views-check in the release-1.5 clone (5.5 + 8 min, beside the --release run): lef, netlist, equiv (1,024 gate copies merged, proved in about 21 s), 12 sdc sessions, lib ss/tt/ff (within 3.5 ps) and spares (637 free in 49 groups) all PASS"
 ci-1.5,2026-12-26,ca635a3,ci,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME, CI=true and CI_JOBS=4 and no other environment but PATH, PDK_ROOT and FLOW_HOME, beside the release-1.5 clone: 12 passed, 0 failed, 18 min"
+release-1.5-bars,2026-12-26,ca635a3,signoff,0.806,0,0.151,,0,613438,53067,"signoff run --release in the release-1.5 clone, 43 min (the views beside it for 13): SIGNOFF PASS, 32 passed (faults 35 of 35, record 21 of 21), report marked release"
