@@ -476,7 +476,7 @@ Sample period                   448 cycles          512 cycles
 Bank load at L = 5              70.7%               61.9%
 Longest solve and report        9,900 cycles,       9,900 cycles,
                                 115.1 us            100.7 us
-Power on the workload           64.84 mW          66.79 mW
+Power on the workload           64.84 mW            66.79 mW
                                 (run power-86m-15)  (run signoff-15)
 ==============================  ==================  ==================
 
