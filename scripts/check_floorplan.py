@@ -46,6 +46,7 @@ INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|bufinv)_")
 BUFFER_DEPTH = 32
 SYNC_STAGE = re.compile(r"^((?:[^.]+\.)*u_[^.]*sync[^.]*)\.stage([12])(\\?\[\d+\\?\])?(\$\S*)?$")
 SYNC_DISTANCE = 20.0
+SYNC_TARGET = 15.0
 
 
 # ------------------------------------------------------------------------------
@@ -771,12 +772,12 @@ def check_synchronizers(report, design, masters):
             continue
         gap = distance(centre(design, masters, first), centre(design, masters, second))
         widest = max(widest, (gap, key))
-        if gap > SYNC_DISTANCE:
+        if gap > SYNC_TARGET:
             far.append((gap, "%s %.1f um" % (key, gap)))
     far.sort(key=lambda item: -item[0])
     report.rule("synchronizers: distance", not far,
-                "stage centres at most %.0f um apart (Manhattan), widest %.1f um at %s%s" % (
-                    SYNC_DISTANCE, widest[0], widest[1],
+                "stage centres at most %.0f um apart (Manhattan; rule %.0f um), widest %.1f um at %s%s" % (
+                    SYNC_TARGET, SYNC_DISTANCE, widest[0], widest[1],
                     ("; over: " + ", ".join(text for gap, text in far[:5])) if far else ""))
 
     # Scan successor

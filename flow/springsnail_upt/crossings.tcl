@@ -46,6 +46,129 @@ proc sync_pairs_place {} {
   puts "crossings: $moved synchronizer stage pairs placed side by side"
 }
 
+# After the first legalization each second stage is moved onto the row
+# above or below its first stage, at the nearest site free of fixed cells
+# and inside the stage's region, and both stages are locked for the next
+# legalization, which moves the other cells out of their way. Legalized
+# beside each other, the stages had ended up to 19.3 um apart where the
+# placement was dense (run signoff-15).
+proc sync_pairs_stack {} {
+  set block [ord::get_db_block]
+  set site  [[lindex [$block getRows] 0] getSite]
+  set step  [$site getWidth]
+  set rows  {}
+  foreach row [$block getRows] {
+    dict lappend rows [lindex [$row getOrigin] 1] $row
+  }
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+      set box [$inst getBBox]
+      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  dict for {key pair} [sync_pairs] {
+    set box [[lindex $pair 0] getBBox]
+    lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set stacked 0
+  dict for {key pair} [sync_pairs] {
+    lassign $pair first second
+    lassign [$first getLocation] x y
+    set width  [[$second getMaster] getWidth]
+    set height [[$second getMaster] getHeight]
+    set bounds {}
+    set group [$second getGroup]
+    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+      foreach box [[$group getRegion] getBoundaries] {
+        lappend bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set found 0
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 10 -10 12 -12} {
+      foreach dy [list $height [expr {-$height}]] {
+        set cy [expr {$y + $dy}]
+        if {![dict exists $rows $cy]} {
+          continue
+        }
+        set cx [expr {$x + $shift * $step}]
+        set row ""
+        foreach segment [dict get $rows $cy] {
+          set box [$segment getBBox]
+          if {$cx >= [$box xMin] && $cx + $width <= [$box xMax]} {
+            set row $segment
+          }
+        }
+        if {$row eq ""} {
+          continue
+        }
+        set origin [lindex [$row getOrigin] 0]
+        set cx [expr {$origin + (($cx - $origin) / $step) * $step}]
+        set candidate [list $cx $cy [expr {$cx + $width}] [expr {$cy + $height}]]
+        if {[llength $bounds] && ![box_inside $candidate $bounds]} {
+          continue
+        }
+        if {[box_hits $candidate $fixed]} {
+          continue
+        }
+        $second setOrient [$row getOrient]
+        $second setLocation $cx $cy
+        set found 1
+        break
+      }
+      if {$found} {
+        break
+      }
+    }
+    if {!$found} {
+      error "crossings: no free site beside the first stage of $key"
+    }
+    set box [$second getBBox]
+    lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    $first setPlacementStatus LOCKED
+    $second setPlacementStatus LOCKED
+    incr stacked
+  }
+  puts "crossings: $stacked second stages stacked on their first stage's row neighbour"
+}
+
+proc box_hits {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other a0 b0 a1 b1
+    if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc box_inside {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other a0 b0 a1 b1
+    if {$x0 >= $a0 && $x1 <= $a1 && $y0 >= $b0 && $y1 <= $b1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Stage pairs held in place through a legalization
+proc sync_pairs_lock {status} {
+  dict for {key pair} [sync_pairs] {
+    foreach inst $pair {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
 # Once the chains are stitched, each first stage's output net holds only
 # its second stage's D and SCD, and dont_touch keeps every repair off it. A
 # hold repair at the tree stage had put a buffer there, where the two stages
