@@ -84,7 +84,39 @@ report_design_rule_misses "place: after repair, scan_en and test_mode free"
 set_case_analysis 0 $test_ports
 
 repair_timing -setup
+
+# Timing repair sizes up many of the drivers that the slew and load repair
+# had buffered, which left 118 of its 2,258 buffers serving no limit or
+# margin in release 1.5 (run cell-steps). Its buffers are taken out and the
+# repair runs again on the sized drivers, so that only those that serve a
+# limit or its margin come back.
+set repair_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(load_slew|max_cap|max_length|wire|fanout)[0-9]+$} [$inst getName]] && ![$inst isDoNotTouch]} {
+    lappend repair_buffers [$inst getName]
+  }
+}
+puts "place: [llength $repair_buffers] repair buffers taken out"
+if {[llength $repair_buffers] > 0} {
+  unset_case_analysis $test_ports
+  remove_buffers {*}$repair_buffers
+  repair_design -slew_margin 20 -cap_margin 20
+  report_design_rule_misses "place: after the second repair"
+  set_case_analysis 0 $test_ports
+  repair_timing -setup
+}
+set repair_kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(load_slew|max_cap|max_length|wire|fanout)[0-9]+$} [$inst getName]]} {
+    incr repair_kept
+  }
+}
+puts "place: $repair_kept repair buffers after the second repair"
+
 detailed_placement
+sync_pairs_stack
+detailed_placement
+sync_pairs_lock PLACED
 check_placement -verbose
 
 write_db  $build/3_place.odb
