@@ -104,6 +104,8 @@ set tree_candidates {
   {sky130_fd_sc_hd__inv_16 900 200 30}
   {sky130_fd_sc_hd__inv_16 700 300 40}
   {sky130_fd_sc_hd__inv_16 900 120 16}
+  {sky130_fd_sc_hd__inv_16 800 100 20}
+  {sky130_fd_sc_hd__inv_16 900 100 24}
 }
 proc build_tree {root distance span size} {
   clock_tree_synthesis \
@@ -173,6 +175,80 @@ repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
 check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Clock routing rule
+# ------------------------------------------------------------------------------
+
+# Clock nets above the leaves, the scan_en and test_mode trees, and each
+# synchronizer's input and first-stage nets are routed at three times the
+# layer's spacing, which leaves the next track free on each side on met1 to
+# met4. At twice the spacing, met2 and met4 kept their neighbours on the
+# next track, and the scan_en trees still coupled half their capacitance to
+# switching nets (run xtalk-16a). Leaf nets, which reach the register clock
+# pins, keep the signal rule. The root nets keep the tree builder's rule.
+proc clock_tree_nets {port} {
+  set above {}
+  set leaves {}
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set through [regexp {__(clkbuf|clkinv|buf|inv)_[0-9]+$} [$master getName]]
+      if {[regexp {__(sdlclkp|dlclkp)_[0-9]+$} [$master getName]]} {
+        set through [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+      }
+      if {$through} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    } else {
+      lappend above $net
+    }
+  }
+  return [list $above $leaves]
+}
+
+proc assign_wide_spacing {nets} {
+  set ruled 0
+  foreach net $nets {
+    if {[$net getNonDefaultRule] eq "NULL" && [llength [$net getITerms]] > 1} {
+      assign_ndr -ndr wide_spacing -net [$net getName]
+      incr ruled
+    }
+  }
+  return $ruled
+}
+
+create_ndr -name wide_spacing -spacing *3
+foreach port {core_clk tdm_bclk pclk} {
+  lassign [clock_tree_nets $port] above leaves
+  puts "cts: $port, [assign_wide_spacing $above] nets above the leaves at wide spacing, [llength $leaves] leaf nets"
+}
+foreach port {scan_en test_mode} {
+  lassign [clock_tree_nets $port] above leaves
+  puts "cts: $port, [assign_wide_spacing [concat $above $leaves]] tree nets at wide spacing"
+}
+set sync_nets {}
+dict for {key pair} [sync_pairs] {
+  set first [lindex $pair 0]
+  lappend sync_nets [[$first findITerm D] getNet] [[$first findITerm Q] getNet]
+}
+puts "cts: [assign_wide_spacing $sync_nets] synchronizer input and first-stage nets at wide spacing"
 
 write_db  $build/4_cts.odb
 write_def $build/4_cts.def

@@ -97,6 +97,20 @@ proc leaf_pair {first sinks leaf_cells name} {
   }
   place_at_centre $first $sinks
   place_at_centre $leaf $sinks
+
+  # A pair whose registers all lie in one placement region joins it. Left
+  # out, the legalizer put the pairs of the sample FIFO's core_clk registers
+  # over 100 um outside the TDM region, and their first cells drove that
+  # wire at the end of the tree (0.50 ns at ss, the latest core_clk sinks of
+  # run xtalk-16b).
+  set groups [lsort -unique [lmap sink $sinks {[$sink getInst] getGroup}]]
+  if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+    foreach cell [list $first $leaf] {
+      if {[$cell getGroup] eq "NULL"} {
+        [lindex $groups 0] addInst $cell
+      }
+    }
+  }
 }
 
 proc build_leaf_pairs {clock_net max_sinks max_span gate_cell free_cell leaf_cell} {
