@@ -72,8 +72,55 @@ foreach mode {func shift} {
 }
 report_design_rule_misses "eco: routed, scan_en and test_mode free"
 global_route -start_incremental
+
+# Functional mode holds the test trees still while their neighbours switch,
+# and a weak driver lets the coupled charge through: an inv_1 of the setup
+# repair held a 500 um scan_en branch to two clock gates and gave the
+# highest glitch estimate of the layout (run xtalk-16c). Every buffer and
+# inverter of the trees is at least size 8, and each register that feeds a
+# synchronizer is at least size 4, before the trees are repaired.
+set sized 0
+foreach net $test_nets {
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[regexp {^(sky130_fd_sc_hd__(?:buf|inv|clkbuf|clkinv))_([0-9]+)$} [[$inst getMaster] getName] -> family size]
+      && $size < 8} {
+    $inst swapMaster [[ord::get_db] findMaster ${family}_8]
+    incr sized
+  }
+}
+foreach inst [$block getInsts] {
+  if {![regexp {_sync\.stage1} [$inst getName]]} {
+    continue
+  }
+  set source [[[$inst findITerm D] getNet] getFirstOutput]
+  if {$source eq "NULL"} {
+    continue
+  }
+  set register [$source getInst]
+  if {[regexp {^(sky130_fd_sc_hd__s\w*df\w*)_[12]$} [[$register getMaster] getName] -> family]
+      && [[ord::get_db] findMaster ${family}_4] ne "NULL"} {
+    $register swapMaster [[ord::get_db] findMaster ${family}_4]
+    incr sized
+  }
+}
+puts "eco: $sized test tree drivers and synchronizer sources sized up"
 repair_design -case_ports -slew_margin 10 -cap_margin 10
 report_design_rule_misses "eco: scan_en and test_mode trees repaired"
+
+# The nets of the repaired trees take the wide spacing of the tree stage
+# before they are routed again.
+foreach port {scan_en test_mode} {
+  foreach net [buffer_tree_nets $port] {
+    set net [sta::sta_to_db_net $net]
+    if {[$net getNonDefaultRule] eq "NULL" && [llength [$net getITerms]] > 1} {
+      assign_ndr -ndr wide_spacing -net [$net getName]
+    }
+  }
+}
 foreach {mode value} {func 0 shift 1} {
   set_mode $mode
   set_case_analysis $value $test_ports
