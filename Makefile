@@ -61,6 +61,23 @@ sync-mtbf: $(BUILD)/6_final.def
 	python3 scripts/sync_mtbf.py --def $< --views $(BUILD)/views --spef-dir build/signoff/full/parasitics \
 	  --out $(SYNC_MTBF_DIR) --jobs $(SYNC_MTBF_JOBS) --min-years 1e6 --max-rate 1e-5
 
+# Signal integrity of the routed layout: timing under the crosstalk bound in
+# both modes at every corner, and the glitch estimate of every
+# glitch-critical net against its receivers' margins, with the worst nets
+# simulated, on the full sign-off run's parasitics
+SI_DIR  ?= $(BUILD)/signal_integrity
+SI_SPEF ?= build/signoff/full/parasitics
+SI_JOBS ?= 8
+
+.PHONY: signal-integrity noise-margin
+
+noise-margin:
+	python3 scripts/noise_margin.py --out $(SI_DIR)/margins --jobs $(SI_JOBS)
+
+signal-integrity: $(BUILD)/6_final.def noise-margin
+	python3 scripts/signal_integrity.py --def $< --views $(BUILD)/views --spef-dir $(SI_SPEF) \
+	  --margins $(SI_DIR)/margins/noise_margin.json --out $(SI_DIR) --jobs $(SI_JOBS)
+
 # Supply via and wire current of the full sign-off run against the LEF limits
 SUPPLY_CURRENTS ?= build/signoff/full/ir
 
