@@ -103,7 +103,7 @@ $(BUILD)/5_antenna.def: $(BUILD)/5_antenna.sum
 	@test ! -s $(BUILD)/5_antenna_pins.txt || { rm -f $@; echo "antenna: pins still over a limit:"; cat $(BUILD)/5_antenna_pins.txt; exit 1; }
 
 $(BUILD)/6_final.sum: pnr-force $(BUILD)/5_antenna.def
-	$(call pnr_sum,$(BUILD)/5_antenna.odb $(PNR_MODE_SDC) $(PNR_LATE_SCRIPTS) $(PNR_FLOW)/finish.tcl,$(shell laypnr --version))
+	$(call pnr_sum,$(BUILD)/5_antenna.odb $(PNR_MODE_SDC) $(PNR_LATE_SCRIPTS) $(PNR_FLOW)/finish.tcl scripts/set_pin_vias.py,$(shell laypnr --version))
 
 $(BUILD)/6_final.def: $(BUILD)/6_final.sum
 	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/6_final.log $(PNR_FLOW)/finish.tcl \
