@@ -49,9 +49,13 @@ DATA_LEAD = 0.5
 LOAD = 6.0
 TURN = 7.0
 EDGE = 8.0
+DIRECT_AGGRESSORS = True
 DECAY = 4.0
-STEP_PS = 1.0
-MAX_STEP_PS = 2.0
+# A 10 ps step limit and the simulator's own tolerances moved no peak by
+# 0.1 mV against 2 ps and reltol 1e-4 on a scan_en victim, in a fifth of
+# the time (run xtalk-16d).
+STEP_PS = 5.0
+MAX_STEP_PS = 10.0
 
 # Checks on the simulated waves, as shares of the supply
 HELD_TOLERANCE = 0.05
@@ -683,6 +687,17 @@ def aggressor_lines(spef, key, other, number, slew, rising, supply, node_name):
     if mirrored != given:
         raise InputError(f"couplings of {spef.net_name(key)} to {name} differ between the two nets' sections")
 
+    # Each neighbour's coupled nodes all follow its driver pin's ramp at
+    # once. Its own wire would slow the edge towards its far end, so the
+    # ideal ramp at every node is a bound, and the deck then holds the
+    # victim's network alone.
+    if DIRECT_AGGRESSORS:
+        start, end = (0, supply) if rising else (supply, 0)
+        lines = ["", f"* aggressor {name}, slew {slew} ns, at every coupled node",
+                 f"vagg{number} agg{number} 0 pwl(0 {start} {EDGE}n {start} {EDGE + slew / 0.6:.5f}n {end})"]
+        driver = port_name(spef, source) if source["kind"] == "*P" else spef.pin_name(source["node"])
+        return lines, {"net": name, "slew_ns": slew, "driver": driver, "grounded_ff": 0.0, "node": f"agg{number}"}
+
     lines = ["", f"* aggressor {name}, slew {slew} ns"]
     for count, (first, second, value) in enumerate(aggressor.resistors, 1):
         lines.append(f"ra{number}_{count} {node_name(first)} {node_name(second)} {value:.6g}")
@@ -734,7 +749,7 @@ def build(spef, victim, corner, cells, index):
              f".lib {MODELS} {settings['models']}",
              f".include {CELLS}",
              f".temp {settings['temperature']}",
-             ".option method=gear reltol=1e-4",
+             ".option method=gear",
              f"vsupply vpwr 0 {supply}"]
 
     # Victim network
@@ -763,9 +778,10 @@ def build(spef, victim, corner, cells, index):
         lines += text
         aggressors.append(record)
     lines += ["", "* coupling"]
-    entries = [entry for other in ordered for entry in couplings[other] if entry[2] > 0]
-    for number, (mine, theirs, value) in enumerate(entries, 1):
-        lines.append(f"cc{number} {node_name(mine)} {node_name(theirs)} {value:.6g}")
+    shared = {other: record.get("node") for other, record in zip(ordered, aggressors)}
+    entries = [(other, entry) for other in ordered for entry in couplings[other] if entry[2] > 0]
+    for number, (other, (mine, theirs, value)) in enumerate(entries, 1):
+        lines.append(f"cc{number} {node_name(mine)} {shared[other] or node_name(theirs)} {value:.6g}")
 
     # Driver
     sources = []
@@ -863,7 +879,7 @@ def build(spef, victim, corner, cells, index):
     job = {"net": name, "held": held, "corner": corner, "supply": supply, "driver": driver_label,
            "driver_cell": driver_cell,
            "driver_setup": driver_setup, "aggressors": aggressors,
-           "coupling_ff": sum(value for _, _, value in entries) * 1e15,
+           "coupling_ff": sum(value for _, (_, _, value) in entries) * 1e15,
            "ground_ff": sum(value for _, value in net.ground) * 1e15,
            "zero_coupled_nets": sorted(spef.net_name(other) for other in zero), "unused_slews": unused,
            "receivers": receivers, "measures": measures, "stop_ns": stop,

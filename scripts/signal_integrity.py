@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import hashlib
 import json
 import math
 import os
@@ -163,7 +164,27 @@ def read_spef(path):
 # Timing under the bound
 # ==============================================================================
 
+def doubled_copy(source, target):
+    section = None
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if line.startswith("*"):
+                word = line.split(None, 1)[0]
+                if word in ("*CAP", "*RES", "*CONN", "*END", "*D_NET"):
+                    section = word
+            elif section == "*CAP":
+                words = line.split()
+                if len(words) == 4:
+                    line = "%s %s %s %.6g\n" % (words[0], words[1], words[2], 2.0 * float(words[3]))
+            writer.write(line)
+
+
 def run_timing(args, out):
+    os.makedirs(os.path.join(out, "timing"), exist_ok=True)
+    late = {}
+    for corner in CORNERS:
+        late[corner] = os.path.join(out, "timing", corner + "_couplings_doubled.spef")
+        doubled_copy(os.path.join(args.spef_dir, corner + ".spef"), late[corner])
     jobs = []
     for mode in MODES:
         for corner in CORNERS:
@@ -172,7 +193,7 @@ def run_timing(args, out):
                 dump = (mode == "func" and reading == "bound" and corner in GLITCH_CORNERS)
                 env = dict(os.environ, DEF=args.def_file, VIEWS=args.views, CORNER=corner, MODE=mode,
                            READING=reading, OUT=stem + ".tsv",
-                           SPEF=os.path.join(args.spef_dir, corner + ".spef"),
+                           SPEF=os.path.join(args.spef_dir, corner + ".spef"), SPEF_LATE=late[corner],
                            NETS=stem.replace(reading, "nets") + ".tsv" if dump else "",
                            PORT_CELLS=" ".join("%s %s" % (key, cell) for key, cell in args.port_cells.items()))
                 command = ["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit",
@@ -210,6 +231,8 @@ def run_timing(args, out):
                 entry["paths"][words[1]].append((float(words[2]), words[3], words[4]))
             elif words[0] == "unannotated":
                 entry["unannotated"] = int(words[1])
+            elif words[0] == "probe":
+                entry["probe"] = (words[1], float(words[2]), float(words[3]))
         for side in ("max", "min"):
             if side not in entry:
                 fail("%s.tsv has no worst %s slack" % (stem, side))
@@ -227,6 +250,12 @@ def judge_timing(results, problems):
             quiet = results["%s_%s_quiet" % (mode, short)]
             if bound["unannotated"] != quiet["unannotated"]:
                 problems.append("%s %s: the two readings annotate different nets" % (mode, short))
+            if "probe" not in bound or "probe" not in quiet:
+                fail("%s %s: no probe arrival in the timing runs" % (mode, short))
+            pin, late, early = bound["probe"]
+            if not (late > quiet["probe"][1] + 1e-4 and early < quiet["probe"][2] - 1e-4):
+                fail("%s %s: the bound leaves %s at %.4f / %.4f ns against %.4f / %.4f quiet, so it was not"
+                     " applied" % (mode, short, pin, late, early, quiet["probe"][1], quiet["probe"][2]))
             rows.append((mode, short, quiet["max"], bound["max"], quiet["min"], bound["min"],
                          bound["max_failing"], bound["min_failing"]))
             if short == "ss" and bound["max"] < 0.0:
@@ -558,6 +587,17 @@ def main():
     for path in [args.def_file, args.margins] + [os.path.join(args.spef_dir, c + ".spef") for c in CORNERS]:
         if not os.path.isfile(path):
             fail("missing input %s" % path)
+
+    # The parasitics must be those of this DEF: the sign-off run's report
+    # beside them records the DEF that it extracted.
+    report = os.path.join(os.path.dirname(os.path.abspath(args.spef_dir)), "report.json")
+    if not os.path.isfile(report):
+        fail("no sign-off report %s to tie the parasitics to the layout" % report)
+    digest = hashlib.sha256(open(args.def_file, "rb").read()).hexdigest()
+    recorded = [value for key, value in json.load(open(report)).get("inputs", {}).items()
+                if key.endswith("6_final.def")]
+    if recorded != [digest]:
+        fail("the parasitics in %s were extracted from another DEF than %s" % (args.spef_dir, args.def_file))
     os.makedirs(args.out, exist_ok=True)
     problems = []
 

@@ -58,8 +58,10 @@ sta::set_gated_clk_checks_enabled 1
 # neighbour switched against the victim, and early edges none, as if each
 # switched with it. The quiet reading grounds each coupling once, as the
 # sign-off does.
+# The timer takes no factor above one on a coupling, so the late side reads
+# a copy of the parasitics with every coupling capacitor written doubled.
 if {$reading eq "bound"} {
-  read_spef -max -coupling_reduction_factor 2.0 $::env(SPEF)
+  read_spef -max $::env(SPEF_LATE)
   read_spef -min -coupling_reduction_factor 0.0 $::env(SPEF)
 } elseif {$reading eq "quiet"} {
   read_spef $::env(SPEF)
@@ -94,6 +96,11 @@ foreach side {max min} {
       [get_full_name [$path pin]] [get_full_name [get_property $path startpoint]]]
   }
 }
+# One register clock pin deep in the core_clk tree, whose late and early
+# arrivals show that the reading moved the edges
+set probe [lindex [lsort [lmap pin [all_registers -clock_pins -clock [get_clocks core_clk]] {get_full_name $pin}]] 0]
+puts $out [format "probe\t%s\t%.6f\t%.6f" $probe [get_property [get_pins $probe] arrival_max_rise] \
+  [get_property [get_pins $probe] arrival_min_rise]]
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 4 > [file rootname $::env(OUT)]_hold.rpt
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 4 > [file rootname $::env(OUT)]_setup.rpt
 
