@@ -889,7 +889,8 @@ APB, irq, scan_*                   south, between the south history row and
 
 Every core-domain sink lies within about 2.6 mm (Manhattan) of the core_clk
 pin, so that the tree meets its insertion limit at ss. The centres of the
-two stages of each synchronizer lie within 20 um (Manhattan) of each other.
+two stages of each synchronizer lie within 20 um (Manhattan) of each other,
+and the layout keeps them within 15 um, which leaves margin to the rule.
 Every strip between a
 macro and the core edge, and every channel between macros, is at least 60 um
 wide and carries a soft placement blockage. Signals route on met1 to met4.
@@ -940,6 +941,154 @@ The second stage of each synchronizer follows its first stage in the same
 chain, so no chain ends on a first stage and the first stage's output stays
 within its pair. In shift mode the clock
 gates are transparent and the reset synchronizers pass their ports through.
+
+12 Signal integrity
+===================
+
+A net that switches beside another acts on it through their coupling
+capacitance. It can move the other net's edge (crosstalk delay) or push a
+quiet net off its level (glitch). Both are bounded on the routed layout with
+the sign-off parasitics, whose extraction keeps every coupling of 0.1 fF or
+more as a coupling. Smaller couplings are not kept as couplings, so they
+are never doubled and never act as neighbours.
+
+12.1 Crosstalk delay
+--------------------
+
+The sign-off timing grounds each coupling capacitance at its extracted
+value, as if every neighbour were quiet. The crosstalk bound times the same
+layout with every coupling capacitance at twice its extracted value on late
+arrivals, as if each neighbour switched against the edge, and at zero on
+early arrivals, as if each switched with it. The rule applies to data and
+clock paths alike, so a hold check sees its data early and its capture
+clock late, and a setup check the reverse. The timer takes no factor above
+one on a coupling, so the late side reads a copy of the parasitics with
+every coupling capacitor written doubled. Clock reconvergence pessimism is
+removed as in the sign-off. For hold that is right, because launch and
+capture are one edge, and one edge on the common part of their clocks
+cannot see its neighbours switch both ways at once. For setup they are
+edges one period apart, at which a neighbour can switch differently, and
+the credit then includes the crosstalk of the common path, which the
+bound does not count.
+
+The bound holds in both modes at 10.1725 ns with the sign-off's parasitic
+corners, derates and uncertainties (section 10).
+
+==================  =====================================================
+Check               Bound
+==================  =====================================================
+Setup               slack 0 or more at ss_100C_1v60
+Hold                slack 0 or more at ss_100C_1v60, tt_025C_1v80 and
+                    ff_n40C_1v95
+==================  =====================================================
+
+A factor of two is the Miller factor of a neighbour whose edge is no
+faster than the victim's. A much faster neighbour can push a victim's edge
+further, which the bound does not count.
+
+12.2 Glitch-critical nets
+-------------------------
+
+A net is glitch-critical where a glitch would change a register's state.
+Each is checked held low against rising neighbours and held high against
+falling ones.
+
+=============================  ============================================
+Nets                           Effect of a glitch
+=============================  ============================================
+Clock tree nets of core_clk,   an extra clock edge at every register below
+tdm_bclk and pclk, leaves
+included
+Reset tree nets, from each     a low glitch on a released reset clears up
+reset port and synchronizer    to 2,102 registers
+to the register pins
+Each synchronizer's input      a false edge into a crossing
+and first-stage output
+scan_en and test_mode trees    scan_en selects the scan input at a capture
+in functional mode             edge, test_mode opens the clock gates and
+                               bypasses the reset synchronizers
+=============================  ============================================
+
+12.3 Noise margins
+------------------
+
+The noise margin of a receiver pin is read from the kit's cell netlist and
+device models by a DC sweep of the pin, every other input at its operating
+value. V_IL and V_IH are the lowest and highest inputs at which the gain to
+the first internal node that the pin drives is -1. The low margin is V_IL,
+which a rising glitch on a low net must stay under, and the high margin is
+the supply less V_IH. Margins are taken at ss (1.60 V, 100 C) and ff
+(1.95 V, -40 C). A glitch shorter than the receiver's delay needs more than
+the DC margin to pass, so the DC margin is conservative. The SRAM macros
+have no cell netlist to sweep, so their pins take the lowest margin of any
+listed cell. The lowest margins of each kind of receiver are listed below
+(``make noise-margin``, scripts/noise_margin.py, 72 receiver pins).
+
+===================  ===============  ===============  ===============  ===============
+Receivers            NM_L at ss (V)   NM_H at ss (V)   NM_L at ff (V)   NM_H at ff (V)
+===================  ===============  ===============  ===============  ===============
+Clock tree           0.654            0.744            0.706            0.949
+Reset tree           0.642            0.778            0.681            0.992
+Synchronizer stages  0.664            0.778            0.695            1.009
+scan_en tree         0.654            0.737            0.688            0.942
+test_mode tree       0.647            0.821            0.693            1.038
+===================  ===============  ===============  ===============  ===============
+
+A reset pin has no low margin, because a rising glitch on an asserted reset
+leaves the stored state as it is. A falling glitch on a released reset pin
+loses the state only below 0.72 V at ss and 0.83 V at ff, 50 to 90 mV
+under V_IH, so the high margin is the stricter bound.
+
+12.4 Glitch estimate and simulation
+-----------------------------------
+
+Every neighbour of a glitch-critical net is taken to switch at the same
+instant, in the direction that pushes the net off its level, with its
+fastest edge in functional mode (read on the early side, where no coupling
+slows it). Neighbours that functional mode holds constant, such as tie
+nets and the scan_en and test_mode trees, stay quiet and count as ground.
+The net is a tree of its extracted resistors from the driver pin. The
+estimate at receiver pin j is
+
+::
+
+   V_j = sum over coupled nodes m and neighbours i of
+         Vdd * R_jm * Cc_mi / T_i * (1 - exp(-T_i / tau_j))
+
+and at most ``Vdd * Cc_switching / (C_ground + Cc_all)``. ``R_jm`` is the
+driver's drive resistance from the corner's Liberty plus the wire
+resistance that the paths from the driver to j and to m share, ``Cc_mi``
+the coupling at node m to neighbour i, ``T_i`` that neighbour's full ramp
+(its 20% to 80% transition over 0.6), and ``tau_j`` the Elmore time
+constant of j with every coupling grounded. Each term is the peak that a
+ramp, coupled into a single-pole net, reaches at the end of the ramp, and
+the terms are added as if their peaks came together. The cap is the level
+of a net that nothing holds. Pin loads are left out of every capacitance,
+which raises the estimate. A tie cell holds its net through a poly resistor
+of 5.8 ohm at ss and 4.6 ohm at ff in the kit's models. The scan_en and
+test_mode nets are checked at the level that functional mode gives each
+of them, every other net at both levels. Every glitch-critical net's
+estimate must stay under the margin of each of its receivers at ss and at
+ff.
+
+The ten nets with the highest estimate against their margin, and every net
+whose estimate exceeds half its margin, are simulated in ngspice. A
+simulation holds the net's extracted RC network, its real driver cell with
+its inputs tied to the held level, its real receiver cells, and each
+neighbour's own RC network driven at its driver pin by an ideal ramp of
+that neighbour's fastest edge, all starting together. An ideal ramp is
+stronger than the real driver, so the simulated peak is an upper bound
+too. The simulated peak at each receiver must stay under that receiver's
+margin.
+
+12.5 Routing rules
+------------------
+
+Clock nets above the leaves, the scan_en and test_mode trees and each
+synchronizer's input and first-stage nets are routed at three times the
+layer's spacing, and the reset tree nets above their leaves at twice it.
+The nets that reach register clock and reset pins keep the signal rule. The reason and the
+cost in tracks are given in the Floorplan and Clocking document.
 
 .. include:: units/bank.rst
 
