@@ -966,3 +966,156 @@ The cases that the reviewer worked and found sound are listed below.
        and lost or doubled no access at the minimum reset length.
      - Unit benches apb_write_reset and lost_apb_reset (first transfers 9
        to 10 cycles); make sync-mtbf of run signoff-15 (10^20.0 years).
+
+7 Release 1.6 Signal Integrity Plan
+===================================
+
+The signal integrity plan of release 1.6 (section 12 of the specification,
+section 6.4 of the Floorplan and Clocking document, the analysis scripts
+and the layout of run xtalk-16d) was reviewed by a reviewer who had no part
+in it. The reviewer timed the layout in both modes at every corner with the
+sign-off parasitics, extracted copies at lower coupling thresholds, ran the
+glitch estimate on them, measured the ruled wires on the routed DEF and
+simulated glitches at scan_en and clock receivers in ngspice. The faults
+found are listed first, with the fix and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - X1
+     - The crosstalk bound was never applied on the late side. The timer
+       ignores a coupling factor above one, so a probe net kept
+       0.1397 pF at factors 2.0, 1.0 and 0.5 and only 0.0 changed it. The
+       "bound" of run xtalk-16d was the quiet reading late and couplings
+       at zero early. With every coupling doubled by hand the layout fails
+       setup at ss by 1.77 ns (336 endpoints) and hold at ff by 0.093 ns
+       (238 endpoints).
+     - High
+     - Fixed in the check. The late side reads a copy of the parasitics
+       with every coupling written doubled, and a probe clock pin must
+       arrive later on the late side and earlier on the early side, or the
+       check fails. The layout misses the bound as specified (open,
+       project row crosstalk_delay_bound).
+     - make signal-integrity of run release-1.6; the check without
+       couplings in its parasitics (run si-faults).
+   * - X2
+     - For setup, launch and capture are edges one period apart, at which
+       a neighbour can switch differently, but the timer's clock
+       reconvergence credit removes the crosstalk of the common clock path
+       too, up to 0.31 ns on the worst setup path.
+     - Medium
+     - The specification, section 12.1, now states it. The credit stays
+       in the check, so the setup figure under the bound is optimistic by
+       up to the common path's crosstalk (open).
+     - Timing of the worst setup path with and without the credit, in
+       the review.
+   * - X3
+     - Couplings under the extraction's 0.1 fF threshold are not kept as
+       couplings. An extraction at 0.01 fF finds 2.0% more capacitance and
+       8% more coupling (686 to 742 pF at ss), and raises the glitch
+       estimates by 5 to 27%. net194 then reaches 1.027 of its margin at
+       ff. The simulated peaks rise by 16 to 21% and stay far under the
+       margins.
+     - Medium
+     - The specification's sentence on the threshold is corrected. The
+       check keeps the sign-off's extraction, so a net near its margin
+       can pass at 0.1 fF and fail at 0.01 fF (open).
+     - Extractions at 0.01 and 0.001 fF and the estimate on them, in the
+       review.
+   * - X4
+     - The check read the DEF and the parasitics independently, so a
+       rebuilt DEF could be timed against the parasitics of an earlier
+       layout without any error.
+     - Medium
+     - Fixed in the check. The DEF must have the checksum that the
+       sign-off report beside the parasitics records for the DEF that it
+       extracted.
+     - Seen to fail on release 1.5's DEF with release 1.6's parasitics,
+       and on the DEF of the final stage's via fix against the parasitics
+       of the layout before it (run si-faults).
+   * - X5
+     - The specification said twice the spacing for the clock nets and
+       named no other group, while the floorplan document and the flow
+       use three times the spacing on three groups. In the routed DEF,
+       195 um of ruled wire in the 200 um square of the channel has a
+       neighbour closer than the rule (3.5%), and 1.5 mm over the whole
+       layout in runs of 1 um or more. Nothing checks the rule.
+     - Low
+     - The specification now names the rule and the groups as the flow
+       does. The spacing of ruled wires is not checked on the routed
+       layout (open). The parasitics hold the real geometry, so the
+       figures of the check are not affected.
+     - Measurement of the ruled wires on the DEF of run xtalk-16d, in
+       the review.
+   * - X6
+     - The SRAM abstracts carry no internal metal, so 18.3 mm of wire
+       within 1 um of an SRAM obstruction (278 um of it on 25
+       glitch-critical nets) couples to nothing in the parasitics, and
+       the SRAM clock pins take an assumed margin.
+     - Low
+     - None in this release. The leaf nets to the macro clock pins stand
+       at 0.19 to 0.23 of their margin, so twice their coupling would
+       still pass (open).
+     - Measurement beside the SRAM obstructions, in the review.
+   * - X7
+     - The glitch check covers functional mode only, and the margins and
+       simulations take ideal supplies, where section 10's 3% of static
+       drop allows 48 mV at ss and 58 mV at ff between a driver's and a
+       receiver's ground.
+     - Low
+     - None in this release (open).
+     - None.
+
+The cases below were worked through the plan and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Finding
+     - Test or run
+   * - A hold path at ff whose capture trunk runs beside a switching
+       data bus, and its common clock.
+     - The clock reconvergence credit of 0.092 ns is right for a hold
+       check, whose launch and capture are one edge. The path itself
+       fails the bound once it is applied (X1).
+     - Timing in the review.
+   * - The core reset root net and its repeaters.
+     - The root nets stand at 0.05 to 0.07 of their margin, and the worst
+       repeater net simulates at 0.067 V at ff. Recovery under the
+       doubled bound keeps 3.79 ns, over the 3.0 ns budget.
+     - Timing and simulation in the review.
+   * - A synchronizer's first-stage net beside a busy bus.
+     - The first-stage nets stand at 0.084 of their margin at most. Three
+       synchronizer inputs are driven by repair inverters of size 1 and 2,
+       which the ECO's sizing of the source registers does not reach, and
+       the worst of them stands at 0.71 of its margin.
+     - make signal-integrity of run release-1.6.
+   * - scan_en at the capture edge in functional mode.
+     - A glitch at 95% of the DC margin at the capture edge never changed
+       the captured value and added at most 13 ps of clock-to-output at
+       ss. The clock gate and the clock pin held too.
+     - ngspice on sdfxtp_1 and sdlclkp_4, in the review.
+   * - The DC margins and the glitch estimate.
+     - The margins are conservative for the receivers simulated. The
+       simulated peaks were 0.22 to 0.70 of the estimate on 30 nets, and
+       a deck checked by hand against the parasitics (net1385 at ss)
+       matched the specification's method.
+     - Review of run xtalk-16d.
+   * - The clock rule's tracks in the channel between the template and
+       the lanes.
+     - The square holds 5.5 mm of ruled wire beside 127 mm of signal
+       wire, in line with the Floorplan and Clocking document, section
+       6.4. Its spacing is X5.
+     - Measurement on the DEF, in the review.
+   * - A change by the ECO stage after the analysis.
+     - With X4, a DEF that differs from the one extracted fails the
+       check.
+     - Run si-faults.
