@@ -91,3 +91,14 @@ release-1.5,2026-12-26,ca635a3,signoff,0.806,0,0.151,1752,0,613438,53067,"make s
 views-1.5,2026-12-26,ca635a3,views,,,,,,,,"make views and make -k views-check in the release-1.5 clone (5.5 + 8 min, beside the --release run): lef, netlist, equiv (1,024 gate copies merged, proved in about 21 s), 12 sdc sessions, lib ss/tt/ff (within 3.5 ps) and spares (637 free in 49 groups) all PASS"
 ci-1.5,2026-12-26,ca635a3,ci,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME, CI=true and CI_JOBS=4 and no other environment but PATH, PDK_ROOT and FLOW_HOME, beside the release-1.5 clone: 12 passed, 0 failed, 18 min"
 release-1.5-bars,2026-12-26,ca635a3,signoff,0.806,0,0.151,,0,613438,53067,"signoff run --release in the release-1.5 clone, 43 min (the views beside it for 13): SIGNOFF PASS, 32 passed (faults 35 of 35, record 21 of 21), report marked release"
+xtalk-15,2026-12-26,eab1d1f,analyses,0.680,,0.011,,,,,"release 1.5 layout and signoff-15 parasitics with couplings at zero on the early side (the late side then believed doubled, in fact the quiet reading): func ss setup +0.680, func ff hold +0.011, shift ff hold -0.123 (scan_in[5] to u_corr_sched.read_lag[6]) and tt -0.088; widest sync pair 19.3 um, four over 15 um"
+xtalk-eco,2026-12-26,eab1d1f,eco,,,,,,,,"ECO-stage hold repair on the router's own extraction read with couplings doubled late and zero early, margin 0.05 ns: 4,522 endpoints, 6,162 buffers and 1,911 resizes (+1.7% area) against two failing endpoints in the sign-off reading; dropped, run stopped"
+xtalk-16a,2026-12-26,eab1d1f,route,0.773,0,0.157,1472,0,,,"pairs stacked and locked also in the tree stage, clock nets above the leaves at twice the spacing: core_clk 2.922-3.310 ns (fails 3.30), pairs within 7.3 um, ff hold with early couplings at zero +0.040"
+cts-locks,2026-12-26,eab1d1f,cts,,,,,,,,"tree stage of HEAD and of the locked-pair variant on one placement: candidates 2.752-3.029 ns against 3.109-3.406 ns (900/100/20), threads 4 and 8 alike; locks kept to the placement stage"
+xtalk-16b,2026-12-26,eab1d1f,route,0.493,0,0.141,3977,0,,,"placement repair buffers redone (2,258 to 2,142), no tree-stage locks, three times the spacing on clock, test and synchronizer nets: core_clk 2.932-3.348 ns (fails), the last sinks the TDM region's synchronizers behind pair cells 120 um outside the region"
+xtalk-16c,2026-12-26,eab1d1f,route,0.590,0,0.152,3977,0,,,"leaf pairs join their registers' region: core_clk 2.899-3.288 ns; glitch estimate net428 (inv_1 on a scan_en branch) 0.791 V over its 0.697 V margin at ff; simulated peaks 0.16-0.25 V against estimates of 0.50-0.60 V at ss"
+xtalk-16d,2026-12-26,eab1d1f,signoff,0.604,0,0.152,3977,0,620264,53163,"test tree drivers at least size 8 and synchronizer sources size 4: highest glitch estimate 0.878 of its margin (net194, ff), 118 nets over half their margin; --only slack,electrical"
+xtalk-16f,2026-12-26,3ae9922,analyses,-1.769,,-0.093,,,,,"the xtalk-16d layout with the late side reading a copy with every coupling doubled (the timer ignores a factor above one): func ss setup -1.769 (336 endpoints, u_regs access_addr to ack_rdata), hold ss +0.057, tt -0.073 (50), ff -0.093 (238); shift setup +5.361, hold as func"
+cell-steps,2026-12-26,3e7a127,analyses,,,,,,620264,53163,"scripts/cell_steps.py on the release 1.5 and release 1.6 builds: 53,067 and 53,163 placed cells as the sign-off counts them; placement repair buffers 2,258 (118 serving no limit) and 2,142; hold buffers 47 and 30"
+si-faults,2026-12-26,03f4efc,analyses,,,,,,,,"make signal-integrity seen to fail: release 1.5's DEF with release 1.6's parasitics, and the via-fixed DEF with the parasitics of the layout before it (parasitics from another DEF); a copy of the parasitics without couplings (bound not applied at a probe clock pin)"
+signoff-16,2026-12-26,3e7a127,signoff,0.604,0,0.152,3977,6,620264,53163,"whole sign-off with --record, 8 jobs, 58 min: SIGNOFF FAIL, 30 passed, drc failed on 6 ct.1_b contacts at sdfstp set pins (router via beside the cell's contact that its LEF leaves out), mended by the final stage (3119424); power 67.45 mW, wire 6.58 m, IR 0.64%"

@@ -106,8 +106,13 @@ about 0.4 to 0.6 ns of resolution time for the same reason.
 The setup slack grew because the reset trees took the 2,102 reset pins off
 the placer's timing-driven buffering, and the worst path is again the
 register unit's read data. Combinational power rose by 0.72 mW with 2,979
-more placed cells, mostly repair buffers of the wider placement, and the
-routed wire by 0.48 m. The overflow against the route stage's planning
+more placed cells, and the routed wire by 0.48 m. Release 1.4's stage
+databases were not kept, so the 2,979 cells cannot be split by step. Of
+release 1.5's 53,067 placed cells, 2,239 are placement repair buffers
+(1,826 of the 2,258 that the stage added drive scan data pins alone),
+12,053 timing repair cells, 1,413 antenna repeaters and 1,164 diodes, 239
+reset tree cells and 2,579 clock tree and leaf pair cells (run cell-steps,
+run record signal-integrity section 5). The overflow against the route stage's planning
 capacity fell to about two thirds of release 1.4's edges, and detailed
 routing ended without a marker.
 
