@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# set_pin_vias.py : drops router vias that merge with hidden cell contacts
+# set_pin_vias.py : puts router vias onto the set pin's own contact
 # ==============================================================================
 
 import argparse
@@ -9,23 +9,27 @@ import sys
 
 # The set pin of sdfstp joins its left li1 shape to its met1 bar through a
 # contact that the cell's LEF leaves out. A router via on that li1 shape
-# overlaps the hidden contact, and the two merge into a 0.295 um contact,
-# over the 0.17 um of rule ct.1_b. The via is redundant where the router's
-# met1 already lies on the pin's met1 bar, so it is dropped. Boxes are in
-# um from the cell's origin in orientation N, as li1 left shape and met1 bar.
+# beside the hidden contact merges with it into a 0.295 um contact, over the
+# 0.17 um of rule ct.1_b. Dropping the via left a met1 end that broke the
+# router's met1 spacing rule (run release-1.6a), so the via moves onto the
+# hidden contact instead, where its pads match the cell's own li1 and met1
+# shapes, and the met1 wires that end on it move along with it. Boxes are
+# in um from the cell's origin in orientation N.
 CELL = re.compile(r"^sky130_fd_sc_hd__sdfstp_\d+$")
 HEIGHT = 2.72
 LI1 = (6.64, 1.445, 7.065, 1.765)
 MET1 = (6.58, 1.415, 6.87, 1.645)
+CONTACT = (6.725, 1.53)
 VIA_HALF = 0.085
 
 
 def flip(box, orient):
-    x0, y0, x1, y1 = box
     if orient == "N":
         return box
     if orient == "FS":
-        return (x0, HEIGHT - y1, x1, HEIGHT - y0)
+        if len(box) == 2:
+            return (box[0], HEIGHT - box[1])
+        return (box[0], HEIGHT - box[3], box[2], HEIGHT - box[1])
     return None
 
 
@@ -53,50 +57,64 @@ def main():
     if units is None:
         sys.exit("set_pin_vias: no units in %s" % args.def_file)
 
-    dropped = []
-    net = None
-    boxes = []
-    out = []
-    in_nets = False
-    for line in lines:
-        if line.startswith("NETS "):
-            in_nets = True
-        elif line.startswith("END NETS"):
-            in_nets = False
-        if in_nets:
-            start = re.match(r"\s*- (\S+)", line)
-            if start:
-                net = start.group(1)
-                boxes = []
+    # Nets by their line ranges, with the set pins that each reaches
+    starts = [index for index, line in enumerate(lines) if re.match(r"\s*- \S+", line)]
+    nets_begin = next(index for index, line in enumerate(lines) if line.startswith("NETS "))
+    nets_end = next(index for index, line in enumerate(lines) if line.startswith("END NETS"))
+    starts = [index for index in starts if nets_begin < index < nets_end] + [nets_end]
+    moved = []
+    for begin, end in zip(starts, starts[1:]):
+        boxes = []
+        for line in lines[begin:end]:
             for instance, pin in re.findall(r"\( (\S+) (\S+) \)", line):
                 if pin == "SET_B" and instance in cells:
                     x, y, orient = cells[instance]
-                    li1, met1 = flip(LI1, orient), flip(MET1, orient)
-                    if li1 is None:
+                    if flip(LI1, orient) is None:
                         sys.exit("set_pin_vias: %s has orientation %s" % (instance, orient))
-                    boxes.append((instance, x / units, y / units, li1, met1))
-            via = re.match(r"(\s*)NEW li1 \( (\d+) (\d+) \) L1M1_PR(?:_\w+)?( ;)?\s*$", line)
-            if via and boxes:
-                vx, vy = int(via.group(2)) / units, int(via.group(3)) / units
-                for instance, x, y, li1, met1 in boxes:
-                    cx, cy = vx - x, vy - y
-                    overlaps_li1 = li1[0] < cx + VIA_HALF and cx - VIA_HALF < li1[2] and li1[1] <= cy <= li1[3]
-                    on_met1 = met1[0] <= cx - VIA_HALF < met1[2] and met1[1] <= cy <= met1[3]
-                    if overlaps_li1 and on_met1:
-                        dropped.append("%s %s/SET_B at (%.3f, %.3f)" % (net, instance, vx, vy))
-                        if via.group(4):
-                            out[-1] = out[-1].rstrip() + " ;"
-                        line = None
-                        break
-        if line is not None:
-            out.append(line)
+                    boxes.append((instance, x, y, flip(LI1, orient), flip(MET1, orient), flip(CONTACT, orient)))
+        if not boxes:
+            continue
+        for index in range(begin, end):
+            via = re.match(r"(\s*NEW li1 )\( (\d+) (\d+) \)( L1M1_PR\S*.*)$", lines[index])
+            if not via:
+                continue
+            vx, vy = int(via.group(2)), int(via.group(3))
+            for instance, x, y, li1, met1, contact in boxes:
+                cx, cy = (vx - x) / units, (vy - y) / units
+                if not (li1[0] < cx + VIA_HALF and cx - VIA_HALF < li1[2] and li1[1] <= cy <= li1[3]
+                        and met1[0] <= cx - VIA_HALF < met1[2] and met1[1] <= cy <= met1[3]):
+                    continue
+                nx, ny = x + round(contact[0] * units), y + round(contact[1] * units)
+                if (nx, ny) == (vx, vy):
+                    break
+                if ny != vy:
+                    sys.exit("set_pin_vias: %s/SET_B via at (%d, %d) is off the contact's row" % (instance, vx, vy))
+                old, new = "( %d %d )" % (vx, vy), "( %d %d )" % (nx, ny)
+                for other in range(begin, end):
+                    text = lines[other]
+                    if old not in text:
+                        continue
+                    # Only the via and horizontal wires that end on it move
+                    segment = re.match(r"\s*(?:\+ ROUTED|NEW) (\w+) (\( [-\d*]+ [-\d*]+ \)) (\( [-\d*]+ [-\d*]+ \))",
+                                       text)
+                    if other == index:
+                        lines[other] = via.group(1) + new + via.group(4)
+                    elif segment and segment.group(1) in ("met1", "li1") and re.search(
+                            r"\( [-\d*]+ (\*|%d) \)" % vy, segment.group(3)) and segment.group(2) == old:
+                        lines[other] = text.replace(old, new, 1)
+                    else:
+                        sys.exit("set_pin_vias: %s/SET_B via at (%d, %d) is joined by %s" % (
+                            instance, vx, vy, text.strip()))
+                moved.append("%s/SET_B via from (%.3f, %.3f) to (%.3f, %.3f)" % (
+                    instance, vx / units, vy / units, nx / units, ny / units))
+                break
 
-    open(args.def_file, "w").write("\n".join(out))
+    open(args.def_file, "w").write("\n".join(lines))
     with open(args.report, "w") as handle:
-        handle.write("set_pin_vias: %d vias dropped\n" % len(dropped))
-        for entry in dropped:
+        handle.write("set_pin_vias: %d vias moved\n" % len(moved))
+        for entry in moved:
             handle.write(entry + "\n")
-    print("set_pin_vias: %d vias dropped" % len(dropped))
+    print("set_pin_vias: %d vias moved" % len(moved))
 
 
 if __name__ == "__main__":
