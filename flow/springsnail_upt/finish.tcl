@@ -29,10 +29,10 @@ detailed_route -check_only -output_drc $build/6_final_drc.rpt
 write_db  $build/6_final.odb
 write_def $build/6_final.def
 
-# Router vias that merge with a hidden contact of the sdfstp set pin break
-# ct.1_b (six in run signoff-16). They are redundant and are dropped from
-# the DEF, which the GDS, the views and the sign-off read. The database
-# above keeps them.
+# Router vias beside a contact of the sdfstp set pin that the cell's LEF
+# leaves out merge with it and break ct.1_b (six in run signoff-16). They
+# are moved onto that contact in the DEF, which the GDS, the views and the
+# sign-off read. The database above keeps them where the router put them.
 exec python3 $root/scripts/set_pin_vias.py --def $build/6_final.def --report $build/6_final_pin_vias.rpt
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $build/6_final.v
 
