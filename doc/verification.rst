@@ -378,11 +378,13 @@ make check-place            no constraint that matches nothing, no           a c
                             unconstrained endpoint, no open supply pin,      constraints without the pclk clock
                             nine fixed macros inside the die
 make check-floorplan        outline, keep-out, pins, macros, rows and        a cell and a tap in the notch, a strap in
-                            taps, layers, chains, synchronizer pairs,        the keep-out, a cut chain, pclk off its
-                            utilization over the L                           edge, a floorplan of macros alone,
+                            taps, layers, chains, synchronizer pairs         the keep-out, a cut chain, pclk off its
+                            within 15 um, utilization over the L             edge, a floorplan of macros alone,
                                                                              release 1.4's layout (pairs up to 43 um
-                                                                             apart, none chained), a pair moved
-                                                                             apart, a first stage with an extra load
+                                                                             apart, none chained), release 1.5's
+                                                                             layout (pairs up to 19.3 um), a pair
+                                                                             moved apart, a first stage with an
+                                                                             extra load
 make clock-report           skew and insertion per domain at ss, macro       the placed layout without a tree, a
                             clock pins included, both modes, core_clk        missing DEF, release 1.4's routed
                             insertion at most 3.30 ns                        layout (core_clk 3.322 ns)
@@ -400,6 +402,14 @@ make sync-mtbf              each synchronizer's MTBF and their summed        rel
                             failure rate at 98.304 MHz, against the          synchronizer at 10^1.74 years), a first
                             specification's bounds                           stage fed through gates, a missing
                                                                              synchronizer
+make signal-integrity       timing in both modes at every corner under the   release 1.5's DEF with release 1.6's
+                            crosstalk bound, the glitch estimate of every    parasitics, release 1.6's DEF with the
+                            clock, reset, synchronizer and test tree net     parasitics of its earlier build, a copy
+                            against its receivers' margins, ngspice          of the parasitics without couplings;
+                            simulations of the worst, parasitics tied to     release 1.6's layout misses the bound
+                            the DEF                                          (listed miss)
+make noise-margin           each receiver pin's DC noise margins at ss, tt   a pin that the cell lacks, a cell not in
+                            and ff from the kit's cells                      the kit, models without the corner
 ==========================  ===============================================  ==========================================
 
 On the layout of run signoff-5 the reset check, the scan check on the

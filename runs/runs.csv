@@ -102,3 +102,5 @@ xtalk-16f,2026-12-26,3ae9922,analyses,-1.769,,-0.093,,,,,"the xtalk-16d layout w
 cell-steps,2026-12-26,3e7a127,analyses,,,,,,620264,53163,"scripts/cell_steps.py on the release 1.5 and release 1.6 builds: 53,067 and 53,163 placed cells as the sign-off counts them; placement repair buffers 2,258 (118 serving no limit) and 2,142; hold buffers 47 and 30"
 si-faults,2026-12-26,03f4efc,analyses,,,,,,,,"make signal-integrity seen to fail: release 1.5's DEF with release 1.6's parasitics, and the via-fixed DEF with the parasitics of the layout before it (parasitics from another DEF); a copy of the parasitics without couplings (bound not applied at a probe clock pin)"
 signoff-16,2026-12-26,3e7a127,signoff,0.604,0,0.152,3977,6,620264,53163,"whole sign-off with --record, 8 jobs, 58 min: SIGNOFF FAIL, 30 passed, drc failed on 6 ct.1_b contacts at sdfstp set pins (router via beside the cell's contact that its LEF leaves out), mended by the final stage (3119424); power 67.45 mW, wire 6.58 m, IR 0.64%"
+ci-1.6,2026-12-26,08e0794,ci,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME, CI=true and CI_JOBS=4 and no other environment but PATH, PDK_ROOT and FLOW_HOME, beside the release-1.6 clone: 12 passed, 0 failed, 20 min"
+release-1.6a,2026-12-26,08e0794,signoff,,,,,,,,"make signoff in a fresh clone of 08e0794, stopped after the routing check failed: DEF equal to run signoff-16's but for six dropped set-pin vias; routing failed on met1 spacing at those six pins (reset_tree_core_clk_l1_24_out at 853.780 673.030 um and 5 more), the other 24 checks that had run passed; the vias now move onto the cell's contact (331c854)"
