@@ -13,14 +13,17 @@ import sys
 # 0.17 um of rule ct.1_b. Dropping the via left a met1 end that broke the
 # router's met1 spacing rule (run release-1.6a), so the via moves onto the
 # hidden contact instead, where its pads match the cell's own li1 and met1
-# shapes, and the met1 wires that end on it move along with it. Boxes are
-# in um from the cell's origin in orientation N.
+# shapes, and the met1 wires that end on it move along with it. The moved
+# via alone still failed that rule at the edge of the cell's met1 tab (run
+# release-1.6b), so a met1 patch keeps the router's pad as well. Boxes are
+# in um from the cell's origin in orientation N, PAD in DEF units.
 CELL = re.compile(r"^sky130_fd_sc_hd__sdfstp_\d+$")
 HEIGHT = 2.72
 LI1 = (6.64, 1.445, 7.065, 1.765)
 MET1 = (6.58, 1.415, 6.87, 1.645)
 CONTACT = (6.725, 1.53)
 VIA_HALF = 0.085
+PAD = (145, 115)
 
 
 def flip(box, orient):
@@ -98,7 +101,15 @@ def main():
                     segment = re.match(r"\s*(?:\+ ROUTED|NEW) (\w+) (\( [-\d*]+ [-\d*]+ \)) (\( [-\d*]+ [-\d*]+ \))",
                                        text)
                     if other == index:
-                        lines[other] = via.group(1) + new + via.group(4)
+                        # A met1 patch keeps the router's pad where it was, so
+                        # that the met1 shapes stay as the router checked them.
+                        tail = via.group(4).rstrip()
+                        end = tail.endswith(";")
+                        lines[other] = via.group(1) + new + (tail[:-1].rstrip() if end else tail)
+                        patch = "%sNEW met1 ( %d %d ) RECT ( %d %d %d %d )%s" % (
+                            via.group(1).replace("NEW li1 ", ""), nx, ny, -PAD[0], -PAD[1], vx - nx + PAD[0],
+                            PAD[1], " ;" if end else "")
+                        lines[other] += "\n" + patch
                     elif segment and segment.group(1) in ("met1", "li1") and re.search(
                             r"\( [-\d*]+ (\*|%d) \)" % vy, segment.group(3)) and segment.group(2) == old:
                         lines[other] = text.replace(old, new, 1)
