@@ -103,4 +103,5 @@ cell-steps,2026-12-26,3e7a127,analyses,,,,,,620264,53163,"scripts/cell_steps.py 
 si-faults,2026-12-26,03f4efc,analyses,,,,,,,,"make signal-integrity seen to fail: release 1.5's DEF with release 1.6's parasitics, and the via-fixed DEF with the parasitics of the layout before it (parasitics from another DEF); a copy of the parasitics without couplings (bound not applied at a probe clock pin)"
 signoff-16,2026-12-26,3e7a127,signoff,0.604,0,0.152,3977,6,620264,53163,"whole sign-off with --record, 8 jobs, 58 min: SIGNOFF FAIL, 30 passed, drc failed on 6 ct.1_b contacts at sdfstp set pins (router via beside the cell's contact that its LEF leaves out), mended by the final stage (3119424); power 67.45 mW, wire 6.58 m, IR 0.64%"
 ci-1.6,2026-12-26,08e0794,ci,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME, CI=true and CI_JOBS=4 and no other environment but PATH, PDK_ROOT and FLOW_HOME, beside the release-1.6 clone: 12 passed, 0 failed, 20 min"
-release-1.6a,2026-12-26,08e0794,signoff,,,,,,,,"make signoff in a fresh clone of 08e0794, stopped after the routing check failed: DEF equal to run signoff-16's but for six dropped set-pin vias; routing failed on met1 spacing at those six pins (reset_tree_core_clk_l1_24_out at 853.780 673.030 um and 5 more), the other 24 checks that had run passed; the vias now move onto the cell's contact (331c854)"
+release-1.6a,2026-12-26,08e0794,signoff,,,,,,,,"make signoff in a fresh clone of 08e0794, stopped after the routing check failed: DEF equal to run signoff-16's but for six dropped set-pin vias; routing failed on met1 spacing at those six pins (reset_tree_core_clk_l1_24_out at 853.780 673.030 um and 5 more), the other 24 checks that had run passed; the vias then moved onto the cell's contact (331c854)"
+release-1.6b,2026-12-26,87873d6,signoff,,,,,,,,"make signoff in a fresh clone of 87873d6, stopped at the placement check once the same DEF failed the routing check alone in the main folder: met1 spacing at the six set pins, at the cell's met1 tab edge beside the moved via (853.73 to 853.83 um on reset_tree_core_clk_l1_24_out); the fix keeps a met1 patch over the router's pad (b47af53)"
