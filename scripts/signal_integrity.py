@@ -677,7 +677,7 @@ def main():
         worst = None
         for receiver in found["receivers"]:
             instance = receiver["pin"].rpartition("/")[0]
-            if not judged(entry["group"], instance):
+            if not judged(entry["group"], instance) or DIODE_CELL.search(receiver["cell"]):
                 continue
             port = receiver["pin"].rpartition("/")[2]
             limit = margins.get((receiver["cell"], port, entry["corner"]))
