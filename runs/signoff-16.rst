@@ -94,10 +94,24 @@ Placed cells                           53,067       53,163
 =====================================  ===========  ===========
 
 The worst glitch nets of release 1.6 are listed below, with the estimate
-and the simulated peak at their worst receiver against its margin (run
-release-1.6).
+and the simulated peak at their worst receiver against its margin, all at
+ff.
 
-GLITCH_TABLE
+=================================  =====  ======  ============  =============  ===========
+Net                                Kind   Held    Estimate (V)  Simulated (V)  Margin (V)
+=================================  =====  ======  ============  =============  ===========
+net194                             test   low     0.612         0.412          0.697
+net300                             test   low     0.574         0.420          0.697
+net1385                            sync   low     0.492         0.103          0.695
+net1385                            sync   high    0.589         0.408          1.035
+reset_tree_core_clk_l1_63_out      reset  high    0.577         0.276          1.036
+reset_tree_core_clk_l4_2_out       reset  low     0.407         0.097          0.706
+clknet_leaf_35_core_clk            clock  low     0.337         not simulated  0.712
+=================================  =====  ======  ============  =============  ===========
+
+The clock nets stand under half their margin (0.47 at the worst), so none
+was simulated. The figures are those of run xtalk-16g, on this run's
+layout and parasitics.
 
 3 Not checked
 =============
