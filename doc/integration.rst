@@ -20,10 +20,10 @@ The ports, their timing and the register map are given in the Ports and
 Registers document. The budgets at the boundary are those of the
 Ultrasonic Pen Tracker specification, section 10.
 
-The figures in these notes come from run signoff-15, which signed off the
-release 1.5 layout, unless a section names another run. Releases 1.3 to
-1.5 are new layouts of the same block inside release 1.2's frame (sections
-11 to 13).
+The figures in these notes come from runs signoff-16 and release-1.6 on
+the release 1.6 layout, unless a section names another run. Releases 1.3
+to 1.6 are new layouts of the same block inside release 1.2's frame
+(sections 11 to 14).
 Sections 5 and 6 on the outline, keep-out and pins hold for every release
 since 1.1.
 
@@ -54,9 +54,8 @@ sky130_fd_sc_hd__buf_4, and the outputs into 20 fF.
 
 The trees are described, with their measured skew and insertion, in the
 Floorplan and Clocking document, section 6. At ss core_clk reaches its sinks
-2.781 to 3.118 ns after its port in run signoff-15, so 0.182 ns of the
-3.30 ns limit of release 1.5 is left (release 1.4: 3.012 to 3.322 ns
-against 3.5 ns). Most core_clk
+2.899 to 3.288 ns after its port in run signoff-16, so 0.012 ns of the
+3.30 ns limit is left (release 1.5: 2.781 to 3.118 ns). Most core_clk
 registers are clocked through gates from release 1.3, which the hub does not
 see.
 
@@ -97,8 +96,8 @@ document, section 8.
 
 From release 1.5 each synchronized reset reaches its registers through a
 buffer tree of its own, which the hub does not see. The core reset keeps
-5.005 ns of recovery slack at ss and 0.524 ns of removal slack at ff (run
-signoff-15, Floorplan and Clocking document, section 6.3).
+4.845 ns of recovery slack at ss and 0.541 ns of removal slack at ff (run
+signoff-16, Floorplan and Clocking document, section 6.3).
 
 4 Modes
 =======
@@ -249,8 +248,8 @@ VSS   east              3165.000   55.880 to 1135.880 every 180 um, 7
 
 Static IR drop inside the block is held to 3% per rail from those feed
 points, with each SRAM counted at 3 mW on top of its Liberty power. The
-figures of run signoff-15, on the workload's activity at 98.304 MHz
-(66.8 mW in all, 27.0 mW of it the SRAM allowance) and as a share of the
+figures of run signoff-16, on the workload's activity at 98.304 MHz
+(67.5 mW in all, 27.0 mW of it the SRAM allowance) and as a share of the
 1.8 V supply, are given below.
 
 ====  ==========  =======  ==========  ============================================
@@ -284,22 +283,22 @@ Hold repair added buffers and delay cells in both modes.
 scripts/hold_table.py counts each of them once, at the corner, mode and pair
 of clock domains where hold through it is tightest, and marks the pairs
 whose endpoint is an SRAM pin. The table below is its output on the layout
-of run signoff-15 with that run's parasitics. No hold buffer of that layout
+of run signoff-16 with that run's parasitics. No hold buffer of that layout
 is tightest at an SRAM pin.
 
 ======  =====  =========================  =====  =========
 Corner  Mode   Pair                       Cells  Area um2
 ======  =====  =========================  =====  =========
-ff      func   core to core               25     97.6
-ff      shift  core to core               22     212.7
-total                                     47     310.3
+ff      func   core to core               7      26.3
+ff      shift  core to core               23     230.2
+total                                     30     256.5
 ======  =====  =========================  =====  =========
 
 The same cells serve both modes, so the total is the figure for each mode:
-310.3 um2, 0.05% of the 610,526 um2 of standard cells (taps, fill and antenna
-diodes aside), against the limit of 8% (48,842 um2). It is the figure of the
-project's own hold-table check on the layout of run signoff-15 (release 1.4:
-33 cells, 292.8 um2).
+256.5 um2, 0.04% of the 617,233 um2 of standard cells (taps, fill and antenna
+diodes aside), against the limit of 8% (49,379 um2). It is the figure of the
+project's own hold-table check on the layout of run signoff-16 (release 1.5:
+47 cells, 310.3 um2).
 
 9 Hand-off Views
 ================
@@ -489,20 +488,90 @@ as a bound on the model, the three weakest captures at 98.304 MHz fall to
 The release has 637 spare cells in 49 groups (6,560.0 um2), placed by the
 rules of release 1.1 on the new placement.
 
-14 Open Items
+14 Release 1.6
+==============
+
+Release 1.6 is a new layout of release 1.5's block in the same frame and at
+the same core clock, with the clock and test routing laid out for signal
+integrity. The ports, pins, pin order, outline, register map and timing
+budgets are unchanged. The clock nets above the leaves, the scan_en and
+test_mode trees and the synchronizer nets are routed at three times the
+spacing (Floorplan and Clocking document, section 6.4), and every pair of
+synchronizer stages stands within 7.3 um.
+
+14.1 Crosstalk at the block's edge
+----------------------------------
+
+The hub's wiring can couple to the block's pins and to the short wire from
+each pin to its port buffer inside the block. The cells on those wires are
+listed below, with the drive resistance of each output's driver from the
+Liberty, and the DC noise margins of each input's receiver at ss and ff
+(specification, section 12.3). A glitch on an input must stay under its
+receiver's margin, and an output's driver holds its pin against the hub's
+neighbours with the resistance given.
+
+=================================  ====================  ===================  ====================
+Pins                               Cell at the pin       Drive (kohm)         Margin low / high (V)
+                                                         ss / ff              ss / ff
+=================================  ====================  ===================  ====================
+prdata, pready, pslverr, irq,      buf_1 or clkbuf_1     18.2 / 8.6           -
+scan_out                           (driver)
+paddr, pwdata, pwrite, scan_in     buf_1 and larger      -                    0.665 / 0.795,
+                                   (receiver)                                 0.714 / 0.992
+psel, tdm_fsync, tdm_sdata,        buf_6 to buf_12       -                    0.654 / 0.802,
+test_mode                          (receiver)                                 0.706 / 1.001
+scan_en                            inv_8 (receiver)      -                    0.654 / 0.802,
+                                                                              0.706 / 1.001
+core_clk, tdm_bclk, pclk           inv_16 (receiver)     -                    0.654 / 0.802,
+                                                                              0.706 / 1.001
+core_rst_n, tdm_rst_n, presetn     clkbuf_1 (receiver)   -                    0.665 / 0.795,
+                                                                              0.714 / 0.992
+=================================  ====================  ===================  ====================
+
+The constraints drive the inputs with buf_4 (4.2 kohm at ss, 2.0 at ff)
+and the clocks with clkbuf_4 (4.5 and 2.2 kohm). The block's own analysis
+takes the hub's wiring as quiet, so the hub's check at its edge is its
+own.
+
+14.2 Figures
+------------
+
+The figures of run signoff-16 are listed below against release 1.5.
+
+===========================  ======================  ======================
+Figure                       Release 1.5             Release 1.6
+===========================  ======================  ======================
+Setup, func / shift          +0.806 / +5.971 ns      +0.604 / +5.827 ns
+Hold                         +0.151 ns               +0.152 ns
+Setup / hold under the       not checked             -1.769 / -0.093 ns
+crosstalk bound
+Highest glitch estimate      not checked             0.88 of its margin
+core_clk at ss               2.781 to 3.118 ns       2.899 to 3.288 ns
+Power on the workload        66.79 mW                67.45 mW
+Placed cells, cell area      53,067, 613,438 um2     53,163, 620,264 um2
+Wire                         6.41 m                  6.58 m
+Synchronizer pair distance   19.3 um at most         7.3 um at most
+===========================  ======================  ======================
+
+15 Open Items
 =============
 
-The block is signed off. The whole sign-off passed on the release 1.5
-layout in both modes at every corner (run release-1.5, with the period and
-power goals, the frozen table and the faults), and the project's own checks
-pass on the same layout, the synchronizer MTBF and reset distribution checks
-among them. The current in the via4 arrays that feed the SRAMs rests on the
+The block is signed off. The whole sign-off passed on the release 1.6
+layout in both modes at every corner (run release-1.6, with the period and
+power goals, the frozen table and the faults). The project's own checks
+pass on the same layout but one: the specification's crosstalk delay bound, which
+counts every coupling doubled on late edges and at zero on early ones, is
+missed by 1.769 ns of setup at ss and 0.093 ns of hold at ff (Known-Risk
+Analyses, section 7). The quiet reading that the sign-off times passes.
+The current in the via4 arrays that feed the SRAMs rests on the
 typical-only SRAM power and the workload's activity (section 7).
 
-Two points are for the hub to weigh. The MTBF figures rest on the
-extracted cells, and the Liberty's slower model would put three captures
-at 10^4.7 to 10^5.7 years (section 13). No glitch analysis of the reset
-trees was run; the router's own coupling estimate flags none of their nets.
+Three points are for the hub to weigh. The crosstalk bound is missed, and
+no tighter bound has been derived. The glitch estimates rest on the
+extraction's 0.1 fF coupling threshold, and at 0.01 fF the worst scan_en
+net reaches its receivers' margin, while its simulated peak stays far
+under it. The MTBF figures rest on the extracted cells, and the Liberty's
+slower model would put three captures under 10^6 years (section 13).
 
 The items below are settled.
 
@@ -510,8 +579,8 @@ The items below are settled.
   each clock-to-output table at the SDC load plus the pin's own
   capacitance, and the models pass at ss, tt and ff (runs views-libmodel and
   views-5). The Hand-off Views document, section 10, gives the figures.
-- core_clk meets its 3.30 ns insertion limit with 0.182 ns in hand at ss
-  (run signoff-15).
+- core_clk meets its 3.30 ns insertion limit with 0.012 ns in hand at ss
+  (run signoff-16).
 - The outline is frozen at W = 3,165 um (H = 2,110 um, notch 1,266 x
   950 um). LANES is 5, so CAPS.LANES reads 5.
 - The scan chains are stitched in layout, and ``scan_out`` is tied low in the

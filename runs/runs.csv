@@ -106,3 +106,4 @@ ci-1.6,2026-12-26,08e0794,ci,,,,,,,,"bash .ci/run in a fresh clone with an empty
 release-1.6a,2026-12-26,08e0794,signoff,,,,,,,,"make signoff in a fresh clone of 08e0794, stopped after the routing check failed: DEF equal to run signoff-16's but for six dropped set-pin vias; routing failed on met1 spacing at those six pins (reset_tree_core_clk_l1_24_out at 853.780 673.030 um and 5 more), the other 24 checks that had run passed; the vias then moved onto the cell's contact (331c854)"
 release-1.6b,2026-12-26,87873d6,signoff,,,,,,,,"make signoff in a fresh clone of 87873d6, stopped at the placement check once the same DEF failed the routing check alone in the main folder: met1 spacing at the six set pins, at the cell's met1 tab edge beside the moved via (853.73 to 853.83 um on reset_tree_core_clk_l1_24_out); the fix keeps a met1 patch over the router's pad (b47af53)"
 xtalk-16g,2026-12-26,03f4efc,analyses,-1.769,,-0.093,,,,,"make signal-integrity's script on the signoff-16 layout and quick parasitics, 4 jobs: bound as xtalk-16f; 3,557 glitch-critical nets, highest estimate 0.878 of its margin (net194, ff); 118 nets simulated (87 ff, 31 ss), highest peak 0.420 V against 0.697 V (net300), peaks 0.18 to 0.73 of their estimates, no receiver output flipped; 92 false misses on antenna diodes among the simulated receivers, mended in 82fc00a"
+ci-1.6b,2026-12-26,87873d6,ci,,,,,,,,"bash .ci/run in a fresh clone of 87873d6 with an empty HOME, CI=true and CI_JOBS=4 and no other environment but PATH, PDK_ROOT and FLOW_HOME, beside the release-1.6 clone: 12 passed, 0 failed, 24 min"
