@@ -675,6 +675,39 @@ release 1.4, which the frozen check of run signoff-15 proves. The reset
 trees and synchronizer pairs lie inside the block and change no view's
 interface.
 
+10.9 Release 1.6
+----------------
+
+The views of release 1.6 were written by ``make views`` from the final
+layout in the fresh clone of run release-1.6, at commit 82fc00a, after its
+``make signoff``, and ``make -k views-check`` read them back with that
+run's report and parasitics (run views-1.6, 8.4 minutes for the views and
+10 for the checks, beside the clone's ``--release`` run). Every check
+passed, as listed below.
+
+=========  ==========  ===============================================================
+Check      Result      Figures
+=========  ==========  ===============================================================
+lef        PASS        111 pins, 31 met5 strap shapes on VDD and 32 on VSS, eight
+                       layers obstructed
+netlist    PASS        467,286 instances for 467,286 components, 53,172 in the logic
+                       netlist
+equiv      PASS        1,024 gate copies of 73 gates merged, then proved equal to the
+                       RTL
+sdc        PASS        all 12 sessions, within 20 ps of sign-off with the hand-off
+                       SPEF (10.1 ps at most) and 2 ps with sign-off's
+lib ss     PASS        largest difference +4.2 ps (prdata[20] late fall)
+lib tt     PASS        largest difference -2.0 ps (prdata[7] early rise)
+lib ff     PASS        largest difference +1.0 ps (prdata[9] late rise)
+spares     PASS        637 cells in 49 groups, all free, every free input on its
+                       group's tie and no free output on a net
+=========  ==========  ===============================================================
+
+The ports, pins, outline and met5 shapes of the abstract are those of
+release 1.4, which the frozen check of run release-1.6 proves. The wide
+routing rule, the sized test tree drivers and the moved set-pin vias lie
+inside the block and change no view's interface.
+
 10.4 Timing models
 ------------------
 

@@ -107,3 +107,6 @@ release-1.6a,2026-12-26,08e0794,signoff,,,,,,,,"make signoff in a fresh clone of
 release-1.6b,2026-12-26,87873d6,signoff,,,,,,,,"make signoff in a fresh clone of 87873d6, stopped at the placement check once the same DEF failed the routing check alone in the main folder: met1 spacing at the six set pins, at the cell's met1 tab edge beside the moved via (853.73 to 853.83 um on reset_tree_core_clk_l1_24_out); the fix keeps a met1 patch over the router's pad (b47af53)"
 xtalk-16g,2026-12-26,03f4efc,analyses,-1.769,,-0.093,,,,,"make signal-integrity's script on the signoff-16 layout and quick parasitics, 4 jobs: bound as xtalk-16f; 3,557 glitch-critical nets, highest estimate 0.878 of its margin (net194, ff); 118 nets simulated (87 ff, 31 ss), highest peak 0.420 V against 0.697 V (net300), peaks 0.18 to 0.73 of their estimates, no receiver output flipped; 92 false misses on antenna diodes among the simulated receivers, mended in 82fc00a"
 ci-1.6b,2026-12-26,87873d6,ci,,,,,,,,"bash .ci/run in a fresh clone of 87873d6 with an empty HOME, CI=true and CI_JOBS=4 and no other environment but PATH, PDK_ROOT and FLOW_HOME, beside the release-1.6 clone: 12 passed, 0 failed, 24 min"
+release-1.6,2026-12-26,82fc00a,signoff,0.604,0,0.152,3977,0,620264,53163,"make signoff in a fresh clone of b47af53 beside the locked copies, moved on to 82fc00a (the signal integrity check's diode filter) before the own checks, 124 min with CI beside it: DEF and GDS equal to the main folder's (sha256 0ac80e47..., c623ac0b...); SIGNOFF PASS, 32 passed (lock, goals period 10.1725 ns and power 67.45 mW, frozen, faults 35 of 35, record 21 of 21, drc and routing clean); 10 of 11 own steps pass (sync-mtbf 10^7.05 years at the weakest, 1.63e-7 a year); crosstalk delay and glitch fails: the bound (setup -1.769, hold -0.093 ns) and ten pins of a mux2_2 without a margin"
+release-1.6-bars,2026-12-26,82fc00a,signoff,0.604,0,0.152,,0,620264,53163,"signoff run --release in the release-1.6 clone beside its own checks, 50 min: SIGNOFF PASS, 32 passed (faults 35 of 35, record 21 of 21), report marked release"
+views-1.6,2026-12-26,82fc00a,views,,,,,,,,"make views and make -k views-check in the release-1.6 clone (8.4 + 10 min, beside the --release run): lef, netlist, equiv (1,024 gate copies merged, proved), 12 sdc sessions (10.1 ps at most), lib ss/tt/ff (within 4.2 ps) and spares (637 free in 49 groups) all PASS"
