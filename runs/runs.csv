@@ -110,3 +110,4 @@ ci-1.6b,2026-12-26,87873d6,ci,,,,,,,,"bash .ci/run in a fresh clone of 87873d6 w
 release-1.6,2026-12-26,82fc00a,signoff,0.604,0,0.152,3977,0,620264,53163,"make signoff in a fresh clone of b47af53 beside the locked copies, moved on to 82fc00a (the signal integrity check's diode filter) before the own checks, 124 min with CI beside it: DEF and GDS equal to the main folder's (sha256 0ac80e47..., c623ac0b...); SIGNOFF PASS, 32 passed (lock, goals period 10.1725 ns and power 67.45 mW, frozen, faults 35 of 35, record 21 of 21, drc and routing clean); 10 of 11 own steps pass (sync-mtbf 10^7.05 years at the weakest, 1.63e-7 a year); crosstalk delay and glitch fails: the bound (setup -1.769, hold -0.093 ns) and ten pins of a mux2_2 without a margin"
 release-1.6-bars,2026-12-26,82fc00a,signoff,0.604,0,0.152,,0,620264,53163,"signoff run --release in the release-1.6 clone beside its own checks, 50 min: SIGNOFF PASS, 32 passed (faults 35 of 35, record 21 of 21), report marked release"
 views-1.6,2026-12-26,82fc00a,views,,,,,,,,"make views and make -k views-check in the release-1.6 clone (8.4 + 10 min, beside the --release run): lef, netlist, equiv (1,024 gate copies merged, proved), 12 sdc sessions (10.1 ps at most), lib ss/tt/ff (within 4.2 ps) and spares (637 free in 49 groups) all PASS"
+xtalk-16h,2026-12-26,1f73ab2,analyses,-1.769,,-0.093,,,,,"make signal-integrity's scripts in the main folder on the release-1.6 DEF and the clone's parasitics, margins with mux2_2 (225 receiver corners): no receiver without a margin, every estimate under its margin (0.878 at the worst, net194), 118 nets to simulate, ss simulations done, ff simulations not finished when the session's work was committed; bound as release-1.6"
