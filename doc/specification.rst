@@ -781,7 +781,29 @@ reset-type register (section 7.5).
   reset, so a request left asserted across a core reset is never executed.
   It performs the access, loads ``ack_rdata`` and ``ack_error``, and raises
   ``ack``; it lowers ``ack`` when ``req_n`` is seen high.
+- Core access steps. The request edge loads the address, write data and
+  direction. One core cycle later, at the decode step, the address is
+  decoded into one-hot register selects, a write strobe and an error, all
+  registered. A register read or write is performed and answered one core
+  cycle after that, at the answer step, so ``ack`` rises two core cycles
+  after the request edge. A template write is handed to its memory and
+  answered at the answer step as well, and a template read is answered
+  three core cycles after the decode step. A core reset clears the decode
+  step, the answer step and the write strobe, so an access cut by a reset
+  writes nothing and is not answered.
 - ``irq`` is ``irq_level`` through a synchronizer and one more pclk register.
+
+The registered decode step was added in release 1.7. Before it, a register
+read went from the address register through the whole decode and read
+multiplexer to ``ack_rdata`` in one core cycle, gathering its data from
+registers across the core. That path was the block's worst at ss in the
+sign-off reading (+0.604 ns of 10.1725 ns) and missed setup under the
+crosstalk bound of section 12.1 by 1.769 ns, 1.9 ns of its loss on long
+data wires. With the selects registered, the decode and the gathering each
+have a whole core cycle. The access takes one core cycle more, which the
+APB transfer times of the Interface document, section 3.1, include. A
+longer access lowers the handshake's highest edge rate, so the MTBF figures
+of section 7.5 stay on the safe side.
 
 7.3 Crossing list
 -----------------

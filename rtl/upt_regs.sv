@@ -197,7 +197,15 @@ module upt_regs #(
   // Access sequence
   // ==========================================================================
 
+  // Request edge: access_addr, access_wdata and access_write load.
+  // Decode step, one core cycle later: the access is decoded from access_addr
+  // into one-hot register selects, a write strobe and an error, all
+  // registered. Answer step, one more cycle later: a register access reads
+  // its register through the selects, or writes it, and is answered.
+  // The decode and the gathering of the read data from across the core then
+  // each have a whole core cycle (Specification, section 7.2).
   logic       decode_step;
+  logic       answer_step;
   logic [2:0] template_wait;
   logic       template_written;
 
@@ -227,108 +235,95 @@ module upt_regs #(
   logic        template_write;
   logic        write_strobe;
 
+  // Register selects, one bit a word address of section 5.5
+  localparam int S_ID          = 0;
+  localparam int S_CAPS        = 1;
+  localparam int S_CTRL        = 2;
+  localparam int S_STATUS      = 3;
+  localparam int S_IRQ_STATUS  = 4;
+  localparam int S_IRQ_ENABLE  = 5;
+  localparam int S_PERF_SNAP   = 6;
+  localparam int S_BUSY_SNAP   = 7;
+  localparam int S_BLOCKS_SNAP = 8;
+  localparam int S_DET_SCALE   = 9;
+  localparam int S_DET_PRIME   = 10;
+  localparam int S_DET_STOP    = 11;
+  localparam int S_PICK_FRAC   = 12;
+  localparam int S_MIC_POS0    = 13;   // to S_MIC_POS0 + 5
+  localparam int S_SOUND       = 19;
+  localparam int S_START_XY    = 20;
+  localparam int S_START_Z     = 21;
+  localparam int S_SOLVE_CFG   = 22;
+  localparam int S_DET_FLOOR   = 23;
+  localparam int S_TRACK_CFG   = 24;
+  localparam int S_REPORT0     = 25;
+  localparam int S_REPORT1     = 26;
+  localparam int S_REPORT2     = 27;
+  localparam int S_REPORT_POP  = 28;
+  localparam int SELECTS       = 29;
+
+  logic [SELECTS-1:0] select_hit;
+  logic [SELECTS-1:0] select;
+
   always_comb begin
-    read_value = 32'd0;
+    select_hit = '0;
     mapped     = 1'b1;
     writable   = 1'b1;
 
     case (access_addr)
       ADDR_ID: begin
-        read_value = ID_VALUE;
-        writable   = 1'b0;
+        select_hit[S_ID] = 1'b1;
+        writable         = 1'b0;
       end
       ADDR_CAPS: begin
-        read_value = CAPS_VALUE;
-        writable   = 1'b0;
+        select_hit[S_CAPS] = 1'b1;
+        writable           = 1'b0;
       end
-      ADDR_CTRL: begin
-        read_value = {29'd0, track_enable, det_enable, bank_enable};
-      end
+      ADDR_CTRL:        select_hit[S_CTRL]       = 1'b1;
       ADDR_STATUS: begin
-        read_value = {19'd0, rep_count, 2'd0, tracking, solver_busy,
-                      capturing, armed, primed, stream_live};
-        writable   = 1'b0;
+        select_hit[S_STATUS] = 1'b1;
+        writable             = 1'b0;
       end
-      ADDR_IRQ_STATUS: begin
-        read_value = {27'd0, irq_status};
-      end
-      ADDR_IRQ_ENABLE: begin
-        read_value = {27'd0, irq_enable};
-      end
-      ADDR_PERF_SNAP: begin
-        read_value = 32'd0;
-      end
+      ADDR_IRQ_STATUS:  select_hit[S_IRQ_STATUS] = 1'b1;
+      ADDR_IRQ_ENABLE:  select_hit[S_IRQ_ENABLE] = 1'b1;
+      ADDR_PERF_SNAP:   select_hit[S_PERF_SNAP]  = 1'b1;
       ADDR_BUSY_SNAP: begin
-        read_value = busy_snap;
-        writable   = 1'b0;
+        select_hit[S_BUSY_SNAP] = 1'b1;
+        writable                = 1'b0;
       end
       ADDR_BLOCKS_SNAP: begin
-        read_value = blocks_snap;
-        writable   = 1'b0;
+        select_hit[S_BLOCKS_SNAP] = 1'b1;
+        writable                  = 1'b0;
       end
-      ADDR_DET_SCALE: begin
-        read_value = {cfg_thresh, 4'd0, cfg_nf_shift, 2'd0, cfg_mag_shift};
-      end
-      ADDR_DET_PRIME: begin
-        read_value = {16'd0, cfg_prime};
-      end
-      ADDR_DET_STOP: begin
-        read_value = {cfg_holdoff, 8'd0, cfg_stop};
-      end
-      ADDR_PICK_FRAC: begin
-        read_value = {24'd0, cfg_fraction};
-      end
-      ADDR_MIC_POS0: begin
-        read_value = mic_pos[0];
-      end
-      ADDR_MIC_POS1: begin
-        read_value = mic_pos[1];
-      end
-      ADDR_MIC_POS2: begin
-        read_value = mic_pos[2];
-      end
-      ADDR_MIC_POS3: begin
-        read_value = mic_pos[3];
-      end
-      ADDR_MIC_POS4: begin
-        read_value = mic_pos[4];
-      end
-      ADDR_MIC_POS5: begin
-        read_value = mic_pos[5];
-      end
-      ADDR_SOUND: begin
-        read_value = {16'd0, cfg_sound};
-      end
-      ADDR_START_XY: begin
-        read_value = {cfg_start_y, cfg_start_x};
-      end
-      ADDR_START_Z: begin
-        read_value = {cfg_zmin, cfg_start_z};
-      end
-      ADDR_SOLVE_CFG: begin
-        read_value = {28'd0, cfg_max_iter};
-      end
-      ADDR_DET_FLOOR: begin
-        read_value = cfg_det_floor;
-      end
-      ADDR_TRACK_CFG: begin
-        read_value = {cfg_lost, cfg_beta, cfg_alpha};
-      end
+      ADDR_DET_SCALE:   select_hit[S_DET_SCALE]    = 1'b1;
+      ADDR_DET_PRIME:   select_hit[S_DET_PRIME]    = 1'b1;
+      ADDR_DET_STOP:    select_hit[S_DET_STOP]     = 1'b1;
+      ADDR_PICK_FRAC:   select_hit[S_PICK_FRAC]    = 1'b1;
+      ADDR_MIC_POS0:    select_hit[S_MIC_POS0]     = 1'b1;
+      ADDR_MIC_POS1:    select_hit[S_MIC_POS0 + 1] = 1'b1;
+      ADDR_MIC_POS2:    select_hit[S_MIC_POS0 + 2] = 1'b1;
+      ADDR_MIC_POS3:    select_hit[S_MIC_POS0 + 3] = 1'b1;
+      ADDR_MIC_POS4:    select_hit[S_MIC_POS0 + 4] = 1'b1;
+      ADDR_MIC_POS5:    select_hit[S_MIC_POS0 + 5] = 1'b1;
+      ADDR_SOUND:       select_hit[S_SOUND]        = 1'b1;
+      ADDR_START_XY:    select_hit[S_START_XY]     = 1'b1;
+      ADDR_START_Z:     select_hit[S_START_Z]      = 1'b1;
+      ADDR_SOLVE_CFG:   select_hit[S_SOLVE_CFG]    = 1'b1;
+      ADDR_DET_FLOOR:   select_hit[S_DET_FLOOR]    = 1'b1;
+      ADDR_TRACK_CFG:   select_hit[S_TRACK_CFG]    = 1'b1;
       ADDR_REPORT0: begin
-        read_value = rep_head[31:0];
-        writable   = 1'b0;
+        select_hit[S_REPORT0] = 1'b1;
+        writable              = 1'b0;
       end
       ADDR_REPORT1: begin
-        read_value = rep_head[63:32];
-        writable   = 1'b0;
+        select_hit[S_REPORT1] = 1'b1;
+        writable              = 1'b0;
       end
       ADDR_REPORT2: begin
-        read_value = rep_head[95:64];
-        writable   = 1'b0;
+        select_hit[S_REPORT2] = 1'b1;
+        writable              = 1'b0;
       end
-      ADDR_REPORT_POP: begin
-        read_value = 32'd0;
-      end
+      ADDR_REPORT_POP:  select_hit[S_REPORT_POP]   = 1'b1;
       default: begin
         mapped = template_access;
       end
@@ -341,7 +336,66 @@ module upt_regs #(
                          | (template_access & bank_enable);
   assign template_read   = template_access & ~access_error & ~access_write;
   assign template_write  = template_access & ~access_error & access_write;
-  assign write_strobe    = decode_step & access_write & ~access_error;
+
+  // Decode step: the selects and the error load once an access, through a
+  // gate that opens at the decode step only. The answer step and the write
+  // strobe are reset, so a core reset in the middle of an access ends it
+  // with no write and no answer.
+  logic access_error_q;
+  logic decode_clk;
+
+  upt_clock_gate u_gate_decode (
+    .clk         (clk),
+    .enable      (decode_step),
+    .test_enable (test_enable),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    if (decode_step) begin
+      select         <= select_hit;
+      access_error_q <= access_error;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_step  <= 1'b0;
+      write_strobe <= 1'b0;
+    end else begin
+      answer_step  <= decode_step & ~template_read & ~template_write;
+      write_strobe <= decode_step & access_write & ~access_error & ~template_access;
+    end
+  end
+
+  // Answer step: the read data is gathered through the registered selects.
+  always_comb begin
+    read_value = ({32{select[S_ID]}}          & ID_VALUE)
+               | ({32{select[S_CAPS]}}        & CAPS_VALUE)
+               | ({32{select[S_CTRL]}}        & {29'd0, track_enable, det_enable, bank_enable})
+               | ({32{select[S_STATUS]}}      & {19'd0, rep_count, 2'd0, tracking, solver_busy,
+                                                 capturing, armed, primed, stream_live})
+               | ({32{select[S_IRQ_STATUS]}}  & {27'd0, irq_status})
+               | ({32{select[S_IRQ_ENABLE]}}  & {27'd0, irq_enable})
+               | ({32{select[S_BUSY_SNAP]}}   & busy_snap)
+               | ({32{select[S_BLOCKS_SNAP]}} & blocks_snap)
+               | ({32{select[S_DET_SCALE]}}   & {cfg_thresh, 4'd0, cfg_nf_shift, 2'd0, cfg_mag_shift})
+               | ({32{select[S_DET_PRIME]}}   & {16'd0, cfg_prime})
+               | ({32{select[S_DET_STOP]}}    & {cfg_holdoff, 8'd0, cfg_stop})
+               | ({32{select[S_PICK_FRAC]}}   & {24'd0, cfg_fraction})
+               | ({32{select[S_SOUND]}}       & {16'd0, cfg_sound})
+               | ({32{select[S_START_XY]}}    & {cfg_start_y, cfg_start_x})
+               | ({32{select[S_START_Z]}}     & {cfg_zmin, cfg_start_z})
+               | ({32{select[S_SOLVE_CFG]}}   & {28'd0, cfg_max_iter})
+               | ({32{select[S_DET_FLOOR]}}   & cfg_det_floor)
+               | ({32{select[S_TRACK_CFG]}}   & {cfg_lost, cfg_beta, cfg_alpha})
+               | ({32{select[S_REPORT0]}}     & rep_head[31:0])
+               | ({32{select[S_REPORT1]}}     & rep_head[63:32])
+               | ({32{select[S_REPORT2]}}     & rep_head[95:64]);
+    for (int m = 0; m < 6; m++) begin
+      read_value = read_value | ({32{select[S_MIC_POS0 + m]}} & mic_pos[m]);
+    end
+  end
 
   // ==========================================================================
   // Template port
@@ -374,7 +428,7 @@ module upt_regs #(
 
   // A template write is answered at the edge that hands it to the macro, so
   // a core reset can never leave a normally completed write unwritten.
-  assign answer_now = (decode_step & ~template_read & ~template_write)
+  assign answer_now = answer_step
                     | template_wait[2]
                     | template_written;
 
@@ -400,7 +454,7 @@ module upt_regs #(
   always_ff @(posedge answer_clk) begin
     if (answer_now) begin
       ack_rdata <= template_wait[2] ? tmpl_rdata0 : (access_write ? 32'd0 : read_value);
-      ack_error <= decode_step & access_error;
+      ack_error <= answer_step & access_error_q;
     end
   end
 
@@ -419,14 +473,14 @@ module upt_regs #(
       track_reset <= 1'b0;
       rep_pop     <= 1'b0;
 
-      if (write_strobe && access_addr == ADDR_CTRL) begin
+      if (write_strobe && select[S_CTRL]) begin
         bank_enable  <= access_wdata[0];
         det_enable   <= access_wdata[1];
         track_enable <= access_wdata[2];
         track_reset  <= access_wdata[3];
       end
 
-      if (write_strobe && access_addr == ADDR_REPORT_POP) begin
+      if (write_strobe && select[S_REPORT_POP]) begin
         rep_pop <= 1'b1;
       end
     end
@@ -441,7 +495,7 @@ module upt_regs #(
   logic [4:1] irq_clear;
 
   assign irq_event  = {track_drop, stream_restart, overrun, rep_overflow};
-  assign irq_clear  = (write_strobe && access_addr == ADDR_IRQ_STATUS) ? access_wdata[4:1] : 4'd0;
+  assign irq_clear  = (write_strobe && select[S_IRQ_STATUS]) ? access_wdata[4:1] : 4'd0;
   assign irq_status = {irq_sticky, (rep_count != 5'd0)};
 
   // A new event wins over a clear in the same cycle, so none is lost.
@@ -454,7 +508,7 @@ module upt_regs #(
       irq_sticky <= (irq_sticky & ~irq_clear) | irq_event;
       irq_level  <= |(irq_status & irq_enable);
 
-      if (write_strobe && access_addr == ADDR_IRQ_ENABLE) begin
+      if (write_strobe && select[S_IRQ_ENABLE]) begin
         irq_enable <= access_wdata[4:0];
       end
     end
@@ -515,7 +569,7 @@ module upt_regs #(
     if (!rst_n) begin
       busy_snap   <= 32'd0;
       blocks_snap <= 32'd0;
-    end else if (write_strobe && access_addr == ADDR_PERF_SNAP) begin
+    end else if (write_strobe && select[S_PERF_SNAP]) begin
       busy_snap   <= busy_count;
       blocks_snap <= blocks_count;
     end
@@ -553,47 +607,43 @@ module upt_regs #(
       cfg_beta      <= TRACK_CFG_RESET[15:8];
       cfg_lost      <= TRACK_CFG_RESET[31:16];
     end else if (write_strobe) begin
-      case (access_addr)
-        ADDR_DET_SCALE: begin
-          cfg_mag_shift <= access_wdata[5:0];
-          cfg_nf_shift  <= access_wdata[11:8];
-          cfg_thresh    <= access_wdata[31:16];
-        end
-        ADDR_DET_PRIME: begin
-          cfg_prime <= access_wdata[15:0];
-        end
-        ADDR_DET_STOP: begin
-          cfg_stop    <= access_wdata[7:0];
-          cfg_holdoff <= access_wdata[31:16];
-        end
-        ADDR_PICK_FRAC: begin
-          cfg_fraction <= access_wdata[7:0];
-        end
-        ADDR_SOUND: begin
-          cfg_sound <= access_wdata[15:0];
-        end
-        ADDR_START_XY: begin
-          cfg_start_x <= access_wdata[15:0];
-          cfg_start_y <= access_wdata[31:16];
-        end
-        ADDR_START_Z: begin
-          cfg_start_z <= access_wdata[15:0];
-          cfg_zmin    <= access_wdata[31:16];
-        end
-        ADDR_SOLVE_CFG: begin
-          cfg_max_iter <= access_wdata[3:0];
-        end
-        ADDR_DET_FLOOR: begin
-          cfg_det_floor <= access_wdata;
-        end
-        ADDR_TRACK_CFG: begin
-          cfg_alpha <= access_wdata[7:0];
-          cfg_beta  <= access_wdata[15:8];
-          cfg_lost  <= access_wdata[31:16];
-        end
-        default: begin
-        end
-      endcase
+      if (select[S_DET_SCALE]) begin
+        cfg_mag_shift <= access_wdata[5:0];
+        cfg_nf_shift  <= access_wdata[11:8];
+        cfg_thresh    <= access_wdata[31:16];
+      end
+      if (select[S_DET_PRIME]) begin
+        cfg_prime <= access_wdata[15:0];
+      end
+      if (select[S_DET_STOP]) begin
+        cfg_stop    <= access_wdata[7:0];
+        cfg_holdoff <= access_wdata[31:16];
+      end
+      if (select[S_PICK_FRAC]) begin
+        cfg_fraction <= access_wdata[7:0];
+      end
+      if (select[S_SOUND]) begin
+        cfg_sound <= access_wdata[15:0];
+      end
+      if (select[S_START_XY]) begin
+        cfg_start_x <= access_wdata[15:0];
+        cfg_start_y <= access_wdata[31:16];
+      end
+      if (select[S_START_Z]) begin
+        cfg_start_z <= access_wdata[15:0];
+        cfg_zmin    <= access_wdata[31:16];
+      end
+      if (select[S_SOLVE_CFG]) begin
+        cfg_max_iter <= access_wdata[3:0];
+      end
+      if (select[S_DET_FLOOR]) begin
+        cfg_det_floor <= access_wdata;
+      end
+      if (select[S_TRACK_CFG]) begin
+        cfg_alpha <= access_wdata[7:0];
+        cfg_beta  <= access_wdata[15:8];
+        cfg_lost  <= access_wdata[31:16];
+      end
     end
   end
 
@@ -603,8 +653,12 @@ module upt_regs #(
       for (int m = 0; m < 6; m++) begin
         mic_pos[m] <= MIC_POS_RESET[32*m +: 32];
       end
-    end else if (write_strobe && access_addr[9:3] == ADDR_MIC_POS0[9:3] && access_addr[2:0] < 3'd6) begin
-      mic_pos[access_addr[2:0]] <= access_wdata;
+    end else if (write_strobe) begin
+      for (int m = 0; m < 6; m++) begin
+        if (select[S_MIC_POS0 + m]) begin
+          mic_pos[m] <= access_wdata;
+        end
+      end
     end
   end
 
