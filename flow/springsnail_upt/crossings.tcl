@@ -90,41 +90,46 @@ proc sync_pairs_stack {} {
         lappend bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
+    # Candidates by distance from the first stage: the rows above and below
+    # first, then the first stage's own row and the rows two away, which a
+    # pair against a macro or a region edge needs.
+    set candidates {}
+    foreach dy [list $height [expr {-$height}] 0 [expr {2 * $height}] [expr {-2 * $height}]] {
+      for {set shift -40} {$shift <= 40} {incr shift} {
+        lappend candidates [list [expr {abs($dy) + abs($shift * $step)}] $shift $dy]
+      }
+    }
     set found 0
-    foreach shift {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 10 -10 12 -12} {
-      foreach dy [list $height [expr {-$height}]] {
-        set cy [expr {$y + $dy}]
-        if {![dict exists $rows $cy]} {
-          continue
-        }
-        set cx [expr {$x + $shift * $step}]
-        set row ""
-        foreach segment [dict get $rows $cy] {
-          set box [$segment getBBox]
-          if {$cx >= [$box xMin] && $cx + $width <= [$box xMax]} {
-            set row $segment
-          }
-        }
-        if {$row eq ""} {
-          continue
-        }
-        set origin [lindex [$row getOrigin] 0]
-        set cx [expr {$origin + (($cx - $origin) / $step) * $step}]
-        set candidate [list $cx $cy [expr {$cx + $width}] [expr {$cy + $height}]]
-        if {[llength $bounds] && ![box_inside $candidate $bounds]} {
-          continue
-        }
-        if {[box_hits $candidate $fixed]} {
-          continue
-        }
-        $second setOrient [$row getOrient]
-        $second setLocation $cx $cy
-        set found 1
-        break
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate distance shift dy
+      set cy [expr {$y + $dy}]
+      if {![dict exists $rows $cy]} {
+        continue
       }
-      if {$found} {
-        break
+      set cx [expr {$x + $shift * $step}]
+      set row ""
+      foreach segment [dict get $rows $cy] {
+        set box [$segment getBBox]
+        if {$cx >= [$box xMin] && $cx + $width <= [$box xMax]} {
+          set row $segment
+        }
       }
+      if {$row eq ""} {
+        continue
+      }
+      set origin [lindex [$row getOrigin] 0]
+      set cx [expr {$origin + (($cx - $origin) / $step) * $step}]
+      set site_box [list $cx $cy [expr {$cx + $width}] [expr {$cy + $height}]]
+      if {[llength $bounds] && ![box_inside $site_box $bounds]} {
+        continue
+      }
+      if {[box_hits $site_box $fixed]} {
+        continue
+      }
+      $second setOrient [$row getOrient]
+      $second setLocation $cx $cy
+      set found 1
+      break
     }
     if {!$found} {
       error "crossings: no free site beside the first stage of $key"
