@@ -159,18 +159,27 @@ running when presetn ends is still answered. ``paddr``, ``pwrite`` and
 
 A transfer takes the number of ``pclk`` cycles given below, counted from the
 setup phase to the cycle with ``pready`` high, both included. The range comes
-from the phase between ``pclk`` and ``core_clk``. A transfer is "after idle"
-when its setup phase starts two or more cycles after the previous transfer
-completed. A setup phase sooner than that waits for the previous
-acknowledge to fall, which adds up to two cycles.
+from the phase between ``pclk`` and ``core_clk`` and holds over the whole
+``core_clk`` range of section 1.1. A transfer is "after idle" when its setup
+phase starts two or more cycles after the previous transfer completed. A
+setup phase sooner than that waits for the previous acknowledge to fall,
+which adds up to two cycles.
 
 ==========================================  ==========  ============
 Transfer                                    After idle  Back to back
 ==========================================  ==========  ============
-register read or write, template write      6 or 7      8 or 9
+register read or write, template write      7 or 8      9 or 10
 template read                               8 or 9      10 or 11
 refused while the core is in reset          2           2
 ==========================================  ==========  ============
+
+From release 1.7 the core takes two ``core_clk`` cycles more for a register
+read or write (the specification's section 7.2), so these transfers take one
+cycle more than in release 1.6, which gave 6 or 7 cycles after idle and 8 or
+9 back to back. Template transfers keep their length. A template write took
+7 cycles after idle and 9 back to back in simulation at every ``core_clk``
+period tried, but at 86.016 MHz its acknowledge can come within 1.9 ns of a
+``pclk`` edge, so the table allows it the extra cycle of the register row.
 
 A synchronizer whose first stage resolves late adds one cycle of the
 receiving clock, and a transfer can then take one cycle more than the table
@@ -508,7 +517,7 @@ address or resource. Where the order is free, either outcome is correct.
        seen takes effect, and one it had not seen does not. The order is
        free.
    * - APB transfer in the first cycle after presetn rises
-     - Completed normally, in 9 or 10 cycles.
+     - Completed normally, in 10 or 11 cycles.
    * - TRACK_RESET during a solve
      - The solve completes and is reported. Its tracker step uses the track
        as it stands when the step begins, and the report is either filtered by
@@ -589,7 +598,7 @@ keep their values, and a loss during the reset still sets LOST.
 The core finishes a request it had already seen, then drops its acknowledge
 when it sees ``req_n`` high. The slave raises no new request until it has
 seen that acknowledge low. A transfer that starts in the first cycle
-after ``presetn`` rises is answered normally, in 9 or 10 cycles. ``irq``
+after ``presetn`` rises is answered normally, in 10 or 11 cycles. ``irq``
 follows the core again three ``pclk`` cycles after the slave leaves reset.
 
 8.4 Stream restart

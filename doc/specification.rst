@@ -784,26 +784,33 @@ reset-type register (section 7.5).
 - Core access steps. The request edge loads the address, write data and
   direction. One core cycle later, at the decode step, the address is
   decoded into one-hot register selects, a write strobe and an error, all
-  registered. A register read or write is performed and answered one core
-  cycle after that, at the answer step, so ``ack`` rises two core cycles
-  after the request edge. A template write is handed to its memory and
-  answered at the answer step as well, and a template read is answered
-  three core cycles after the decode step. A core reset clears the decode
-  step, the answer step and the write strobe, so an access cut by a reset
-  writes nothing and is not answered.
+  registered. At the gather step, one core cycle after that, a register
+  write is performed, and a register read gathers its data through the
+  selects into one registered part for each group of sources (status and
+  control, detector configuration, solver and tracker configuration, report
+  FIFO head). At the answer step, one more core cycle later, the parts are
+  combined into ``ack_rdata`` and ``ack`` rises, three core cycles after
+  the request edge. A template write is handed to its memory and answered
+  one core cycle after the decode step, and a template read three core
+  cycles after it, as before. A core reset clears the decode, gather and
+  answer steps and the write strobe, so an access cut by a reset before its
+  gather step writes nothing, and no access cut by a reset is answered.
 - ``irq`` is ``irq_level`` through a synchronizer and one more pclk register.
 
-The registered decode step was added in release 1.7. Before it, a register
-read went from the address register through the whole decode and read
-multiplexer to ``ack_rdata`` in one core cycle, gathering its data from
+The decode and gather steps were added in release 1.7. Before them, a
+register read went from the address register through the whole decode and
+read multiplexer to ``ack_rdata`` in one core cycle, gathering its data from
 registers across the core. That path was the block's worst at ss in the
 sign-off reading (+0.604 ns of 10.1725 ns) and missed setup under the
 crosstalk bound of section 12.1 by 1.769 ns, 1.9 ns of its loss on long
-data wires. With the selects registered, the decode and the gathering each
-have a whole core cycle. The access takes one core cycle more, which the
-APB transfer times of the Interface document, section 3.1, include. A
-longer access lowers the handshake's highest edge rate, so the MTBF figures
-of section 7.5 stay on the safe side.
+data wires. A registered decode alone left the gathering of the data in one
+cycle, and the path from a solver status bit through the multiplexer to
+``ack_rdata`` still missed the bound by 1.06 ns. Each part of the split
+multiplexer has its sources in one region of the core, so each step
+crosses the core at most once. A register access takes two core cycles
+more, which the APB transfer times of the Interface document, section 3.1,
+include. A longer access lowers the handshake's highest edge rate, so the
+MTBF figures of section 7.5 stay on the safe side.
 
 7.3 Crossing list
 -----------------
@@ -978,35 +985,99 @@ are never doubled and never act as neighbours.
 --------------------
 
 The sign-off timing grounds each coupling capacitance at its extracted
-value, as if every neighbour were quiet. The crosstalk bound times the same
-layout with every coupling capacitance at twice its extracted value on late
-arrivals, as if each neighbour switched against the edge, and at zero on
-early arrivals, as if each switched with it. The rule applies to data and
-clock paths alike, so a hold check sees its data early and its capture
-clock late, and a setup check the reverse. The timer takes no factor above
-one on a coupling, so the late side reads a copy of the parasitics with
-every coupling capacitor written doubled. Clock reconvergence pessimism is
-removed as in the sign-off. For hold that is right, because launch and
-capture are one edge, and one edge on the common part of their clocks
-cannot see its neighbours switch both ways at once. For setup they are
-edges one period apart, at which a neighbour can switch differently, and
-the credit then includes the crosstalk of the common path, which the
-bound does not count.
+value, as if every neighbour were quiet (the quiet reading). The crosstalk
+bound times the same layout with the coupling of each counted neighbour
+grounded at k times its value on late arrivals and at zero on early
+arrivals. A neighbour is counted where its switching window can meet the
+victim's edge, and any other neighbour stays at its extracted value on
+both sides. The rule applies to data and clock nets alike, so a hold check
+sees its data early and its capture clock late, and a setup check the
+reverse. The parasitics write each coupling in the sections of both of its
+nets, and the timer reads each section for its own net, so a coupling
+takes a factor as seen from each of its two nets.
+
+The factor is derived with the victim's driver taken as a current source
+up to the 50% point of its edge and with linear edges. To reach 50% the
+driver delivers Cg * Vdd / 2 into the ground capacitance and
+Cc * Vdd * (1/2 + f) into a coupling, where f is the part of an opposite
+neighbour swing that falls in the first half of the victim's edge. The
+coupling therefore acts as (1 + 2f) * Cc. A neighbour edge of full ramp T_n
+puts at most T_v / (2 T_n) of its swing into the first half of a victim edge
+of full ramp T_v, which gives
+
+::
+
+   k = 1 + min(r, 2),    r = T_v / T_n
+
+The ratio r is taken from 20% to 80% transitions, the victim's slowest at
+any of its pins on the late side and the neighbour's fastest at its driver
+on the early side. Where either edge is missing the factor is 3. A
+neighbour no faster than the victim gets 2 at most. A neighbour twice as
+fast or more gets 3, because its whole swing then falls in the first half
+of the victim's edge and no faster edge adds charge. The derivation covers
+every ratio as long as the driver stays a current source to its 50% point.
+A driver that acts as a resistor there recovers more slowly from the
+charge, and a neighbour much faster than the victim can then push the edge
+further than a factor of 3 counts. Simulation of the worst paths checks the
+bound against this (Known-Risk Analyses, section 7).
+
+On early arrivals a neighbour that switches with the victim delivers charge
+instead, and the factor is 1 - 2f. Zero covers a neighbour no faster than
+the victim. A faster one can advance the edge further, down to a factor of
+-1 at a ratio of two, which the bound does not count because the timer
+takes no negative capacitance.
+
+A net's switching window runs from its earliest arrival at its driver to
+its latest arrival at any of its pins, over all clocks that launch it. It is
+widened on each side by the full ramp of the net's slowest edge (its 20% to
+80% transition over 0.6). A linear edge lies within half of its full ramp
+of its 50% point, and the other half covers the tail of a real edge.
+Windows of one clock repeat every period, so two windows meet when a shift
+by a whole number of periods makes them overlap. Windows are compared only
+between two nets launched by one and the same clock. A neighbour of another
+clock domain, one launched by more than one clock and one with no timed
+arrival are always counted. In shift mode the three scan clocks enter at
+separate pins and are separate clocks in this sense.
+
+Each mode has its own windows, timed with its own constraints. A net that
+the mode holds constant does not switch and stays at its extracted value.
+In functional mode these are the scan_en and test_mode trees and the tie
+nets. In shift mode only the test_mode tree and the tie nets are held,
+because scan_en changes between shift and capture at a time that the test
+controller sets. The scan_en tree therefore counts in shift mode like a net
+with no timed arrival.
+
+The windows and the ratios come from one timing pass under the full
+reading, which grounds every coupling at 3 times its value on late arrivals
+and at zero on early ones. Every cell and wire delay grows with its load
+capacitance, so a reading whose factors all lie between zero and three
+gives late arrivals no later and early arrivals no earlier than the full
+reading. Its windows lie within the full reading's, and a neighbour that
+cannot meet the victim under the full reading cannot meet it under the
+windowed one either. The slow edges of the full reading also give the
+largest ratios. One pass therefore suffices.
+
+Clock reconvergence pessimism is removed as in the sign-off for hold,
+because launch and capture are one edge, and one edge on the common part
+of their clock paths cannot see its neighbours switch both ways at once.
+For setup they are edges one period apart, at which a neighbour can switch
+differently. A setup path may keep only the credit that the quiet reading
+gives at the same common pin and edges, so it loses the timer's credit
+under the bound less the quiet credit, and never gains from the
+difference.
 
 The bound holds in both modes at 10.1725 ns with the sign-off's parasitic
-corners, derates and uncertainties (section 10).
+corners, derates and uncertainties (section 10). Its checks are listed
+below.
 
 ==================  =====================================================
 Check               Bound
 ==================  =====================================================
-Setup               slack 0 or more at ss_100C_1v60
+Setup               slack 0 or more at ss_100C_1v60, without the
+                    crosstalk credit of the common clock path
 Hold                slack 0 or more at ss_100C_1v60, tt_025C_1v80 and
                     ff_n40C_1v95
 ==================  =====================================================
-
-A factor of two is the Miller factor of a neighbour whose edge is no
-faster than the victim's. A much faster neighbour can push a victim's edge
-further, which the bound does not count.
 
 12.2 Glitch-critical nets
 -------------------------
@@ -1111,6 +1182,33 @@ synchronizer's input and first-stage nets are routed at three times the
 layer's spacing, and the reset tree nets above their leaves at twice it.
 The nets that reach register clock and reset pins keep the signal rule. The reason and the
 cost in tracks are given in the Floorplan and Clocking document.
+
+12.6 Hold repair under the bound
+--------------------------------
+
+Hold misses under the bound are repaired on the routed database by a
+scripted stage after the ECO stage. The stage extracts the routed layout
+with the sign-off's extraction rules, coupling threshold and cut
+resistances, times it under the bound of section 12.1 at ss, tt and ff in
+both modes, and lists every endpoint whose hold slack under the bound is
+under 0.03 ns in any of them. Each listed endpoint gets one delay cell in
+front of its pin, placed at its register, chosen from the table below as
+the smallest whose delay at ff covers the miss and 0.03 ns more.
+
+================================  =========================
+Delay cell                        Delay at ff, 5 fF (ns)
+================================  =========================
+sky130_fd_sc_hd__buf_1            0.04
+sky130_fd_sc_hd__clkdlybuf4s15_1  0.10
+sky130_fd_sc_hd__clkdlybuf4s25_1  0.14
+sky130_fd_sc_hd__dlygate4sd3_1    0.35
+================================  =========================
+
+An endpoint whose setup slack under the bound at ss would keep less than
+0.3 ns after the cell's delay at ss is not repaired and stays a miss. The
+cells count as hold buffers. The sign-off extracts the layout again after
+the stage, and the bound of section 12.1 is checked on that extraction, so
+the coupling that the new cells and their wires add is timed.
 
 .. include:: units/bank.rst
 

@@ -677,8 +677,8 @@ copy of the RTL; the sign-off's faults check plants nine of them.
   holding its access phase through the reset. The APB outputs and ``irq``
   are 0 in reset, the register holds the old or the new value and no other
   register changes, a cut in the setup phase leaves the old value and one
-  from cycle 6 on the new, and the first access after presetn is answered
-  in 9 or 10 cycles.
+  from cycle 7 on the new, and the first access after presetn is answered
+  in 10 or 11 cycles (9 or 10 up to release 1.6).
 - resets_lost (the whole block) asserts the three resets together, at their
   minimum lengths or with core_rst_n held to 163 ns, in each pclk cycle of a
   read, a LOST clear and a register write, from a random state and with a
@@ -862,6 +862,8 @@ lost_tdm_reset      whole block                     LOST cleared by the stream r
 lost_apb_reset      whole block                     irq register kept in presetn, the slave's irq and core-in-reset
                                                     copies reset to 1
 req_held_reset      upt_regs                        held_request_executed, request_copy_resets_withdrawn
+regs_stage          upt_regs, upt_apb_slave,        the twelve faults of section 13.2
+                    upt_report_fifo, template
 ==================  ==============================  ==============================================================
 
 12.4 Results
@@ -893,3 +895,169 @@ Sign-off faults                        35 of 35 caught, the two faults of req_he
 The first four rows were run on the RTL alone before the layout, and the
 rest in the whole sign-off of the release 1.5 layout, whose bench took 70 s
 for its twelve runs.
+
+
+13 Release 1.7
+==============
+
+Release 1.7 carries a register access through three registered steps after
+the request edge, decode, gather and answer (section 7.2 of the
+specification). A register write takes effect one core cycle later than in
+release 1.6, and a register access is answered two core cycles later.
+Template reads and writes keep their timing. The testbench of release 1.2
+is unchanged and passes on the new RTL.
+
+13.1 Access steps
+-----------------
+
+The unit bench regs_stage drives upt_regs together with the report FIFO,
+the template macro and the APB slave. In its first part the bench raises
+the request itself, 1 ns after a core edge, and samples the unit's outputs
+1 ns after every edge. Edges are counted from the edge after which req_n
+falls. The synchronizer takes edges 1 and 2, edge 3 is the request edge, and
+the decode, gather and answer steps are the three cycles after it. The
+checks of each kind of access are listed below.
+
+==========================  ===============================================================
+Access                      Expected
+==========================  ===============================================================
+register read               ack at edge 6 with the register's value
+register write              configuration outputs at the old value up to edge 4 and at the
+                            new one from edge 5, ack at edge 6, TRACK_RESET and rep_pop
+                            high in the cycle after edge 5 alone, irq_level from edge 6
+                            after an IRQ_ENABLE write
+refused access              ack at edge 6 with ack_error and data 0, template port idle
+template write              tmpl_en0 in the gather step alone, ack at edge 5
+template read               tmpl_en0 in the gather step alone, ack at edge 7
+STATUS                      the inputs of the gather step, not those of the decode or
+                            answer step
+REPORT0 to REPORT2          a push in the decode step is read, and one in the gather step
+                            is not (0 from an empty FIFO)
+PERF_SNAP                   a busy cycle in the decode step is counted, and one in the
+                            gather step is not
+OVERRUN clear               an event in the decode step is cleared, and one in the gather
+                            step is kept
+==========================  ===============================================================
+
+Every register is read after the reset and after the writes, and all 256
+template words are written and read back. The refused accesses are writes
+to each read-only register, reads and writes of six unmapped addresses, and
+template reads and writes with BANK_EN set.
+
+A core reset then falls 3 ns after edge k of a DET_PRIME write, a template
+write, a DET_PRIME read and a template read, for every k from 0 to one past
+the answer edge (32 trials, four in each of the decode, gather and answer
+steps). An access is answered only when the reset falls after its answer
+edge. A register write reaches the outputs, and a template word changes,
+only when the reset falls after edge 5. The request stays asserted to edge
+24 and is not executed. The next access of the same kind and an ID read are
+answered at their usual edges, with the reset value or the template word
+that the cut left. A register write cut in the answer step has taken effect
+at edge 5 before the reset returns the register to its reset value, so its
+new value is seen on the outputs for one cycle.
+
+In its second part the APB slave drives the request, and the bench counts
+the ``pclk`` cycles of 120 pairs of transfers at each core period, a
+transfer after idle followed by one back to back, 30 pairs of each kind.
+The counts of the run in Verilator are listed below as transfers x cycles.
+
+================  ================  ================  ================  ================
+Transfer          10.1725 ns,       10.1725 ns,       11.6257 ns,       11.6257 ns,
+                  after idle        back to back      after idle        back to back
+================  ================  ================  ================  ================
+register read     27 x 7, 3 x 8     28 x 9, 2 x 10    4 x 7, 26 x 8     2 x 9, 28 x 10
+register write    30 x 7            29 x 9, 1 x 10    5 x 7, 25 x 8     4 x 9, 26 x 10
+template read     30 x 8            30 x 10           25 x 8, 5 x 9     27 x 10, 3 x 11
+template write    30 x 7            30 x 9            30 x 7            30 x 9
+================  ================  ================  ================  ================
+
+The bench fails when a count lies outside the range of its row in section
+3.1 of the Ports and Registers document, or when an end of a row's ranges
+is never seen. A sweep of nine core periods from 10.1725 to 11.6257 ns, with
+400 pairs at each, was run once outside the repository and gave the same
+ranges. The same count on the release 1.6 RTL gave 6 or 7 cycles after idle
+and 8 or 9 back to back for register transfers, and the template figures
+above.
+
+13.2 Faults
+-----------
+
+Each fault below was planted in a copy of upt_regs and failed regs_stage in
+both simulators. The first failure that Verilator printed is given.
+
+=============================================  =============================================================
+Change                                         Seen
+=============================================  =============================================================
+release 1.6 RTL                                read of 0x000 answered at edge 4, expected 6
+release 1.7 RTL with the decode step alone     read of 0x000 answered at edge 5, expected 6
+STATUS inputs registered ahead of the gather   STATUS 0x0000011c, expected 0x00000100 (inputs 0x1c, 0x00,
+                                               0x3f by step)
+report head registered ahead of the gather     REPORT0 with a push in the decode step gave 0
+writes at the decode step edge                 write of 0x040: outputs new after edge 4
+writes at the answer edge                      write of 0x040: outputs old after edge 5
+template port enable without reset             template write cut in the gather step changed the word
+template port enable and decode step without   template write cut in the decode step changed the word
+reset
+error taken from the decode step               read-only write answered without error
+template read answered one edge early          template read answered at edge 6, expected 7
+template write answered at the decode step     template write answered at edge 4, expected 5
+edge
+held_request_executed                          read of 0x000 answered at edge 3 after the reset, expected 6
+=============================================  =============================================================
+
+The checks of the transfer cycles were seen to fail on their own, in a
+copy of the bench without its first part. On the release 1.6 RTL a register
+read after idle took 6 cycles at 10.1725 ns. On the RTL with the decode step
+alone every register transfer took 7 cycles after idle and 9 back to back,
+so the upper ends of the row were never seen. With the row widened to 6 to
+8 cycles after idle and 8 to 10 back to back, the present RTL never showed
+the lower ends.
+
+13.3 Benches that follow the timing
+-----------------------------------
+
+A register write after idle takes 7 or 8 cycles, so apb_write_reset now
+expects that range, and a cut from cycle 7 on finds the write done. The
+first transfer after presetn took 10 or 11 cycles at both core periods in
+apb_write_reset and lost_apb_reset (9 or 10 in release 1.6), and the shared
+harness now expects that range. The periods other than 11.6257 ns were
+taken with a copy of the harness outside the repository, since the unit
+benches run at 11.6257 ns. In req_held_reset, 13 of the 36 trials were
+answered before the reset (19 in release 1.5).
+
+13.4 Results
+------------
+
+The results on the release 1.7 RTL are listed below.
+
+=====================================  ==========================================================
+Check                                  Result
+=====================================  ==========================================================
+Lock, design and bench                 PASS, 3 of 3, 14 of 14 and 17 of 17 items (12 runs,
+                                       80 s in all)
+Unit benches                           PASS, 16 benches in both simulators, and regs_stage in
+                                       four states for seeds 2 to 8
+Faults of regs_stage                   12 of 12 fail it in both simulators
+Coverage, lines and branches           98.19% (1463 of 1490) and 93.89% (753 of 802), run
+                                       coverage-17, against 98.18% (1455 of 1482) and 94.01%
+                                       (738 of 785) in release 1.6
+Mutants, all and control               26 of 30 and 18 of 20 caught (bars 26 and 14), run
+                                       mutants-17, as in release 1.6
+=====================================  ==========================================================
+
+The two branches that are newly not covered are the else arms of the
+decode and gather registers. Their gated clocks run only while the enable
+is high, as for the request and answer registers of release 1.6, so no
+input reaches them.
+
+The mutant check ran with three jobs in 1,190 s. Eight of its mutants lie
+in the register unit, two of them in the enable of the gather step, and the
+registers and workload runs catch all eight. The six survivors are the same
+mutations as in release 1.6 (a report FIFO bit of entry 12, the done flag of
+microphone 3, the position clamp with ``pc == P_ZLIM`` inverted, the
+overrun check in IDLE, the report count bit 4 in the decrement and a lane's
+half_valid without reset), so none lies in the register unit and no new
+test is needed for the sign-off's draw. The sign-off's faults check was not
+run. Its fault ack_copy_resets_to_0 was planted by hand and failed
+apb_write_reset in the four-state simulator with "first transfer after
+presetn took 9 cycles", which the range of release 1.6 would have passed.

@@ -200,11 +200,14 @@ module upt_regs #(
   // Request edge: access_addr, access_wdata and access_write load.
   // Decode step, one core cycle later: the access is decoded from access_addr
   // into one-hot register selects, a write strobe and an error, all
-  // registered. Answer step, one more cycle later: a register access reads
-  // its register through the selects, or writes it, and is answered.
-  // The decode and the gathering of the read data from across the core then
-  // each have a whole core cycle (Specification, section 7.2).
+  // registered. Gather step, one more cycle later: a write is performed, and
+  // a read gathers its data into one registered part for each group of
+  // sources, next to the group. Answer step, one more cycle later: the parts
+  // are combined and a register access is answered. Decode, gathering and
+  // answer then each have a whole core cycle and cross the core at most
+  // once (Specification, section 7.2).
   logic       decode_step;
+  logic       gather_step;
   logic       answer_step;
   logic [2:0] template_wait;
   logic       template_written;
@@ -360,42 +363,73 @@ module upt_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      gather_step  <= 1'b0;
       answer_step  <= 1'b0;
       write_strobe <= 1'b0;
     end else begin
-      answer_step  <= decode_step & ~template_read & ~template_write;
+      gather_step  <= decode_step & ~template_read & ~template_write;
+      answer_step  <= gather_step;
       write_strobe <= decode_step & access_write & ~access_error & ~template_access;
     end
   end
 
-  // Answer step: the read data is gathered through the registered selects.
+  // Gather step: one part for each group of sources, through the selects
+  logic [31:0] part_status;
+  logic [31:0] part_detect;
+  logic [31:0] part_solve;
+  logic [31:0] part_report;
+  logic [31:0] gather_status;
+  logic [31:0] gather_detect;
+  logic [31:0] gather_solve;
+  logic [31:0] gather_report;
+  logic        gather_clk;
+
   always_comb begin
-    read_value = ({32{select[S_ID]}}          & ID_VALUE)
-               | ({32{select[S_CAPS]}}        & CAPS_VALUE)
-               | ({32{select[S_CTRL]}}        & {29'd0, track_enable, det_enable, bank_enable})
-               | ({32{select[S_STATUS]}}      & {19'd0, rep_count, 2'd0, tracking, solver_busy,
-                                                 capturing, armed, primed, stream_live})
-               | ({32{select[S_IRQ_STATUS]}}  & {27'd0, irq_status})
-               | ({32{select[S_IRQ_ENABLE]}}  & {27'd0, irq_enable})
-               | ({32{select[S_BUSY_SNAP]}}   & busy_snap)
-               | ({32{select[S_BLOCKS_SNAP]}} & blocks_snap)
-               | ({32{select[S_DET_SCALE]}}   & {cfg_thresh, 4'd0, cfg_nf_shift, 2'd0, cfg_mag_shift})
-               | ({32{select[S_DET_PRIME]}}   & {16'd0, cfg_prime})
-               | ({32{select[S_DET_STOP]}}    & {cfg_holdoff, 8'd0, cfg_stop})
-               | ({32{select[S_PICK_FRAC]}}   & {24'd0, cfg_fraction})
-               | ({32{select[S_SOUND]}}       & {16'd0, cfg_sound})
-               | ({32{select[S_START_XY]}}    & {cfg_start_y, cfg_start_x})
-               | ({32{select[S_START_Z]}}     & {cfg_zmin, cfg_start_z})
-               | ({32{select[S_SOLVE_CFG]}}   & {28'd0, cfg_max_iter})
-               | ({32{select[S_DET_FLOOR]}}   & cfg_det_floor)
-               | ({32{select[S_TRACK_CFG]}}   & {cfg_lost, cfg_beta, cfg_alpha})
-               | ({32{select[S_REPORT0]}}     & rep_head[31:0])
-               | ({32{select[S_REPORT1]}}     & rep_head[63:32])
-               | ({32{select[S_REPORT2]}}     & rep_head[95:64]);
+    gather_status = ({32{select[S_ID]}}          & ID_VALUE)
+                  | ({32{select[S_CAPS]}}        & CAPS_VALUE)
+                  | ({32{select[S_CTRL]}}        & {29'd0, track_enable, det_enable, bank_enable})
+                  | ({32{select[S_STATUS]}}      & {19'd0, rep_count, 2'd0, tracking, solver_busy,
+                                                    capturing, armed, primed, stream_live})
+                  | ({32{select[S_IRQ_STATUS]}}  & {27'd0, irq_status})
+                  | ({32{select[S_IRQ_ENABLE]}}  & {27'd0, irq_enable})
+                  | ({32{select[S_BUSY_SNAP]}}   & busy_snap)
+                  | ({32{select[S_BLOCKS_SNAP]}} & blocks_snap);
+    gather_detect = ({32{select[S_DET_SCALE]}}   & {cfg_thresh, 4'd0, cfg_nf_shift, 2'd0, cfg_mag_shift})
+                  | ({32{select[S_DET_PRIME]}}   & {16'd0, cfg_prime})
+                  | ({32{select[S_DET_STOP]}}    & {cfg_holdoff, 8'd0, cfg_stop})
+                  | ({32{select[S_PICK_FRAC]}}   & {24'd0, cfg_fraction})
+                  | ({32{select[S_DET_FLOOR]}}   & cfg_det_floor);
+    gather_solve  = ({32{select[S_SOUND]}}       & {16'd0, cfg_sound})
+                  | ({32{select[S_START_XY]}}    & {cfg_start_y, cfg_start_x})
+                  | ({32{select[S_START_Z]}}     & {cfg_zmin, cfg_start_z})
+                  | ({32{select[S_SOLVE_CFG]}}   & {28'd0, cfg_max_iter})
+                  | ({32{select[S_TRACK_CFG]}}   & {cfg_lost, cfg_beta, cfg_alpha});
     for (int m = 0; m < 6; m++) begin
-      read_value = read_value | ({32{select[S_MIC_POS0 + m]}} & mic_pos[m]);
+      gather_solve = gather_solve | ({32{select[S_MIC_POS0 + m]}} & mic_pos[m]);
+    end
+    gather_report = ({32{select[S_REPORT0]}}     & rep_head[31:0])
+                  | ({32{select[S_REPORT1]}}     & rep_head[63:32])
+                  | ({32{select[S_REPORT2]}}     & rep_head[95:64]);
+  end
+
+  upt_clock_gate u_gate_gather (
+    .clk         (clk),
+    .enable      (gather_step),
+    .test_enable (test_enable),
+    .gated_clk   (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    if (gather_step) begin
+      part_status <= gather_status;
+      part_detect <= gather_detect;
+      part_solve  <= gather_solve;
+      part_report <= gather_report;
     end
   end
+
+  // Answer step: the parts combined
+  assign read_value = part_status | part_detect | part_solve | part_report;
 
   // ==========================================================================
   // Template port

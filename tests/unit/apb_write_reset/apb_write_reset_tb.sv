@@ -21,11 +21,11 @@ module apb_write_reset_tb;
   localparam real CUT_PHASES [PHASES] = '{5.0, 15.0};
   localparam int  IDLE_CYCLES  = 3;
 
-  // A write after idle takes 6 or 7 cycles, so a cut in its setup phase
+  // A write after idle takes 7 or 8 cycles, so a cut in its setup phase
   // comes before any request, and one from cycle LATE_CUT on comes after
   // the core has written.
-  localparam int AFTER_IDLE_SHORTEST = 6;
-  localparam int AFTER_IDLE_LONGEST  = 7;
+  localparam int AFTER_IDLE_SHORTEST = 7;
+  localparam int AFTER_IDLE_LONGEST  = 8;
   localparam int LATE_CUT            = AFTER_IDLE_LONGEST - 1;
 
   // ==========================================================================

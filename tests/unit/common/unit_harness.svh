@@ -371,9 +371,9 @@
     end
   endtask
 
-  // The first transfer after presetn takes 9 or 10 cycles
-  localparam int FIRST_SHORTEST = 9;
-  localparam int FIRST_LONGEST  = 10;
+  // The first transfer after presetn takes 10 or 11 cycles
+  localparam int FIRST_SHORTEST = 10;
+  localparam int FIRST_LONGEST  = 11;
 
   int first_fewest = 1000;
   int first_most   = 0;

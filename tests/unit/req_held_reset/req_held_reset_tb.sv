@@ -18,9 +18,10 @@ module req_held_reset_tb;
   // ==========================================================================
 
   // req_n falls 1 ns after a core edge and rst_n 3 ns after the edge LEAD
-  // edges later, for each LEAD up to LAST_LEAD. The core executes a request
-  // at its fourth edge, so the sweep runs from a request that the core never
-  // sees before the reset to one that it has acknowledged. req_n stays low
+  // edges later, for each LEAD up to LAST_LEAD. The core answers a template
+  // write at its fifth edge and a register access at its sixth, so the sweep
+  // runs from a request that the core never sees before the reset to one
+  // that it has acknowledged. req_n stays low
   // for HELD_CYCLES after rst_n rises.
   localparam int LAST_LEAD   = 8;
   localparam int HELD_CYCLES = 24;
