@@ -304,6 +304,18 @@ command = "make gate-activity"
 says    = "over its limit"
 
 [[fault]]
+name    = "gate_open_regs_decode"
+build   = "sed -i \"/upt_clock_gate u_gate_decode (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_regs.sv"
+command = "make gate-activity"
+says    = "over its limit"
+
+[[fault]]
+name    = "gate_open_regs_gather"
+build   = "sed -i \"/upt_clock_gate u_gate_gather (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_regs.sv"
+command = "make gate-activity"
+says    = "over its limit"
+
+[[fault]]
 name    = "gate_open_regs_busy"
 build   = "sed -i \"/upt_clock_gate u_gate_busy (/,/);/s/\\.enable\\( *\\)(.*)/.enable\\1(1'b1)/\" rtl/upt_regs.sv"
 command = "make gate-activity"
