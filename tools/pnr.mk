@@ -20,7 +20,7 @@ PNR_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scan.tcl
 PNR_MODE_SDC := $(wildcard constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_env.sdc)
 PNR_LATE_SCRIPTS := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/scenes.tcl
 
-.PHONY: routed-figure clock-figure check-floorplan-final floorplan place cts route eco finish clock-report clock-paths hold-table check-floorplan placed-figure pnr-force
+.PHONY: routed-figure clock-figure check-floorplan-final floorplan place cts route eco xtalk finish clock-report clock-paths hold-table check-floorplan placed-figure pnr-force
 
 floorplan: $(BUILD)/2_floorplan.def
 	python3 scripts/utilization.py --def $(BUILD)/2_floorplan.def $(if $(PNR_OUTLINE_WIDTH),,--target 45 --tolerance 0.5)
@@ -32,6 +32,8 @@ cts: $(BUILD)/4_cts.def
 route: $(BUILD)/5_route.def
 
 eco: $(BUILD)/5_eco.def
+
+xtalk: $(BUILD)/5_xtalk.def
 
 finish: $(BUILD)/6_final.def
 
@@ -84,17 +86,34 @@ $(BUILD)/5_eco.def: $(BUILD)/5_eco.sum
 	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/5_eco.log $(PNR_FLOW)/eco.tcl \
 	  > /dev/null || { rm -f $@; tail -30 $(BUILD)/5_eco.log; exit 1; }
 
+# Hold repair under the crosstalk bound: OpenROAD extracts the ECO stage's
+# DEF as the sign-off does and times it under the bound, and laypnr puts a
+# delay cell in front of each endpoint that misses (specification 12.6).
+XTALK_DIR := $(BUILD)/xtalk_hold
+XTALK_SCRIPTS := scripts/xtalk_hold.py scripts/signal_integrity.py scripts/signal_integrity.tcl scripts/extract_fine.tcl
+
+$(BUILD)/5_xtalk.sum: pnr-force $(BUILD)/5_eco.def
+	$(call pnr_sum,$(BUILD)/5_eco.odb $(BUILD)/5_eco.def $(PNR_MODE_SDC) $(PNR_SCRIPTS) $(XTALK_SCRIPTS) $(PNR_FLOW)/xtalk_hold.tcl,$(shell laypnr --version) $(shell openroad -version))
+
+$(BUILD)/5_xtalk.def: $(BUILD)/5_xtalk.sum
+	rm -f $@
+	mkdir -p $(XTALK_DIR)
+	python3 scripts/xtalk_hold.py --def $(BUILD)/5_eco.def --views $(BUILD)/views --out $(XTALK_DIR) \
+	  --repairs $(BUILD)/5_xtalk_repairs.tsv --jobs $(PNR_THREADS) > $(XTALK_DIR).log 2>&1 || { tail -20 $(XTALK_DIR).log; exit 1; }
+	HOLD_REPAIRS=$(BUILD)/5_xtalk_repairs.tsv THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/5_xtalk.log $(PNR_FLOW)/xtalk_hold.tcl \
+	  > /dev/null || { rm -f $@; tail -30 $(BUILD)/5_xtalk.log; exit 1; }
+
 # laypnr's antenna check passes nets that OpenROAD's, which the sign-off
 # runs, fails, so OpenROAD lists the pins over a limit on the routed DEF,
 # laypnr puts a diode beside each and routes them, and OpenROAD checks again.
 ANTENNA_CHECK = VIEWS=$(BUILD)/views openroad -no_splash -exit $(PNR_FLOW)/antenna_check.tcl
 
-$(BUILD)/5_antenna.sum: pnr-force $(BUILD)/5_eco.def
-	$(call pnr_sum,$(BUILD)/5_eco.odb $(PNR_SCRIPTS) $(PNR_FLOW)/antenna_check.tcl $(PNR_FLOW)/antenna.tcl,$(shell laypnr --version) $(shell openroad -version))
+$(BUILD)/5_antenna.sum: pnr-force $(BUILD)/5_xtalk.def
+	$(call pnr_sum,$(BUILD)/5_xtalk.odb $(PNR_SCRIPTS) $(PNR_FLOW)/antenna_check.tcl $(PNR_FLOW)/antenna.tcl,$(shell laypnr --version) $(shell openroad -version))
 
 $(BUILD)/5_antenna.def: $(BUILD)/5_antenna.sum
 	rm -f $@
-	DEF=$(BUILD)/5_eco.def REPORT=$(BUILD)/5_eco_antenna_openroad.rpt PINS=$(BUILD)/5_eco_antenna_pins.txt \
+	DEF=$(BUILD)/5_xtalk.def REPORT=$(BUILD)/5_eco_antenna_openroad.rpt PINS=$(BUILD)/5_eco_antenna_pins.txt \
 	  $(ANTENNA_CHECK) > $(BUILD)/5_eco_antenna_check.log 2>&1 || { tail -20 $(BUILD)/5_eco_antenna_check.log; exit 1; }
 	THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/5_antenna.log $(PNR_FLOW)/antenna.tcl \
 	  > /dev/null || { tail -30 $(BUILD)/5_antenna.log; exit 1; }
