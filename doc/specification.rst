@@ -1192,23 +1192,28 @@ with the sign-off's extraction rules, coupling threshold and cut
 resistances, times it under the bound of section 12.1 at ss, tt and ff in
 both modes, and lists every endpoint whose hold slack under the bound is
 under 0.03 ns in any of them. Each listed endpoint gets one delay cell in
-front of its pin, placed at its register, chosen from the table below as
-the smallest whose delay at ff covers the miss and 0.03 ns more.
+front of its pin, placed at the pin, chosen from the table below as
+the smallest whose delay at ff covers the miss and 0.03 ns more. The
+delays are the kit's Liberty values for a 5 fF load and a 50 ps input
+edge, the faster edge at ff rounded down and the slower at ss rounded up.
 
-================================  =========================
-Delay cell                        Delay at ff, 5 fF (ns)
-================================  =========================
-sky130_fd_sc_hd__buf_1            0.04
-sky130_fd_sc_hd__clkdlybuf4s15_1  0.10
-sky130_fd_sc_hd__clkdlybuf4s25_1  0.14
-sky130_fd_sc_hd__dlygate4sd3_1    0.35
-================================  =========================
+================================  ================  ================
+Delay cell                        Delay at ff (ns)  Delay at ss (ns)
+================================  ================  ================
+sky130_fd_sc_hd__buf_1            0.06              0.18
+sky130_fd_sc_hd__clkdlybuf4s15_1  0.12              0.35
+sky130_fd_sc_hd__clkdlybuf4s25_1  0.17              0.48
+sky130_fd_sc_hd__dlygate4sd3_1    0.37              1.15
+================================  ================  ================
 
 An endpoint whose setup slack under the bound at ss would keep less than
-0.3 ns after the cell's delay at ss is not repaired and stays a miss. The
-cells count as hold buffers. The sign-off extracts the layout again after
-the stage, and the bound of section 12.1 is checked on that extraction, so
-the coupling that the new cells and their wires add is timed.
+0.3 ns after the cell's delay at ss is not repaired and stays a miss. A
+scan input has no setup path in functional mode, and its setup in shift
+mode is a chain hop with most of the period to spare, so an endpoint
+without a timed setup slack in the listing is repaired. The cells count as
+hold buffers. The sign-off extracts the layout again after the stage, and
+the bound of section 12.1 is checked on that extraction, so the coupling
+that the new cells and their wires add is timed.
 
 .. include:: units/bank.rst
 

@@ -22,8 +22,9 @@ CORNERS = {
 }
 DOMAIN_OF_PORT = {"core_clk": "core", "tdm_bclk": "tdm", "pclk": "apb"}
 
-# Hold repair names its buffers hold<N>, and it may also turn a port or
-# repair buffer into a delay cell, which then counts as a hold buffer too.
+# Hold repair names its buffers hold<N>, and the repair under the crosstalk
+# bound xtalk_hold_<N>. It may also turn a port or repair buffer into a delay
+# cell, which then counts as a hold buffer too.
 # The antenna repair uses delay cells as repeaters (antbuf<N>), and those do
 # not count.
 DUMP = r"""
@@ -50,7 +51,7 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
   set name [$inst getName]
-  set held [regexp {^hold[0-9]+$} $name]
+  set held [regexp {^(hold|xtalk_hold_)[0-9]+$} $name]
   if {!$held && ![regexp {^antbuf[0-9]+$} $name] && [regexp {dlygate|dlymetal|clkdlybuf} [$master getName]]} {
     set held 1
   }
