@@ -6,6 +6,7 @@
 import argparse
 import itertools
 import json
+import math
 import os
 import re
 import subprocess
@@ -53,9 +54,20 @@ DIRECT_AGGRESSORS = True
 DECAY = 4.0
 # A 10 ps step limit and the simulator's own tolerances moved no peak by
 # 0.1 mV against 2 ps and reltol 1e-4 on a scan_en victim, in a fifth of
-# the time (run xtalk-16d).
+# the time (run xtalk-16d). With the aggressor ramps on the ladder below,
+# 50 ps moved no peak of net194 at ff by 10 uV against 10 ps and took 581
+# time points instead of 1,532.
 STEP_PS = 5.0
-MAX_STEP_PS = 10.0
+MAX_STEP_PS = 50.0
+
+# Each aggressor's ramp is shortened to the next step down a ladder of 2%
+# steps, and the aggressors on one step share one source. Every distinct
+# ramp end is a breakpoint after which the simulator restarts from a small
+# step, and net194's 716 ends within 0.5 ns took 4,860 time points. A faster
+# ramp can only raise the peak. With the 50 ps limit above, every receiver's
+# peak of the 123 nets simulated at ff on the release 1.6 layout rose by 0.2
+# to 4.9 mV against exact ramps at 10 ps.
+RAMP_LADDER = 1.02
 
 # Checks on the simulated waves, as shares of the supply
 HELD_TOLERANCE = 0.05
@@ -299,6 +311,114 @@ def read_subckts(masters):
         if master not in pins:
             raise InputError(f"{master}: no cell netlist in {CELLS}")
     return pins, copies
+
+
+# ==============================================================================
+# Models
+# ==============================================================================
+
+# The kit's models put 48 size bins inside each transistor's subcircuit, and
+# the simulator copies every bin into each instance, which took 188 s of
+# net194's 195 s at ff before the first time step. Each run therefore reads
+# a copy of the corner's model section in which the transistor subcircuits
+# keep only the bins that contain a size of the cells in its decks. The bins
+# that remain stay in the kit's order, so every transistor selects the bin
+# that it did before, and the results are the same to the last digit. The
+# simulator's HSPICE mode also drops the unused bins, but it evaluates the
+# models differently and moved the on-current of inv_1's pull-up by 2%.
+FET_MODELS = os.path.join(PDK, "libs.tech", "combined", "continuous", "models_fet.spice")
+SIZE_SCALE = 1e-6
+SIZE_UNITS = {"": 1.0, "m": 1e-3, "u": 1e-6, "n": 1e-9, "p": 1e-12}
+BIN_TOLERANCE = 1e-3
+
+
+def fet_sizes(masters):
+    """Length and width (m) of every transistor in the given cells, by device"""
+    sizes = {}
+    master = None
+    with open(CELLS) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) > 2 and words[0].lower() == ".subckt":
+                master = words[1] if words[1] in masters else None
+            elif words and words[0].lower() == ".ends":
+                master = None
+            elif master and words and words[0][0] in "Xx":
+                device = next((word for word in words if word.startswith("sky130_fd_pr__")), None)
+                values = dict(word.split("=", 1) for word in words if "=" in word)
+                if device is None or not {"l", "w"} <= set(values):
+                    continue
+                size = []
+                for key in ("l", "w"):
+                    match = re.match(r"^([0-9.eE+-]+?)([munp]?)$", values[key])
+                    if not match:
+                        raise InputError(f"{master}: unparsed size {key}={values[key]}")
+                    size.append(float(match.group(1)) * SIZE_UNITS[match.group(2)] * SIZE_SCALE)
+                sizes.setdefault(device, set()).add(tuple(size))
+    return sizes
+
+
+def write_models(section, sizes, folder):
+    """The kit's model section with the transistor bins cut to the given sizes; its path"""
+    def holds(bounds, length, width):
+        return (bounds["lmin"] * (1 - BIN_TOLERANCE) <= length <= bounds["lmax"] * (1 + BIN_TOLERANCE)
+                and bounds["wmin"] * (1 - BIN_TOLERANCE) <= width <= bounds["wmax"] * (1 + BIN_TOLERANCE))
+
+    lines = open(FET_MODELS).read().splitlines()
+    kept = []
+    device = None
+    selectable = {}
+    index = 0
+    while index < len(lines):
+        words = lines[index].split()
+        if words[:1] == [".subckt"]:
+            device = words[1]
+        elif words[:1] == [".ends"]:
+            device = None
+        if device not in sizes or words[:1] != [".model"]:
+            kept.append(lines[index])
+            index += 1
+            continue
+
+        # A card runs on through its continuation lines and any comments among them
+        end = index + 1
+        while end < len(lines) and (lines[end][:1] in ("+", "*") or not lines[end].strip()):
+            end += 1
+        card = " ".join(lines[index:end])
+        bounds = {key.lower(): float(value) for key, value in
+                  re.findall(r"\b([lw]m(?:in|ax))\s*=\s*([0-9.eE+-]+)", card, re.I)}
+        if len(bounds) != 4 or any(holds(bounds, *size) for size in sizes[device]):
+            kept.extend(lines[index:end])
+            selectable[device] = selectable.get(device, 0) + 1
+        index = end
+    for device in sizes:
+        if any(line.split()[:2] == [".subckt", device] for line in lines) and not selectable.get(device):
+            raise InputError(f"{FET_MODELS}: no bin of {device} holds the cells' sizes")
+    fets = os.path.join(folder, f"models_fet_{section}.spice")
+    with open(fets, "w") as handle:
+        handle.write("\n".join(kept) + "\n")
+
+    # The corner's section of the library, with every file named in full
+    base = os.path.dirname(MODELS)
+    body = None
+    with open(MODELS) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:2] == [".lib", section]:
+                body = []
+            elif body is not None and words[:1] == [".endl"]:
+                break
+            elif body is not None and words[:1] == [".include"] and len(words) == 2:
+                target = os.path.join(base, words[1])
+                body.append(f".include {fets if target == FET_MODELS else target}\n")
+            elif body is not None:
+                body.append(line)
+    if not body or not any(fets in line for line in body):
+        raise InputError(f"{MODELS}: no section {section} that includes {FET_MODELS}")
+    models = os.path.join(folder, f"models_{section}.spice")
+    with open(models, "w") as handle:
+        handle.writelines(body)
+    return models
 
 
 def groups(text, start, end):
@@ -675,7 +795,12 @@ def victim_couplings(spef, key):
     return couplings, internal, zero
 
 
-def aggressor_lines(spef, key, other, number, slew, rising, supply, node_name):
+def ladder_ramp(slew):
+    """Full ramp (ns) of a 20% to 80% slew, rounded down to a step of the ladder"""
+    return RAMP_LADDER ** math.floor(math.log(slew / 0.6) / math.log(RAMP_LADDER))
+
+
+def aggressor_lines(spef, key, other, number, slew, rising, supply, node_name, sources):
     aggressor = spef.nets[other]
     name = spef.net_name(other)
     source = driver_of(spef, aggressor)
@@ -693,10 +818,15 @@ def aggressor_lines(spef, key, other, number, slew, rising, supply, node_name):
     # victim's network alone.
     if DIRECT_AGGRESSORS:
         start, end = (0, supply) if rising else (supply, 0)
-        lines = ["", f"* aggressor {name}, slew {slew} ns, at every coupled node",
-                 f"vagg{number} agg{number} 0 pwl(0 {start} {EDGE}n {start} {EDGE + slew / 0.6:.5f}n {end})"]
+        ramp = ladder_ramp(slew)
+        node = f"ramp{round(ramp * 1e6)}"
+        lines = ["", f"* aggressor {name}, slew {slew} ns, ramp {ramp:.5f} ns at every coupled node"]
+        if node not in sources:
+            sources.add(node)
+            lines.append(f"v{node} {node} 0 pwl(0 {start} {EDGE}n {start} {EDGE + ramp:.5f}n {end})")
         driver = port_name(spef, source) if source["kind"] == "*P" else spef.pin_name(source["node"])
-        return lines, {"net": name, "slew_ns": slew, "driver": driver, "grounded_ff": 0.0, "node": f"agg{number}"}
+        return lines, {"net": name, "slew_ns": slew, "ramp_ns": ramp, "driver": driver, "grounded_ff": 0.0,
+                       "node": node}
 
     lines = ["", f"* aggressor {name}, slew {slew} ns"]
     for count, (first, second, value) in enumerate(aggressor.resistors, 1):
@@ -721,7 +851,7 @@ def aggressor_lines(spef, key, other, number, slew, rising, supply, node_name):
     return lines, {"net": name, "slew_ns": slew, "driver": driver, "grounded_ff": grounded * 1e15}
 
 
-def build(spef, victim, corner, cells, index):
+def build(spef, victim, corner, cells, index, models):
     settings = CORNERS[corner]
     supply = settings["supply"]
     key = spef.lookup(victim["net"])
@@ -744,12 +874,14 @@ def build(spef, victim, corner, cells, index):
         raise InputError(f"victim {name}: no slew for {len(missing)} coupled nets: {', '.join(missing)}")
     unused = sorted(spef.net_name(other) for other in slews if other not in couplings)
 
+    # KLU factors these matrices in under half the time of the default
+    # solver, with the same peaks to 1 uV.
     node_name = NodeNames()
     lines = [f"* glitch on {name} held {held} at {corner}, {len(couplings)} aggressors",
-             f".lib {MODELS} {settings['models']}",
+             f".include {models}",
              f".include {CELLS}",
              f".temp {settings['temperature']}",
-             ".option method=gear",
+             ".option method=gear klu",
              f"vsupply vpwr 0 {supply}"]
 
     # Victim network
@@ -771,9 +903,11 @@ def build(spef, victim, corner, cells, index):
 
     # Aggressors and couplings
     aggressors = []
+    sources = set()
     ordered = sorted(couplings, key=spef.net_name)
     for number, other in enumerate(ordered, 1):
-        text, record = aggressor_lines(spef, key, other, number, slews[other], held == "low", supply, node_name)
+        text, record = aggressor_lines(spef, key, other, number, slews[other], held == "low", supply, node_name,
+                                       sources)
         record["coupling_ff"] = sum(value for _, _, value in couplings[other]) * 1e15
         lines += text
         aggressors.append(record)
@@ -893,7 +1027,9 @@ def build(spef, victim, corner, cells, index):
 
 def simulate(jobs, folder, limit, timeout):
     environment = dict(os.environ, OMP_NUM_THREADS="1")
-    waiting = list(jobs)
+
+    # Largest decks first, so that the last ones to start are short
+    waiting = sorted(jobs, key=lambda job: -os.path.getsize(os.path.join(folder, job["deck"])))
     running = []
     failures = []
     while waiting or running:
@@ -999,7 +1135,9 @@ def short(master):
 
 
 NOTES = [
-    "Each aggressor is an ideal voltage source at its driver pin, a bound stronger than its real driver.",
+    "Each aggressor is an ideal ramp at every node coupled to the victim, a bound stronger than its real driver.",
+    f"Each aggressor's ramp is shortened by less than {100 * (RAMP_LADDER - 1):g}% to a step shared with others,"
+    " which can only raise the peak.",
     "All aggressors switch together from one instant, against the victim's held level.",
     "An aggressor's couplings to nets other than the victim are grounded, and its receivers' pins are absent"
     " because the SPEF holds no pin capacitance.",
@@ -1013,7 +1151,7 @@ def report(args, spef_path, jobs, parse_seconds, run_seconds):
              f" {settings['supply']:.2f} V)",
              f"Parasitics {spef_path}",
              f"Cells {CELLS}",
-             f"Models {MODELS}",
+             f"Models {MODELS}, transistor bins cut to the cells' sizes",
              ""] + NOTES + [""]
     header = ("net", "held", "driver", "aggressors", "cc_fF", "cg_fF", "receiver", "cell", "peak_V", "share",
               "out_peak_V", "out")
@@ -1110,9 +1248,10 @@ def main():
         cells = {master: Cell(master, pins[master], liberty[master], copies.get(master)) for master in masters}
 
         os.makedirs(args.out, exist_ok=True)
+        models = write_models(CORNERS[args.corner]["models"], fet_sizes(masters), args.out)
         jobs = []
         for index, victim in enumerate(victims):
-            job, text = build(spef, victim, args.corner, cells, index)
+            job, text = build(spef, victim, args.corner, cells, index, models)
             with open(os.path.join(args.out, job["deck"]), "w") as handle:
                 handle.write(text)
             jobs.append(job)

@@ -19,7 +19,6 @@ CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
 SHORT = {"ss_100C_1v60": "ss", "tt_025C_1v80": "tt", "ff_n40C_1v95": "ff"}
 SUPPLY = {"ss": 1.60, "tt": 1.80, "ff": 1.95}
 MODES = ("func", "shift")
-READINGS = ("bound", "quiet")
 GLITCH_CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 
 # Liberty edges run from 20% to 80% of the supply
@@ -164,8 +163,16 @@ def read_spef(path):
 # Timing under the bound
 # ==============================================================================
 
-def doubled_copy(source, target):
+# The full reading times every coupling at the largest factor that a counted
+# neighbour can take, so its windows hold those of the windowed reading.
+FULL_FACTOR = 3.0
+
+Window = collections.namedtuple("Window", "early late fastest slowest clocks")
+
+
+def scaled_copy(source, target, factor):
     section = None
+    couplings = 0
     with open(source) as reader, open(target, "w") as writer:
         for line in reader:
             if line.startswith("*"):
@@ -175,99 +182,373 @@ def doubled_copy(source, target):
             elif section == "*CAP":
                 words = line.split()
                 if len(words) == 4:
-                    line = "%s %s %s %.6g\n" % (words[0], words[1], words[2], 2.0 * float(words[3]))
+                    line = "%s %s %s %.6g\n" % (words[0], words[1], words[2], factor * float(words[3]))
+                    couplings += 1
             writer.write(line)
+    return couplings
+
+
+# Each coupling is written alike in both nets' sections, and the timer reads
+# each section for its own net alone, so a coupling can take one factor as
+# seen from each of its nets.
+def coupling_owners(path):
+    names = {}
+    pins = {}
+    keys = set()
+    current = None
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*NAME_MAP"):
+                section = "map"
+                continue
+            if section == "map" and line.startswith("*") and line[1:2].isdigit():
+                key, value = line.split(None, 1)
+                names[key] = value.strip().replace("\\", "")
+                continue
+            if line.startswith("*PORTS"):
+                section = None
+            elif line.startswith("*D_NET"):
+                current = line.split()[1]
+                keys.add(current)
+                section = None
+            elif line.startswith("*CONN"):
+                section = "conn"
+            elif line.startswith(("*CAP", "*RES", "*END")):
+                section = None
+            elif section == "conn" and line.strip():
+                pins[line.split()[1]] = current
+    return {key: names.get(key, key.lstrip("*")) for key in keys}, pins
+
+
+def read_windows(path):
+    lines = open(path).read().splitlines()
+    if not lines or lines[0].split("\t") != ["net", "early_ns", "late_ns", "slew_min_ns", "slew_max_ns", "clocks"]:
+        fail("%s: no header line" % path)
+    windows = {}
+    for line in lines[1:]:
+        words = line.split("\t")
+        if len(words) != 6:
+            fail("%s: unparsed line: %s" % (path, line))
+        early, late, fastest, slowest = [None if word == "-" else float(word) for word in words[1:5]]
+        clocks = () if words[5] == "-" else tuple(words[5].split(","))
+        windows[words[0]] = Window(early, late, fastest, slowest, clocks)
+    return windows
+
+
+def read_held(path):
+    lines = open(path).read().splitlines()
+    if not lines or lines[0] != "net\tvalue":
+        fail("%s: no header line" % path)
+    return set(line.split("\t")[0] for line in lines[1:])
+
+
+# A net's edges lie within its window, widened on each side by the full ramp
+# of its slowest edge. Windows of one clock repeat every period.
+def can_meet(victim, neighbour, periods):
+    if victim is None or neighbour is None or not victim.clocks or victim.clocks != neighbour.clocks \
+            or len(victim.clocks) != 1 or victim.slowest is None or neighbour.slowest is None:
+        return True
+    period = periods[victim.clocks[0]]
+    first = (victim.early - victim.slowest / SLEW_SHARE, victim.late + victim.slowest / SLEW_SHARE)
+    second = (neighbour.early - neighbour.slowest / SLEW_SHARE, neighbour.late + neighbour.slowest / SLEW_SHARE)
+    if (first[1] - first[0]) + (second[1] - second[0]) >= period:
+        return True
+    return math.ceil((first[0] - second[1]) / period) <= math.floor((first[1] - second[0]) / period)
+
+
+# The victim's driver delivers the neighbour's whole swing across the
+# coupling once the neighbour's edge fits in the first half of its own.
+def miller_factor(victim, neighbour):
+    if victim is None or neighbour is None or not victim.slowest or not neighbour.fastest:
+        return FULL_FACTOR
+    return 1.0 + min(victim.slowest / neighbour.fastest, 2.0)
+
+
+def windowed_copies(source, owners, windows, held, periods, late_target, early_target):
+    nets, pins = owners
+    stats = {kind: [0, 0.0] for kind in ("counted", "faster", "apart", "quiet")}
+    weight = collections.defaultdict(float)
+    decided = {}
+    current = None
+    section = None
+    farads = None
+
+    def owner(node):
+        base = node.partition(":")[0]
+        return base if base in nets else pins.get(node)
+
+    with open(source) as reader, open(late_target, "w") as late, open(early_target, "w") as early:
+        for line in reader:
+            late_line = early_line = line
+            if line.startswith("*C_UNIT"):
+                words = line.split()
+                farads = float(words[1]) * {"PF": 1e-12, "FF": 1e-15, "NF": 1e-9}[words[2].upper()]
+            if line.startswith("*"):
+                word = line.split(None, 1)[0]
+                if word == "*D_NET":
+                    current = line.split()[1]
+                if word in ("*CAP", "*RES", "*CONN", "*END", "*D_NET"):
+                    section = word
+            elif section == "*CAP":
+                words = line.split()
+                if len(words) == 4:
+                    one, two = owner(words[1]), owner(words[2])
+                    other = two if one == current else one
+                    if current not in (one, two) or other is None:
+                        fail("%s: coupling %s %s in the section of %s joins no node of it to another net" % (
+                            source, words[1], words[2], nets.get(current, current)))
+                    pair = (current, other)
+                    if pair not in decided:
+                        victim, neighbour = nets[current], nets[other]
+                        if victim in held or neighbour in held:
+                            decided[pair] = ("quiet", 1.0)
+                        elif not can_meet(windows.get(victim), windows.get(neighbour), periods):
+                            decided[pair] = ("apart", 1.0)
+                        else:
+                            decided[pair] = ("counted", miller_factor(windows.get(victim), windows.get(neighbour)))
+                    kind, factor = decided[pair]
+                    value = float(words[3])
+                    stats[kind][0] += 1
+                    stats[kind][1] += value * farads
+                    if kind == "counted":
+                        late_line = "%s %s %s %.6g\n" % (words[0], words[1], words[2], factor * value)
+                        early_line = "%s %s %s 0\n" % (words[0], words[1], words[2])
+                        if factor > 2.0:
+                            stats["faster"][0] += 1
+                            stats["faster"][1] += value * farads
+                        if windows.get(nets[current]) is not None and windows[nets[current]].clocks:
+                            weight[nets[current]] += value
+            late.write(late_line)
+            early.write(early_line)
+    if not weight:
+        fail("%s: no counted coupling on a timed net to probe" % source)
+    stats["probe"] = max(weight, key=weight.get)
+    return stats
+
+
+def read_timing(path, reading):
+    lines = [line.rstrip("\n").split("\t") for line in open(path)]
+    if not lines or lines[-1] != ["end"]:
+        fail("%s is incomplete" % path)
+    if lines[0][:2] != ["reading", reading]:
+        fail("%s is not of the %s reading" % (path, reading))
+    entry = {"paths": {"max": [], "min": []}, "clocks": {}}
+    for words in lines:
+        if words[0] == "worst":
+            entry[words[1]] = float(words[2])
+            entry[words[1] + "_failing"] = int(words[3])
+        elif words[0] == "credit":
+            entry["credit"] = float(words[2])
+            entry["credit_failing"] = int(words[3])
+            entry["searched"] = int(words[4])
+        elif words[0] == "path" and len(words) == 5:
+            entry["paths"][words[1]].append((float(words[2]), words[3], words[4]))
+        elif words[0] == "path" and len(words) == 9:
+            entry["paths"][words[1]].append((float(words[2]), words[3], words[4], float(words[5]), float(words[6]),
+                                             float(words[7]), words[8]))
+        elif words[0] == "clock":
+            entry["clocks"][words[1]] = float(words[2])
+        elif words[0] == "unannotated":
+            entry["unannotated"] = int(words[1])
+        elif words[0] in ("probe", "quiet_probe"):
+            entry[words[0]] = (words[1], float(words[2]), float(words[3]))
+        elif words[0] == "selfcheck":
+            entry["selfcheck"] = (words[1], words[2], float(words[3]), float(words[4]))
+        elif words[0] not in ("reading", "end"):
+            fail("%s: unparsed line: %s" % (path, "\t".join(words)))
+    for side in ("max", "min"):
+        if side not in entry:
+            fail("%s has no worst %s slack" % (path, side))
+        entry["paths"][side].sort()
+    return entry
 
 
 def run_timing(args, out):
-    os.makedirs(os.path.join(out, "timing"), exist_ok=True)
-    late = {}
-    for corner in CORNERS:
-        late[corner] = os.path.join(out, "timing", corner + "_couplings_doubled.spef")
-        doubled_copy(os.path.join(args.spef_dir, corner + ".spef"), late[corner])
-    jobs = []
-    for mode in MODES:
-        for corner in CORNERS:
-            for reading in READINGS:
-                stem = os.path.join(out, "timing", "%s_%s_%s" % (mode, SHORT[corner], reading))
-                dump = (mode == "func" and reading == "bound" and corner in GLITCH_CORNERS)
-                env = dict(os.environ, DEF=args.def_file, VIEWS=args.views, CORNER=corner, MODE=mode,
-                           READING=reading, OUT=stem + ".tsv",
-                           SPEF=os.path.join(args.spef_dir, corner + ".spef"), SPEF_LATE=late[corner],
-                           NETS=stem.replace(reading, "nets") + ".tsv" if dump else "",
-                           PORT_CELLS=" ".join("%s %s" % (key, cell) for key, cell in args.port_cells.items()))
-                command = ["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit",
-                           os.path.join(ROOT, "scripts", "signal_integrity.tcl")]
-                jobs.append((stem, env, command))
-    os.makedirs(os.path.join(out, "timing"), exist_ok=True)
+    folder = os.path.join(out, "timing")
+    os.makedirs(folder, exist_ok=True)
+    copies = []
     running = []
-    pending = list(jobs)
+    try:
+        return time_readings(args, folder, copies, running)
+    finally:
+        for entry, process, log in running:
+            if process.poll() is None:
+                process.terminate()
+                process.wait()
+        for path in copies:
+            if os.path.exists(path):
+                os.remove(path)
+
+
+def time_readings(args, folder, copies, running):
+    spef = {corner: os.path.join(args.spef_dir, corner + ".spef") for corner in CORNERS}
+    full_late = {}
+    for corner in CORNERS:
+        full_late[corner] = os.path.join(folder, corner + "_couplings_full.spef")
+        copies.append(full_late[corner])
+        if scaled_copy(spef[corner], full_late[corner], FULL_FACTOR) == 0:
+            fail("%s.spef holds no coupling capacitance" % corner)
+
+    def job(mode, corner, reading, extra):
+        stem = os.path.join(folder, "%s_%s" % (mode, SHORT[corner]))
+        dump = mode == "func" and reading == "full" and corner in GLITCH_CORNERS
+        env = dict(os.environ, DEF=args.def_file, VIEWS=args.views, CORNER=corner, MODE=mode, READING=reading,
+                   OUT=stem, SPEF=spef[corner], SPEF_LATE=full_late[corner], SPEF_EARLY="", PROBE_NET="",
+                   CLOCK_ARRIVALS=stem + "_clocks.tsv",
+                   NETS=os.path.join(folder, "func_%s_nets.tsv" % SHORT[corner]) if dump else "",
+                   PORT_CELLS=" ".join("%s %s" % (key, cell) for key, cell in args.port_cells.items()))
+        env.update(extra)
+        command = ["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit",
+                   os.path.join(ROOT, "scripts", "signal_integrity.tcl")]
+        return (mode, corner, reading, stem, env, command)
+
+    pending = [job(mode, corner, "full", {}) for corner in CORNERS for mode in MODES]
+    remaining = {corner: len(MODES) for corner in CORNERS}
+    owners = {}
+    couplings = {}
+    started = time.time()
     while pending or running:
         while pending and len(running) < args.jobs:
-            stem, env, command = pending.pop(0)
-            log = open(stem + ".log", "w")
-            running.append((stem, subprocess.Popen(command, env=env, stdout=log, stderr=subprocess.STDOUT), log))
+            mode, corner, reading, stem, env, command = entry = pending.pop(0)
+            log = open("%s_%s.log" % (stem, reading), "w")
+            running.append((entry, subprocess.Popen(command, env=env, stdout=log, stderr=subprocess.STDOUT), log))
         time.sleep(2)
-        for entry in list(running):
-            stem, process, log = entry
+        for item in list(running):
+            (mode, corner, reading, stem, env, command), process, log = item
             if process.poll() is None:
                 continue
             log.close()
-            running.remove(entry)
-            text = open(stem + ".log").read()
-            if process.returncode != 0 or "SCRIPT FINISHED" not in text:
-                fail("timing run %s failed, see %s.log" % (os.path.basename(stem), stem))
+            running.remove(item)
+            name = "%s_%s_%s" % (mode, SHORT[corner], reading)
+            if process.returncode != 0 or "SCRIPT FINISHED" not in open("%s_%s.log" % (stem, reading)).read():
+                fail("timing run %s failed, see %s_%s.log" % (name, stem, reading))
+            print("signal integrity: %s timed at %.0f s" % (name, time.time() - started), flush=True)
+            if reading == "bound":
+                for path in (env["SPEF_LATE"], env["SPEF_EARLY"]):
+                    os.remove(path)
+                continue
+            remaining[corner] -= 1
+            if remaining[corner] == 0:
+                os.remove(full_late[corner])
+            full = read_timing(stem + "_full.tsv", "full")
+            late, early = stem + "_couplings_late.spef", stem + "_couplings_early.spef"
+            copies.extend([late, early])
+            if corner not in owners:
+                owners[corner] = coupling_owners(spef[corner])
+            stats = windowed_copies(spef[corner], owners[corner], read_windows(stem + "_windows.tsv"),
+                                    read_held(stem + "_held.tsv"), full["clocks"], late, early)
+            couplings[(mode, corner)] = stats
+            pending.append(job(mode, corner, "bound", {"SPEF_LATE": late, "SPEF_EARLY": early,
+                                                       "PROBE_NET": stats["probe"]}))
     results = {}
-    for stem, env, command in jobs:
-        lines = [line.rstrip("\n").split("\t") for line in open(stem + ".tsv")]
-        if not lines or lines[-1] != ["end"]:
-            fail("%s.tsv is incomplete" % stem)
-        entry = {"paths": {"max": [], "min": []}}
-        for words in lines:
-            if words[0] == "worst":
-                entry[words[1]] = float(words[2])
-                entry[words[1] + "_failing"] = int(words[3])
-            elif words[0] == "path":
-                entry["paths"][words[1]].append((float(words[2]), words[3], words[4]))
-            elif words[0] == "unannotated":
-                entry["unannotated"] = int(words[1])
-            elif words[0] == "probe":
-                entry["probe"] = (words[1], float(words[2]), float(words[3]))
-        for side in ("max", "min"):
-            if side not in entry:
-                fail("%s.tsv has no worst %s slack" % (stem, side))
-            entry["paths"][side].sort()
-        results[os.path.basename(stem)] = entry
+    for mode in MODES:
+        for corner in CORNERS:
+            stem = os.path.join(folder, "%s_%s" % (mode, SHORT[corner]))
+            for reading in ("quiet", "full", "bound"):
+                results["%s_%s_%s" % (mode, SHORT[corner], reading)] = read_timing(
+                    "%s_%s.tsv" % (stem, reading), reading)
+            results["%s_%s_couplings" % (mode, SHORT[corner])] = couplings[(mode, corner)]
     return results
 
 
 def judge_timing(results, problems):
     rows = []
+    couplings = []
     for mode in MODES:
         for corner in CORNERS:
             short = SHORT[corner]
-            bound = results["%s_%s_bound" % (mode, short)]
-            quiet = results["%s_%s_quiet" % (mode, short)]
-            if bound["unannotated"] != quiet["unannotated"]:
-                problems.append("%s %s: the two readings annotate different nets" % (mode, short))
-            if "probe" not in bound or "probe" not in quiet:
-                fail("%s %s: no probe arrival in the timing runs" % (mode, short))
-            pin, late, early = bound["probe"]
-            if not (late > quiet["probe"][1] + 1e-4 and early < quiet["probe"][2] - 1e-4):
-                fail("%s %s: the bound leaves %s at %.4f / %.4f ns against %.4f / %.4f quiet, so it was not"
-                     " applied" % (mode, short, pin, late, early, quiet["probe"][1], quiet["probe"][2]))
-            rows.append((mode, short, quiet["max"], bound["max"], quiet["min"], bound["min"],
-                         bound["max_failing"], bound["min_failing"]))
+            name = "%s %s" % (mode, short)
+            quiet, full, bound = [results["%s_%s_%s" % (mode, short, reading)]
+                                  for reading in ("quiet", "full", "bound")]
+            if len(set(entry["unannotated"] for entry in (quiet, full, bound))) != 1:
+                problems.append("%s: the readings annotate different nets" % name)
+            for reading, entry in (("full", full), ("bound", bound)):
+                if "probe" not in entry or "quiet_probe" not in entry:
+                    fail("%s: no probe arrival in the %s reading" % (name, reading))
+                pin, late, early = entry["probe"]
+                if not (late > entry["quiet_probe"][1] + 1e-4 and early < entry["quiet_probe"][2] - 1e-4):
+                    fail("%s: the %s reading leaves %s at %.4f / %.4f ns against %.4f / %.4f quiet, so it was not"
+                         " applied" % (name, reading, pin, late, early, entry["quiet_probe"][1],
+                                       entry["quiet_probe"][2]))
+
+                # Each setup path must have lost its credit under the bound
+                # less the quiet credit, and the worst must be the figure.
+                paths = entry["paths"]["max"]
+                if not paths or any(len(path) != 7 for path in paths) or "selfcheck" not in entry \
+                        or "credit" not in entry:
+                    fail("%s: the %s reading's setup figure has no record of the credit taken off" % (name, reading))
+                for corrected, end, start, slack, credit, quiet_credit, pin in paths:
+                    if abs(corrected - (slack - max(credit - quiet_credit, 0.0))) > 2e-4:
+                        fail("%s: setup %.4f ns from %s to %s in the %s reading keeps the common path's crosstalk"
+                             " credit (%.4f ns with %.6f ns of credit against %.6f ns quiet)" % (
+                                 name, corrected, start, end, reading, slack, credit, quiet_credit))
+                worst = paths[0]
+                start, end, taken, timer = entry["selfcheck"]
+                if abs(entry["max"] - worst[0]) > 1e-4 or (start, end) != (worst[2], worst[1]) \
+                        or abs(taken - worst[5]) > 1e-6 or abs(taken - timer) > 5e-4 \
+                        or entry["max"] > entry["credit"] + 1e-4:
+                    fail("%s: the %s reading's worst setup %.4f ns keeps the common path's crosstalk credit or"
+                         " does not match its worst path" % (name, reading, entry["max"]))
+            counted = results["%s_%s_couplings" % (mode, short)]
+            worst = bound["paths"]["max"][0]
+            rows.append((mode, short, quiet["max"], full["max"], bound["max"], quiet["min"], full["min"],
+                         bound["min"], bound["max_failing"], bound["min_failing"],
+                         max(worst[4] - worst[5], 0.0)))
+            couplings.append((mode, short) + tuple(counted[kind][0] for kind in ("counted", "faster", "apart",
+                                                                                 "quiet"))
+                             + tuple(counted[kind][1] * 1e12 for kind in ("counted", "apart", "quiet")))
             if short == "ss" and bound["max"] < 0.0:
-                problems.append("%s ss: setup under the bound %.3f ns" % (mode, bound["max"]))
+                problems.append("%s: setup under the bound %.3f ns" % (name, bound["max"]))
             if bound["min"] < 0.0:
-                problems.append("%s %s: hold under the bound %.3f ns" % (mode, short, bound["min"]))
-    return rows
+                problems.append("%s: hold under the bound %.3f ns" % (name, bound["min"]))
+    return rows, couplings
 
 
 # ==============================================================================
 # Glitch-critical nets
 # ==============================================================================
+
+# The glitch estimate and its simulations read an extraction of their own
+# that keeps couplings down to 0.01 fF or below, because the sign-off's
+# 0.1 fF leaves out couplings that raised estimates by up to 45% on the
+# release 1.6 layout. The note beside each SPEF names the DEF that it was
+# extracted from.
+GLITCH_THRESHOLD_FF = 0.01
+SOURCE_FIELDS = ("def", "sha256", "corner", "coupling_threshold_ff")
+
+
+def glitch_parasitics(folder, def_file):
+    digest = hashlib.sha256(open(def_file, "rb").read()).hexdigest()
+    found = {}
+    for corner in GLITCH_CORNERS:
+        spef = os.path.join(folder, corner + ".spef")
+        note = os.path.join(folder, corner + ".source")
+        for path in (spef, note):
+            if not os.path.isfile(path):
+                fail("missing glitch parasitics %s" % path)
+        fields = {}
+        for line in open(note):
+            words = line.rstrip("\n").split("\t")
+            if len(words) != 2 or words[0] not in SOURCE_FIELDS or words[0] in fields:
+                fail("%s: unparsed line: %s" % (note, line.strip()))
+            fields[words[0]] = words[1]
+        if len(fields) != len(SOURCE_FIELDS):
+            fail("%s lacks %s" % (note, ", ".join(key for key in SOURCE_FIELDS if key not in fields)))
+        if fields["sha256"] != digest:
+            fail("%s was extracted from %s, another DEF than %s" % (spef, fields["def"], def_file))
+        if fields["corner"] != corner:
+            fail("%s was extracted at %s" % (spef, fields["corner"]))
+        try:
+            threshold = float(fields["coupling_threshold_ff"])
+        except ValueError:
+            fail("%s: unparsed coupling threshold %s" % (note, fields["coupling_threshold_ff"]))
+        if threshold > GLITCH_THRESHOLD_FF:
+            fail("%s keeps couplings down to %g fF only, and the glitch check needs %g fF" % (
+                spef, threshold, GLITCH_THRESHOLD_FF))
+        found[corner] = (spef, threshold)
+    return found
+
 
 def critical_nets(nets, pairs):
     drivers = {}
@@ -579,10 +860,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--views", required=True)
     parser.add_argument("--spef-dir", required=True)
+    parser.add_argument("--glitch-spef-dir", required=True)
     parser.add_argument("--margins", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=8)
     args = parser.parse_args()
+    glitch_spef = glitch_parasitics(args.glitch_spef_dir, args.def_file)
 
     for path in [args.def_file, args.margins] + [os.path.join(args.spef_dir, c + ".spef") for c in CORNERS]:
         if not os.path.isfile(path):
@@ -603,16 +886,16 @@ def main():
 
     args.port_cells = port_cells(os.path.join(ROOT, "constraints", "springsnail_upt_env.sdc"))
     timing = run_timing(args, args.out)
-    timing_rows = judge_timing(timing, problems)
+    timing_rows, coupling_rows = judge_timing(timing, problems)
 
     margins = read_margins(args.margins)
     pairs = sync_pairs(args.def_file)
     glitches = []
     groups_by_corner = {}
     for corner in GLITCH_CORNERS:
-        nets, couplings = read_spef(os.path.join(args.spef_dir, corner + ".spef"))
+        nets, couplings = read_spef(glitch_spef[corner][0])
         if couplings == 0:
-            fail("%s.spef holds no coupling capacitance" % corner)
+            fail("%s holds no coupling capacitance" % glitch_spef[corner][0])
         facts, ports = read_drivers(os.path.join(args.out, "timing", "func_%s_nets.tsv" % SHORT[corner]))
         groups, drivers, loads = critical_nets(nets, pairs)
         groups_by_corner[corner] = {group: len(members) for group, members in groups.items()}
@@ -663,7 +946,7 @@ def main():
         victims_file = os.path.join(folder, "victims.json")
         json.dump(victims, open(victims_file, "w"), indent=1)
         command = [sys.executable, os.path.join(ROOT, "scripts", "glitch_sim.py"),
-                   "--spef", os.path.join(args.spef_dir, corner + ".spef"), "--corner", SHORT[corner],
+                   "--spef", glitch_spef[corner][0], "--corner", SHORT[corner],
                    "--victims", victims_file, "--out", folder, "--jobs", str(args.jobs)]
         if subprocess.run(command).returncode != 0:
             fail("glitch simulation at %s failed" % SHORT[corner])
@@ -702,12 +985,23 @@ def main():
                 entry["net"], entry["held"], entry["corner"], worst[1], worst[3], worst[2]))
 
     lines = ["Signal integrity of %s" % args.def_file, "",
-             "Timing, quiet reading against the crosstalk bound (ns)", "",
-             "%-6s %-3s %12s %12s %12s %12s %9s %9s" % ("mode", "", "setup quiet", "setup bound", "hold quiet",
-                                                      "hold bound", "setup <0", "hold <0")]
+             "Timing, quiet reading against the full and windowed readings of the crosstalk bound (ns),",
+             "setup under the bound without the common path's crosstalk credit", "",
+             "%-6s %-3s %8s %8s %8s %8s %8s %8s %9s %9s %8s" % (
+                 "mode", "", "setup", "setup", "setup", "hold", "hold", "hold", "setup <0", "hold <0", "credit"),
+             "%-6s %-3s %8s %8s %8s %8s %8s %8s %9s %9s %8s" % (
+                 "", "", "quiet", "full", "bound", "quiet", "full", "bound", "bound", "bound", "removed")]
     for row in timing_rows:
-        lines.append("%-6s %-3s %12.3f %12.3f %12.3f %12.3f %9d %9d" % row)
+        lines.append("%-6s %-3s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %9d %9d %8.3f" % row)
+    lines += ["", "Couplings of the windowed reading, each as seen from its victim", "",
+              "%-6s %-3s %9s %9s %9s %9s %10s %10s %10s" % ("mode", "", "counted", "above 2", "apart", "quiet",
+                                                          "counted pF", "apart pF", "quiet pF")]
+    for row in coupling_rows:
+        lines.append("%-6s %-3s %9d %9d %9d %9d %10.2f %10.2f %10.2f" % row)
     lines += ["", "Glitch-critical nets by kind and corner", ""]
+    for corner, (spef, threshold) in glitch_spef.items():
+        lines.append("%-3s parasitics with couplings down to %g fF: %s" % (SHORT[corner], threshold, spef))
+    lines += [""]
     for corner, counts in groups_by_corner.items():
         for group, count in counts.items():
             members = [e for e in glitches if e["group"] == group and e["corner"] == SHORT[corner]]
@@ -728,8 +1022,9 @@ def main():
     lines.append("signal integrity: %s, %d misses" % ("passed" if not problems else "failed", len(problems)))
     text = "\n".join(lines) + "\n"
     open(os.path.join(args.out, "signal_integrity.rpt"), "w").write(text)
-    json.dump({"timing": timing_rows, "glitches": chosen, "groups": groups_by_corner, "problems": problems},
-              open(os.path.join(args.out, "signal_integrity.json"), "w"), indent=1)
+    json.dump({"def": {"path": args.def_file, "sha256": digest},
+               "timing": timing_rows, "couplings": coupling_rows, "glitches": chosen, "groups": groups_by_corner,
+               "problems": problems}, open(os.path.join(args.out, "signal_integrity.json"), "w"), indent=1)
     print(text)
     sys.exit(1 if problems else 0)
 
