@@ -64,19 +64,59 @@ sync-mtbf: $(BUILD)/6_final.def
 # Signal integrity of the routed layout: timing under the crosstalk bound in
 # both modes at every corner, and the glitch estimate of every
 # glitch-critical net against its receivers' margins, with the worst nets
-# simulated, on the full sign-off run's parasitics
+# simulated. Timing reads the full sign-off run's parasitics.
 SI_DIR  ?= $(BUILD)/signal_integrity
 SI_SPEF ?= build/signoff/full/parasitics
 SI_JOBS ?= 8
 
-.PHONY: signal-integrity noise-margin
+.PHONY: signal-integrity noise-margin fine-parasitics
 
 noise-margin:
 	python3 scripts/noise_margin.py --out $(SI_DIR)/margins --jobs $(SI_JOBS)
 
-signal-integrity: $(BUILD)/6_final.def noise-margin
+# The glitch check reads its own extraction of the final DEF, which keeps
+# couplings down to FINE_THRESHOLD fF where the sign-off's stops at 0.1 fF.
+# A note of the DEF that it read stands beside each SPEF. The check takes
+# 0.01 fF at most, and 0.001 fF is used because the estimates still rose by
+# up to 14% from 0.01 to 0.001 fF on the release 1.6 layout, and by 0.1%
+# from 0.001 to 0.0001 fF.
+FINE_DIR       ?= $(SI_DIR)/fine
+FINE_THRESHOLD ?= 0.001
+FINE_CORNERS   := ss_100C_1v60 ff_n40C_1v95
+
+fine-parasitics: $(foreach corner,$(FINE_CORNERS),$(FINE_DIR)/$(corner).spef)
+
+# Rewritten only when the threshold changes, so that a new one extracts again
+$(FINE_DIR)/threshold: fine-force
+	@mkdir -p $(@D)
+	@echo "$(FINE_THRESHOLD)" | cmp -s - $@ || echo "$(FINE_THRESHOLD)" > $@
+
+fine-force:
+
+$(FINE_DIR)/%.spef: $(BUILD)/6_final.def scripts/extract_fine.tcl $(FINE_DIR)/threshold
+	@mkdir -p $(@D)
+	rm -f $@ $(@D)/$*.source
+	DEF=$< VIEWS=$(BUILD)/views CORNER=$* THRESHOLD=$(FINE_THRESHOLD) SPEF=$@ \
+	  openroad -threads 1 -no_splash -exit -log $(@D)/$*.log scripts/extract_fine.tcl > /dev/null \
+	  || { rm -f $@ $(@D)/$*.source; tail -20 $(@D)/$*.log; exit 1; }
+	@grep -q "SCRIPT FINISHED" $(@D)/$*.log || { rm -f $@ $(@D)/$*.source; tail -20 $(@D)/$*.log; exit 1; }
+
+signal-integrity: $(BUILD)/6_final.def noise-margin fine-parasitics
 	python3 scripts/signal_integrity.py --def $< --views $(BUILD)/views --spef-dir $(SI_SPEF) \
-	  --margins $(SI_DIR)/margins/noise_margin.json --out $(SI_DIR) --jobs $(SI_JOBS)
+	  --glitch-spef-dir $(FINE_DIR) --margins $(SI_DIR)/margins/noise_margin.json --out $(SI_DIR) \
+	  --jobs $(SI_JOBS)
+
+# Wires of the wide spacing rule on the routed layout, against the closer
+# run allowed per net by the Floorplan and Clocking document
+SPACING_DIR ?= $(BUILD)/spacing
+
+.PHONY: spacing-check
+
+# Run make signal-integrity on the same DEF first: its glitch estimates decide
+# which nets over the limit are excused
+spacing-check: $(BUILD)/6_final.def
+	python3 scripts/check_wide_spacing.py --def $< --out $(SPACING_DIR) \
+	  --glitch-estimates $(SI_DIR)/glitch_estimates.tsv --glitch-report $(SI_DIR)/signal_integrity.json
 
 # Supply via and wire current of the full sign-off run against the LEF limits
 SUPPLY_CURRENTS ?= build/signoff/full/ir

@@ -35,6 +35,7 @@ step "floorplan rules on the routed layout" make check-floorplan-final
 step "supply via and wire current"         make supply-current
 step "synchronizer MTBF"                    make sync-mtbf SYNC_MTBF_JOBS="$JOBS"
 step "crosstalk delay and glitch"           make signal-integrity SI_JOBS="$JOBS"
+step "spacing of the wide rule's wires"     make spacing-check
 
 echo
 for name in "${failures[@]}"; do
