@@ -1119,3 +1119,253 @@ The cases below were worked through the plan and found sound.
      - With X4, a DEF that differs from the one extracted fails the
        check.
      - Run si-faults.
+
+8 Release 1.7 Crosstalk Closure Plan
+====================================
+
+The crosstalk closure plan of release 1.7 (sections 7.2 and 12 of the
+specification, section 6.4.1 of the Floorplan and Clocking document, the
+register unit's decode and gather steps, the windowed timing of the signal
+integrity check, the hold repair stage after the ECO stage and the spacing
+check of the ruled wires) was reviewed by a reviewer who had no part in
+it. The reviewer worked the owner's cases through the plan and the code,
+and timed the release 1.7 working layout of run regs-split in functional
+mode at ss and ff with the check's own timing script, under the quiet, the
+full and the windowed readings. The sign-off extraction of that layout, a
+second extraction by the repair stage's rules and one at 0.01 fF were
+compared, the glitch estimate was run on them, and victim edges against
+coupled ramps were simulated in ngspice on the kit's models. Shift mode and
+the tt corner were not timed. The faults found are listed first, with the
+fix and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - Y1
+     - The windowed reading differs little from the full reading. At func
+       ss it counts 1,809,014 of the 2,020,224 couplings (621.3 pF), leaves
+       3,444 apart (0.46 pF) and holds 18.4 pF still, and 97% of the
+       counted capacitance takes a factor above 2. A data net's window runs
+       from its earliest arrival to its latest under the full reading and
+       covers most of the period, and each ratio sets the victim's slowest
+       edge under the full reading against the neighbour's fastest. Setup
+       under the bound is -3.849 ns over 1,837 endpoints (quiet +0.644 ns,
+       full reading -4.204 ns). The worst paths are the bank's sample
+       multiplexer (read_mic to sample) and a history select (corr_sched
+       state to u_hist3 csb0, -3.802 ns), which nothing in the plan changes.
+       Hold is -0.168 ns at ss and -0.155 ns at ff (360 endpoints).
+     - High
+     - None in this plan. A bound that can close needs windows of the
+       victim's timed edge, ratios from a reading that is shown to contain
+       its own result (a second windowed pass within the first), and a
+       registered stage in the bank's sample multiplexer and the history
+       select (open, project row crosstalk_delay_bound).
+     - Timing of the working layout with the check's script, func ss and
+       ff, in the review.
+   * - Y2
+     - The decode and gather steps still miss the bound. Under the windowed
+       reading at ss the report part misses by 2.740 ns (+0.901 ns quiet),
+       from report_fifo count to part_report through the FIFO's head
+       multiplexer and two nets of 204 and 130 fF. The write strobe misses by
+       0.590 ns, the gather step by 0.206 ns, the error by 0.179 ns and the
+       solver part by 0.214 ns, before the common path's credit is taken
+       off. The report part's register stands 910 um (Manhattan) from the
+       count register that feeds it. The specification says that each part has
+       its sources in one region of the core, but the status part gathers
+       from the detector, the solver and both FIFOs, and no rule places a
+       part register beside its sources.
+     - High
+     - Proposed: the report FIFO presents a registered head, so that the
+       report part gathers from registers, and each part register with its
+       gating is placed in the region of its sources by a floorplan rule
+       that the placed DEF is checked against. The decode step's inputs and
+       outputs are placed together (open).
+     - Timing of the working layout at ss, quiet and windowed, in the
+       review.
+   * - Y3
+     - On early arrivals a neighbour that switches with the victim and is
+       faster than it advances the edge beyond the bound's zero coupling.
+       The specification notes this and counts nothing for it. An inv_1
+       victim driving a coupled ideal ramp, 101 alignments each way,
+       reached its 50% point 37 ps earlier than with no coupling at ff
+       (5 fF ground, 15 fF coupling, ratio 10), 54 ps earlier with 10 fF
+       of each and 80 ps earlier at ss. At a ratio of 3 the advance was
+       5 ps at ff. On the layout the net into the worst hold endpoint at ff
+       (operand_pass to pass_1, -0.155 ns) has 8.0 of its 21.5 fF of
+       coupling to neighbours faster than its own fastest edge, and
+       u_sqrt.done has 27.8 of 46.3 fF. The repair aims at 0.03 ns only.
+     - Medium
+     - Proposed: the worst hold paths under the bound are simulated with
+       every counted neighbour ramped in the victim's direction at its
+       fastest edge, and the repair's aim is raised by the largest advance
+       found beyond the bound (open).
+     - ngspice on the kit's models, in the review.
+   * - Y4
+     - The late factor of 3 was exceeded in simulation by up to 2.3% of
+       the stage's delay (0.3185 against 0.3114 ns at ff and 0.3549
+       against 0.3506 ns at tt, ratio 3). The specification names a
+       simulation of the worst paths that checks the factor, but section 7
+       of the Known-Risk Analyses has none and still describes the doubled
+       bound of release 1.6.
+     - Low
+     - Proposed: the delay simulation is recorded in the Known-Risk
+       Analyses, and its largest excess is kept as a setup margin on
+       coupled paths until it is (open).
+     - ngspice on the kit's models, in the review.
+   * - Y5
+     - The macro Liberty gives the SRAM outputs edges of 1 to 16 ps, so a
+       read data net as victim takes a ratio near zero and a factor near
+       1. Of the 332 fF of coupling on the 576 nets that the macros drive,
+       279 fF takes a factor under 1.5 at ss (median 1.04). These are the
+       read paths of the known risks.
+     - Medium
+     - Proposed: a net driven by a macro output takes the factor 3 against
+       every counted neighbour, and the bound's figures on macro paths are
+       marked as estimates (open).
+     - Factors of the windowed reading at func ss, in the review.
+   * - Y6
+     - The repair stage checks setup only for endpoints that also miss hold
+       at ss, since only the ss listings carry setup slacks. At func ss
+       5 endpoints are listed, at func ff 567 (536 of them scan data
+       pins). Eight ff endpoints that the rule would leave as misses would
+       take a cell, such as operand_b[5] (hold
+       +0.016 ns at ff, setup -1.998 ns at ss, buf_1) and trigger_lag[4]
+       (-0.029 ns, -0.960 ns, buf_1). The setup read is also the timer's,
+       with the common path's credit (0.237 ns on the worst ss path), and
+       the table rounds ff delays up and ss delays down (clkdlybuf4s25_1
+       0.175 ns at ff, dlygate4sd3_1 falling in 1.149 ns at ss).
+     - Medium
+     - Proposed: setup at ss is read for every listed endpoint and taken
+       without the common path's credit, and the table gives the faster
+       edge at ff and the slower at ss, rounded to the safe side (0.06,
+       0.12, 0.17 and 0.37 ns at ff, 0.18, 0.35, 0.48 and 1.15 ns at ss)
+       (open).
+     - Listings of the stage's timing at func ss and ff, and ss setup of
+       the ff endpoints, in the review.
+   * - Y7
+     - A delay cell for a macro pin is placed at the macro's origin, not at
+       the pin. u_tmpl's addr1[4] is listed at func ff (+0.025 ns) and
+       would get a buf_1 at (1,349.0, 1,093.9) um, 813 um from the pin at
+       (1,764.7, 1,490.9) um.
+     - Medium
+     - Fixed in the stage. Each cell is now placed at the centre of its
+       pin. The stage has not been run on a layout since (open).
+     - Listing at func ff and the macro's LEF, in the review.
+   * - Y8
+     - The spacing check can never use the glitch estimates of make
+       signal-integrity, whose report records no SHA-256 of its DEF. Every
+       net over the limit then fails, even where its estimate is far under
+       its margin.
+     - Medium
+     - Proposed: the signal integrity report records the path and SHA-256
+       of the DEF that it checked (open).
+     - make spacing-check's script on release 1.6's own report fails with
+       "records no sha256", in the review.
+   * - Y9
+     - At the 0.01 fF threshold the glitch check fails on the working
+       layout. The scan_en port net reaches 0.758 V against a margin of
+       0.706 V at ff (0.651 V at 0.1 fF), 79 estimates by net and level
+       exceed half their margins (41 at 0.1 fF), and u_apb_slave.u_ack_sync's second stage
+       is an sdfstp_2, whose D and SCD pins have no noise margin.
+     - Medium
+     - None in this plan. The receiver list needs the cells of the new
+       layout, and the scan_en port net a stronger drive or less coupling.
+       The check now extracts at 0.001 fF, which raises the estimates
+       further (open).
+     - The check's estimate on an extraction of the working layout at
+       0.01 fF, with release 1.6's margins, in the review.
+   * - Y10
+     - The 4.5 um limit of the spacing check rests on net1385's estimate at
+       the 0.1 fF threshold (0.492 V at ff). At 0.01 fF it is 0.622 V
+       against 0.695 V, which would give 1.6 um. At 0.01 fF net194 reaches
+       1.027 of its margin, so release 1.6 does not pass the spacing check
+       with the estimates that the glitch check now uses.
+     - Low
+     - Proposed: the limit is derived again on the release 1.7 layout,
+       from estimates at the threshold that the glitch check extracts at
+       (open).
+     - The check's estimate on extractions of release 1.6 at 0.1 and
+       0.01 fF, in the review.
+   * - Y11
+     - Windows are compared at the 10.1725 ns period only, but one layout
+       serves 86.016 MHz too. A victim window of 3.0 to 4.0 ns and a
+       neighbour window of 14.9 to 15.2 ns are apart at 10.1725 ns, yet
+       meet at 11.6257 ns (3.27 to 3.57 ns), and hold does not depend on
+       the period otherwise. The fall edge of tdm_bclk is placed at 55% of
+       the period only, while the codec may give 45%. On the working layout
+       no coupling changes (0 of 2,304 apart couplings at ss, 0 of 25,266
+       at ff).
+     - Low
+     - Proposed: two windows are apart only if they are apart at every
+       period of the core clock range and at every tdm_bclk duty cycle
+       that the codec gives (open).
+     - Count over the period range on the working layout, in the review.
+   * - Y12
+     - The repair stage starts its three extractions at once, whatever
+       thread count it is given.
+     - Low
+     - Proposed: the extractions run within the stage's thread count
+       (open).
+     - Reading of the stage, in the review.
+
+The cases below were worked through the plan and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Finding
+     - Test or run
+   * - A bus whose bits switch in one window in opposite directions.
+     - Their windows overlap, so each coupling is counted at its factor,
+       within the limits of Y4.
+     - Windowed reading at func ss and ff, in the review.
+   * - A neighbour of tdm_bclk or pclk beside a core_clk victim, and a
+       clock net beside another clock's net.
+     - Nets of different clocks are always counted. In shift mode the
+       three scan clocks are counted as separate, which is conservative.
+     - Reading of the check.
+   * - A net whose window differs between functional and shift mode.
+     - Each mode has its own windows, list of held nets and copies of the
+       parasitics. In shift mode the scan_en tree counts as a net with no
+       timed arrival.
+     - Reading of the check.
+   * - The scan_en and test_mode nets in functional mode.
+     - They are held (750 nets at func ff) and stay at their extracted
+       value on both sides, and test_mode is held in shift mode too.
+     - Windowed reading at func ff, in the review.
+   * - A neighbour that the ECO stage moves or adds after the windows are
+       taken, and hold buffers that add coupling to their own neighbours.
+     - The check reads the final DEF with the parasitics extracted from
+       it, and takes its windows from the same layout. The repair stage's
+       extraction of the working layout's final DEF matches the sign-off's
+       (1,297.198 pF, 640.120 pF of coupling, 2,020,224 couplings at ss).
+       A miss that the added cells cause stays listed, since the stage
+       runs once.
+     - Extraction by the stage's rules against the sign-off's, in the
+       review.
+   * - Setup without the common path's crosstalk credit.
+     - The worst path's quiet credit matches the timer (0.118541 ns at ss,
+       0.033473 ns at ff), and 0.237 ns of credit is taken off it at ss.
+     - Windowed reading at func ss and ff, in the review.
+   * - The read path's new stage with a core reset in the middle of an
+       access.
+     - The reset clears the decode, gather and answer steps and the write
+       strobe, so a cut access writes nothing and is not answered. The
+       unselected part registers need no reset.
+     - Unit bench regs_stage in the four-state simulator (PASS).
+   * - A read of the template memory and of the report FIFO through the
+       changed path.
+     - Both return the right data. A register access answers five core
+       cycles after the first request sample, which gives 7 or 8 pclk
+       cycles after idle at both ends of the core clock range, a template
+       read 8 or 9 and a template write 7, as the Interface document's
+       section 3.1 states. The report part's timing is Y2.
+     - Unit bench regs_stage, transfer counts at both periods.
