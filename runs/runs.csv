@@ -111,3 +111,5 @@ release-1.6,2026-12-26,82fc00a,signoff,0.604,0,0.152,3977,0,620264,53163,"make s
 release-1.6-bars,2026-12-26,82fc00a,signoff,0.604,0,0.152,,0,620264,53163,"signoff run --release in the release-1.6 clone beside its own checks, 50 min: SIGNOFF PASS, 32 passed (faults 35 of 35, record 21 of 21), report marked release"
 views-1.6,2026-12-26,82fc00a,views,,,,,,,,"make views and make -k views-check in the release-1.6 clone (8.4 + 10 min, beside the --release run): lef, netlist, equiv (1,024 gate copies merged, proved), 12 sdc sessions (10.1 ps at most), lib ss/tt/ff (within 4.2 ps) and spares (637 free in 49 groups) all PASS"
 xtalk-16h,2026-12-26,1f73ab2,analyses,-1.769,,-0.093,,,,,"make signal-integrity's scripts in the main folder on the release-1.6 DEF and the clone's parasitics, margins with mux2_2 (225 receiver corners): no receiver without a margin, every estimate under its margin (0.878 at the worst, net194), 118 nets to simulate, ss simulations done, ff simulations not finished when the session's work was committed; bound as release-1.6"
+regs-decode,2026-12-26,c987860,analyses,-1.197,,,4348,0,,,"registered decode step in the register unit, laid out to GDS (11.5 min; placement first failed on a synchronizer pair without a free site, 592af6a); quick sign-off setup +0.649 ns, hold +0.143 ns; full crosstalk bound at func ss: -1.197 ns over 355 endpoints, the read path from a solver status bit through the read multiplexer to ack_rdata -1.064 ns, the worst the bank's sample multiplexer (read_mic to sample, -1.197); route-stage overflow 4,348 edges by 5,428 tracks"
+regs-split,2026-12-26,c987860+,analyses,-1.576,,,2372,0,,,"decode and gather steps, the read multiplexer split into four registered parts by source group (uncommitted RTL on c987860), laid out to GDS (12 min); quick sign-off setup +0.644 ns, hold +0.150 ns; full crosstalk bound at func ss: -1.576 ns over 190 endpoints (0.70 to 2.47 ns lost to the bound, 1.64 ns on average), worst the bank's sample multiplexer (read_mic to sample), then a history memory select (corr_sched state to u_hist3 csb0, -1.396) and the report head into its read part (report_fifo count to part_report, -1.042); no ack_rdata endpoint among the 725 under 0.5 ns, 11 part_report bits under 0, no other read part under 0; route-stage overflow 2,372 edges by 2,916 tracks"
