@@ -55,8 +55,8 @@ DECAY = 4.0
 # A 10 ps step limit and the simulator's own tolerances moved no peak by
 # 0.1 mV against 2 ps and reltol 1e-4 on a scan_en victim, in a fifth of
 # the time (run xtalk-16d). With the aggressor ramps on the ladder below,
-# 50 ps moved no peak of net194 at ff by 10 uV against 10 ps and took 581
-# time points instead of 1,532.
+# 50 ps moved no peak of net194 at ff by 1 uV against 10 ps and took 852
+# time points instead of 1,794.
 STEP_PS = 5.0
 MAX_STEP_PS = 50.0
 
