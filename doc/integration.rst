@@ -553,7 +553,28 @@ Wire                         6.41 m                  6.58 m
 Synchronizer pair distance   19.3 um at most         7.3 um at most
 ===========================  ======================  ======================
 
-15 Open Items
+15 Release 1.7
+==============
+
+Release 1.7 is a new layout of release 1.6's block in the same frame and at
+the same core clock. The ports, pins, pin order, outline, register map and
+port timing budgets are unchanged. Two changes are seen at the block's
+edge.
+
+- The register unit answers a register read or write two core_clk cycles
+  later than before, because its address decode and its read multiplexer
+  each take a registered step of their own (specification, section 7.2).
+  An APB transfer to a register takes 7 or 8 pclk cycles from the setup
+  phase to ``pready`` after idle and 9 or 10 back to back, one cycle more
+  than in release 1.6, and the first transfer after ``presetn`` takes 10 or
+  11. Template reads and writes and the 2-cycle refusal during a core reset
+  are unchanged (Interface document, section 3.1).
+- A scripted stage after the ECO stage puts a delay cell in front of each
+  endpoint that misses hold under the crosstalk bound (specification,
+  section 12.6). The cells are named ``xtalk_hold_<N>`` in the netlist and
+  count as hold buffers.
+
+16 Open Items
 =============
 
 The block is signed off. The whole sign-off passed on the release 1.6

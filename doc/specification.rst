@@ -976,10 +976,10 @@ gates are transparent and the reset synchronizers pass their ports through.
 
 A net that switches beside another acts on it through their coupling
 capacitance. It can move the other net's edge (crosstalk delay) or push a
-quiet net off its level (glitch). Both are bounded on the routed layout with
-the sign-off parasitics, whose extraction keeps every coupling of 0.1 fF or
-more as a coupling. Smaller couplings are not kept as couplings, so they
-are never doubled and never act as neighbours.
+quiet net off its level (glitch). Both are bounded on the routed layout.
+Timing reads the sign-off parasitics, whose extraction keeps every
+coupling of 0.1 fF or more as a coupling, so smaller couplings are never
+doubled. The glitch check reads an extraction of its own (section 12.4).
 
 12.1 Crosstalk delay
 --------------------
@@ -1167,11 +1167,20 @@ ff.
 The ten nets with the highest estimate against their margin, and every net
 whose estimate exceeds half its margin, are simulated in ngspice. A
 simulation holds the net's extracted RC network, its real driver cell with
-its inputs tied to the held level, its real receiver cells, and each
-neighbour's own RC network driven at its driver pin by an ideal ramp of
-that neighbour's fastest edge, all starting together. An ideal ramp is
-stronger than the real driver, so the simulated peak is an upper bound
-too. The simulated peak at each receiver must stay under that receiver's
+its inputs tied to the held level, its real receiver cells, and at
+every node coupled to a neighbour an ideal ramp of that neighbour's
+fastest edge, shortened by less than 2% to a step shared with other
+neighbours, all starting together. An ideal ramp at the coupled node is
+stronger than the real driver and wire, so the simulated peak is an upper
+bound too.
+
+The estimate and the simulations read the final layout's parasitics at ss
+and ff, extracted with the sign-off's rules and cut resistances and
+keeping every coupling of 0.001 fF or more (``make fine-parasitics``). On
+the release 1.6 layout the estimates rose by up to 45% from 0.1 to 0.01 fF,
+by up to 14% from 0.01 to 0.001 fF and by 0.1% below that. The extraction
+notes the DEF that it read, and the check refuses parasitics of another
+DEF or of a threshold above 0.01 fF. The simulated peak at each receiver must stay under that receiver's
 margin.
 
 12.5 Routing rules
