@@ -16,7 +16,8 @@ import sys
 # shapes, and the met1 wires that end on it move along with it. The moved
 # via alone still failed that rule at the edge of the cell's met1 tab (run
 # release-1.6b), so a met1 patch keeps the router's pad as well. Boxes are
-# in um from the cell's origin in orientation N, PAD in DEF units.
+# in um from the cell's origin in orientation N, PAD in DEF units. A net
+# may reach several set pins, and each via is checked to be rewritten.
 CELL = re.compile(r"^sky130_fd_sc_hd__sdfstp_\d+$")
 HEIGHT = 2.72
 LI1 = (6.64, 1.445, 7.065, 1.765)
@@ -93,6 +94,7 @@ def main():
                 if ny != vy:
                     sys.exit("set_pin_vias: %s/SET_B via at (%d, %d) is off the contact's row" % (instance, vx, vy))
                 old, new = "( %d %d )" % (vx, vy), "( %d %d )" % (nx, ny)
+                rewritten = False
                 for other in range(begin, end):
                     text = lines[other]
                     if old not in text:
@@ -104,18 +106,21 @@ def main():
                         # A met1 patch keeps the router's pad where it was, so
                         # that the met1 shapes stay as the router checked them.
                         tail = via.group(4).rstrip()
-                        end = tail.endswith(";")
-                        lines[other] = via.group(1) + new + (tail[:-1].rstrip() if end else tail)
+                        last = tail.endswith(";")
+                        lines[other] = via.group(1) + new + (tail[:-1].rstrip() if last else tail)
                         patch = "%sNEW met1 ( %d %d ) RECT ( %d %d %d %d )%s" % (
                             via.group(1).replace("NEW li1 ", ""), nx, ny, -PAD[0], -PAD[1], vx - nx + PAD[0],
-                            PAD[1], " ;" if end else "")
+                            PAD[1], " ;" if last else "")
                         lines[other] += "\n" + patch
+                        rewritten = True
                     elif segment and segment.group(1) in ("met1", "li1") and re.search(
                             r"\( [-\d*]+ (\*|%d) \)" % vy, segment.group(3)) and segment.group(2) == old:
                         lines[other] = text.replace(old, new, 1)
                     else:
                         sys.exit("set_pin_vias: %s/SET_B via at (%d, %d) is joined by %s" % (
                             instance, vx, vy, text.strip()))
+                if not rewritten:
+                    sys.exit("set_pin_vias: %s/SET_B via at (%d, %d) was not rewritten" % (instance, vx, vy))
                 moved.append("%s/SET_B via from (%.3f, %.3f) to (%.3f, %.3f)" % (
                     instance, vx / units, vy / units, nx / units, ny / units))
                 break
