@@ -44,6 +44,8 @@ RECEIVERS = (
     ("scan enable", "sdfxtp_1", "SCE"), ("scan enable", "sedfxtp_1", "SCE"), ("scan enable", "sdfrtp_1", "SCE"),
     ("test mode", "mux2_1", "S"), ("scan enable", "sdlclkp_4", "SCE"),
     ("reset tree", "mux2_2", "A0"), ("reset tree", "mux2_2", "A1"), ("test mode", "mux2_2", "S"),
+    ("synchronizer", "sdfstp_2", "D"), ("synchronizer", "sdfstp_2", "SCD"),
+    ("synchronizer", "sdfrtp_4", "D"), ("synchronizer", "sdfrtp_4", "SCD"),
     ("clock tree", "dlxtn_2", "GATE_N"), ("clock tree", "dlxtn_4", "GATE_N"), ("clock tree", "sdfrtp_4", "CLK"),
     ("clock tree", "sdfstp_1", "CLK"), ("clock tree", "sdfstp_2", "CLK"), ("clock tree", "sdfstp_4", "CLK"),
     ("clock tree", "sdfxtp_4", "CLK"), ("clock tree", "sedfxtp_4", "CLK"), ("clock tree", "clkbuf_1", "A"),
