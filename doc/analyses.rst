@@ -482,48 +482,90 @@ It ends as follows::
 
 From release 1.6 the specification bounds crosstalk delay and glitch
 (section 12 there), and ``make signal-integrity`` checks both on the final
-DEF with the full sign-off run's parasitics (scripts/signal_integrity.py).
-It is a step of ``make signoff``. The figures below are from runs
-xtalk-16f and xtalk-16g, on the layout of run signoff-16, which differs
-from release 1.6 at six set-pin vias, and run release-1.6 repeats them.
+DEF (scripts/signal_integrity.py). It is a step of ``make signoff``. The
+figures below are from run si-17, on the release 1.7 layout of run
+signoff-17 with the parasitics of a sign-off run of the same DEF.
 
 7.1 Crosstalk delay
 -------------------
 
-Each mode and corner is timed twice: with the couplings grounded once, as
-the sign-off reads them, and under the bound, with late arrivals reading a
-copy of the parasitics in which every coupling is doubled and early
-arrivals none. The worst slacks are listed below (ns), with the endpoints
-that fail under the bound.
+Each mode and corner is timed three ways: quiet, with the couplings
+grounded as the sign-off reads them; under the full reading, with every
+coupling at a factor of 3 on late arrivals and 0 on early ones; and under
+the windowed reading of the specification, section 12.1, which counts a
+neighbour only where its switching window under the full reading can meet
+the victim's, at 1 + min(victim's slowest ramp over the neighbour's
+fastest, 2) late and 0 early. Setup under both readings leaves out the
+crosstalk of the common clock path from the reconvergence credit. The
+worst slacks are listed below (ns), with the endpoints that fail under the
+windowed reading.
 
-======  ======  ============  ============  ============  ============  ==========
-Mode    Corner  Setup quiet   Setup bound   Hold quiet    Hold bound    Failing
-======  ======  ============  ============  ============  ============  ==========
-func    ss      +0.604        -1.769        +0.618        +0.057        336 setup
-func    tt      +2.824        +2.161        +0.278        -0.073        50 hold
-func    ff      +3.374        +2.966        +0.152        -0.093        238 hold
-shift   ss      +5.827        +5.361        +0.618        +0.057        none
-shift   tt      +8.073        +7.810        +0.278        -0.073        50 hold
-shift   ff      +9.015        +8.785        +0.152        -0.093        239 hold
-======  ======  ============  ============  ============  ============  ==========
+======  ======  ======  =======  =======  =====  ======  =======  ==========
+Mode    Corner  Setup   Setup    Setup    Hold   Hold    Hold     Failing
+                quiet   full     bound    quiet  full    bound
+======  ======  ======  =======  =======  =====  ======  =======  ==========
+func    ss      +0.642  -4.241   -3.876   0.635  +0.054  +0.255   1,844 setup
+func    tt      +2.774  +1.442   +1.732   0.287  -0.069  -0.004   1 hold
+func    ff      +3.334  +2.527   +2.857   0.155  -0.091  -0.054   4 hold
+shift   ss      +4.783  +2.305   +2.324   0.635  +0.054  +0.220   none
+shift   tt      +7.516  +6.103   +6.111   0.287  -0.069  -0.020   1 hold
+shift   ff      +8.709  +7.815   +7.819   0.155  -0.091  -0.066   4 hold
+======  ======  ======  =======  =======  =====  ======  =======  ==========
 
-The layout misses the bound. Setup at ss loses 2.37 ns on the register
-unit's read multiplexer (access_addr to ack_rdata, the worst path of the
-quiet reading too), whose long wires cross the core. On its worst path the
-launch clock arrives 0.45 ns later and the capture clock 0.28 ns earlier
-than quiet, of which the clock reconvergence credit takes 0.28 ns back, so
-about 0.46 ns comes from the clock tree and 1.9 ns from the data wires.
-Hold at tt and ff loses up to 0.245 ns where a capture clock runs far from
-its launch. The clock nets above the leaves are routed at three times the
-spacing, and still a deep core_clk clock pin arrives 0.34 ns later and 0.31
-ns earlier at ss under the bound. The bound takes every neighbour to switch
-at the worst instant in the worst direction. Neighbours whose switching
-windows cannot meet the victim's edge are counted too, so the real push is
-smaller, but no tighter bound has been derived and shown conservative yet
-(project row crosstalk_delay_bound). For setup, the timer's clock
-reconvergence credit also removes the crosstalk of the common clock path,
-which two edges one period apart need not share, so the setup figures under
-the bound are optimistic by about 0.28 ns on this path.
+The layout misses the bound on setup by far. The windows leave 0.46 pF of
+622 pF of counted coupling apart at func ss, because a data net's window
+runs from its earliest to its latest arrival and spans most of the
+period, and 93% of the counted couplings take a factor above 2, because
+fast drivers sit beside slow long wires. The worst paths are the bank's
+sample multiplexer (read_mic to sample) and a history memory select
+(corr_sched state to u_hist3 csb0), both long wires across the core. The
+reconvergence credit taken off on the worst setup path is 0.237 ns.
+
+The register unit's read path is no longer the worst. With its decode and
+gather steps (specification, section 7.2), every read part but the report
+head keeps more than 0.5 ns under the doubled bound on the layout of run
+regs-split. The report part, which gathers the FIFO's head multiplexer
+into a register 910 um away, still misses the windowed bound by 2.7 ns
+(Design Review section 8, Y2).
+
+Hold under the bound is repaired by the stage of the specification,
+section 12.6. Before it the ECO stage's layout missed hold by 0.155 to
+0.202 ns at 665 endpoints, nearly all scan inputs of chain hops whose
+capture clock runs far from their launch. The stage put one delay cell at
+each (397 buf_1, 228 clkdlybuf4s15_1, 36 clkdlybuf4s25_1 and 4
+dlygate4sd3_1). On the final layout up to four endpoints a mode and corner miss,
+by up to 0.066 ns, from the new cells' own coupling and the wires that the
+router moved for them.
+The stage runs once.
+
+7.1.1 Simulated crosstalk delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound was checked against ngspice on release 1.6's layout, on every
+stage of its ten worst setup paths at ss and ten worst hold paths at ff
+under the doubled bound of that release, functional mode
+(scripts/xtalk_delay_sim.py, run xtalk-delay-16). A stage runs from its
+driver's input pin through the extracted net to the next cell's input,
+with the kit's driver netlist and each coupled neighbour as an ideal ramp
+at its fastest edge, swept across the edge in steps of a quarter of the
+victim's transition. 104 of 167 stages at ss and 69 of 114 at ff agree
+with the timer's quiet delay within 15%, and all within 35%. The slack
+that each path loses is listed below (ns, reconvergence credit left out).
+
+=====  =====  ==============  ==============  ============
+Check  Paths  Doubled bound   Simulated       Ratio
+=====  =====  ==============  ==============  ============
+Setup  10     1.981 to 2.593  3.189 to 4.298  1.59 to 1.74
+Hold   10     0.294 to 0.411  0.374 to 0.614  1.27 to 1.50
+=====  =====  ==============  ==============  ============
+
+Every path loses more than the doubled bound counts, from neighbours faster
+than the victim. The late factor of the windowed reading covers the setup
+paths by a linear estimate (0.84 to 0.95 of it), but the early factor of 0
+does not cover a faster neighbour switching with the victim, and the hold
+paths come to 0.88 to 1.14 of the bound. The simulation takes every
+neighbour at once at its fastest edge, so its figures are upper bounds. It
+was not run on the windowed reading or on the release 1.7 layout.
 
 7.2 Glitch
 ----------

@@ -113,3 +113,13 @@ views-1.6,2026-12-26,82fc00a,views,,,,,,,,"make views and make -k views-check in
 xtalk-16h,2026-12-26,1f73ab2,analyses,-1.769,,-0.093,,,,,"make signal-integrity's scripts in the main folder on the release-1.6 DEF and the clone's parasitics, margins with mux2_2 (225 receiver corners): no receiver without a margin, every estimate under its margin (0.878 at the worst, net194), 118 nets to simulate, ss simulations done, ff simulations not finished when the session's work was committed; bound as release-1.6"
 regs-decode,2026-12-26,c987860,analyses,-1.197,,,4348,0,,,"registered decode step in the register unit, laid out to GDS (11.5 min; placement first failed on a synchronizer pair without a free site, 592af6a); quick sign-off setup +0.649 ns, hold +0.143 ns; full crosstalk bound at func ss: -1.197 ns over 355 endpoints, the read path from a solver status bit through the read multiplexer to ack_rdata -1.064 ns, the worst the bank's sample multiplexer (read_mic to sample, -1.197); route-stage overflow 4,348 edges by 5,428 tracks"
 regs-split,2026-12-26,c987860+,analyses,-1.576,,,2372,0,,,"decode and gather steps, the read multiplexer split into four registered parts by source group (uncommitted RTL on c987860), laid out to GDS (12 min); quick sign-off setup +0.644 ns, hold +0.150 ns; full crosstalk bound at func ss: -1.576 ns over 190 endpoints (0.70 to 2.47 ns lost to the bound, 1.64 ns on average), worst the bank's sample multiplexer (read_mic to sample), then a history memory select (corr_sched state to u_hist3 csb0, -1.396) and the report head into its read part (report_fifo count to part_report, -1.042); no ack_rdata endpoint among the 725 under 0.5 ns, 11 part_report bits under 0, no other read part under 0; route-stage overflow 2,372 edges by 2,916 tracks"
+xtalk-bound-16,2026-12-26,648430b,analyses,-4.164,,-0.160,,,,,"the windowed crosstalk bound on the release 1.6 layout and parasitics: func ss setup -4.164 ns over 2,898 endpoints (full reading at factor 3: -4.579; factor 2 with windows -1.940, without -2.081), hold -0.083 ss, -0.157 tt, -0.160 ff; 93% of the counted couplings above factor 2, 0.85 of 686 pF outside the windows; reconvergence credit taken off the worst path 0.358 ns; the check fails on a missed bound, couplings removed, another DEF, a listed net missing and a setup figure keeping the credit (one bad input each); 42 min at 3 jobs"
+xtalk-delay-16,2026-12-26,bcd02b0,analyses,,,,,,,,"scripts/xtalk_delay_sim.py on release 1.6's ten worst setup (ss) and hold (ff) paths under its doubled bound, every stage in ngspice with the neighbours as ideal ramps at their fastest edges: slack lost in simulation 1.59 to 1.74 times the bound's on setup and 1.27 to 1.50 times on hold, every path over; fails with a bound scaled to 1, passes at 4; 13 min at 2 threads"
+glitch-fine-16,2026-12-26,648430b,analyses,,,,,,,,"the glitch check on release 1.6 with its own extraction at 0.1, 0.01, 0.001 and 0.0001 fF (ss/ff coupling 686/603, 742/655, 757/669, 757/669 pF): net194 at 0.878, 1.027, 1.065, 1.065 of its margin at ff; 0.001 fF converged and taken; at 0.001 fF eight scan_en branches over their margin, 198 nets simulated, highest peak 0.531 V (0.76 of its margin), no flips; the simulations 6.5 times cheaper (model bins cut, ramp ladder, 50 ps step, KLU)"
+spacing-16,2026-12-26,bc34e18,analyses,,,,,,,,"make spacing-check on the release 1.6 DEF: 1,938 ruled nets, 303.96 mm of ruled wire, 1,750.9 um closer than the rule (0.58%), all on tapered wire; 42 nets over the 4.5 um limit, excused by the glitch estimates of release 1.6 at 0.1 fF; fails on seven bad inputs"
+xtalk-hold-17,2026-12-27,cc851c9,xtalk,,,-0.202,,0,,,"hold repair under the windowed bound on the ECO stage's DEF of the release 1.7 layout: 665 endpoints under 0.03 ns (worst -0.202 shift tt), 665 delay cells (397 buf_1, 228 clkdlybuf4s15_1, 36 clkdlybuf4s25_1, 4 dlygate4sd3_1), routed clean; an SRAM pin's cell first placed at the macro's origin drove 199 fF and broke the sign-off's load and slew limits, now placed at the pin; the stage's extraction equals the sign-off's; after it, hold under the bound -0.066 ns at worst over up to four endpoints"
+coverage-17,2026-12-26,2ae1e65,coverage,,,,,,,,"make coverage on the register unit with decode and gather steps: lines 98.19% (1,463 of 1,490), branches 93.89% (753 of 802); the new unreached branches are the else arms of the gated decode and gather registers"
+mutants-17,2026-12-26,2ae1e65,mutants,,,,,,,,"make mutants (3 jobs, 1,190 s): 26 of 30, control 18 of 20, the same six survivors as release 1.6; eight mutants in upt_regs, all caught"
+ci-17,2026-12-27,bcd02b0,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME and CI=true: 12 passed, 0 failed"
+signoff-17,2026-12-27,47fa3db,signoff,0.642,0,0.155,2372,0,620470,51800,"signoff run -j 8 --record on the release 1.7 layout, 62 min: SIGNOFF PASS, 31 checks (faults 37 of 37), power 66.53 mW, wire 6.37 m; a first run before the set-pin via fix failed DRC ct.1_b at one contact of a net with three set pins (the script had skipped every via after the first in a net)"
+si-17,2026-12-27,f76ed9f,analyses,-3.876,,-0.066,,,,,"make signal-integrity on the release 1.7 layout with the parasitics of a quick sign-off run of the same DEF, 41 min at 4 jobs: setup under the windowed bound -3.876 ns at func ss (1,844 endpoints; full reading -4.241), hold -0.066 shift ff, -0.054 func ff, -0.020 shift tt, -0.004 func tt; credit taken off 0.237 ns; glitch at 0.001 fF: scan_en held low at ff 0.771 V against 0.706 V, sixteen receiver pins of sdfstp_2 and sdfrtp_4 synchronizer second stages without a margin (added in eb2c779), no simulation run; failed, 22 misses"
