@@ -54,6 +54,10 @@ Hold repair cells under the bound   none                         665 (397 buf_1,
 Worst glitch estimate / threshold   0.88 of margin at 0.1 fF     see run si-17 (0.001 fF)
 Ruled wire closer than the rule     1,750.9 um of 304 mm         see run si-17
 Route-stage overflow                3,977 edges, 4,152 tracks    2,372 edges, 2,916 tracks
+core_clk at ss, skew                2.899 to 3.288, 0.389        2.908 to 3.227, 0.320
+tdm_bclk at ss, skew                1.109 to 1.220, 0.111        1.112 to 1.207, 0.095
+pclk at ss, skew                    0.983 to 1.013, 0.030        1.300 to 1.355, 0.055
+Core reset recovery ss / removal ff 4.845 / 0.541                4.377 / 0.638
 Placed cells, cell area             53,163, 620,264 um2          51,800, 620,470 um2
 Synthesized cells                   35,163                       34,647
 Power on the workload               67.45 mW                     66.53 mW
