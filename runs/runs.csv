@@ -123,3 +123,5 @@ mutants-17,2026-12-26,2ae1e65,mutants,,,,,,,,"make mutants (3 jobs, 1,190 s): 26
 ci-17,2026-12-27,bcd02b0,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME and CI=true: 12 passed, 0 failed"
 signoff-17,2026-12-27,47fa3db,signoff,0.642,0,0.155,2372,0,620470,51800,"signoff run -j 8 --record on the release 1.7 layout, 62 min: SIGNOFF PASS, 31 checks (faults 37 of 37), power 66.53 mW, wire 6.37 m; a first run before the set-pin via fix failed DRC ct.1_b at one contact of a net with three set pins (the script had skipped every via after the first in a net)"
 si-17,2026-12-27,f76ed9f,analyses,-3.876,,-0.066,,,,,"make signal-integrity on the release 1.7 layout with the parasitics of a quick sign-off run of the same DEF, 41 min at 4 jobs: setup under the windowed bound -3.876 ns at func ss (1,844 endpoints; full reading -4.241), hold -0.066 shift ff, -0.054 func ff, -0.020 shift tt, -0.004 func tt; credit taken off 0.237 ns; glitch at 0.001 fF: scan_en held low at ff 0.771 V against 0.706 V, sixteen receiver pins of sdfstp_2 and sdfrtp_4 synchronizer second stages without a margin (added in eb2c779), no simulation run; failed, 22 misses"
+si-17b,2026-12-27,eb2c779,analyses,-3.876,,-0.066,,,,,"make signal-integrity on the release 1.7 layout with the synchronizer receiver margins added (noise margins rerun), 34 min at 6 jobs: timing as si-17; glitch at 0.001 fF on 3,738 nets: every estimate under its margin but the scan_en port net held low at ff (0.771 V against 0.706 V, simulated 0.174 V); 105 nets simulated, highest peak 0.50 of its margin (net236), no flips; failed, 6 misses (5 timing, scan_en)"
+spacing-17,2026-12-27,eb2c779,analyses,,,,,,,,"make spacing-check on the release 1.7 DEF with run si-17b's estimates: 49 nets over 4.5 um excused by their glitch estimates, scan_en (147.7 um closer than the rule) not, since its estimate misses at ff; failed, 1 net"
