@@ -348,6 +348,7 @@ def run_chain(samples, y_i, y_q, settings, stream, lanes):
         detector = config.detector()
         written = segment.last - segment.first
         for mic, first_lag in upt_corr.block_order(written, lanes, 0):
+            detector.start_block(mic)
             for lane in range(lanes):
                 frame = segment.first + first_lag + lane
                 lag = (segment.first_lag + first_lag + lane) & LAG_MASK
@@ -610,6 +611,7 @@ def priming_frames(case, lanes, start_choice):
     first = [None] * MICS
     last = [None] * MICS
     for mic, first_lag in upt_corr.block_order(case.scene.frames - start_choice, lanes, 0):
+        detector.start_block(mic)
         for lane in range(lanes):
             frame = start_choice + first_lag + lane
             count = detector.prime_count[mic]

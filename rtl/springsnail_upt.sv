@@ -82,9 +82,11 @@ module springsnail_upt #(
   logic [40*LANES-1:0] res_q;
 
   logic [1:0]          win_en0;
+  logic                win_we0;
   logic [8:0]          win_addr0;
   logic [3:0]          win_wmask0;
   logic [31:0]         win_wdata0;
+  logic [63:0]         win_rdata0;
   logic [1:0]          win_en1;
   logic [8:0]          win_addr1;
   logic [63:0]         win_rdata1;
@@ -419,9 +421,11 @@ module springsnail_upt #(
     .cfg_stop      (cfg_stop),
     .cfg_holdoff   (cfg_holdoff),
     .win_en0       (win_en0),
+    .win_we0       (win_we0),
     .win_addr0     (win_addr0),
     .win_wmask0    (win_wmask0),
     .win_wdata0    (win_wdata0),
+    .win_rdata0    (win_rdata0),
     .cap_valid     (cap_valid),
     .cap_lag       (cap_lag),
     .pick_done     (pick_done),
@@ -434,11 +438,11 @@ module springsnail_upt #(
     .clk         (core_clk),
     .test_enable (scan_en),
     .en0         (win_en0[0]),
-    .we0         (1'b1),
+    .we0         (win_we0),
     .wmask0      (win_wmask0),
     .addr0       (win_addr0),
     .wdata0      (win_wdata0),
-    .rdata0      (),
+    .rdata0      (win_rdata0[31:0]),
     .en1         (win_en1[0]),
     .addr1       (win_addr1),
     .rdata1      (win_rdata1[31:0])
@@ -448,11 +452,11 @@ module springsnail_upt #(
     .clk         (core_clk),
     .test_enable (scan_en),
     .en0         (win_en0[1]),
-    .we0         (1'b1),
+    .we0         (win_we0),
     .wmask0      (win_wmask0),
     .addr0       (win_addr0),
     .wdata0      (win_wdata0),
-    .rdata0      (),
+    .rdata0      (win_rdata0[63:32]),
     .en1         (win_en1[1]),
     .addr1       (win_addr1),
     .rdata1      (win_rdata1[63:32])

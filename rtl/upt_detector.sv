@@ -25,9 +25,11 @@ module upt_detector #(
   input  logic [15:0]           cfg_holdoff,
 
   output logic [1:0]            win_en0,
+  output logic                  win_we0,
   output logic [8:0]            win_addr0,
   output logic [3:0]            win_wmask0,
   output logic [31:0]           win_wdata0,
+  input  logic [63:0]           win_rdata0,
 
   output logic                  cap_valid,
   output logic [15:0]           cap_lag,
@@ -41,6 +43,8 @@ module upt_detector #(
   localparam int MICS      = 6;
   localparam int NF_MIN    = 16;
   localparam int LANE_BITS = $clog2(LANES);
+  localparam int RING      = 256;
+  localparam int STAGE     = 64;
 
   // Steps of one lag. Steps 2 to 25 are the twelve CORDIC iterations, each a
   // shift step (even) and a rotate step (odd).
@@ -64,9 +68,15 @@ module upt_detector #(
   logic [2:0]           mic;
   logic [15:0]          lag;
   logic                 last_lane;
+  logic [MICS-1:0]      stage_ready;
+  logic                 copying;
+  logic                 copy_finish;
+  logic                 copy_needed;
 
-  assign last_lane = (lane == LANE_BITS'(LANES - 1));
+  assign last_lane   = (lane == LANE_BITS'(LANES - 1));
+  assign copy_needed = |(stage_ready & (MICS'(1) << res_mic));
 
+  // A block whose microphone holds staged lags waits for their copy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -78,11 +88,13 @@ module upt_detector #(
       busy <= 1'b0;
       step <= STEP_LOAD;
     end else if (res_valid) begin
-      busy <= 1'b1;
+      busy <= ~copy_needed;
       step <= STEP_LOAD;
       lane <= '0;
       mic  <= res_mic;
       lag  <= res_lag;
+    end else if (copy_finish) begin
+      busy <= 1'b1;
     end else if (busy) begin
       if (step == STEP_UPDATE) begin
         step <= STEP_LOAD;
@@ -209,14 +221,19 @@ module upt_detector #(
 
   logic [15:0] trigger_lag;
   logic [15:0] stop_lag;
+  logic [15:0] stop_next;
   logic [15:0] since_stop;
   logic [15:0] since_trigger;
   logic        past_stop;
   logic        reached_stop;
+  logic        in_stage;
   logic        holdoff_over;
 
   always_ff @(posedge datapath_clk) begin
     if (busy) begin
+      if (step == STEP_LOAD) begin
+        stop_next <= lag + {8'd0, cfg_stop};
+      end
       if (step == STEP_ABS) begin
         since_stop    <= lag - stop_lag;
         since_trigger <= lag - trigger_lag;
@@ -224,8 +241,66 @@ module upt_detector #(
       if (step == STEP_CORDIC) begin
         past_stop    <= ~since_stop[15] & (|since_stop);
         reached_stop <= ~since_stop[15];
+        in_stage     <= ~since_stop[15] & (since_stop <= 16'(STAGE));
         holdoff_over <= ~since_trigger[15] & ({1'b0, since_trigger} >= {1'b0, cfg_holdoff});
       end
+    end
+  end
+
+  // ==========================================================================
+  // Written lags
+  // ==========================================================================
+
+  // Each microphone's lags stored since the restart end in a run of
+  // run_length consecutive lags (at most 256 counted) up to run_last. Staged
+  // lags count, because they are copied into the ring before the next
+  // capture can trigger.
+  logic [15:0] run_last   [MICS];
+  logic [8:0]  run_length [MICS];
+  logic [15:0] last_now;
+  logic [8:0]  length_now;
+  logic [8:0]  length_next;
+  logic [15:0] next_lag;
+  logic        contiguous_now;
+  logic        contiguous;
+  logic        whole;
+  logic [16:0] reach      [MICS];
+  logic [15:0] ahead      [MICS];
+  logic [MICS-1:0] covered;
+
+  always_comb begin
+    last_now   = '0;
+    length_now = '0;
+    for (int m = 0; m < MICS; m++) begin
+      last_now   = last_now | (mic_select[m] ? run_last[m] : 16'd0);
+      length_now = length_now | (mic_select[m] ? run_length[m] : 9'd0);
+    end
+  end
+
+  assign next_lag       = last_now + 16'd1;
+  assign length_next    = (length_now == 9'(RING)) ? 9'(RING) : length_now + 9'd1;
+  assign contiguous_now = (length_now != 9'd0) & (lag == next_lag);
+
+  // A trigger at this lag needs every ring to hold lags s-255 to s by the
+  // stop lag: no microphone may have stored a lag after s, and each run must
+  // reach back to s-255. This microphone's run is taken with this lag in it.
+  always_comb begin
+    for (int m = 0; m < MICS; m++) begin
+      if (mic_select[m]) begin
+        ahead[m] = stop_next - lag;
+        reach[m] = {8'd0, contiguous_now ? length_next : 9'd1} + {1'b0, ahead[m]};
+      end else begin
+        ahead[m] = stop_next - run_last[m];
+        reach[m] = {8'd0, run_length[m]} + {1'b0, ahead[m]};
+      end
+      covered[m] = ~ahead[m][15] & (reach[m] >= 17'(RING)) & ((run_length[m] != 9'd0) | mic_select[m]);
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (busy & (step == STEP_ABS)) begin
+      contiguous <= contiguous_now;
+      whole      <= &covered;
     end
   end
 
@@ -241,16 +316,27 @@ module upt_detector #(
   logic            arm_now;
   logic            trigger;
   logic            write;
+  logic            stage_write;
+  logic            stored;
   logic            decide;
+  logic            gap;
+  logic            release_rings;
 
   assign decide      = busy & (step == STEP_DECIDE);
   assign pending_now = holdoff_pending & ~holdoff_over;
-  assign arm_now     = (&primed_mics) & det_enable & ~capturing & ~pending_now;
-  assign trigger     = arm_now & above;
+  assign arm_now     = (&primed_mics) & det_enable & ~capturing & ~pending_now & ~(|stage_ready);
+  assign trigger     = arm_now & above & whole;
   assign write       = ~capturing | ~past_stop;
+  assign stage_write = capturing & past_stop & in_stage;
+  assign stored      = write | stage_write;
+
+  // A lag that is not the next of its microphone's run, before that
+  // microphone reaches s, leaves a stale slot in the window
+  assign gap           = decide & capturing & ~complete & ~(|(done_mics & mic_select)) & ~(stored & contiguous);
+  assign release_rings = ~restart & ((pick_done & complete) | gap);
 
   assign primed  = &primed_mics;
-  assign armed   = primed & det_enable & ~capturing & ~holdoff_pending;
+  assign armed   = primed & det_enable & ~capturing & ~holdoff_pending & ~(|stage_ready);
   assign cap_lag = trigger_lag;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -283,7 +369,7 @@ module upt_detector #(
           complete        <= 1'b0;
           holdoff_pending <= 1'b1;
           trigger_lag     <= lag;
-          stop_lag        <= lag + {8'd0, cfg_stop};
+          stop_lag        <= stop_next;
           done_mics       <= (cfg_stop == 8'd0) ? mic_select : '0;
         end else if (capturing & ~complete & reached_stop) begin
           done_mics <= done_mics | mic_select;
@@ -294,11 +380,167 @@ module upt_detector #(
         end
       end
 
-      if (pick_done & complete) begin
+      if (release_rings) begin
         capturing <= 1'b0;
         complete  <= 1'b0;
+        done_mics <= '0;
+        cap_valid <= 1'b0;
       end
     end
+  end
+
+  // ==========================================================================
+  // Run and staging registers
+  // ==========================================================================
+
+  // Gates of registers with reset values stay open while the unit is in
+  // reset. Silicon resets them without a clock, but simulation applies an
+  // asynchronous reset only on its edge, which a reset held from time zero
+  // never has.
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  // Lags after s, up to s+64, go to the staging rows while a capture holds
+  // the rings. They are copied into the ring before the microphone's next
+  // block once the capture has ended.
+  logic [6:0] stage_last [MICS];
+  logic [6:0] stage_now;
+  logic       track_update;
+  logic       track_clk;
+
+  always_comb begin
+    stage_now = '0;
+    for (int m = 0; m < MICS; m++) begin
+      stage_now = stage_now | (mic_select[m] ? stage_last[m] : 7'd0);
+    end
+  end
+
+  assign track_update = decide | restart | copy_finish | release_rings;
+
+  upt_clock_gate u_gate_track (
+    .clk         (clk),
+    .enable      (track_update | in_reset),
+    .test_enable (test_enable),
+    .gated_clk   (track_clk)
+  );
+
+  always_ff @(posedge track_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < MICS; m++) begin
+        run_last[m]   <= '0;
+        run_length[m] <= '0;
+        stage_last[m] <= '0;
+      end
+      stage_ready <= '0;
+    end else if (restart) begin
+      for (int m = 0; m < MICS; m++) begin
+        run_length[m] <= '0;
+        stage_last[m] <= '0;
+      end
+      stage_ready <= '0;
+    end else begin
+      for (int m = 0; m < MICS; m++) begin
+        if (decide & mic_select[m]) begin
+          run_last[m]   <= lag;
+          run_length[m] <= ~stored ? 9'd0 : contiguous ? length_next : 9'd1;
+          if (stage_write) begin
+            stage_last[m] <= since_stop[6:0];
+          end
+        end
+        if (copy_finish & mic_select[m]) begin
+          stage_last[m]  <= '0;
+          stage_ready[m] <= 1'b0;
+        end
+        if (release_rings) begin
+          stage_ready[m] <= (decide & stage_write & mic_select[m]) ? 1'b1 : (stage_last[m] != 7'd0);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Staged lag copy
+  // ==========================================================================
+
+  // Port 0 reads a staged word at every other cycle. Its data is captured
+  // beside the macro two edges later, so the ring write follows three cycles
+  // after the read and never meets the next read.
+  logic [7:0] copy_first;
+  logic [7:0] copy_last;
+  logic [6:0] read_pair;
+  logic       reads_done;
+  logic       read_slot;
+  logic [2:0] pipe_valid;
+  logic [6:0] pipe_pair [3];
+  logic       read_issue;
+  logic       write_issue;
+  logic [1:0] write_halves;
+
+  assign read_issue  = copying & ~reads_done & ~read_slot;
+  assign write_issue = copying & pipe_valid[2];
+  assign copy_finish = write_issue & (pipe_pair[2] == copy_last[7:1]) & ~restart & ~res_valid;
+
+  always_comb begin
+    write_halves[0] = (pipe_pair[2] != copy_first[7:1]) | ~copy_first[0];
+    write_halves[1] = (pipe_pair[2] != copy_last[7:1]) | copy_last[0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copying    <= 1'b0;
+      reads_done <= 1'b0;
+      read_slot  <= 1'b0;
+      pipe_valid <= '0;
+    end else if (restart) begin
+      copying    <= 1'b0;
+      pipe_valid <= '0;
+    end else if (res_valid) begin
+      copying    <= copy_needed;
+      reads_done <= 1'b0;
+      read_slot  <= 1'b0;
+      pipe_valid <= '0;
+    end else if (copying) begin
+      read_slot  <= ~read_slot;
+      pipe_valid <= {pipe_valid[1:0], read_issue};
+      if (read_issue & (read_pair == copy_last[7:1])) begin
+        reads_done <= 1'b1;
+      end
+      if (copy_finish) begin
+        copying <= 1'b0;
+      end
+    end
+  end
+
+  logic [6:0] stage_arriving;
+  logic [7:0] first_arriving;
+
+  always_comb begin
+    stage_arriving = '0;
+    for (int m = 0; m < MICS; m++) begin
+      stage_arriving = stage_arriving | ((res_mic == 3'(m)) ? stage_last[m] : 7'd0);
+    end
+  end
+
+  assign first_arriving = stop_lag[7:0] + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (res_valid) begin
+      copy_first <= first_arriving;
+      copy_last  <= stop_lag[7:0] + {1'b0, stage_arriving};
+      read_pair  <= first_arriving[7:1];
+    end else if (read_issue) begin
+      read_pair <= read_pair + 7'd1;
+    end
+    pipe_pair[0] <= read_pair;
+    pipe_pair[1] <= pipe_pair[0];
+    pipe_pair[2] <= pipe_pair[1];
   end
 
   // ==========================================================================
@@ -318,16 +560,27 @@ module upt_detector #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_en0    <= '0;
+      win_we0    <= 1'b1;
       win_addr0  <= '0;
       win_wmask0 <= '0;
       win_wdata0 <= '0;
     end else begin
       win_en0 <= '0;
-      if (decide & write & ~restart) begin
+      win_we0 <= 1'b1;
+      if (decide & stored & ~restart) begin
         win_en0    <= (mic >= 3'd3) ? 2'b10 : 2'b01;
-        win_addr0  <= {ring_row, lag[7:1]};
+        win_addr0  <= write ? {ring_row, lag[7:1]} : {2'b11, ring_row, lag[5:1]};
         win_wmask0 <= lag[0] ? 4'b1100 : 4'b0011;
         win_wdata0 <= {mag, mag};
+      end else if (read_issue & ~restart & ~res_valid) begin
+        win_en0   <= (mic >= 3'd3) ? 2'b10 : 2'b01;
+        win_we0   <= 1'b0;
+        win_addr0 <= {2'b11, ring_row, read_pair[4:0]};
+      end else if (write_issue & ~restart & ~res_valid) begin
+        win_en0    <= (mic >= 3'd3) ? 2'b10 : 2'b01;
+        win_addr0  <= {ring_row, pipe_pair[2]};
+        win_wmask0 <= {{2{write_halves[1]}}, {2{write_halves[0]}}};
+        win_wdata0 <= (mic >= 3'd3) ? win_rdata0[63:32] : win_rdata0[31:0];
       end
     end
   end
@@ -352,21 +605,8 @@ module upt_detector #(
     end
   end
 
-  // Gates of registers with reset values stay open while the unit is in
-  // reset. Silicon resets them without a clock, but simulation applies an
-  // asynchronous reset only on its edge, which a reset held from time zero
-  // never has.
-  logic in_reset;
   logic floor_update;
   logic floor_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_reset <= 1'b1;
-    end else begin
-      in_reset <= 1'b0;
-    end
-  end
 
   assign floor_update = restart | (busy & (step == STEP_UPDATE) & below);
 
