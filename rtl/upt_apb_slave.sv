@@ -66,8 +66,7 @@ module upt_apb_slave (
   // ==========================================================================
 
   // A transfer is taken up in any cycle in which psel is high and none is
-  // under way, not only in its setup phase, so that an access phase already
-  // running when presetn ends is still answered.
+  // under way, not only in its setup phase
   logic busy;
   logic new_transfer;
   logic active;
