@@ -378,6 +378,31 @@ command = "make unit-poppy-detect"
 says    = "mismatch:"
 
 # ------------------------------------------------------------------------------
+# Faults: capture windows (from release 1.8)
+# ------------------------------------------------------------------------------
+
+# Each leaves a ring slot in a window that holds another lag: a trigger
+# without the window test, lags after s dropped, staged lags never copied.
+
+[[fault]]
+name    = "detector_window_test_removed"
+build   = "sed -i \"s/assign trigger     = arm_now \\& above \\& whole;/assign trigger     = arm_now \\& above;/\" rtl/upt_detector.sv"
+command = "make unit-poppy-detect"
+says    = "mismatch:"
+
+[[fault]]
+name    = "detector_staging_off"
+build   = "sed -i \"s/assign stage_write = capturing \\& past_stop \\& in_stage;/assign stage_write = 1'b0;/\" rtl/upt_detector.sv"
+command = "make unit-poppy-detect"
+says    = "mismatch:"
+
+[[fault]]
+name    = "detector_copy_skipped"
+build   = "sed -i \"s/assign copy_needed = |(stage_ready \\& (MICS'(1) << res_mic));/assign copy_needed = 1'b0;/\" rtl/upt_detector.sv"
+command = "make unit-poppy-detect"
+says    = "mismatch:"
+
+# ------------------------------------------------------------------------------
 # Faults: position clamp, TRACK_EN against LOST, resets (from release 1.4)
 # ------------------------------------------------------------------------------
 
