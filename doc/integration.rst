@@ -62,8 +62,9 @@ see.
 core_clk may run at 86.016 or at 98.304 MHz, with a 50% duty cycle. The
 block is timed at 98.304 MHz, and every cycle count of the Ports and
 Registers document holds at both. The bank then takes 70.7% of its cycles
-at 86.016 MHz and 61.9% at 98.304 MHz, and a burst is reported within
-115.1 us and 100.7 us of its last arrival respectively (section 12).
+at 86.016 MHz and 61.9% at 98.304 MHz, and the longest solve takes
+115.1 us and 100.7 us respectively (section 12). A report follows its
+burst's trigger by STOP lags, the pick (about 3,220 cycles) and the solve.
 
 In scan shift the scan clock must reach ``core_clk``, ``tdm_bclk`` and
 ``pclk`` within 0.3 ns of each other. The shift constraints add that 0.3 ns

@@ -153,23 +153,25 @@ seen ``req_n`` high and then low since its own reset, and it answers with
 
 The slave takes up a transfer in any cycle in which ``psel`` is high, no
 transfer is under way and ``pready`` is low, and ignores ``penable``. A
-master that follows APB3 sees no difference, and an access phase already
-running when presetn ends is still answered. ``paddr``, ``pwrite`` and
-``pwdata`` must stay stable until ``pready``, as APB requires.
+master that follows APB3 sees no difference. ``paddr``, ``pwrite`` and
+``pwdata`` must stay stable until ``pready``, as APB requires, and ``psel``
+must be low while ``presetn`` is low (section 8.3).
 
 A transfer takes the number of ``pclk`` cycles given below, counted from the
 setup phase to the cycle with ``pready`` high, both included. The range comes
 from the phase between ``pclk`` and ``core_clk`` and holds over the whole
-``core_clk`` range of section 1.1. A transfer is "after idle" when its setup
-phase starts two or more cycles after the previous transfer completed. A
-setup phase sooner than that waits for the previous acknowledge to fall,
-which adds up to two cycles.
+``core_clk`` range of section 1.1. A transfer is "after idle" when at least
+two cycles without ``psel`` lie between the previous ``pready`` cycle and its
+setup phase. After exactly one such cycle it takes at most one cycle more,
+and back to back, with none, the setup phase waits for the previous
+acknowledge to fall, which adds up to two cycles.
 
 ==========================================  ==========  ============
 Transfer                                    After idle  Back to back
 ==========================================  ==========  ============
 register read or write, template write      7 or 8      9 or 10
 template read                               8 or 9      10 or 11
+TEMPLATE access refused with BANK_EN 1      7 or 8      9 or 10
 refused while the core is in reset          2           2
 ==========================================  ==========  ============
 
@@ -234,9 +236,11 @@ report finds room in the report FIFO. A TRACK_RESET write, a write that
 clears TRACK_EN and a reset also drop the track, but none of them sets LOST.
 A fix loaded while no track is held is not a loss either.
 
-A write to IRQ_STATUS or IRQ_ENABLE has reached ``irq`` by the time the
-write completes. After a REPORT_POP that empties the FIFO, ``irq`` can stay
-high for up to two ``pclk`` cycles after the write completes. A handler
+``irq`` follows a write to IRQ_STATUS or IRQ_ENABLE, as it follows a
+REPORT_POP, up to two ``pclk`` cycles after the write completes, because the
+level and the acknowledge cross through separate synchronizers. After a
+REPORT_POP that empties the FIFO, ``irq`` can therefore stay high for up to
+two ``pclk`` cycles after the write completes. A handler
 that returns at once after the last pop may therefore be entered again, and
 then finds nothing pending in IRQ_STATUS.
 
@@ -306,7 +310,7 @@ CTRL         2       TRACK_EN     tracking filter on
 CTRL         3       TRACK_RESET  write 1 to drop the track, reads 0
 STATUS       0       LIVE         the sample stream runs (section 8.4)
 STATUS       1       PRIMED       all noise floors primed since the last restart
-STATUS       2       ARMED        a burst can trigger a capture
+STATUS       2       ARMED        detection armed (see below)
 STATUS       3       CAPTURING    from a trigger until the picker has read the windows
 STATUS       4       SOLVING      the solver holds a burst
 STATUS       5       TRACKING     the tracker holds a track
@@ -341,6 +345,11 @@ TRACK_CFG    31:16   LOST         largest filter residual of a held track, 1/16 
 TEMPLATE     15:0    TQ           quadrature tap, signed
 TEMPLATE     31:16   TI           in-phase tap, signed
 ===========  ======  ===========  ======================================================
+
+ARMED is PRIMED and DET_EN with no capture pending, the hold-off passed and
+no staged lag waiting for its copy (Detector section 13.4), whatever
+BANK_EN is. A BANK_EN fall is no restart, so ARMED stays 1 while the bank is
+off, and no burst can then trigger.
 
 IRQ_STATUS.LOST and IRQ_ENABLE bit 4 reset to 0 with the core reset, like
 the other bits of the two registers. In release 1.1 both bits read 0 and
@@ -424,7 +433,7 @@ REPORT1   31:16   QUALITY      largest range residual of the last iteration,
                                1/16 mm, saturated at 0xFFFF, 0 when no iteration ran
 REPORT2   15:0    STATUS       below
 REPORT2   31:16   LAG          trigger lag of the burst, frames since the core reset,
-                               wrapping
+                               wrapping (the first frame written is lag 0)
 ========  ======  ===========  ===================================================
 
 When the fix is filtered by a held track, X, Y and Z are the new track
@@ -433,8 +442,8 @@ position. Otherwise they are the fix. The status bits are given below.
 =======  ==========  ============================================================
 Bits     Name        Meaning
 =======  ==========  ============================================================
-3:0      ITER        iterations run, 0 to 8
-4        FALLBACK    a 2x2 step with z held was taken in some iteration
+3:0      ITER        iterations run, 0 to 8, counting one in which the solve failed
+4        FALLBACK    a 2x2 step with z held was taken or tried in some iteration
 5        ZCLAMP      z was raised to ZMIN after some iteration
 6        LOADED      the fix was loaded into the tracker as a new track
 7        LOST        the held track was lost (LOADED is also set)
@@ -515,7 +524,7 @@ address or resource. Where the order is free, either outcome is correct.
    * - APB transfer under way when presetn falls
      - Ends without ``pready``. A write whose request the core had already
        seen takes effect, and one it had not seen does not. The order is
-       free.
+       free. The transfer is not continued after presetn (section 8.3).
    * - APB transfer in the first cycle after presetn rises
      - Completed normally, in 10 or 11 cycles.
    * - TRACK_RESET during a solve
@@ -597,7 +606,11 @@ keep their values, and a loss during the reset still sets LOST.
 
 The core finishes a request it had already seen, then drops its acknowledge
 when it sees ``req_n`` high. The slave raises no new request until it has
-seen that acknowledge low. A transfer that starts in the first cycle
+seen that acknowledge low. ``psel`` must be low while ``presetn`` is low,
+and a transfer cut by ``presetn`` is not continued. The slave takes any
+cycle with ``psel`` high after ``presetn`` as a new transfer, so an access
+phase held through the reset is executed again (a REPORT_POP removes a
+second report, and W1C, PERF_SNAP and TRACK_RESET act twice). A transfer that starts in the first cycle
 after ``presetn`` rises is answered normally, in 10 or 11 cycles. ``irq``
 follows the core again three ``pclk`` cycles after the slave leaves reset.
 
@@ -609,14 +622,18 @@ happens after a core reset, when BANK_EN rises, and when the sample stream
 restarts after a TDM reset or a loss of TDM frame alignment. A restart
 resets the bank's block pointers, abandons the block in progress, disarms
 detection, abandons any capture that is not complete and clears the noise
-floors and priming counts. Only a restart of the sample stream
+floors and priming counts. A capture window after a restart holds only
+lags processed since it. Only a restart of the sample stream
 sets IRQ_STATUS.RESTART.
 
-The sample stream stops while either side of the sample FIFO is in reset or
-the receiver has lost alignment, and STATUS.LIVE is then 0. It restarts
-once both sides have cleared their FIFO pointers through the handshake of
-the specification's section 7.1. The first block of each microphone then
+The sample stream stops while either side of the sample FIFO is in reset,
+and at a loss of alignment, and STATUS.LIVE is then 0. LIVE returns once
+both sides have cleared their FIFO pointers through the handshake of the
+specification's section 7.1, a few core cycles after the loss or after the
+TDM side leaves reset, whether or not a frame sync has come. Frames are
+written once the receiver aligns. The first block of each microphone then
 starts only after 255 + L new frames, and detection is armed only after
-PRIME further floor updates of each microphone. The first capture can
-therefore come no earlier than about 255 + L + PRIME frames after the restart (6.7 ms
-at the reset values).
+PRIME further floor updates of each microphone. The first trigger can
+therefore come no earlier than about 255 + L + PRIME frames after the
+restart (6.7 ms at the reset values), nor earlier than 510 - STOP frames
+after it, when its window first holds lags processed since.

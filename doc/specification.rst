@@ -256,7 +256,7 @@ A TDM frame is 128 bclk cycles, four slots of 32 bits. The codec drives
 ``tdm_fsync`` and ``tdm_sdata`` from the falling edge of ``tdm_bclk``, and the
 block samples both on the rising edge. The first rising edge at which
 ``tdm_fsync`` is sampled high after being sampled low marks bit 31 of slot 0,
-sampled in the same cycle. ``tdm_fsync`` may stay high for 1 to 32 cycles.
+sampled in the same cycle. ``tdm_fsync`` may stay high for 1 to 127 cycles.
 Each slot carries its 16-bit two's complement sample MSB first in bits 31:16;
 bits 15:0 are ignored, and slot 3 is unused.
 
@@ -277,7 +277,7 @@ and realigns at the next edge.
 --------------------
 
 Every frame written into the history gets the next lag number, a 16-bit count
-that wraps. All six microphones share the lag numbering, so lag n is the same
+that wraps. The first frame written after a core reset is lag 0. All six microphones share the lag numbering, so lag n is the same
 instant at every microphone. Lag comparisons use the 16-bit difference taken
 as signed, which is valid because every distance compared is below 32,768.
 
@@ -318,11 +318,22 @@ floor of every microphone has been updated over DET_PRIME lags since the last
 restart, and the hold-off after the last trigger has passed.
 
 The first magnitude of any microphone above its threshold while armed, at lag
-t, triggers a capture. The capture sets one stop lag s = t + STOP for all six
-rings. Each ring keeps writing lags up to and including s, and ignores later
-lags. The capture is complete when every microphone has processed lag s. Every
-ring then holds lags s-255 to s. The rings stay frozen until the picker has
-read them. The next trigger can come no earlier than lag t + HOLDOFF.
+t, triggers a capture, provided that every ring can then hold the window. The
+capture sets one stop lag s = t + STOP for all six rings. Each ring keeps
+writing lags up to and including s, and later lags wait in a staging area.
+The capture is complete when every microphone has processed lag s. The rings
+stay frozen until the picker has read them.
+
+No capture completes with a ring slot that holds anything but its own lag
+between s-255 and s, processed since the last restart. A lag therefore
+triggers only when no microphone has stored a lag after s and each
+microphone's lags stored since the restart run without a gap back to s-255
+(Detector section 13.4). The lags after s, up to s + 64, are copied from the
+staging area into the rings once the capture has ended, before detection
+arms again. The next trigger can come no earlier than lag
+t + HOLDOFF - (L - 1), because the hold-off passes when the first
+microphone processes lag t + HOLDOFF, and those served after it in the same
+block round then take lags from the round's first.
 
 4.5 Picking and solving
 -----------------------
@@ -347,6 +358,11 @@ any capture that is not yet complete and starts priming again. A complete
 capture stays frozen until the picker has read it. It happens after a core reset, when
 BANK_EN rises, and when the sample stream restarts after a TDM reset or a loss
 of TDM frame alignment (section 7.1).
+
+A window after a restart holds only lags processed since. The first block
+after a restart has n = r + 255 (section 4.3), so the first trigger comes at
+t >= r + 510 - STOP at the earliest, and no earlier than the DET_PRIME floor
+updates of every microphone allow.
 
 5 Units
 =======
@@ -378,7 +394,7 @@ upt_report_fifo    u_report_fifo           core_clk          16 reports
 upt_regs           u_regs                  core_clk          registers, template port, counters, interrupt
 upt_apb_slave      u_apb_slave             pclk              APB3 slave and request handshake
 upt_sram_256x32    u_hist0..5, u_tmpl      core_clk          1 kB macro, port clock gates, port-1 capture
-upt_sram_512x32    u_win0, u_win1          core_clk          2 kB macro, port clock gates, port-1 capture
+upt_sram_512x32    u_win0, u_win1          core_clk          2 kB macro, port clock gates, read capture
 upt_clock_gate     (in wrappers)           any               integrated clock gate with test enable
 upt_sync           (in units)              any               two-stage synchronizer
 upt_reset_sync     u_*_reset_sync          each              reset synchronizer with test bypass
@@ -506,10 +522,12 @@ res_*           in          from the bank
 restart         in   1      from upt_history
 det_enable      in   1      CTRL.DET_EN
 cfg_*           in          DET_SCALE, DET_PRIME, DET_STOP fields (section 6)
-win_en0         out  2      port 0 write, window macro 0 (microphones 0 to 2) or 1 (3 to 5)
-win_addr0       out  9      word (m mod 3) * 128 + lag[7:1]
-win_wmask0      out  4      4'b0011 for an even lag, 4'b1100 for an odd one
-win_wdata0      out  32     magnitude in both halves
+win_en0         out  2      port 0 access, window macro 0 (microphones 0 to 2) or 1 (3 to 5)
+win_we0         out  1      1 for a write, 0 for a staging read of a copy
+win_addr0       out  9      ring word (m mod 3) * 128 + lag[7:1], staging word 384 + (m mod 3) * 32 + lag[5:1]
+win_wmask0      out  4      4'b0011 for an even lag, 4'b1100 for an odd one, both for a copied pair
+win_wdata0      out  32     magnitude in both halves, or the staging word of a copy
+win_rdata0      in   64     rdata0 of window macros 1 (bits 63:32) and 0 (bits 31:0)
 cap_valid       out  1      a capture is complete
 cap_lag         out  16     trigger lag t (the stop lag is t + STOP)
 pick_done       in   1      one-cycle pulse: the picker has read the windows
@@ -886,12 +904,13 @@ Instance            Macro                              Port 0 (rw)              
 ==================  =================================  ====================================  =====================
 u_hist0 to u_hist5  sky130_sram_1kbyte_1rw1r_32x256_8  sample writes (16-bit half by wmask)  tap reads by the bank
 u_tmpl              sky130_sram_1kbyte_1rw1r_32x256_8  APB access, only while BANK_EN is 0   tap reads by the bank
-u_win0, u_win1      sky130_sram_2kbyte_1rw1r_32x512_8  magnitude writes                      picker reads
+u_win0, u_win1      sky130_sram_2kbyte_1rw1r_32x512_8  magnitude writes, staging copies      picker reads
 ==================  =================================  ====================================  =====================
 
 The history writer never writes the word that port 1 reads in the same cycle.
-The detector never writes a window while the picker reads it, because the
-rings are frozen from capture until ``pick_done``.
+The detector never writes a ring while the picker reads it, because the
+rings are frozen from capture until ``pick_done``. Lags after s go to the
+staging words, which the picker never reads.
 
 9 Floorplan
 ===========

@@ -448,8 +448,10 @@ TRACK_CFG.LOST at 1 mm. The first fix is loaded without setting LOST, and
 the second is a loss, whose report is checked exactly against values worked
 out from the case's own expected reports. With the bit masked, LOST does not
 drive ``irq`` and a clear of the other bits leaves it set. With it enabled,
-``irq`` is high by the time the enabling write completes, and after the W1C
-clear the bit reads 0 and ``irq`` is low. Clearing TRACK_EN, fixes on
+the bench reads ``irq`` high as the enabling write completes, which the RTL
+gives in simulation, while the Ports and Registers document, section 4,
+promises it only up to two ``pclk`` cycles later. After the W1C clear the
+bit reads 0 and ``irq`` is low. Clearing TRACK_EN, fixes on
 captured noise with TRACK_EN at 0 and a TRACK_RESET do not set it. A loss
 with the FIFO full sets LOST and OVERFLOW. A core reset alone during traffic,
 with an access right after it, leaves LOST, IRQ_ENABLE and ``irq`` at 0. The
@@ -674,7 +676,9 @@ copy of the RTL; the sign-off's faults check plants nine of them.
   with TRACK_EN low, and no track is held afterwards.
 - apb_write_reset (the whole block) cuts a write with presetn in each of its
   pclk cycles at two phases, with the master dropping the transfer or
-  holding its access phase through the reset. The APB outputs and ``irq``
+  holding its access phase through the reset, which lies outside the limit
+  of the Ports and Registers document, section 8.3, and is kept as a case in
+  which the register must hold the old or the new value. The APB outputs and ``irq``
   are 0 in reset, the register holds the old or the new value and no other
   register changes, a cut in the setup phase leaves the old value and one
   from cycle 7 on the new, and the first access after presetn is answered

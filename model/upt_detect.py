@@ -585,10 +585,72 @@ def write_cases(root, lanes=LANES):
     return summary
 
 
+# ----------------------------------------------------------------------------
+# Detection margin at the pen's highest rate
+# ----------------------------------------------------------------------------
+
+def floor_study(levels, interval=800, noise=30.0, seed=21, lanes=5):
+    """Return, per burst, each microphone's peak magnitude over its threshold and whether a lag passed it.
+
+    The bursts are copies of the chirp template's I part at the given levels,
+    interval lags apart, at every microphone 9 lags after the one before, in
+    Gaussian noise, with the detector at its reset settings.
+    """
+    tmpl_i, tmpl_q = chirp_template()
+    first = 255 + 1024 + 400
+    frames = first + interval * len(levels) + 2 * RING + 300
+    generator = random.Random(seed)
+    samples = []
+    for mic in range(MICS):
+        trace = [generator.gauss(0, noise) for _ in range(frames)]
+        for number, level in enumerate(levels):
+            start = first + interval * number + 9 * mic
+            for k, tap in enumerate(tmpl_i):
+                trace[start + k] += level * tap / 32767
+        samples.append([max(-32768, min(32767, round(value))) for value in trace])
+
+    detector = Detector()
+    margins = [[0.0] * MICS for _ in levels]
+    passed = [[False] * MICS for _ in levels]
+    for mic, first_lag in upt_corr.block_order(frames, lanes, 0):
+        detector.start_block(mic)
+        for lane in range(lanes):
+            lag = first_lag + lane
+            yi, yq = upt_corr.correlate(samples[mic], tmpl_i, tmpl_q, lag)
+            limit = threshold(detector.noise_floor[mic], detector.thresh)
+            mag, _ = detector.process(mic, lag, yi, yq)
+            number = (lag - first - RING) // interval
+            if 0 <= number < len(levels) and abs(lag - first - RING - interval * number - 9 * mic) < 64:
+                margins[number][mic] = max(margins[number][mic], mag / limit)
+                passed[number][mic] |= mag > limit
+        if detector.capture is not None:
+            detector.pick_done()
+    return margins, passed
+
+
+def print_floor_study(seed=21):
+    """Print the margins of equal bursts and the misses of bursts at levels drawn from 5,000 to 8,000 LSB."""
+    margins, _ = floor_study([6500.0] * 8, seed=seed)
+    print("bursts of 6,500 LSB, 800 lags apart, noise 30 LSB rms, reset detector settings")
+    for number, row in enumerate(margins):
+        print(f"  burst {number}: peak over threshold {min(row):.2f} to {max(row):.2f}")
+    generator = random.Random(seed)
+    levels = [generator.uniform(5000.0, 8000.0) for _ in range(32)]
+    margins, passed = floor_study(levels, seed=seed)
+    missed = [number for number, row in enumerate(passed) if not any(row)]
+    print(f"32 bursts at levels drawn from 5,000 to 8,000 LSB: {len(missed)} passed the threshold nowhere "
+          f"(bursts {missed})")
+
+
 if __name__ == "__main__":
     parser = argparse.ArgumentParser(description="Write the detector unit bench cases.")
-    parser.add_argument("root", help="folder of the case folders, normally tests/cases")
+    parser.add_argument("root", nargs="?", help="folder of the case folders, normally tests/cases")
     parser.add_argument("--lanes", type=int, default=LANES, help="lanes per block (4 or 5)")
+    parser.add_argument("--floor-study", action="store_true",
+                        help="print the detection margin of bursts 800 lags apart instead")
     arguments = parser.parse_args()
-    for line in write_cases(arguments.root, arguments.lanes):
-        print(line)
+    if arguments.floor_study:
+        print_floor_study()
+    else:
+        for line in write_cases(arguments.root, arguments.lanes):
+            print(line)

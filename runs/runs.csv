@@ -125,3 +125,5 @@ signoff-17,2026-12-27,47fa3db,signoff,0.642,0,0.155,2372,0,620470,51800,"signoff
 si-17,2026-12-27,f76ed9f,analyses,-3.876,,-0.066,,,,,"make signal-integrity on the release 1.7 layout with the parasitics of a quick sign-off run of the same DEF, 41 min at 4 jobs: setup under the windowed bound -3.876 ns at func ss (1,844 endpoints; full reading -4.241), hold -0.066 shift ff, -0.054 func ff, -0.020 shift tt, -0.004 func tt; credit taken off 0.237 ns; glitch at 0.001 fF: scan_en held low at ff 0.771 V against 0.706 V, sixteen receiver pins of sdfstp_2 and sdfrtp_4 synchronizer second stages without a margin (added in eb2c779), no simulation run; failed, 22 misses"
 si-17b,2026-12-27,eb2c779,analyses,-3.876,,-0.066,,,,,"make signal-integrity on the release 1.7 layout with the synchronizer receiver margins added (noise margins rerun), 34 min at 6 jobs: timing as si-17; glitch at 0.001 fF on 3,738 nets: every estimate under its margin but the scan_en port net held low at ff (0.771 V against 0.706 V, simulated 0.174 V); 105 nets simulated, highest peak 0.50 of its margin (net236), no flips; failed, 6 misses (5 timing, scan_en)"
 spacing-17,2026-12-27,eb2c779,analyses,,,,,,,,"make spacing-check on the release 1.7 DEF with run si-17b's estimates: 49 nets over 4.5 um excused by their glitch estimates, scan_en (147.7 um closer than the rule) not, since its estimate misses at ff; failed, 1 net"
+detect-window,2026-12-27,882d24c,unit,,,,,,,,"detector benches at 4 and 5 lanes with the three stale-slot cases (STOP 0, a pulse soon after a restart with DET_PRIME 0, a trigger 40 lags after the previous stop lag): every case fails on the previous detector (extra captures, a capture of stale pulses with every microphone found, microphone b missing from the second window) and passes on the mended one in both simulators, four states seeds 1 to 8; top-level model reports equal to every expect.hex; locked testbench 17 of 17; faults detector_window_test_removed, detector_staging_off and detector_copy_skipped fail the bench"
+floor-rate,2026-12-27,882d24c,model,,,,,,,,"detector model at reset settings, bursts of 6,500 LSB 800 lags apart in 30 LSB rms noise: peak over threshold 2.28 to 2.36 for the first burst, 1.42 to 1.47 for the second, 1.06 to 1.19 from the fifth; 19 of 32 bursts at levels drawn from 5,000 to 8,000 LSB passed the threshold at no microphone"

@@ -22,14 +22,15 @@ The ports are those of sections 5.3 and 5.5, with ``res_i`` and ``res_q``
 register, which holds them until the next ``res_valid``.
 
 A block is processed in 31L + 1 cycles, 125 at L = 4 and 156 at L = 5, which
-is well inside the 255 cycles between blocks. Each lag passes through the
-steps below.
+is well inside the 255 cycles between blocks. A block whose microphone holds
+staged lags starts after their copy, at most 68 cycles (section 13.5). Each
+lag passes through the steps below.
 
 =========  ===============================================================
 Step       Operation
 =========  ===============================================================
-0          load lane l of res_i and res_q, load the threshold multiplier
-1          absolute values, lag differences to the stop and trigger lags
+0          load lane l of res_i and res_q, load the threshold multiplier, lag + STOP
+1          absolute values, lag differences to the stop and trigger lags, window test
 2 to 25    twelve CORDIC iterations, each a shift step and a rotate step
 1 to 16    threshold product, one shift-and-add per step, alongside
 26, 27     shift by MAG_SHIFT, saturate
@@ -37,9 +38,9 @@ Step       Operation
 29, 30     noise floor and priming update
 =========  ===============================================================
 
-A ``res_valid`` that comes while a block is still being processed starts the
-new block and drops the rest of the old one. A ``restart`` drops the block
-under way.
+A ``res_valid`` that comes while a block is still being processed or copied
+starts the new block and drops the rest of the old one. A ``restart`` drops
+the block under way.
 
 13.2 Magnitude
 --------------
@@ -98,7 +99,15 @@ peak.
 Every noise-floor update of microphone m counts toward its priming until the
 count reaches DET_PRIME (at least one update). ``primed`` is 1 once all six
 microphones are primed since the last restart. Detection is armed when it is
-primed, DET_EN is 1, no capture is pending and the hold-off has passed.
+primed, DET_EN is 1, no capture is pending, the hold-off has passed and no
+staged lag waits to be copied.
+
+Each microphone keeps the run of lags that it has stored since the last
+restart, as the last lag stored and the number of consecutive lags up to it,
+counted to 256. A lag is stored when it is written to the ring or to the
+staging area. A stored lag that does not follow the run's last lag starts a
+new run of one, and a lag that is not stored ends the run. A restart ends
+every run.
 
 The lags are taken in processing order, blocks in the order the bank
 finishes them and lanes in order within a block. At each lag the detector
@@ -107,20 +116,34 @@ applies these rules in turn.
 1. The hold-off has passed once a lag with (lag - t) >= HOLDOFF is processed,
    where the difference is the signed 16-bit lag difference and t is the
    last trigger lag. A HOLDOFF above 32,767 is never reached.
-2. If detection is armed and the lag is above threshold, the capture starts
-   at t = lag, with the stop lag s = t + STOP for all six rings.
+2. If detection is armed, the lag is above threshold and the window is whole,
+   the capture starts at t = lag, with the stop lag s = t + STOP for all six
+   rings. The window is whole when, for every microphone, the last lag stored
+   (this lag, for its own microphone) is at or before s and its run reaches
+   back to s-255: run length + (s - last lag) >= 256.
 3. The magnitude is written to the ring unless a capture is pending and the
-   lag is later than s.
+   lag is later than s. A lag from s+1 to s+64 is then written to the
+   staging area, and a later lag is not stored.
 4. While a capture is pending and not complete, microphone m is done once it
-   processes a lag at or after s. When all six are done, ``cap_valid`` pulses
-   with ``cap_lag`` = t, and every ring then holds lags s-255 to s.
+   processes a lag at or after s. A lag that does not continue m's run before
+   m is done abandons the capture. When all six are done, ``cap_valid``
+   pulses with ``cap_lag`` = t, and every ring then holds lags s-255 to s,
+   each processed since the last restart.
 5. The floor is updated if the lag is not above threshold.
 
 The rings stay frozen from completion until ``pick_done``, which ends the
-capture. A restart does not end a complete capture (section 13.7). The hold-off is counted from t, not from ``pick_done``, so the next
-trigger comes no earlier than lag t + HOLDOFF. ``capturing`` is 1 from the
-trigger until ``pick_done``. STOP is read at the trigger and must not change
-until ``pick_done``, because the picker reads it again.
+capture. A restart does not end a complete capture (section 13.7). Once the
+capture has ended, each microphone's staged lags are copied into its ring
+before its next block, and detection arms again only when every microphone
+has taken its copy. ``capturing`` is 1 from the trigger until ``pick_done``
+or the abandon. STOP is read with the trigger lag and must not change until
+``pick_done``, because the picker reads it again.
+
+The hold-off is counted from t, not from ``pick_done``. Once one microphone
+has processed lag t + HOLDOFF, the microphones served after it in the same
+block round can trigger, so the next trigger comes no earlier than lag
+t + HOLDOFF - (L - 1), and no earlier than one block round after
+``pick_done`` when lags were staged.
 
 13.5 Ring write
 ---------------
@@ -130,6 +153,22 @@ word (m mod 3) * 128 + n[7:1], in bits 15:0 with ``win_wmask0`` = 4'b0011
 when n[0] is 0 and bits 31:16 with 4'b1100 when it is 1. ``win_wdata0``
 carries the magnitude in both halves. The write is issued in the cycle after
 step 28 and appears on the port for one cycle.
+
+A lag n from s+1 to s+64 that comes while a capture holds the rings is
+written in the same way to the staging word 384 + (m mod 3) * 32 + n[5:1],
+which the picker never reads. The rings are frozen from s until
+``pick_done``: at most the rest of a solve that holds the picker (115.1 us,
+specification section 2.5), the pick (about 3,220 cycles) and one block
+round, which is about 34 lags at 192 kHz and 86.016 MHz, so the staging area
+keeps every lag in normal operation.
+
+When the capture has ended, the next block of microphone m starts with the
+copy of its staged lags s+1 to s+k. Port 0 reads a staging word
+(``win_we0`` = 0) every other cycle, the word is captured beside the macro two
+edges later, and the ring word is written three cycles after its read, with
+the mask of the halves that hold staged lags. The reads and writes never
+meet, and the copy of k lags takes at most 2 ceil((k + 1) / 2) + 2 cycles,
+68 for k = 64, before step 0 of the block's first lane.
 
 13.6 Defaults
 -------------
@@ -163,12 +202,25 @@ burst were missed. With the provisional THRESH of 3.0 the trigger came about
 already pass three times the floor. With NF_SHIFT 4 no burst triggered,
 because the floor followed the main lobe too.
 
+At the pen's highest rate the margin is far smaller, because each burst's
+slow rise lifts the floor before the next. With the reset settings, bursts
+of 6,500 LSB 800 lags apart (240 a second) and noise of 30 LSB rms, the peak
+stood 2.28 to 2.36 times above the threshold at the six microphones for the
+first burst, 1.42 to 1.47 for the second and 1.06 to 1.19 from the fifth on.
+With levels drawn from 5,000 to 8,000 LSB, 19 of 32 bursts passed the
+threshold at no microphone (run floor-rate, ``python3 model/upt_detect.py
+--floor-study``).
+
 13.7 Special cases
 ------------------
 
 Restart. A ``restart`` drops the block under way, abandons a capture that is
-not yet complete, clears every noise floor and priming count, and clears the
-hold-off. The next capture needs DET_PRIME lags of every microphone first.
+not yet complete, clears every noise floor and priming count, clears the
+hold-off, ends every microphone's run and drops the staged lags. The next
+capture needs DET_PRIME lags of every microphone first, and a window of lags
+processed since the restart. The bank's first block after it has
+n = r + 255 (specification section 4.3), so the first trigger comes at
+t >= r + 510 - STOP at the earliest.
 
 A complete capture survives the restart. The picker does not see the
 restart and goes on reading, and the bank can still deliver a block whose
@@ -179,6 +231,16 @@ ends the capture.
 
 Detection off. Clearing DET_EN disarms detection, but a capture under way
 completes and is picked. The floors keep updating.
+
+Stop lag within the trigger's round. The microphones served before the
+trigger's microphone in its block round have already stored that round's
+lags. With STOP below L - 1 one of them can lie after s, and the lag does
+not trigger. A later lag of the same burst whose window is whole can.
+
+Capture soon after the previous one. The lags after s are staged and copied,
+so a capture that triggers soon after the previous one reads them. With
+HOLDOFF 0 and STOP 20, a trigger 40 lags after the previous stop lag finds
+the lags processed while the previous capture held the rings.
 
 Late echo. An echo whose path is 0.7 m longer arrives about 392 lags after
 the trigger. Even when it passes the threshold, it falls within the hold-off
@@ -191,7 +253,8 @@ the window maximum.
 
 Floor after a burst. The floor follows the slow rise of each burst's
 sidelobes, so just after a burst it can stand about ten times above the
-noise level, and it then decays with the time constant of 512 lags.
+noise level, and it then decays with the time constant of 512 lags. Bursts
+800 lags apart find it still raised, which leaves the margin of section 13.6.
 
 Loud background. A background step of more than THRESH above the floor puts
 every lag above threshold, so the floor no longer updates and a capture

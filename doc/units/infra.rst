@@ -90,8 +90,8 @@ sees them high before the cleared pointer.
 
 The slave takes up a transfer in any cycle in which ``psel`` is high, no
 transfer is under way and ``pready`` is low. It does not wait for a setup
-phase, so an access phase that is already running when presetn ends is still
-answered. ``penable`` is not used. The request is carried active low. The
+phase, so ``psel`` must be low while presetn is low: an access phase held
+through presetn is taken up again as a new transfer. ``penable`` is not used. The request is carried active low. The
 slave asserts it (``req_n`` low) when ``ack`` is seen low, and loads
 ``req_addr``, ``req_wdata`` and ``req_write`` from the APB inputs in the
 same cycle. These inputs are stable through the access phase, so a request

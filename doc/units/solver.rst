@@ -116,15 +116,18 @@ The solve runs the following steps.
    (START_XY.x0, START_XY.y0, START_Z.z0). Its z is raised to ZMIN if it is
    below.
 2. If microphone 0 was not found, or fewer than two of microphones 1 to 5
-   were found, the solve is skipped and the report is flagged as failed.
+   were found, the solve is skipped and the report is flagged as failed. It
+   carries the start point of step 1, with z raised to ZMIN, and QUALITY 0.
 3. Each iteration clears A and b. For microphone 0 and then each other found
    microphone it forms u, S, D, R and e. Microphone 0 keeps e_0 and D_0. Each
    other microphone forms g, d_m and r_m and adds its terms to A and b.
 4. The six cofactors and the determinant are formed.
 5. If the determinant exceeds DET_FLOOR, the 3x3 step is taken. The z step
    is computed first. If z is already at ZMIN and the z step would take it
-   below ZMIN, the 3x3 step is dropped and the 2x2 step is taken instead.
-   Otherwise the x and y steps follow.
+   below ZMIN, the 3x3 step is dropped for the 2x2 step of rule 6, which is
+   taken only when c_zz exceeds DET_FLOOR. Otherwise the solve fails. In
+   that iteration only the x and y quotients count for the stop rule of
+   step 9. When the 3x3 step is not dropped, the x and y steps follow.
 6. Else, if c_zz (the 2x2 determinant, Q.21) exceeds DET_FLOOR, the 2x2 step
    for x and y is taken with z held. Else the solve stops and is flagged as
    failed, and the report carries the position reached.
@@ -179,8 +182,8 @@ The status word is given below.
 =======  ==========  ============================================================
 Bits     Name        Meaning
 =======  ==========  ============================================================
-3:0      ITER        iterations run, 0 to 8
-4        FALLBACK    a 2x2 step was taken in some iteration
+3:0      ITER        iterations run, 0 to 8, counting one in which the solve failed
+4        FALLBACK    a 2x2 step was taken or tried in some iteration
 5        ZCLAMP      z was raised to ZMIN after some iteration
 6        LOADED      the fix was loaded into the tracker
 7        LOST        the track was lost (LOADED is also set)
@@ -206,8 +209,9 @@ DET_FLOOR    0x00008000  2^-11 in Q.26, near the median 3x3 determinant at z = 1
 TRACK_CFG    0x0C806080  ALPHA = 0.5, BETA = 0.375, LOST = 200 mm
 ===========  ==========  ===============================================================
 
-DET_FLOOR is compared with the 3x3 determinant as a signed 40-bit Q.26 number
-and with c_zz as a signed 32-bit Q.21 number. Over the tablet, c_zz stays
+DET_FLOOR is unsigned. It is zero-extended in both compares, against the
+signed 40-bit 3x3 determinant as Q.26 and against the signed 32-bit c_zz as
+Q.21. Over the tablet, c_zz stays
 above 3.5 x 10^6 with six microphones, so the 2x2 step does not fail in
 normal use.
 
@@ -271,8 +275,9 @@ the unit alone.
 ----------------
 
 The figures below are the error of the first fix after reset (started from
-START, tracker loading the fix) on exact arrivals, that is arrivals computed
-from the geometry and rounded to 1/16 sample. The pen is placed on a 10 mm
+START, tracker loading the fix) on exact arrivals: a_0 = 0 and, for every
+other microphone, its distance difference to microphone 0 in samples,
+rounded once to 1/16 sample. A pick rounds each arrival on its own. The pen is placed on a 10 mm
 grid over the 320 x 200 mm tablet of table 6.1 (693 points) at each height.
 The reference column gives the x-y error of a double-precision least-squares
 solve of the same arrivals with z held at its true value, which is the part
