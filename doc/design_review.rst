@@ -36,11 +36,14 @@ The findings, their fixes and the tests that cover them are listed below.
        were never written or hold samples from before the reset, so X or a
        stale burst reaches the detector.
      - High
-     - The first block of a microphone starts at lag r + 255, and detection
-       is armed only after DET_PRIME lags of noise-floor priming
-       (specification 4.3, 4.4).
+     - The first block of a microphone starts at lag r + 255, detection
+       is armed only after DET_PRIME lags of noise-floor priming, and a lag
+       triggers only when every ring can hold s-255 to s from lags
+       processed since the restart (specification 4.3, 4.4, 4.6).
      - Four-state reset check (``make reset-check``); bench run
-       ``test=resets`` (core reset 1 ms after a burst, no report).
+       ``test=resets`` (core reset 1 ms after a burst, no report);
+       detector benches at 4 and 5 lanes, case detect_restart (run
+       detect-window).
    * - O2
      - The solve is singular at z = 0 and a tracker started from zero
        reports half the position.
