@@ -78,7 +78,7 @@
       "+test=stall +seed=4",
       "+test=lost +seed=5",
       "+test=workload +period_ns=11.6257",
-      "+test=first_fix +duty=45 +period_ns=11.6257",
+      "+test=track +duty=45 +period_ns=11.6257",
       "+test=resets +duty=55 +seed=6 +period_ns=11.6257",
       "+test=stall +seed=7 +period_ns=11.6257"
     ]

@@ -159,8 +159,11 @@ Plusargs                                   Checks                               
                                            at z = 0
 =========================================  ===========================================================  ==============
 
-The run below is run apart, because it alone takes about as long as the
-seven above together, and the mutant check would repeat it for every mutant.
+The run below takes about as long as the seven above together. Up to
+release 1.7 it was run apart. From release 1.8 it is one of the twelve, at
+11.6257 ns in the place of first_fix there, because it alone fills the
+report FIFO, which a mutant of the sign-off's draw in entry 12 needs, and
+its first two bursts are first_fix's.
 
 =========================================  ===========================================================  ==============
 Plusargs                                   Checks                                                       Findings
@@ -639,7 +642,7 @@ Plusargs                                       Period ns   Why at this period
 +test=stall +seed=4                            10.1725
 +test=lost +seed=5                             10.1725
 +test=workload +period_ns=11.6257              11.6257     throughput at 448 cycles
-+test=first_fix +duty=45 +period_ns=11.6257    11.6257
++test=track +duty=45 +period_ns=11.6257        11.6257     report FIFO full (from release 1.8)
 +test=resets +duty=55 +seed=6 +period_ns=...   11.6257     resets swept over a frame
 +test=stall +seed=7 +period_ns=11.6257         11.6257     clock stops
 =============================================  ==========  ==================================
