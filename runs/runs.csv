@@ -127,3 +127,5 @@ si-17b,2026-12-27,eb2c779,analyses,-3.876,,-0.066,,,,,"make signal-integrity on 
 spacing-17,2026-12-27,eb2c779,analyses,,,,,,,,"make spacing-check on the release 1.7 DEF with run si-17b's estimates: 49 nets over 4.5 um excused by their glitch estimates, scan_en (147.7 um closer than the rule) not, since its estimate misses at ff; failed, 1 net"
 detect-window,2026-12-27,882d24c,unit,,,,,,,,"detector benches at 4 and 5 lanes with the three stale-slot cases (STOP 0, a pulse soon after a restart with DET_PRIME 0, a trigger 40 lags after the previous stop lag): every case fails on the previous detector (extra captures, a capture of stale pulses with every microphone found, microphone b missing from the second window) and passes on the mended one in both simulators, four states seeds 1 to 8; top-level model reports equal to every expect.hex; locked testbench 17 of 17; faults detector_window_test_removed, detector_staging_off and detector_copy_skipped fail the bench"
 floor-rate,2026-12-27,882d24c,model,,,,,,,,"detector model at reset settings, bursts of 6,500 LSB 800 lags apart in 30 LSB rms noise: peak over threshold 2.28 to 2.36 for the first burst, 1.42 to 1.47 for the second, 1.06 to 1.19 from the fifth; 19 of 32 bursts at levels drawn from 5,000 to 8,000 LSB passed the threshold at no microphone"
+cts-18,2026-12-27,528d942,cts,,,,,,,,"tree stage trials on the release 1.8 placement: the six settings of release 1.7 left the latest core_clk register pin at 3.362 ns or later on placement estimates (kept 3.076 to 3.399; routed 3.125 to 3.478 against the 3.30 ns limit, run signoff-18), spacing 1,400 um or more with clusters of 36 or more gave 2.903 to 3.148 ns; that setting added to the candidates"
+signoff-18,2026-12-27,528d942,signoff,0.122,0,0.148,,0,651970,,"signoff run -j 8 --record on the first release 1.8 layout, 45 min: 30 passed, mutants failed (25 of 30, survivors in the report FIFO entry 12, the done flag of microphone 3, the position clamp and two of the staging count); power 68.52 mW, 36,849 synthesized cells, wire 7.07 m; own clock report failed (core_clk 3.125 to 3.478 ns against 3.30); with the track run among the twelve the mutant check alone passed 26 of 30 and 18 of 20"

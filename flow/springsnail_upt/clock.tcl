@@ -99,6 +99,11 @@ proc worst_clock_pin_slew {} {
   return $worst
 }
 
+# The last candidate spaces the buffers over 1,400 um with clusters of 40.
+# On the release 1.8 placement, 600 sinks more than release 1.7's, every
+# setting of the first six left the latest pin at 3.36 ns or later, and
+# spacings of 1,400 um or more with clusters of 36 or more took out a level
+# (2.903 to 3.148 ns, run cts-18).
 set tree_candidates {
   {sky130_fd_sc_hd__inv_16 900 100 20}
   {sky130_fd_sc_hd__inv_16 900 200 30}
@@ -106,6 +111,7 @@ set tree_candidates {
   {sky130_fd_sc_hd__inv_16 900 120 16}
   {sky130_fd_sc_hd__inv_16 800 100 20}
   {sky130_fd_sc_hd__inv_16 900 100 24}
+  {sky130_fd_sc_hd__inv_16 1400 300 40}
 }
 proc build_tree {root distance span size} {
   clock_tree_synthesis \
