@@ -1068,3 +1068,74 @@ test is needed for the sign-off's draw. The sign-off's faults check was not
 run. Its fault ack_copy_resets_to_0 was planted by hand and failed
 apb_write_reset in the four-state simulator with "first transfer after
 presetn took 9 cycles", which the range of release 1.6 would have passed.
+
+
+14 Release 1.8
+==============
+
+Release 1.8 keeps every capture window to lags s-255 to s processed since
+the last restart (section 4.4 of the specification, Detector section 13.4).
+The testbench of release 1.2 is unchanged and passes on the new RTL, and
+the top-level model gives the expected reports of its cases unchanged. Its
+track run, which fills the report FIFO, is one of the twelve from this
+release (section 3).
+
+14.1 Capture windows
+--------------------
+
+The detector benches run four folders that the detector model writes,
+each at four lanes (detect) and again at five (detect_l5). The bench checks
+every magnitude, every ring and staging write, every staging read and
+copied word, the status after every block, and at each capture all 1,536
+ring slots and the six arrivals against the model. ``+only=NAME`` runs one
+folder alone. The folders are listed below.
+
+==============  =================================================  ===========================================
+Folder          Stimulus                                           Expected by the model
+==============  =================================================  ===========================================
+detect          the chirp stream of earlier releases, with a       two captures, as before; 18 lags (23 at
+                restart that abandons a capture and one while      five lanes) staged and copied
+                the picker reads
+detect_stop     STOP 0, HOLDOFF 300, DET_PRIME 16: twelve pulses   two captures, those of microphone 0; the
+                of 3,000 at a round's first lag, microphone a in   ten others refused, because earlier
+                turn, weak samples of 340 to 460 at the others'    microphones of the round stored lags after
+                next L - 1 lags                                    s
+detect_restart  DET_PRIME 0, STOP 10: pulses of 9,000 every 16     the first pulse refused; one capture at the
+                lags with detection off, a restart, a pulse of     second with microphone 3 alone found
+                3,000 at microphone 3 in the second round after
+                the restart and another 300 lags later
+detect_soon     STOP 20, HOLDOFF 0: five pairs of triggers on      ten captures; in each second one,
+                microphone 0, the second 40 lags after the first   microphone b found at lag s1 + 2
+                capture's stop lag s1, microphone b with 2,600 at
+                s1 + 2
+==============  =================================================  ===========================================
+
+14.2 Faults
+-----------
+
+Each change below was planted in a copy of the RTL and failed both
+detector benches in both simulators. The previous detector ran with its
+two new ports tied off.
+
+==========================================  ================================================================
+Change                                      Seen
+==========================================  ================================================================
+previous detector, detect_stop              3 captures seen where the model has 2
+previous detector, detect_restart           capture at lag 078b with every microphone found, where the model
+                                            captures at 08af with microphone 3 alone
+previous detector, detect_soon              microphone 1 arrival 0 (not found) in capture 1, model -608
+detector_window_test_removed                extra captures in detect_stop and detect_restart, wrong arrivals
+                                            in detect_soon
+detector_staging_off                        staged writes missing; microphone b missing in detect_soon
+detector_copy_skipped                       staging reads and copies missing; captures missing
+staging count written for every microphone  copied words beyond a microphone's staged lags
+(mutant 2 of the sign-off's draw)
+a staging count bit stuck at 1 (mutant 32)  copied words beyond the staged lags
+copy end clearing the other microphones     staged lags never copied, captures missing
+(control mutant 101)
+==========================================  ================================================================
+
+The three named faults are in the sign-off's faults check. The three
+mutants survive the sign-off's draw, whose runs are the top-level bench's
+alone: there they change only ring slots that a later block writes again
+before any window reads them.

@@ -129,3 +129,4 @@ detect-window,2026-12-27,882d24c,unit,,,,,,,,"detector benches at 4 and 5 lanes 
 floor-rate,2026-12-27,882d24c,model,,,,,,,,"detector model at reset settings, bursts of 6,500 LSB 800 lags apart in 30 LSB rms noise: peak over threshold 2.28 to 2.36 for the first burst, 1.42 to 1.47 for the second, 1.06 to 1.19 from the fifth; 19 of 32 bursts at levels drawn from 5,000 to 8,000 LSB passed the threshold at no microphone"
 cts-18,2026-12-27,528d942,cts,,,,,,,,"tree stage trials on the release 1.8 placement: the six settings of release 1.7 left the latest core_clk register pin at 3.362 ns or later on placement estimates (kept 3.076 to 3.399; routed 3.125 to 3.478 against the 3.30 ns limit, run signoff-18), spacing 1,400 um or more with clusters of 36 or more gave 2.903 to 3.148 ns; that setting added to the candidates"
 signoff-18,2026-12-27,528d942,signoff,0.122,0,0.148,,0,651970,,"signoff run -j 8 --record on the first release 1.8 layout, 45 min: 30 passed, mutants failed (25 of 30, survivors in the report FIFO entry 12, the done flag of microphone 3, the position clamp and two of the staging count); power 68.52 mW, 36,849 synthesized cells, wire 7.07 m; own clock report failed (core_clk 3.125 to 3.478 ns against 3.30); with the track run among the twelve the mutant check alone passed 26 of 30 and 18 of 20"
+signoff-18b,2026-12-27,ac9d955,signoff,0.808,0,0.152,,0,667300,,"signoff run -j 8 --record on the release 1.8 layout (tree stage with the seventh candidate), 54 min: SIGNOFF PASS, 31 checks (faults 40 of 40, mutants 26 of 30 and 18 of 20, coverage 98.93% lines and 94.71% branches, bench 17 of 17 in 87 s), power 68.69 mW, 36,849 synthesized cells, 667,300 um2, wire 7.10 m; record written"
