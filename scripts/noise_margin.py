@@ -61,6 +61,7 @@ RECEIVERS = (
     ("scan enable", "sdfrtp_2", "SCE"), ("scan enable", "sdfrtp_4", "SCE"), ("scan enable", "sdfstp_2", "SCE"),
     ("scan enable", "sdfstp_4", "SCE"), ("scan enable", "sdfxtp_2", "SCE"), ("scan enable", "sdfxtp_4", "SCE"),
     ("scan enable", "sedfxtp_2", "SCE"), ("scan enable", "sedfxtp_4", "SCE"),
+    ("clock tree", "sdlclkp_1", "CLK"), ("scan enable", "sdlclkp_1", "SCE"),
 )
 
 # Functional-mode levels of the inputs that are not swept
@@ -84,6 +85,7 @@ STATES = {
 }
 CELL_STATES = {
     ("sdlclkp_4", "SCE"): ({"GATE": 0},),
+    ("sdlclkp_1", "SCE"): ({"GATE": 0},),
 }
 
 # A set or reset pin is held released in operation, so its high margin is
