@@ -483,8 +483,9 @@ It ends as follows::
 From release 1.6 the specification bounds crosstalk delay and glitch
 (section 12 there), and ``make signal-integrity`` checks both on the final
 DEF (scripts/signal_integrity.py). It is a step of ``make signoff``. The
-figures below are from run si-17, on the release 1.7 layout of run
-signoff-17 with the parasitics of a sign-off run of the same DEF.
+figures of sections 7.1 to 7.3 are from run si-17, on the release 1.7
+layout of run signoff-17 with the parasitics of a sign-off run of the same
+DEF, and those of release 1.8 are given in section 7.4.
 
 7.1 Crosstalk delay
 -------------------
@@ -634,6 +635,41 @@ flipped in any simulation.
   out, and so is noise arriving at the driver's own input.
 - The DC noise margin ignores a glitch's width, which is conservative for
   glitches shorter than the receiver's delay.
+
+7.4 Release 1.8
+---------------
+
+The step of ``make signoff`` in the fresh clone of run release-1.8 read the
+release 1.8 layout with that run's sign-off parasitics. Its timing is
+listed below (ns), as in section 7.1.
+
+======  ======  ======  =======  =======  =====  ======  =======  ==========
+Mode    Corner  Setup   Setup    Setup    Hold   Hold    Hold     Failing
+                quiet   full     bound    quiet  full    bound
+======  ======  ======  =======  =======  =====  ======  =======  ==========
+func    ss      +0.808  -4.076   -3.779   0.530  +0.031  +0.182   3,463 setup
+func    tt      +2.616  +1.175   +1.571   0.283  -0.118  -0.054   1 hold
+func    ff      +3.280  +2.402   +2.811   0.152  -0.109  -0.071   8 hold
+shift   ss      +4.094  +1.031   +1.071   0.530  +0.031  +0.132   none
+shift   tt      +7.172  +5.438   +5.458   0.283  -0.118  -0.085   4 hold
+shift   ff      +8.493  +7.457   +7.464   0.152  -0.109  -0.092   14 hold
+======  ======  ======  =======  =======  =====  ======  =======  ==========
+
+The windows leave 0.76 pF of 729 pF of counted coupling apart at func ss,
+94% of the counted couplings take a factor above 2, and the reconvergence
+credit taken off the worst setup path is 0.526 ns. The hold repair put
+1,324 delay cells in, and up to 14 endpoints a mode and corner miss
+afterwards, by up to 0.092 ns.
+
+The glitch check read 3,853 glitch-critical nets at 0.001 fF. Every
+estimate stays under its margin but those of ten scan_en branches held low
+at ff, which reach clock gate and register SCE pins: 0.702 to 0.801 V
+against margins of 0.688 and 0.697 V (net334 at 1.16 of its margin). Of
+the 211 nets simulated, the highest peak is 0.505 V (net254), 0.72 of its
+margin, and the ten whose estimates miss peak at 0.327 to 0.505 V.
+The spacing check fails on five of those nets (net334 with 209 um of wire
+closer than the wide rule), and 78 nets over its limit are excused by
+their estimates.
 
 8 Checks
 ========

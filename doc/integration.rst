@@ -54,8 +54,8 @@ sky130_fd_sc_hd__buf_4, and the outputs into 20 fF.
 
 The trees are described, with their measured skew and insertion, in the
 Floorplan and Clocking document, section 6. At ss core_clk reaches its sinks
-2.899 to 3.288 ns after its port in run signoff-16, so 0.012 ns of the
-3.30 ns limit is left (release 1.5: 2.781 to 3.118 ns). Most core_clk
+2.967 to 3.252 ns after its port in release 1.8 (run signoff-18b), so
+0.048 ns of the 3.30 ns limit is left (release 1.6: 2.899 to 3.288 ns). Most core_clk
 registers are clocked through gates from release 1.3, which the hub does not
 see.
 
@@ -575,7 +575,29 @@ edge.
   section 12.6). The cells are named ``xtalk_hold_<N>`` in the netlist and
   count as hold buffers.
 
-16 Open Items
+16 Release 1.8
+==============
+
+Release 1.8 is a new layout of release 1.7's block in the same frame and at
+the same core clock. The ports, pins, pin order, outline, register map,
+register transfer cycles and port timing budgets are unchanged. The
+changes seen by firmware are in detection.
+
+- A capture window holds only lags s-255 to s processed since the last
+  restart (specification, section 4.4). A burst that would trigger before
+  every window is whole does not trigger, so after a restart the first
+  trigger comes no earlier than 510 - STOP frames after it, and with STOP
+  below L - 1 a burst can trigger later in its main lobe. At the reset
+  values PRIME is the longer wait, as before.
+- STATUS.ARMED is 0 while the lags held during the last capture wait for
+  their copy, about one block round after the pick.
+- ``psel`` must be low while ``presetn`` is low, and a transfer cut by
+  ``presetn`` is not continued, or the slave executes it again
+  (Interface document, section 8.3). ``irq`` follows a write to IRQ_STATUS
+  or IRQ_ENABLE up to two pclk cycles after the write completes (section 4
+  there).
+
+17 Open Items
 =============
 
 The block is signed off. The whole sign-off passed on the release 1.6
@@ -601,8 +623,8 @@ The items below are settled.
   each clock-to-output table at the SDC load plus the pin's own
   capacitance, and the models pass at ss, tt and ff (runs views-libmodel and
   views-5). The Hand-off Views document, section 10, gives the figures.
-- core_clk meets its 3.30 ns insertion limit with 0.012 ns in hand at ss
-  (run signoff-16).
+- core_clk meets its 3.30 ns insertion limit with 0.048 ns in hand at ss
+  in release 1.8 (run signoff-18b).
 - The outline is frozen at W = 3,165 um (H = 2,110 um, notch 1,266 x
   950 um). LANES is 5, so CAPS.LANES reads 5.
 - The scan chains are stitched in layout, and ``scan_out`` is tied low in the

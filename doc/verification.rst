@@ -1139,3 +1139,29 @@ The three named faults are in the sign-off's faults check. The three
 mutants survive the sign-off's draw, whose runs are the top-level bench's
 alone: there they change only ring slots that a later block writes again
 before any window reads them.
+
+14.3 Results
+------------
+
+The results on the release 1.8 RTL are listed below.
+
+=====================================  ==========================================================
+Check                                  Result
+=====================================  ==========================================================
+Lock, design and bench                 PASS, 3 of 3, 14 of 14 and 17 of 17 items (12 runs, 87 s
+                                       in all, run signoff-18b; 70 s in run release-1.8)
+Unit benches                           PASS, 17 benches in both simulators, and detect and
+                                       detect_l5 in four states for seeds 1 to 8
+Faults of the detector benches         9 of 9 fail both benches in both simulators
+Coverage, lines and branches           98.93% and 94.71% (run signoff-18b), against 98.19%
+                                       and 93.89% in release 1.7
+Mutants, all and control               26 of 30 and 18 of 20 caught (run signoff-18b); with
+                                       the runs of release 1.7, 25 of 30 (run signoff-18)
+Sign-off faults                        40 of 40 caught (runs signoff-18b and release-1.8)
+=====================================  ==========================================================
+
+The mutant draw of release 1.8 has two mutants in the staging count and
+one in the copy's end among its survivors, which the detector benches
+catch (section 14.2). The track run catches the draw's report FIFO
+mutant in entry 12 and the control mutant of the FIFO count's bit 4 in the
+decrement, both survivors in releases 1.6 and 1.7.

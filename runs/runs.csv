@@ -130,3 +130,6 @@ floor-rate,2026-12-27,882d24c,model,,,,,,,,"detector model at reset settings, bu
 cts-18,2026-12-27,528d942,cts,,,,,,,,"tree stage trials on the release 1.8 placement: the six settings of release 1.7 left the latest core_clk register pin at 3.362 ns or later on placement estimates (kept 3.076 to 3.399; routed 3.125 to 3.478 against the 3.30 ns limit, run signoff-18), spacing 1,400 um or more with clusters of 36 or more gave 2.903 to 3.148 ns; that setting added to the candidates"
 signoff-18,2026-12-27,528d942,signoff,0.122,0,0.148,,0,651970,,"signoff run -j 8 --record on the first release 1.8 layout, 45 min: 30 passed, mutants failed (25 of 30, survivors in the report FIFO entry 12, the done flag of microphone 3, the position clamp and two of the staging count); power 68.52 mW, 36,849 synthesized cells, wire 7.07 m; own clock report failed (core_clk 3.125 to 3.478 ns against 3.30); with the track run among the twelve the mutant check alone passed 26 of 30 and 18 of 20"
 signoff-18b,2026-12-27,ac9d955,signoff,0.808,0,0.152,,0,667300,,"signoff run -j 8 --record on the release 1.8 layout (tree stage with the seventh candidate), 54 min: SIGNOFF PASS, 31 checks (faults 40 of 40, mutants 26 of 30 and 18 of 20, coverage 98.93% lines and 94.71% branches, bench 17 of 17 in 87 s), power 68.69 mW, 36,849 synthesized cells, 667,300 um2, wire 7.10 m; record written"
+si-18,2026-12-27,ac9d955,analyses,-3.779,,-0.092,,,,,"make signal-integrity SI_JOBS=4 in the main folder on the release 1.8 layout with run signoff-18b's parasitics, 26 min: setup under the windowed bound -3.779 ns at func ss (3,463 endpoints), hold -0.092 ns at shift ff; glitch at 0.001 fF: ten scan_en branches over their margins at ff (0.801 V against 0.688 V at the worst, simulated 0.327 to 0.505 V), and the receivers of one clock gate copy downsized to sdlclkp_1 without a margin, added to the table in cb02f2b; failed, 23 misses; make spacing-check failed on six nets"
+release-1.8,2026-12-27,1706836,signoff,0.808,0,0.152,3473,0,667300,57146,"make signoff in a fresh clone beside the locked copies (layout rebuilt from the tree stage at ac9d955, DEF and GDS byte-identical to the main folder's), 85 min, own checks at cb02f2b: SIGNOFF PASS, 32 passed (lock, goals period 10.1725 ns and power 68.69 mW, frozen, faults 40 of 40, record 21 of 21); 10 of 12 own steps pass (core_clk 2.967 to 3.252 ns, MTBF 10^7.00 years at the weakest, hold buffers 1.40%); crosstalk delay and glitch fails (setup -3.779, hold -0.092 ns, ten scan_en estimates at ff) and the spacing check on five of those nets"
+release-1.8-bars,2026-12-27,cb02f2b,signoff,0.808,0,0.152,,0,667300,57146,"signoff run --release in the release-1.8 clone beside its own checks, 49 min: SIGNOFF PASS, 32 passed (faults 40 of 40, record 21 of 21), report marked release"
