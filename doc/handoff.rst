@@ -708,6 +708,39 @@ release 1.4, which the frozen check of run release-1.6 proves. The wide
 routing rule, the sized test tree drivers and the moved set-pin vias lie
 inside the block and change no view's interface.
 
+10.10 Release 1.8
+-----------------
+
+The views of release 1.8 were written by ``make views`` from the final
+layout in the fresh clone of run release-1.8, at commit cb02f2b, after its
+``make signoff``, and ``make -k views-check`` read them back with that
+run's report and parasitics (run views-1.8, 15.6 minutes for the views and
+6.5 for the checks, after the clone's ``--release`` run). Every check
+passed, as listed below.
+
+=========  ==========  ===============================================================
+Check      Result      Figures
+=========  ==========  ===============================================================
+lef        PASS        111 pins, 31 met5 strap shapes on VDD and 32 on VSS, eight
+                       layers obstructed
+netlist    PASS        468,800 instances for 468,800 components, 57,155 in the logic
+                       netlist
+equiv      PASS        1,092 gate copies of 78 gates merged, then proved equal to the
+                       RTL
+sdc        PASS        all 12 sessions, within 20 ps of sign-off with the hand-off
+                       SPEF (6.1 ps at most) and 2 ps with sign-off's
+lib ss     PASS        largest difference -4.5 ps (prdata[17] early fall)
+lib tt     PASS        largest difference -3.2 ps (prdata[6] early rise)
+lib ff     PASS        largest difference -1.6 ps (prdata[6] early rise)
+spares     PASS        741 cells in 57 groups, all free, every free input on its
+                       group's tie and no free output on a net
+=========  ==========  ===============================================================
+
+The ports, pins, outline and met5 shapes of the abstract are those of
+release 1.4, which the frozen check of run release-1.8 proves. The
+detector's run and staging registers and the window macros' port-0 read
+lie inside the block and change no view's interface.
+
 10.4 Timing models
 ------------------
 

@@ -21,7 +21,9 @@ Registers document. The budgets at the boundary are those of the
 Ultrasonic Pen Tracker specification, section 10.
 
 The figures in these notes come from runs signoff-16 and release-1.6 on
-the release 1.6 layout, unless a section names another run. Releases 1.3
+the release 1.6 layout, unless a section names another run. Release 1.8,
+the hand-off, changes the figures given in sections 16 and 17 and in the
+README's table of targets (runs release-1.8 and signoff-18b). Releases 1.3
 to 1.6 are new layouts of the same block inside release 1.2's frame
 (sections 11 to 14).
 Sections 5 and 6 on the outline, keep-out and pins hold for every release
@@ -600,21 +602,24 @@ changes seen by firmware are in detection.
 17 Open Items
 =============
 
-The block is signed off. The whole sign-off passed on the release 1.6
-layout in both modes at every corner (run release-1.6, with the period and
-power goals, the frozen table and the faults). The project's own checks
-pass on the same layout but one: the specification's crosstalk delay bound, which
-counts every coupling doubled on late edges and at zero on early ones, is
-missed by 1.769 ns of setup at ss and 0.093 ns of hold at ff (Known-Risk
-Analyses, section 7). The quiet reading that the sign-off times passes.
+The block is signed off. The whole sign-off passed on the release 1.8
+layout in both modes at every corner, in a fresh clone and with the release
+bars (runs release-1.8 and release-1.8-bars, with the period and power
+goals, the frozen table and the faults). The project's own checks pass on
+the same layout but two: the specification's windowed crosstalk delay
+bound is missed by 3.779 ns of setup at ss and 0.092 ns of hold at ff, and
+the glitch estimates of ten scan_en branches at ff lie over their
+receivers' margins by up to 16%, while their simulated peaks stay at 0.47
+to 0.72 of them, with the wide rule's spacing check failing on five of
+those nets (Known-Risk Analyses, section 7.4). The quiet reading that the
+sign-off times passes.
 The current in the via4 arrays that feed the SRAMs rests on the
 typical-only SRAM power and the workload's activity (section 7).
 
 Three points are for the hub to weigh. The crosstalk bound is missed, and
-no tighter bound has been derived. The glitch estimates rest on the
-extraction's 0.1 fF coupling threshold, and at 0.01 fF the worst scan_en
-net reaches its receivers' margin, while its simulated peak stays far
-under it. The MTBF figures rest on the extracted cells, and the Liberty's
+the windowed bound of release 1.7 is the tightest derived. The glitch
+estimates at 0.001 fF miss on ten scan_en branches held low at ff, while
+their simulated peaks stay far under the margins. The MTBF figures rest on the extracted cells, and the Liberty's
 slower model would put three captures under 10^6 years (section 13).
 
 The items below are settled.
