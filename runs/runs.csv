@@ -132,5 +132,5 @@ signoff-18,2026-12-27,528d942,signoff,0.122,0,0.148,,0,651970,,"signoff run -j 8
 signoff-18b,2026-12-27,ac9d955,signoff,0.808,0,0.152,,0,667300,,"signoff run -j 8 --record on the release 1.8 layout (tree stage with the seventh candidate), 54 min: SIGNOFF PASS, 31 checks (faults 40 of 40, mutants 26 of 30 and 18 of 20, coverage 98.93% lines and 94.71% branches, bench 17 of 17 in 87 s), power 68.69 mW, 36,849 synthesized cells, 667,300 um2, wire 7.10 m; record written"
 si-18,2026-12-27,ac9d955,analyses,-3.779,,-0.092,,,,,"make signal-integrity SI_JOBS=4 in the main folder on the release 1.8 layout with run signoff-18b's parasitics, 26 min: setup under the windowed bound -3.779 ns at func ss (3,463 endpoints), hold -0.092 ns at shift ff; glitch at 0.001 fF: ten scan_en branches over their margins at ff (0.801 V against 0.688 V at the worst, simulated 0.327 to 0.505 V), and the receivers of one clock gate copy downsized to sdlclkp_1 without a margin, added to the table in cb02f2b; failed, 23 misses; make spacing-check failed on six nets"
 release-1.8,2026-12-27,1706836,signoff,0.808,0,0.152,3473,0,667300,57146,"make signoff in a fresh clone beside the locked copies (layout rebuilt from the tree stage at ac9d955, DEF and GDS byte-identical to the main folder's), 85 min, own checks at cb02f2b: SIGNOFF PASS, 32 passed (lock, goals period 10.1725 ns and power 68.69 mW, frozen, faults 40 of 40, record 21 of 21); 10 of 12 own steps pass (core_clk 2.967 to 3.252 ns, MTBF 10^7.00 years at the weakest, hold buffers 1.40%); crosstalk delay and glitch fails (setup -3.779, hold -0.092 ns, ten scan_en estimates at ff) and the spacing check on five of those nets"
-release-1.8-bars,2026-12-27,cb02f2b,signoff,0.808,0,0.152,,0,667300,57146,"signoff run --release in the release-1.8 clone beside its own checks, 49 min: SIGNOFF PASS, 32 passed (faults 40 of 40, record 21 of 21), report marked release"
+release-1.8-bars,2026-12-27,1706836,signoff,0.808,0,0.152,,0,667300,57146,"signoff run --release in the release-1.8 clone beside its own checks, started at 1706836 (the clone moved to cb02f2b, the noise-margin table alone, during it), 49 min: SIGNOFF PASS, 32 passed (faults 40 of 40, record 21 of 21), report marked release"
 views-1.8,2026-12-27,cb02f2b,views,,,,,,,,"make views and make -k views-check in the release-1.8 clone (15.6 + 6.5 min, after the --release run): lef, netlist (468,800 instances), equiv (1,092 gate copies of 78 gates merged, proved), 12 sdc sessions (6.1 ps at most), lib ss/tt/ff (within 4.5 ps) and spares (741 free in 57 groups) all PASS"
