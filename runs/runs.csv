@@ -134,3 +134,4 @@ si-18,2026-12-27,ac9d955,analyses,-3.779,,-0.092,,,,,"make signal-integrity SI_J
 release-1.8,2026-12-27,1706836,signoff,0.808,0,0.152,3473,0,667300,57146,"make signoff in a fresh clone beside the locked copies (layout rebuilt from the tree stage at ac9d955, DEF and GDS byte-identical to the main folder's), 85 min, own checks at cb02f2b: SIGNOFF PASS, 32 passed (lock, goals period 10.1725 ns and power 68.69 mW, frozen, faults 40 of 40, record 21 of 21); 10 of 12 own steps pass (core_clk 2.967 to 3.252 ns, MTBF 10^7.00 years at the weakest, hold buffers 1.40%); crosstalk delay and glitch fails (setup -3.779, hold -0.092 ns, ten scan_en estimates at ff) and the spacing check on five of those nets"
 release-1.8-bars,2026-12-27,1706836,signoff,0.808,0,0.152,,0,667300,57146,"signoff run --release in the release-1.8 clone beside its own checks, started at 1706836 (the clone moved to cb02f2b, the noise-margin table alone, during it), 49 min: SIGNOFF PASS, 32 passed (faults 40 of 40, record 21 of 21), report marked release"
 views-1.8,2026-12-27,cb02f2b,views,,,,,,,,"make views and make -k views-check in the release-1.8 clone (15.6 + 6.5 min, after the --release run): lef, netlist (468,800 instances), equiv (1,092 gate copies of 78 gates merged, proved), 12 sdc sessions (6.1 ps at most), lib ss/tt/ff (within 4.5 ps) and spares (741 free in 57 groups) all PASS"
+ci-18,2026-12-27,0ac51f9,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME and CI=true: 12 passed, 0 failed"
